@@ -1,0 +1,615 @@
+Road-height refiner interface
+=============================
+
+This note gives what is seen at the ports and registers of
+``road_refiner``. The function behind them is in
+``doc/specification.rst``.
+
+Ports
+-----
+
+All functional ports are sampled or launched on the rising edge of their
+clock. Outside the block every input is driven by an sg13g2_buf_4 and every
+output sees 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - budget outside the block
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south centre
+     - 136 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south centre
+     - low asserts at once, released through a synchronizer
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - south centre
+     - 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south centre
+     - as ``core_rst_n``
+   * - ``census_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 3.3 ns
+   * - ``census_line_start``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 3.3 ns
+   * - ``census_frame_start``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 3.3 ns
+   * - ``census_left``
+     - in
+     - 32
+     - ``core_clk``
+     - west
+     - 3.3 ns
+   * - ``census_right``
+     - in
+     - 32
+     - ``core_clk``
+     - west
+     - 3.3 ns
+   * - ``result_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - 2.9 ns
+   * - ``result_data``
+     - out
+     - 32
+     - ``core_clk``
+     - east
+     - 2.9 ns
+   * - ``map_tvalid``, ``map_tdata``, ``map_tlast``, ``map_tuser``
+     - out
+     - 1, 64, 1, 1
+     - ``core_clk``
+     - south
+     - 3.7 ns
+   * - ``map_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - 3.7 ns
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - south
+     - 20 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - south
+     - 20 ns
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - north
+     - static for the whole of a BIST run
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - ``core_clk``
+     - north
+     - static after done
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, scan
+     - north
+     - 16 ns of the group's clock
+   * - ``scan_clk0`` .. ``scan_clk3``
+     - in
+     - 1 each
+     - 
+     - north, above each group
+     - 25 MHz; within 0.3 ns of each other in capture
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``scan_clk``\ (c/4)
+     - north, above each group
+     - 16 ns
+
+In shift and capture every functional port also takes a budget of 16 ns.
+Scan chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to
+group c/4. Outside scan, ``scan_out`` is 0. The chains are described in the
+hand-off file written by the flow.
+
+Census in
+---------
+
+A pixel is one cycle with ``census_valid`` high. Pixels may come every
+second cycle or more slowly. ``census_line_start`` and
+``census_frame_start`` are read only with ``census_valid``; a frame start
+is also a line start. There is no back-pressure. The handling of a pixel
+that comes too soon, of lines and frames of the wrong length, and of a too
+short line blanking is in ``doc/specification.rst`` (Raster and pixel
+slots).
+
+Result out
+----------
+
+Each pixel that is not dropped gives one cycle of ``result_valid`` 18 cycles
+after its ``census_valid`` was sampled, in input order.
+
+.. list-table:: ``result_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 9..0
+     - ``disparity``
+     - refined disparity ``dq`` in quarter pixels (``u8.2``)
+   * - 15..10
+     - ``cost``
+     - least cost ``cmin``, saturated at 63
+   * - 16
+     - ``unique``
+     - not at a window edge and passed the uniqueness test
+   * - 17
+     - ``accepted``
+     - unique and ``cmin`` at most ``MAX_COST``
+   * - 18
+     - ``road``
+     - the pixel lies in a map cell of a road-eligible row inside the
+       region of interest, prepared with prior
+   * - 28..19
+     - ``cell``
+     - cell index ``16 r + l`` when ``road`` is set, else 0
+   * - 31..29
+     - 
+     - 0
+
+Map stream
+----------
+
+The map stream is AXI4-Stream without ``TKEEP`` or ``TSTRB``. A beat is
+taken when ``map_tvalid`` and ``map_tready`` are both high at a rising
+edge. Once ``map_tvalid`` is high it stays high, with its data unchanged,
+until the beat is taken, except in a core reset or on entry to memory BIST,
+which abandon the packet. One packet of 1024 beats is sent for each frame
+pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
+
+.. list-table:: ``map_tdata``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15..0
+     - ``height``
+     - metric height of the posterior mean (``s3.12`` m)
+   * - 47..16
+     - ``variance``
+     - metric variance (``u8.24`` m²)
+   * - 57..48
+     - ``cell``
+     - cell index ``16 r + l``
+   * - 63..58
+     - 
+     - 0
+
+A packet that is cut by the next frame pass ends with one closing beat of
+``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1, after the beats
+already read.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_clk``. A word is valid in a cycle
+with ``ring_in_valid`` high. Valid words alternate between a header and a
+data word, starting with a header after a ring reset; other cycles may
+come between them. Every valid word leaves on ``ring_out_valid`` and
+``ring_out_data`` one cycle after it arrived, changed only as below.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 15..14
+     - ``command``
+     - 01 write, 10 read, 11 response, 00 none
+   * - 13..8
+     - ``node``
+     - ``6'h21`` addresses this block
+   * - 7..0
+     - ``address``
+     - register address
+
+A write or read whose node is ``6'h21`` is carried out and its header leaves
+with command 11. For a write, the data word leaves unchanged. For a read,
+the data word leaves with the register's value, read in the cycle in which
+the data word arrives. Every other header and its data word pass unchanged.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide and live in the ``ring_clk`` domain. Bits that
+are not listed read 0 and ignore writes. A read of an unused address returns
+0, and a write to it or to a read-only register does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - format
+     - meaning
+   * - 0x00
+     - ``IDENT``
+     - RO
+     - 0x5248
+     - 
+     - block identity
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0003
+     - bits
+     - bit 0 ``FUSE_ENABLE``, bit 1 ``PRIOR_ENABLE``
+   * - 0x02
+     - ``STATUS``
+     - R/W1C
+     - 0
+     - bits
+     - sticky event bits, below; writing 1 clears a bit
+   * - 0x04
+     - ``FRAME_WIDTH``
+     - RW
+     - 1920
+     - u11
+     - active columns, 16 to 1920
+   * - 0x05
+     - ``FRAME_HEIGHT``
+     - RW
+     - 1200
+     - u11
+     - road-eligible rows, 1 to 2047
+   * - 0x06
+     - ``ROI_FIRST_ROW``
+     - RW
+     - 0
+     - u11
+     - first fused row
+   * - 0x07
+     - ``ROI_LAST_ROW``
+     - RW
+     - 1199
+     - u11
+     - last fused row
+   * - 0x08
+     - ``ROI_FIRST_COLUMN``
+     - RW
+     - 0
+     - u11
+     - first fused column
+   * - 0x09
+     - ``ROI_LAST_COLUMN``
+     - RW
+     - 1919
+     - u11
+     - last fused column
+   * - 0x0A
+     - ``HORIZON_ROW``
+     - RW
+     - 8960
+     - u12.4 rows
+     - horizon row at zero pitch (560.0)
+   * - 0x0B
+     - ``FOCAL_LENGTH``
+     - RW
+     - 1400
+     - u16 pixels
+     - focal length, for the pitch
+   * - 0x0C
+     - ``ROW_GAIN``
+     - RW
+     - 16384
+     - u0.16
+     - baseline over camera height, B/H (0.25)
+   * - 0x0D
+     - ``CAMERA_HEIGHT``
+     - RW
+     - 9830
+     - u3.13 m
+     - camera height H (1.2 m)
+   * - 0x0E
+     - ``INV_HEIGHT``
+     - RW
+     - 13653
+     - u2.14 per m
+     - 1/H
+   * - 0x0F
+     - ``RANGE_GAIN``
+     - RW
+     - 6720
+     - u12.4
+     - focal length x baseline / cell length (420)
+   * - 0x10
+     - ``RANGE_OFFSET``
+     - RW
+     - 1024
+     - u8.8 cells
+     - near edge of range cell 0 over the cell length (4.0)
+   * - 0x11
+     - ``CENTRE_COLUMN``
+     - RW
+     - 960
+     - u11
+     - column of the lateral origin
+   * - 0x12
+     - ``LATERAL_GAIN``
+     - RW
+     - 2458
+     - u4.12
+     - baseline / cell width (0.6)
+   * - 0x13
+     - ``DISP_PRECISION``
+     - RW
+     - 1024
+     - u8.8 per px²
+     - inverse disparity variance of a match (4.0)
+   * - 0x14
+     - ``PRIOR_GAIN``
+     - RW
+     - 4096
+     - u4.12
+     - weight of the prior penalty (1.0)
+   * - 0x15
+     - ``PROCESS_NOISE``
+     - RW
+     - 105
+     - u0.20 m² (16 bits)
+     - variance added to every cell per frame (1e-4 m²)
+   * - 0x16
+     - ``INITIAL_VARIANCE``
+     - RW
+     - 41
+     - u4.12 m²
+     - variance of the flat road (0.01 m²)
+   * - 0x17
+     - ``UNIQUENESS_MARGIN``
+     - RW
+     - 3
+     - u9
+     - least gap from the minimum to the runner-up
+   * - 0x18
+     - ``MAX_COST``
+     - RW
+     - 20
+     - u9
+     - largest accepted least cost
+   * - 0x19
+     - ``HEIGHT_GATE``
+     - RW
+     - 1229
+     - u4.12 m
+     - largest fused height (0.3 m)
+   * - 0x1A
+     - ``INV_CELL_LENGTH``
+     - RW
+     - 4096
+     - u4.12 per m
+     - 1 / cell length (1 m cells)
+   * - 0x1B
+     - ``INV_CELL_WIDTH``
+     - RW
+     - 8192
+     - u4.12 per m
+     - 1 / cell width (0.5 m cells)
+   * - 0x1C
+     - ``CELL_ASPECT``
+     - RW
+     - 8192
+     - u4.12
+     - cell length / cell width
+   * - 0x1D
+     - ``INV_CELL_ASPECT``
+     - RW
+     - 2048
+     - u4.12
+     - cell width / cell length
+   * - 0x20
+     - ``EGO_YAW``
+     - RW
+     - 0
+     - s1.15 rad
+     - shadow: yaw of the current frame
+   * - 0x21
+     - ``EGO_PITCH``
+     - RW
+     - 0
+     - s1.15 rad
+     - shadow: pitch for the next frame
+   * - 0x22
+     - ``EGO_FORWARD``
+     - RW
+     - 0
+     - s8.8 m
+     - shadow: forward travel
+   * - 0x23
+     - ``EGO_LATERAL``
+     - RW
+     - 0
+     - s8.8 m
+     - shadow: lateral travel
+   * - 0x24
+     - ``EGO_COMMIT``
+     - W, R
+     - 0
+     - bit 0
+     - write 1 to commit the shadow set; reads 1 while a commit is
+       pending
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - ``PIXEL_TOO_SOON``
+     - a pixel came one cycle after another and was dropped
+   * - 1
+     - ``LINE_LENGTH``
+     - a line was shorter than ``FRAME_WIDTH`` or a pixel was beyond it
+   * - 2
+     - ``LINE_BLANKING``
+     - a line started while the row setup was running
+   * - 3
+     - ``SHORT_FRAME``
+     - a frame start ended a frame early
+   * - 4
+     - ``LONG_FRAME``
+     - a line started after the last road-eligible row
+   * - 5
+     - ``MAP_OVERRUN``
+     - a frame was not fused because the clear had not finished
+   * - 6
+     - ``STREAM_CUT``
+     - a map packet was closed early with an error beat
+   * - 7
+     - ``NO_MOTION``
+     - a frame pass found no committed ego-motion and used zero motion
+   * - 8
+     - ``COMMIT_DROPPED``
+     - a commit was written while another was pending, and was dropped
+   * - 9
+     - ``PASS_SKIPPED``
+     - a frame ended while a convert or warp was running
+
+Bits 0 to 7 and 9 are reported by the core and reach ``STATUS`` within
+about 10 ring cycles of their event. A bit that is cleared in the same cycle
+as an event sets it stays set.
+
+Crossings
+~~~~~~~~~
+
+Configuration registers (0x01 and 0x04 to 0x1D) reach the core by a
+continuous transfer: the ring side copies them all into a hold register,
+and the core takes the copy once it has been synchronised, about every 8
+ring cycles. A write therefore takes effect in the core within 1 us. Pixel
+and frame rules use the new value at once; row factors change at the next
+row setup.
+
+The ego-motion registers are a shadow set. Writing 1 to ``EGO_COMMIT``
+copies the shadow into a commit hold register and sends it to the core,
+where it becomes the committed set. The pass at the end of a frame uses the
+committed set if one arrived during that frame, else zero motion.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n`` low
+     - Every ``core_clk`` flop returns to its reset value at once:
+       ``result_valid``, ``map_tvalid``, ``mbist_done`` and ``mbist_fail``
+       fall, pixels are ignored, a map packet is abandoned, and the frame
+       state returns to before the first line start. The map contents are
+       kept but are overwritten by the initialisation.
+   * - ``core_rst_n`` released
+     - Pixels sampled on the first two ``core_clk`` edges after the release
+       are ignored; a pixel on the third edge is taken (its column counts
+       as beyond the line until a line start). The core takes the next
+       configuration transfer and then runs the initialisation (256 cycles).
+       Frames that reach their first road row before it ends are not fused.
+   * - ``ring_rst_n`` low
+     - Every register returns to its default, ``ring_out_valid`` falls and
+       ring words are ignored. A packet in flight is lost. The core takes
+       the default configuration at the next transfer, so a frame in
+       progress may see a change of configuration. A commit in flight is
+       lost.
+   * - ``ring_rst_n`` released
+     - Words sampled on the first two ``ring_clk`` edges after the release
+       are ignored; a word on the third edge is taken as a header. Events
+       that the core reported just before the reset may show in ``STATUS``
+       again.
+
+Colliding requests
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - line-bank write (port A) and read (port B) of one bank
+     - They never address one word in the same cycle: a pixel reads only
+       columns whose writes are already done. Order of different words is
+       free.
+   * - two pixels in consecutive slots on one current cell
+     - The second reads the cell before the first writes it; the sum is
+       forwarded, so the cell gets both measurements, as in sequence.
+   * - a measurement that would overflow a cell
+     - The cell is left unchanged and the measurement is lost.
+   * - frame pass and the next frame
+     - Convert and warp never wait. Rows set up while they run are matched
+       without prior and are not fused. A frame is fused only if the clear
+       ended before its first road row (else ``MAP_OVERRUN``). A stream
+       still running at the next pass is cut (``STREAM_CUT``) and its
+       uncleared cells count as holding no measurement.
+   * - a frame that ends during convert or warp
+     - It starts no pass (``PASS_SKIPPED``); its commit waits for the next
+       pass.
+   * - ring write to the ego-motion shadow while a commit is pending
+     - The write is taken; the pending commit carries the values of the
+       moment of its ``EGO_COMMIT`` write, and the new value goes with the
+       next commit.
+   * - ``EGO_COMMIT`` while a commit is pending
+     - The second commit is dropped and ``COMMIT_DROPPED`` is set.
+   * - two commits in one frame
+     - The later one is used.
+   * - a commit and the end of the frame
+     - A commit that reaches the core before the pass latches the
+       ego-motion belongs to this frame, a later one to the next.
+   * - ``STATUS`` write 1 and an event on the same bit
+     - The bit stays set.
+   * - memory BIST and functional traffic
+     - From the synchronised rise of ``mbist_en`` the core is held as in a
+       core reset (pixels ignored, no results, the map packet abandoned,
+       every ``MEN`` low) until the initialisation after the exit has
+       finished. The ring and its registers keep working.
+   * - configuration write and a frame in progress
+     - The core takes the new value at the next transfer; row factors
+       change at the next row setup.

@@ -1,0 +1,621 @@
+Road-height refiner specification
+==================================
+
+The road-height refiner (``road_refiner``) takes the rectified left and
+right census codes of one stereo pair, matches each pixel over a window of
+16 disparities centred on the disparity that a road-height map predicts,
+and sends the refined disparity to the dense matcher. Matches that are
+accepted are fused into a map of 16 lateral by 64 range cells. At frame end
+the map is converted to a posterior, warped by the vehicle's ego-motion to
+become the next frame's prior, and streamed to the active-suspension host.
+
+The block is hardened flat in IHP SG13G2 as one level with 16 SRAM macros.
+Ports, registers and the outcome of colliding requests are given in
+``doc/interface.rst``. This document holds the function, the number
+formats, the clocking and modes, the floorplan and the budgets.
+
+Notation
+--------
+
+We write ``uI.F`` for an unsigned fixed-point number with I integer and F
+fraction bits, and ``sI.F`` for a two's complement one, sign included in I.
+The raw integer of a quantity ``x`` is written ``x_raw``, so a ``u3.13``
+height of 1.2 m has ``x_raw = 9830``. All arithmetic below is exact integer
+arithmetic on raw values. ``a >> n`` is an arithmetic shift right, which
+rounds toward minus infinity. ``floor(a / b)`` is integer division of a
+non-negative ``a`` by a positive ``b``. ``sat_u(n, x)`` clamps ``x`` to
+``[0, 2^n - 1]`` and ``sat_s(n, x)`` clamps it to ``[-2^(n-1), 2^(n-1) - 1]``.
+Every intermediate is wide enough to hold its exact value; nothing wraps.
+
+Clocks, modes and names
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source port
+     - period
+     - modes
+     - notes
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.352 ns (136 MHz)
+     - func, mbist
+     - twice the 68 MHz raster pixel rate
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz)
+     - func, mbist
+     - asynchronous to ``core_clk``
+   * - ``scan_clk0`` .. ``scan_clk3``
+     - ``scan_clk0`` .. ``scan_clk3``
+     - 40 ns
+     - shift
+     - rising edges at 0, 10, 20 and 30 ns
+   * - ``capture_clk``
+     - all four ``scan_clk*`` ports
+     - 40 ns
+     - capture
+     - one waveform on the four pins
+
+Uncertainty is 0.22 ns for setup on ``core_clk``, 1.2 ns for setup on the
+25 MHz clocks and 0.05 ns for hold everywhere. Timing is signed off for
+setup and hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - what runs
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 0
+     - normal operation
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, resets inactive
+     - group g shifts on ``scan_clk``\ g
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` free
+     - all groups on ``capture_clk``
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 1
+     - March C- on every port of all 16 macros at 136 MHz
+
+With ``test_mode`` = 1 a clock mux at the root of each group's tree selects
+that group's scan clock, and a mux at the ``ring_clk`` root selects
+``scan_clk2``, because the ring logic lies in the strip of group 2. Both
+reset synchronizers are bypassed so that the reset pins act directly, and
+every SRAM is held deselected (``MEN`` = 0 and ``BIST_MEN`` = 0). The clock
+muxes, the clock gates (sg13g2_slgcp_1 with its test enable on
+``scan_en``), the reset synchronizers and the bit synchronizers are
+instantiated only through the wrappers ``clock_mux``, ``clock_gate``,
+``reset_sync`` and ``bit_sync``.
+
+In capture the four scan clock pins come from separate tester channels. We
+time each pin as its own capture clock and add 0.3 ns of pin skew to the
+hold uncertainty of paths between groups. Chip integration must keep the
+four pins within 0.3 ns of each other in capture.
+
+Top-level instances
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_core_clock_mux0`` .. ``3``
+     - ``clock_mux``
+     - roots of the four group trees of ``core_clk``
+   * - ``u_ring_clock_mux``
+     - ``clock_mux``
+     - root of ``ring_clk``, ``scan_clk2`` in test mode
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``
+     - ``reset_sync``
+     - asynchronous assertion, release on the second edge
+   * - ``u_mbist_en_sync``
+     - ``bit_sync``
+     - ``mbist_en`` into ``core_clk``
+   * - ``u_line_bank0`` .. ``7``
+     - ``sram_2p_256x32``
+     - census line buffer
+   * - ``u_prior_bank0`` .. ``3``
+     - ``sram_1p_256x64``
+     - prior map set
+   * - ``u_current_bank0`` .. ``3``
+     - ``sram_1p_256x64``
+     - current map set
+
+In the RTL each unit takes the ``core_clk`` group of the strip that the
+floorplan plans for it. After global placement the flow moves each flop's
+clock pin to the mux of the strip that it was placed in. In functional mode
+every mux passes ``core_clk``, so the function does not change.
+
+Raster and pixel slots
+----------------------
+
+The raster is 2200 by 1236 pixel slots per frame, with 1920 by 1200 active.
+A pixel slot is two ``core_clk`` cycles. A pixel is presented by holding
+``census_valid`` high for one cycle, with ``census_left`` and
+``census_right``; ``census_line_start`` marks the first pixel of a row and
+``census_frame_start`` the first pixel of a frame (a frame start is also a
+line start). Pixels may come at any spacing of two cycles or more. The
+block has no flow control on this port.
+
+``census_input`` counts the column from the line start (0 to
+``FRAME_WIDTH`` - 1) and the row from the frame start. After a core reset
+and before the first line start the column counts as beyond the line. The
+block is **in a frame** from a frame start until the last pixel (column
+``FRAME_WIDTH`` - 1) of row ``FRAME_HEIGHT`` - 1, or until the next frame
+start. Rows 0 to ``FRAME_HEIGHT`` - 1 of a frame are **road-eligible**.
+
+Protocol errors set a status bit and are otherwise handled as follows:
+
+- A pixel presented one cycle after another is dropped: it is not counted
+  and gets no result (``PIXEL_TOO_SOON``).
+- A line start before column ``FRAME_WIDTH`` - 1 has been reached ends the
+  row early, and a pixel at column ``FRAME_WIDTH`` or beyond is matched as
+  **beyond the line** (``LINE_LENGTH``). A pixel beyond the line is not
+  written to the line buffer, and every candidate takes the invalid cost.
+- A line start that arrives while the row setup is still running
+  (``LINE_BLANKING``) starts a row whose factors are unspecified. Its
+  pixels are neither road nor fused; only their flags are specified.
+- A frame start before the last pixel of row ``FRAME_HEIGHT`` - 1 ends the
+  frame and starts its frame pass at once (``SHORT_FRAME``).
+- A line start after the frame has ended and before the next frame start
+  begins a row that is not road-eligible (``LONG_FRAME``).
+
+Every pixel that is not dropped gets exactly one result.
+
+Result latency
+~~~~~~~~~~~~~~
+
+A pixel whose ``census_valid`` is sampled at rising edge n has its result
+on ``result_valid`` and ``result_data`` sampled at edge n + 18, for every
+pixel. The dense matcher delays its own pixels by the same amount, so the
+latency is constant and at most 20. ``result_valid`` is high for exactly one
+cycle for each pixel.
+
+Row setup
+---------
+
+``row_setup`` computes the plane factors of the next row in the line
+blanking. It starts when the last pixel of a row (column ``FRAME_WIDTH`` -
+1) has been sampled, and finishes within 96 cycles, so a horizontal blanking
+of 96 cycles (48 slots, against 280 in the raster) is the shortest that the
+block accepts. The **next row** is the current row + 1 while in a frame,
+else row 0.
+
+A setup runs in one of two kinds:
+
+- **with prior**: when no convert or warp is running and the map has been
+  initialised. It loads ``row_prior_cache``.
+- **without prior**: while a convert or warp is running, or before the
+  first initialisation has finished. It does not touch the prior banks.
+
+Setups for row 0 also run once the initialisation after a reset or BIST
+has finished, and once a warp has finished, in each case only when the
+block is not in a frame. A frame start that arrives while in a frame (a
+short frame) finds factors prepared for another row: such a row is
+**unprepared**. An unprepared row and every row prepared without prior is
+matched around its prepared flat-road disparity with no prior penalty and
+is neither road nor fused. A prepared row keeps its factors until the next
+setup finishes.
+
+Ego-motion pitch
+~~~~~~~~~~~~~~~~
+
+The pitch used by row setup is the pitch of the ego-motion set latched at
+the last frame pass start (zero after reset). Row 0 of the frame after a
+pass therefore sees the new prior and the new pitch.
+
+Factors of row v
+~~~~~~~~~~~~~~~~
+
+Registers are named in capitals and described in ``doc/interface.rst``;
+``p_raw`` is the latched ``EGO_PITCH`` (``s1.15`` radians).
+
+1. Horizon row, ``s13.4`` rows:
+   ``vh_raw = HORIZON_ROW_raw - ((FOCAL_LENGTH_raw * p_raw) >> 11)``.
+2. Row offset: ``dv_raw = 16 * v - vh_raw``.
+3. Flat-road disparity ``d0``, ``u8.4`` pixels:
+   ``d0_raw = 0`` if ``dv_raw <= 0``, else
+   ``sat_u(12, (ROW_GAIN_raw * dv_raw) >> 16)``.
+4. The row is a **sky row** if ``d0_raw < 16`` (flat-road disparity below
+   one pixel). A sky row has no other factors and is not a map row.
+5. Inverse disparity, ``u0.20`` per pixel:
+   ``inv_raw = floor(2^24 / d0_raw)`` (at most 2^20). This is the row's one
+   iterative reciprocal.
+6. Disparity-to-height factor ``k`` (metres per pixel of disparity),
+   ``u4.16``: ``k_raw = sat_u(20, (CAMERA_HEIGHT_raw * inv_raw) >> 17)``.
+7. Height-to-disparity gain ``g`` (pixels per metre), ``u10.8``:
+   ``g_raw = sat_u(18, (d0_raw * INV_HEIGHT_raw) >> 10)``.
+8. Range position, ``s.8`` cells:
+   ``z_raw = ((RANGE_GAIN_raw * inv_raw) >> 16) - RANGE_OFFSET_raw``.
+   The range cell is ``r = z_raw >> 8``. The row is a **map row** if it is
+   not a sky row and ``0 <= r <= 63``.
+9. Lateral scale, ``u4.16`` cells per pixel:
+   ``s_raw = sat_u(20, (LATERAL_GAIN_raw * inv_raw) >> 16)``.
+10. Measurement precision ``w`` (per square metre of height), ``u22.10``:
+    ``w_raw = sat_u(32, (DISP_PRECISION_raw * g_raw * g_raw) >> 14)``.
+11. Penalty gain ``kk`` (cost per pixel squared per unit of precision),
+    ``u8.24``: ``kk_raw = sat_u(32, (PRIOR_GAIN_raw * k_raw * k_raw) >> 20)``.
+
+A setup with prior of a map row then loads the 16 prior cells of range
+cell r (mean and precision) into ``row_prior_cache``, 2 banks in 8 cycles.
+
+Pixel path
+----------
+
+Cell and window centre
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a pixel at column u of a prepared map row:
+
+- Lateral position: ``x = (u - CENTRE_COLUMN_raw) * s_raw`` (exact, signed)
+  and ``l = (x >> 16) + 8``. The pixel **lies in a cell** if
+  ``0 <= l <= 15``. Its cell index is ``cell = 16 * r + l``.
+- For a pixel in a cell of a row prepared with prior, with prior mean
+  ``m_raw`` (``s3.12`` m) and precision ``P_raw`` (``u20.4``) from the
+  cache:
+
+  - ``centre_raw = clamp(d0_raw + ((g_raw * m_raw) >> 16), 0, 4095)``, in
+    ``u8.4`` pixels;
+  - ``weight_raw = sat_u(16, (P_raw * kk_raw) >> 20)`` in ``u8.8`` cost per
+    pixel squared, or 0 when ``PRIOR_ENABLE`` is clear.
+
+- Any other pixel (sky row, not in a cell, beyond the line, unprepared row,
+  row prepared without prior) has ``centre_raw = d0_raw`` of its prepared
+  factors and ``weight_raw = 0``.
+
+Candidates and costs
+~~~~~~~~~~~~~~~~~~~~
+
+With ``WINDOW`` = 16, ``ci = centre_raw >> 4`` and
+``base = clamp(ci - WINDOW/2, 0, 256 - WINDOW)``. Candidate j (0 to
+``WINDOW`` - 1) has disparity ``d_j = base + j`` and compares the pixel's
+left code with the right code of column ``u - d_j`` of the same row.
+
+- ``hamming_j`` is the number of differing bits of the two codes (0 to 32).
+- ``penalty_j = min(255, (weight_raw * (16 * d_j - centre_raw)^2) >> 16)``.
+- ``cost_j = hamming_j + penalty_j`` (0 to 287), or the **invalid cost**
+  511 when ``u - d_j < 0`` or the pixel is beyond the line.
+
+Eight cost lanes score candidates 0 to 7 in one cycle and 8 to 15 in the
+next, from two reads of 8 adjacent columns of the line buffer.
+
+Winner, refinement and uniqueness
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``jmin`` is the candidate with the least cost; among equal costs the
+  lowest j wins. ``cmin = cost_jmin``.
+- The runner-up ``c2`` is the least cost over candidates with
+  ``|j - jmin| >= 2``. A match that falls between two integer disparities
+  therefore has its second-best neighbour excluded.
+- A minimum at either edge (``jmin`` = 0 or ``WINDOW`` - 1) is not
+  refined and is not unique. Otherwise, with ``a = cost_(jmin-1)``,
+  ``b = cost_(jmin+1)``, ``num = a - b``, ``den = a - 2 cmin + b``
+  (never negative):
+
+  - ``q = 0`` if ``den = 0``; else ``q = 2`` if ``4 |num| >= 3 den``,
+    ``q = 1`` if ``4 |num| >= den``, else ``q = 0``;
+  - the refined disparity in quarter pixels is
+    ``dq = 4 (base + jmin) + sign(num) * q``.
+
+  At the edges ``dq = 4 (base + jmin)``.
+- The match is **unique** if it is not at an edge and
+  ``c2 - cmin >= UNIQUENESS_MARGIN_raw``.
+- The match is **accepted** if it is unique and
+  ``cmin <= MAX_COST_raw``.
+
+Result word
+~~~~~~~~~~~
+
+See ``doc/interface.rst``. It carries ``dq``, ``min(cmin, 63)``, the unique
+and road flags and the cell index. A pixel is **road** if it lies in a cell
+of a prepared map row with prior, in a road-eligible row, inside the region
+of interest (``ROI_FIRST_ROW`` to ``ROI_LAST_ROW``, ``ROI_FIRST_COLUMN`` to
+``ROI_LAST_COLUMN``, inclusive).
+
+Fusion
+------
+
+The map is held in disparity-linear height, ``h_s = (d - d0) k``, in which
+the search centre ``d0 + g h_s`` is exact. The metric height
+``h = H h_s / (H + h_s)`` for camera height H is formed only on output.
+
+A road pixel whose match is accepted, in a frame that is being fused, gives
+a measurement:
+
+- ``hs_raw = ((dq * 4 - d0_raw) * k_raw) >> 8``, in ``s3.12`` m (the
+  product of ``u.4`` pixels and ``u4.16`` is ``.20``).
+- If ``|hs_raw| > HEIGHT_GATE_raw`` the measurement is dropped.
+- ``wh_raw = (w_raw * hs_raw) >> 15``, in ``s24.7``.
+- The cell's current word holds ``W`` (``u22.10``, precision sum) and
+  ``S`` (``s24.7``, weighted height sum). The measurement adds ``w_raw`` to
+  ``W`` and ``wh_raw`` to ``S``. If the new ``W`` would exceed 2^32 - 1, or
+  the new ``S`` would leave the signed 32-bit range, the cell is left as it
+  was.
+
+A cell takes a measurement at most every second cycle. Pixel n reads its
+cell on an even cycle 2n, registers the data at 2n+1, adds at 2n+2 and
+writes at 2n+3 (cycles counted in the fusion unit's own even/odd phase; a
+measurement waits one cycle to align). Pixel n+1 reads at 2n+2, before that
+write, so a one-entry forward from the sum register replaces the read data
+when both pixels hit the same cell. The loop from sum to sum closes in two
+cycles.
+
+A frame is **fused** if, when the first pixel of row ``ROI_FIRST_ROW``
+arrives, ``FUSE_ENABLE`` is set, the map has been initialised, the frame
+began after the last warp had finished, and the last clear has finished.
+If only the clear is missing, the frame is matched against the new prior,
+not fused, and ``MAP_OVERRUN`` is set.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - macros
+     - organisation
+   * - census line
+     - 8 x RM_IHPSG13_2P_256x32_c2_bm_bist, ``u_line_bank0..7``
+     - right code of column c in bank c mod 8 at address c div 8; 240 of
+       256 words used
+   * - prior map
+     - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist, ``u_prior_bank0..3``
+     - cell (r, l) in bank ``2 r[0] + l[0]`` at address ``{r[5:1], l[3:1]}``
+   * - current map
+     - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist, ``u_current_bank0..3``
+     - same mapping
+
+Every macro is reached through ``sram_2p_256x32`` or ``sram_1p_256x64``,
+which tie ``DLY`` to 1, tie ``BM`` and ``BIST_BM`` high (every write is a
+whole word), join ``CLK`` and ``BIST_CLK`` to one clock, and register the
+read data in the first flop after the pin. Read data is therefore usable
+two edges after the read address is sampled. The parity banks give the warp
+its four bilinear neighbours in one cycle.
+
+.. list-table:: Map words
+   :header-rows: 1
+
+   * - word
+     - bits 63..48
+     - bits 47..24
+     - bits 23..0
+   * - prior
+     - mean ``m`` (``s3.12`` m)
+     - precision ``P`` (``u20.4`` per m²)
+     - ``Pm`` = precision x mean (``s21.2``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 63..32
+     - bits 31..0
+   * - current, during the frame
+     - ``W`` (``u22.10``)
+     - ``S`` (``s24.7``)
+   * - current, after convert
+     - mean in bits 63..48 (``s3.12`` m), bits 47..32 zero
+     - variance ``V`` (``u8.24`` m²)
+
+Line buffer
+~~~~~~~~~~~
+
+The right code of column c is written through port A. Each pixel reads two
+groups of 8 adjacent columns through port B: columns ``u - base - 7`` to
+``u - base`` for candidates 0 to 7, then ``u - base - 15`` to
+``u - base - 8``. Every read column lies at or left of the pixel's own
+column, whose write precedes the reads, so a port B read never meets a
+port A write of the same address in one cycle. Columns below 0 are not
+read. ``window_rotator`` aligns the 8 words (256 bits) to the lanes by
+``(u - base) mod 8``.
+
+Frame pass
+----------
+
+When the last road-eligible row has drained (at most 64 cycles after the
+last pixel of the frame) or a short frame has ended, ``frame_pass`` latches
+the ego-motion and runs, in order, convert, warp, and stream with clear.
+Convert and warp never wait for the host. Each of the three steps takes 40
+cycles per cell, in cell order 0 to 1023 (``cell = 16 r + l``), so convert
+and warp take 81,920 cycles and the pass 122,880 cycles with the host at
+full rate. One radix-2 divider serves all three steps (3072 divisions).
+
+The pass latches the committed ego-motion set if one was committed during
+the frame, else zero motion, and sets ``NO_MOTION``. A frame that ends
+while a convert or warp is still running starts no pass
+(``PASS_SKIPPED``); its commit stays for the next pass.
+
+If the stream of the last pass is still running when a new pass starts, its
+packet is closed (``STREAM_CUT``): no further cell is read, the beats
+already read are sent, and one closing beat with ``map_tdata`` = 0,
+``map_tlast`` = 1 and ``map_tuser`` = 1 follows. Cells whose beat had not
+been taken at the cut keep their old posterior and are **stale**.
+
+Convert
+~~~~~~~
+
+For each cell, from its prior word and current word, with ``W = S = 0`` for
+a stale cell:
+
+- ``Pt_raw = sat_u(32, (P_raw << 6) + W_raw)`` (``u22.10``)
+- ``St_raw = sat_s(32, (Pm_raw << 5) + S_raw)`` (``s24.7``)
+- ``V_raw = min(2^32 - 1, floor(2^34 / Pt_raw))``, or 2^32 - 1 if
+  ``Pt_raw`` = 0 (``u8.24`` m²; the division)
+- ``mean_raw = sat_s(16, (St_raw * V_raw) >> 19)`` (``s3.12`` m)
+
+The posterior (mean, V) replaces the current word. After convert no cell is
+stale.
+
+Warp
+~~~~
+
+The per-frame terms are formed from the latched ego-motion, with yaw
+``psi``, forward travel ``F`` and lateral travel ``L``:
+
+- ``tf_raw = (F_raw * INV_CELL_LENGTH_raw) >> 12`` and
+  ``tl_raw = (L_raw * INV_CELL_WIDTH_raw) >> 12`` (``s.8`` cells);
+- ``yz_raw = (psi_raw * INV_CELL_ASPECT_raw) >> 12`` and
+  ``yl_raw = (psi_raw * CELL_ASPECT_raw) >> 12`` (``s.15``).
+
+For each new prior cell (r, l):
+
+- ``zc_raw = 256 r + RANGE_OFFSET_raw + 128`` and
+  ``xc_raw = 256 l - 1920`` (cell centres in ``.8`` cells; lateral 0 lies
+  between cells 7 and 8);
+- source position ``rs_raw = 256 r + tf_raw - ((yz_raw * xc_raw) >> 15)``
+  and ``ls_raw = 256 l + tl_raw + ((yl_raw * zc_raw) >> 15)``;
+- ``r0 = rs_raw >> 8``, ``fr = rs_raw & 255``, ``l0 = ls_raw >> 8``,
+  ``fl = ls_raw & 255``;
+- the four neighbours ``(r0 + i, l0 + j)``, i and j in {0, 1}, each take
+  the posterior (mean, V) of that cell, or the flat road (mean 0,
+  ``V_raw = INITIAL_VARIANCE_raw << 12``) if it lies outside r 0 to 63 or
+  l 0 to 15, so the map never wraps;
+- weights ``w11 = fr fl``, ``w10 = 256 fr - w11``, ``w01 = 256 fl - w11``,
+  ``w00 = 65536 - 256 fr - 256 fl + w11`` (``wij`` weighs neighbour
+  ``(r0 + i, l0 + j)``);
+- ``mi_raw = (sum wij * mean_ij) >> 16`` and
+  ``vi_raw = (sum wij * V_ij) >> 16``;
+- ``vn_raw = sat_u(32, vi_raw + (PROCESS_NOISE_raw << 4))``;
+- ``Pn_raw = min(2^24 - 1, floor(2^28 / vn_raw))``, or 2^24 - 1 if
+  ``vn_raw`` = 0 (``u20.4``; the division);
+- ``Pmn_raw = sat_s(24, (Pn_raw * mi_raw) >> 14)``;
+- the prior word (``mi_raw``, ``Pn_raw``, ``Pmn_raw``) is written.
+
+A positive forward travel moves the road towards the camera, so a new cell
+takes the old cell further out.
+
+Stream and clear
+~~~~~~~~~~~~~~~~
+
+For each cell in order, from its posterior (mean, V), with
+``H_raw = CAMERA_HEIGHT_raw`` (``u3.13``):
+
+- ``den = H_raw + 2 mean_raw`` (``.13`` m); if ``den < 1024`` (under
+  0.125 m) it is taken as 1024;
+- ``a_raw = sat_u(18, floor(H_raw * 2^14 / den))`` (``u4.14``; the
+  division);
+- ``h_raw = sat_s(16, (mean_raw * a_raw) >> 14)`` (``s3.12`` m);
+- ``vh_raw = sat_u(32, (((V_raw * a_raw) >> 14) * a_raw) >> 14)``
+  (``u8.24`` m²);
+- the beat (``doc/interface.rst``) is sent, and once it is taken the cell's
+  current word is zeroed.
+
+The host may stall the stream. The clear has finished when the beat of cell
+1023 has been taken.
+
+Initialisation
+~~~~~~~~~~~~~~
+
+After a core reset, once the first configuration transfer has arrived, and
+after leaving memory BIST, the block writes the flat road into every prior
+cell (mean 0, ``P_raw = 2^24 - 1`` if ``INITIAL_VARIANCE_raw`` is 0, else
+``min(2^24 - 1, floor(2^16 / INITIAL_VARIANCE_raw))``, ``Pm`` = 0) and
+zeroes every current cell, in 256 cycles. No cell is stale afterwards and
+no stream is running.
+
+Timing of the vertical blanking
+-------------------------------
+
+Vertical blanking is 36 lines, or 158,400 cycles. The first road row is set
+by the region of interest and may be row 0, so convert, warp and the clear
+must end within 35 lines (154,000 cycles), leaving one line for the row 0
+setup. The pass takes 122,880 cycles plus at most 64 to start, with 31,000
+cycles to spare.
+
+Memory BIST
+-----------
+
+Memory BIST is entered and left only through ``mbist_controller``. It takes
+``mbist_en`` through ``bit_sync``, holds the functional core idle as in a
+core reset with every ``MEN`` low, and drives each macro's ``BIST_EN`` from
+a ``core_clk`` flop, with one cycle of ``MEN`` = ``BIST_MEN`` = 0 before and
+after each change, as the SRAM datasheet requires.
+
+The test is March C- with 256 words:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). It runs
+twice on each port, first with a solid background (0 is all zeros) and then
+with a column checkerboard (0 is ``...0101`` in the even and odd bits), so
+that neighbouring bits of a word differ. Each port's write data comes from
+two background bits, one for the even and one for the odd bits. Port A of
+every macro is tested, then port B of the line banks; all macros run
+together. ``mbist_collar`` compares each read two cycles after its address.
+
+``mbist_done`` rises when every port has finished, and ``mbist_fail`` is
+set if any comparison failed. Both stay static until the next BIST entry or
+core reset. If ``mbist_en`` falls before the test ends, the test stops and
+``mbist_done`` stays low. On exit the core runs the initialisation and then
+behaves as after a core reset.
+
+Floorplan
+---------
+
+The data flows west to east: census in, line buffer and lanes in the west,
+winner in the centre, result out in the east, and the map memories in the
+east next to the map stream. The provisional die is 2480 x 1772 um; the
+outline is fixed at RTL freeze from the measured areas.
+
+- Line buffer column at the west edge, x 20 to 723, y 20 to 1416: four
+  face-to-face pairs, the lower macro MX with its pins up and the upper
+  macro R0 with its pins down, around a 60 um channel that holds the read
+  registers, write data and BIST collars.
+- Map column at the east edge, x 1675 to 2460 (the macro is 784.48 um
+  wide), y 20 to 1352: four pairs around 80 um channels in the same way,
+  current banks in the two lower pairs nearest the map stream pins.
+- No macro is rotated by 90 degrees. Every macro sits on the placement
+  grid, with 20 um between back-to-back macros.
+- The keep-out is 160 x 160 um, centred 30% of the die width in from the
+  west edge and 250 um below the north edge (x 664 to 824, y 1442 to 1602).
+  It has a placement blockage and routing blockages on Metal1 to TopMetal1,
+  so only TopMetal2 crosses it. It lies just above the line buffer column,
+  beside the census input registers.
+- The lanes, rotator and winner lie east of the line buffer column at
+  mid-height, the row setup and fusion in the centre, the frame pass west
+  of the map column, the ring slave and clock roots at the south centre.
+- Scan groups are four vertical strips, west to east, whose bounds are
+  chosen so that each holds a quarter of the flops. Each group's clock mux
+  sits at the strip's centre. Chains are stitched by location inside their
+  strip.
+
+Power
+-----
+
+Metal1 rails, Metal5 horizontal straps (which also cross each SRAM's Metal4
+supply pins), TopMetal1 vertical straps and TopMetal2 horizontal straps. The
+block's supply pins are six taps per rail on TopMetal2, at 1/6, 1/2 and 5/6
+of the north and south edges, and nothing else. Static IR must stay within
+2% per rail at 1.25 times the heavier of two loads, the functional workload
+or shift with every flop toggling. Static drop is linear in current, so the
+sign-off limit on the functional workload is 2% / 1.25 = 1.6%. Shift power
+and both drops at 1.25 times their load are computed by our own script.
+
+Budgets
+-------
+
+- SRAM read: clock to data is about 5.3 ns at the slow corner, so with
+  0.22 ns uncertainty, 5% derate and a scan flop's setup about 1.2 ns
+  remains for the wire to the first flop and the clock skew between macro
+  and flop. The wrappers register the read data at once, and the floorplan
+  puts those registers in the channels between facing macros.
+- SRAM write hold: the data pins need about 1.0 ns of hold at the slow
+  corner and 0.4 ns at the fast one, and the address pins 0.85 and
+  0.34 ns. Delay cells scale less than that from fast to slow, so hold is
+  repaired with both corners loaded. Write data is delayed once before it
+  fans out to the banks (the line buffer's 32 bits go to all 8 banks), and
+  each port's BIST data comes from two background bits, to keep hold
+  buffers within their budget.
+- Area: about 32,000 cells of about 22 um² on average with scan flops
+  (0.70 mm²) plus 1.52 mm² of macros. At 52% utilisation, counted as
+  standard cell and macro area over the core area less the keep-out, on
+  the routed design, the core is about 4.3 mm².
+- Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
+  groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
+  area, counting the SRAM hold repair.
+- Signals use Metal1 to Metal5 only.

@@ -1,0 +1,17 @@
+// Latch-based clock gate with a scan test enable.
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    (* keep, dont_touch = "true" *)
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,86 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000                           # twice the planned 32,000
+
+[limits]
+ir_drop_pct = 1.6                       # 2% at 1.25 times the functional load
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 7.352
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "mbist"]
+period_ns = 7.352
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = ["scan_clk*", "capture_clk"]
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = ["census_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["map_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[goal]]
+figure = "bench_cycles_per_pixel"
+max = 2.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20
+
+[[goal]]
+figure = "bench_frame_pass_cycles"
+max = 154000
