@@ -1,0 +1,53 @@
+{
+  "top": "road_refiner",
+  "files": [
+    "rtl/road_refiner_pkg.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/bit_sync.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/road_refiner.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.352, "target_ns": 7.352},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "scan_clk0", "period_ns": null, "target_ns": 40.0},
+    {"port": "scan_clk1", "period_ns": null, "target_ns": 40.0},
+    {"port": "scan_clk2", "period_ns": null, "target_ns": 40.0},
+    {"port": "scan_clk3", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "road_refiner_tb",
+    "files": ["tb/road_refiner_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=protocol",
+      "+test=frame_length",
+      "+test=backpressure",
+      "+test=ego_motion",
+      "+test=map_edges",
+      "+test=mbist",
+      "+test=penalty",
+      "+test=roi_row0",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/road_refiner_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
