@@ -1,0 +1,299 @@
+// Metric height and variance of every posterior cell out on the map stream, with the clear behind it.
+module map_stream
+    import road_refiner_pkg::*;
+(
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  config_t            cfg,
+    input  logic               start,
+    input  logic               pass_start,
+    output logic               running,
+    output logic               cut,
+
+    // STALE CELLS AFTER A CUT
+    output logic               stale_valid,
+    output logic [9:0]         stale_from,
+
+    // MAP STORE
+    output logic               stream_read,
+    output logic [9:0]         stream_read_cell,
+    output logic               stream_clear,
+    output logic [9:0]         stream_clear_cell,
+    input  logic [63:0]        current_read_word,
+
+    // SHARED DIVIDER
+    output logic               divide_start,
+    output logic [29:0]        divide_numerator,
+    output logic [17:0]        divide_denominator,
+    input  logic [31:0]        quotient,
+
+    // SHARED MULTIPLIER
+    output logic signed [32:0] multiply_a,
+    output logic signed [18:0] multiply_b,
+    output logic               accumulate_load,
+    output logic               accumulate_add,
+    input  logic signed [51:0] product,
+    input  logic signed [51:0] accumulator,
+
+    // MAP STREAM
+    output logic               map_tvalid,
+    input  logic               map_tready,
+    output logic [63:0]        map_tdata,
+    output logic               map_tlast,
+    output logic               map_tuser
+);
+
+    // CLOCK GATE
+    logic gated_clk;
+    logic skid_valid;
+    logic close_pending;
+    logic clear_valid;
+
+    clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (start | running | map_tvalid | skid_valid | close_pending | clear_valid),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+    );
+
+    // BEAT TAKEN
+    logic        take;
+    logic        clear_blocked;
+    logic        eligible_take;
+    logic        last_take;
+    logic [10:0] taken_count;
+
+    assign take          = map_tvalid & map_tready;
+    assign eligible_take = take & ~map_tuser & ~clear_blocked;
+    assign last_take     = eligible_take & map_tlast;
+
+    // A pass start cuts the packet unless its last beat is already taken.
+    assign cut = pass_start && running && !last_take && !taken_count[10];
+
+    // CELL TASKS
+    localparam int LAST_TASK_CYCLE = PASS_CYCLES_PER_CELL - 1;
+
+    logic       task_active;
+    logic [5:0] task_cycle;
+    logic [9:0] cell_index;
+    logic       room;
+    logic       close_push;
+    logic       task_push;
+
+    assign room       = ~skid_valid;
+    assign close_push = close_pending & room;
+    assign task_push  = task_active && task_cycle == 6'(LAST_TASK_CYCLE) && room && !close_pending;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running     <= 1'b0;
+            task_active <= 1'b0;
+            task_cycle  <= '0;
+            cell_index  <= '0;
+            taken_count <= '0;
+            stale_valid <= 1'b0;
+            stale_from  <= '0;
+        end else if (cut) begin
+            running     <= 1'b0;
+            task_active <= 1'b0;
+            stale_valid <= 1'b1;
+            stale_from  <= taken_count[9:0] + 10'(eligible_take);
+        end else if (start) begin
+            running     <= 1'b1;
+            task_active <= 1'b1;
+            task_cycle  <= '0;
+            cell_index  <= '0;
+            taken_count <= '0;
+            stale_valid <= 1'b0;
+        end else begin
+            if (task_active) begin
+                if (task_cycle == 6'd0) begin
+                    if (!clear_valid) begin
+                        task_cycle <= 6'd1;
+                    end
+                end else if (task_cycle == 6'(LAST_TASK_CYCLE)) begin
+                    if (task_push) begin
+                        task_cycle <= '0;
+                        cell_index <= cell_index + 1'b1;
+                        if (cell_index == 10'(MAP_CELLS - 1)) begin
+                            task_active <= 1'b0;
+                        end
+                    end
+                end else begin
+                    task_cycle <= task_cycle + 1'b1;
+                end
+            end
+            if (eligible_take) begin
+                taken_count <= taken_count + 1'b1;
+            end
+            if (clear_valid && taken_count[10]) begin
+                running <= 1'b0;
+            end
+        end
+    end
+
+    // READ
+    // A clear write owns its cycle, so the read of the next cell waits for it.
+    assign stream_read      = task_active && task_cycle == 6'd0 && !clear_valid;
+    assign stream_read_cell = cell_index;
+
+    // POSTERIOR
+    logic signed [15:0] mean_register;
+    logic [31:0]        variance_register;
+    logic signed [18:0] height_denominator;     // H + 2 mean, .13 m
+
+    assign height_denominator = $signed({3'b000, cfg.camera_height}) + $signed({{2{current_read_word[63]}}, current_read_word[63:48], 1'b0});
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mean_register     <= '0;
+            variance_register <= '0;
+        end else if (task_cycle == 6'd2) begin
+            mean_register     <= current_read_word[63:48];
+            variance_register <= current_read_word[31:0];
+        end
+    end
+
+    // SCALE
+    // a = H 2^14 / den runs from task cycle 2 and is ready at cycle 35.
+    logic [17:0] scale;                         // a, u4.14
+
+    assign divide_start       = task_active && task_cycle == 6'd2;
+    assign divide_numerator   = {cfg.camera_height, 14'h0000};
+    assign divide_denominator = (height_denominator < 19'sd1024) ? 18'd1024 : height_denominator[17:0];
+    assign scale              = (quotient[31:18] != '0) ? 18'h3FFFF : quotient[17:0];
+
+    // METRIC VARIANCE AND HEIGHT
+    // (V a >> 14) a is split at bit 14 of V a >> 14: the low part times a goes
+    // first, then the high part times a plus the low product shifted down by 14.
+    logic [21:0] variance_high;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            variance_high <= '0;
+        end else if (task_cycle == 6'd36) begin
+            variance_high <= product[49:28];
+        end
+    end
+
+    always_comb begin
+        case (task_cycle)
+            6'd35:   multiply_a = 33'(variance_register);
+            6'd36:   multiply_a = 33'(product[27:14]);
+            6'd37:   multiply_a = 33'(variance_high);
+            default: multiply_a = 33'(mean_register);
+        endcase
+    end
+
+    assign multiply_b      = 19'(scale);
+    assign accumulate_load = task_active && task_cycle == 6'd37;
+    assign accumulate_add  = task_active && task_cycle == 6'd38;
+
+    logic signed [19:0] height_wide;
+    logic signed [15:0] height;                 // s3.12 m
+    logic [31:0]        height_variance;        // u8.24 m2
+
+    assign height_wide     = product[33:14];
+    assign height_variance = (accumulator[51:32] != '0) ? 32'hFFFF_FFFF : accumulator[31:0];
+
+    always_comb begin
+        if (height_wide > 20'sd32767) begin
+            height = 16'sh7FFF;
+        end else if (height_wide < -20'sd32768) begin
+            height = -16'sh8000;
+        end else begin
+            height = height_wide[15:0];
+        end
+    end
+
+    // OUTPUT AND SKID REGISTERS
+    logic        push;
+    logic [63:0] push_data;
+    logic        push_last;
+    logic [63:0] skid_data;
+    logic        skid_last;
+    logic        skid_user;
+
+    assign push      = close_push | task_push;
+    assign push_data = close_push ? 64'd0 : {6'b000000, cell_index, height_variance, height};
+    assign push_last = close_push | (cell_index == 10'(MAP_CELLS - 1));
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_tvalid <= 1'b0;
+            map_tdata  <= '0;
+            map_tlast  <= 1'b0;
+            map_tuser  <= 1'b0;
+            skid_valid <= 1'b0;
+            skid_data  <= '0;
+            skid_last  <= 1'b0;
+            skid_user  <= 1'b0;
+        end else if (take) begin
+            if (skid_valid) begin
+                map_tdata  <= skid_data;
+                map_tlast  <= skid_last;
+                map_tuser  <= skid_user;
+                skid_valid <= 1'b0;
+            end else if (push) begin
+                map_tdata <= push_data;
+                map_tlast <= push_last;
+                map_tuser <= close_push;
+            end else begin
+                map_tvalid <= 1'b0;
+            end
+        end else if (push) begin
+            if (!map_tvalid) begin
+                map_tvalid <= 1'b1;
+                map_tdata  <= push_data;
+                map_tlast  <= push_last;
+                map_tuser  <= close_push;
+            end else begin
+                skid_valid <= 1'b1;
+                skid_data  <= push_data;
+                skid_last  <= push_last;
+                skid_user  <= close_push;
+            end
+        end
+    end
+
+    // CLOSING BEAT
+    // Beats still queued at a cut belong to the cut packet, so their cells are
+    // not cleared. A cut while a closing beat waits adds no second one.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            close_pending <= 1'b0;
+            clear_blocked <= 1'b0;
+        end else begin
+            if (cut) begin
+                close_pending <= 1'b1;
+            end else if (close_push) begin
+                close_pending <= 1'b0;
+            end
+            if (cut) begin
+                clear_blocked <= 1'b1;
+            end else if (take && map_tuser) begin
+                clear_blocked <= 1'b0;
+            end
+        end
+    end
+
+    // CLEAR
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_valid       <= 1'b0;
+            stream_clear_cell <= '0;
+        end else begin
+            clear_valid <= eligible_take;
+            if (eligible_take) begin
+                stream_clear_cell <= map_tdata[57:48];
+            end
+        end
+    end
+
+    assign stream_clear = clear_valid;
+
+    // RULES
+    assert property (@(posedge clk) disable iff (!rst_n) map_tvalid && !map_tready |=> map_tvalid && $stable(map_tdata) && $stable(map_tlast) && $stable(map_tuser));
+
+endmodule

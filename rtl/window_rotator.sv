@@ -1,0 +1,91 @@
+// Hamming distance of the left code to each bank's right code, aligned to the cost lanes.
+module window_rotator #(
+    parameter int WINDOW = 16
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // PIXEL, LEFT CODE HELD THROUGH THE WINDOW CYCLE
+    input  logic        window_valid,
+    input  logic [31:0] pixel_left,
+
+    // LINE BANK READ DATA, REGISTERED IN THE WRAPPERS
+    input  logic [31:0] line_b_dout [8],
+    input  logic [7:0]  read_valid,
+    input  logic [2:0]  read_rotation,
+
+    // LANES
+    output logic [5:0]  lane_distance [WINDOW/2],
+    output logic        lane_valid    [WINDOW/2]
+);
+
+    localparam int LANES = WINDOW / 2;
+
+    // LEFT CODE
+    // Two holding registers bring the left code to the far and near read data.
+    logic        stage3;
+    logic        stage4;
+    logic [31:0] left_early;
+    logic [31:0] left;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage3 <= 1'b0;
+            stage4 <= 1'b0;
+        end else begin
+            stage3 <= window_valid;
+            stage4 <= stage3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (window_valid) begin
+            left_early <= pixel_left;
+        end
+        if (stage4) begin
+            left <= left_early;
+        end
+    end
+
+    // BANK DISTANCES
+    // The distance is counted before the alignment so that 48 bits, not 256, travel
+    // from the line banks to the lanes; the count is the only logic after the bank register.
+    logic [5:0] distance [8];
+    logic [7:0] distance_valid;
+    logic [2:0] rotation;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 8; bank++) begin
+            distance[bank] <= count_ones(left ^ line_b_dout[bank]);
+        end
+        rotation <= read_rotation;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            distance_valid <= 8'd0;
+        end else begin
+            distance_valid <= read_valid;
+        end
+    end
+
+    function automatic logic [5:0] count_ones(input logic [31:0] bits);
+        logic [5:0] count;
+        count = 6'd0;
+        for (int index = 0; index < 32; index++) begin
+            count = count + 6'(bits[index]);
+        end
+        return count;
+    endfunction
+
+    // ALIGNMENT
+    // Lane k scores the column u - base - k of each group, held in bank (rotation - k) mod 8.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic [2:0] bank;
+
+        assign bank                = rotation - 3'(lane);
+        assign lane_distance[lane] = distance[bank];
+        assign lane_valid[lane]    = distance_valid[bank];
+    end
+
+endmodule
