@@ -1,0 +1,183 @@
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import road_refiner_model as model
+from road_refiner_model import CONFIG_DEFAULT, Command
+
+
+# ROW FACTORS
+
+def test_row_700_at_default_geometry():
+    # Row 700 lies 140 rows below the horizon at 560, so d0 = 0.25 * 140 = 35 px
+    # and the range is 420 / 35 - 4 = 8 cells, just under the edge of cell 8.
+    factors = model.row_factors(CONFIG_DEFAULT, 700, 0)
+    assert factors.d0 == 560
+    assert factors.inv == 29959
+    assert factors.k == 2246                 # 1.2 m / 35 px
+    assert factors.g == 7466                 # 35 px / 1.2 m
+    assert factors.r == 7 and factors.map_row
+    assert factors.s == 1123                 # 0.6 / 35 cells per pixel
+    assert factors.w == 3483822              # 4 * 29.16^2 per square metre
+    assert factors.kk == 19705               # 1.0 * 0.0343^2
+
+
+def test_sky_and_far_rows():
+    assert model.row_factors(CONFIG_DEFAULT, 560, 0).sky
+    assert model.row_factors(CONFIG_DEFAULT, 563, 0).d0 == 12
+    far = model.row_factors(CONFIG_DEFAULT, 564, 0)
+    assert not far.sky and far.inv == 1 << 20 and not far.map_row
+
+
+def test_pitch_moves_the_horizon():
+    # 0.01 rad at a focal length of 1400 px is 14 rows.
+    pitch = round(0.01 * 32768)
+    assert model.horizon(CONFIG_DEFAULT, pitch) == 8960 - ((1400 * pitch) >> 11)
+    assert model.row_factors(CONFIG_DEFAULT, 700, pitch).d0 > 560
+
+
+@pytest.mark.xfail(strict=True, reason="camera height given in u4.12 instead of u3.13")
+def test_wrong_camera_height_format_is_caught():
+    wrong = model.Config(camera_height=round(1.2 * 4096))
+    assert model.row_factors(wrong, 700, 0).k == 2246
+
+
+# PIXEL PATH
+
+def window_codes(column, base, hamming):
+    codes = [0xFFFFFFFF] * (column + 1)
+    for j, distance in enumerate(hamming):
+        codes[column - (base + j)] = (1 << distance) - 1
+    return codes
+
+
+def test_lateral_cell_and_prior_centre():
+    factors = model.row_factors(CONFIG_DEFAULT, 700, 0)
+    assert model.lateral_cell(CONFIG_DEFAULT, factors, 960) == 8
+    assert model.lateral_cell(CONFIG_DEFAULT, factors, 900) == 6
+    # A prior mean of 0.1 m moves the centre by 2.9 px, and 100 per square metre
+    # of precision weighs 0.117 cost per pixel squared.
+    prepared = model.PreparedRow(factors, True, tuple((410, 1600) for _ in range(16)))
+    codes = [0] * 961
+    result = model.evaluate_pixel(CONFIG_DEFAULT, prepared, "prepared", 700, True, 960, 0, codes)
+    assert result.road and result.cell == 16 * 7 + 8
+    assert 560 + ((7466 * 410) >> 16) == 606
+    assert (1600 * 19705) >> 20 == 30
+
+
+def test_quarter_pixel_refinement():
+    costs = [20] * 16
+    costs[6:9] = [12, 4, 8]
+    codes = window_codes(40, 2, costs)
+    match = model.match_pixel(CONFIG_DEFAULT, 0, codes, 40, False, 160, 0)
+    # num = 4 and den = 12 give q = 1 towards the cheaper side.
+    assert match == model.Match(disparity=4 * 9 + 1, cost=4, unique=True, accepted=True)
+    word = model.result_word(match, False, 0)
+    assert word == 37 | 4 << 10 | 1 << 16 | 1 << 17
+
+
+def test_half_pixel_match_stays_unique():
+    costs = [16] * 16
+    costs[7:9] = [6, 6]
+    codes = window_codes(40, 2, costs)
+    match = model.match_pixel(CONFIG_DEFAULT, 0, codes, 40, False, 160, 0)
+    assert match.disparity == 4 * 9 + 2
+    assert match.unique
+
+
+def test_edge_minimum_and_invalid_columns():
+    # With base 2, column 1 has no candidate inside the line and column 3 only
+    # the first two.
+    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 2, 1, False, 160, 0)
+    assert match.cost == 511 and not match.unique
+    assert model.result_word(match, False, 0) >> 10 & 63 == 63
+    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 4, 3, False, 160, 0)
+    assert match == model.Match(disparity=8, cost=0, unique=False, accepted=False)
+
+
+def test_measurement_in_disparity_linear_height():
+    factors = model.row_factors(CONFIG_DEFAULT, 700, 0)
+    w, wh = model.measurement(CONFIG_DEFAULT, factors, 4 * 37)
+    height = ((37 * 16 - 560) * 2246) >> 8
+    assert height == 280                     # 2 px * 0.0343 m
+    assert (w, wh) == (3483822, (3483822 * height) >> 15)
+    assert model.measurement(CONFIG_DEFAULT, factors, 4 * 60) is None
+
+
+def test_cell_overflow_leaves_the_cell():
+    assert model.add_measurement((0xFFFFFFF0, 5), 100, 7) == (0xFFFFFFF0, 5)
+    assert model.add_measurement((10, (1 << 31) - 5), 1, 10) == (10, (1 << 31) - 5)
+
+
+# FRAME PASS
+
+def test_flat_road_through_convert_and_warp():
+    precision = model.initial_precision(CONFIG_DEFAULT)
+    assert precision == (1 << 16) // 41
+    posterior = model.convert_cell((0, precision, 0), (12345, 678), stale=True)
+    assert posterior == (0, (1 << 34) // (precision << 6))
+    cells = [posterior] * model.MAP_CELLS
+    mean, new_precision, product = model.warp_cell(CONFIG_DEFAULT, model.warp_terms(CONFIG_DEFAULT, model.ZERO_MOTION),
+                                                   cells, 10, 4)
+    assert (mean, product) == (0, 0)
+    assert new_precision == (1 << 28) // (posterior[1] + (105 << 4))
+
+
+def test_warp_takes_the_flat_road_beyond_the_far_edge():
+    # 1.5 m forward is 1.5 cells, so cell 62 samples halfway between cell 63 and
+    # the flat road outside the map.
+    cells = [(205, 167982)] * model.MAP_CELLS
+    terms = model.warp_terms(CONFIG_DEFAULT, model.Motion(forward=384))
+    assert terms[0] == 384
+    mean, _, _ = model.warp_cell(CONFIG_DEFAULT, terms, cells, 62, 5)
+    assert mean == (32768 * 205) >> 16
+
+
+def test_streamed_height_is_metric():
+    # 0.109 m of disparity-linear height is a 0.10 m bump under a 1.2 m camera.
+    height, variance = model.metric_cell(CONFIG_DEFAULT, 447, 0)
+    gain = (9830 << 14) // (9830 + 2 * 447)
+    assert height == (447 * gain) >> 14 == 409
+    beat = model.stream_beat(CONFIG_DEFAULT, 1023, 447, 0)
+    assert beat == (1 << 64) | (1023 << 48) | 409
+
+
+# SCHEDULER
+
+def small_frame(rows, gap=2, blanking=600):
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=800)]
+    for name, value in (("FRAME_WIDTH", 16), ("FRAME_HEIGHT", rows), ("CENTRE_COLUMN", 8)):
+        commands.append(Command(model.RING_WRITE, address=model.REGISTER_BY_NAME[name].address, value=value))
+    commands.append(Command(model.WAIT, value=400))
+    for row in range(rows):
+        for column in range(16):
+            commands.append(Command(model.PIXEL, left=column, right=column,
+                                    frame_start=row == 0 and column == 0, line_start=column == 0))
+            commands.append(Command(model.WAIT, value=gap - 1 if column < 15 else blanking - 1))
+    return commands
+
+
+def test_one_frame_gives_results_and_one_packet():
+    commands = small_frame(2) + [Command(model.WAIT_BEATS, value=None), Command(model.END)]
+    outcome = model.RefinerModel().run(commands)
+    assert len(outcome.results) == 32
+    assert len(outcome.beats) == model.MAP_CELLS
+    assert outcome.beats[-1] >> 64 == 1 and outcome.beats[0] >> 64 == 0
+    assert outcome.commands[-2].value == model.MAP_CELLS
+
+
+def test_pixel_one_cycle_after_another_is_dropped():
+    commands = small_frame(1)
+    commands.insert(-2, Command(model.PIXEL, left=1, right=1))
+    outcome = model.RefinerModel().run(commands + [Command(model.WAIT_BEATS, value=None), Command(model.END)])
+    assert len(outcome.results) == 16
+
+
+def test_line_start_inside_the_setup_bound_is_refused():
+    commands = small_frame(2, blanking=40)
+    with pytest.raises(model.Ambiguous):
+        model.RefinerModel().run(commands)
