@@ -8,24 +8,83 @@
     "rtl/bit_sync.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
+    "rtl/serial_divider.sv",
+    "rtl/census_input.sv",
+    "rtl/row_setup.sv",
+    "rtl/row_prior_cache.sv",
+    "rtl/window_centre.sv",
+    "rtl/census_line_buffer.sv",
+    "rtl/window_rotator.sv",
+    "rtl/cost_lane.sv",
+    "rtl/winner_select.sv",
+    "rtl/result_output.sv",
+    "rtl/map_fusion.sv",
+    "rtl/map_store.sv",
+    "rtl/map_convert.sv",
+    "rtl/map_warp.sv",
+    "rtl/map_stream.sv",
+    "rtl/frame_pass.sv",
+    "rtl/ring_slave.sv",
+    "rtl/ring_registers.sv",
+    "rtl/ring_crossing.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/mbist_collar.sv",
     "rtl/road_refiner.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.352, "target_ns": 7.352},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "scan_clk0", "period_ns": null, "target_ns": 40.0},
-    {"port": "scan_clk1", "period_ns": null, "target_ns": 40.0},
-    {"port": "scan_clk2", "period_ns": null, "target_ns": 40.0},
-    {"port": "scan_clk3", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.352,
+      "target_ns": 7.352
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 40.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "road_refiner_tb",
-    "files": ["tb/road_refiner_tb.sv"],
+    "files": [
+      "tb/road_refiner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -45,9 +104,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/road_refiner_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
