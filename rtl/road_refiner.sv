@@ -94,7 +94,6 @@ module road_refiner #(
     // RESETS
     logic core_reset_n;
     logic ring_reset_n;
-    logic functional_reset_request_n;
     logic functional_rst_n;
     logic mbist_en_sync;
     logic bist_hold;
@@ -120,16 +119,22 @@ module road_refiner #(
         .sync_out (mbist_en_sync)
     );
 
-    // The BIST hold takes the functional core into reset; in test mode the reset
-    // pin alone must act, so the hold flop cannot disturb the chains while they shift.
-    assign functional_reset_request_n = core_reset_n & (test_mode | ~bist_hold);
+    // The BIST hold takes the functional core into reset and releases it on an edge of its own;
+    // a core reset acts directly, so pixels are taken from the third edge after its release.
+    // In test mode the hold flop cannot disturb the chains while they shift.
+    logic hold_request_n;
+    logic hold_release_n;
+
+    assign hold_request_n = test_mode | ~bist_hold;
 
     reset_sync u_functional_reset_sync (
         .clk        (core_group_clk[2]),
-        .rst_n      (functional_reset_request_n),
+        .rst_n      (hold_request_n),
         .test_mode  (test_mode),
-        .sync_rst_n (functional_rst_n)
+        .sync_rst_n (hold_release_n)
     );
+
+    assign functional_rst_n = core_reset_n & hold_release_n;
 
     // REGISTER RING
     logic                   register_write;
