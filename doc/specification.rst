@@ -167,7 +167,11 @@ Protocol errors set a status bit and are otherwise handled as follows:
 - A line start after the frame has ended and before the next frame start
   begins a row that is not road-eligible (``LONG_FRAME``).
 
-Every pixel that is not dropped gets exactly one result.
+Every pixel that is not dropped gets exactly one result. The gap of a
+pixel that comes too soon is counted from the last pixel taken. After a
+short line the next row has no setup of its own and is matched as an
+unprepared row. Before the first row setup after a reset the factors are
+unspecified, so only the flags of such pixels are specified.
 
 Result latency
 ~~~~~~~~~~~~~~
@@ -428,16 +432,20 @@ cycles per cell, in cell order 0 to 1023 (``cell = 16 r + l``), so convert
 and warp take 81,920 cycles and the pass 122,880 cycles with the host at
 full rate. One radix-2 divider serves all three steps (3072 divisions).
 
-The pass latches the committed ego-motion set if one was committed during
-the frame, else zero motion, and sets ``NO_MOTION``. A frame that ends
+The pass latches the committed ego-motion set if one reached the core since
+the last pass start, else zero motion (pitch included), and sets
+``NO_MOTION``. A frame that ends
 while a convert or warp is still running starts no pass
 (``PASS_SKIPPED``); its commit stays for the next pass.
 
-If the stream of the last pass is still running when a new pass starts, its
-packet is closed (``STREAM_CUT``): no further cell is read, the beats
-already read are sent, and one closing beat with ``map_tdata`` = 0,
-``map_tlast`` = 1 and ``map_tuser`` = 1 follows. Cells whose beat had not
-been taken at the cut keep their old posterior and are **stale**.
+The stream holds at most two beats that have been read but not taken (its
+output register and skid buffer), and reads no further cell while both are
+full. If the stream of the last pass is still running when a new pass
+starts, its packet is closed (``STREAM_CUT``): no further cell is read, the
+beats already held are sent without clearing their cells, and one closing
+beat with ``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1
+follows. Cells whose beat had not been taken at the cut keep their old
+posterior and are **stale**.
 
 Convert
 ~~~~~~~

@@ -30,7 +30,7 @@ STATUS_SLACK = 160
 RING_RESET_ECHO = 400
 STALL_READ_AHEAD = 120
 RANDOM_READY_SPREAD = 3
-MBIST_SYNC = (2, 4)
+MBIST_SYNC = (2, 6)
 MBIST_CYCLES = (10240, 40000)
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
@@ -38,9 +38,8 @@ RING_WORD = (4, 12)
 WAIT_BEATS_SLACK = 4
 
 # STREAM CUT
-# The specification sends "the beats already read" after a cut. We read this
-# as the one beat that is held on map_tvalid.
-CUT_PENDING_BEATS = 1
+# After a cut the beats held in the output register and the skid buffer are sent.
+CUT_PENDING_BEATS = 2
 
 # COMMAND OPCODES
 
@@ -539,7 +538,8 @@ class When:
 class Clock:
     # Every stimulus command of inexact length (ring traffic, BIST, waits on
     # the stream) opens a new anchor. Two times share the slack of the
-    # anchors before the older one, so their difference stays exact.
+    # anchors before the older one, so their difference carries only the
+    # slack opened between them.
 
     def __init__(self):
         self.slack = [0]
