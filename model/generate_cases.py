@@ -23,16 +23,12 @@ SHORTEST_FRAME_BLANKING = 123200
 DEFAULTS = {register.name: register.reset for register in REGISTERS}
 
 
-def raw(value):
-    return round(value)
-
-
 def angle(radians):
-    return raw(radians * 32768) & 0xFFFF
+    return round(radians * 32768) & 0xFFFF
 
 
 def metres(value):
-    return raw(value * 256) & 0xFFFF
+    return round(value * 256) & 0xFFFF
 
 
 # STIMULUS
@@ -42,30 +38,28 @@ class Stimulus:
     def __init__(self):
         self.commands = []
         self.requirements = []
-        self.cycles = 0
 
-    def add(self, op, cycles=1, **fields):
+    def add(self, op, **fields):
         self.commands.append(Command(op, **fields))
-        self.cycles += cycles
 
     def wait(self, cycles):
         if cycles > 0:
-            self.add(model.WAIT, cycles, value=cycles)
+            self.add(model.WAIT, value=cycles)
 
     def pixel(self, left, right, frame_start=False, line_start=False):
         self.add(model.PIXEL, left=left, right=right, frame_start=frame_start,
                  line_start=line_start or frame_start)
 
     def write(self, name, value):
-        self.add(model.RING_WRITE, 30, address=REGISTER_BY_NAME[name].address, value=value & 0xFFFF)
+        self.add(model.RING_WRITE, address=REGISTER_BY_NAME[name].address, value=value & 0xFFFF)
 
     def read(self, name, require=None, mask=None):
         if require is not None:
             self.requirements.append((len(self.commands), name, require))
-        self.add(model.RING_READ, 30, address=REGISTER_BY_NAME[name].address, value=None, mask=mask)
+        self.add(model.RING_READ, address=REGISTER_BY_NAME[name].address, value=None, mask=mask)
 
     def raw(self, word, valid=True):
-        self.add(model.RING_RAW, 6, value=word & 0xFFFF, valid=valid)
+        self.add(model.RING_RAW, value=word & 0xFFFF, valid=valid)
 
     def expect(self):
         self.add(model.RING_EXPECT, value=None)
@@ -74,25 +68,25 @@ class Stimulus:
         self.add(model.TREADY, value=mode, seed=seed)
 
     def core_reset(self, cycles):
-        self.add(model.CORE_RESET, cycles, value=cycles)
+        self.add(model.CORE_RESET, value=cycles)
 
     def ring_reset(self, cycles):
-        self.add(model.RING_RESET, 6 * cycles, value=cycles)
+        self.add(model.RING_RESET, value=cycles)
 
     def mbist(self, level):
         self.add(model.MBIST, value=level)
 
     def wait_mbist(self):
-        self.add(model.WAIT_MBIST, 12000, value=0)
+        self.add(model.WAIT_MBIST, value=0)
 
     def wait_beats(self, total):
-        self.add(model.WAIT_BEATS, 0, value=total)
+        self.add(model.WAIT_BEATS, value=total)
 
     def figure(self, start):
         self.add(model.FIGURE_START if start else model.FIGURE_STOP)
 
     def end(self):
-        self.add(model.WAIT_BEATS, 0, value=None)
+        self.add(model.WAIT_BEATS, value=None)
         self.add(model.END)
 
 
@@ -176,13 +170,13 @@ class Scene:
         camera = registers["CAMERA_HEIGHT"] / 8192
         return flat * camera / (camera - height)
 
-    def row_codes(self, row, count, pitch, road, half=False, uncorrelated=None, noise=1):
+    def row_codes(self, row, count, pitch, road, half=False, noise=1):
         generator = self.random
         width = self.registers["FRAME_WIDTH"]
         right = [generator.getrandbits(32) for _ in range(count)]
         pixels = []
         for column in range(count):
-            if column >= width or (uncorrelated is not None and uncorrelated(row, column)):
+            if column >= width:
                 pixels.append((generator.getrandbits(32), right[column]))
                 continue
             disparity = self.disparity(row, column, pitch, road)
@@ -232,6 +226,7 @@ class Case:
 
     def start(self):
         stimulus = self.stimulus
+        stimulus.ready(model.READY_HIGH)
         stimulus.ring_reset(4)
         stimulus.core_reset(16)
         stimulus.wait(RESET_SETTLE)
@@ -242,10 +237,6 @@ class Case:
             self.stimulus.write(name, value)
         self.stimulus.wait(SETTLE)
 
-    def set(self, name, value):
-        self.registers[name] = value
-        self.stimulus.write(name, value)
-
     def commit(self, motion):
         for name, value in zip(model.MOTION_REGISTERS,
                                (motion.yaw, motion.pitch, motion.forward, motion.lateral)):
@@ -253,8 +244,7 @@ class Case:
         self.stimulus.write("EGO_COMMIT", 1)
 
     def frame(self, road, rows=None, pitch=None, blanking=None, length=None, hooks=None, after=None,
-              half_rows=(), uncorrelated=None, gap=2, line_blanking=LINE_BLANKING, frame_start=True,
-              figure=None):
+              half_rows=(), gap=2, line_blanking=LINE_BLANKING, figure=None):
         stimulus = self.stimulus
         rows = self.height if rows is None else rows
         pitch = self.pitch if pitch is None else pitch
@@ -264,8 +254,7 @@ class Case:
         after = after or {}
         for row in range(rows):
             count = length.get(row, self.width)
-            pixels = self.scene.row_codes(row, count, pitch, road, half=row in half_rows,
-                                          uncorrelated=uncorrelated)
+            pixels = self.scene.row_codes(row, count, pitch, road, half=row in half_rows)
             for column, (left, right) in enumerate(pixels):
                 if figure is not None and (row, column) in figure:
                     stimulus.figure(figure.index((row, column)) == 0)
@@ -275,8 +264,7 @@ class Case:
                 hook = hooks.get((row, column))
                 if hook is not None:
                     hook()
-                stimulus.pixel(left, right, frame_start=frame_start and row == 0 and column == 0,
-                               line_start=column == 0)
+                stimulus.pixel(left, right, frame_start=row == 0 and column == 0, line_start=column == 0)
             if row in after:
                 after[row]()
             if row < rows - 1:
@@ -370,7 +358,7 @@ def case_core_reset():
     moved = BUMPY.moved(case.registers, case.signed_motion(motion))
     case.frame(moved, pitch=0, after={4: stall}, hooks={(6, 20): reset},
                blanking={6: 1200})
-    stimulus.read("STATUS")
+    stimulus.read("STATUS", require=(0x20, 0x20))
     case.blank(FRAME_BLANKING)
     case.pitch = 0
     case.frame(BUMPY)
@@ -705,8 +693,8 @@ def case_random(seed=1212):
     horizon = generator.randint(16, 40)
     row_gain = generator.randint(50000, 65000)
     flat_bottom = row_gain / 65536 * (height - 1 - horizon / 16)
-    range_gain = raw(generator.uniform(6.0, 9.0) * flat_bottom * 16)
-    lateral_gain = raw(generator.uniform(7.0, 9.0) / (width / 2) * flat_bottom * 4096)
+    range_gain = round(generator.uniform(6.0, 9.0) * flat_bottom * 16)
+    lateral_gain = round(generator.uniform(7.0, 9.0) / (width / 2) * flat_bottom * 4096)
     registers = {
         "FRAME_WIDTH": width, "FRAME_HEIGHT": height,
         "ROI_FIRST_ROW": generator.randint(0, 4), "ROI_LAST_ROW": height - generator.randint(1, 3),
@@ -776,10 +764,18 @@ SCENARIOS = {
 
 # FILES
 
-def write_hex(path, digits, entries):
+def hex_text(digits, entries):
     lines = [GENERATED, f"{len(entries):0{digits}x}"]
     lines.extend(f"{entry:0{digits}x}" for entry in entries)
-    path.write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
+
+
+def case_files(outcome):
+    return {
+        "stimulus.hex": hex_text(32, [command.encode() for command in outcome.commands]),
+        "expected_results.hex": hex_text(16, [(mask << 32) | value for mask, value in outcome.results]),
+        "expected_beats.hex": hex_text(18, outcome.beats),
+    }
 
 
 def build(name):
@@ -806,28 +802,33 @@ def build(name):
     return case, outcome
 
 
-def write_case(name, case, outcome, root):
-    folder = root / name
-    folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "stimulus.hex", 32, [command.encode() for command in outcome.commands])
-    write_hex(folder / "expected_results.hex", 16, [(mask << 32) | value for mask, value in outcome.results])
-    write_hex(folder / "expected_beats.hex", 18, outcome.beats)
-    return sum(path.stat().st_size for path in folder.iterdir())
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
     arguments = parser.parse_args()
+    stale = []
     for name in arguments.names:
         case, outcome = build(name)
-        size = write_case(name, case, outcome, arguments.out)
+        folder = arguments.out / name
+        files = case_files(outcome)
+        if arguments.check:
+            stale.extend(f"{name}/{file}" for file, text in files.items()
+                         if not (folder / file).exists() or (folder / file).read_text() != text)
+        else:
+            folder.mkdir(parents=True, exist_ok=True)
+            for file, text in files.items():
+                (folder / file).write_text(text)
+        size = sum(len(text) for text in files.values())
         masked = sum(1 for mask, _ in outcome.results if mask != model.FULL_MASK)
         print(f"{name:13s} {outcome.pixels:6d} pixels {len(outcome.results):6d} results "
               f"({masked} masked) {len(outcome.beats):5d} beats {outcome.passes} passes "
-              f"{case.frames} frames {outcome.cycles:8d} cycles {size / 1e3:7.1f} kB")
+              f"{case.frames} frames {outcome.cycles:8d} cycles {size / 1e3:7.1f} kB  {case.summary}")
+    for path in stale:
+        print(f"out of date: {path}")
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
