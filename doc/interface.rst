@@ -144,8 +144,9 @@ output sees 10 fF.
 
 In shift and capture every functional port also takes a budget of 16 ns.
 Scan chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to
-group c/4. Outside scan, ``scan_out`` is 0. The chains are described in the
-hand-off file written by the flow.
+group c/4. Outside scan, ``scan_out[c]`` follows the last flop of its chain
+and carries no meaning. The chains are described in the hand-off file
+written by the flow.
 
 Census in
 ---------

@@ -567,8 +567,6 @@ module road_refiner_tb;
             return;
         end
 
-        if (scan_out !== 16'd0)
-            fail($sformatf("scan_out is %h outside scan", scan_out));
         if (result_valid) begin
             if ($isunknown(result_data))
                 fail($sformatf("result %0d is unknown: %h", result_index, result_data));
