@@ -25,8 +25,8 @@ module census_input
     input  logic        setup_target_new_frame,
     input  logic [10:0] setup_target_row,
     output logic        setup_request,
-    output logic        setup_request_new_frame,
-    output logic [10:0] setup_request_row,
+    output logic        next_row_new_frame,
+    output logic [10:0] next_row,
 
     // PIXEL IN ITS SAMPLING CYCLE
     output logic        pixel_accept,
@@ -134,7 +134,8 @@ module census_input
     assign row_eligible_next = line_start ? (in_frame_next & (row_next < cfg.frame_height)) : row_eligible;
 
     // ROW SETUP REQUESTS
-    // Setups for row 0 after the initialisation or a warp run only outside a frame.
+    // Row 0 is set up again after the initialisation and after a warp, but only
+    // outside a frame.
     logic init_rise;
     logic request_now;
     logic blanking;
@@ -253,16 +254,18 @@ module census_input
     assign pixel_column = column;
 
     // SETUP REQUEST REGISTERS
+    // The target follows the raster, so a request that waits for a running setup
+    // prepares the row that comes next when it starts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            setup_request           <= 1'b0;
-            setup_request_new_frame <= 1'b0;
-            setup_request_row       <= 11'd0;
+            setup_request      <= 1'b0;
+            next_row_new_frame <= 1'b1;
+            next_row           <= 11'd0;
         end else begin
             setup_request <= request_now;
-            if (request_now) begin
-                setup_request_new_frame <= ~in_frame_next;
-                setup_request_row       <= in_frame_next ? row_next + 11'd1 : 11'd0;
+            if (accept) begin
+                next_row_new_frame <= ~in_frame_next;
+                next_row           <= in_frame_next ? row_next + 11'd1 : 11'd0;
             end
         end
     end

@@ -33,7 +33,7 @@ module census_line_buffer #(
     // GROUP START COLUMNS
     // The far group (candidates LANES to WINDOW-1) is read first and the near group a
     // cycle later. A pixel's write goes with its far read, so at two cycles per pixel
-    // writes and reads of one column never meet, and a new row's first write comes
+    // a write never meets a read of its word in one cycle, and a new row's first write comes
     // after the last read of the row before.
     logic signed [12:0] reach;                 // column u - base of candidate 0
     logic signed [12:0] held_reach;
@@ -103,12 +103,11 @@ module census_line_buffer #(
         end
     end
 
+    // The pixel registers hold for two cycles, so these follow them without an enable.
     always_ff @(posedge clk) begin
-        if (window_valid) begin
-            held_reach    <= reach;
-            write_address <= pixel_column[10:3];
-            write_data    <= pixel_right;
-        end
+        held_reach       <= reach;
+        write_address    <= pixel_column[10:3];
+        write_data       <= pixel_right;
         rotation         <= group_rotation;
         rotation_delayed <= rotation;
         read_rotation    <= rotation_delayed;
@@ -126,6 +125,12 @@ module census_line_buffer #(
         assign line_a_din[bank]  = write_data;
         assign line_b_men[bank]  = bank_read[bank];
         assign line_b_ren[bank]  = bank_read[bank];
+
+        assert property (@(posedge clk) !(write_enable[bank] && bank_read[bank] && write_address == line_b_addr[bank]));
     end
+
+    // CHECKS
+    // The schedule above rests on pixels being two or more cycles apart.
+    assert property (@(posedge clk) window_valid |=> !window_valid);
 
 endmodule

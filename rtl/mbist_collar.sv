@@ -42,7 +42,6 @@ module mbist_collar #(
     logic                   expected_odd_first;
     logic                   expected_even_second;
     logic                   expected_odd_second;
-    logic [WIDTH-1:0]       expected_word;
     logic [PORTS-1:0]       port_mismatch;
 
     // CLOCK
@@ -125,14 +124,20 @@ module mbist_collar #(
         end
     end
 
-    for (genvar i = 0; i < WIDTH; i++) begin : g_expected
-        assign expected_word[i] = i % 2 == 1 ? expected_odd_second : expected_even_second;
-    end
-
-    always_comb begin
-        for (int p = 0; p < PORTS; p++) begin
-            port_mismatch[p] = compare_second[p] && dout[p] != expected_word;
+    // The even bits and the odd bits each hold one expected value, so each group must
+    // read all ones or all zeros.
+    for (genvar p = 0; p < PORTS; p++) begin : g_compare
+        logic [WIDTH/2-1:0] even_bits;
+        logic [WIDTH/2-1:0] odd_bits;
+        logic               even_matches;
+        logic               odd_matches;
+        for (genvar i = 0; i < WIDTH / 2; i++) begin : g_split
+            assign even_bits[i] = dout[p][2 * i];
+            assign odd_bits[i] = dout[p][2 * i + 1];
         end
+        assign even_matches = expected_even_second ? &even_bits : ~|even_bits;
+        assign odd_matches = expected_odd_second ? &odd_bits : ~|odd_bits;
+        assign port_mismatch[p] = compare_second[p] & ~(even_matches & odd_matches);
     end
 
     // BIST_EN FENCE

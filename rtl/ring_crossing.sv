@@ -30,7 +30,7 @@ module ring_crossing
     input  logic                   event_pass_skipped
 );
 
-    localparam int CORE_EVENTS = 9;        // status bits 0 to 7 and 9
+    localparam int CORE_EVENTS = 9;        // STATUS bits 0 to 7, then PASS_SKIPPED
 
     // Ring side
     logic                   config_request;
@@ -160,8 +160,14 @@ module ring_crossing
         end
     end
 
-    // COMMIT_DROPPED (bit 8) is set on the ring side.
-    assign status_events = status_take ? {status_hold[8], 1'b0, status_hold[7:0]} : '0;
+    // COMMIT_DROPPED is set on the ring side.
+    always_comb begin
+        status_events = '0;
+        if (status_take) begin
+            status_events[STATUS_NO_MOTION:STATUS_PIXEL_TOO_SOON] = status_hold[7:0];
+            status_events[STATUS_PASS_SKIPPED] = status_hold[8];
+        end
+    end
 
     // READY AFTER RESET
     // The core side waits 32 cycles (about six ring cycles) after its reset before it

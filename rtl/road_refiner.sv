@@ -234,8 +234,8 @@ module road_refiner #(
     logic               setup_target_new_frame;
     logic [10:0]        setup_target_row;
     logic               setup_request;
-    logic               setup_request_new_frame;
-    logic [10:0]        setup_request_row;
+    logic               next_row_new_frame;
+    logic [10:0]        next_row;
     logic               pixel_accept;
     logic               pixel_line_start;
     logic               pixel_valid;
@@ -247,11 +247,10 @@ module road_refiner #(
     logic               pixel_frame_end;
     logic [31:0]        pixel_left;
     logic [31:0]        pixel_right;
-    logic               cache_write_centre;
-    logic               cache_write_weight;
+    logic               cache_write;
     logic [3:0]         cache_write_index;
-    logic [11:0]        cache_write_centre_value;
-    logic [15:0]        cache_write_weight_value;
+    logic [11:0]        cache_write_centre;
+    logic [15:0]        cache_write_weight;
     logic [3:0]         cache_index;
     logic [11:0]        cache_centre;
     logic [15:0]        cache_weight;
@@ -317,8 +316,8 @@ module road_refiner #(
         .setup_target_new_frame  (setup_target_new_frame),
         .setup_target_row        (setup_target_row),
         .setup_request           (setup_request),
-        .setup_request_new_frame (setup_request_new_frame),
-        .setup_request_row       (setup_request_row),
+        .next_row_new_frame      (next_row_new_frame),
+        .next_row                (next_row),
         .pixel_accept            (pixel_accept),
         .pixel_line_start        (pixel_line_start),
         .pixel_valid             (pixel_valid),
@@ -347,8 +346,9 @@ module road_refiner #(
         .map_init_done            (map_init_done),
         .prior_busy               (prior_busy),
         .setup_request            (setup_request),
-        .setup_request_new_frame  (setup_request_new_frame),
-        .setup_request_row        (setup_request_row),
+        .scan_en                  (scan_en),
+        .next_row_new_frame       (next_row_new_frame),
+        .next_row                 (next_row),
         .setup_busy               (setup_busy),
         .setup_target_valid       (setup_target_valid),
         .setup_target_new_frame   (setup_target_new_frame),
@@ -357,11 +357,10 @@ module road_refiner #(
         .cache_rd_addr            (cache_rd_addr),
         .cache_rd_even            (cache_rd_even),
         .cache_rd_odd             (cache_rd_odd),
+        .cache_write              (cache_write),
+        .cache_write_index        (cache_write_index),
         .cache_write_centre       (cache_write_centre),
         .cache_write_weight       (cache_write_weight),
-        .cache_write_index        (cache_write_index),
-        .cache_write_centre_value (cache_write_centre_value),
-        .cache_write_weight_value (cache_write_weight_value),
         .flat_disparity           (flat_disparity),
         .height_factor            (height_factor),
         .precision                (precision),
@@ -374,11 +373,11 @@ module road_refiner #(
 
     row_prior_cache u_row_prior_cache (
         .clk                (core_group_clk[1]),
+        .scan_en            (scan_en),
+        .write_enable       (cache_write),
+        .write_index        (cache_write_index),
         .write_centre       (cache_write_centre),
         .write_weight       (cache_write_weight),
-        .write_index        (cache_write_index),
-        .write_centre_value (cache_write_centre_value),
-        .write_weight_value (cache_write_weight_value),
         .read_index         (cache_index),
         .read_centre        (cache_centre),
         .read_weight        (cache_weight)

@@ -77,7 +77,7 @@ module row_setup
     } kind_t;
 
     localparam logic [4:0] LAST_FACTOR_STEP  = 5'd18;
-    localparam logic [4:0] FIRST_READ_STEP   = 5'd6;
+    localparam logic [4:0] FIRST_READ_STEP   = 5'd5;
     localparam logic [4:0] LAST_INVERSE_STEP = 5'd7;
 
     phase_t      phase;
@@ -123,20 +123,22 @@ module row_setup
     logic [20:0] inverse_disparity;            // u0.20
 
     // PRIOR READS
-    // Each pass reads its cell two cycles ahead, only while the prior banks are free;
-    // a refused read turns the row into one without prior.
+    // Each pass reads its cell three cycles ahead, only while the prior banks are free;
+    // a refused read turns the row into one without prior. The read data arrives from
+    // the far side of the die, so it is registered before it meets the multiplier.
     logic       read_slot;
     logic [3:0] read_cell;
     logic       read_refused;
+    logic [1:0] read_odd;                      // l[0] of the reads in flight
 
     always_comb begin
         read_slot = 1'b0;
-        read_cell = (pass == 2'd0) ? work_cell : work_cell + 4'd1;
+        read_cell = work_cell + 4'd1;
         if (phase == INVERSE && step >= FIRST_READ_STEP) begin
             read_slot = row_map & map_init_done;
             read_cell = 4'd0;
         end else if (phase == CELLS) begin
-            read_slot = (work_cell != 4'd15) || (pass == 2'd0);
+            read_slot = (work_cell != 4'd15);
         end
     end
 
@@ -148,9 +150,13 @@ module row_setup
     logic signed [15:0] prior_mean;
     logic [23:0]        prior_precision;
 
-    assign prior_word      = work_cell[0] ? cache_rd_odd : cache_rd_even;
-    assign prior_mean      = prior_word[63:48];
-    assign prior_precision = prior_word[47:24];
+    assign prior_word = read_odd[1] ? cache_rd_odd : cache_rd_even;
+
+    always_ff @(posedge datapath_clk) begin
+        read_odd        <= {read_odd[0], read_cell[0]};
+        prior_mean      <= prior_word[63:48];
+        prior_precision <= prior_word[47:24];
+    end
 
     // ISSUE
     always_comb begin
@@ -430,10 +436,22 @@ module row_setup
     end
 
     // CACHE WRITES
-    assign cache_write        = (product_kind == WEIGHT_HIGH);
-    assign cache_write_index  = product_cell;
-    assign cache_write_centre = centre_held;
-    assign cache_write_weight = weight_value;
+    // The write is registered on the free clock, so the last entry is written in the
+    // cycle after the setup ends; a pixel reads the cache no earlier than one cycle
+    // after its line start is checked against the setup.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cache_write <= 1'b0;
+        end else begin
+            cache_write <= (product_kind == WEIGHT_HIGH);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cache_write_index  <= product_cell;
+        cache_write_centre <= centre_held;
+        cache_write_weight <= weight_value;
+    end
 
     // SEQUENCER
     logic start_now;

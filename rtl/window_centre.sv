@@ -64,22 +64,22 @@ module window_centre
     end
 
     // CELL AND CENTRE
-    logic              in_cell;
-    logic [3:0]        lateral_cell;
-    logic              use_prior;
-    logic [11:0]       centre;
-    logic [15:0]       weight;
-    logic [7:0]        coarse;
-    logic [7:0]        base;
+    logic                           in_cell;
+    logic [3:0]                     lateral_cell;
+    logic                           use_prior;
+    logic [11:0]                    centre;
+    logic [15:0]                    weight;
+    logic [7:0]                     coarse;
+    logic [7:0]                     base;
     logic signed [OFFSET_WIDTH-1:0] offset;
 
-    assign in_cell     = (lateral[31:19] == '0) | (lateral[31:19] == '1);
+    assign in_cell      = (lateral[31:19] == '0) | (lateral[31:19] == '1);
     assign lateral_cell = {~lateral[19], lateral[18:16]};
-    assign cache_index = lateral_cell;
-    assign use_prior   = pixel_prepared & row_with_prior & row_map & ~pixel_beyond & in_cell;
-    assign centre      = use_prior ? cache_centre : flat_disparity;
-    assign weight      = (use_prior & cfg.prior_enable) ? cache_weight : 16'd0;
-    assign coarse      = centre[11:4];
+    assign cache_index  = lateral_cell;
+    assign use_prior    = pixel_prepared & row_with_prior & row_map & ~pixel_beyond & in_cell;
+    assign centre       = use_prior ? cache_centre : flat_disparity;
+    assign weight       = (use_prior & cfg.prior_enable) ? cache_weight : 16'd0;
+    assign coarse       = centre[11:4];
 
     always_comb begin
         if (coarse < 8'(LANES)) begin
@@ -156,13 +156,12 @@ module window_centre
     assign product      = multiplicand * held_offset;
 
     always_ff @(posedge clk) begin
-        if (window_stage4) begin
-            linear_far <= product[23:0];
-        end
+        linear_far <= product[23:0];
     end
 
-    // The near half's offset is HALF_SPAN larger, so its operands follow from the far half's:
-    // W o0 = W o1 + HALF_SPAN W and W o0^2 = W o1^2 + 2 HALF_SPAN W o1 + HALF_SPAN^2 W.
+    // The near half's offset is larger by HALF_SPAN = 16 LANES, so its operands follow from
+    // the far half's: W o0 = W o1 + 16 LANES W and (W o0^2) >> 5 = ((W o1^2) >> 5)
+    // + LANES W o1 + 8 LANES^2 W, exactly, as the added terms are multiples of 32.
     logic [26:0] constant_near;
 
     assign constant_near = 27'(signed'({2'd0, penalty_constant})

@@ -137,14 +137,14 @@ module winner_select
     logic [8:0]      least;
     logic [3:0]      least_index;
 
+    // The halves pass through two plain registers, so both are held in stage 9, the
+    // far half's least in stage 8.
     always_ff @(posedge clk) begin
-        if (stage[7]) begin
-            far_costs <= half_costs;
-            far_least <= half_least;
-            far_index <= half_index;
-        end
+        near_costs <= half_costs;
+        far_costs  <= near_costs;
+        far_least  <= half_least;
+        far_index  <= half_index;
         if (stage[8]) begin
-            near_costs <= half_costs;
             if (half_least <= far_least) begin
                 least       <= half_least;
                 least_index <= 4'(half_index);
@@ -156,11 +156,13 @@ module winner_select
     end
 
     // RUNNER-UP AND NEIGHBOURS
-    // The runner-up leaves out the winner and both its neighbours.
+    // The runner-up leaves out the winner and both its neighbours. Each half of the
+    // masked window is reduced in stage 9 and the two halves meet in stage 10.
     logic [15:0][8:0] window_costs;
     logic [15:0][8:0] masked_costs;
+    logic [1:0][8:0]  runner_half;
+    logic [1:0][8:0]  runner_half_next;
     logic [8:0]       runner_up;
-    logic [8:0]       runner_up_next;
     logic [8:0]       left_cost;
     logic [8:0]       right_cost;
 
@@ -183,7 +185,6 @@ module winner_select
     always_comb begin
         logic [7:0][8:0] level1;
         logic [3:0][8:0] level2;
-        logic [1:0][8:0] level3;
         for (int pair = 0; pair < 8; pair++) begin
             level1[pair] = (masked_costs[2 * pair] <= masked_costs[2 * pair + 1])
                          ? masked_costs[2 * pair] : masked_costs[2 * pair + 1];
@@ -191,19 +192,19 @@ module winner_select
         for (int pair = 0; pair < 4; pair++) begin
             level2[pair] = (level1[2 * pair] <= level1[2 * pair + 1]) ? level1[2 * pair] : level1[2 * pair + 1];
         end
-        for (int pair = 0; pair < 2; pair++) begin
-            level3[pair] = (level2[2 * pair] <= level2[2 * pair + 1]) ? level2[2 * pair] : level2[2 * pair + 1];
+        for (int half = 0; half < 2; half++) begin
+            runner_half_next[half] = (level2[2 * half] <= level2[2 * half + 1])
+                                   ? level2[2 * half] : level2[2 * half + 1];
         end
-        runner_up_next = (level3[0] <= level3[1]) ? level3[0] : level3[1];
     end
 
     always_ff @(posedge clk) begin
-        if (stage[9]) begin
-            runner_up  <= runner_up_next;
-            left_cost  <= window_costs[least_index - 4'd1];
-            right_cost <= window_costs[least_index + 4'd1];
-        end
+        runner_half <= runner_half_next;
+        left_cost   <= window_costs[least_index - 4'd1];
+        right_cost  <= window_costs[least_index + 4'd1];
     end
+
+    assign runner_up = (runner_half[0] <= runner_half[1]) ? runner_half[0] : runner_half[1];
 
     // REFINEMENT AND UNIQUENESS
     logic              edge_minimum;
