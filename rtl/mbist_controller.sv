@@ -33,12 +33,12 @@ module mbist_controller #(
     } state_t;
 
     // March C- elements
-    localparam logic [2:0] ELEMENT_UP_W0    = 3'd0;
-    localparam logic [2:0] ELEMENT_UP_R0_W1 = 3'd1;
-    localparam logic [2:0] ELEMENT_UP_R1_W0 = 3'd2;
+    localparam logic [2:0] ELEMENT_UP_W0      = 3'd0;
+    localparam logic [2:0] ELEMENT_UP_R0_W1   = 3'd1;
+    localparam logic [2:0] ELEMENT_UP_R1_W0   = 3'd2;
     localparam logic [2:0] ELEMENT_DOWN_R0_W1 = 3'd3;
     localparam logic [2:0] ELEMENT_DOWN_R1_W0 = 3'd4;
-    localparam logic [2:0] ELEMENT_UP_R0    = 3'd5;
+    localparam logic [2:0] ELEMENT_UP_R0      = 3'd5;
 
     state_t     state;
     logic [2:0] fence_count;
@@ -237,7 +237,7 @@ module mbist_controller #(
             bist_write <= issue & operation_write;
             if (issue) begin
                 bist_port <= port;
-                bist_address <= address_count ^ {8{down}};
+                bist_address <= address_count ^ {8{down}};      // down elements run from 255 to 0
                 bist_data_even <= value ^ background;
                 bist_data_odd <= value;
             end
