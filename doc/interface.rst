@@ -525,7 +525,7 @@ Crossings
 
 Configuration registers (0x01 and 0x04 to 0x1D) reach the core by a
 continuous transfer: the ring side copies them all into a hold register,
-and the core takes the copy once it has been synchronised, about every 8
+and the core takes the copy once it has been synchronised, about every 3
 ring cycles. A write therefore takes effect in the core within 1 us. Pixel
 and frame rules use the new value at once; row factors change at the next
 row setup.
@@ -544,7 +544,9 @@ Resets
    * - reset
      - effect
    * - ``core_rst_n`` low
-     - Every ``core_clk`` flop returns to its reset value at once:
+     - Every ``core_clk`` flop returns to its reset value at once, and a
+       commit in flight is lost; while the core is in reset ``EGO_COMMIT``
+       reads 1 and a new commit is dropped with ``COMMIT_DROPPED``:
        ``result_valid``, ``map_tvalid``, ``mbist_done`` and ``mbist_fail``
        fall, pixels are ignored, a map packet is abandoned, and the frame
        state returns to before the first line start. The map contents are
@@ -553,7 +555,8 @@ Resets
      - Pixels sampled on the first two ``core_clk`` edges after the release
        are ignored; a pixel on the third edge is taken (its column counts
        as beyond the line until a line start). The core takes the next
-       configuration transfer and then runs the initialisation (256 cycles).
+       configuration transfer (after a wait of 32 cycles) and then runs
+       the initialisation (256 cycles).
        Frames that reach their first road row before it ends are not fused.
    * - ``ring_rst_n`` low
      - Every register returns to its default, ``ring_out_valid`` falls and
@@ -564,8 +567,8 @@ Resets
    * - ``ring_rst_n`` released
      - Words sampled on the first two ``ring_clk`` edges after the release
        are ignored; a word on the third edge is taken as a header. Events
-       that the core reported just before the reset may show in ``STATUS``
-       again.
+       in flight at the reset are lost, events raised during it show after
+       the release, and an event already reported may show again.
 
 Colliding requests
 ------------------
