@@ -38,6 +38,7 @@ class Stimulus:
     def __init__(self):
         self.commands = []
         self.requirements = []
+        self.values = dict(DEFAULTS)
 
     def add(self, op, **fields):
         self.commands.append(Command(op, **fields))
@@ -51,12 +52,21 @@ class Stimulus:
                  line_start=line_start or frame_start)
 
     def write(self, name, value):
-        self.add(model.RING_WRITE, address=REGISTER_BY_NAME[name].address, value=value & 0xFFFF)
+        self.write_address(REGISTER_BY_NAME[name].address, value)
+
+    def write_address(self, address, value):
+        register = model.REGISTER_BY_ADDRESS.get(address)
+        if register is not None and register.access == "RW":
+            self.values[register.name] = value & ((1 << register.width) - 1)
+        self.add(model.RING_WRITE, address=address, value=value & 0xFFFF)
 
     def read(self, name, require=None, mask=None):
+        self.read_address(REGISTER_BY_NAME[name].address, require, mask, name)
+
+    def read_address(self, address, require=None, mask=None, name=None):
         if require is not None:
-            self.requirements.append((len(self.commands), name, require))
-        self.add(model.RING_READ, address=REGISTER_BY_NAME[name].address, value=None, mask=mask)
+            self.requirements.append((len(self.commands), name or f"0x{address:02X}", require))
+        self.add(model.RING_READ, address=address, value=None, mask=mask)
 
     def raw(self, word, valid=True):
         self.add(model.RING_RAW, value=word & 0xFFFF, valid=valid)
@@ -71,6 +81,7 @@ class Stimulus:
         self.add(model.CORE_RESET, value=cycles)
 
     def ring_reset(self, cycles):
+        self.values = dict(DEFAULTS)
         self.add(model.RING_RESET, value=cycles)
 
     def mbist(self, level):
@@ -85,8 +96,11 @@ class Stimulus:
     def figure(self, start):
         self.add(model.FIGURE_START if start else model.FIGURE_STOP)
 
-    def end(self):
+    def drain(self):
         self.add(model.WAIT_BEATS, value=None)
+
+    def end(self):
+        self.drain()
         self.add(model.END)
 
 
@@ -274,6 +288,17 @@ class Case:
     def blank(self, cycles):
         self.stimulus.wait(cycles - 1)
 
+    def host_stalls(self, first_beat, lengths, spacing=8):
+        # Each stall fills the output register and the skid buffer, so the next
+        # cell waits at its push for as long as the stall lasts. Give lengths of
+        # both parities.
+        stimulus = self.stimulus
+        for index, length in enumerate(lengths):
+            stimulus.wait_beats(first_beat + spacing * index)
+            stimulus.ready(model.READY_LOW)
+            stimulus.wait(length)
+            stimulus.ready(model.READY_HIGH)
+
     def motion(self, yaw=0.0, pitch=0.0, forward=0.0, lateral=0.0):
         return model.Motion(angle(yaw), angle(pitch), metres(forward), metres(lateral))
 
@@ -335,7 +360,8 @@ def case_workload():
 
 def case_core_reset():
     case = Case("core_reset", camera_128(), 202,
-                "core reset mid-row and mid-stream, pixel on the third edge, reset released mid-frame")
+                "core reset mid-row and mid-stream, pixel on the third edge, reset released mid-frame, "
+                "line starts through the initialisation")
     case.start()
     motion = case.motion(yaw=0.002, forward=0.4, lateral=0.05)
     case.frame(BUMPY, after={4: lambda: case.commit(motion)})
@@ -364,13 +390,28 @@ def case_core_reset():
     case.frame(BUMPY)
     case.blank(FRAME_BLANKING)
     case.frame(BUMPY.moved(case.registers, case.signed_motion(case.motion())))
+
+    # Line starts every pixel slot, outside a frame, from the release until
+    # after the latest end of the initialisation, so one of them surely meets
+    # the row 0 setup that follows it.
+    stimulus.drain()
+    stimulus.write("STATUS", 0x3FF)
+    stimulus.wait(200)
+    stimulus.core_reset(10)
+    stimulus.wait(2)
+    for _ in range(360):
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), line_start=True)
+        stimulus.wait(1)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x4, 0x4))
     stimulus.end()
     return case
 
 
 def case_ring_reset():
     case = Case("ring_reset", camera_128(), 303,
-                "ring reset with a packet half sent, word on the third ring edge, registers back to defaults")
+                "ring reset with a packet half sent, word on the third ring edge, registers back to defaults, "
+                "writes to unused aliases")
     case.start()
     stimulus = case.stimulus
     identity = REGISTER_BY_NAME["IDENT"].address
@@ -405,6 +446,21 @@ def case_ring_reset():
     case.frame(BUMPY.moved(case.registers, case.signed_motion(motion)))
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x3FF, 0x80))
+
+    # Unused addresses that differ from a register only in bit 6 or 7 take
+    # the complement of its value, which must reach neither the register
+    # nor a read of the unused address.
+    writable = [register for register in REGISTERS if register.access == "RW"]
+    aliases = [alias | register.address for register in writable for alias in (0x80, 0x40)]
+    values = dict(stimulus.values)
+    for register in writable:
+        complement = ~values[register.name] & ((1 << register.width) - 1)
+        for alias in (0x80, 0x40):
+            stimulus.write_address(alias | register.address, complement)
+    for register in writable:
+        stimulus.read(register.name, require=(0xFFFF, values[register.name]))
+    for address in aliases:
+        stimulus.read_address(address, require=(0xFFFF, 0))
     stimulus.end()
     return case
 
@@ -574,7 +630,8 @@ def case_ego_motion():
 
 def case_map_edges():
     case = Case("map_edges", camera_128(), 808,
-                "travel of more than one cell and yaw at the map edges, bumps and dips in metric height")
+                "travel of more than one cell and yaw at the map edges, bumps and dips in metric height, "
+                "host stalls in the first packet")
     case.start()
     road = Road((
         Bump(3.5, 6.0, 0.10, 1.0, 1.5),
@@ -586,9 +643,13 @@ def case_map_edges():
     motions = [case.motion(yaw=0.03, forward=1.6, lateral=0.7),
                case.motion(yaw=-0.025, forward=-1.2, lateral=-0.6),
                case.motion(yaw=0.0, forward=2.3, lateral=0.0)]
-    for motion in motions:
+    for index, motion in enumerate(motions):
         case.frame(road, after={5: lambda motion=motion: case.commit(motion)})
-        case.blank(FRAME_BLANKING)
+        if index == 0:
+            case.host_stalls(200, (150, 151, 152, 153))
+            case.blank(FRAME_BLANKING - 92000)           # the stalls end some 92,000 cycles after the frame
+        else:
+            case.blank(FRAME_BLANKING)
         road = road.moved(case.registers, case.signed_motion(motion))
     case.stimulus.end()
     return case
@@ -596,7 +657,7 @@ def case_map_edges():
 
 def case_mbist():
     case = Case("mbist", camera_128(), 909,
-                "BIST entered with pixels and a stream running, pass, exit, clean frames after")
+                "BIST entered with pixels and a stream running, pass, exit, clean frames after on a sharp prior")
     case.start()
     stimulus = case.stimulus
     case.frame(BUMPY)
@@ -614,6 +675,10 @@ def case_mbist():
     def finish():
         stimulus.ready(model.READY_HIGH)
         stimulus.read("IDENT", require=(0xFFFF, 0x5248))
+        # The initialisation after the exit writes the flat road at a precision
+        # of 2^24 - 1, and the least PRIOR_GAIN keeps the weights below 65535.
+        stimulus.write("INITIAL_VARIANCE", 0)
+        stimulus.write("PRIOR_GAIN", 1)
         stimulus.wait_mbist()
         stimulus.mbist(0)
         stimulus.wait(RESET_SETTLE)

@@ -23,6 +23,7 @@ INIT_CYCLES = 256
 PASS_START_SLACK = DRAIN_CYCLES
 STEP_SLACK = 16
 SETUP_SURELY_RUNNING = 8
+SKY_SETUP_SURELY_RUNNING = 2          # a setup outlasts the pixel slot it starts in
 INIT_SLACK = 600 - INIT_CYCLES
 CONFIG_SLACK = 200
 COMMIT_SLACK = 300
@@ -380,7 +381,7 @@ def evaluate_pixel(config, prepared, row_mode, row, eligible, column, left, code
 
     if factors is None:
         if not beyond:
-            raise Ambiguous("pixel inside a line matched with the reset row factors")
+            return PixelResult(value=0, mask=ROAD_FLAG_MASK)
         match = match_pixel(config, left, codes, column, True, 0, 0)
         return PixelResult(value=result_word(match, False, 0), mask=NO_DISPARITY_MASK)
 
@@ -721,6 +722,7 @@ class RefinerModel:
         self.previous_prepared = (RESET_ROW,)
         self.setup_start = None
         self.setup_is_map = False
+        self.blanking_cover = None
         self.latched = ZERO_MOTION
         self.previous_latched = ZERO_MOTION
         self.pending_pass = None
@@ -992,6 +994,41 @@ class RefinerModel:
         self.prepared = tuple(alternatives)
         self.setup_start = moment
         self.setup_is_map = any(prepared.factors.map_row for prepared in alternatives)
+        self.blanking_cover = None
+
+    def _setup_meets(self, moment):
+        # True if a line start surely arrives while the setup runs, False if
+        # surely not, None if it may.
+        start = self.setup_start
+        if start is None:
+            return False
+        if self.clock.order(moment, start, 0) or self.clock.order(start + SETUP_CYCLES, moment, -1):
+            return False
+        surely = SETUP_SURELY_RUNNING if self.setup_is_map else SKY_SETUP_SURELY_RUNNING
+        if self.clock.order(start, moment, -1) and self.clock.order(moment, start + surely, 0):
+            return True
+        return None
+
+    def _cover_blanking(self, moment):
+        # Line starts that each may meet a setup of uncertain start surely
+        # meet it once their sure windows cover every start it can have.
+        surely = SETUP_SURELY_RUNNING if self.setup_is_map else SKY_SETUP_SURELY_RUNNING
+        if self.blanking_cover is None:
+            self.blanking_cover = (moment, [], False)
+        first, windows, reported = self.blanking_cover
+        low, high = self.clock.gap(first, moment)
+        if reported or low != high:
+            return
+        windows.append((low - surely + 1, low))
+        earliest, latest = self.clock.gap(first, self.setup_start)
+        covered = earliest
+        for begin, end in sorted(windows):
+            if begin > covered:
+                break
+            covered = max(covered, end + 1)
+        if covered > latest:
+            self.blanking_cover = (first, windows, True)
+            self._event(LINE_BLANKING, first.widen(low))
 
     # FRAME PASS
 
@@ -1204,17 +1241,11 @@ class RefinerModel:
         frame_end = None
         new_frame = False
         first_roi_pixel = False
+        meets = False
 
         if line_start:
-            blanking = False
-            if self.setup_start is not None:
-                running = self.clock.order(moment, self.setup_start + SETUP_SURELY_RUNNING, 0)
-                finished = self.clock.order(self.setup_start + SETUP_CYCLES, moment, -1)
-                if not running and not finished:
-                    raise Ambiguous("line start while the row setup may still run")
-                if running and not self.setup_is_map:
-                    raise Ambiguous("line start right after the setup of a sky row")
-                blanking = bool(running)
+            meets = self._setup_meets(moment)
+            blanking = meets is True
             if column is None:
                 events.append((LINE_LENGTH, False))
             elif not self.row_complete:
@@ -1238,6 +1269,13 @@ class RefinerModel:
             if blanking:
                 row_mode = "unspecified"
                 events.append((LINE_BLANKING, True))
+            elif meets is None:
+                # Outside a frame no row is road, so a row that may have been
+                # blanked has only its flags specified either way.
+                if in_frame:
+                    raise Ambiguous("line start while the row setup may still run")
+                row_mode = "unspecified"
+                events.append((LINE_BLANKING, False))
             elif row_mode == "prepared":
                 rows = {prepared.factors.row for prepared in self.prepared if prepared.factors is not None}
                 if rows and rows != {row if in_frame else 0}:
@@ -1276,6 +1314,8 @@ class RefinerModel:
 
         for bit, certain in events:
             self._event(bit, moment, certain)
+        if meets is None:
+            self._cover_blanking(moment)
         if frame_end == "short":
             self._frame_end(moment, short=True)
         if frame_end == "normal":

@@ -181,3 +181,30 @@ def test_line_start_inside_the_setup_bound_is_refused():
     commands = small_frame(2, blanking=40)
     with pytest.raises(model.Ambiguous):
         model.RefinerModel().run(commands)
+
+
+def line_start_run(cycles):
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=2)]
+    for _ in range(cycles // 2):
+        commands.append(Command(model.PIXEL, left=1, right=2, line_start=True))
+        commands.append(Command(model.WAIT, value=1))
+    commands += [Command(model.WAIT, value=2000),
+                 Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None),
+                 Command(model.END)]
+    return model.RefinerModel().run(commands)
+
+
+def test_rows_before_the_first_setup_keep_only_their_flags():
+    outcome = line_start_run(200)
+    assert outcome.results and all(mask == model.ROAD_FLAG_MASK for mask, _ in outcome.results)
+
+
+def test_line_starts_through_the_initialisation_meet_the_row_setup():
+    blanking = 1 << model.LINE_BLANKING
+    read = line_start_run(720).commands[-2]
+    assert read.mask & blanking and read.value & blanking
+    # Line starts that stop before the latest end of the initialisation may
+    # all miss the setup.
+    read = line_start_run(500).commands[-2]
+    assert not read.mask & blanking

@@ -70,12 +70,13 @@ module frame_pass
         WARP
     } pass_state_t;
 
-    // The last measurements of a frame leave the pixel pipeline up to about
-    // 20 cycles after its end, so fusion counts as drained only after this wait.
-    localparam int DRAIN_CYCLES = 48;
+    // The frame end leaves the pixel pipeline with the frame's last measurement.
+    // The wait leaves room for measurements that trail it, and fusion_idle then
+    // covers the fusion stages themselves.
+    localparam int DRAIN_CYCLES = 16;
 
     pass_state_t state;
-    logic [5:0]  drain_count;
+    logic [4:0]  drain_count;
     logic        convert_start;
     logic        convert_done;
     logic        warp_start;
@@ -120,7 +121,7 @@ module frame_pass
                 IDLE: begin
                     if (frame_end) begin
                         state       <= DRAIN;
-                        drain_count <= 6'(DRAIN_CYCLES - 1);
+                        drain_count <= 5'(DRAIN_CYCLES - 1);
                     end
                 end
                 DRAIN: begin

@@ -127,7 +127,7 @@ module map_convert
     assign divide_denominator = total_precision;
 
     // MEAN
-    // St V is formed from the two halves of V: the low product first, then
+    // St V is formed from the two halves of V. The low product goes first, then
     // the high product plus the low one shifted down by 16.
     assign multiply_a      = 33'(height_register);
     assign multiply_b      = (slot_cycle == 6'd36) ? $signed({3'b000, quotient[31:16]}) : $signed({3'b000, quotient[15:0]});

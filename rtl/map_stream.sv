@@ -61,15 +61,19 @@ module map_stream
     logic        take;
     logic        clear_blocked;
     logic        eligible_take;
-    logic        last_take;
+    logic        last_waiting;
     logic [10:0] taken_count;
+    logic [9:0]  taken_next;
 
     assign take          = map_tvalid & map_tready;
     assign eligible_take = take & ~map_tuser & ~clear_blocked;
-    assign last_take     = eligible_take & map_tlast;
+    assign last_waiting  = map_tvalid & map_tlast & ~map_tuser & ~clear_blocked;
+
+    // The count is incremented ahead of the take, so map_tready only selects.
+    assign taken_next = taken_count[9:0] + 1'b1;
 
     // A pass start cuts the packet unless its last beat is already taken.
-    assign cut = pass_start && running && !last_take && !taken_count[10];
+    assign cut = pass_start && running && !taken_count[10] && !(last_waiting && map_tready);
 
     // CELL TASKS
     localparam int LAST_TASK_CYCLE = PASS_CYCLES_PER_CELL - 1;
@@ -85,40 +89,52 @@ module map_stream
     assign close_push = close_pending & room;
     assign task_push  = task_active && task_cycle == 6'(LAST_TASK_CYCLE) && room && !close_pending;
 
+    // A cut only stops the tasks and records the cut point. The counters in
+    // the next block ignore it, which keeps map_tready off their paths.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             running     <= 1'b0;
             task_active <= 1'b0;
-            task_cycle  <= '0;
-            cell_index  <= '0;
-            taken_count <= '0;
             stale_valid <= 1'b0;
             stale_from  <= '0;
         end else if (cut) begin
             running     <= 1'b0;
             task_active <= 1'b0;
             stale_valid <= 1'b1;
-            stale_from  <= taken_count[9:0] + 10'(eligible_take);
+            stale_from  <= eligible_take ? taken_next : taken_count[9:0];
         end else if (start) begin
             running     <= 1'b1;
             task_active <= 1'b1;
+            stale_valid <= 1'b0;
+        end else begin
+            if (task_push && cell_index == 10'(MAP_CELLS - 1)) begin
+                task_active <= 1'b0;
+            end
+            if (clear_valid && taken_count[10]) begin
+                running <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
             task_cycle  <= '0;
             cell_index  <= '0;
             taken_count <= '0;
-            stale_valid <= 1'b0;
+        end else if (start) begin
+            task_cycle  <= '0;
+            cell_index  <= '0;
+            taken_count <= '0;
         end else begin
             if (task_active) begin
                 if (task_cycle == 6'd0) begin
-                    if (!clear_valid) begin
+                    if (stream_read) begin
                         task_cycle <= 6'd1;
                     end
                 end else if (task_cycle == 6'(LAST_TASK_CYCLE)) begin
                     if (task_push) begin
                         task_cycle <= '0;
                         cell_index <= cell_index + 1'b1;
-                        if (cell_index == 10'(MAP_CELLS - 1)) begin
-                            task_active <= 1'b0;
-                        end
                     end
                 end else begin
                     task_cycle <= task_cycle + 1'b1;
@@ -127,15 +143,13 @@ module map_stream
             if (eligible_take) begin
                 taken_count <= taken_count + 1'b1;
             end
-            if (clear_valid && taken_count[10]) begin
-                running <= 1'b0;
-            end
         end
     end
 
     // READ
-    // A clear write owns its cycle, so the read of the next cell waits for it.
-    assign stream_read      = task_active && task_cycle == 6'd0 && !clear_valid;
+    // A cell is read only while the output and skid registers have room for its
+    // beat, and never in the cycle of a clear write, which owns its bank.
+    assign stream_read      = task_active && task_cycle == 6'd0 && room && !clear_valid;
     assign stream_read_cell = cell_index;
 
     // POSTERIOR
@@ -143,7 +157,8 @@ module map_stream
     logic [31:0]        variance_register;
     logic signed [18:0] height_denominator;     // H + 2 mean, .13 m
 
-    assign height_denominator = $signed({3'b000, cfg.camera_height}) + $signed({{2{current_read_word[63]}}, current_read_word[63:48], 1'b0});
+    assign height_denominator = $signed({3'b000, cfg.camera_height})
+                              + $signed({{2{current_read_word[63]}}, current_read_word[63:48], 1'b0});
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -165,8 +180,9 @@ module map_stream
     assign scale              = (quotient[31:18] != '0) ? 18'h3FFFF : quotient[17:0];
 
     // METRIC VARIANCE AND HEIGHT
-    // (V a >> 14) a is split at bit 14 of V a >> 14: the low part times a goes
-    // first, then the high part times a plus the low product shifted down by 14.
+    // (V a >> 14) a is formed in two parts split at bit 14 of V a >> 14. The low
+    // part times a goes first, then the high part times a plus the low product
+    // shifted down by 14.
     logic [21:0] variance_high;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -225,16 +241,11 @@ module map_stream
             map_tdata  <= '0;
             map_tlast  <= 1'b0;
             map_tuser  <= 1'b0;
-            skid_valid <= 1'b0;
-            skid_data  <= '0;
-            skid_last  <= 1'b0;
-            skid_user  <= 1'b0;
         end else if (take) begin
             if (skid_valid) begin
-                map_tdata  <= skid_data;
-                map_tlast  <= skid_last;
-                map_tuser  <= skid_user;
-                skid_valid <= 1'b0;
+                map_tdata <= skid_data;
+                map_tlast <= skid_last;
+                map_tuser <= skid_user;
             end else if (push) begin
                 map_tdata <= push_data;
                 map_tlast <= push_last;
@@ -242,17 +253,28 @@ module map_stream
             end else begin
                 map_tvalid <= 1'b0;
             end
-        end else if (push) begin
-            if (!map_tvalid) begin
-                map_tvalid <= 1'b1;
-                map_tdata  <= push_data;
-                map_tlast  <= push_last;
-                map_tuser  <= close_push;
-            end else begin
-                skid_valid <= 1'b1;
-                skid_data  <= push_data;
-                skid_last  <= push_last;
-                skid_user  <= close_push;
+        end else if (push && !map_tvalid) begin
+            map_tvalid <= 1'b1;
+            map_tdata  <= push_data;
+            map_tlast  <= push_last;
+            map_tuser  <= close_push;
+        end
+    end
+
+    // The skid register takes every push behind a full output register, also
+    // one that the output takes at once, so that map_tready only sets its flag.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+            skid_data  <= '0;
+            skid_last  <= 1'b0;
+            skid_user  <= 1'b0;
+        end else begin
+            skid_valid <= skid_valid ? !take : (push && map_tvalid && !take);
+            if (push && map_tvalid) begin
+                skid_data <= push_data;
+                skid_last <= push_last;
+                skid_user <= close_push;
             end
         end
     end
@@ -294,6 +316,7 @@ module map_stream
     assign stream_clear = clear_valid;
 
     // RULES
-    assert property (@(posedge clk) disable iff (!rst_n) map_tvalid && !map_tready |=> map_tvalid && $stable(map_tdata) && $stable(map_tlast) && $stable(map_tuser));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        map_tvalid && !map_tready |=> map_tvalid && $stable(map_tdata) && $stable(map_tlast) && $stable(map_tuser));
 
 endmodule

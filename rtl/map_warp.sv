@@ -44,9 +44,11 @@ module map_warp
     );
 
     // SLOT SEQUENCE
-    // A first slot without a cell forms the frame terms and the head of cell 0.
-    // In slot k the divider works on cell k while the head of cell k+1 runs.
-    localparam int LAST_SLOT_CYCLE = PASS_CYCLES_PER_CELL - 1;
+    // A first, shorter slot without a cell forms the frame terms and the head
+    // of cell 0. In slot k the divider works on cell k while the head of cell
+    // k+1 runs.
+    localparam int LAST_SLOT_CYCLE  = PASS_CYCLES_PER_CELL - 1;
+    localparam int FIRST_SLOT_CYCLE = 14;
 
     logic [5:0] slot_cycle;
     logic [9:0] cell_index;
@@ -67,7 +69,7 @@ module map_warp
             if (start) begin
                 running    <= 1'b1;
                 prologue   <= 1'b1;
-                slot_cycle <= '0;
+                slot_cycle <= 6'(FIRST_SLOT_CYCLE);
                 cell_index <= '0;
             end else if (running) begin
                 if (last_write) begin
@@ -100,16 +102,16 @@ module map_warp
             yaw_range     <= '0;
             yaw_lateral   <= '0;
         end else if (prologue) begin
-            if (slot_cycle == 6'd2) begin
+            if (slot_cycle == 6'd16) begin
                 forward_cells <= product[31:12];
             end
-            if (slot_cycle == 6'd3) begin
+            if (slot_cycle == 6'd17) begin
                 lateral_cells <= product[31:12];
             end
-            if (slot_cycle == 6'd4) begin
+            if (slot_cycle == 6'd18) begin
                 yaw_range <= product[31:12];
             end
-            if (slot_cycle == 6'd5) begin
+            if (slot_cycle == 6'd19) begin
                 yaw_lateral <= product[31:12];
             end
         end
@@ -183,7 +185,7 @@ module map_warp
 
     // Each cycle of a product step reads all four banks again, so the step
     // takes its neighbour straight from the bank registers.
-    assign warp_read = running && (slot_cycle >= 6'd32 || (!prologue && slot_cycle <= 6'd1));
+    assign warp_read = running && (slot_cycle >= 6'd32 || slot_cycle <= 6'd1);
 
     // WEIGHTS AND NEIGHBOUR DATA
     logic [1:0]         step;                   // neighbour (step[1], step[0])
@@ -214,7 +216,7 @@ module map_warp
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             mean_interpolated <= '0;
-        end else if (!prologue && slot_cycle == 6'd6) begin
+        end else if (slot_cycle == 6'd6) begin
             mean_interpolated <= accumulator[31:16];
         end
     end
@@ -223,7 +225,7 @@ module map_warp
     logic [36:0] variance_wide;
 
     assign variance_wide      = 37'(accumulator[51:16]) + {17'h00000, cfg.process_noise, 4'h0};
-    assign divide_start       = running && !prologue && slot_cycle == 6'd0;
+    assign divide_start       = running && slot_cycle == 6'd0;
     assign divide_denominator = (variance_wide[36:32] != '0) ? 32'hFFFF_FFFF : variance_wide[31:0];
 
     logic [23:0] precision;                     // Pn, u20.4
@@ -240,28 +242,19 @@ module map_warp
         operand_a = 33'(neighbour_variance);
         operand_b = 19'(weight);
         if (slot_cycle <= 6'd3) begin
-            if (prologue) begin
-                case (slot_cycle[1:0])
-                    2'd0: begin
-                        operand_a = 33'($signed(motion.forward));
-                        operand_b = 19'(cfg.inv_cell_length);
-                    end
-                    2'd1: begin
-                        operand_a = 33'($signed(motion.lateral));
-                        operand_b = 19'(cfg.inv_cell_width);
-                    end
-                    2'd2: begin
-                        operand_a = 33'($signed(motion.yaw));
-                        operand_b = 19'(cfg.inv_cell_aspect);
-                    end
-                    default: begin
-                        operand_a = 33'($signed(motion.yaw));
-                        operand_b = 19'(cfg.cell_aspect);
-                    end
-                endcase
-            end else begin
-                operand_a = 33'(neighbour_mean);
-            end
+            operand_a = 33'(neighbour_mean);
+        end else if (prologue && slot_cycle == 6'd14) begin
+            operand_a = 33'($signed(motion.forward));
+            operand_b = 19'(cfg.inv_cell_length);
+        end else if (prologue && slot_cycle == 6'd15) begin
+            operand_a = 33'($signed(motion.lateral));
+            operand_b = 19'(cfg.inv_cell_width);
+        end else if (prologue && slot_cycle == 6'd16) begin
+            operand_a = 33'($signed(motion.yaw));
+            operand_b = 19'(cfg.inv_cell_aspect);
+        end else if (prologue && slot_cycle == 6'd17) begin
+            operand_a = 33'($signed(motion.yaw));
+            operand_b = 19'(cfg.cell_aspect);
         end else if (slot_cycle == 6'd20) begin
             operand_a = 33'(yaw_range);
             operand_b = lateral_centre;
@@ -287,9 +280,9 @@ module map_warp
         end
     end
 
-    assign accumulate_load = running && (slot_cycle == 6'd36 || (!prologue && slot_cycle == 6'd2));
+    assign accumulate_load = running && (slot_cycle == 6'd36 || slot_cycle == 6'd2);
     assign accumulate_add  = running && ((slot_cycle >= 6'd37 && slot_cycle <= 6'd39)
-                                      || (!prologue && slot_cycle >= 6'd3 && slot_cycle <= 6'd5));
+                                      || (slot_cycle >= 6'd3 && slot_cycle <= 6'd5));
 
     // PRIOR WORD
     logic signed [25:0] weighted_mean_wide;
