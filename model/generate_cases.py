@@ -681,6 +681,11 @@ def case_mbist():
         stimulus.write("PRIOR_GAIN", 1)
         stimulus.wait_mbist()
         stimulus.mbist(0)
+        # Pixels during the initialisation after the exit are taken, as after a core reset.
+        stimulus.wait(100)
+        for _ in range(10):
+            stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), line_start=True)
+            stimulus.wait(9)
         stimulus.wait(RESET_SETTLE)
 
     case.frame(BUMPY, rows=6, after={4: enter}, hooks={(5, 50): bist})

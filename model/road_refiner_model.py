@@ -32,6 +32,7 @@ RING_RESET_ECHO = 400
 STALL_READ_AHEAD = 120
 RANDOM_READY_SPREAD = 3
 MBIST_SYNC = (2, 6)
+MBIST_RELEASE = (3, 16)
 MBIST_CYCLES = (10240, 40000)
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
@@ -1529,7 +1530,9 @@ class RefinerModel:
         elif not level and self.bist:
             self.bist = False
             self._reset_core(sync, sync, schedule_init=True)
-            self.core_hold = (sync, self.init_event)
+            # The hold falls a few cycles after the synchronised exit and its reset releases on
+            # the second edge after, so pixels are taken as after a core reset.
+            self.core_hold = (sync, sync.widen(MBIST_RELEASE[1] - MBIST_RELEASE[0]) + MBIST_RELEASE[0])
 
     def _ring_reset(self, cycles):
         asserted = self.now
