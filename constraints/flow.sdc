@@ -1,0 +1,24 @@
+set sdc_folder [file dirname [info script]]
+
+# MODE
+# test_mode and scan_en stay free, so that placement and repair see the functional
+# and the shift paths in one run. mbist_en only loads its synchronizer.
+set_case_analysis 0 [get_ports mbist_en]
+
+source [file join $sdc_folder scan_clocks.sdc]
+source [file join $sdc_folder functional.sdc]
+
+# CLOCK MUXES
+# With test_mode free, each clock mux passes a functional and a scan clock to the
+# same registers, but only one of them at a time, so the two sets are never timed
+# against each other.
+set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+set test_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+source [file join $sdc_folder scan_ports.sdc]
+
+# SCAN ENABLE
+# scan_en switches only between shift and capture, with 24 ns to spare in capture.
+# Here it is timed from core_clk, which asks more, so that placement builds its tree.
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
