@@ -1,0 +1,150 @@
+DESIGN_JSON ?= design.json
+TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+include tools/tools.mk
+
+# Synthesis reads the views that sign-off reads: technology, cells and some SRAMs from
+# the flow platform's copy of the IHP kit, the other SRAMs from the kit itself.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+kit_view = $(firstword $(wildcard $(PLATFORM)/$(1) $(SRAM_KIT)/$(1)))
+LINE_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+MAP_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBERTY := $(call kit_view,lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
+                $(call kit_view,lib/$(LINE_SRAM)_slow_1p08V_125C.lib) \
+                $(call kit_view,lib/$(MAP_SRAM)_slow_1p08V_125C.lib)
+KIT_LEF := $(call kit_view,lef/sg13g2_tech.lef) \
+           $(call kit_view,lef/sg13g2_stdcell.lef) \
+           $(call kit_view,lef/$(LINE_SRAM).lef) \
+           $(call kit_view,lef/$(MAP_SRAM).lef)
+# Scan flops come in at scan insertion, and clock gates only where the RTL places them.
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
+                  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+
+SDC := $(wildcard constraints/*.sdc)
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_SCRIPTS := flow/stage.tcl flow/settings.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place ci-flow check-constraints check-floorplan check-floorplan-bad FORCE
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each
+# .inputs file holds their hashes and is rewritten only when these differ.
+define inputs_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): started $$(date +%T)"
+	@start=$$(date +%s); \
+	DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# SYNTHESIS
+# Synthesis times the functional mode alone. With the scan clocks of the flow's own
+# constraints on the same registers it relaxed the whole core clock.
+SYNTH_SDC := constraints/func.sdc
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.inputs: $(RTL) $(SDC) tools/synthesize.tcl tools/tools.mk $(DESIGN_JSON) FORCE
+	$(call inputs_stamp,$(TOP) $(SYNTH_SDC) $(SLOW_LIBERTY) $(KIT_LEF) $(SYNTH_DONT_USE) $(SYNTHESIS_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	@echo "synth: started $$(date +%T)"
+	@start=$$(date +%s); \
+	$(RUN_SYNTHESIS) top $(TOP) out $(SYNTH_DIR) sdc $(SYNTH_SDC) files "$(RTL)" \
+	    liberty "$(SLOW_LIBERTY)" lef "$(KIT_LEF)" dont_use "$(SYNTH_DONT_USE)" \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s"
+	@$(call synthesis_summary,$(SYNTH_DIR)/synth.log)
+
+# FLOORPLAN
+floorplan: $(FLOW_DIR)/power_grid.odb
+
+$(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/scan_insert.inputs: $(FLOW_DIR)/floorplan.odb $(SDC) flow/scan_insert.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/scan_insert.odb: $(FLOW_DIR)/scan_insert.inputs
+	$(call run_stage,scan_insert)
+
+$(FLOW_DIR)/power_grid.inputs: $(FLOW_DIR)/scan_insert.odb $(SDC) flow/power_grid.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/power_grid.odb: $(FLOW_DIR)/power_grid.inputs
+	$(call run_stage,power_grid)
+
+# PLACEMENT
+place: $(FLOW_DIR)/detail_place.odb
+
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/power_grid.odb $(SDC) flow/global_place.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
+	$(call run_stage,global_place)
+
+$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/global_place.odb $(SDC) flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.inputs
+	$(call run_stage,scan_stitch)
+
+$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC) flow/detail_place.tcl $(FLOW_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
+	$(call run_stage,detail_place)
+
+# PICTURE
+PICTURE_STAGE ?= detail_place
+
+.PHONY: picture
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) DESIGN_TOP=$(TOP) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+include tools/equivalence.mk
+include flow/backend.mk
+
+# CHECKS
+CHECK_STAGE ?= detail_place
+CHECK_MODES := func shift capture mbist flow
+
+.PHONY: check-constraints check-floorplan check-floorplan-bad ci-flow
+
+check-constraints: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@failed=0; for mode in $(CHECK_MODES); do \
+	    log=$(FLOW_DIR)/check_constraints_$$mode.log; \
+	    CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=constraints/$$mode.sdc DESIGN_TOP=$(TOP) \
+	        $(RUN_LAYOUT) flow/check_constraints.tcl > $$log 2>&1 || { tail -40 $$log; failed=1; }; \
+	    grep -h 'names match nothing' $$log; \
+	done; exit $$failed
+
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@CHECK_DB=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_CHAINS=1 DESIGN_TOP=$(TOP) \
+	    $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL) |FLOORPLAN CHECK' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# The check must reject a placed design with a turned SRAM, a cell in the keep-out, a
+# pin on the wrong side and an open supply pin.
+check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@FAULT_STAGE=$(CHECK_STAGE) DESIGN_TOP=$(TOP) $(RUN_LAYOUT) tests/cases/floorplan_faults.tcl \
+	    > $(FLOW_DIR)/floorplan_faults.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan_faults.log; exit 1; }
+	@CHECK_DB=$(FLOW_DIR)/floorplan_faults.odb CHECK_CHAINS=1 DESIGN_TOP=$(TOP) \
+	    $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_faults.log 2>&1; \
+	    status=$$?; grep -E '^FAIL |FLOORPLAN CHECK' $(FLOW_DIR)/check_floorplan_faults.log; \
+	    if [ $$status -eq 0 ]; then echo "the floorplan check passed a faulty design"; exit 1; fi; \
+	    for fault in 'turned R90' 'no cell in the keep-out' 'not west' 'every supply pin'; do \
+	        grep -q "^FAIL .*$$fault" $(FLOW_DIR)/check_floorplan_faults.log || { echo "missed: $$fault"; exit 1; }; \
+	    done; echo "the floorplan check rejected all four faults"
+
+ci-flow: place
+	$(MAKE) -k check-constraints check-floorplan equivalence

@@ -1,0 +1,143 @@
+# KIT
+# The flow reads the views that sign-off reads: technology, cells and some SRAMs from
+# the flow platform's copy of the IHP kit, the other SRAMs from the kit itself.
+set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set sram_kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+proc kit_view {kind file} {
+    global platform sram_kit
+    foreach folder [list $platform $sram_kit] {
+        if {[file exists [file join $folder $kind $file]]} { return [file join $folder $kind $file] }
+    }
+    error "no view $kind/$file"
+}
+set tech_lef [kit_view lef sg13g2_tech.lef]
+set cell_lef [kit_view lef sg13g2_stdcell.lef]
+set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set map_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [lmap master [list $line_master $map_master] { kit_view lef $master.lef }]
+# The SRAM fast views are characterised at -55 C, the cells at -40 C.
+set corner_libs [dict create \
+    slow [list [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+               [kit_view lib ${line_master}_slow_1p08V_125C.lib] \
+               [kit_view lib ${map_master}_slow_1p08V_125C.lib]] \
+    fast [list [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+               [kit_view lib ${line_master}_fast_1p32V_m55C.lib] \
+               [kit_view lib ${map_master}_fast_1p32V_m55C.lib]]]
+set wire_rc [file join $platform setRC.tcl]
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
+set threads 4
+
+# DESIGN
+set design_top $::env(DESIGN_TOP)
+set synth_netlist [file join build synth $design_top.v]
+set stage_folder [file join build flow]
+set flow_sdc [file join constraints flow.sdc]
+
+# FLOORPLAN
+set die_width 2480.0                    ;# provisional until RTL freeze
+set die_height 1772.0
+set core_margin 20.0
+set signal_layers {Metal2 Metal5}       ;# routed, over Metal1 with the cell pins
+set track_pitch {0.48 0.42}             ;# x and y, Metal1 to Metal5
+set macro_halo 4.0
+set back_to_back_gap 20.0
+set line_channel 60.0
+set map_channel 80.0
+set keepout_size 160.0
+set keepout_from_west 0.30              ;# share of the die width
+set keepout_below_north 250.0
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopMetal1}
+set pin_layers {Metal3 Metal4}          ;# west and east, north and south
+set pin_sides {
+    census_* west  result_* east
+    map_* south  ring_in_* south  ring_out_* south  core_clk south  core_rst_n south  ring_clk south  ring_rst_n south
+    scan_* north  test_mode north  mbist_* north
+}
+set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
+
+# SCAN
+set scan_groups 4
+set chains_per_group 4
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set core_clock_muxes {u_core_clock_mux0 u_core_clock_mux1 u_core_clock_mux2 u_core_clock_mux3}
+set ring_clock_mux u_ring_clock_mux
+set ring_group 2
+# Port registers stay in the group whose clock times their port in shift and capture.
+set port_groups {census_* 0 mbist_* 1 ring_in_* 2 ring_out_* 2 result_* 3 map_* 3}
+set chain_balance 10
+set chain_band 30.0                      ;# height of the rows of a serpentine chain order
+
+# POWER GRID
+set rail_width 0.44
+set sram_metal5_width 2.0
+set sram_metal5_pitch 10.0              ;# over each SRAM, to cross its Metal4 supply pins
+set topmetal1_width 3.0
+set topmetal1_pitch 30.0
+set topmetal2_width 20.0
+set topmetal2_pitch 90.0
+set tap_shares {0.16667 0.5 0.83333}    ;# of the north and south edges
+set tap_width 10.0
+set tap_clearance 5.0                    ;# TopMetal2 spacing beside straps wider than 5 um
+
+# PLACEMENT
+set place_density 0.60
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set placed_slack_share 0.05             ;# of the core period, the most that placement may miss by
+
+# CLOCK TREE
+set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
+set cts_max_skew 0.2
+set hold_margin 0.1                     ;# for the SRAM write pins
+set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
+set hold_buffer_limit 0.10              ;# share of the cell area
+set capture_sdc [file join constraints capture.sdc]
+
+# From the clock tree on, stages time the flow's constraints and capture at both corners.
+# Capture clocks all groups on one waveform with more hold uncertainty between them,
+# which the staggered shift clocks of the flow's constraints never show.
+proc open_clocked_stage {previous} {
+    global stage_folder wire_rc threads dont_use
+    set_thread_count $threads
+    read_corners
+    read_db [file join $stage_folder $previous.odb]
+    read_timing_modes
+    source $wire_rc
+    set_dont_use $dont_use
+}
+
+# The first named mode takes over the corners of the session. Capture gets its scenes
+# before its constraints, since its port budgets measure the tree at every scene.
+proc read_timing_modes {} {
+    global flow_sdc capture_sdc corner_libs
+    set ::clock_tree_built 1
+    read_sdc -mode flow $flow_sdc
+    set_mode capture
+    dict for {corner libs} $corner_libs { define_scene capture_$corner -mode capture -liberty $libs }
+    read_sdc -mode capture $capture_sdc
+    foreach mode {capture flow} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# GLOBAL ROUTE
+set routed_slack_share 0.02             ;# of the core period, the most that global routes may miss by
+set route_setup_margin 0.1              ;# which hold buffers may not spend
+
+# DETAILED ROUTE
+set route_threads 8                     ;# when the machine has them free
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the antenna ratios
+set antenna_rounds 3
+set extraction_rules [file join $platform rcx_patterns.rules]
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
+set kit_gds [concat [list [kit_view gds sg13g2_stdcell.gds]] [lmap master [list $line_master $map_master] { kit_view gds $master.gds }]]
+set layer_map [file join $platform sg13g2.map]
