@@ -148,3 +148,26 @@ check-floorplan-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
 
 ci-flow: place
 	$(MAKE) -k check-constraints check-floorplan equivalence
+
+include scripts/checks.mk
+include scripts/metrics.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its checks and the equivalence
+# proof, and the early sign-off run on the placed DEF.
+SIGNOFF_CONFIG := signoff/road_refiner.toml
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-function ci-early signoff
+
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/generate_cases.py --check > build/generate_check.log
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-early: $(FLOW_DIR)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(CI_OUT)/early

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] stage.tcl]
+open_stage detail_place
+
+routing_estimate
+estimate_parasitics -placement
+
+# CLOCK TREES
+# Each group's tree starts at its clock mux, and the core_clk trunk to the four muxes is
+# balanced against the trees behind them. The SRAM clock pins stay on the register
+# trees, where the tree builder leaves them.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# PORT BUDGETS
+# Port delays refer to the mean arrival at the registers, which the tree has just set.
+read_timing_modes
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+# Global routes read setup worse than placement does, so the tree stage keeps a margin,
+# and hold buffers may not spend it.
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_setup_margin
+
+detailed_placement
+check_placement
+
+# HOLD BUFFERS
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+}
+puts [format "hold buffers %.0f um2, %.1f%% of %.0f um2 of cells, limit %.0f%%" \
+    $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area [expr {100 * $hold_buffer_limit}]]
+
+report_clock_skew
+report_clock_latency
+report_stage clock_tree
+report_worst_slack -min
+save_stage clock_tree

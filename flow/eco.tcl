@@ -1,0 +1,154 @@
+source [file join [file dirname [info script]] stage.tcl]
+open_clocked_stage detail_route
+
+routing_estimate
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+# The routed stage's extraction is read back, since an extraction in this session would
+# drop the router's patches from the database.
+read_spef [file join $stage_folder detail_route.spef]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
+
+# MANUFACTURING GRID
+# The supply taps at 1/6 and 5/6 of the die width, and the gaps cut for them, fall between
+# points of the 5 nm grid. Their edges are moved onto it.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+proc on_grid {value} {
+    global grid
+    expr {round(double($value) / $grid) * $grid}
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set snapped [lmap value $corners { on_grid $value }]
+            if {$corners eq $snapped} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer {*}$snapped $shape
+            incr moved
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set boxes {}
+            set off_grid 0
+            foreach box [$pin getBoxes] {
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set snapped [lmap value $corners { on_grid $value }]
+                if {$corners ne $snapped} { set off_grid 1 }
+                lappend boxes [list [$box getTechLayer] $snapped]
+            }
+            if {!$off_grid} continue
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            foreach entry $boxes { odb::dbBox_create $pin [lindex $entry 0] {*}[lindex $entry 1] }
+            $pin setPlacementStatus FIRM
+            incr moved
+        }
+    }
+}
+puts "supply shapes moved onto the manufacturing grid: $moved"
+
+# KEEP-OUT SPACING
+# The grid cuts its straps at the keep-out's routing blockages, in places closer than
+# the layer's spacing. Such strap ends are shortened to keep it, and a via that reaches
+# into that space is removed: its rail still takes the supply from the next strap.
+set shortened 0
+foreach obstruction [$block getObstructions] {
+    set area [$obstruction getBBox]
+    set layer [$area getTechLayer]
+    set spacing [$layer getSpacing]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                if {$x2 <= [$area xMin] || $x1 >= [$area xMax]} continue
+                set start [expr {[$area yMax] + $spacing}]
+                set end [expr {[$area yMin] - $spacing}]
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    if {$layer ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+                    if {($y1 >= [$area yMax] && $y1 < $start) || ($y2 <= [$area yMin] && $y2 > $end)} {
+                        odb::dbSBox_destroy $box
+                        incr shortened
+                    }
+                    continue
+                }
+                if {[$box getTechLayer] ne $layer} continue
+                if {$y1 >= [$area yMax] && $y1 < $start} {
+                    set y1 [expr {int(ceil(double($start) / $grid)) * $grid}]
+                } elseif {$y2 <= [$area yMin] && $y2 > $end} {
+                    set y2 [expr {int(floor(double($end) / $grid)) * $grid}]
+                } else {
+                    continue
+                }
+                set shape [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+                incr shortened
+            }
+        }
+    }
+}
+puts "strap ends shortened and vias removed beside the keep-out: $shortened"
+
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+    puts "timing met, no cells changed"
+    save_stage eco
+    file copy -force [file join $stage_folder detail_route.spef] [file join $stage_folder eco.spef]
+    exit 0
+}
+
+# REPAIR
+# Only new and resized cells may move, so that the routes of the rest stay.
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+# ROUTE
+lassign $signal_layers bottom_layer top_layer
+set drc_report [file join $stage_folder eco_drc.rpt]
+set_thread_count $route_threads
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+set_thread_count $threads
+check_placement
+
+save_stage eco
+
+set spef [file join $stage_folder eco.spef]
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $spef
+read_spef $spef
+report_stage eco
+report_worst_slack -min

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] stage.tcl]
+open_clocked_stage clock_tree
+
+routing_estimate
+set congestion_report [file join $stage_folder global_route_congestion.rpt]
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $congestion_report -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Legalising the hold buffers and routing their nets again costs some setup, which a
+# second round wins back.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+global_connect
+check_placement
+check_antennas
+
+# OVERFLOW
+# Each entry of the congestion report is a gcell edge over its adjusted capacity.
+set handle [open $congestion_report]
+set overflow [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "global route overflow: $overflow gcell edges over the adjusted capacity"
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_stage global_route
+report_worst_slack -min
+save_stage global_route
