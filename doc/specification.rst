@@ -3,7 +3,7 @@ Road-height refiner specification
 
 The road-height refiner (``road_refiner``) takes the rectified left and
 right census codes of one stereo pair, matches each pixel over a window of
-16 disparities centred on the disparity that a road-height map predicts,
+12 disparities centred on the disparity that a road-height map predicts,
 and sends the refined disparity to the dense matcher. Matches that are
 accepted are fused into a map of 16 lateral by 64 range cells. At frame end
 the map is converted to a posterior, warped by the vehicle's ego-motion to
@@ -277,7 +277,9 @@ For a pixel at column u of a prepared map row:
 Candidates and costs
 ~~~~~~~~~~~~~~~~~~~~
 
-With ``WINDOW`` = 16, ``ci = centre_raw >> 4`` and
+The window holds ``WINDOW`` = 12 candidates (the plan allows 12 to 16; 12
+brings the block nearest its planned size, see the run records). With
+``ci = centre_raw >> 4`` and
 ``base = clamp(ci - WINDOW/2, 0, 256 - WINDOW)``. Candidate j (0 to
 ``WINDOW`` - 1) has disparity ``d_j = base + j`` and compares the pixel's
 left code with the right code of column ``u - d_j`` of the same row.
@@ -287,8 +289,10 @@ left code with the right code of column ``u - d_j`` of the same row.
 - ``cost_j = hamming_j + penalty_j`` (0 to 287), or the **invalid cost**
   511 when ``u - d_j < 0`` or the pixel is beyond the line.
 
-Eight cost lanes score candidates 0 to 7 in one cycle and 8 to 15 in the
-next, from two reads of 8 adjacent columns of the line buffer.
+``LANES`` = ``WINDOW``/2 = 6 cost lanes score the far half of the window
+(candidates 6 to 11) in one cycle and the near half (0 to 5) in the next,
+from two reads of 6 adjacent columns of the line buffer, so the rate of one
+pixel every second cycle holds.
 
 Winner, refinement and uniqueness
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +417,15 @@ Line buffer
 ~~~~~~~~~~~
 
 The right code of column c is written through port A. Each pixel reads two
-groups of 8 adjacent columns through port B: columns ``u - base - 7`` to
-``u - base`` for candidates 0 to 7, then ``u - base - 15`` to
-``u - base - 8``. Every read column lies at or left of the pixel's own
-column, whose write precedes the reads, so a port B read never meets a
-port A write of the same address in one cycle. Columns below 0 are not
-read. ``window_rotator`` aligns the 8 words (256 bits) to the lanes by
-``(u - base) mod 8``.
+groups of ``LANES`` adjacent columns through port B, the far half first:
+columns ``u - base - (WINDOW - 1)`` to ``u - base - LANES`` for candidates
+``LANES`` to ``WINDOW`` - 1, then ``u - base - (LANES - 1)`` to
+``u - base`` for candidates 0 to ``LANES`` - 1. The pixel's own write goes
+with the far read, and every read column lies at or left of the pixel's own
+column, so a port B read never meets a port A write of the same address in
+one cycle. Columns below 0 are not read. The Hamming distance of each bank's
+word to the left code is counted right behind the wrapper register, and
+``window_rotator`` aligns the distances to the lanes by ``(u - base) mod 8``.
 
 Frame pass
 ----------

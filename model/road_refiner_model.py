@@ -4,7 +4,7 @@ from dataclasses import dataclass, field, replace
 
 # SIZES
 
-WINDOW = 16
+WINDOW = 12
 RANGE_CELLS = 64
 LATERAL_CELLS = 16
 MAP_CELLS = RANGE_CELLS * LATERAL_CELLS

@@ -91,10 +91,11 @@ def test_half_pixel_match_stays_unique():
 def test_edge_minimum_and_invalid_columns():
     # With base 2, column 1 has no candidate inside the line and column 3 only
     # the first two.
-    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 2, 1, False, 160, 0)
+    centre = 16 * (2 + model.WINDOW // 2)
+    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 2, 1, False, centre, 0)
     assert match.cost == 511 and not match.unique
     assert model.result_word(match, False, 0) >> 10 & 63 == 63
-    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 4, 3, False, 160, 0)
+    match = model.match_pixel(CONFIG_DEFAULT, 0, [0] * 4, 3, False, centre, 0)
     assert match == model.Match(disparity=8, cost=0, unique=False, accepted=False)
 
 

@@ -1,6 +1,6 @@
 // Temporal stereo road-height refiner: census matching around a road-map prior, with map fusion and streaming.
 module road_refiner #(
-    parameter int WINDOW = 16
+    parameter int WINDOW = 12
 ) (
     // CLOCKS AND RESETS
     input  logic        core_clk,
