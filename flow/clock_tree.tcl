@@ -15,6 +15,34 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 read_timing_modes
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each signal port meets exactly one buffer, which later repairs keep. The repairs of
+# the placed design took a few apart, so those ports get one again.
+set block [ord::get_db_block]
+set clock_ports [lsort -unique [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+set port_buffers {}
+set added 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set single [expr {[llength $iterms] == 1 && [string match sg13g2_buf_* [$master getName]]}]
+    if {!$single} {
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+        } else {
+            insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+        }
+        incr added
+    }
+    lappend port_buffers [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers], $added of them added"
+
 # REPAIR
 repair_design
 # Global routes read setup worse than placement does, so the tree stage keeps a margin,
@@ -27,7 +55,6 @@ check_placement
 
 # HOLD BUFFERS
 estimate_parasitics -placement
-set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 foreach inst [$block getInsts] {

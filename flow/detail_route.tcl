@@ -3,9 +3,19 @@ open_clocked_stage global_route
 
 routing_estimate
 
-# TIMING AT GLOBAL ROUTE
-# Detailed routing takes most of the run, so it starts only from global routes that
-# nearly meet setup and meet hold.
+# GLOBAL ROUTE CHECK
+# Detailed routing starts only from global routes without overflow that nearly meet
+# setup and meet hold.
+set congestion_report [file join $stage_folder global_route_congestion.rpt]
+set overflow 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+if {$overflow} {
+    error "global routes overflow on $overflow gcell edges, so detailed routing does not start"
+}
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
@@ -38,11 +48,8 @@ set_thread_count $threads
 save_stage detail_route
 
 # TIMING ON EXTRACTED WIRES
-# The timer reads the extraction back from its SPEF.
 set spef [file join $stage_folder detail_route.spef]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
+extract_routes $spef
 report_clock_skew
 report_stage detail_route
 report_worst_slack -min

@@ -8,9 +8,22 @@ set block [ord::get_db_block]
 # The routed stage's extraction is read back, since an extraction in this session would
 # drop the router's patches from the database.
 read_spef [file join $stage_folder detail_route.spef]
+
+# The platform's view of the map SRAMs limits their outputs to 6.4e-14 pF, a unit slip
+# that no wire meets, so SRAM pins are left out of the count of design rule misses.
+proc rule_misses {} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set misses 0
+    foreach line [split $report \n] {
+        if {[string match *VIOLATED* $line] && ![string match *u_macro/* $line]} { incr misses }
+    }
+    return $misses
+}
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "routed setup slack %.3f ns, hold slack %.3f ns" $setup_slack $hold_slack]
+set misses [rule_misses]
+puts [format "routed setup slack %.3f ns, hold slack %.3f ns, %d design rule misses" $setup_slack $hold_slack $misses]
 
 # MANUFACTURING GRID
 # The supply taps at 1/6 and 5/6 of the die width, and the gaps cut for them, fall between
@@ -102,53 +115,58 @@ foreach obstruction [$block getObstructions] {
 }
 puts "strap ends shortened and vias removed beside the keep-out: $shortened"
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-    puts "timing met, no cells changed"
-    save_stage eco
-    file copy -force [file join $stage_folder detail_route.spef] [file join $stage_folder eco.spef]
-    exit 0
-}
-
-# REPAIR
-# Only new and resized cells may move, so that the routes of the rest stay.
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_route -end_incremental
-
-# ROUTE
+# REPAIR ROUNDS
+# Only new and resized cells may move, so that the routes of the rest stay. Each round
+# is written out before its extraction, which drops the router's patches.
 lassign $signal_layers bottom_layer top_layer
 set drc_report [file join $stage_folder eco_drc.rpt]
-set_thread_count $route_threads
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    global_connect
-    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-}
-set_thread_count $threads
-check_placement
-
-save_stage eco
-
 set spef [file join $stage_folder eco.spef]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
+set round 0
+# The first round always runs: this extraction reads some capacitance a few percent
+# under sign-off's, so design rules are repaired with a margin even where none is missed.
+while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0.0 || $misses)} {
+    incr round
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+
+    set_thread_count $route_threads
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    for {set antenna_round 0} {$antenna_round < $antenna_rounds && [check_antennas]} {incr antenna_round} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        global_connect
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    }
+    set_thread_count $threads
+    check_placement
+    save_stage eco
+
+    extract_routes $spef
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack [sta::worst_slack -min]
+    set misses [rule_misses]
+    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d design rule misses" $round $setup_slack $hold_slack $misses]
+}
+
+if {!$round} {
+    puts "timing met, no cells changed"
+    save_stage eco
+    file copy -force [file join $stage_folder detail_route.spef] $spef
+}
 report_stage eco
 report_worst_slack -min

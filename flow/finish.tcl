@@ -19,6 +19,25 @@ if {[file exists [file join $stage_folder final_drc.rpt]]} {
 }
 puts "final checks: $antennas antenna nets, $markers router markers"
 
+# AREA
+set cell_area 0.0
+set hold_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] ni $fill_cells} {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]] - $keepout_size * $keepout_size}]
+puts [format "final area: cells %.0f um2, SRAMs %.0f um2, utilization %.1f%%, hold buffers %.0f um2 (%.1f%% of cells)" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] $hold_area [expr {100 * $hold_area / $cell_area}]]
+
 save_stage final
 
 # GDS
@@ -30,9 +49,7 @@ exec klayout -zz -r [file join [file dirname [info script]] merge_gds.py] \
 
 # TIMING ON EXTRACTED WIRES
 set spef [file join $stage_folder final.spef]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
+extract_routes $spef
 report_clock_skew
 report_stage final
 report_worst_slack -min

@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] stage.tcl]
 open_clocked_stage clock_tree
 
 routing_estimate
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_report [file join $stage_folder global_route_congestion.rpt]
+set repair_report [file join $stage_folder global_route_repair.rpt]
+file delete $congestion_report $repair_report
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $congestion_report -verbose
@@ -17,7 +22,7 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -congestion_report_file $repair_report
 
 # Legalising the hold buffers and routing their nets again costs some setup, which a
 # second round wins back.
@@ -26,7 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -end_incremental -congestion_report_file $repair_report
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -35,11 +40,18 @@ check_placement
 check_antennas
 
 # OVERFLOW
-# Each entry of the congestion report is a gcell edge over its adjusted capacity.
-set handle [open $congestion_report]
-set overflow [regexp -all -line {^violation type} [read $handle]]
-close $handle
-puts "global route overflow: $overflow gcell edges over the adjusted capacity"
+# Each entry of a congestion report is a gcell edge over its adjusted capacity. The
+# whole route must have none. The incremental routes of the repairs may leave a few,
+# which detailed routing takes.
+foreach {name report} [list "global route" $congestion_report "after repair" $repair_report] {
+    set overflow 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set overflow [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+    puts "$name overflow: $overflow gcell edges"
+}
 
 estimate_parasitics -global_routing
 report_clock_skew

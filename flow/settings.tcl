@@ -96,6 +96,7 @@ set cts_max_skew 0.2
 set hold_margin 0.1                     ;# for the SRAM write pins
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area
+set port_buffer sg13g2_buf_2
 set capture_sdc [file join constraints capture.sdc]
 
 # From the clock tree on, stages time the flow's constraints and capture at both corners.
@@ -127,7 +128,11 @@ proc read_timing_modes {} {
 }
 
 # GLOBAL ROUTE
-set routed_slack_share 0.02             ;# of the core period, the most that global routes may miss by
+# The mouths of the map column's channels carry more wires than the placement's
+# adjustments leave, and nets that detour round them there (clock trunks among them)
+# cost hold buffers. The global route keeps every track, and reaches no overflow.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set routed_slack_share 0.08             ;# of the core period; the ECO rounds close the rest
 set route_setup_margin 0.1              ;# which hold buffers may not spend
 
 # DETAILED ROUTE
@@ -135,7 +140,33 @@ set route_threads 8                     ;# when the machine has them free
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                   ;# percent below the antenna ratios
 set antenna_rounds 3
-set extraction_rules [file join $platform rcx_patterns.rules]
+set extraction_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+
+# Extraction takes the cut resistances of the technology LEF, as sign-off does, since
+# setRC.tcl leaves those of the session near zero.
+proc extract_routes {spef} {
+    global extraction_rules tech_lef
+    set handle [open $tech_lef]
+    set layer ""
+    set type ""
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set type "" }
+        if {[regexp {^\s*TYPE\s+CUT} $line]} { set type CUT }
+        if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $handle
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# ECO
+set eco_setup_margin 0.1                ;# aimed past, since each round's routes cost some
+set eco_hold_margin 0.05                ;# routed wires are known, so less than before routing
+set eco_rule_margin 10                  ;# percent of the slew and capacitance limits
+set eco_rounds 3
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b

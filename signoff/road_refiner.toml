@@ -1,6 +1,10 @@
 include = "signoff/road_refiner.limits.toml"
 design = "design.json"
 
+# The four capture clocks share one waveform from the tester, which keeps their pins
+# within 0.3 ns, and capture.sdc times them together with that skew added to hold.
+related_clocks = [["capture_clk", "capture_clk1", "capture_clk2", "capture_clk3"]]
+
 [files]
 synth = "build/synth/road_refiner.v"
 def = "build/flow/final.def"
@@ -11,3 +15,99 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement, so the synthesized netlist has neither. With scan_en low every scan flop takes its functional input. The RTL ties the scan outputs low."
+
+# POWER
+# The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
+# edges, are the only feeds.
+[power]
+sources.VDD = [["TopMetal2", 403.34, 5.0], ["TopMetal2", 1230.0, 5.0], ["TopMetal2", 2056.66, 5.0],
+               ["TopMetal2", 403.34, 1767.0], ["TopMetal2", 1230.0, 1767.0], ["TopMetal2", 2056.66, 1767.0]]
+sources.VSS = [["TopMetal2", 423.34, 5.0], ["TopMetal2", 1250.0, 5.0], ["TopMetal2", 2076.66, 5.0],
+               ["TopMetal2", 423.34, 1767.0], ["TopMetal2", 1250.0, 1767.0], ["TopMetal2", 2076.66, 1767.0]]
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out too.
+[decks]
+extra_rules = false
+
+# CROSSINGS
+# Test modes first: in capture the reset synchronizers are bypassed.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "With test_mode high the reset synchronizers are bypassed and each reset pin reaches its registers directly. The tester holds both resets steady around every capture edge, and capture.sdc bounds the wire with set_max_delay."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two stages of u_core_reset_sync on core_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the two stages of u_ring_reset_sync on ring_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["mbist"]
+reason = "Memory BIST runs with test_mode low, so both resets pass their synchronizers as in functional mode."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_crossing.config_request", "u_ring_crossing.config_acknowledge", "u_ring_crossing.ego_request", "u_ring_crossing.ego_acknowledge", "u_ring_crossing.status_request", "u_ring_crossing.status_acknowledge", "u_ring_crossing.core_ready"]
+reason = "Each handshake toggle and the core's ready flag crosses through a two-stage bit_sync: u_config_request_sync, u_ego_request_sync and u_status_acknowledge_sync into core_clk, u_config_acknowledge_sync, u_ego_acknowledge_sync, u_status_request_sync and u_core_ready_sync into ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_en_sync.first_stage"]
+reason = "mbist_en comes from the SoC without a clock and enters core_clk through the two stages of u_mbist_en_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.config_hold"]
+to = ["u_ring_crossing.cfg"]
+reason = "The ring side reloads config_hold only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.ego_hold", "u_ring_crossing.commit_marker"]
+to = ["u_ring_crossing.ego", "u_ring_crossing.ego_commit"]
+reason = "ego_hold and commit_marker change only with a new ego_request, and the core reads them on ego_take, which follows from u_ego_request_sync once the request has settled."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.status_hold"]
+to = ["u_ring_registers.status"]
+reason = "The core loads status_hold only with a new status_request, and the ring side reads it on status_take, which follows from u_status_request_sync."
