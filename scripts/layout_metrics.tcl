@@ -1,0 +1,240 @@
+source [file join [file dirname [info script]] .. flow stage.tcl]
+
+set database $::env(METRICS_DEF)
+set part $::env(METRICS_PART)
+set shift_skew_limit 0.6
+set hold_cell_pattern {^hold\d+$}       ;# names that the layout tool's hold repair gives
+set delay_masters sg13g2_dlygate*
+set buffer_masters sg13g2_buf_*
+
+set_thread_count $threads
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+if {$part ne "area"} {
+    lassign $part mode corner
+    if {$mode ni {func shift capture} || ![dict exists $corner_libs $corner]} { error "METRICS_PART is area or MODE CORNER, not $part" }
+    foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+}
+read_def $database
+set block [ord::get_db_block]
+
+set failures 0
+proc result {ok text} {
+    if {!$ok} { incr ::failures }
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+}
+
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+if {$part eq "area"} {
+    # UTILIZATION
+    # Standard cells without fill and taps, and the SRAMs, over the core less the keep-out.
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [master_area $master]}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            set cell_area [expr {$cell_area + [master_area $master]}]
+        }
+    }
+    set core [$block getCoreArea]
+    set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_size * $keepout_size}]
+    set utilization [expr {($cell_area + $macro_area) / $free_area}]
+    result [expr {$utilization <= $target_utilization}] [format "utilization %.1f%%, target %.0f%%: cells %.0f um2, SRAMs %.0f um2, core less keep-out %.0f um2" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}] $cell_area $macro_area $free_area]
+
+    # HOLD BUFFERS
+    # Hold cells are those named by hold repair and every delay cell. A buffer joins them
+    # when a hold cell drives it or when it drives hold cells alone, as in a chain of them.
+    set hold_cells [dict create]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[string match $delay_masters $master] || [regexp $hold_cell_pattern $name]} {
+            dict set hold_cells $name $inst
+        } elseif {[string match $buffer_masters $master]} {
+            lappend buffers $inst
+        }
+    }
+    set named [dict size $hold_cells]
+
+    proc pin_net {inst output} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { return [$iterm getNet] }
+        }
+        return NULL
+    }
+    proc net_loads {net} {
+        if {$net eq "NULL"} { return {} }
+        lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }
+    }
+    proc net_driver {net} {
+        if {$net eq "NULL"} { return NULL }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+        }
+        return NULL
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst $buffers {
+            if {[dict exists $hold_cells [$inst getName]]} continue
+            set driver [net_driver [pin_net $inst 0]]
+            set loads [net_loads [pin_net $inst 1]]
+            set fed [expr {$driver ne "NULL" && [dict exists $hold_cells [$driver getName]]}]
+            set feeding [expr {[llength $loads] > 0}]
+            foreach load $loads {
+                if {![dict exists $hold_cells [$load getName]]} { set feeding 0 }
+            }
+            if {$fed || $feeding} {
+                dict set hold_cells [$inst getName] $inst
+                set grown 1
+            }
+        }
+    }
+    set hold_area 0.0
+    dict for {name inst} $hold_cells { set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}] }
+    set share [expr {$hold_area / $cell_area}]
+    result [expr {$share <= $hold_buffer_limit}] [format "hold buffers %.2f%% of cell area, limit %.0f%%: %d cells of %.0f um2 (%d named or delay cells, %d buffers in their chains)" \
+        [expr {100 * $share}] [expr {100 * $hold_buffer_limit}] [dict size $hold_cells] $hold_area $named [expr {[dict size $hold_cells] - $named}]]
+    exit [expr {$failures > 0}]
+}
+
+# CLOCK TIMING
+set ::clock_tree_built 1
+read_sdc [file join constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extraction takes the technology LEF's via resistances, as sign-off does, and not the
+# ones that the wire estimates of set_layer_rc leave in the database.
+set tech [ord::get_db_tech]
+set kit_ohms {}
+foreach layer [$tech getLayers] { dict set kit_ohms [$layer getName] [$layer getResistance] }
+source $wire_rc
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    dict for {name ohms} $kit_ohms { [$tech findLayer $name] setResistance $ohms }
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $extraction_rules
+} else {
+    estimate_parasitics -placement
+}
+
+# GROUPS
+# A group's sinks are the register and SRAM clock pins behind its clock mux, through
+# buffers, inverters and clock gates. The ring mux feeds its own registers, which shift
+# and capture with the ring group.
+proc mux_output {wrapper} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match "$wrapper.*" [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+        }
+    }
+    error "no clock mux $wrapper in the database"
+}
+
+proc tree_sinks {net register_pins} {
+    set sinks {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[dict exists $register_pins $iterm]} {
+                lappend sinks [dict get $register_pins $iterm]
+                continue
+            }
+            set outputs [lmap output [[$iterm getInst] getITerms] {
+                expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}
+            }]
+            if {[llength $outputs] == 1} { lappend nets {*}$outputs }
+        }
+    }
+    return $sinks
+}
+
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] { dict set register_pins [sta::sta_to_db_pin $pin] $pin }
+
+set trees {}
+for {set group 0} {$group < $scan_groups} {incr group} {
+    lappend trees $group [tree_sinks [mux_output [lindex $core_clock_muxes $group]] $register_pins]
+}
+lappend trees ring [tree_sinks [mux_output $ring_clock_mux] $register_pins]
+
+set groups [dict create]
+dict for {tree sinks} $trees {
+    set group [expr {$tree eq "ring" && $mode ne "func" ? $ring_group : $tree}]
+    dict lappend groups $group {*}$sinks
+}
+
+# LATENCY
+# The insertion delay of a sink is its late rising clock arrival less the clock's edge.
+proc insertion {pin} {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} { return {} }
+    set clock [lindex $clocks 0]
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    set edge [expr {[lindex [$clock waveform] 0] * $scale}]
+    list [get_name $clock] [expr {[get_property $pin arrival_max_rise] - $edge}]
+}
+
+set clocked 0
+set means {}
+dict for {group sinks} $groups {
+    set latencies {}
+    set names {}
+    foreach pin $sinks {
+        set found [insertion $pin]
+        if {![llength $found]} continue
+        lassign $found clock latency
+        lappend latencies $latency
+        lappend names $clock
+    }
+    incr clocked [llength $latencies]
+    set label [expr {$group eq "ring" ? "ring tree" : "group $group"}]
+    if {![llength $latencies]} {
+        result 0 "$mode $corner $label: no clocked sink among [llength $sinks]"
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    lappend means $mean
+    set text [format "%s %s %s (%s, %d sinks): skew %.3f ns, insertion %.3f to %.3f ns, mean %.3f ns" \
+        $mode $corner $label [join [lsort -unique $names] /] [llength $latencies] [expr {$high - $low}] $low $high $mean]
+    if {$mode eq "shift"} {
+        result [expr {$high - $low <= $shift_skew_limit}] [format "%s, limit %.1f ns" $text $shift_skew_limit]
+    } else {
+        puts "info $text"
+    }
+}
+if {$mode eq "capture"} {
+    puts [format "info capture %s between groups: mean insertion spread %.3f ns" $corner \
+        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+}
+
+# Every register clocked in this mode must hang on one of the trees.
+set all_clocked 0
+dict for {name pin} $register_pins {
+    if {[llength [get_property $pin clocks]]} { incr all_clocked }
+}
+result [expr {$clocked == $all_clocked}] "$mode $corner: $clocked of $all_clocked clocked sinks behind the group clock muxes"
+exit [expr {$failures > 0}]

@@ -1,0 +1,100 @@
+# LAYOUT METRICS
+# Static IR drop at 1.25 times each load, utilization, clock trees and hold buffers, read
+# by openroad from the DEF of a flow stage. Each check has a twin ending in -bad, which
+# passes only when the check fails on the faulty layouts that tests/cases makes.
+METRICS_STAGE ?= detail_place
+METRICS_DIR := build/metrics
+FAULT_DIR := $(METRICS_DIR)/faults
+METRICS_DEF := $(METRICS_DIR)/$(METRICS_STAGE).def
+METRICS_MODES := func shift capture
+METRICS_CORNERS := slow fast
+IR_LOADS := func shift
+# A VCD or SAIF of the workload bench run (+test=workload) and the scope of the design
+# in it. Without one the functional load is an estimate.
+IR_ACTIVITY ?=
+IR_ACTIVITY_SCOPE ?=
+
+.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad
+
+metrics: check-ir check-layout-metrics
+metrics-bad: check-ir-bad check-layout-metrics-bad
+
+# Every session of a check reads this copy, so that a stage written again meanwhile
+# does not mix two layouts in one report.
+$(METRICS_DEF): $(FLOW_DIR)/$(METRICS_STAGE).def
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# RUNS
+# ir_run DEF FOLDER LOAD and metrics_run DEF PART LOG
+ir_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_DIR=$(2) IR_LOAD=$(3) IR_ACTIVITY='$(IR_ACTIVITY)' \
+    IR_ACTIVITY_SCOPE='$(IR_ACTIVITY_SCOPE)' openroad -exit scripts/ir_drop.tcl > $(2)/ir_$(3).log 2>&1
+metrics_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_PART="$(2)" openroad -exit scripts/layout_metrics.tcl > $(3) 2>&1
+make_fault = mkdir -p $(FAULT_DIR)/$(2) && DESIGN_TOP=$(TOP) FAULT_SOURCE=$(METRICS_DEF) FAULT_DEF=$(FAULT_DIR)/$(2)/$(2).def \
+    openroad -exit tests/cases/$(1)/$(2).tcl > $(FAULT_DIR)/$(2)/fault.log 2>&1 || { tail -20 $(FAULT_DIR)/$(2)/fault.log; \
+    echo "FAIL $(2): the faulty layout was not made"; exit 1; }
+
+# A faulty layout passes the test only when its run exits non-zero with each message.
+define expect_rejection
+if [ $(1) -eq 0 ]; then echo "FAIL $(2): the faulty layout passed"; exit 1; fi; \
+for message in $(4); do \
+    grep -q -E "$$message" $(3) || { tail -10 $(3); echo "FAIL $(2): no message like '$$message' in $(3)"; exit 1; }; \
+done; \
+echo "ok   $(2): rejected"
+endef
+
+# IR DROP
+# A load passes on exit 0 with a PASS line for each rail. A source that the solver could
+# not put on the grid (PSM-0071 to 0073) fails it as well.
+check-ir: $(METRICS_DEF)
+	@failed=0; for load in $(IR_LOADS); do \
+	    log=$(METRICS_DIR)/ir_$$load.log; rm -f $(METRICS_DIR)/ir_$$load.rpt; \
+	    $(call ir_run,$(METRICS_DEF),$(METRICS_DIR),$$load); status=$$?; \
+	    grep -h -E '^(PASS|FAIL) IR' $$log; \
+	    if grep -q -E 'PSM-007[123]' $$log; then echo "FAIL IR $$load: a tap lies on no node of the grid, see $$log"; status=1; fi; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS IR' $$log) -ne 2 ]; then \
+	        grep -q '^FAIL IR' $$log || { tail -5 $$log; echo "FAIL IR $$load: no result, see $$log"; }; \
+	        failed=1; \
+	    fi; \
+	done; echo "reports: $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt"; exit $$failed
+
+# The check must fail on a grid left with one TopMetal1 strap in eight, and stop when a
+# VDD tap is missing.
+check-ir-bad: $(METRICS_DEF)
+	@$(call make_fault,ir_drop,thin_grid)
+	@$(call ir_run,$(FAULT_DIR)/thin_grid/thin_grid.def,$(FAULT_DIR)/thin_grid,func); status=$$?; \
+	    grep -h '^FAIL IR' $(FAULT_DIR)/thin_grid/ir_func.log; \
+	    $(call expect_rejection,$$status,thin_grid,$(FAULT_DIR)/thin_grid/ir_func.log,'^FAIL IR func')
+	@$(call make_fault,ir_drop,missing_tap)
+	@$(call ir_run,$(FAULT_DIR)/missing_tap/missing_tap.def,$(FAULT_DIR)/missing_tap,func); status=$$?; \
+	    if grep -q '^PASS IR' $(FAULT_DIR)/missing_tap/ir_func.log; then status=0; fi; \
+	    grep -h -o 'no VDD tap.*' $(FAULT_DIR)/missing_tap/ir_func.log; \
+	    $(call expect_rejection,$$status,missing_tap,$(FAULT_DIR)/missing_tap/ir_func.log,'no VDD tap on TopMetal2')
+
+# UTILIZATION, CLOCK TREES AND HOLD BUFFERS
+# One session for the area figures, and one for each mode and corner, since each reads
+# its own constraints and Liberty.
+check-layout-metrics: $(METRICS_DEF)
+	@report=$(METRICS_DIR)/layout_metrics.rpt; failed=0; \
+	echo "Layout metrics of $(FLOW_DIR)/$(METRICS_STAGE).def" > $$report; \
+	for part in area $(foreach mode,$(METRICS_MODES),$(foreach corner,$(METRICS_CORNERS),$(mode):$(corner))); do \
+	    name=$$(echo $$part | tr : _); log=$(METRICS_DIR)/layout_metrics_$$name.log; \
+	    $(call metrics_run,$(METRICS_DEF),$$(echo $$part | tr : ' '),$$log); status=$$?; \
+	    grep -h -E '^(PASS|FAIL|info) ' $$log | tee -a $$report; \
+	    if [ $$status -ne 0 ] || ! grep -q '^PASS ' $$log; then \
+	        grep -q '^FAIL ' $$log || { tail -5 $$log; echo "FAIL $$part: no result, see $$log" | tee -a $$report; }; \
+	        failed=1; \
+	    fi; \
+	done; echo "report: $$report"; exit $$failed
+
+# The check must report hold cells over their budget, utilization over its target and
+# a skewed flop in scan group 1.
+check-layout-metrics-bad: $(METRICS_DEF)
+	@$(call make_fault,layout_metrics,faults)
+	@status=0; log=$(FAULT_DIR)/faults/layout_metrics.log; : > $$log; \
+	for part in area 'shift slow'; do \
+	    $(call metrics_run,$(FAULT_DIR)/faults/faults.def,$$part,$$log.part) || status=1; \
+	    cat $$log.part >> $$log; \
+	done; rm -f $$log.part; \
+	grep -h -E '^FAIL (utilization|hold|shift slow group 1)' $$log; \
+	$(call expect_rejection,$$status,layout_metrics faults,$$log,'^FAIL utilization' '^FAIL hold buffers' '^FAIL shift slow group 1 ')
