@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst
+slacks at the slow and fast corner respectively; "own" figures come from the
+flow's own extraction, "sign-off" figures from the sign-off command's timing
+group on the same database. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um²)
+   * - r1, first synthesis, WINDOW 16
+     - detailed placement
+     - +0.705
+     - 0
+     - 
+     - 
+     - 
+     - 708,000
+   * - r2, WINDOW 12
+     - detailed placement
+     - +0.035
+     - 0
+     - 
+     - 
+     - 
+     - 689,942
+   * - r3, clock tree with 160 um buffer distance
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r4, layer adjustments 0.65/0.5/0.15
+     - global route
+     - -0.42
+     - -6.9
+     - 
+     - 11,753 tracks
+     - 
+     - 
+   * - r5, first GDS, WINDOW 16
+     - finish
+     - +0.36 own
+     - 0
+     - +0.06 own
+     - 2,956 edges
+     - 48 (off grid)
+     - 774,250
+   * - r6, extraction with the kit's rules
+     - finish
+     - -0.198 sign-off
+     - 
+     - +0.13
+     - 0
+     - 0
+     - 793,423
+   * - r8, ECO design-rule round, WINDOW 16
+     - finish
+     - +0.118 sign-off
+     - 0
+     - +0.072 sign-off
+     - 0 (4 after repair)
+     - 0
+     - 790,333
+   * - r9, WINDOW 12, rebuilt from synthesis
+     - finish
+     - +0.107 own
+     - 0
+     - see signoff.rst
+     - 0
+     - 0
+     - 760,163
+
+Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
+``signoff.rst`` (the whole sign-off on r9).
