@@ -701,6 +701,7 @@ def case_mbist():
 def case_penalty():
     registers = camera_128()
     registers["PRIOR_GAIN"] = 8192
+    registers["CAMERA_HEIGHT"] = 10650           # 1.3 m, bit 10 clear unlike the default
     case = Case("penalty", registers, 1010,
                 "prior penalty pulling the window, half-pixel matches, cells without matches keep their mean")
     case.start()

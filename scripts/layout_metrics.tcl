@@ -30,6 +30,12 @@ proc master_area {master} {
 }
 
 if {$part eq "area"} {
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { set routed 1; break }
+    }
+    puts "info [file tail $database]: [expr {$routed ? "routed, clock timing on extracted wires" : "not routed, clock timing on placement estimates"}]"
+
     # UTILIZATION
     # Standard cells without fill and taps, and the SRAMs, over the core less the keep-out.
     set cell_area 0.0
