@@ -20,6 +20,8 @@ FRAME_BLANKING = 158400
 SETTLE = 400
 RESET_SETTLE = 800
 SHORTEST_FRAME_BLANKING = 123200
+HELD_THROUGH_PASS = 80600          # from the STATUS read after the cut to past the end of the warp
+HELD_CELL_WAIT = 60                # even, so that cell 0 of the next packet waits an odd number of cycles at its push
 DEFAULTS = {register.name: register.reset for register in REGISTERS}
 
 
@@ -543,7 +545,8 @@ def case_backpressure():
     registers = camera_128()
     registers["ROI_FIRST_ROW"] = 3
     case = Case("backpressure", registers, 606,
-                "host stall past the first road row, stall until the next frame end, stale cells")
+                "host stall past the first road row, stall until the next frame end, stale cells, "
+                "held beats through the next pass")
     case.start()
     stimulus = case.stimulus
     case.frame(BUMPY)
@@ -562,11 +565,18 @@ def case_backpressure():
     stimulus.ready(model.READY_LOW)
     case.blank(FRAME_BLANKING)
     case.frame(BUMPY)
-    stimulus.wait(300)
-    stimulus.ready(model.READY_HIGH)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x60, 0x60))
-    case.blank(FRAME_BLANKING)
+
+    # The two held beats of the cut packet stay until the next stream waits behind
+    # them. One pulse of map_tready then lets the closing beat and the read of cell 0
+    # start together, so that cell 0 waits for the skid register at its last cycle.
+    stimulus.wait(HELD_THROUGH_PASS)
+    stimulus.ready(model.READY_HIGH)
+    stimulus.ready(model.READY_LOW)
+    stimulus.wait(HELD_CELL_WAIT)
+    stimulus.ready(model.READY_HIGH)
+    case.blank(FRAME_BLANKING - 2000 - HELD_THROUGH_PASS - HELD_CELL_WAIT)
     case.frame(BUMPY)
     stimulus.end()
     return case

@@ -1117,6 +1117,9 @@ class RefinerModel:
         if head is None or self.ready_mode == READY_LOW:
             return None
         take = self.clock.latest(head[0], self.ready_since)
+        if self.stream.cut and self.last_beat_time is not None:
+            # The held beats of a cut packet and its closing beat leave one per cycle.
+            take = self.clock.latest(take, self.last_beat_time + 1)
         if self.ready_mode == READY_RANDOM:
             take = take.widen(RANDOM_READY_SPREAD)
         return take
@@ -1402,7 +1405,12 @@ class RefinerModel:
         op = command.op
         if op != RING_RAW:
             self.raw_linked = False
-        self.advance(self.now)
+        if op == TREADY and command.value == READY_LOW:
+            # map_tready is already low at the edge of this command, so a beat due
+            # at that edge stays.
+            self.advance(replace(self.now, nominal=self.now.nominal - 1))
+        else:
+            self.advance(self.now)
         self._prune_configs()
         if op == WAIT:
             self._spend(command.value)
@@ -1484,13 +1492,19 @@ class RefinerModel:
     def _tready(self, mode):
         if self.ready_mode != READY_LOW and mode == READY_LOW:
             take = self._head_take()
-            if take is not None:
+            if take is not None and not self._held_take(take):
                 self.clock.before(self.now, take, "beat taken as map_tready falls", 2)
         if self.ready_mode == READY_LOW and mode != READY_LOW and self.cut_time is not None:
             self.clock.before(self.cut_time, self.now, "map_tready rises around a cut", 2)
             self.cut_time = None
         self.ready_mode = mode
         self.ready_since = self.now
+
+    def _held_take(self, take):
+        # A beat of a cut packet waits in the output or skid register, so its take
+        # follows map_tready alone once the time of that take is exact.
+        low, high = self.clock.gap(self.now, take)
+        return self.stream.cut and low == high
 
     def _wait_beats(self, target):
         while len(self.beats) < target:

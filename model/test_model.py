@@ -209,3 +209,32 @@ def test_line_starts_through_the_initialisation_meet_the_row_setup():
     # all miss the setup.
     read = line_start_run(500).commands[-2]
     assert not read.mask & blanking
+
+
+def frame_pixels(rows):
+    commands = []
+    for row in range(rows):
+        for column in range(16):
+            commands.append(Command(model.PIXEL, left=column, right=column,
+                                    frame_start=row == 0 and column == 0, line_start=column == 0))
+            commands.append(Command(model.WAIT, value=1 if column < 15 else 599))
+    return commands
+
+
+def test_one_cycle_of_map_tready_takes_one_held_beat_after_a_cut():
+    stall = [Command(model.WAIT_BEATS, value=10), Command(model.TREADY, value=model.READY_LOW),
+             Command(model.WAIT, value=100000)]
+    pulse = [Command(model.WAIT, value=84000), Command(model.TREADY, value=model.READY_HIGH),
+             Command(model.TREADY, value=model.READY_LOW), Command(model.WAIT, value=50),
+             Command(model.WAIT, value=1)]
+    refiner = model.RefinerModel()
+    refiner.run(small_frame(2) + stall + frame_pixels(2) + pulse)
+    assert len(refiner.beats) == 11
+
+    outcome = refiner.run([Command(model.TREADY, value=model.READY_HIGH),
+                           Command(model.WAIT_BEATS, value=None), Command(model.END)])
+    beats = outcome.beats
+    assert len(beats) == 13 + model.MAP_CELLS
+    assert [beat >> 48 & 0x3FF for beat in beats[10:12]] == [10, 11]
+    assert beats[12] == model.CLOSING_BEAT
+    assert beats[13] >> 48 == 0 and beats[-1] >> 64 == 1

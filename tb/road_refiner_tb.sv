@@ -456,6 +456,8 @@ module road_refiner_tb;
 
     // A pass is paired with the oldest frame end before its first beat. Frame ends that come while a
     // convert or warp runs start no pass, so the later ones before that beat are dropped with it.
+    // The next stream cannot start its first cell while the held beats of a stalled cut packet wait,
+    // so such a stall also counts against the packet after it.
     task automatic close_packet(input longint edge_taken, input logic cut);
         packets++;
         if (cut)
@@ -467,7 +469,7 @@ module road_refiner_tb;
                 void'(frame_ends.pop_front());
         end
         packet_beats = 0;
-        packet_stalled = 1'b0;
+        packet_stalled = cut && packet_stalled;
         packet_open = 1'b0;
     endtask
 
