@@ -152,6 +152,31 @@ ci-flow: place
 include scripts/checks.mk
 include scripts/metrics.mk
 
+# HAND-OFF VIEWS
+# GDS, abstract, timing views at both corners, netlist, parasitics and the constraints of
+# each mode, with the chain description and the IR reports of both loads, in one folder
+# for chip integration. The last two come from the final netlist and DEF.
+HANDOFF_CORNERS := slow fast
+FINAL_CHECKS := CHECK_NETLIST=$(FLOW_DIR)/final.v METRICS_STAGE=final
+
+.PHONY: handoff
+
+handoff: $(FLOW_DIR)/final.def flow/handoff.tcl
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
+	@for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff.tcl \
+	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	@for corner in $(HANDOFF_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp $(filter-out constraints/flow.sdc,$(SDC)) $(HANDOFF_DIR)/constraints/
+	$(MAKE) handoff-chains check-ir $(FINAL_CHECKS)
+	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(HANDOFF_DIR)/
+	@for view in $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
+	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt constraints/func.sdc; do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "hand-off view $$view is missing"; exit 1; }; \
+	done; ls $(HANDOFF_DIR)
+
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its checks and the equivalence
 # proof, and the early sign-off run on the placed DEF.
@@ -171,3 +196,15 @@ ci-function:
 
 ci-early: $(FLOW_DIR)/detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(CI_OUT)/early
+
+# SIGN-OFF
+# The layout from synthesis to GDS, the sign-off command on it, then the project's own
+# scripts and the hand-off views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_DIR)/final.def
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks metrics $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # TIMING ON EXTRACTED WIRES
 # The routed stage's extraction is read back, since an extraction in this session would
 # drop the router's patches from the database.
-read_spef [file join $stage_folder detail_route.spef]
+read_corner_spefs [file join $stage_folder detail_route.spef]
 
 # The platform's view of the map SRAMs limits their outputs to 6.4e-14 pF, a unit slip
 # that no wire meets, so SRAM pins are left out of the count of design rule misses.
@@ -26,49 +26,28 @@ set misses [rule_misses]
 puts [format "routed setup slack %.3f ns, hold slack %.3f ns, %d design rule misses" $setup_slack $hold_slack $misses]
 
 # MANUFACTURING GRID
-# The supply taps at 1/6 and 5/6 of the die width, and the gaps cut for them, fall between
-# points of the 5 nm grid. Their edges are moved onto it.
+# The grid and its taps are drawn on the 5 nm grid. A supply shape off it would reach
+# the GDS as drawn, so the stage stops on one.
 set grid [[ord::get_db_tech] getManufacturingGrid]
-proc on_grid {value} {
-    global grid
-    expr {round(double($value) / $grid) * $grid}
-}
-set moved 0
+set off_grid 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
+    set boxes {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            set snapped [lmap value $corners { on_grid $value }]
-            if {$corners eq $snapped} continue
-            set layer [$box getTechLayer]
-            set shape [$box getWireShapeType]
-            odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $layer {*}$snapped $shape
-            incr moved
+            if {![$box isVia]} { lappend boxes $box }
         }
     }
     foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            set boxes {}
-            set off_grid 0
-            foreach box [$pin getBoxes] {
-                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                set snapped [lmap value $corners { on_grid $value }]
-                if {$corners ne $snapped} { set off_grid 1 }
-                lappend boxes [list [$box getTechLayer] $snapped]
-            }
-            if {!$off_grid} continue
-            odb::dbBPin_destroy $pin
-            set pin [odb::dbBPin_create $bterm]
-            foreach entry $boxes { odb::dbBox_create $pin [lindex $entry 0] {*}[lindex $entry 1] }
-            $pin setPlacementStatus FIRM
-            incr moved
+        foreach pin [$bterm getBPins] { lappend boxes {*}[$pin getBoxes] }
+    }
+    foreach box $boxes {
+        foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            if {$value % $grid} { incr off_grid; break }
         }
     }
 }
-puts "supply shapes moved onto the manufacturing grid: $moved"
+if {$off_grid} { error "$off_grid supply shapes lie off the manufacturing grid" }
 
 # KEEP-OUT SPACING
 # The grid cuts its straps at the keep-out's routing blockages, in places closer than

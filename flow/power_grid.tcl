@@ -78,7 +78,14 @@ proc cut_gap {net layer x1 x2 y1 y2} {
 }
 
 set die_top [dbu $die_height]
+# Tap edges lie on the manufacturing grid: the centre is rounded to twice the grid.
+set tap_step [expr {2 * [[ord::get_db_tech] getManufacturingGrid]}]
+proc tap_centre {share} {
+    global die_width tap_step
+    expr {int(round([dbu [expr {$share * $die_width}]] / double($tap_step))) * $tap_step}
+}
 set half_tap [dbu [expr {$tap_width / 2}]]
+if {$half_tap % ($tap_step / 2)} { error "tap width $tap_width is off the manufacturing grid" }
 set gap_margin [dbu $tap_clearance]
 set taps 0
 foreach name {VDD VSS} {
@@ -100,7 +107,7 @@ foreach edge {north south} {
         set outer [expr {$edge eq "north" ? $strap_y2 > $other_y2 : $strap_y1 < $other_y1}]
         set side [expr {$name eq "VDD" ? -1 : 1}]
         foreach share $tap_shares {
-            set centre [expr {[dbu [expr {$share * $die_width}]] + $side * 2 * $half_tap}]
+            set centre [expr {[tap_centre $share] + $side * 2 * $half_tap}]
             set x1 [expr {$centre - $half_tap}]
             set x2 [expr {$centre + $half_tap}]
             if {$edge eq "north"} {

@@ -35,15 +35,15 @@ set stage_folder [file join build flow]
 set flow_sdc [file join constraints flow.sdc]
 
 # FLOORPLAN
-set die_width 2480.0                    ;# provisional until RTL freeze
-set die_height 1772.0
+set die_width 2540.0                    ;# 52% routed at 1.4:1, from the routed areas on 2532 x 1808.6 um
+set die_height 1814.3
 set core_margin 20.0
 set signal_layers {Metal2 Metal5}       ;# routed, over Metal1 with the cell pins
 set track_pitch {0.48 0.42}             ;# x and y, Metal1 to Metal5
 set macro_halo 4.0
 set back_to_back_gap 20.0
 set line_channel 60.0
-set map_channel 80.0
+set map_channel 90.0
 set keepout_size 160.0
 set keepout_from_west 0.30              ;# share of the die width
 set keepout_below_north 250.0
@@ -159,7 +159,25 @@ proc extract_routes {spef} {
     close $handle
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
-    read_spef $spef
+    read_corner_spefs $spef
+}
+
+# The kit's extraction rules are nominal. Sign-off times the slow corner with their
+# capacitance times 1.12 and the fast corner with 0.88, so the flow reads copies of each
+# extraction scaled the same way.
+set corner_capacitance {slow 1.12 fast 0.88}
+proc read_corner_spefs {spef} {
+    global corner_capacitance
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    dict for {corner factor} $corner_capacitance {
+        set copy [file rootname $spef]_$corner.spef
+        set handle [open $copy w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $factor PF"]
+        close $handle
+        foreach scene [list $corner capture_$corner] { read_spef -corner $scene $copy }
+    }
 }
 
 # ECO

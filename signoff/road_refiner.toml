@@ -35,19 +35,19 @@ sdc = ["constraints/mbist.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement, so the synthesized netlist has neither. With scan_en low every scan flop takes its functional input. The RTL ties the scan outputs low."
+reason = "Scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement, so the synthesized netlist has neither. With scan_en low every scan flop takes its functional input, and with test_mode low every group clock mux passes core_clk, so a flop that the flow moves to the mux of the strip it was placed in keeps its clock. The RTL ties the scan outputs low."
 
 # POWER
 # The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
 # edges, are the only feeds.
 [power]
-sources.VDD = [["TopMetal2", 403.34, 5.0], ["TopMetal2", 1230.0, 5.0], ["TopMetal2", 2056.66, 5.0],
-               ["TopMetal2", 403.34, 1767.0], ["TopMetal2", 1230.0, 1767.0], ["TopMetal2", 2056.66, 1767.0]]
-sources.VSS = [["TopMetal2", 423.34, 5.0], ["TopMetal2", 1250.0, 5.0], ["TopMetal2", 2076.66, 5.0],
-               ["TopMetal2", 423.34, 1767.0], ["TopMetal2", 1250.0, 1767.0], ["TopMetal2", 2076.66, 1767.0]]
+sources.VDD = [["TopMetal2", 413.34, 5.0], ["TopMetal2", 1260.0, 5.0], ["TopMetal2", 2106.66, 5.0],
+               ["TopMetal2", 413.34, 1809.3], ["TopMetal2", 1260.0, 1809.3], ["TopMetal2", 2106.66, 1809.3]]
+sources.VSS = [["TopMetal2", 433.34, 5.0], ["TopMetal2", 1280.0, 5.0], ["TopMetal2", 2126.66, 5.0],
+               ["TopMetal2", 433.34, 1809.3], ["TopMetal2", 1280.0, 1809.3], ["TopMetal2", 2126.66, 1809.3]]
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out too.
