@@ -573,20 +573,22 @@ Floorplan
 
 The data flows west to east: census in, line buffer and lanes in the west,
 winner in the centre, result out in the east, and the map memories in the
-east next to the map stream. The provisional die is 2480 x 1772 um; the
-outline is fixed at RTL freeze from the measured areas.
+east next to the map stream. The die is 2540 x 1814.3 um (4.608 mm2,
+1.4:1), fixed at RTL freeze from the routed areas of cells and SRAMs so
+that they take 52% of the core less the keep-out (51.8% routed, run r12).
 
-- Line buffer column at the west edge, x 20 to 723, y 20 to 1416: four
+- Line buffer column at the west edge, x 20 to 723, y 23 to 1422: four
   face-to-face pairs, the lower macro MX with its pins up and the upper
   macro R0 with its pins down, around a 60 um channel that holds the read
   registers, write data and BIST collars.
-- Map column at the east edge, x 1675 to 2460 (the macro is 784.48 um
-  wide), y 20 to 1352: four pairs around 80 um channels in the same way,
+- Map column at the east edge, x 1735 to 2520 (the macro is 784.48 um
+  wide), y 23 to 1393: four pairs around 90 um channels in the same way,
   current banks in the two lower pairs nearest the map stream pins.
 - No macro is rotated by 90 degrees. Every macro sits on the placement
   grid, with 20 um between back-to-back macros.
 - The keep-out is 160 x 160 um, centred 30% of the die width in from the
-  west edge and 250 um below the north edge (x 664 to 824, y 1442 to 1602).
+  west edge and 250 um below the north edge (x 682 to 842, y 1484.3 to
+  1644.3).
   It has a placement blockage and routing blockages on Metal1 to TopMetal1,
   so only TopMetal2 crosses it. It lies just above the line buffer column,
   beside the census input registers.
@@ -628,7 +630,9 @@ Budgets
 - Area: about 32,000 cells of about 22 um² on average with scan flops
   (0.70 mm²) plus 1.52 mm² of macros. At 52% utilisation, counted as
   standard cell and macro area over the core area less the keep-out, on
-  the routed design, the core is about 4.3 mm².
+  the routed design, the core is about 4.3 mm². The routed design of r11
+  had 0.759 mm² of cells, which with the macros and the keep-out asks for
+  a core of 4.40 mm² and, with 20 um margins, the die of 2540 x 1814.3 um.
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
   groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
   area, counting the SRAM hold repair.
