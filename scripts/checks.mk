@@ -91,7 +91,8 @@ check-scan-bad: $(CHAIN_DESCRIPTION) $(CHECK_NETLIST) scripts/scan_shift.py scri
 	    run=$(SCAN_DIR)_bad/$$fault; \
 	    mkdir -p $$run; \
 	    python3 tests/cases/scan_shift/break_chain.py $(CHECK_NETLIST) $(CHAIN_DESCRIPTION) $$run/netlist.v --fault $$fault \
-	        --chain $$chain --position $$position $${other:+--other $$other} > $$run/fault.log 2>&1 || { cat $$run/fault.log; exit 1; }; \
+	        $${chain:+--chain $$chain} $${position:+--position $$position} $${other:+--other $$other} \
+	        > $$run/fault.log 2>&1 || { cat $$run/fault.log; exit 1; }; \
 	    python3 scripts/scan_shift.py $(CHAIN_DESCRIPTION) $$run/scan_chains.svh >> $$run/fault.log 2>&1 || { cat $$run/fault.log; exit 1; }; \
 	    $(call file_list,$$run,$(KIT_MODELS) $$run/netlist.v scripts/scan_shift.sv); \
 	    $(call expect_failure,$$run,scan_shift_tb,$$shows); \

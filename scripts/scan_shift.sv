@@ -123,6 +123,35 @@ module scan_shift_tb;
         end
     endfunction
 
+    // SRAM SELECTS
+    // In test mode every SRAM stays deselected, whatever the chains shift through.
+    wire [47:0] sram_selects = {
+        dut.\u_line_bank0.u_macro .A_MEN, dut.\u_line_bank0.u_macro .B_MEN, dut.\u_line_bank0.u_macro .A_BIST_MEN, dut.\u_line_bank0.u_macro .B_BIST_MEN,
+        dut.\u_line_bank1.u_macro .A_MEN, dut.\u_line_bank1.u_macro .B_MEN, dut.\u_line_bank1.u_macro .A_BIST_MEN, dut.\u_line_bank1.u_macro .B_BIST_MEN,
+        dut.\u_line_bank2.u_macro .A_MEN, dut.\u_line_bank2.u_macro .B_MEN, dut.\u_line_bank2.u_macro .A_BIST_MEN, dut.\u_line_bank2.u_macro .B_BIST_MEN,
+        dut.\u_line_bank3.u_macro .A_MEN, dut.\u_line_bank3.u_macro .B_MEN, dut.\u_line_bank3.u_macro .A_BIST_MEN, dut.\u_line_bank3.u_macro .B_BIST_MEN,
+        dut.\u_line_bank4.u_macro .A_MEN, dut.\u_line_bank4.u_macro .B_MEN, dut.\u_line_bank4.u_macro .A_BIST_MEN, dut.\u_line_bank4.u_macro .B_BIST_MEN,
+        dut.\u_line_bank5.u_macro .A_MEN, dut.\u_line_bank5.u_macro .B_MEN, dut.\u_line_bank5.u_macro .A_BIST_MEN, dut.\u_line_bank5.u_macro .B_BIST_MEN,
+        dut.\u_line_bank6.u_macro .A_MEN, dut.\u_line_bank6.u_macro .B_MEN, dut.\u_line_bank6.u_macro .A_BIST_MEN, dut.\u_line_bank6.u_macro .B_BIST_MEN,
+        dut.\u_line_bank7.u_macro .A_MEN, dut.\u_line_bank7.u_macro .B_MEN, dut.\u_line_bank7.u_macro .A_BIST_MEN, dut.\u_line_bank7.u_macro .B_BIST_MEN,
+        dut.\u_prior_bank0.u_macro .A_MEN, dut.\u_prior_bank0.u_macro .A_BIST_MEN,
+        dut.\u_prior_bank1.u_macro .A_MEN, dut.\u_prior_bank1.u_macro .A_BIST_MEN,
+        dut.\u_prior_bank2.u_macro .A_MEN, dut.\u_prior_bank2.u_macro .A_BIST_MEN,
+        dut.\u_prior_bank3.u_macro .A_MEN, dut.\u_prior_bank3.u_macro .A_BIST_MEN,
+        dut.\u_current_bank0.u_macro .A_MEN, dut.\u_current_bank0.u_macro .A_BIST_MEN,
+        dut.\u_current_bank1.u_macro .A_MEN, dut.\u_current_bank1.u_macro .A_BIST_MEN,
+        dut.\u_current_bank2.u_macro .A_MEN, dut.\u_current_bank2.u_macro .A_BIST_MEN,
+        dut.\u_current_bank3.u_macro .A_MEN, dut.\u_current_bank3.u_macro .A_BIST_MEN
+    };
+    int select_errors = 0;
+
+    function automatic void check_selects(input int shift);
+        if (sram_selects !== '0) begin
+            select_errors++;
+            note($sformatf("shift %0d: SRAM selects %h in test mode, expected all 0", shift, sram_selects));
+        end
+    endfunction
+
     // SHIFT
     initial begin
         int total;
@@ -139,6 +168,7 @@ module scan_shift_tb;
                 scan_clk[group] = 1'b1;
                 scan_clk[group] <= #(SHIFT_PERIOD / 2) 1'b0;
                 #(STROBE);
+                check_selects(shift);
                 for (int chain = group * CHAINS / GROUPS; chain < (group + 1) * CHAINS / GROUPS; chain++) begin
                     check_output(chain, shift);
                     scan_in[chain] = stream_bit(chain, shift + 1);
@@ -155,12 +185,12 @@ module scan_shift_tb;
             if (output_errors[chain] != 0)
                 $display("chain %0d: %0d wrong scan_out samples", chain, output_errors[chain]);
         end
-        if (total == 0 && flop_errors == 0 && flops_checked == flops_expected())
-            $display("SCAN SHIFT PASS: %0d chains, %0d shifts, %0d flop values in %0d loads",
+        if (total == 0 && flop_errors == 0 && select_errors == 0 && flops_checked == flops_expected())
+            $display("SCAN SHIFT PASS: %0d chains, %0d shifts, %0d flop values in %0d loads, 16 SRAMs deselected",
                      CHAINS, SHIFTS, flops_checked, LOADS);
         else
-            $error("SCAN SHIFT FAIL: %0d wrong scan_out samples, %0d of %0d flop values wrong",
-                   total, flop_errors, flops_checked);
+            $error("SCAN SHIFT FAIL: %0d wrong scan_out samples, %0d of %0d flop values wrong, %0d strobes with an SRAM selected",
+                   total, flop_errors, flops_checked, select_errors);
         $finish;
     end
 

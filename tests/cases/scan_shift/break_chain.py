@@ -25,20 +25,36 @@ def scan_input(text, flop):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a stitched netlist with scan links swapped, exchanged or cut")
+    parser = argparse.ArgumentParser(description="Writes a copy of a stitched netlist with scan links swapped, exchanged or cut, or an SRAM select tied high")
     parser.add_argument("netlist")
     parser.add_argument("description")
     parser.add_argument("output")
-    parser.add_argument("--fault", choices=("swap", "cut", "exchange"), required=True)
-    parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--position", type=int, required=True, help="first flop of the fault, 1 next to scan_in")
-    parser.add_argument("--other", type=int, help="the second chain of an exchange, at the same position")
+    parser.add_argument("--fault", choices=("swap", "cut", "exchange", "select"), required=True)
+    parser.add_argument("--chain", type=int, help="the chain of a scan link fault")
+    parser.add_argument("--position", type=int, help="first flop of the fault, 1 next to scan_in")
+    parser.add_argument("--other", help="the second chain of an exchange, at the same position, or INSTANCE/PIN of a select")
     arguments = parser.parse_args()
+
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+
+    # A select fault ties one select pin of a macro high.
+    if arguments.fault == "select":
+        instance, pin = arguments.other.rsplit("/", 1)
+        start, end = statement_of(text, instance)
+        found = re.compile(rf"\.{pin}\(\s*(\\\S+\s|[^\s()]*)\s*\)").search(text, start, end)
+        if not found:
+            raise SystemExit(f"break chain: {instance} has no {pin} connection")
+        text = text[:found.start(1)] + "1'b1" + text[found.end(1):]
+        with open(arguments.output, "w") as handle:
+            handle.write(text)
+        print(f"{instance}: {pin} tied high")
+        return 0
+    if arguments.chain is None or arguments.position is None:
+        raise SystemExit(f"break chain: a {arguments.fault} needs --chain and --position")
 
     with open(arguments.description, newline="") as handle:
         rows = list(csv.DictReader(handle))
-    with open(arguments.netlist) as handle:
-        text = handle.read()
 
     def flops_of(chain, count):
         order = [row["flop"] for row in rows if int(row["chain"]) == chain]
@@ -59,9 +75,9 @@ def main():
         flops = flops_of(arguments.chain, 1)
         new = {flops[0]: ""}
     else:
-        if arguments.other is None or arguments.other == arguments.chain:
+        if arguments.other is None or int(arguments.other) == arguments.chain:
             raise SystemExit("break chain: an exchange needs --other, another chain")
-        flops = flops_of(arguments.chain, 1) + flops_of(arguments.other, 1)
+        flops = flops_of(arguments.chain, 1) + flops_of(int(arguments.other), 1)
         a, b = (scan_input(text, flop)[2] for flop in flops)
         new = {flops[0]: b, flops[1]: a}
 
