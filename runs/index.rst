@@ -82,5 +82,42 @@ group on the same database. Area is standard-cell area without fill.
      - 0
      - 760,163
 
+   * - r10, die 2532 x 1808.6, map channels 80 um
+     - global route
+     - 
+     - 
+     - 
+     - 25 edges
+     - 
+     - 
+   * - r11, map channels 90 um
+     - finish
+     - -0.066 sign-off
+     - 
+     - +0.086 sign-off
+     - 0 (10 after repair)
+     - 0
+     - 750,436
+   * - r11b, ECO on corner-scaled parasitics
+     - finish
+     - +0.112 own
+     - 0
+     - +0.093 own
+     - 0 (10 after repair)
+     - 0
+     - 759,074 (52.02%)
+   * - r12, die 2540 x 1814.3
+     - finish
+     - +0.178 sign-off
+     - 0
+     - +0.091 sign-off
+     - 0 (9 after repair)
+     - 0
+     - 761,738
+
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
-``signoff.rst`` (the whole sign-off on r9).
+``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
+their sign-off runs).
+
+RTL freeze: the RTL of commit d4826ba is frozen. r10 to r12 changed only the
+floorplan, the flow's parasitics and the sign-off configuration.

@@ -46,8 +46,8 @@ one inverter drives 209 fF of it. Both extractions gave the net the same wire
 capacitance by 1.12 at slow and 0.88 at fast. The flow now writes copies of
 each extraction scaled the same way and reads them by corner. The ECO stage
 then read -0.181 ns on the routed design and closed it in one round
-(+0.103 ns). With those repairs the routed cells grew to 759,074 um2, which
-is 52.02% on this die: the floorplan check failed it.
+(+0.112 ns, r11b). With those repairs the routed cells grew to
+759,074 um2, which is 52.02% on this die: the floorplan check failed it.
 
 The same run showed that ``equiv`` and ``rtl`` pass their clock comparison
 once the scan configuration also holds ``test_mode`` at 0, as functional mode
@@ -57,8 +57,8 @@ moves to the mux of its strip keeps its clock.
 r12: 2540 x 1814.3 um
 ---------------------
 
-The outline was computed again from r11's routed areas, with the rows that the
-core loses to the site grid, for 52% less a margin of 0.3 points for the ECO's
+The outline was computed again from r11b's routed areas, with the rows that
+the core loses to the site grid, for 52% less a margin of 0.3 points for the ECO's
 repairs. Routed, the floorplan check reads 51.8%.
 
 .. list-table::

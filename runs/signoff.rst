@@ -1,12 +1,12 @@
-Whole sign-off of r9
-====================
+Whole sign-off runs
+===================
+
+r9
+--
 
 r9 is the WINDOW 12 design rebuilt from synthesis on the provisional
 2480 x 1772 um die and taken to GDS. The whole sign-off command ran once on
-it, without ``--record``. Its summary lines are in ``signoff_excerpt.txt``.
-
-Result
-------
+it, without ``--record``.
 
 25 checks passed, among them DRC, LVS, routing, antennas, the grid, IR
 (0.13% on the functional load), power (30.2 mW), gate-level simulation,
@@ -31,14 +31,39 @@ clocks, crossings, electrical rules, coverage and the goals. Hold passed at
 - ``mutants``: 24 of 30 caught (80%, at least 85% needed).
 - ``record``: no ``runs/signoff.csv``, since the run had no ``--record``.
 
-Diagnosis and next steps
-------------------------
-
 The divider path was moved by the WINDOW 12 rebuild and met at the flow's
 own extraction (+0.107 ns), so the ECO stage's timing read it better than
 sign-off. The clock comparison of ``equiv`` and ``rtl`` compared mux
 instances with ``test_mode`` free, since the scan configuration held only
-``scan_en``. Both are taken up in r10 on the final outline.
+``scan_en``. Both were settled in r11 (``outline.rst``).
 
-Not recorded here: the project's own scan, four-state, BIST and IR scripts,
-which were run separately on r9 and whose figures stand in the README.
+Not recorded here: the figures of the project's own scan, four-state, BIST
+and IR scripts on r9.
+
+r12
+---
+
+After the outline runs (``outline.rst``) the whole sign-off ran twice on
+r12. The first, with ``--record``, wrote ``signoff.csv`` and passed every
+check but ``slack``, which failed only on the two pending setup rows that no
+longer failed (setup +0.178 ns). With those rows removed, the second run on
+commit 005ad82 ended in SIGNOFF PASS: 30 checks passed, ``record`` among them,
+in 15 min 34 s.
+
+.. code-block:: text
+
+   PASS  slack        75 of 75 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed, 928 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS road_refiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks ran on the same final netlist and DEF
+(``make checks metrics CHECK_NETLIST=build/flow/final.v METRICS_STAGE=final``)
+and passed: scan shift through all 16 chains (53,010 flop values), four-state
+reset on the RTL and the netlist, BIST on all 16 macros, IR 0.63% functional
+(estimated activity, no VCD given) and 0.25% shift at 1.25 times the load,
+utilization 51.8%, hold buffers 5.9% of cell area, shift skew at most
+0.243 ns. The SRAM select check in the scan shift simulation was added after
+this run and passed on the same netlist.
