@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+The refiner is handed to chip integration as one hard block. These notes give
+what the SoC's floorplan, supply, timing and test need from it. The figures
+come from the signed-off routed database of run r12.
+
+Views
+-----
+
+``make handoff`` writes the views to ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``road_refiner.gds``
+   * - abstract
+     - ``road_refiner.lef``
+   * - timing, slow and fast corner
+     - ``road_refiner_slow.lib``, ``road_refiner_fast.lib``
+   * - netlist
+     - ``road_refiner.v``
+   * - parasitics, slow and fast corner
+     - ``road_refiner_slow.spef``, ``road_refiner_fast.spef``
+   * - constraints of each mode
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
+       with the files they source
+   * - scan chains and groups
+     - ``road_refiner_scan_chains.csv``
+   * - static IR, functional and shift load
+     - ``ir_func.rpt``, ``ir_shift.rpt``
+
+Each timing view is written in a session with its own corner alone, so the
+fast view carries the fast clock-to-output times. The views carry no input
+drive: the SoC's own drivers are timed in front of the ports. The SPEF files
+hold the same extraction with its capacitance scaled by 1.12 (slow) and 0.88
+(fast), as the block was signed off.
+
+Outline and pins
+----------------
+
+- The block is 2540 x 1814.3 um (4.608 mm2), placed unturned.
+- The keep-out for the SoC's temperature sensor and process monitor is
+  x 682 to 842, y 1484.3 to 1644.3 um. It holds nothing below TopMetal2.
+- Census inputs are on the west edge and results on the east edge, on
+  Metal3. Map stream, register ring, clocks and resets are on the south edge,
+  and scan, test and BIST ports on the north edge, on Metal4.
+- Signals use Metal1 to Metal5 inside the block. TopMetal1 and TopMetal2
+  carry the block's supply grid over the whole core, and only TopMetal2
+  crosses the keep-out.
+
+Supply
+------
+
+- VDD and VSS each have six taps on TopMetal2, 10 um square, at 1/6, 1/2 and
+  5/6 of the north and south edges: VDD at x 413.34, 1260 and 2106.66 um,
+  VSS at x 433.34, 1280 and 2126.66 um. They are the block's only feeds.
+- The block's own static drop is 0.13% at the functional load (sign-off) and
+  at most 0.63% at 1.25 times either load (``ir_func.rpt``, ``ir_shift.rpt``).
+  The SoC's grid drop to the taps adds to it, and the two together must stay
+  within the 2% of the specification.
+
+Timing
+------
+
+- Every port is specified with a sg13g2_buf_4 driver and a load of 10 fF. The
+  functional budgets are 3.3 ns for the census inputs, 2.9 ns for the results,
+  3.7 ns each way for the map stream and 20 ns for the register ring. In
+  shift and capture every port has 16 ns of its group's test clock.
+- Clock insertion delay at the slow corner is 2.27 ns for ``core_clk`` and
+  1.26 ns for ``ring_clk``, and 0.96 and 0.53 ns at the fast corner. The
+  shift clocks reach their groups in 0.93 to 1.55 ns at the slow corner.
+- In capture the four scan clock pins must arrive within 0.3 ns of each
+  other, since the block's hold repair between groups allows for no more.
+- ``ring_clk`` is asynchronous to ``core_clk``. ``census_*``, ``result_*``
+  and ``map_*`` are synchronous to ``core_clk``.
+
+Test
+----
+
+- ``test_mode`` selects the scan clocks at each group's clock mux and the
+  ``ring_clk`` mux, bypasses both reset synchronizers and deselects every
+  SRAM. ``scan_en`` shifts the chains.
+- Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/4, which
+  shifts on ``scan_clk`` c/4. The four shift clocks rise 10 ns apart. The
+  chains hold 367 to 369 flops; the order of each is in the chain file.
+- Memory BIST is started by ``mbist_en`` and reports on ``mbist_done`` and
+  ``mbist_fail``, as ``doc/interface.rst`` describes.
