@@ -73,6 +73,10 @@ Timing
 - Clock insertion delay at the slow corner is 2.27 ns for ``core_clk`` and
   1.26 ns for ``ring_clk``, and 0.96 and 0.53 ns at the fast corner. The
   shift clocks reach their groups in 0.93 to 1.55 ns at the slow corner.
+- The port budgets count from the mean arrival of the clock at the block's
+  registers, so the SoC must balance its clock to that insertion delay. The
+  Liberty views give the constraints at the clock pin instead, which is why
+  the census inputs there need about 1.3 ns of hold at the slow corner.
 - In capture the four scan clock pins must arrive within 0.3 ns of each
   other, since the block's hold repair between groups allows for no more.
 - ``ring_clk`` is asynchronous to ``core_clk``. ``census_*``, ``result_*``

@@ -630,7 +630,7 @@ Budgets
 - Area: about 32,000 cells of about 22 um² on average with scan flops
   (0.70 mm²) plus 1.52 mm² of macros. At 52% utilisation, counted as
   standard cell and macro area over the core area less the keep-out, on
-  the routed design, the core is about 4.3 mm². The routed design of r11
+  the routed design, the core is about 4.3 mm². The routed design of r11b
   had 0.759 mm² of cells, which with the macros and the keep-out asks for
   a core of 4.40 mm² and, with 20 um margins, the die of 2540 x 1814.3 um.
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
