@@ -603,8 +603,10 @@ that they take 52% of the core less the keep-out (51.8% routed, run r12).
 Power
 -----
 
-Metal1 rails, Metal5 horizontal straps (which also cross each SRAM's Metal4
-supply pins), TopMetal1 vertical straps and TopMetal2 horizontal straps. The
+Metal1 rails, TopMetal1 vertical straps (3 um at a 30 um pitch) and
+TopMetal2 horizontal straps (20 um at a 90 um pitch). Metal5 straps run only
+over the SRAMs, where they cross each SRAM's Metal4 supply pins; in the core
+they would leave the rails no room for their via stacks. The
 block's supply pins are six taps per rail on TopMetal2, at 1/6, 1/2 and 5/6
 of the north and south edges, and nothing else. Static IR must stay within
 2% per rail at 1.25 times the heavier of two loads, the functional workload
