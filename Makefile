@@ -199,12 +199,13 @@ ci-early: $(FLOW_DIR)/detail_place.def
 
 # SIGN-OFF
 # The layout from synthesis to GDS, the sign-off command on it, then the project's own
-# scripts and the hand-off views. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# scripts and the hand-off views, which run the IR check for their reports.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_DIR)/final.def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks metrics $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k checks check-layout-metrics $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

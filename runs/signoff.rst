@@ -67,3 +67,14 @@ reset on the RTL and the netlist, BIST on all 16 macros, IR 0.63% functional
 utilization 51.8%, hold buffers 5.9% of cell area, shift skew at most
 0.243 ns. The SRAM select check in the scan shift simulation was added after
 this run and passed on the same netlist.
+
+Reproduction from a clean checkout
+----------------------------------
+
+``make signoff`` ran in a fresh clone of commit aa6a431 with an empty
+``build`` folder: synthesis, the flow to GDS, the whole sign-off, the own
+checks and the hand-off views, in 34 min on this machine (4 threads for the
+flow stages, 8 for detailed routing). The final DEF was bit for bit the one
+of r12, and the run ended in SIGNOFF PASS with 30 checks, ``record`` among
+them, followed by passing own checks and all hand-off views. ``make ci`` in
+the same clone with an empty ``HOME`` passed in 6 min 18 s.
