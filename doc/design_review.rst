@@ -5,8 +5,7 @@ The plan was reviewed twice before design work, each time on the
 requirements and the plan alone, by working concrete cases through it. Each
 fault below came with a failing case; the plan and the specification were
 fixed as stated. The last column names the bench run (``+test=NAME``) or the
-layout run that covers it. Runs of later stages are marked as pending until
-they exist.
+layout run that covers it, with the run whose figures it gives.
 
 First review
 ------------
@@ -34,8 +33,9 @@ First review
      - high
      - The initialisation writes the flat prior and zeroes the current set
        after every core reset and after BIST.
-     - ``core_reset``, ``mbist``; gate-level runs from random memory
-       contents (pending: gate-level simulation)
+     - ``core_reset``, ``mbist``; sign-off gate-level simulation of every
+       bench run on the r12 netlist, with SRAM models that preset no
+       contents
    * - ``mbist_en`` rising in mid-traffic switched ``BIST_EN`` while port B
        of every line bank was reading, against the datasheet's idle cycle,
        and gave a false fail; on exit the pipeline drove ``MEN`` at once.
@@ -51,8 +51,8 @@ First review
      - Hold at both corners, repaired with both loaded; ``BM`` tied high;
        write data delayed once before its fan-out; BIST data from two
        background bits per port.
-     - sign-off hold at slow and fast in every mode; hold-buffer area script
-       (pending: routed layout)
+     - sign-off hold at slow and fast in every mode (r12: +0.091 ns);
+       hold-buffer area script (r12: 5.9% of cell area)
    * - The penalty weight 1/(g² var) needed a divide every second cycle, and
        the posterior mean needed two multiplies, so a cell with no matches
        fell towards 0 every frame (0.08 m became 0.016 m).
@@ -81,7 +81,7 @@ First review
      - A ``clock_mux`` at the ``ring_clk`` root selects the scan clock of
        its strip; the ring reset synchronizer is bypassed in test mode.
      - gate-level shift simulation through all 16 chains; skew script for
-       group 2 (pending: scan stitching)
+       group 2 (r12: 0.123 ns at slow)
    * - The streamed height was the linearised ``(d - d0) H / d0``, so a
        0.10 m bump read 0.109 m at H = 1.2 m.
      - medium
@@ -151,10 +151,11 @@ Second review
      - Each scan clock pin has its own capture clock, with 0.3 ns of pin
        skew added to the hold uncertainty between groups; chip integration
        keeps the pins within 0.3 ns.
-     - sign-off hold in capture (pending: routed layout)
+     - sign-off hold in capture (r12: +0.103 ns)
    * - With one background bit per port, March C- wrote only all-zero and
        all-one words, so a short between bits 3 and 4 of a word passed.
      - medium
      - March C- runs twice per port, with a solid and a column
        checkerboard background, so neighbouring bits differ.
-     - ``mbist``; gate-level BIST with a stuck bit (pending: final netlist)
+     - ``mbist``; gate-level BIST on the r12 netlist, which passes on all
+       16 macros and fails with a stuck bit
