@@ -153,9 +153,10 @@ include scripts/checks.mk
 include scripts/metrics.mk
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views at both corners, netlist, parasitics and the constraints of
-# each mode, with the chain description and the IR reports of both loads, in one folder
-# for chip integration. The last two come from the final netlist and DEF.
+# GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,
+# parasitics and the constraints of each mode, with the chain description and the IR
+# reports of both loads, in one folder for chip integration. The last two come from the
+# final netlist and DEF.
 HANDOFF_CORNERS := slow fast
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_DIR)/final.v METRICS_STAGE=final
 
@@ -168,11 +169,13 @@ handoff: $(FLOW_DIR)/final.def flow/handoff.tcl
 	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	@for corner in $(HANDOFF_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(filter-out constraints/flow.sdc,$(SDC)) $(HANDOFF_DIR)/constraints/
 	$(MAKE) handoff-chains check-ir $(FINAL_CHECKS)
 	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(HANDOFF_DIR)/
-	@for view in $(TOP).gds $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
+	@for view in $(TOP).gds $(TOP).odb $(TOP).def $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
 	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt constraints/func.sdc; do \
 	    test -s $(HANDOFF_DIR)/$$view || { echo "hand-off view $$view is missing"; exit 1; }; \
 	done; ls $(HANDOFF_DIR)

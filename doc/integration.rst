@@ -17,6 +17,8 @@ Views
      - file
    * - layout
      - ``road_refiner.gds``
+   * - routed database, and the same as DEF
+     - ``road_refiner.odb``, ``road_refiner.def``
    * - abstract
      - ``road_refiner.lef``
    * - timing, slow and fast corner
