@@ -21,7 +21,10 @@ SETTLE = 400
 RESET_SETTLE = 800
 SHORTEST_FRAME_BLANKING = 123200
 HELD_THROUGH_PASS = 80600          # from the STATUS read after the cut to past the end of the warp
-HELD_CELL_WAIT = 60                # even, so that cell 0 of the next packet waits an odd number of cycles at its push
+# One even and one odd wait, so that cell 0 of one of the two packets waits an odd
+# number of cycles at its push whatever the latency of the stream.
+HELD_CELL_WAITS = (60, 61)
+SECOND_CUT_BEATS = 700              # taken from the packet after the first cut before the next stall
 DEFAULTS = {register.name: register.reset for register in REGISTERS}
 
 
@@ -546,7 +549,7 @@ def case_backpressure():
     registers["ROI_FIRST_ROW"] = 3
     case = Case("backpressure", registers, 606,
                 "host stall past the first road row, stall until the next frame end, stale cells, "
-                "held beats through the next pass")
+                "held beats through two later passes, with cell 0 waiting both parities")
     case.start()
     stimulus = case.stimulus
     case.frame(BUMPY)
@@ -564,20 +567,31 @@ def case_backpressure():
     stimulus.wait_beats(1024 + 300)
     stimulus.ready(model.READY_LOW)
     case.blank(FRAME_BLANKING)
-    case.frame(BUMPY)
-    stimulus.wait(2000)
-    stimulus.read("STATUS", require=(0x60, 0x60))
 
-    # The two held beats of the cut packet stay until the next stream waits behind
+    # The two held beats of a cut packet stay until the next stream waits behind
     # them. One pulse of map_tready then lets the closing beat and the read of cell 0
     # start together, so that cell 0 waits for the skid register at its last cycle.
-    stimulus.wait(HELD_THROUGH_PASS)
-    stimulus.ready(model.READY_HIGH)
-    stimulus.ready(model.READY_LOW)
-    stimulus.wait(HELD_CELL_WAIT)
-    stimulus.ready(model.READY_HIGH)
-    case.blank(FRAME_BLANKING - 2000 - HELD_THROUGH_PASS - HELD_CELL_WAIT)
+    # A stream register that toggles instead of holding shows only when that wait is
+    # odd, so the sequence is run twice, once with each parity.
+    def held_beats(cell_wait):
+        stimulus.wait(2000)
+        stimulus.read("STATUS", require=(0x60, 0x60))
+        stimulus.wait(HELD_THROUGH_PASS)
+        stimulus.ready(model.READY_HIGH)
+        stimulus.ready(model.READY_LOW)
+        stimulus.wait(cell_wait)
+        stimulus.ready(model.READY_HIGH)
+
+    first_wait, second_wait = HELD_CELL_WAITS
     case.frame(BUMPY)
+    held_beats(first_wait)
+    stimulus.write("STATUS", 0x3FF)
+    stimulus.wait_beats(1024 + 303 + SECOND_CUT_BEATS)
+    stimulus.ready(model.READY_LOW)
+    case.blank(FRAME_BLANKING - 2000 - HELD_THROUGH_PASS - first_wait
+               - model.PASS_CYCLES_PER_CELL * SECOND_CUT_BEATS)
+    case.frame(BUMPY)
+    held_beats(second_wait)
     stimulus.end()
     return case
 
