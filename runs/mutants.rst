@@ -24,6 +24,14 @@ Answered
   the specification's beat order already implies, and a test in
   ``model/test_model.py`` holds it to that.
 
+  The catch first rested on an even wait after the single ready cycle: with
+  61 cycles the mutant passed, so an RTL change that moved the stream by one
+  cycle would have lost it. The case now cuts a second packet and repeats
+  the sequence with a wait of 61. On a copy of the RTL with the mutant, each
+  sequence alone catches it, waits of 61 and 62 or 59 and 60 (a stream moved
+  either way) are caught by one of them, and 61 and 61 are not, which shows
+  that the parity is the only cause.
+
 Survivors
 ---------
 
@@ -46,9 +54,6 @@ Survivors
 Weaknesses
 ----------
 
-- The catch of ``mean_register[8]`` rests on an even wait after the single
-  ready cycle: with 61 cycles the mutant passes. An RTL change that moves
-  the stream by one cycle would lose it without a failing run.
 - The BIST collar's write enable is not covered by the bench (last
   survivor above). The gate-level BIST check with a stuck bit shows that
   comparisons fail, not that writes happen.
