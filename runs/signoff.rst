@@ -68,6 +68,14 @@ utilization 51.8%, hold buffers 5.9% of cell area, shift skew at most
 0.243 ns. The SRAM select check in the scan shift simulation was added after
 this run and passed on the same netlist.
 
+The bench cases were then shortened by 24% of their cycles, with the
+workload run unchanged, and the backpressure case got a second held-beat
+sequence. The whole sign-off on commit 19627de ended in SIGNOFF PASS again,
+with the same figures (setup +0.178 ns, hold +0.091 ns, mutants 86.7%,
+lines 98.0%, branches 96.9%), and the bench runs took 30.3 s in all, against
+39.6 to 52.2 s in the runs before. Its summary lines are in
+``signoff_excerpt.txt``.
+
 Reproduction from a clean checkout
 ----------------------------------
 
