@@ -84,3 +84,7 @@ max = 20
 [[goal]]
 figure = "bench_frame_pass_cycles"
 max = 154000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4610000                           # 2540 x 1814.3 um: 1.4:1 at 52% utilization, fixed at RTL freeze
