@@ -152,6 +152,28 @@ ci-flow: place
 include scripts/checks.mk
 include scripts/metrics.mk
 
+# CELL COUNT
+# The placed cells of a stage by class, fill, decap and macros apart. A cell of no
+# class fails the count, which the twin ending in -bad shows on a renamed buffer.
+CELL_COUNT_DEF = $(FLOW_DIR)/$(METRICS_STAGE).def
+CELL_COUNT_DIR := build/metrics
+
+.PHONY: cell-count cell-count-bad
+
+cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py
+	@mkdir -p $(CELL_COUNT_DIR)
+	@python3 scripts/cell_count.py $(CELL_COUNT_DEF) $(CELL_COUNT_DIR)/cell_count.rpt --lef $(KIT_LEF)
+
+cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
+	@mkdir -p $(CELL_COUNT_DIR)/faults
+	@sed -E '0,/^ *- hold[0-9]+ /s//- stray_buffer /' $(CELL_COUNT_DEF) > $(CELL_COUNT_DIR)/faults/stray_buffer.def
+	@if python3 scripts/cell_count.py $(CELL_COUNT_DIR)/faults/stray_buffer.def $(CELL_COUNT_DIR)/faults/cell_count.rpt \
+	        --lef $(KIT_LEF) > $(CELL_COUNT_DIR)/faults/cell_count.log 2>&1; then \
+	    echo "FAIL cell-count-bad: a cell of no class was counted"; exit 1; fi
+	@grep -q 'unclassified: stray_buffer' $(CELL_COUNT_DIR)/faults/cell_count.rpt || \
+	    { tail -5 $(CELL_COUNT_DIR)/faults/cell_count.log; echo "FAIL cell-count-bad: no message on stray_buffer"; exit 1; }
+	@echo "ok   cell-count-bad: rejected, $$(tail -1 $(CELL_COUNT_DIR)/faults/cell_count.log)"
+
 # HAND-OFF VIEWS
 # GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,
 # parasitics and the constraints of each mode, with the chain description and the IR
@@ -209,6 +231,6 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-layout-metrics $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k checks check-layout-metrics cell-count $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -53,14 +53,16 @@ Clocks, modes and names
      - 40 ns
      - shift
      - rising edges at 0, 10, 20 and 30 ns
-   * - ``capture_clk``
-     - all four ``scan_clk*`` ports
+   * - ``capture_clk``, ``capture_clk1`` .. ``3``
+     - ``scan_clk0`` .. ``scan_clk3``, one clock on each
      - 40 ns
      - capture
-     - one waveform on the four pins
+     - the same waveform on the four pins, rising at 0 ns, with 0.3 ns of
+       pin skew added to hold between them
 
 Uncertainty is 0.22 ns for setup on ``core_clk``, 1.2 ns for setup on the
-25 MHz clocks and 0.05 ns for hold everywhere. Timing is signed off for
+25 MHz clocks and 0.05 ns for hold, or 0.35 ns between two different
+capture clocks. Timing is signed off for
 setup and hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
 
 .. list-table::
@@ -77,7 +79,8 @@ setup and hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
      - group g shifts on ``scan_clk``\ g
    * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` free
-     - all groups on ``capture_clk``
+     - group g captures on the clock of ``scan_clk``\ g (``capture_clk``
+       for group 0, ``capture_clk1`` .. ``3`` for groups 1 to 3)
    * - ``mbist``
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 1
      - March C- on every port of all 16 macros at 136 MHz
@@ -629,12 +632,70 @@ Budgets
   fans out to the banks (the line buffer's 32 bits go to all 8 banks), and
   each port's BIST data comes from two background bits, to keep hold
   buffers within their budget.
-- Area: about 32,000 cells of about 22 um² on average with scan flops
-  (0.70 mm²) plus 1.52 mm² of macros. At 52% utilisation, counted as
-  standard cell and macro area over the core area less the keep-out, on
-  the routed design, the core is about 4.3 mm². The routed design of r11b
-  had 0.759 mm² of cells, which with the macros and the keep-out asks for
-  a core of 4.40 mm² and, with 20 um margins, the die of 2540 x 1814.3 um.
+- Area: the plan counted about 32,000 cells of about 22 um² on average
+  with scan flops (0.70 mm²) plus 1.52 mm² of macros. Synthesis of WINDOW
+  12 gives 32,526 standard cells (1,064 of them buffers), and the routed
+  design of r12 places 45,744 standard cells of 0.762 mm² (16.7 um² on
+  average). The placed count is the design's size, and the plan's figure
+  is corrected to it. The 13,200 cells added after synthesis are mostly
+  small buffers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - class
+       - cells
+       - area (um²)
+     * - combinational logic
+       - 24,853
+       - 237,741
+     * - registers (scan flops)
+       - 5,890
+       - 374,993
+     * - clock gates and clock muxes
+       - 45
+       - 1,334
+     * - tie cells
+       - 2,345
+       - 17,019
+     * - clock-tree buffers
+       - 1,109
+       - 26,418
+     * - setup and electrical repair buffers
+       - 8,114
+       - 63,615
+     * - hold buffers
+       - 3,388
+       - 40,619
+     * - antenna diodes
+       - 0
+       - 0
+
+  Fill (155,260 cells) and the 16 macros are not counted.
+  ``make cell-count`` writes this table from a DEF.
+
+  Three causes drive the difference. The cell library allows a fanout of 8,
+  which the constraints and sign-off enforce, so every wider net gets a
+  buffer tree. The synthesized netlist has 90 data and reset nets with more
+  than 8 loads, 9,972 loads in all. The largest are the one tie-high net,
+  which holds the macros' tied pins and the reset pins of the 2,638 flops
+  without a reset, the three core reset nets behind the test-mode bypass
+  (3,246 flops) and the BIST background bits. At a fanout of 8 these alone
+  need about 1,440 buffers, and timing-driven placement, which buffers for
+  fanout, slew, load and setup together, leaves 7,467 buffers and inverters
+  after global placement. The clock trees need leaves of 8 sinks or fewer
+  for the same reason (1,109 buffers for the four group roots of 352 to
+  1,077 sinks each and the ring clock of 550). Second, the repair splits the
+  tie-high net and gives every tied pin of the macros its own tie cell
+  (2,344, about 146 a macro for the bit masks, delay selects and unused
+  enables). Third, hold repair adds 3,388 cells for shift between staggered
+  groups and for the SRAM write pins. The hold figure of the scan budget
+  below counts every delay cell and the buffers in hold chains as well
+  (5.93% of cell area). The mean cell is smaller than planned, so the cell
+  area of 0.762 mm² is within 9% of the plan's 0.70 mm². At 52% utilisation,
+  counted as standard cell and macro area over the core area less the
+  keep-out, on the routed design, this asks for a core of 4.40 mm² and, with
+  20 um margins, the die of 2540 x 1814.3 um.
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
   groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
   area, counting the SRAM hold repair.

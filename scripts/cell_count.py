@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Count the placed cells of a DEF by class."""
+
+import argparse
+import re
+import sys
+
+# CLASSES
+# Synthesis names its cells _NUMBER_ or by their RTL instance, the flow's repair and
+# clock tree steps by a prefix. A cell of any other name or master stops the count.
+REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "input", "output", "port_buffer", "split", "wire")
+CLOCK_TREE_PREFIXES = ("clkbuf_", "clkload")
+HOLD_PREFIXES = ("hold",)
+REMAP_PREFIXES = ("remap",)
+LOGIC_MASTER = re.compile(r"sg13g2_(a|o|and|or|nand|nor|xor|xnor|inv|buf|mux|dlygate)[0-9a-z_]*_\d+$")
+BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+COUNTED = [
+    ("combinational logic", "logic"),
+    ("registers", "register"),
+    ("clock gates and clock muxes", "clock_cell"),
+    ("tie cells", "tie"),
+    ("clock-tree buffers", "clock_tree"),
+    ("setup and electrical repair buffers", "repair"),
+    ("hold buffers", "hold"),
+    ("antenna diodes", "antenna"),
+]
+APART = [("fill", "fill"), ("decap", "decap"), ("SRAM macros", "macro")]
+
+
+def components(path):
+    text = open(path).read()
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"{path}: no COMPONENTS section")
+    declared = int(text[start:].split()[1])
+    found = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M)
+    if len(found) != declared:
+        sys.exit(f"{path}: {len(found)} components read, {declared} declared")
+    return found
+
+
+def cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for master, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.M | re.S):
+            sizes[master] = float(width) * float(height)
+    return sizes
+
+
+def classify(name, master):
+    name = name.lstrip("\\")
+    synthesized = re.match(r"_\d+_$", name) or re.match(r"[ug]_", name)
+    if master.startswith("sg13g2_fill_"):
+        return "fill"
+    if master.startswith("sg13g2_decap_"):
+        return "decap"
+    if master.startswith("RM_IHPSG13_"):
+        return "macro"
+    if master.startswith("sg13g2_antennanp"):
+        return "antenna"
+    if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+        return "tie"
+    if re.match(r"sg13g2_(s?df|dll|dlh)", master):
+        return "register"
+    if re.match(r"sg13g2_s?lgcp", master) or (master.startswith("sg13g2_mux2") and "clock_mux" in name):
+        return "clock_cell"
+    if not LOGIC_MASTER.match(master):
+        return None
+    if name.startswith(CLOCK_TREE_PREFIXES) and BUFFER_MASTER.match(master):
+        return "clock_tree"
+    if name.startswith(HOLD_PREFIXES) and BUFFER_MASTER.match(master):
+        return "hold"
+    if name.startswith(REPAIR_PREFIXES) and BUFFER_MASTER.match(master):
+        return "repair"
+    if name.startswith(REMAP_PREFIXES) or synthesized:
+        return "logic"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("report")
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    sizes = cell_sizes(arguments.lef)
+    counts = {key: 0 for _, key in COUNTED + APART}
+    areas = {key: 0.0 for _, key in COUNTED + APART}
+    synthesized_buffers = 0
+    remapped = 0
+    unknown = []
+    for name, master in components(arguments.def_file):
+        kind = classify(name, master)
+        if kind is None:
+            unknown.append(f"{name} ({master})")
+            continue
+        if master not in sizes:
+            unknown.append(f"{name} ({master} has no size in the LEF)")
+            continue
+        counts[kind] += 1
+        areas[kind] += sizes[master]
+        if kind == "logic" and BUFFER_MASTER.match(master) and not name.lstrip("\\").startswith(REMAP_PREFIXES):
+            synthesized_buffers += 1
+        if kind == "logic" and name.lstrip("\\").startswith(REMAP_PREFIXES):
+            remapped += 1
+
+    lines = [f"Placed cells of {arguments.def_file}", ""]
+    total = sum(counts[key] for _, key in COUNTED)
+    total_area = sum(areas[key] for _, key in COUNTED)
+    lines.append(f"{'class':40s} {'cells':>7s}  {'share':>6s}  {'area um2':>10s}  {'share':>6s}")
+    for label, key in COUNTED:
+        lines.append(f"{label:40s} {counts[key]:7d}  {100.0 * counts[key] / total:5.1f}%  "
+                     f"{areas[key]:10.1f}  {100.0 * areas[key] / total_area:5.1f}%")
+    lines.append(f"{'standard cells as placed':40s} {total:7d}  {'':6s}  {total_area:10.1f}")
+    lines.append("")
+    lines.append(f"of the logic, buffers and inverters      {synthesized_buffers:7d}")
+    lines.append(f"of the logic, gates remapped by repair   {remapped:7d}")
+    lines.append("")
+    for label, key in APART:
+        lines.append(f"{label + ' (not counted)':40s} {counts[key]:7d}  {'':6s}  {areas[key]:10.1f}")
+    if unknown:
+        lines.append("")
+        lines.extend(f"unclassified: {entry}" for entry in unknown[:20])
+    open(arguments.report, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if unknown:
+        sys.exit(f"FAIL cell count: {len(unknown)} cells of no class")
+    print(f"PASS cell count: {total} standard cells placed")
+
+
+if __name__ == "__main__":
+    main()
