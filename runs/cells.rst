@@ -39,9 +39,10 @@ Synthesis figures
 -----------------
 
 The synthesis report of r12 gives 32,542 cells, which includes the 16
-macros. The sign-off command's ``synth_cells=32526`` is the same netlist
-without them. The figure of 31,460 that the README gave earlier left out
-the 1,064 buffers and 2 tie cells of that netlist.
+macros. The sign-off command's figure ``synth_cells=32526`` is the same
+netlist without them. Its size check notes 31,460 cells, which are the
+same netlist without its 1,064 buffers and 2 tie cells, and the README
+had taken that figure.
 
 .. list-table::
    :header-rows: 1
