@@ -176,31 +176,84 @@ cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
 
 # HAND-OFF VIEWS
 # GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,
-# parasitics and the constraints of each mode, with the chain description and the IR
-# reports of both loads, in one folder for chip integration. The last two come from the
-# final netlist and DEF.
+# parasitics and the constraints of each mode at each corner, with the chain description
+# and the IR reports of both loads, in one folder for chip integration. The last two come
+# from the final netlist and DEF.
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_LOGS = $(HANDOFF_DIR)_logs
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_DIR)/final.v METRICS_STAGE=final
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),constraints/$(mode)_$(corner).sdc))
 
-.PHONY: handoff
+# handoff_check SDC CORNER LOG
+handoff_check = CHECK_SDC=$(1) CHECK_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) \
+    sta -no_splash -exit scripts/check_handoff_constraints.tcl > $(3) 2>&1
 
-handoff: $(FLOW_DIR)/final.def flow/handoff.tcl
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
+.PHONY: handoff check-handoff-constraints check-handoff-constraints-bad
+
+handoff: $(FLOW_DIR)/final.def flow/handoff.tcl flow/handoff_constraints.tcl
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff.tcl \
-	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	        > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) \
+	        $(RUN_LAYOUT) flow/handoff_constraints.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    grep -h '^slack ' $$log | sed 's/^slack /as signed off, /'; \
+	done; done
 	cp $(FLOW_DIR)/$(TOP).gds $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	@for corner in $(HANDOFF_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	cp $(filter-out constraints/flow.sdc,$(SDC)) $(HANDOFF_DIR)/constraints/
+	$(MAKE) check-handoff-constraints
 	$(MAKE) handoff-chains check-ir $(FINAL_CHECKS)
 	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(HANDOFF_DIR)/
 	@for view in $(TOP).gds $(TOP).odb $(TOP).def $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
-	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt constraints/func.sdc; do \
+	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt $(HANDOFF_SDC); do \
 	    test -s $(HANDOFF_DIR)/$$view || { echo "hand-off view $$view is missing"; exit 1; }; \
-	done; ls $(HANDOFF_DIR)
+	done; ls $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+
+# HAND-OFF CONSTRAINTS
+# Each written file is read on the hand-off netlist, Liberty and parasitics by a timer
+# that has none of the sign-off procs. A mode passes when both corners read without an
+# error or warning, every name matches and no endpoint is left unconstrained.
+check-handoff-constraints:
+	@test -s $(HANDOFF_DIR)/$(TOP).v || { echo "no hand-off views in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF_LOGS); failed=0; for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        $(call handoff_check,$(HANDOFF_DIR)/constraints/$${mode}_$$corner.sdc,$$corner,$(HANDOFF_LOGS)/check_$${mode}_$$corner.log) & \
+	    done; wait; \
+	    logs="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_$${mode}_$(corner).log)"; \
+	    if [ $$(cat $$logs | grep -c '^PASS ') -eq $(words $(HANDOFF_CORNERS)) ]; then \
+	        echo "PASS $$mode: $$(sed -n 's/^PASS [a-z]*_\([a-z]*\): /\1 /p' $$logs | paste -s -d';' | sed 's/;/, /g')"; \
+	    else \
+	        echo "FAIL $$mode"; for log in $$logs; do grep -q '^PASS ' $$log || { grep -A20 '^FAIL ' $$log || tail -5 $$log; }; done; \
+	        failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# The check must reject a file that sources the sign-off procs, one with a port name
+# that matches nothing and one that leaves a port unconstrained.
+HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
+
+check-handoff-constraints-bad:
+	@test -s $(HANDOFF_DIR)/constraints/func_slow.sdc || { echo "no hand-off constraints in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/constraints/func_slow.sdc; } > $(HANDOFF_FAULTS)/sources_procs.sdc
+	@sed 's/{census_left\[0\]}/{census_left[64]}/' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/renamed_port.sdc
+	@grep -v '{census_left\[0\]}' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/dropped_port.sdc
+	@for fault in sources_procs renamed_port dropped_port; do \
+	    $(call handoff_check,$(HANDOFF_FAULTS)/$$fault.sdc,slow,$(HANDOFF_FAULTS)/$$fault.log) & \
+	done; wait
+	@failed=0; for case in "sources_procs:sources /opt/signoff/sdc.tcl" "renamed_port:port 'census_left\[64\]' not found" \
+	        "dropped_port:There is 1 unconstrained endpoint"; do \
+	    fault=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_FAULTS)/$$fault.log; \
+	    if grep -q '^PASS ' $$log; then echo "FAIL $$fault: the check passed it"; failed=1; \
+	    elif ! grep -q "^  .*$$message" $$log; then tail -10 $$log; echo "FAIL $$fault: no message like '$$message'"; failed=1; \
+	    else echo "ok   $$fault: rejected, $$(grep -m1 "^  .*$$message" $$log | sed 's/^ *//')"; fi; \
+	done; exit $$failed
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its checks and the equivalence

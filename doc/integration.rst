@@ -27,9 +27,9 @@ Views
      - ``road_refiner.v``
    * - parasitics, slow and fast corner
      - ``road_refiner_slow.spef``, ``road_refiner_fast.spef``
-   * - constraints of each mode
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
-       with the files they source
+   * - constraints of each mode at each corner
+     - ``constraints/func_slow.sdc``, ``func_fast.sdc`` and likewise for
+       ``shift``, ``capture`` and ``mbist``
    * - scan chains and groups
      - ``road_refiner_scan_chains.csv``
    * - static IR, functional and shift load
@@ -40,6 +40,17 @@ fast view carries the fast clock-to-output times. The views carry no input
 drive: the SoC's own drivers are timed in front of the ports. The SPEF files
 hold the same extraction with its capacitance scaled by 1.12 (slow) and 0.88
 (fast), as the block was signed off.
+
+The constraints are written by the timer from the signed-off constraints on
+the routed database, with the clocks propagated, one file per mode and
+corner. They source nothing and read with the netlist, Liberty and SPEF of
+their corner, which ``make handoff`` checks in a fresh timer session for
+every file. Each port delay is a plain number that already includes the
+clock's arrival at the block's registers at that corner (``core_clk`` 2.21
+to 2.44 ns slow, 0.97 to 1.07 ns fast), so each file must be timed at its
+own corner with the block's clocks propagated. Output paths time up to
+0.13 ns tighter than at sign-off, because the clock path that they share
+with the block's registers no longer earns them credit.
 
 Outline and pins
 ----------------
