@@ -150,6 +150,7 @@ ci-flow: place
 	$(MAKE) -k check-constraints check-floorplan equivalence
 
 include scripts/checks.mk
+include scripts/bench.mk
 include scripts/metrics.mk
 
 # CELL COUNT

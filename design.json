@@ -45,22 +45,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -90,13 +90,13 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,test_mode",
       "+test=protocol",
       "+test=frame_length",
       "+test=backpressure",
       "+test=ego_motion",
       "+test=map_edges",
-      "+test=mbist",
+      "+test=mbist,mbist_fault",
       "+test=penalty",
       "+test=roi_row0",
       "+test=random"

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice before design work, each time on the
 requirements and the plan alone, by working concrete cases through it. Each
 fault below came with a failing case; the plan and the specification were
-fixed as stated. The last column names the bench run (``+test=NAME``) or the
-layout run that covers it, with the run whose figures it gives.
+fixed as stated. The last column names the bench case (``+test=NAME``;
+``ring_reset`` and ``test_mode`` share a run, as do ``mbist`` and
+``mbist_fault``) or the layout run that covers it, with the run whose
+figures it gives.
 
 First review
 ------------
@@ -80,7 +82,9 @@ First review
      - medium
      - A ``clock_mux`` at the ``ring_clk`` root selects the scan clock of
        its strip; the ring reset synchronizer is bypassed in test mode.
-     - gate-level shift simulation through all 16 chains; skew script for
+     - ``test_mode`` (scan clocks through the muxes, every SRAM deselected,
+       exit through both resets); gate-level shift simulation through all
+       16 chains; skew script for
        group 2 (r12: 0.123 ns at slow)
    * - The streamed height was the linearised ``(d - d0) H / d0``, so a
        0.10 m bump read 0.109 m at H = 1.2 m.
@@ -157,5 +161,6 @@ Second review
      - medium
      - March C- runs twice per port, with a solid and a column
        checkerboard background, so neighbouring bits differ.
-     - ``mbist``; gate-level BIST on the r12 netlist, which passes on all
+     - ``mbist``, and ``mbist_fault`` with a stuck bit in each macro in
+       turn; gate-level BIST on the r12 netlist, which passes on all
        16 macros and fails with a stuck bit

@@ -148,6 +148,16 @@ group c/4. Outside scan, ``scan_out[c]`` follows the last flop of its chain
 and carries no meaning. The chains are described in the hand-off file
 written by the flow.
 
+While ``test_mode`` is 1 the functional outputs follow whatever the flops
+hold and carry no meaning, pixels and ring words are not taken as traffic,
+and no SRAM is selected. Raising ``test_mode`` abandons the map packet, the
+pixels in flight and any ring transfer. Test mode is left with
+``core_rst_n`` and ``ring_rst_n`` low before ``test_mode`` falls, as
+``doc/specification.rst`` requires (Clocks, modes and names). The block then
+starts as after power-up: the registers hold their defaults, ``STATUS`` is
+0, and frames that reach their first road row before the initialisation
+ends are not fused.
+
 Census in
 ---------
 

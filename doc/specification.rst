@@ -100,6 +100,24 @@ time each pin as its own capture clock and add 0.3 ns of pin skew to the
 hold uncertainty of paths between groups. Chip integration must keep the
 four pins within 0.3 ns of each other in capture.
 
+Test mode may be entered at any time, and everything in flight is lost. In
+shift and capture every flop of the core and of the ring is clocked by a
+scan clock and takes what the chains or its own logic give it, so no
+functional state survives test mode, and it is left through both resets:
+
+1. Stop the scan clocks low.
+2. Assert ``core_rst_n`` and ``ring_rst_n`` while ``test_mode`` is still 1.
+3. Drive ``test_mode`` and ``scan_en`` low. The clock muxes switch back to
+   ``core_clk`` and ``ring_clk`` while every flop with a reset is held, and
+   the reset synchronizers, which the resets have cleared, take over from
+   the bypass without a pulse.
+4. Release the resets after at least 4 ``ring_clk`` and 16 ``core_clk``
+   cycles with ``test_mode`` at 0.
+
+The block then starts as after power-up. The registers hold their
+defaults and must be written again, and the core takes the configuration
+and runs the initialisation, which rewrites both map sets.
+
 Top-level instances
 ~~~~~~~~~~~~~~~~~~~
 

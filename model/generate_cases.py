@@ -28,6 +28,10 @@ HELD_THROUGH_PASS = 80600          # from the STATUS read after the cut to past 
 # number of cycles at its push whatever the latency of the stream.
 HELD_CELL_WAITS = (60, 61)
 SECOND_CUT_BEATS = 700              # taken from the packet after the first cut before the next stall
+SCAN_PERIODS = 320                  # 40 ns scan clock periods in test mode
+SCAN_SHIFT = 32                     # shift periods between two bursts of capture pulses
+SCAN_BURST = 48                     # capture pulses in a burst, the first 24 with pixels
+BIST_GAP = 400                      # from a BIST exit, through the initialisation, to the next entry
 DEFAULTS = {register.name: register.reset for register in REGISTERS}
 
 
@@ -95,8 +99,17 @@ class Stimulus:
     def mbist(self, level):
         self.add(model.MBIST, value=level)
 
-    def wait_mbist(self):
-        self.add(model.WAIT_MBIST, value=0)
+    def wait_mbist(self, fail=False):
+        self.add(model.WAIT_MBIST, value=int(fail))
+
+    def test_mode(self, periods, shift, burst):
+        self.add(model.TEST_MODE, value=burst << 24 | shift << 16 | periods)
+
+    def sram_fault(self, macro, address, bit, level):
+        self.add(model.SRAM_FAULT, value=macro << 24 | address << 16 | bit << 8 | level)
+
+    def clear_sram_faults(self):
+        self.add(model.SRAM_FAULT, value=model.CLEAR_FAULTS << 24)
 
     def wait_beats(self, total):
         self.add(model.WAIT_BEATS, value=total)
@@ -721,6 +734,62 @@ def case_mbist():
     return case
 
 
+def case_test_mode():
+    case = Case("test_mode", camera_128(), 1313,
+                "test mode raised mid-row while the convert runs, scan clocks and pixels in it, left through "
+                "both resets, frames checked after")
+    case.start()
+    stimulus = case.stimulus
+    motion = case.motion(yaw=0.003, forward=0.6, lateral=-0.05)
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
+    case.blank(30000)
+
+    # The rest of row 5 comes after the exit, beyond the line.
+    def scan():
+        stimulus.wait(24)
+        stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+        stimulus.ring_reset(4)
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.configure()
+
+    case.frame(BUMPY, rows=6, hooks={(5, 50): scan})
+    case.blank(5000)
+    case.pitch = 0
+    case.frame(BUMPY)
+    stimulus.end()
+    return case
+
+
+def case_mbist_fault():
+    case = Case("mbist_fault", camera_128(), 1414,
+                "BIST clean, with a stuck bit in each macro in turn and in a line and a map bank together, "
+                "rows after")
+    case.start()
+    stimulus = case.stimulus
+    generator = case.random
+
+    def bist(fail):
+        stimulus.mbist(1)
+        stimulus.wait_mbist(fail)
+        stimulus.mbist(0)
+        stimulus.clear_sram_faults()
+        stimulus.wait(BIST_GAP)
+
+    bist(False)
+    for macro in range(model.SRAM_MACROS):
+        width = 32 if macro < 8 else 64
+        stimulus.sram_fault(macro, generator.randrange(256), generator.randrange(width), generator.getrandbits(1))
+        bist(True)
+    stimulus.sram_fault(3, 255, 31, 1)
+    stimulus.sram_fault(14, 0, 0, 0)
+    bist(True)
+    stimulus.wait(RESET_SETTLE)
+    case.frame(BUMPY, rows=3)
+    stimulus.end()
+    return case
+
+
 def case_penalty():
     registers = camera_128()
     registers["PRIOR_GAIN"] = 8192
@@ -848,6 +917,8 @@ SCENARIOS = {
     "ego_motion": case_ego_motion,
     "map_edges": case_map_edges,
     "mbist": case_mbist,
+    "mbist_fault": case_mbist_fault,
+    "test_mode": case_test_mode,
     "penalty": case_penalty,
     "roi_row0": case_roi_row0,
     "random": case_random,

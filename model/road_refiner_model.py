@@ -34,6 +34,10 @@ RANDOM_READY_SPREAD = 3
 MBIST_SYNC = (2, 6)
 MBIST_RELEASE = (3, 16)
 MBIST_CYCLES = (10240, 40000)
+CORE_PERIOD_PS = 7352
+SCAN_PERIOD_PS = 40000
+SCAN_EXIT_CYCLES = 4                   # both resets low and test_mode low before the command ends
+SCAN_SLACK = 30                        # ring settling and slot alignment around the scan slots
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
 RING_WORD = (4, 12)
@@ -60,6 +64,11 @@ RING_RAW = 0x0B
 RING_EXPECT = 0x0C
 FIGURE_START = 0x0D
 FIGURE_STOP = 0x0E
+TEST_MODE = 0x0F
+SRAM_FAULT = 0x10
+
+SRAM_MACROS = 16                       # line banks 0 to 7, prior banks 8 to 11, current banks 12 to 15
+CLEAR_FAULTS = 0xFF
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -690,6 +699,8 @@ class RefinerModel:
         self.ready_since = When(0)
         self.cut_time = None
         self.bist = False
+        self.bist_faulty = False
+        self.faults = {}
         self.core_hold = None
         self.stream = None
         self.stream_queue = []
@@ -1219,6 +1230,8 @@ class RefinerModel:
         if self._core_held(moment):
             self.last_ignored = moment
             return
+        if self.faults:
+            raise Ambiguous("pixel taken while an SRAM fault stands")
         if self.last_taken is not None and self.clock.gap(self.last_taken, moment) == (1, 1):
             if command.frame_start or command.line_start:
                 raise Ambiguous("dropped pixel carries a start flag")
@@ -1440,8 +1453,11 @@ class RefinerModel:
             self._mbist(command.value)
             self._spend(1)
         elif op == WAIT_MBIST:
-            if not self.bist or command.value != 0:
-                raise Ambiguous("WAIT_MBIST outside BIST or expecting a failure")
+            if not self.bist:
+                raise Ambiguous("WAIT_MBIST outside BIST")
+            if command.value != int(self.bist_faulty):
+                raise Ambiguous(f"WAIT_MBIST expects mbist_fail {command.value}, "
+                                f"the macros have {len(self.faults)} stuck bits")
             self._spend_uncertain(*MBIST_CYCLES)
         elif op == WAIT_BEATS:
             if command.value is None:
@@ -1459,6 +1475,11 @@ class RefinerModel:
                 raise Ambiguous(f"RING_EXPECT 0x{command.value:04X}, model has 0x{word:04X}")
             self._spend(1)
         elif op in (FIGURE_START, FIGURE_STOP):
+            self._spend(1)
+        elif op == TEST_MODE:
+            self._test_mode(command.value & 0xFFFF)
+        elif op == SRAM_FAULT:
+            self._sram_fault(command.value)
             self._spend(1)
         elif op == END:
             self._finish()
@@ -1539,6 +1560,7 @@ class RefinerModel:
         if level and not self.bist:
             self._check_results_out(sync, "result around the BIST entry")
             self.bist = True
+            self.bist_faulty = bool(self.faults)
             self._reset_core(sync, sync, schedule_init=False)
             self.core_hold = (sync, None)
         elif not level and self.bist:
@@ -1547,6 +1569,39 @@ class RefinerModel:
             # The hold falls a few cycles after the synchronised exit and its reset releases on
             # the second edge after, so pixels are taken as after a core reset.
             self.core_hold = (sync, sync.widen(MBIST_RELEASE[1] - MBIST_RELEASE[0]) + MBIST_RELEASE[0])
+
+    # TEST MODE
+    # The core and the ring run on the scan clocks with whatever they hold, so all
+    # that was in flight is lost. The command ends with both resets asserted, and the
+    # RING_RESET and CORE_RESET that follow release them as at power-up.
+
+    def _test_mode(self, periods):
+        entry = self.now
+        if self.last_taken is not None and \
+                not self.clock.before(self.last_taken + RESULT_LATENCY, entry, "result around the test mode entry", 1):
+            raise Ambiguous("test mode entered with a result in flight")
+        if self.bist:
+            raise Ambiguous("test mode during memory BIST")
+        self._reset_core(entry, entry, schedule_init=False)
+        self.core_hold = (entry, None)
+        scan = -(-(periods + 1) * SCAN_PERIOD_PS // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
+        self._spend_uncertain(scan, scan + SCAN_SLACK)
+
+    # The testbench holds a bit of a macro's storage array stuck. Only memory BIST
+    # reads the macros while a fault stands.
+
+    def _sram_fault(self, value):
+        macro, address, bit, level = value >> 24 & 0xFF, value >> 16 & 0xFF, value >> 8 & 0x3F, value & 1
+        if self.bist:
+            raise Ambiguous("SRAM fault changed during memory BIST")
+        if macro == CLEAR_FAULTS:
+            self.faults = {}
+            return
+        if macro >= SRAM_MACROS or bit >= (32 if macro < 8 else 64):
+            raise ValueError(f"no bit {bit} in SRAM macro {macro}")
+        if self.pending_pass is not None or self.warp_running or self._head() is not None:
+            raise Ambiguous("SRAM fault while the frame pass uses the map")
+        self.faults[macro] = (address, bit, level)
 
     def _ring_reset(self, cycles):
         asserted = self.now

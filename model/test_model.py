@@ -238,3 +238,45 @@ def test_one_cycle_of_map_tready_takes_one_held_beat_after_a_cut():
     assert [beat >> 48 & 0x3FF for beat in beats[10:12]] == [10, 11]
     assert beats[12] == model.CLOSING_BEAT
     assert beats[13] >> 48 == 0 and beats[-1] >> 64 == 1
+
+
+# TEST MODE AND MEMORY BIST
+
+def test_mode_loses_the_pass_and_the_block_starts_again():
+    scan = Command(model.TEST_MODE, value=24 << 24 | 16 << 16 | 200)
+    commands = small_frame(2) + [Command(model.WAIT, value=1000), scan] + small_frame(2)
+    outcome = model.RefinerModel().run(commands + [Command(model.WAIT_BEATS, value=None), Command(model.END)])
+    assert len(outcome.results) == 64
+    assert len(outcome.beats) == model.MAP_CELLS
+
+
+def test_mode_refuses_a_result_in_flight():
+    commands = small_frame(1)[:-1] + [Command(model.TEST_MODE, value=200)]
+    with pytest.raises(model.Ambiguous):
+        model.RefinerModel().run(commands)
+
+
+def bist_run(fail, faults=((14, 0x21, 40, 0),)):
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=800)]
+    for macro, address, bit, level in faults:
+        commands.append(Command(model.SRAM_FAULT, value=macro << 24 | address << 16 | bit << 8 | level))
+    commands += [Command(model.MBIST, value=1), Command(model.WAIT_MBIST, value=fail), Command(model.MBIST, value=0),
+                 Command(model.SRAM_FAULT, value=model.CLEAR_FAULTS << 24), Command(model.END)]
+    return model.RefinerModel().run(commands)
+
+
+def test_bist_fails_only_on_a_stuck_bit():
+    bist_run(1)
+    bist_run(0, faults=())
+    with pytest.raises(model.Ambiguous):
+        bist_run(0)
+    with pytest.raises(model.Ambiguous):
+        bist_run(1, faults=())
+
+
+def test_stuck_bit_is_set_outside_bist_only():
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.MBIST, value=1),
+                Command(model.SRAM_FAULT, value=3 << 24 | 255 << 16 | 31 << 8 | 1)]
+    with pytest.raises(model.Ambiguous):
+        model.RefinerModel().run(commands)

@@ -1,3 +1,41 @@
+// SRAM WATCH
+// The testbench stands in for the kit's wrappers of the two macros, which with FUNCTIONAL set only pass the pins
+// to the kit's behavioural cores. Its own wrappers add a check of the selects in test mode and a stuck bit in the
+// storage array, and find each macro by its instance name, so they work alike on the RTL and on a netlist.
+package sram_watch;
+
+    localparam int MACROS = 16;                  // line banks 0-7, prior banks 8-11, current banks 12-15
+
+    bit         test_mode = 1'b0;                // as driven on the pin
+    int         selections = 0;                  // accesses in test mode
+    bit  [15:0] found = '0;
+    bit  [15:0] stuck = '0;
+    logic [7:0] stuck_address [MACROS];
+    int         stuck_bit [MACROS];
+    bit         stuck_value [MACROS];
+
+    // An instance name holds u_line_bank6, u_prior_bank0 or u_current_bank2, with or without the netlist's prefix.
+    function automatic int macro_number(input string path);
+        string names [3];
+        int    firsts [3];
+        int    length;
+        int    digit;
+
+        names = '{"u_line_bank", "u_prior_bank", "u_current_bank"};
+        firsts = '{0, 8, 12};
+        for (int kind = 0; kind < 3; kind++) begin
+            length = names[kind].len();
+            for (int i = 0; i + length < path.len(); i++) begin
+                digit = int'(path.getc(i + length)) - 48;
+                if (path.substr(i, i + length - 1) == names[kind] && digit >= 0 && digit < (kind == 0 ? 8 : 4))
+                    return firsts[kind] + digit;
+            end
+        end
+        return -1;
+    endfunction
+
+endpackage
+
 module road_refiner_tb;
 
     timeunit 1ns;
@@ -17,11 +55,17 @@ module road_refiner_tb;
     localparam longint QUIET_CYCLES   = 1_000;
     localparam int     RING_LIMIT     = 64;           // ring cycles
     localparam int     RING_SETTLE    = 8;            // ring cycles
+    localparam int     SCAN_EXIT      = 4;            // core cycles with both resets low after test mode
 
     // The first ring edge falls at 11.13 ns, so no ring edge ever meets a core edge of the 7.352 ns clock
     // and the phase between the two clocks walks through the whole core period.
     localparam realtime RING_PERIOD = 40ns;
     localparam realtime RING_PHASE  = 11.13ns;
+
+    // In shift the four scan clocks rise 10 ns apart, in capture together.
+    localparam realtime SCAN_PERIOD = 40ns;
+    localparam realtime SCAN_STEP   = 10ns;
+    localparam realtime SCAN_LEAD   = 5ns;
 
     // COMMANDS
     localparam logic [7:0] COMMAND_END          = 8'h00;
@@ -39,6 +83,9 @@ module road_refiner_tb;
     localparam logic [7:0] COMMAND_RING_EXPECT  = 8'h0C;
     localparam logic [7:0] COMMAND_FIGURE_START = 8'h0D;
     localparam logic [7:0] COMMAND_FIGURE_STOP  = 8'h0E;
+    localparam logic [7:0] COMMAND_TEST_MODE    = 8'h0F;
+    localparam logic [7:0] COMMAND_SRAM_FAULT   = 8'h10;
+    localparam logic [7:0] CLEAR_FAULTS         = 8'hFF;
 
     // RING FORMAT
     localparam logic [1:0] RING_WRITE    = 2'b01;
@@ -129,7 +176,9 @@ module road_refiner_tb;
     );
 
     // TEST CASE
+    string        case_names [$];                // +test=NAME or NAME,NAME run one after another
     string        case_name = "";
+    longint       case_first_edge = 0;
     logic [127:0] stimulus [STIMULUS_DEPTH];
     logic [63:0]  expected_results [RESULT_DEPTH];
     logic [65:0]  expected_beats [BEAT_DEPTH];
@@ -215,14 +264,19 @@ module road_refiner_tb;
         end
     endtask
 
+    task automatic case_summary();
+        $display("case %s: %0d commands, %0d pixels presented, %0d taken, %0d of %0d results, %0d of %0d beats",
+                 case_name, command_index, pixels_presented, pixels_taken, result_index, result_count, beat_index, beat_count);
+        $display("case %s: %0d packets (%0d cut), %0d ring transfers, %0d ring words, %0d core cycles, %0d errors",
+                 case_name, packets, cut_packets, ring_transfers, ring_words, core_edge - case_first_edge, failures);
+    endtask
+
     task automatic finish_run();
         if (finished)
             return;
         finished = 1'b1;
-        $display("case %s: %0d commands, %0d pixels presented, %0d taken, %0d of %0d results, %0d of %0d beats",
-                 case_name, command_index, pixels_presented, pixels_taken, result_index, result_count, beat_index, beat_count);
-        $display("case %s: %0d packets (%0d cut), %0d ring transfers, %0d ring words, %0d core cycles, %0d errors",
-                 case_name, packets, cut_packets, ring_transfers, ring_words, core_edge, failures);
+        failures += sram_watch::selections;
+        case_summary();
         if (window_stop > window_start && window_start >= 0 && window_results > 0)
             $display("FIGURE cycles_per_pixel %0.3f", real'(window_stop - window_start - 1) / window_results);
         if (latency_max >= 0)
@@ -664,6 +718,113 @@ module road_refiner_tb;
         ring_transfers++;
     endtask
 
+    // TEST MODE
+    // Stretches of shift on the staggered scan clocks alternate with bursts of capture pulses on all four together,
+    // with a quiet period between them in which scan_en changes. Pixels come only in the first part of each burst:
+    // with one edge for all groups the core runs as in functional mode, and its own assertions, which the skewed
+    // shift clocks would break, still hold. Each burst starts a line, so that every line bank would be written and
+    // read if test mode did not deselect it. The command leaves test mode with both resets low, which the
+    // RING_RESET and CORE_RESET commands that follow release. Outputs are not checked in between.
+    localparam int BURST_DRAIN = 24;              // capture pulses without pixels at the end of a burst
+
+    task automatic set_scan_clocks(input logic [3:0] level);
+        {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = level;
+    endtask
+
+    task automatic run_test_mode(input int periods, input int shift_length, input int burst_length);
+        logic [3:0]  level;
+        logic [31:0] noise;
+        realtime     start;
+        int          round;
+        int          position;
+        int          next;
+
+        settle_ring();
+        core_slot_ready();
+        core_checks_on = 1'b0;
+        ring_checks_on = 1'b0;
+        pixel_edges.delete();
+        forget_frames();
+        forget_packet();
+
+        test_mode = 1'b1;
+        sram_watch::test_mode = 1'b1;
+        scan_en = 1'b1;
+        level = 4'd0;
+        noise = 32'h5CA1_0001;
+        round = shift_length + burst_length + 2;
+        start = $realtime + SCAN_LEAD;
+        for (int period = 0; period <= periods; period++) begin
+            position = period % round;
+            for (int step = 0; step < 4; step++) begin
+                #(start + SCAN_PERIOD * period + SCAN_STEP * step - $realtime);
+                if (period < periods && position > shift_length && position <= shift_length + burst_length) begin
+                    if (step == 0)
+                        level = 4'hF;
+                    else if (step == 2)
+                        level = 4'h0;
+                end else begin
+                    level[(step + 2) % 4] = 1'b0;
+                    if (period < periods && position < shift_length)
+                        level[step] = 1'b1;
+                    else if (period < periods && step == 2)
+                        scan_en = position != shift_length;
+                end
+                set_scan_clocks(level);
+
+                // Inputs for the next period's rising edges
+                if (step == 2) begin
+                    noise = xorshift(noise);
+                    scan_in = noise[15:0];
+                    next = (period + 1) % round - shift_length - 1;
+                    census_valid = period + 1 < periods && next >= 0 && next < burst_length - BURST_DRAIN && next % 2 == 0;
+                    census_line_start = census_valid && next == 0;
+                    census_frame_start = 1'b0;
+                    census_left = noise;
+                    census_right = xorshift(noise ^ 32'h0F0F_0F0F);
+                end
+            end
+        end
+
+        // Resets first, then test_mode, so that the clock muxes switch under reset.
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(SCAN_STEP);
+        sram_watch::test_mode = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 16'd0;
+        census_valid = 1'b0;
+        census_line_start = 1'b0;
+        census_left = 32'd0;
+        census_right = 32'd0;
+        frame_width = FRAME_WIDTH_RESET;
+        frame_height = FRAME_HEIGHT_RESET;
+        ring_expected.delete();
+        ring_unclaimed.delete();
+        done_held = 1'b0;
+        core_slot_ready();
+        wait_core_cycles(SCAN_EXIT);
+        core_checks_on = 1'b1;
+        ring_checks_on = 1'b1;
+    endtask
+
+    task automatic sram_fault(input logic [31:0] fields);
+        int macro;
+
+        macro = int'(fields[31:24]);
+        if (fields[31:24] == CLEAR_FAULTS) begin
+            sram_watch::stuck = '0;
+        end else if (macro >= sram_watch::MACROS || int'(fields[13:8]) >= (macro < 8 ? 32 : 64)) begin
+            fail($sformatf("no bit %0d in SRAM macro %0d", fields[13:8], macro));
+        end else begin
+            sram_watch::stuck_address[macro] = fields[23:16];
+            sram_watch::stuck_bit[macro] = int'(fields[13:8]);
+            sram_watch::stuck_value[macro] = fields[0];
+            sram_watch::stuck[macro] = 1'b1;
+        end
+    endtask
+
     // COMMANDS
     task automatic run_command(input logic [127:0] command);
         int count;
@@ -800,6 +961,15 @@ module road_refiner_tb;
                 next_core_cycle();
             end
 
+            COMMAND_TEST_MODE:
+                run_test_mode(int'(command[15:0]), int'(command[23:16]), int'(command[31:24]));
+
+            COMMAND_SRAM_FAULT: begin
+                core_slot_ready();
+                sram_fault(command[31:0]);
+                next_core_cycle();
+            end
+
             default: begin
                 fail($sformatf("unknown command %h", command));
                 finish_run();
@@ -807,7 +977,7 @@ module road_refiner_tb;
         endcase
     endtask
 
-    task automatic end_run();
+    task automatic end_case();
         int count;
 
         core_slot_ready();
@@ -823,7 +993,6 @@ module road_refiner_tb;
 
         wait_core_cycles(QUIET_CYCLES);
         settle_ring();
-        finish_run();
     endtask
 
     // LOADING
@@ -837,15 +1006,25 @@ module road_refiner_tb;
         return 1'b1;
     endfunction
 
-    task automatic load_case();
-        string folder;
+    task automatic read_options();
+        string list;
         real   period_ns;
+        int    first;
 
-        if (!$value$plusargs("test=%s", case_name)) begin
+        if (!$value$plusargs("test=%s", list) || list.len() == 0) begin
             fail("no +test=NAME given");
             finish_run();
             return;
         end
+        first = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list.getc(i) == ",") begin
+                if (i > first)
+                    case_names.push_back(list.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
+
         if ($value$plusargs("period_ns=%f", period_ns)) begin
             if (period_ns <= 0.0) begin
                 fail($sformatf("+period_ns=%f is not a period", period_ns));
@@ -854,6 +1033,23 @@ module road_refiner_tb;
             end
             core_period = period_ns * 1ns;
         end
+    endtask
+
+    task automatic load_case(input string name);
+        string folder;
+
+        case_name = name;
+        case_first_edge = core_edge;
+        command_index = 0;
+        result_index = 0;
+        beat_index = 0;
+        beats_taken = 0;
+        pixels_presented = 0;
+        pixels_taken = 0;
+        packets = 0;
+        cut_packets = 0;
+        ring_transfers = 0;
+        ring_words = 0;
 
         folder = {"tests/cases/", case_name, "/"};
         if (!readable({folder, "stimulus.hex"}) || !readable({folder, "expected_results.hex"})
@@ -879,6 +1075,25 @@ module road_refiner_tb;
                  case_name, command_count, result_count, beat_count, core_period, RING_PERIOD);
     endtask
 
+    // Each case starts from its own ring and core resets. The state that the block keeps across them, such as
+    // mbist_done after a BIST, stays tracked.
+    task automatic run_case();
+        for (command_index = 1; command_index <= command_count && !finished; command_index++) begin
+            if ($isunknown(stimulus[command_index])) begin
+                fail($sformatf("command %0d is unknown", command_index));
+                finish_run();
+            end else if (stimulus[command_index][127:120] == COMMAND_END) begin
+                break;
+            end else begin
+                run_command(stimulus[command_index]);
+            end
+        end
+        if (command_index > command_count)
+            fail("the stimulus has no END");
+        if (!finished)
+            end_case();
+    endtask
+
     // RUN
     initial begin
         core_clk = 1'b0;
@@ -902,7 +1117,9 @@ module road_refiner_tb;
         scan_clk3 = 1'b0;
         scan_in = 16'd0;
 
-        load_case();
+        read_options();
+        if (!finished)
+            load_case(case_names[0]);
         if (finished)
             $finish;
 
@@ -924,21 +1141,139 @@ module road_refiner_tb;
         core_rst_n = 1'b1;
         core_ignore_until = core_edge + 2;
         core_checks_on = 1'b1;
+        if (sram_watch::found != '1)
+            fail($sformatf("the testbench's SRAM models found the macros %b of 16 by name", sram_watch::found));
 
-        for (command_index = 1; command_index <= command_count && !finished; command_index++) begin
-            if ($isunknown(stimulus[command_index])) begin
-                fail($sformatf("command %0d is unknown", command_index));
-                finish_run();
-            end else if (stimulus[command_index][127:120] == COMMAND_END) begin
-                break;
-            end else begin
-                run_command(stimulus[command_index]);
+        foreach (case_names[i]) begin
+            if (i > 0 && !finished) begin
+                case_summary();
+                core_slot_ready();
+                load_case(case_names[i]);
             end
+            if (!finished)
+                run_case();
         end
-        if (command_index > command_count)
-            fail("the stimulus has no END");
-        if (!finished)
-            end_run();
+        finish_run();
     end
+
+endmodule
+
+// KIT MACROS
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [7:0]  A_ADDR,
+    input  [31:0] A_DIN,
+    input         A_DLY,
+    output [31:0] A_DOUT,
+    input  [31:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [7:0]  A_BIST_ADDR,
+    input  [31:0] A_BIST_DIN,
+    input  [31:0] A_BIST_BM,
+    input         B_CLK,
+    input         B_MEN,
+    input         B_WEN,
+    input         B_REN,
+    input  [7:0]  B_ADDR,
+    input  [31:0] B_DIN,
+    input         B_DLY,
+    output [31:0] B_DOUT,
+    input  [31:0] B_BM,
+    input         B_BIST_CLK,
+    input         B_BIST_EN,
+    input         B_BIST_MEN,
+    input         B_BIST_WEN,
+    input         B_BIST_REN,
+    input  [7:0]  B_BIST_ADDR,
+    input  [31:0] B_BIST_DIN,
+    input  [31:0] B_BIST_BM
+);
+
+    int number = -1;
+
+    SRAM_2P_behavioral_bm_bist #(
+        .P_DATA_WIDTH (32),
+        .P_ADDR_WIDTH (8)
+    ) i_SRAM_2P_behavioral_bm_bist (.*);
+
+    initial begin
+        number = sram_watch::macro_number($sformatf("%m"));
+        if (number >= 0)
+            sram_watch::found[number] = 1'b1;
+    end
+
+    // DESELECTED IN TEST MODE
+    always @(posedge A_CLK)
+        if (sram_watch::test_mode)
+            assert (!(A_MEN || A_BIST_MEN || B_MEN || B_BIST_MEN))
+            else begin
+                sram_watch::selections++;
+                $error("%m selected in test mode: A_MEN %b A_BIST_MEN %b B_MEN %b B_BIST_MEN %b",
+                       A_MEN, A_BIST_MEN, B_MEN, B_BIST_MEN);
+            end
+
+    // STUCK BIT
+    // Written again at every falling edge, after the core's own writes, so that every read returns it.
+    always @(negedge A_CLK)
+        if (number >= 0 && sram_watch::stuck[number])
+            i_SRAM_2P_behavioral_bm_bist.mem_arr[sram_watch::stuck_address[number]][sram_watch::stuck_bit[number]]
+                = sram_watch::stuck_value[number];
+
+endmodule
+
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [7:0]  A_ADDR,
+    input  [63:0] A_DIN,
+    input         A_DLY,
+    output [63:0] A_DOUT,
+    input  [63:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [7:0]  A_BIST_ADDR,
+    input  [63:0] A_BIST_DIN,
+    input  [63:0] A_BIST_BM
+);
+
+    int number = -1;
+
+    SRAM_1P_behavioral_bm_bist #(
+        .P_DATA_WIDTH (64),
+        .P_ADDR_WIDTH (8)
+    ) i_SRAM_1P_behavioral_bm_bist (.*);
+
+    initial begin
+        number = sram_watch::macro_number($sformatf("%m"));
+        if (number >= 0)
+            sram_watch::found[number] = 1'b1;
+    end
+
+    // DESELECTED IN TEST MODE
+    always @(posedge A_CLK)
+        if (sram_watch::test_mode)
+            assert (!(A_MEN || A_BIST_MEN))
+            else begin
+                sram_watch::selections++;
+                $error("%m selected in test mode: A_MEN %b A_BIST_MEN %b", A_MEN, A_BIST_MEN);
+            end
+
+    // STUCK BIT
+    always @(negedge A_CLK)
+        if (number >= 0 && sram_watch::stuck[number])
+            i_SRAM_1P_behavioral_bm_bist.memory[sram_watch::stuck_address[number]][sram_watch::stuck_bit[number]]
+                = sram_watch::stuck_value[number];
 
 endmodule
