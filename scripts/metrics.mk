@@ -1,3 +1,5 @@
+include scripts/workload_activity.mk
+
 # LAYOUT METRICS
 # Static IR drop at 1.25 times each load, utilization, clock trees and hold buffers, read
 # by openroad from the DEF of a flow stage. Each check has a twin ending in -bad, which
@@ -10,9 +12,11 @@ METRICS_MODES := func shift capture
 METRICS_CORNERS := slow fast
 IR_LOADS := func shift
 # A VCD or SAIF of the workload bench run (+test=workload) and the scope of the design
-# in it. Without one the functional load is an estimate.
-IR_ACTIVITY ?=
-IR_ACTIVITY_SCOPE ?=
+# in it. The final stage takes the workload activity of its own netlist, and its
+# functional load is judged on the heavier of that and the estimate. Other stages have
+# the estimate alone unless a file is given.
+IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(FLOW_DIR)/final.v))
+IR_ACTIVITY_SCOPE ?= $(WORKLOAD_SCOPE)
 
 .PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad
 
@@ -26,9 +30,9 @@ $(METRICS_DEF): $(FLOW_DIR)/$(METRICS_STAGE).def
 	@cp $< $@
 
 # RUNS
-# ir_run DEF FOLDER LOAD and metrics_run DEF PART LOG
-ir_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_DIR=$(2) IR_LOAD=$(3) IR_ACTIVITY='$(IR_ACTIVITY)' \
-    IR_ACTIVITY_SCOPE='$(IR_ACTIVITY_SCOPE)' openroad -exit scripts/ir_drop.tcl > $(2)/ir_$(3).log 2>&1
+# ir_run DEF FOLDER LOAD ACTIVITY SCOPE and metrics_run DEF PART LOG
+ir_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_DIR=$(2) IR_LOAD=$(3) IR_ACTIVITY='$(4)' \
+    IR_ACTIVITY_SCOPE='$(5)' openroad -exit scripts/ir_drop.tcl > $(2)/ir_$(3).log 2>&1
 metrics_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_PART="$(2)" openroad -exit scripts/layout_metrics.tcl > $(3) 2>&1
 make_fault = mkdir -p $(FAULT_DIR)/$(2) && DESIGN_TOP=$(TOP) FAULT_SOURCE=$(METRICS_DEF) FAULT_DEF=$(FAULT_DIR)/$(2)/$(2).def \
     openroad -exit tests/cases/$(1)/$(2).tcl > $(FAULT_DIR)/$(2)/fault.log 2>&1 || { tail -20 $(FAULT_DIR)/$(2)/fault.log; \
@@ -46,10 +50,10 @@ endef
 # IR DROP
 # A load passes on exit 0 with a PASS line for each rail. A source that the solver could
 # not put on the grid (PSM-0071 to 0073) fails it as well.
-check-ir: $(METRICS_DEF)
+check-ir: $(METRICS_DEF) $(filter $(WORKLOAD_ROOT)/%,$(IR_ACTIVITY))
 	@failed=0; for load in $(IR_LOADS); do \
 	    log=$(METRICS_DIR)/ir_$$load.log; rm -f $(METRICS_DIR)/ir_$$load.rpt; \
-	    $(call ir_run,$(METRICS_DEF),$(METRICS_DIR),$$load); status=$$?; \
+	    $(call ir_run,$(METRICS_DEF),$(METRICS_DIR),$$load,$(IR_ACTIVITY),$(IR_ACTIVITY_SCOPE)); status=$$?; \
 	    grep -h -E '^(PASS|FAIL) IR' $$log; \
 	    if grep -q -E 'PSM-007[123]' $$log; then echo "FAIL IR $$load: a tap lies on no node of the grid, see $$log"; status=1; fi; \
 	    if [ $$status -ne 0 ] || [ $$(grep -c '^PASS IR' $$log) -ne 2 ]; then \
@@ -58,9 +62,10 @@ check-ir: $(METRICS_DEF)
 	    fi; \
 	done; echo "reports: $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt"; exit $$failed
 
-# The check must fail on a grid left with one TopMetal1 strap in eight, and stop when a
-# VDD tap is missing.
-check-ir-bad: $(METRICS_DEF)
+# The check must fail on a grid left with one TopMetal1 strap in eight, stop when a VDD
+# tap is missing, and fail on a workload activity that is empty or written for another
+# scope. The grid faults run on the estimate alone.
+check-ir-bad: $(METRICS_DEF) tests/cases/ir_drop/bench_scope.saif
 	@$(call make_fault,ir_drop,thin_grid)
 	@$(call ir_run,$(FAULT_DIR)/thin_grid/thin_grid.def,$(FAULT_DIR)/thin_grid,func); status=$$?; \
 	    grep -h '^FAIL IR' $(FAULT_DIR)/thin_grid/ir_func.log; \
@@ -70,6 +75,14 @@ check-ir-bad: $(METRICS_DEF)
 	    if grep -q '^PASS IR' $(FAULT_DIR)/missing_tap/ir_func.log; then status=0; fi; \
 	    grep -h -o 'no VDD tap.*' $(FAULT_DIR)/missing_tap/ir_func.log; \
 	    $(call expect_rejection,$$status,missing_tap,$(FAULT_DIR)/missing_tap/ir_func.log,'no VDD tap on TopMetal2')
+	@mkdir -p $(FAULT_DIR)/empty_activity && : > $(FAULT_DIR)/empty_activity/workload.saif
+	@$(call ir_run,$(METRICS_DEF),$(FAULT_DIR)/empty_activity,func,$(FAULT_DIR)/empty_activity/workload.saif,$(WORKLOAD_SCOPE)); status=$$?; \
+	    grep -h '^FAIL IR' $(FAULT_DIR)/empty_activity/ir_func.log; \
+	    $(call expect_rejection,$$status,empty_activity,$(FAULT_DIR)/empty_activity/ir_func.log,'^FAIL IR func: the workload activity .* is empty')
+	@mkdir -p $(FAULT_DIR)/bench_scope
+	@$(call ir_run,$(METRICS_DEF),$(FAULT_DIR)/bench_scope,func,tests/cases/ir_drop/bench_scope.saif,$(WORKLOAD_SCOPE)); status=$$?; \
+	    grep -h '^FAIL IR' $(FAULT_DIR)/bench_scope/ir_func.log; \
+	    $(call expect_rejection,$$status,bench_scope,$(FAULT_DIR)/bench_scope/ir_func.log,'^FAIL IR func: the workload activity .* annotates 0\.[0-9]% of the pins')
 
 # UTILIZATION, CLOCK TREES AND HOLD BUFFERS
 # One session for the area figures, and one for each mode and corner, since each reads
