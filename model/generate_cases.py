@@ -32,6 +32,10 @@ SCAN_PERIODS = 320                  # 40 ns scan clock periods in test mode
 SCAN_SHIFT = 32                     # shift periods between two bursts of capture pulses
 SCAN_BURST = 48                     # capture pulses in a burst, the first 24 with pixels
 BIST_GAP = 400                      # from a BIST exit, through the initialisation, to the next entry
+# Planted this long after the entry, a stuck bit in word 255 of a line bank lands near operation 9600,
+# after the word's r0 in down(r0, w1) on port B (operation 8960) and before its final read (10239), so
+# only the last compare of the test can see it.
+LATE_FAULT_WAIT = 9600
 DEFAULTS = {register.name: register.reset for register in REGISTERS}
 
 
@@ -764,13 +768,16 @@ def case_test_mode():
 def case_mbist_fault():
     case = Case("mbist_fault", camera_128(), 1414,
                 "BIST clean, with a stuck bit in each macro in turn and in a line and a map bank together, "
-                "rows after")
+                "then one planted in line bank 5 late in the run for the last read alone, rows after")
     case.start()
     stimulus = case.stimulus
     generator = case.random
 
-    def bist(fail):
+    def bist(fail, late_fault=None):
         stimulus.mbist(1)
+        if late_fault:
+            stimulus.wait(LATE_FAULT_WAIT)
+            stimulus.sram_fault(*late_fault)
         stimulus.wait_mbist(fail)
         stimulus.mbist(0)
         stimulus.clear_sram_faults()
@@ -784,6 +791,7 @@ def case_mbist_fault():
     stimulus.sram_fault(3, 255, 31, 1)
     stimulus.sram_fault(14, 0, 0, 0)
     bist(True)
+    bist(True, late_fault=(5, 255, 0, 0))
     stimulus.wait(RESET_SETTLE)
     case.frame(BUMPY, rows=3)
     stimulus.end()

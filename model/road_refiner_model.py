@@ -34,6 +34,8 @@ RANDOM_READY_SPREAD = 3
 MBIST_SYNC = (2, 6)
 MBIST_RELEASE = (3, 16)
 MBIST_CYCLES = (10240, 40000)
+MBIST_FIRST_ISSUE = (MBIST_SYNC[0] + 4, MBIST_SYNC[1] + 6)     # from the MBIST command to the first operation
+MBIST_FAULT_SLACK = 8                  # the read and its compare, and the next falling edge for a stuck bit
 CORE_PERIOD_PS = 7352
 SCAN_PERIOD_PS = 40000
 SCAN_EXIT_CYCLES = 4                   # both resets low and test_mode low before the command ends
@@ -117,6 +119,52 @@ def clamp(value, low, high):
 def signed(bits, value):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# MEMORY BIST
+# March C- on 256 words, per pass: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0).
+# Passes run on port A with a solid and then a checkerboard background, then the same on port B,
+# which only the line banks have. One operation is issued per cycle.
+
+MARCH_WORDS = 256
+MARCH_ELEMENTS = ((False, 1, 0), (False, 2, 0), (False, 2, 1), (True, 2, 0), (True, 2, 1), (False, 1, 0))  # down, steps, read
+MARCH_PASSES = ((0, 0), (0, 1), (1, 0), (1, 1))      # port, background
+
+
+def march_reads(macro):
+    # issue, address, value and background of each read of the macro
+    issue = 0
+    for port, background in MARCH_PASSES:
+        if port and macro >= 8:
+            issue += sum(steps for _, steps, _ in MARCH_ELEMENTS) * MARCH_WORDS
+            continue
+        for number, (down, steps, value) in enumerate(MARCH_ELEMENTS):
+            for count in range(MARCH_WORDS):
+                address = MARCH_WORDS - 1 - count if down else count
+                if number > 0:
+                    yield issue, address, value, background
+                issue += steps
+
+
+def bist_fault_found(macro, address, bit, level, earliest, latest):
+    # A bit stuck from some operation between earliest and latest fails BIST if a later read expects the
+    # other level. Reads inside that span can go either way, so they must not be the only ones that decide.
+    def expected(value, background):
+        return value ^ (background if bit % 2 == 0 else 0)
+
+    surely = False
+    maybe = False
+    for issue, read_address, value, background in march_reads(macro):
+        if read_address != address or expected(value, background) == level:
+            continue
+        if issue > latest:
+            surely = True
+        elif issue >= earliest:
+            maybe = True
+    if maybe and not surely:
+        raise Ambiguous(f"stuck bit of SRAM macro {macro} planted between operations {earliest} and {latest} "
+                        "may or may not meet a read")
+    return surely
 
 
 # REGISTERS
@@ -700,6 +748,7 @@ class RefinerModel:
         self.cut_time = None
         self.bist = False
         self.bist_faulty = False
+        self.bist_command = None
         self.faults = {}
         self.core_hold = None
         self.stream = None
@@ -1458,7 +1507,8 @@ class RefinerModel:
             if command.value != int(self.bist_faulty):
                 raise Ambiguous(f"WAIT_MBIST expects mbist_fail {command.value}, "
                                 f"the macros have {len(self.faults)} stuck bits")
-            self._spend_uncertain(*MBIST_CYCLES)
+            low, high = self.clock.gap(self.bist_command, self.now)
+            self._spend_uncertain(max(MBIST_CYCLES[0] - high, 0), MBIST_CYCLES[1] - low)
         elif op == WAIT_BEATS:
             if command.value is None:
                 command.value = self.beats_when_drained()
@@ -1561,6 +1611,7 @@ class RefinerModel:
             self._check_results_out(sync, "result around the BIST entry")
             self.bist = True
             self.bist_faulty = bool(self.faults)
+            self.bist_command = self.now
             self._reset_core(sync, sync, schedule_init=False)
             self.core_hold = (sync, None)
         elif not level and self.bist:
@@ -1592,13 +1643,22 @@ class RefinerModel:
 
     def _sram_fault(self, value):
         macro, address, bit, level = value >> 24 & 0xFF, value >> 16 & 0xFF, value >> 8 & 0x3F, value & 1
-        if self.bist:
-            raise Ambiguous("SRAM fault changed during memory BIST")
         if macro == CLEAR_FAULTS:
+            if self.bist:
+                raise Ambiguous("SRAM faults cleared during memory BIST")
             self.faults = {}
             return
         if macro >= SRAM_MACROS or bit >= (32 if macro < 8 else 64):
             raise ValueError(f"no bit {bit} in SRAM macro {macro}")
+        if self.bist:
+            if macro in self.faults:
+                raise Ambiguous("SRAM fault moved during memory BIST")
+            low, high = self.clock.gap(self.bist_command, self.now)
+            earliest = low - MBIST_FIRST_ISSUE[1] - MBIST_FAULT_SLACK
+            latest = high - MBIST_FIRST_ISSUE[0] + MBIST_FAULT_SLACK
+            self.bist_faulty |= bist_fault_found(macro, address, bit, level, earliest, latest)
+            self.faults[macro] = (address, bit, level)
+            return
         if self.pending_pass is not None or self.warp_running or self._head() is not None:
             raise Ambiguous("SRAM fault while the frame pass uses the map")
         self.faults[macro] = (address, bit, level)

@@ -275,8 +275,34 @@ def test_bist_fails_only_on_a_stuck_bit():
         bist_run(1, faults=())
 
 
-def test_stuck_bit_is_set_outside_bist_only():
+def late_fault_run(fail, macro, wait, address=255, bit=0, level=0):
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=800), Command(model.MBIST, value=1), Command(model.WAIT, value=wait),
+                Command(model.SRAM_FAULT, value=macro << 24 | address << 16 | bit << 8 | level),
+                Command(model.WAIT_MBIST, value=fail), Command(model.MBIST, value=0),
+                Command(model.SRAM_FAULT, value=model.CLEAR_FAULTS << 24), Command(model.END)]
+    return model.RefinerModel().run(commands)
+
+
+def test_stuck_bit_planted_in_bist_meets_only_later_reads():
+    # word 255 of a line bank, between its r0 of down(r0, w1) and the final up(r0) on port B
+    late_fault_run(1, 5, 9600)
+    with pytest.raises(model.Ambiguous):
+        late_fault_run(0, 5, 9600)
+
+    # the map banks have no port B, so their last read is long past
+    late_fault_run(0, 12, 9600)
+
+    # stuck at the level every later read expects
+    late_fault_run(0, 5, 9600, bit=1)
+
+    # too close to the final read to say
+    with pytest.raises(model.Ambiguous):
+        late_fault_run(1, 5, 10236)
+
+
+def test_stuck_bits_are_cleared_outside_bist_only():
     commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.MBIST, value=1),
-                Command(model.SRAM_FAULT, value=3 << 24 | 255 << 16 | 31 << 8 | 1)]
+                Command(model.SRAM_FAULT, value=model.CLEAR_FAULTS << 24)]
     with pytest.raises(model.Ambiguous):
         model.RefinerModel().run(commands)

@@ -5,8 +5,12 @@ The sign-off command's mutant run on the bench caught 24 of 30 mutants at
 WINDOW 12 (r9), against a bar of 85%. Two survivors were answered by
 stimulus, and the whole sign-off of r12 caught 26 of 30 (86.7%), with 16 of
 20 control mutants (80%, bar 70%). Two more were answered by the new
-``test_mode`` and ``mbist_fault`` cases, and the function run of this change
-caught 28 of 30 (93.3%), with 18 of 20 control mutants (90%).
+``test_mode`` and ``mbist_fault`` cases, whose function run caught 28 of 30
+(93.3%), with 18 of 20 control mutants (90%). A stuck bit planted late in a
+BIST answers one more control mutant, and the function run of this change
+caught 28 of 30 (93.3%), with 19 of 20 control mutants (95%). The first
+figure does not move, because the control mutants are drawn apart from the
+30.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +25,25 @@ caught 28 of 30 (93.3%), with 18 of 20 control mutants (90%).
      - 16 of 20 (80%)
      - 97.96%
      - 96.93%
-   * - function run of this change
+   * - function run with ``test_mode`` and ``mbist_fault``
      - 28 of 30 (93.3%)
      - 18 of 20 (90%)
      - 97.96%
      - 97.07%
+   * - function run of this change
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 97.96%
+     - 97.07%
+
+The extra BIST adds 10,655 core cycles to the 607,104 of the
+``+test=mbist,mbist_fault`` run, about 0.1 s at the speed of the earlier
+run (36.85 s for all twelve). The bench check of the function run of this
+change reported 53.9 s, and the twelve runs repeated one after the other
+took 44.4 s. The machine was loaded at the time (load average 4 to 8), and
+the testbench itself is unchanged, so the speed, not the stimulus, accounts
+for most of that. A run on an idle machine is still needed to confirm the
+40 s budget.
 
 The sign-off command allows twelve bench runs, so each new case shares a run
 with its nearest old one: ``+test=ring_reset,test_mode`` and
@@ -85,8 +103,31 @@ Answered
 - The ``mbist_fault`` case also catches two former control survivors: the
   read enable of map collar 6 stuck at 0 (no compare on its macro) and the
   port select of map collar 0 stuck on port B (no access to its macro).
+- ``state == LEAVE`` stuck at 0 in the ``mbist_fail`` logic (control): a
+  read's compare reaches ``collar_mismatch`` four cycles after the controller
+  issues it, so the last reads of the final up(r0) on port B are compared in
+  LEAVE, and the mutant drops them. Every other stuck bit of the case fails
+  an earlier read. The ``mbist_fault`` case now ends with one more BIST, in
+  which the testbench plants bit 0 of word 255 of line bank 5 stuck at 0
+  near operation 9600 of 10240. That is after the word's r0 in down(r0, w1)
+  of the checkerboard pass on port B (operation 8960), and before its final
+  r0 (operation 10239), the last read of the test and the only later read
+  that expects a 1 there. The plant has about 640 cycles of margin on
+  either side. On an RTL copy with the mutant, ``mbist_fail`` stays low and
+  the case stops at command 130 with ``mbist_fail expected 1 got 0``.
 
-``make check-bench-bad`` repeats both catches on patched RTL copies, and
+  The model now takes a stuck bit set during BIST. It lists the March reads
+  of each macro (the map banks have no port B pass) and fails the BIST when
+  a read after the plant expects the other level, and it raises
+  ``Ambiguous`` when only reads within the plant's timing spread could
+  decide. ``WAIT_MBIST`` now spends the BIST length less the time already
+  spent in it. A test in ``model/test_model.py`` covers the plant in a line
+  bank, the same plant in a map bank, a bit stuck at the level that every
+  later read expects, and a plant too close to the final read.
+
+``make check-bench-bad`` repeats the three catches on patched RTL copies
+(``line_bank6_select``, ``map_collar6_write_enable`` and
+``last_compare_dropped``), each in a folder named after its patch, and
 ``make check-bench`` runs both cases on the RTL, in the simulator.
 
 Survivors
@@ -99,11 +140,26 @@ Survivors
 - A bank constant in bank 3's convert write test in ``map_store``: it changes
   bank 3's read enable only in cycles in which convert writes a bank 2 cell,
   and nothing else reads bank 3 then.
-- ``state == LEAVE`` stuck at 0 in the ``mbist_fail`` logic (control): only
-  the compares that land after the sequence has ended are lost, and every
-  stuck bit of the ``mbist_fault`` case already fails an earlier read.
 - ``map_tuser`` stuck at 0 in ``eligible_take`` in ``map_stream`` (control):
-  not answered in this change.
+  not answered. A closing beat is normally taken with ``clear_blocked``
+  high, because the cut that queued it also set the flag and only the take
+  of a closing beat clears it. The mutant differs only when two closing
+  beats are queued at once. A pass start must begin a packet while the first
+  closing beat still waits, and the next pass start must cut that packet
+  before the first closing beat is taken. The take of the first then clears
+  ``clear_blocked``, and the second is counted and clears cell 0 (its
+  ``map_tdata`` is 0). If the second is taken before the following start,
+  nothing shows at the ports. No beat of the second packet can be taken
+  ahead of the first closing beat, so ``stale_from`` is 0 and the convert
+  already treats cell 0 as stale, and the start clears the count. If
+  ``map_tready`` stays low until after that start, the new packet's count
+  runs one ahead, and a cut of that packet would move ``stale_from`` one
+  cell up, so one cell that was never cleared would be converted as if it
+  had been. We have not simulated this route. It needs the stream held
+  through three pass starts and a fourth to show it, about half a million
+  more cycles where the bench has about 3 s to spare. The model also rejects
+  a cut while an earlier closing beat waits (``a second cut while the
+  closing beat still waits``), so it would need that support first.
 
 Weaknesses
 ----------
