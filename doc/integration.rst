@@ -71,9 +71,14 @@ Supply
 - VDD and VSS each have six taps on TopMetal2, 10 um square, at 1/6, 1/2 and
   5/6 of the north and south edges: VDD at x 413.34, 1260 and 2106.66 um,
   VSS at x 433.34, 1280 and 2126.66 um. They are the block's only feeds.
-- The block's own static drop is 0.13% at the functional load (sign-off) and
-  at most 0.63% at 1.25 times either load (``ir_func.rpt``, ``ir_shift.rpt``).
-  The SoC's grid drop to the taps adds to it, and the two together must stay
+- The block's own static drop is 0.13% at the functional load (sign-off).
+  At 1.25 times the load our own script gives 0.66% for the functional
+  estimate (inputs toggling on 0.1 of the cycles), 0.45% for the workload's
+  activity over one row at the full pixel rate, simulated on the final
+  netlist, and 0.25% for shift with every flop toggling (``ir_func.rpt``,
+  ``ir_shift.rpt``). The estimate is the heavier functional load, so it is
+  the one judged. The SoC's grid drop to the taps adds to it, and the two
+  together must stay
   within the 2% of the specification.
 
 Timing

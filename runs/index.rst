@@ -117,7 +117,8 @@ group on the same database. Area is standard-cell area without fill.
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
-their sign-off runs), ``cells.rst`` (the cell count of r12 by class).
+their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
+``ir_workload.rst`` (functional IR of r12 from the workload's activity).
 
 RTL freeze: the RTL of commit d4826ba is frozen. r10 to r12 changed only the
 floorplan, the flow's parasitics and the sign-off configuration.
