@@ -106,6 +106,11 @@ Test
 - ``test_mode`` selects the scan clocks at each group's clock mux and the
   ``ring_clk`` mux, bypasses both reset synchronizers and deselects every
   SRAM. ``scan_en`` shifts the chains.
+- Test mode is left through both resets: with the scan clocks stopped low,
+  ``core_rst_n`` and ``ring_rst_n`` go low before ``test_mode`` and
+  ``scan_en`` fall, and stay low for at least 4 ``ring_clk`` and 16
+  ``core_clk`` cycles after. The block then starts as after power-up and
+  its registers must be written again.
 - Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/4, which
   shifts on ``scan_clk`` c/4. The four shift clocks rise 10 ns apart. The
   chains hold 367 to 369 flops; the order of each is in the chain file.

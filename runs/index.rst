@@ -114,11 +114,20 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (9 after repair)
      - 0
      - 761,738
+   * - release 1.0, r12 rebuilt from a clean checkout of 70f5629
+     - finish, ``make signoff`` and ``--release`` (SIGNOFF PASS)
+     - +0.178 sign-off
+     - 0
+     - +0.091 sign-off
+     - 0 (9 after repair)
+     - 0
+     - 761,738
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
-``ir_workload.rst`` (functional IR of r12 from the workload's activity).
+``ir_workload.rst`` (functional IR of r12 from the workload's activity),
+``release.rst`` (release 1.0).
 
 RTL freeze: the RTL of commit d4826ba is frozen. r10 to r12 changed only the
 floorplan, the flow's parasitics and the sign-off configuration.

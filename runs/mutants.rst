@@ -37,13 +37,11 @@ figure does not move, because the control mutants are drawn apart from the
      - 97.07%
 
 The extra BIST adds 10,655 core cycles to the 607,104 of the
-``+test=mbist,mbist_fault`` run, about 0.1 s at the speed of the earlier
-run (36.85 s for all twelve). The bench check of the function run of this
-change reported 53.9 s, and the twelve runs repeated one after the other
-took 44.4 s. The machine was loaded at the time (load average 4 to 8), and
-the testbench itself is unchanged, so the speed, not the stimulus, accounts
-for most of that. A run on an idle machine is still needed to confirm the
-40 s budget.
+``+test=mbist,mbist_fault`` run. The release run on commit 70f5629 caught
+28 of 30 and 19 of 20 control mutants, the same as the function run of
+this change, and its bench runs took 46 s in all, over the 40 s that the
+sign-off command advises for its gate-level and mutant runs (a note, not a
+failure).
 
 The sign-off command allows twelve bench runs, so each new case shares a run
 with its nearest old one: ``+test=ring_reset,test_mode`` and

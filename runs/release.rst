@@ -1,0 +1,88 @@
+Release 1.0
+===========
+
+The release was built and judged from a clean checkout of commit 70f5629
+(tag ``v1.0``), with an empty ``build/`` folder, in two steps.
+
+``make signoff``
+----------------
+
+The flow ran from synthesis to GDS in 5 minutes and wrote a
+``final.def`` equal, bit for bit, to that of r12. The whole sign-off run on
+it gave SIGNOFF PASS with 30 checks passed in 19 min 14 s. The own checks
+and ``make handoff`` then passed, and the target exited 0 after 36 min.
+
+.. code-block:: text
+
+   SIGNOFF PASS road_refiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   16 chains in 4 groups, lengths 368 368 368 369 368 368 368 369 368 368 368 369 367 368 368 368
+   ok   build/checks/final/scan_shift: SCAN SHIFT PASS: 16 chains, 4476 shifts, 53010 flop values in 9 loads, 16 SRAMs deselected
+   ok   build/checks/final/four_state: FOUR STATE PASS: control outputs known for 4000 core cycles after reset
+   ok   build/checks/final/bist: BIST PASS: 16 macros, every port 2560 reads and 2560 writes
+   PASS utilization 51.8%, target 52%: cells 761738 um2, SRAMs 1515577 um2, core less keep-out 4396717 um2
+   PASS hold buffers 5.93% of cell area, limit 10%: 3899 cells of 45186 um2
+   PASS shift slow group 3 (scan_clk3, 1479 sinks): skew 0.243 ns, insertion 1.310 to 1.554 ns, mean 1.457 ns, limit 0.6 ns
+   PASS cell count: 45744 standard cells placed
+   PASS func: slow setup 0.104 hold 0.280 ns, fast setup 2.307 hold 0.088 ns
+   PASS IR func VDD: 8.0 mV, 0.66% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.43%), limit 2.0%
+   PASS IR func VSS: 7.8 mV, 0.65% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.45%), limit 2.0%
+   PASS IR shift VDD: 3.0 mV, 0.25% of 1.20 V at 1.25 times the shift load, limit 2.0%
+
+After it, on the same build, ``make check-floorplan CHECK_STAGE=final``
+passed on the routed design (keep-out, macros, pin sides, layers, taps,
+supply connections, chains), and every ``-bad`` target rejected its planted
+faults: ``checks-bad``, ``check-bench-bad``, ``cell-count-bad``,
+``check-floorplan-bad``, ``metrics-bad`` and
+``check-handoff-constraints-bad``.
+
+The ``PASS func`` line is the hand-off constraints of the functional mode
+read back into a fresh timer session on the hand-off netlist, Liberty and
+SPEF (the other three modes pass likewise). Its slacks come from that
+timer on the flow's extraction, not from the sign-off command.
+
+``signoff run --release``
+-------------------------
+
+The release run on the same checkout and build gave SIGNOFF PASS in 17 min
+31 s, with the same 30 checks and figures (``runs/release_excerpt.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+   * - setup slack, slow, all modes
+     - +0.178 ns (func and mbist); shift +2.08, capture +1.91
+   * - hold slack, fast, all modes
+     - +0.091 ns (func and mbist); shift and capture +0.103
+   * - IR drop, functional workload
+     - 0.13% (limit 1.6% at the workload's load)
+   * - power, workload
+     - 29.9 mW
+   * - mutants
+     - 28 of 30 (93.3%), control 19 of 20 (95%)
+   * - coverage
+     - lines 97.96%, branches 97.07%
+   * - bench
+     - 1.994 cycles per pixel, latency 18, frame pass 122,943 cycles
+   * - die area
+     - 4,608,322 um² (goal at most 4,610,000)
+   * - cells
+     - 32,526 synthesized, 45,744 placed
+
+Left unchecked or over a guide
+------------------------------
+
+- DRC at a release of over 10,000 cells leaves out the kit's extra rules
+  and the density rules, and treats the SRAM macros as black boxes.
+- LVS treats the SRAM macros as black boxes.
+- The bench runs took 46 s in all in the release run and 51 s in the
+  sign-off run of ``make signoff``, over the 40 s that the sign-off command
+  advises for its gate-level and mutant runs. This is a note, not a
+  failure. With the cases ``test_mode`` and ``mbist_fault`` added, the
+  bench check took 36.9 s in a function run, against about 31 s before,
+  and the whole runs share the machine with the other checks.
+- Three mutants survive (two of the 30, one of the 20 control mutants),
+  each with its reason in ``runs/mutants.rst``.
+- The own functional IR is judged on the estimate, which is heavier than
+  the workload's row at the full pixel rate (``runs/ir_workload.rst``).
