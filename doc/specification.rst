@@ -633,7 +633,11 @@ of the north and south edges, and nothing else. Static IR must stay within
 2% per rail at 1.25 times the heavier of two loads, the functional workload
 or shift with every flop toggling. Static drop is linear in current, so the
 sign-off limit on the functional workload is 2% / 1.25 = 1.6%. Shift power
-and both drops at 1.25 times their load are computed by our own script.
+and both drops at 1.25 times their load are computed by our own script. Its
+functional load is the heavier of two: an estimate with the inputs toggling
+on 0.1 of the ``core_clk`` cycles, and the activity of the workload case
+simulated on the final netlist over one row at the full pixel rate, since
+the workload keeps that rate only within rows.
 
 Budgets
 -------
