@@ -5,10 +5,11 @@ The sign-off command's mutant run on the bench caught 24 of 30 mutants at
 WINDOW 12 (r9), against a bar of 85%. Two survivors were answered by
 stimulus, and the whole sign-off of r12 caught 26 of 30 (86.7%), with 16 of
 20 control mutants (80%, bar 70%). Two more were answered by the new
-``test_mode`` and ``mbist_fault`` cases, whose function run caught 28 of 30
-(93.3%), with 18 of 20 control mutants (90%). A stuck bit planted late in a
-BIST answers one more control mutant, and the function run of this change
-caught 28 of 30 (93.3%), with 19 of 20 control mutants (95%). The first
+``test_mode`` and ``mbist_fault`` cases (commit 39a6fbe), whose function
+run caught 28 of 30 (93.3%), with 18 of 20 control mutants (90%). A stuck
+bit planted late in a BIST answers one more control mutant (commit
+a6021ee), and the function run of that change and the release run caught
+28 of 30 (93.3%), with 19 of 20 control mutants (95%). The first
 figure does not move, because the control mutants are drawn apart from the
 30.
 
@@ -25,21 +26,25 @@ figure does not move, because the control mutants are drawn apart from the
      - 16 of 20 (80%)
      - 97.96%
      - 96.93%
-   * - function run with ``test_mode`` and ``mbist_fault``
+   * - function run, commit 39a6fbe (``test_mode``, ``mbist_fault``)
      - 28 of 30 (93.3%)
      - 18 of 20 (90%)
      - 97.96%
      - 97.07%
-   * - function run of this change
+   * - function run, commit a6021ee (late stuck bit)
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 97.96%
+     - 97.07%
+   * - release run, commit 70f5629
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - 97.96%
      - 97.07%
 
 The extra BIST adds 10,655 core cycles to the 607,104 of the
-``+test=mbist,mbist_fault`` run. The release run on commit 70f5629 caught
-28 of 30 and 19 of 20 control mutants, the same as the function run of
-this change, and its bench runs took 46 s in all, over the 40 s that the
+``+test=mbist,mbist_fault`` run. The bench runs of the release run took
+46 s in all, over the 40 s that the
 sign-off command advises for its gate-level and mutant runs (a note, not a
 failure).
 
