@@ -9,11 +9,14 @@ include tools/tools.mk
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 kit_view = $(firstword $(wildcard $(PLATFORM)/$(1) $(SRAM_KIT)/$(1)))
+# SRAM timing views come from the kit first, whose map SRAM view has the output load
+# limit that sign-off reads.
+sram_view = $(firstword $(wildcard $(SRAM_KIT)/$(1) $(PLATFORM)/$(1)))
 LINE_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 MAP_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 SLOW_LIBERTY := $(call kit_view,lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
-                $(call kit_view,lib/$(LINE_SRAM)_slow_1p08V_125C.lib) \
-                $(call kit_view,lib/$(MAP_SRAM)_slow_1p08V_125C.lib)
+                $(call sram_view,lib/$(LINE_SRAM)_slow_1p08V_125C.lib) \
+                $(call sram_view,lib/$(MAP_SRAM)_slow_1p08V_125C.lib)
 KIT_LEF := $(call kit_view,lef/sg13g2_tech.lef) \
            $(call kit_view,lef/sg13g2_stdcell.lef) \
            $(call kit_view,lef/$(LINE_SRAM).lef) \
@@ -155,25 +158,33 @@ include scripts/metrics.mk
 
 # CELL COUNT
 # The placed cells of a stage by class, fill, decap and macros apart. A cell of no
-# class fails the count, which the twin ending in -bad shows on a renamed buffer.
+# class fails the count, and so do more tie cells and buffers on constant nets than the
+# specification's 700. The twin ending in -bad shows both on a renamed buffer and on
+# 800 fill cells turned into tie cells.
 CELL_COUNT_DEF = $(FLOW_DIR)/$(METRICS_STAGE).def
 CELL_COUNT_DIR := build/metrics
+TIE_LIMIT := 700
+cell_count = python3 scripts/cell_count.py $(1) $(2) --lef $(KIT_LEF) --tie-limit $(TIE_LIMIT)
 
 .PHONY: cell-count cell-count-bad
 
 cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py
 	@mkdir -p $(CELL_COUNT_DIR)
-	@python3 scripts/cell_count.py $(CELL_COUNT_DEF) $(CELL_COUNT_DIR)/cell_count.rpt --lef $(KIT_LEF)
+	@$(call cell_count,$(CELL_COUNT_DEF),$(CELL_COUNT_DIR)/cell_count.rpt)
 
 cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
 	@mkdir -p $(CELL_COUNT_DIR)/faults
 	@sed -E '0,/^ *- hold[0-9]+ /s//- stray_buffer /' $(CELL_COUNT_DEF) > $(CELL_COUNT_DIR)/faults/stray_buffer.def
-	@if python3 scripts/cell_count.py $(CELL_COUNT_DIR)/faults/stray_buffer.def $(CELL_COUNT_DIR)/faults/cell_count.rpt \
-	        --lef $(KIT_LEF) > $(CELL_COUNT_DIR)/faults/cell_count.log 2>&1; then \
-	    echo "FAIL cell-count-bad: a cell of no class was counted"; exit 1; fi
-	@grep -q 'unclassified: stray_buffer' $(CELL_COUNT_DIR)/faults/cell_count.rpt || \
-	    { tail -5 $(CELL_COUNT_DIR)/faults/cell_count.log; echo "FAIL cell-count-bad: no message on stray_buffer"; exit 1; }
-	@echo "ok   cell-count-bad: rejected, $$(tail -1 $(CELL_COUNT_DIR)/faults/cell_count.log)"
+	@awk '/^ *- FILLER_/ && turned < 800 { sub(/sg13g2_fill_[0-9]+/, "sg13g2_tiehi"); turned++ } { print }' \
+	    $(CELL_COUNT_DEF) > $(CELL_COUNT_DIR)/faults/extra_ties.def
+	@failed=0; for case in "stray_buffer:unclassified: stray_buffer" "extra_ties:tie cells and buffers on constant nets, over"; do \
+	    fault=$${case%%:*}; message=$${case#*:}; log=$(CELL_COUNT_DIR)/faults/$$fault.log; \
+	    if $(call cell_count,$(CELL_COUNT_DIR)/faults/$$fault.def,$(CELL_COUNT_DIR)/faults/$$fault.rpt) > $$log 2>&1; then \
+	        echo "FAIL cell-count-bad: $$fault was counted"; failed=1; \
+	    elif ! grep -q "$$message" $$log; then \
+	        tail -5 $$log; echo "FAIL cell-count-bad: no message on $$fault"; failed=1; \
+	    else echo "ok   $$fault: rejected, $$(tail -1 $$log)"; fi; \
+	done; exit $$failed
 
 # HAND-OFF VIEWS
 # GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,

@@ -24,14 +24,22 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $repair_report
 
-# Legalising the hold buffers and routing their nets again costs some setup, which a
-# second round wins back.
+# Legalising the hold buffers and routing their nets again costs some setup, which
+# later rounds win back. A net that the incremental route leads round a crowded area
+# can come out slower than its repair assumed, so a round follows while the slack is
+# under the floor of the detailed route.
+set slack_floor [expr {-$routed_slack_share * [get_property [get_clocks core_clk] period]}]
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $repair_report
+for {set round 2} {$round <= $route_rounds} {incr round} {
+    if {$round > 2 && [sta::worst_slack -max] >= $slack_floor} break
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $repair_report
+    estimate_parasitics -global_routing
+    puts [format "global route round %d: setup slack %.3f ns" $round [sta::worst_slack -max]]
+}
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

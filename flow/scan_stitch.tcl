@@ -142,6 +142,23 @@ foreach {pattern group} $port_groups {
 }
 puts "port registers held to their group: [dict size $forced] sinks, $conflicts in two groups"
 
+# RING CROSSING
+# The core side of the ring crossing joins the ring's group. Its registers then capture
+# on the same capture clock as the ring registers that feed them, without the tester's
+# pin skew between two capture clocks, which cost a hold cell on most of their bits.
+set crossing 0
+dict for {name sink} $sinks {
+    if {[dict exists $forced $name]} continue
+    foreach flop [dict get $sink flops] {
+        if {[string match ${ring_crossing}.* [$flop getName]]} {
+            dict set forced $name $ring_group
+            incr crossing
+            break
+        }
+    }
+}
+puts "ring crossing sinks held to group $ring_group: $crossing"
+
 # STRIPS
 # Strip bounds follow the placed flops so that each group holds a quarter of them,
 # counting the ring flops into their group and the port registers into theirs.

@@ -15,14 +15,22 @@ set cell_lef [kit_view lef sg13g2_stdcell.lef]
 set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set map_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_lefs [lmap master [list $line_master $map_master] { kit_view lef $master.lef }]
+# SRAM timing views come from the kit first. The platform's copy of the map SRAM's
+# view limits its outputs to 6.4e-14 pF, a unit slip that sign-off reads as the kit's
+# 0.064 pF, and the repair put a buffer on each of their 512 read data pins for it.
 # The SRAM fast views are characterised at -55 C, the cells at -40 C.
+proc sram_view {file} {
+    global sram_kit
+    if {[file exists [file join $sram_kit lib $file]]} { return [file join $sram_kit lib $file] }
+    kit_view lib $file
+}
 set corner_libs [dict create \
     slow [list [kit_view lib sg13g2_stdcell_slow_1p08V_125C.lib] \
-               [kit_view lib ${line_master}_slow_1p08V_125C.lib] \
-               [kit_view lib ${map_master}_slow_1p08V_125C.lib]] \
+               [sram_view ${line_master}_slow_1p08V_125C.lib] \
+               [sram_view ${map_master}_slow_1p08V_125C.lib]] \
     fast [list [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-               [kit_view lib ${line_master}_fast_1p32V_m55C.lib] \
-               [kit_view lib ${map_master}_fast_1p32V_m55C.lib]]]
+               [sram_view ${line_master}_fast_1p32V_m55C.lib] \
+               [sram_view ${map_master}_fast_1p32V_m55C.lib]]]
 set wire_rc [file join $platform setRC.tcl]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
@@ -68,6 +76,7 @@ set scan_flops {
 set core_clock_muxes {u_core_clock_mux0 u_core_clock_mux1 u_core_clock_mux2 u_core_clock_mux3}
 set ring_clock_mux u_ring_clock_mux
 set ring_group 2
+set ring_crossing u_ring_crossing
 # Port registers stay in the group whose clock times their port in shift and capture.
 set port_groups {census_* 0 mbist_* 1 ring_in_* 2 ring_out_* 2 result_* 3 map_* 3}
 set chain_balance 10
@@ -89,11 +98,14 @@ set tap_clearance 5.0                    ;# TopMetal2 spacing beside straps wide
 set place_density 0.60
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set placed_slack_share 0.05             ;# of the core period, the most that placement may miss by
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8                        ;# the library's fanout limit
+set tie_band 20.0                       ;# height of the rows of a serpentine tie order
 
 # CLOCK TREE
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
 set cts_max_skew 0.2
-set hold_margin 0.1                     ;# for the SRAM write pins
+set hold_margin 0.04                    ;# the SRAM pins keep 0.1 ns more, by their clock uncertainty
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area
 set port_buffer sg13g2_buf_2
@@ -134,6 +146,7 @@ proc read_timing_modes {} {
 set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set routed_slack_share 0.08             ;# of the core period; the ECO rounds close the rest
 set route_setup_margin 0.1              ;# which hold buffers may not spend
+set route_rounds 4
 
 # DETAILED ROUTE
 set route_threads 8                     ;# when the machine has them free
@@ -182,7 +195,7 @@ proc read_corner_spefs {spef} {
 
 # ECO
 set eco_setup_margin 0.1                ;# aimed past, since each round's routes cost some
-set eco_hold_margin 0.05                ;# routed wires are known, so less than before routing
+set eco_hold_margin 0.02                ;# routed wires are known, so less than before routing
 set eco_rule_margin 10                  ;# percent of the slew and capacitance limits
 set eco_rounds 3
 

@@ -14,6 +14,8 @@ HOLD_PREFIXES = ("hold",)
 REMAP_PREFIXES = ("remap",)
 LOGIC_MASTER = re.compile(r"sg13g2_(a|o|and|or|nand|nor|xor|xnor|inv|buf|mux|dlygate)[0-9a-z_]*_\d+$")
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+CONSTANT_BUFFER = re.compile(r"sg13g2_(buf|inv)_")
+TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 COUNTED = [
     ("combinational logic", "logic"),
@@ -41,6 +43,44 @@ def components(path):
     return found
 
 
+def connections(path):
+    """Pins of each net of the NETS section, as (instance, pin) pairs."""
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        sys.exit(f"{path}: no NETS section")
+    nets = {}
+    for entry in re.split(r"\n\s*- ", text[start:end])[1:]:
+        name = entry.split(None, 1)[0]
+        head = entry.split("+", 1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return nets
+
+
+# CONSTANT NETS
+# A constant net starts at a tie cell and may run on through buffers and inverters.
+def constant_buffers(cells, nets):
+    masters = dict(cells)
+    output_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "L_HI", "L_LO"):
+                output_net[inst] = net
+    front = [output_net[inst] for inst, master in cells if master in TIE_MASTERS and inst in output_net]
+    buffers = set()
+    while front:
+        following = []
+        for net in front:
+            for inst, pin in nets[net]:
+                if pin == "A" and CONSTANT_BUFFER.match(masters.get(inst, "")) and inst not in buffers:
+                    buffers.add(inst)
+                    if inst in output_net:
+                        following.append(output_net[inst])
+        front = following
+    return len(buffers)
+
+
 def cell_sizes(paths):
     sizes = {}
     for path in paths:
@@ -60,7 +100,7 @@ def classify(name, master):
         return "macro"
     if master.startswith("sg13g2_antennanp"):
         return "antenna"
-    if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+    if master in TIE_MASTERS:
         return "tie"
     if re.match(r"sg13g2_(s?df|dll|dlh)", master):
         return "register"
@@ -84,6 +124,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("report")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tie-limit", type=int, required=True, help="tie cells and buffers on constant nets")
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
@@ -92,7 +133,8 @@ def main():
     synthesized_buffers = 0
     remapped = 0
     unknown = []
-    for name, master in components(arguments.def_file):
+    cells = components(arguments.def_file)
+    for name, master in cells:
         kind = classify(name, master)
         if kind is None:
             unknown.append(f"{name} ({master})")
@@ -118,6 +160,10 @@ def main():
     lines.append("")
     lines.append(f"of the logic, buffers and inverters      {synthesized_buffers:7d}")
     lines.append(f"of the logic, gates remapped by repair   {remapped:7d}")
+    constant = constant_buffers(cells, connections(arguments.def_file))
+    ties_in_all = counts["tie"] + constant
+    lines.append(f"buffers and inverters on constant nets   {constant:7d}")
+    lines.append(f"tie cells with those buffers             {ties_in_all:7d}  limit {arguments.tie_limit}")
     lines.append("")
     for label, key in APART:
         lines.append(f"{label + ' (not counted)':40s} {counts[key]:7d}  {'':6s}  {areas[key]:10.1f}")
@@ -128,7 +174,9 @@ def main():
     print("\n".join(lines))
     if unknown:
         sys.exit(f"FAIL cell count: {len(unknown)} cells of no class")
-    print(f"PASS cell count: {total} standard cells placed")
+    if ties_in_all > arguments.tie_limit:
+        sys.exit(f"FAIL cell count: {ties_in_all} tie cells and buffers on constant nets, over {arguments.tie_limit}")
+    print(f"PASS cell count: {total} standard cells placed, {ties_in_all} tie cells and buffers on constant nets")
 
 
 if __name__ == "__main__":

@@ -26,7 +26,7 @@ set annotation_floor 0.95               ;# share of the pins that a workload fil
 
 # TYPICAL CORNER
 set typical_libs [concat [list [kit_view lib sg13g2_stdcell_typ_1p20V_25C.lib]] \
-    [lmap master [list $line_master $map_master] { kit_view lib ${master}_typ_1p20V_25C.lib }]]
+    [lmap master [list $line_master $map_master] { sram_view ${master}_typ_1p20V_25C.lib }]]
 set supply_voltage 1.2
 
 # DESIGN
