@@ -4,6 +4,7 @@ module census_input
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  config_t     cfg,
 
     // CENSUS PORT
@@ -76,7 +77,18 @@ module census_input
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The words are read only under accept, which needs port_valid, loaded from the
+    // same pin at the same edge.
+    logic port_clk;
+
+    clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (census_valid),
+        .scan_en   (scan_en),
+        .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
         port_left  <= census_left;
         port_right <= census_right;
     end
@@ -190,17 +202,21 @@ module census_input
     assign roi_row    = (row_next >= cfg.roi_first_row) & (row_next <= cfg.roi_last_row);
     assign roi_column = (column_next >= cfg.roi_first_column) & (column_next <= cfg.roi_last_column);
 
+    // ACCEPT CLOCK
+    // Raster state, pixel registers and the next row all load on accept alone.
+    logic accept_clk;
+
+    clock_gate u_accept_gate (
+        .clk       (clk),
+        .enable    (accept),
+        .scan_en   (scan_en),
+        .gated_clk (accept_clk)
+    );
+
     // STATE REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            column             <= LAST_COUNT;
-            row                <= LAST_COUNT;
-            in_frame           <= 1'b0;
-            seen_frame         <= 1'b0;
-            row_eligible       <= 1'b0;
-            prepared           <= 1'b0;
             fresh              <= 1'b0;
-            fused              <= 1'b0;
             pass_pending       <= 1'b0;
             init_done_previous <= 1'b0;
         end else begin
@@ -211,44 +227,57 @@ module census_input
             end else if (frame_end_now) begin
                 pass_pending <= 1'b1;
             end
-            if (accept) begin
-                column       <= column_next;
-                row          <= row_next;
-                in_frame     <= in_frame_next;
-                seen_frame   <= seen_frame | frame_start;
-                row_eligible <= row_eligible_next;
-                prepared     <= prepared_next;
-                fused        <= fused_next;
-            end
+        end
+    end
+
+    always_ff @(posedge accept_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column       <= LAST_COUNT;
+            row          <= LAST_COUNT;
+            in_frame     <= 1'b0;
+            seen_frame   <= 1'b0;
+            row_eligible <= 1'b0;
+            prepared     <= 1'b0;
+            fused        <= 1'b0;
+        end else begin
+            column       <= column_next;
+            row          <= row_next;
+            in_frame     <= in_frame_next;
+            seen_frame   <= seen_frame | frame_start;
+            row_eligible <= row_eligible_next;
+            prepared     <= prepared_next;
+            fused        <= fused_next;
         end
     end
 
     // PIXEL REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pixel_valid     <= 1'b0;
+            pixel_valid <= 1'b0;
+        end else begin
+            pixel_valid <= accept;
+        end
+    end
+
+    always_ff @(posedge accept_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pixel_beyond    <= 1'b1;
             pixel_prepared  <= 1'b0;
             pixel_roi       <= 1'b0;
             pixel_fused     <= 1'b0;
             pixel_frame_end <= 1'b0;
         end else begin
-            pixel_valid <= accept;
-            if (accept) begin
-                pixel_beyond    <= beyond;
-                pixel_prepared  <= prepared_next;
-                pixel_roi       <= row_eligible_next & roi_row & roi_column;
-                pixel_fused     <= fused_next;
-                pixel_frame_end <= frame_end_now;
-            end
+            pixel_beyond    <= beyond;
+            pixel_prepared  <= prepared_next;
+            pixel_roi       <= row_eligible_next & roi_row & roi_column;
+            pixel_fused     <= fused_next;
+            pixel_frame_end <= frame_end_now;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            pixel_left  <= port_left;
-            pixel_right <= port_right;
-        end
+    always_ff @(posedge accept_clk) begin
+        pixel_left  <= port_left;
+        pixel_right <= port_right;
     end
 
     assign pixel_column = column;
@@ -258,15 +287,19 @@ module census_input
     // prepares the row that comes next when it starts.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            setup_request      <= 1'b0;
+            setup_request <= 1'b0;
+        end else begin
+            setup_request <= request_now;
+        end
+    end
+
+    always_ff @(posedge accept_clk or negedge rst_n) begin
+        if (!rst_n) begin
             next_row_new_frame <= 1'b1;
             next_row           <= 11'd0;
         end else begin
-            setup_request <= request_now;
-            if (accept) begin
-                next_row_new_frame <= ~in_frame_next;
-                next_row           <= in_frame_next ? row_next + 11'd1 : 11'd0;
-            end
+            next_row_new_frame <= ~in_frame_next;
+            next_row           <= in_frame_next ? row_next + 11'd1 : 11'd0;
         end
     end
 
@@ -288,5 +321,8 @@ module census_input
             event_map_overrun    <= decision & fuse_ready & pass_busy;
         end
     end
+
+    // CHECKS
+    assert property (@(posedge clk) accept |-> port_left == $past(census_left) && port_right == $past(census_right));
 
 endmodule

@@ -4,6 +4,7 @@ module census_line_buffer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // WINDOW
     input  logic        window_valid,
@@ -103,17 +104,41 @@ module census_line_buffer #(
         end
     end
 
-    // The pixel registers hold for two cycles, so these follow them without an enable.
-    always_ff @(posedge clk) begin
-        held_reach       <= reach;
-        write_address    <= pixel_column[10:3];
-        write_data       <= pixel_right;
-        rotation         <= group_rotation;
-        rotation_delayed <= rotation;
-        read_rotation    <= rotation_delayed;
+    // The reach and the write word are read in stage 3, the read addresses and the
+    // rotation of each group in stages 3 and 4.
+    logic window_clk;
+    logic group_clk;
+
+    clock_gate u_window_gate (
+        .clk       (clk),
+        .enable    (window_valid),
+        .scan_en   (scan_en),
+        .gated_clk (window_clk)
+    );
+
+    clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (window_valid | near_stage),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        held_reach    <= reach;
+        write_address <= pixel_column[10:3];
+        write_data    <= pixel_right;
+    end
+
+    always_ff @(posedge group_clk) begin
+        rotation <= group_rotation;
         for (int bank = 0; bank < 8; bank++) begin
             line_b_addr[bank] <= bank_address[bank][7:0];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        rotation_delayed <= rotation;
+        read_rotation    <= rotation_delayed;
     end
 
     // BANK PORTS
@@ -127,10 +152,15 @@ module census_line_buffer #(
         assign line_b_ren[bank]  = bank_read[bank];
 
         assert property (@(posedge clk) !(write_enable[bank] && bank_read[bank] && write_address == line_b_addr[bank]));
+        assert property (@(posedge clk) bank_read[bank] |-> line_b_addr[bank] == $past(bank_address[bank][7:0]));
     end
 
     // CHECKS
     // The schedule above rests on pixels being two or more cycles apart.
     assert property (@(posedge clk) window_valid |=> !window_valid);
+
+    assert property (@(posedge clk) near_stage |-> held_reach == $past(reach));
+    assert property (@(posedge clk) write_enable != 0 |-> write_address == $past(pixel_column[10:3]) && write_data == $past(pixel_right));
+    assert property (@(posedge clk) bank_read != 0 |-> rotation == $past(group_rotation));
 
 endmodule

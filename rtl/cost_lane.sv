@@ -13,6 +13,7 @@ module cost_lane #(
     input  logic signed [24:0] penalty_linear,
     input  logic [26:0]        penalty_constant,
 
+    output logic [8:0]         cost_next,
     output logic [8:0]         cost
 );
 
@@ -31,8 +32,10 @@ module cost_lane #(
     assign penalty = (scaled >= 29'sd522240) ? 8'd255 : 8'(scaled >>> 11);
 
     // COST
+    assign cost_next = distance_valid ? 9'(distance) + 9'(penalty) : INVALID_COST;
+
     always_ff @(posedge clk) begin
-        cost <= distance_valid ? 9'(distance) + 9'(penalty) : INVALID_COST;
+        cost <= cost_next;
     end
 
 endmodule

@@ -158,18 +158,32 @@ module frame_pass
     // EGO-MOTION
     logic        motion_committed;              // a commit arrived since the last pass start
     ego_motion_t motion;
+    logic        motion_clk;
 
     assign row_pitch = motion.pitch;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             motion_committed <= 1'b0;
-            motion           <= '0;
         end else if (state == START) begin
             motion_committed <= 1'b0;
-            motion           <= (motion_committed || ego_commit) ? ego : '0;
         end else if (ego_commit) begin
             motion_committed <= 1'b1;
+        end
+    end
+
+    clock_gate u_motion_gate (
+        .clk       (clk),
+        .enable    (state == START),
+        .scan_en   (scan_en),
+        .gated_clk (motion_clk)
+    );
+
+    always_ff @(posedge motion_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            motion <= '0;
+        end else begin
+            motion <= (motion_committed || ego_commit) ? ego : '0;
         end
     end
 

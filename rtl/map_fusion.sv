@@ -4,6 +4,7 @@ module map_fusion
 (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  config_t            cfg,
 
     // MEASUREMENTS
@@ -50,25 +51,38 @@ module map_fusion
     logic [19:0]        input_k;
     logic [31:0]        input_w;
 
+    logic               input_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_first  <= 1'b0;
             input_second <= 1'b0;
             input_late   <= 1'b0;
+        end else begin
+            input_first  <= fuse_valid;
+            input_second <= input_first;
+            input_late   <= input_first & phase_odd;
+        end
+    end
+
+    clock_gate u_input_gate (
+        .clk       (clk),
+        .enable    (fuse_valid),
+        .scan_en   (scan_en),
+        .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
             input_cell   <= '0;
             input_offset <= '0;
             input_k      <= '0;
             input_w      <= '0;
         end else begin
-            input_first  <= fuse_valid;
-            input_second <= input_first;
-            input_late   <= input_first & phase_odd;
-            if (fuse_valid) begin
-                input_cell   <= fuse_cell;
-                input_offset <= $signed({1'b0, fuse_dq, 2'b00}) - $signed({1'b0, fuse_d0});
-                input_k      <= fuse_k;
-                input_w      <= fuse_w;
-            end
+            input_cell   <= fuse_cell;
+            input_offset <= $signed({1'b0, fuse_dq, 2'b00}) - $signed({1'b0, fuse_d0});
+            input_k      <= fuse_k;
+            input_w      <= fuse_w;
         end
     end
 
@@ -98,24 +112,53 @@ module map_fusion
     logic [31:0]        measure_w;
     logic signed [33:0] weighted_hold;         // w hs >> 15, s24.7
     logic signed [33:0] weighted_height;
+    logic               measure_clk;
+    logic               wait_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             measure_valid  <= 1'b0;
             measure_waited <= 1'b0;
-            measure_cell   <= '0;
-            measure_w      <= '0;
-            weighted_hold  <= '0;
         end else if (input_second) begin
             measure_valid  <= height_passes;
             measure_waited <= 1'b0;
-            measure_cell   <= input_cell;
-            measure_w      <= input_w;
         end else if (measure_valid && phase_odd) begin
             measure_waited <= 1'b1;
-            weighted_hold  <= product[48:15];
         end else begin
             measure_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_measure_gate (
+        .clk       (clk),
+        .enable    (input_second),
+        .scan_en   (scan_en),
+        .gated_clk (measure_clk)
+    );
+
+    always_ff @(posedge measure_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measure_cell <= '0;
+            measure_w    <= '0;
+        end else begin
+            measure_cell <= input_cell;
+            measure_w    <= input_w;
+        end
+    end
+
+    // A measurement that meets an odd cycle keeps its product for the add.
+    clock_gate u_wait_gate (
+        .clk       (clk),
+        .enable    (measure_valid & phase_odd & ~input_second),
+        .scan_en   (scan_en),
+        .gated_clk (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weighted_hold <= '0;
+        end else begin
+            weighted_hold <= product[48:15];
         end
     end
 
@@ -132,6 +175,7 @@ module map_fusion
     logic [32:0]        new_precision;
     logic signed [34:0] new_height_sum;
     logic               overflow;
+    logic               sum_clk;
 
     assign add_now        = measure_valid & ~phase_odd;
     assign forward        = sum_fresh && (sum_cell == measure_cell);
@@ -147,17 +191,28 @@ module map_fusion
     // write, when the next measurement adds with data read before that write.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_word    <= '0;
-            sum_cell    <= '0;
             sum_pending <= 1'b0;
             sum_fresh   <= 1'b0;
         end else begin
             sum_pending <= add_now;
             sum_fresh   <= sum_pending;
-            if (add_now) begin
-                sum_word <= overflow ? old_word : {new_precision[31:0], new_height_sum[31:0]};
-                sum_cell <= measure_cell;
-            end
+        end
+    end
+
+    clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (add_now),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_word <= '0;
+            sum_cell <= '0;
+        end else begin
+            sum_word <= overflow ? old_word : {new_precision[31:0], new_height_sum[31:0]};
+            sum_cell <= measure_cell;
         end
     end
 

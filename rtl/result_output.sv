@@ -2,6 +2,7 @@
 module result_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // WINNER, HELD THROUGH THE CYCLE AFTER
     input  logic        winner_valid,
@@ -69,13 +70,30 @@ module result_output (
         lateral_cell: winner_cell
     };
 
-    always_ff @(posedge clk) begin
-        if (stage[12]) begin
-            outcome13 <= outcome_winner;
-        end
-        if (stage[14]) begin
-            outcome15 <= outcome13;
-        end
+    logic outcome13_clk;
+    logic outcome15_clk;
+    logic result_clk;
+
+    clock_gate u_outcome13_gate (
+        .clk       (clk),
+        .enable    (stage[12]),
+        .scan_en   (scan_en),
+        .gated_clk (outcome13_clk)
+    );
+
+    clock_gate u_outcome15_gate (
+        .clk       (clk),
+        .enable    (stage[14]),
+        .scan_en   (scan_en),
+        .gated_clk (outcome15_clk)
+    );
+
+    always_ff @(posedge outcome13_clk) begin
+        outcome13 <= outcome_winner;
+    end
+
+    always_ff @(posedge outcome15_clk) begin
+        outcome15 <= outcome13;
     end
 
     // RESULT WORD
@@ -86,17 +104,28 @@ module result_output (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-            result_data  <= 32'd0;
             fuse_valid   <= 1'b0;
             frame_end    <= 1'b0;
         end else begin
             result_valid <= stage[16];
             fuse_valid   <= stage[16] & outcome15.fuse & outcome15.accepted;
             frame_end    <= stage[16] & outcome15.frame_end;
-            if (stage[16]) begin
-                result_data <= {3'd0, cell_index, outcome15.road, outcome15.accepted,
-                                outcome15.unique_match, outcome15.cost, outcome15.disparity};
-            end
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (stage[16]),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_data <= 32'd0;
+        end else begin
+            result_data <= {3'd0, cell_index, outcome15.road, outcome15.accepted,
+                            outcome15.unique_match, outcome15.cost, outcome15.disparity};
         end
     end
 

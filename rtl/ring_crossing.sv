@@ -58,6 +58,7 @@ module ring_crossing
     logic                   ego_request_core;
     logic                   ego_acknowledge;
     logic                   ego_take;
+    logic                   ego_clk;
     logic [CORE_EVENTS-1:0] core_event_set;
     logic [CORE_EVENTS-1:0] status_pending;
     logic [CORE_EVENTS-1:0] status_hold;
@@ -233,15 +234,27 @@ module ring_crossing
         if (!core_rst_n) begin
             ego_acknowledge <= 1'b0;
             ego_commit <= 1'b0;
-            ego <= '0;
         end else begin
             ego_commit <= ego_take & commit_marker;
             if (ego_take) begin
                 ego_acknowledge <= ego_request_core;
             end
-            if (ego_take && commit_marker) begin
-                ego <= ego_hold;
-            end
+        end
+    end
+
+    // The marker is steady whenever ego_take is high, as for ego_commit above.
+    clock_gate u_ego_gate (
+        .clk       (core_clk),
+        .enable    (ego_take & commit_marker),
+        .scan_en   (scan_en),
+        .gated_clk (ego_clk)
+    );
+
+    always_ff @(posedge ego_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ego <= '0;
+        end else begin
+            ego <= ego_hold;
         end
     end
 

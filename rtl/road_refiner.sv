@@ -276,6 +276,9 @@ module road_refiner #(
     logic [5:0]         lane_distance [LANES];
     logic               lane_valid [LANES];
     logic [8:0]         lane_cost [LANES];
+    logic [8:0]         lane_cost_next [LANES];
+    logic               lane_clock_enable;
+    logic               lane_cost_read;
     logic               winner_valid;
     logic [9:0]         winner_disparity;
     logic [5:0]         winner_cost;
@@ -301,6 +304,7 @@ module road_refiner #(
     census_input u_census_input (
         .clk                     (core_group_clk[0]),
         .rst_n                   (functional_rst_n),
+        .scan_en                 (scan_en),
         .cfg                     (cfg),
         .census_valid            (census_valid),
         .census_line_start       (census_line_start),
@@ -389,6 +393,7 @@ module road_refiner #(
     ) u_window_centre (
         .clk              (core_group_clk[1]),
         .rst_n            (functional_rst_n),
+        .scan_en          (scan_en),
         .cfg              (cfg),
         .pixel_accept     (pixel_accept),
         .pixel_line_start (pixel_line_start),
@@ -423,6 +428,7 @@ module road_refiner #(
     ) u_census_line_buffer (
         .clk           (core_group_clk[0]),
         .rst_n         (functional_rst_n),
+        .scan_en       (scan_en),
         .window_valid  (window_valid),
         .window_base   (window_base),
         .pixel_column  (pixel_column),
@@ -444,6 +450,7 @@ module road_refiner #(
     ) u_window_rotator (
         .clk           (core_group_clk[0]),
         .rst_n         (functional_rst_n),
+        .scan_en       (scan_en),
         .window_valid  (window_valid),
         .pixel_left    (pixel_left),
         .line_b_dout   (line_b_dout),
@@ -453,48 +460,67 @@ module road_refiner #(
         .lane_valid    (lane_valid)
     );
 
+    // The lanes load the far half in stage 6 and the near half in stage 7. The enable is
+    // the stage pair and not a distance valid, because the lanes must take the invalid
+    // cost of a window with no bank in range too.
+    logic lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk       (core_group_clk[0]),
+        .enable    (lane_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+    );
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         cost_lane #(
             .LANE (lane)
         ) u_cost_lane (
-            .clk              (core_group_clk[0]),
+            .clk              (lane_clk),
             .distance         (lane_distance[lane]),
             .distance_valid   (lane_valid[lane]),
             .penalty_weight   (penalty_weight),
             .penalty_linear   (penalty_linear),
             .penalty_constant (penalty_constant),
+            .cost_next        (lane_cost_next[lane]),
             .cost             (lane_cost[lane])
         );
+
+        assert property (@(posedge core_group_clk[0]) lane_cost_read |-> lane_cost[lane] == $past(lane_cost_next[lane]));
     end
 
     // WINNER AND RESULT (GROUP 1)
     winner_select #(
         .WINDOW (WINDOW)
     ) u_winner_select (
-        .clk              (core_group_clk[1]),
-        .rst_n            (functional_rst_n),
-        .cfg              (cfg),
-        .lane_cost        (lane_cost),
-        .window_valid     (window_valid),
-        .window_base      (window_base),
-        .window_road      (window_road),
-        .window_fuse      (window_fuse),
-        .window_frame_end (window_frame_end),
-        .window_cell      (window_cell),
-        .winner_valid     (winner_valid),
-        .winner_disparity (winner_disparity),
-        .winner_cost      (winner_cost),
-        .winner_unique    (winner_unique),
-        .winner_accepted  (winner_accepted),
-        .winner_road      (winner_road),
-        .winner_fuse      (winner_fuse),
-        .winner_frame_end (winner_frame_end),
-        .winner_cell      (winner_cell)
+        .clk               (core_group_clk[1]),
+        .rst_n             (functional_rst_n),
+        .scan_en           (scan_en),
+        .cfg               (cfg),
+        .lane_cost         (lane_cost),
+        .lane_clock_enable (lane_clock_enable),
+        .lane_cost_read    (lane_cost_read),
+        .window_valid      (window_valid),
+        .window_base       (window_base),
+        .window_road       (window_road),
+        .window_fuse       (window_fuse),
+        .window_frame_end  (window_frame_end),
+        .window_cell       (window_cell),
+        .winner_valid      (winner_valid),
+        .winner_disparity  (winner_disparity),
+        .winner_cost       (winner_cost),
+        .winner_unique     (winner_unique),
+        .winner_accepted   (winner_accepted),
+        .winner_road       (winner_road),
+        .winner_fuse       (winner_fuse),
+        .winner_frame_end  (winner_frame_end),
+        .winner_cell       (winner_cell)
     );
 
     result_output u_result_output (
         .clk              (core_group_clk[1]),
         .rst_n            (functional_rst_n),
+        .scan_en          (scan_en),
         .winner_valid     (winner_valid),
         .winner_disparity (winner_disparity),
         .winner_cost      (winner_cost),
@@ -560,6 +586,7 @@ module road_refiner #(
     map_fusion u_map_fusion (
         .clk               (core_group_clk[2]),
         .rst_n             (functional_rst_n),
+        .scan_en           (scan_en),
         .cfg               (cfg),
         .fuse_valid        (fuse_valid),
         .fuse_cell         (fuse_cell),
@@ -757,6 +784,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[0]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[0]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[0]),
         .a_bist_men  (line_bist_men[0][0]),
         .a_bist_wen  (line_bist_wen[0][0]),
@@ -785,6 +813,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[1]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[1]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[1]),
         .a_bist_men  (line_bist_men[1][0]),
         .a_bist_wen  (line_bist_wen[1][0]),
@@ -813,6 +842,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[2]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[2]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[2]),
         .a_bist_men  (line_bist_men[2][0]),
         .a_bist_wen  (line_bist_wen[2][0]),
@@ -841,6 +871,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[3]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[3]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[3]),
         .a_bist_men  (line_bist_men[3][0]),
         .a_bist_wen  (line_bist_wen[3][0]),
@@ -869,6 +900,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[4]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[4]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[4]),
         .a_bist_men  (line_bist_men[4][0]),
         .a_bist_wen  (line_bist_wen[4][0]),
@@ -897,6 +929,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[5]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[5]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[5]),
         .a_bist_men  (line_bist_men[5][0]),
         .a_bist_wen  (line_bist_wen[5][0]),
@@ -925,6 +958,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[6]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[6]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[6]),
         .a_bist_men  (line_bist_men[6][0]),
         .a_bist_wen  (line_bist_wen[6][0]),
@@ -953,6 +987,7 @@ module road_refiner #(
         .b_addr      (line_b_addr[7]),
         .b_din       (32'd0),
         .b_dout      (line_b_dout[7]),
+        .scan_en     (scan_en),
         .bist_en     (line_bist_en[7]),
         .a_bist_men  (line_bist_men[7][0]),
         .a_bist_wen  (line_bist_wen[7][0]),
@@ -1010,6 +1045,7 @@ module road_refiner #(
     sram_1p_256x64 u_prior_bank0 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (prior_men[0]),
         .wen       (prior_wen[0]),
         .ren       (prior_ren[0]),
@@ -1027,6 +1063,7 @@ module road_refiner #(
     sram_1p_256x64 u_prior_bank1 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (prior_men[1]),
         .wen       (prior_wen[1]),
         .ren       (prior_ren[1]),
@@ -1044,6 +1081,7 @@ module road_refiner #(
     sram_1p_256x64 u_prior_bank2 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (prior_men[2]),
         .wen       (prior_wen[2]),
         .ren       (prior_ren[2]),
@@ -1061,6 +1099,7 @@ module road_refiner #(
     sram_1p_256x64 u_prior_bank3 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (prior_men[3]),
         .wen       (prior_wen[3]),
         .ren       (prior_ren[3]),
@@ -1078,6 +1117,7 @@ module road_refiner #(
     sram_1p_256x64 u_current_bank0 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (current_men[0]),
         .wen       (current_wen[0]),
         .ren       (current_ren[0]),
@@ -1095,6 +1135,7 @@ module road_refiner #(
     sram_1p_256x64 u_current_bank1 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (current_men[1]),
         .wen       (current_wen[1]),
         .ren       (current_ren[1]),
@@ -1112,6 +1153,7 @@ module road_refiner #(
     sram_1p_256x64 u_current_bank2 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (current_men[2]),
         .wen       (current_wen[2]),
         .ren       (current_ren[2]),
@@ -1129,6 +1171,7 @@ module road_refiner #(
     sram_1p_256x64 u_current_bank3 (
         .clk       (core_group_clk[3]),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (current_men[3]),
         .wen       (current_wen[3]),
         .ren       (current_ren[3]),

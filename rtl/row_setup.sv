@@ -447,7 +447,17 @@ module row_setup
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The cache reads the write word only under cache_write, so the word loads with it.
+    logic cache_write_clk;
+
+    clock_gate u_cache_write_gate (
+        .clk       (clk),
+        .enable    (product_kind == WEIGHT_HIGH),
+        .scan_en   (scan_en),
+        .gated_clk (cache_write_clk)
+    );
+
+    always_ff @(posedge cache_write_clk) begin
         cache_write_index  <= product_cell;
         cache_write_centre <= centre_held;
         cache_write_weight <= weight_value;

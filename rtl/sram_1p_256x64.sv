@@ -2,6 +2,7 @@
 module sram_1p_256x64 (
     input  logic        clk,
     input  logic        test_mode,     // holds the macro deselected in scan
+    input  logic        scan_en,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -43,9 +44,30 @@ module sram_1p_256x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
-    // READ REGISTER
+    // READ FLAG
+    // The flag takes the requests ahead of the test-mode deselect, so scan capture
+    // observes the functional select logic. Both pin sets count, whatever bist_en selects.
+    logic read_taken;
+
     always_ff @(posedge clk) begin
+        read_taken <= (men & ren) | (bist_men & bist_ren);
+    end
+
+    // READ REGISTER
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_taken),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         dout <= macro_dout;
     end
+
+    // CHECKS
+    assert property (@(posedge clk) $changed(macro_dout) |=> dout == $past(macro_dout));
 
 endmodule

@@ -2,6 +2,7 @@
 module sram_2p_256x32 (
     input  logic        clk,
     input  logic        test_mode,     // holds the macro deselected in scan
+    input  logic        scan_en,
     // PORT A
     input  logic        a_men,
     input  logic        a_wen,
@@ -74,10 +75,48 @@ module sram_2p_256x32 (
         .B_BIST_BM   ({32{1'b1}})
     );
 
-    // READ REGISTERS
+    // READ FLAGS
+    // The flags take the requests ahead of the test-mode deselect, so scan capture
+    // observes the functional select logic. A flag set in capture only reloads an
+    // unchanged macro output. Both pin sets count, whatever bist_en selects.
+    logic a_read_taken;
+    logic b_read_taken;
+
     always_ff @(posedge clk) begin
+        a_read_taken <= (a_men & a_ren) | (a_bist_men & a_bist_ren);
+        b_read_taken <= (b_men & b_ren) | (b_bist_men & b_bist_ren);
+    end
+
+    // READ REGISTERS
+    // The macro output changes only at a read edge, so a register loaded in the cycle
+    // after each read equals the macro output of the cycle before from the first read on.
+    logic a_read_clk;
+    logic b_read_clk;
+
+    clock_gate u_a_read_gate (
+        .clk       (clk),
+        .enable    (a_read_taken),
+        .scan_en   (scan_en),
+        .gated_clk (a_read_clk)
+    );
+
+    clock_gate u_b_read_gate (
+        .clk       (clk),
+        .enable    (b_read_taken),
+        .scan_en   (scan_en),
+        .gated_clk (b_read_clk)
+    );
+
+    always_ff @(posedge a_read_clk) begin
         a_dout <= a_macro_dout;
+    end
+
+    always_ff @(posedge b_read_clk) begin
         b_dout <= b_macro_dout;
     end
+
+    // CHECKS
+    assert property (@(posedge clk) $changed(a_macro_dout) |=> a_dout == $past(a_macro_dout));
+    assert property (@(posedge clk) $changed(b_macro_dout) |=> b_dout == $past(b_macro_dout));
 
 endmodule

@@ -6,6 +6,7 @@ module window_centre
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  config_t            cfg,
 
     // PIXEL IN ITS SAMPLING CYCLE
@@ -54,11 +55,19 @@ module window_centre
     // LATERAL POSITION
     // x = (u - CENTRE_COLUMN) * s is kept as a running sum along the row.
     logic signed [31:0] lateral;
+    logic               lateral_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_lateral_gate (
+        .clk       (clk),
+        .enable    (pixel_accept),
+        .scan_en   (scan_en),
+        .gated_clk (lateral_clk)
+    );
+
+    always_ff @(posedge lateral_clk or negedge rst_n) begin
         if (!rst_n) begin
             lateral <= '0;
-        end else if (pixel_accept) begin
+        end else begin
             lateral <= pixel_line_start ? lateral_origin : lateral + 32'(lateral_scale);
         end
     end
@@ -101,39 +110,49 @@ module window_centre
     logic                           window_stage6;
     logic [15:0]                    window_weight;
     logic signed [OFFSET_WIDTH-1:0] window_offset;
+    logic                           window_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_valid     <= 1'b0;
-            window_stage3    <= 1'b0;
-            window_stage4    <= 1'b0;
-            window_stage5    <= 1'b0;
-            window_stage6    <= 1'b0;
-            window_road      <= 1'b0;
-            window_fuse      <= 1'b0;
-            window_frame_end <= 1'b0;
-            window_cell      <= 4'd0;
+            window_valid  <= 1'b0;
+            window_stage3 <= 1'b0;
+            window_stage4 <= 1'b0;
+            window_stage5 <= 1'b0;
+            window_stage6 <= 1'b0;
         end else begin
             window_valid  <= pixel_valid;
             window_stage3 <= window_valid;
             window_stage4 <= window_stage3;
             window_stage5 <= window_stage4;
             window_stage6 <= window_stage5;
-            if (pixel_valid) begin
-                window_road      <= use_prior & pixel_roi;
-                window_fuse      <= use_prior & pixel_roi & pixel_fused;
-                window_frame_end <= pixel_frame_end;
-                window_cell      <= lateral_cell;
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pixel_valid) begin
-            window_base   <= base;
-            window_weight <= weight;
-            window_offset <= offset;
+    clock_gate u_window_gate (
+        .clk       (clk),
+        .enable    (pixel_valid),
+        .scan_en   (scan_en),
+        .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_road      <= 1'b0;
+            window_fuse      <= 1'b0;
+            window_frame_end <= 1'b0;
+            window_cell      <= 4'd0;
+        end else begin
+            window_road      <= use_prior & pixel_roi;
+            window_fuse      <= use_prior & pixel_roi & pixel_fused;
+            window_frame_end <= pixel_frame_end;
+            window_cell      <= lateral_cell;
         end
+    end
+
+    always_ff @(posedge window_clk) begin
+        window_base   <= base;
+        window_weight <= weight;
+        window_offset <= offset;
     end
 
     // PENALTY OPERANDS
@@ -144,18 +163,33 @@ module window_centre
     logic signed [23:0]             linear_far;
     logic signed [24:0]             multiplicand;
     logic signed [32:0]             product;
+    logic                           held_clk;
+    logic                           linear_clk;
 
-    always_ff @(posedge clk) begin
-        if (window_stage3) begin
-            held_weight <= window_weight;
-            held_offset <= window_offset;
-        end
+    clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (window_stage3),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held_weight <= window_weight;
+        held_offset <= window_offset;
     end
 
     assign multiplicand = window_stage5 ? 25'(linear_far) : signed'({9'd0, held_weight});
     assign product      = multiplicand * held_offset;
 
-    always_ff @(posedge clk) begin
+    // W x offset is formed in stage 4 and read in stage 5 alone.
+    clock_gate u_linear_gate (
+        .clk       (clk),
+        .enable    (window_stage4),
+        .scan_en   (scan_en),
+        .gated_clk (linear_clk)
+    );
+
+    always_ff @(posedge linear_clk) begin
         linear_far <= product[23:0];
     end
 
@@ -163,20 +197,44 @@ module window_centre
     // the far half's: W o0 = W o1 + 16 LANES W and (W o0^2) >> 5 = ((W o1^2) >> 5)
     // + LANES W o1 + 8 LANES^2 W, exactly, as the added terms are multiples of 32.
     logic [26:0] constant_near;
+    logic        weight_clk;
+    logic        operand_clk;
 
     assign constant_near = 27'(signed'({2'd0, penalty_constant})
                          + 29'(penalty_linear) * 29'(LANES)
                          + signed'({13'd0, penalty_weight}) * 29'(8 * LANES * LANES));
 
-    always_ff @(posedge clk) begin
+    // The weight must not load again in stage 6, where held_weight may already belong
+    // to the next pixel, so it has a gate of its own.
+    clock_gate u_weight_gate (
+        .clk       (clk),
+        .enable    (window_stage5),
+        .scan_en   (scan_en),
+        .gated_clk (weight_clk)
+    );
+
+    clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    (window_stage5 | window_stage6),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+        penalty_weight <= held_weight;
+    end
+
+    always_ff @(posedge operand_clk) begin
         if (window_stage5) begin
-            penalty_weight   <= held_weight;
             penalty_linear   <= 25'(linear_far);
             penalty_constant <= 27'(product >>> 5);
-        end else if (window_stage6) begin
+        end else begin
             penalty_linear   <= penalty_linear + signed'({9'd0, penalty_weight}) * 25'(HALF_SPAN);
             penalty_constant <= constant_near;
         end
     end
+
+    // CHECKS
+    assert property (@(posedge clk) window_stage5 |-> linear_far == $past(product[23:0]));
 
 endmodule

@@ -4,6 +4,7 @@ module window_rotator #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // PIXEL, LEFT CODE HELD THROUGH THE WINDOW CYCLE
     input  logic        window_valid,
@@ -38,13 +39,29 @@ module window_rotator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (window_valid) begin
-            left_early <= pixel_left;
-        end
-        if (stage4) begin
-            left <= left_early;
-        end
+    logic        left_early_clk;
+    logic        left_clk;
+
+    clock_gate u_left_early_gate (
+        .clk       (clk),
+        .enable    (window_valid),
+        .scan_en   (scan_en),
+        .gated_clk (left_early_clk)
+    );
+
+    clock_gate u_left_gate (
+        .clk       (clk),
+        .enable    (stage4),
+        .scan_en   (scan_en),
+        .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge left_early_clk) begin
+        left_early <= pixel_left;
+    end
+
+    always_ff @(posedge left_clk) begin
+        left <= left_early;
     end
 
     // BANK DISTANCES
@@ -53,8 +70,17 @@ module window_rotator #(
     logic [5:0] distance [8];
     logic [7:0] distance_valid;
     logic [2:0] rotation;
+    logic       distance_clk;
 
-    always_ff @(posedge clk) begin
+    // Distances and rotation are read only through distance_valid, a cycle after read_valid.
+    clock_gate u_distance_gate (
+        .clk       (clk),
+        .enable    (|read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (distance_clk)
+    );
+
+    always_ff @(posedge distance_clk) begin
         for (int bank = 0; bank < 8; bank++) begin
             distance[bank] <= count_ones(left ^ line_b_dout[bank]);
         end
@@ -80,12 +106,21 @@ module window_rotator #(
 
     // ALIGNMENT
     // Lane k scores the column u - base - k of each group, held in bank (rotation - k) mod 8.
+    // The valid is masked rather than indexed, so that a rotation not yet loaded after a
+    // reset gives no valid lane in four-state simulation either.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         logic [2:0] bank;
 
         assign bank                = rotation - 3'(lane);
         assign lane_distance[lane] = distance[bank];
-        assign lane_valid[lane]    = distance_valid[bank];
+        assign lane_valid[lane]    = |(distance_valid & (8'd1 << bank));
     end
+
+    // CHECKS
+    for (genvar bank = 0; bank < 8; bank++) begin : g_check
+        assert property (@(posedge clk) distance_valid[bank] |-> distance[bank] == $past(count_ones(left ^ line_b_dout[bank])));
+    end
+
+    assert property (@(posedge clk) distance_valid != 0 |-> rotation == $past(read_rotation));
 
 endmodule

@@ -6,10 +6,13 @@ module winner_select
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  config_t     cfg,
 
     // LANES, FAR HALF THEN NEAR HALF
     input  logic [8:0]  lane_cost [WINDOW/2],
+    output logic        lane_clock_enable,     // the lanes load in stages 6 and 7
+    output logic        lane_cost_read,        // and are read in stages 7 and 8
 
     // WINDOW, HELD THROUGH THE CYCLE AFTER
     input  logic        window_valid,
@@ -54,6 +57,69 @@ module winner_select
         end
     end
 
+    assign lane_clock_enable = stage[6] | stage[7];
+    assign lane_cost_read    = stage[7] | stage[8];
+
+    // CLOCK GATES
+    // Each group has the gate of its own stage enable. A gate shared across stages
+    // would load a group again while the next pixel is two stages behind.
+    logic tag4_clk;
+    logic tag6_clk;
+    logic stage7_clk;
+    logic near_clk;
+    logic stage8_clk;
+    logic stage9_clk;
+    logic winner_clk;
+
+    clock_gate u_tag4_gate (
+        .clk       (clk),
+        .enable    (stage[3]),
+        .scan_en   (scan_en),
+        .gated_clk (tag4_clk)
+    );
+
+    clock_gate u_tag6_gate (
+        .clk       (clk),
+        .enable    (stage[5]),
+        .scan_en   (scan_en),
+        .gated_clk (tag6_clk)
+    );
+
+    clock_gate u_stage7_gate (
+        .clk       (clk),
+        .enable    (stage[7]),
+        .scan_en   (scan_en),
+        .gated_clk (stage7_clk)
+    );
+
+    clock_gate u_near_gate (
+        .clk       (clk),
+        .enable    (stage[7] | stage[8]),
+        .scan_en   (scan_en),
+        .gated_clk (near_clk)
+    );
+
+    clock_gate u_stage8_gate (
+        .clk       (clk),
+        .enable    (stage[8]),
+        .scan_en   (scan_en),
+        .gated_clk (stage8_clk)
+    );
+
+    clock_gate u_stage9_gate (
+        .clk       (clk),
+        .enable    (stage[9]),
+        .scan_en   (scan_en),
+        .gated_clk (stage9_clk)
+    );
+
+    clock_gate u_winner_gate (
+        .clk       (clk),
+        .enable    (stage[10]),
+        .scan_en   (scan_en),
+        .gated_clk (winner_clk)
+    );
+
     // TAG
     tag_t tag_window;
     tag_t tag4;
@@ -69,19 +135,20 @@ module winner_select
         lateral_cell: window_cell
     };
 
-    always_ff @(posedge clk) begin
-        if (stage[3]) begin
-            tag4 <= tag_window;
-        end
-        if (stage[5]) begin
-            tag6 <= tag4;
-        end
-        if (stage[7]) begin
-            tag8 <= tag6;
-        end
-        if (stage[9]) begin
-            tag10 <= tag8;
-        end
+    always_ff @(posedge tag4_clk) begin
+        tag4 <= tag_window;
+    end
+
+    always_ff @(posedge tag6_clk) begin
+        tag6 <= tag4;
+    end
+
+    always_ff @(posedge stage7_clk) begin
+        tag8 <= tag6;
+    end
+
+    always_ff @(posedge stage9_clk) begin
+        tag10 <= tag8;
     end
 
     // LEAST OF A HALF
@@ -137,21 +204,25 @@ module winner_select
     logic [8:0]      least;
     logic [3:0]      least_index;
 
-    // The halves pass through two plain registers, so both are held in stage 9, the
-    // far half's least in stage 8.
-    always_ff @(posedge clk) begin
+    // The halves pass through two registers, so both are held in stage 9, the far
+    // half's least in stage 8.
+    always_ff @(posedge near_clk) begin
         near_costs <= half_costs;
-        far_costs  <= near_costs;
-        far_least  <= half_least;
-        far_index  <= half_index;
-        if (stage[8]) begin
-            if (half_least <= far_least) begin
-                least       <= half_least;
-                least_index <= 4'(half_index);
-            end else begin
-                least       <= far_least;
-                least_index <= 4'(far_index) + 4'(LANES);
-            end
+    end
+
+    always_ff @(posedge stage7_clk) begin
+        far_least <= half_least;
+        far_index <= half_index;
+    end
+
+    always_ff @(posedge stage8_clk) begin
+        far_costs <= near_costs;
+        if (half_least <= far_least) begin
+            least       <= half_least;
+            least_index <= 4'(half_index);
+        end else begin
+            least       <= far_least;
+            least_index <= 4'(far_index) + 4'(LANES);
         end
     end
 
@@ -198,7 +269,7 @@ module winner_select
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage9_clk) begin
         runner_half <= runner_half_next;
         left_cost   <= window_costs[least_index - 4'd1];
         right_cost  <= window_costs[least_index + 4'd1];
@@ -250,7 +321,14 @@ module winner_select
     // WINNER REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            winner_valid     <= 1'b0;
+            winner_valid <= 1'b0;
+        end else begin
+            winner_valid <= stage[10];
+        end
+    end
+
+    always_ff @(posedge winner_clk or negedge rst_n) begin
+        if (!rst_n) begin
             winner_disparity <= 10'd0;
             winner_cost      <= 6'd0;
             winner_unique    <= 1'b0;
@@ -260,18 +338,22 @@ module winner_select
             winner_frame_end <= 1'b0;
             winner_cell      <= 4'd0;
         end else begin
-            winner_valid <= stage[10];
-            if (stage[10]) begin
-                winner_disparity <= disparity;
-                winner_cost      <= (least > 9'd63) ? 6'd63 : least[5:0];
-                winner_unique    <= unique_match;
-                winner_accepted  <= unique_match & (least <= cfg.max_cost);
-                winner_road      <= tag10.road;
-                winner_fuse      <= tag10.fuse;
-                winner_frame_end <= tag10.frame_end;
-                winner_cell      <= tag10.lateral_cell;
-            end
+            winner_disparity <= disparity;
+            winner_cost      <= (least > 9'd63) ? 6'd63 : least[5:0];
+            winner_unique    <= unique_match;
+            winner_accepted  <= unique_match & (least <= cfg.max_cost);
+            winner_road      <= tag10.road;
+            winner_fuse      <= tag10.fuse;
+            winner_frame_end <= tag10.frame_end;
+            winner_cell      <= tag10.lateral_cell;
         end
     end
+
+    // CHECKS
+    assert property (@(posedge clk) stage[8] |-> far_least == $past(half_least) && far_index == $past(half_index));
+    assert property (@(posedge clk) stage[9] |-> near_costs == $past(half_costs) && far_costs == $past(half_costs, 2));
+    assert property (@(posedge clk) stage[10] |-> runner_half == $past(runner_half_next));
+    assert property (@(posedge clk) stage[10] |-> left_cost == $past(window_costs[least_index - 4'd1])
+                                              && right_cost == $past(window_costs[least_index + 4'd1]));
 
 endmodule
