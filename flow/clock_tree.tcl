@@ -48,7 +48,6 @@ repair_design
 # Global routes read setup worse than placement does, so the tree stage keeps a margin,
 # and hold buffers may not spend it.
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_setup_margin
 
 detailed_placement
 check_placement

@@ -26,12 +26,13 @@ global_route -end_incremental -congestion_report_file $repair_report
 
 # Legalising the hold buffers and routing their nets again costs some setup, which
 # later rounds win back. A net that the incremental route leads round a crowded area
-# can come out slower than its repair assumed, so a round follows while the slack is
-# under the floor of the detailed route.
+# can come out slower than its repair assumed, and the detailed route's session reads
+# the saved routes up to 0.16 ns worse, so a round follows while the slack is under
+# half the floor of the detailed route.
 set slack_floor [expr {-$routed_slack_share * [get_property [get_clocks core_clk] period]}]
 estimate_parasitics -global_routing
 for {set round 2} {$round <= $route_rounds} {incr round} {
-    if {$round > 2 && [sta::worst_slack -max] >= $slack_floor} break
+    if {$round > 2 && [sta::worst_slack -max] >= $slack_floor / 2} break
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin

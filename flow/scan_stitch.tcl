@@ -98,11 +98,14 @@ dict for {name sink} $sinks {
         foreach load [data_loads [$out getNet]] {
             set flop [$load getInst]
             set flop_name [$flop getName]
-            if {![is_scan_flop $flop] || [[$load getMTerm] getName] ne "D" || ![dict exists $sinks $flop_name]} continue
-            dict set sinks $name members [concat [dict get $sinks $name members] [list $flop]]
-            dict set sinks $name flops [concat [dict get $sinks $name flops] [list $flop]]
-            dict set flop_sink $flop_name $name
-            dict unset sinks $flop_name
+            if {![is_scan_flop $flop] || [[$load getMTerm] getName] ne "D" || ![dict exists $flop_sink $flop_name]} continue
+            set owner [dict get $flop_sink $flop_name]
+            if {$owner eq $name} continue
+            # The read register may sit behind a clock gate, whose whole sink joins the SRAM.
+            dict set sinks $name members [concat [dict get $sinks $name members] [dict get $sinks $owner members]]
+            dict set sinks $name flops [concat [dict get $sinks $name flops] [dict get $sinks $owner flops]]
+            foreach moved [dict get $sinks $owner flops] { dict set flop_sink [$moved getName] $name }
+            dict unset sinks $owner
         }
     }
 }
@@ -160,38 +163,18 @@ dict for {name sink} $sinks {
 puts "ring crossing sinks held to group $ring_group: $crossing"
 
 # STRIPS
-# Strip bounds follow the placed flops so that each group holds a quarter of them,
-# counting the ring flops into their group and the port registers into theirs.
+# Groups are cut west to east so that each holds a quarter of the flops, counting the
+# ring flops into their group and the port registers into theirs. Clock gates and SRAMs
+# with their read registers come in lumps of up to a few hundred flops, so the first
+# cut can miss a quarter by half a lump. Sinks next to a boundary then move across it,
+# the smallest that mends the difference first, until every group lies within the
+# balance of the quarter.
 proc flop_count {name} {
     global sinks
     llength [dict get $sinks $name flops]
 }
 
-# Cuts sinks, west to east, into groups of a quarter of all flops, on top of the counts
-# that the groups already have. Gives the bounds, the group of each sink and the counts.
-proc cut_strips {counts entries} {
-    global scan_groups total block
-    set target [expr {double($total) / $scan_groups}]
-    set group 0
-    set strips [list [microns [[$block getCoreArea] xMin]]]
-    set previous_x [lindex $strips 0]
-    set groups [dict create]
-    foreach entry [lsort -real -index 0 $entries] {
-        lassign $entry x name
-        set weight [flop_count $name]
-        if {$group < $scan_groups - 1 && [lindex $counts $group] + $weight / 2.0 > $target} {
-            lappend strips [expr {($previous_x + $x) / 2}]
-            incr group
-        }
-        dict set groups $name $group
-        lset counts $group [expr {[lindex $counts $group] + $weight}]
-        set previous_x $x
-    }
-    while {[llength $strips] < $scan_groups} { lappend strips $previous_x }
-    lappend strips [microns [[$block getCoreArea] xMax]]
-    list $strips $groups $counts
-}
-
+set target [expr {double($total) / $scan_groups}]
 set counts [lrepeat $scan_groups 0]
 lset counts $ring_group [llength $ring_flops]
 dict for {name group} $forced {
@@ -201,23 +184,113 @@ set free {}
 dict for {name sink} $sinks {
     if {![dict exists $forced $name]} { lappend free [list [dict get $sink x] $name] }
 }
+set free [lsort -real -index 0 $free]
 
-# Clock gates and SRAMs with their read registers come in lumps of many flops, which a
-# single cut cannot balance. They keep the group of a first cut, and the single flops
-# are cut again around them.
-lassign [cut_strips $counts $free] strips groups
-set singles {}
-foreach entry $free {
-    set name [lindex $entry 1]
-    if {[flop_count $name] > 1} {
-        set group [dict get $groups $name]
-        lset counts $group [expr {[lindex $counts $group] + [flop_count $name]}]
-        dict set forced $name $group
-    } else {
-        lappend singles $entry
+# The cut takes the three boundaries in the x order of the free sinks that leave the
+# largest group furthest from a quarter the least, searched within a few hundred flops
+# of each quarter.
+set weights [lmap entry $free { flop_count [lindex $entry 1] }]
+set prefix [list 0]
+foreach weight $weights { lappend prefix [expr {[lindex $prefix end] + $weight}] }
+set count_free [llength $free]
+proc candidates {low high} {
+    global prefix count_free
+    set found {}
+    for {set index 0} {$index <= $count_free} {incr index} {
+        set value [lindex $prefix $index]
+        if {$value >= $low && $value <= $high} { lappend found $index }
+    }
+    return $found
+}
+set window 300
+set best {}
+lassign $counts forced0 forced1 forced2 forced3
+foreach first [candidates [expr {$target - $forced0 - $window}] [expr {$target - $forced0 + $window}]] {
+    set before_first [lindex $prefix $first]
+    set group0 [expr {$forced0 + $before_first}]
+    foreach second [candidates [expr {$before_first + $target - $forced1 - $window}] [expr {$before_first + $target - $forced1 + $window}]] {
+        if {$second < $first} continue
+        set before_second [lindex $prefix $second]
+        set group1 [expr {$forced1 + $before_second - $before_first}]
+        foreach third [candidates [expr {$before_second + $target - $forced2 - $window}] [expr {$before_second + $target - $forced2 + $window}]] {
+            if {$third < $second} continue
+            set before_third [lindex $prefix $third]
+            set group2 [expr {$forced2 + $before_third - $before_second}]
+            set group3 [expr {$forced3 + [lindex $prefix end] - $before_third}]
+            set miss [tcl::mathfunc::max {*}[lmap value [list $group0 $group1 $group2 $group3] { expr {abs($value - $target)} }]]
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $first $second $third] }
+        }
     }
 }
-lassign [cut_strips $counts $singles] strips groups counts
+if {$best eq ""} { error "no cut of the free sinks comes within $window flops of each quarter" }
+lassign $best - first second third
+set groups [dict create]
+for {set index 0} {$index < $count_free} {incr index} {
+    set group [expr {$index < $first ? 0 : ($index < $second ? 1 : ($index < $third ? 2 : 3))}]
+    dict set groups [lindex $free $index 1] $group
+}
+set counts [lrepeat $scan_groups 0]
+lset counts $ring_group [llength $ring_flops]
+dict for {name group} $forced {
+    lset counts $group [expr {[lindex $counts $group] + [flop_count $name]}]
+}
+dict for {name group} $groups {
+    lset counts $group [expr {[lindex $counts $group] + [flop_count $name]}]
+}
+
+# Moves across one boundary: the sink of the fuller side nearest to the other side
+# whose flop count comes closest to half the difference without passing it.
+set group_tolerance [expr {$chains_per_group * ($chain_balance / 2)}]
+for {set round 0} {$round < 2000} {incr round} {
+    set worst_boundary -1
+    set worst_gap 0
+    for {set boundary 0} {$boundary < $scan_groups - 1} {incr boundary} {
+        set gap [expr {[lindex $counts $boundary] - [lindex $counts [expr {$boundary + 1}]]}]
+        if {abs($gap) > abs($worst_gap)} {
+            set worst_gap $gap
+            set worst_boundary $boundary
+        }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread <= $group_tolerance || $worst_boundary < 0} break
+    set from [expr {$worst_gap > 0 ? $worst_boundary : $worst_boundary + 1}]
+    set to [expr {$worst_gap > 0 ? $worst_boundary + 1 : $worst_boundary}]
+    set half [expr {abs($worst_gap) / 2}]
+    set side [lsort -real -index 0 [lmap entry $free {
+        lassign $entry x name
+        expr {[dict get $groups $name] == $from ? [list $x $name] : [continue]}
+    }]]
+    if {$to < $from} { set side [lsort -real -index 0 -increasing $side] } else { set side [lsort -real -index 0 -decreasing $side] }
+    set chosen ""
+    set considered 0
+    foreach entry $side {
+        lassign $entry x name
+        set weight [flop_count $name]
+        if {$weight >= 1 && $weight <= $half} { set chosen $name; break }
+        if {[incr considered] > 400} break
+    }
+    if {$chosen eq ""} {
+        puts "no sink of group $from fits the gap of $worst_gap flops to group $to"
+        break
+    }
+    dict set groups $chosen $to
+    set weight [flop_count $chosen]
+    lset counts $from [expr {[lindex $counts $from] - $weight}]
+    lset counts $to [expr {[lindex $counts $to] + $weight}]
+}
+
+# Strip bounds lie halfway between the mean places of neighbouring groups' free sinks
+# and serve the scan pins.
+set strips [list [microns [[$block getCoreArea] xMin]]]
+set means {}
+for {set group 0} {$group < $scan_groups} {incr group} {
+    set xs [lmap entry $free { expr {[dict get $groups [lindex $entry 1]] == $group ? [lindex $entry 0] : [continue]} }]
+    lappend means [expr {[llength $xs] ? [tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs] : 0.0}]
+}
+for {set group 1} {$group < $scan_groups} {incr group} {
+    lappend strips [expr {([lindex $means [expr {$group - 1}]] + [lindex $means $group]) / 2}]
+}
+lappend strips [microns [[$block getCoreArea] xMax]]
 dict for {name group} $groups { dict set sinks $name group $group }
 dict for {name group} $forced { dict set sinks $name group $group }
 puts "strips [lmap x $strips { format %.1f $x }], flops [join $counts { }]"

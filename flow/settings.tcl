@@ -43,16 +43,36 @@ set stage_folder [file join build flow]
 set flow_sdc [file join constraints flow.sdc]
 
 # FLOORPLAN
-set die_width 2540.0                    ;# 52% routed at 1.4:1, from the routed areas on 2532 x 1808.6 um
-set die_height 1814.3
+# The outline is 1.4:1 and sized so that the routed standard cells and the SRAMs take
+# 52% of the core less the keep-out. The cell area is that of the last routed run.
+set routed_cell_area 726063.0           ;# um2
+set aspect_ratio 1.4
+set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
 set core_margin 20.0
+set line_banks 8
+set map_banks 8
+set keepout_size 160.0
+
+proc macro_area {lef master} {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    if {![regexp "MACRO $master\\s.*?SIZE (\[0-9.\]+) BY (\[0-9.\]+) ;" $text -> width height]} { error "no size of $master in $lef" }
+    expr {$width * $height}
+}
+set sram_area [expr {$line_banks * [macro_area [lindex $macro_lefs 0] $line_master] + $map_banks * [macro_area [lindex $macro_lefs 1] $map_master]}]
+
+# The core is (W - 2m)(H - 2m) with W = 1.4 H, solved for H and rounded up to 0.1 um.
+set core_area [expr {($routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
+set margins [expr {2 * $core_margin}]
+set die_height [expr {ceil(10 * ($margins * ($aspect_ratio + 1) + sqrt(($margins * ($aspect_ratio + 1)) ** 2 - 4 * $aspect_ratio * ($margins ** 2 - $core_area))) / (2 * $aspect_ratio)) / 10.0}]
+set die_width [expr {ceil(10 * $aspect_ratio * $die_height) / 10.0}]
 set signal_layers {Metal2 Metal5}       ;# routed, over Metal1 with the cell pins
 set track_pitch {0.48 0.42}             ;# x and y, Metal1 to Metal5
 set macro_halo 4.0
 set back_to_back_gap 20.0
 set line_channel 60.0
-set map_channel 90.0
-set keepout_size 160.0
+set map_channel 100.0
 set keepout_from_west 0.30              ;# share of the die width
 set keepout_below_north 250.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopMetal1}
@@ -62,7 +82,6 @@ set pin_sides {
     map_* south  ring_in_* south  ring_out_* south  core_clk south  core_rst_n south  ring_clk south  ring_rst_n south
     scan_* north  test_mode north  mbist_* north
 }
-set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
 
 # SCAN
 set scan_groups 4
