@@ -238,45 +238,69 @@ dict for {name group} $groups {
     lset counts $group [expr {[lindex $counts $group] + [flop_count $name]}]
 }
 
-# Moves across one boundary: the sink of the fuller side nearest to the other side
-# whose flop count comes closest to half the difference without passing it.
+# The rest is moved from the fullest to the emptiest group, boundary by boundary along
+# the way. Each step moves the sinks of its group nearest to the next group whose flops
+# fit what is still to move, so the groups stay side by side in x.
+proc group_sinks {group toward} {
+    global free groups
+    set side [lmap item $free {
+        lassign $item x name
+        expr {[dict get $groups $name] == $group ? [list $x $name] : [continue]}
+    }]
+    lsort -real -index 0 [expr {$toward < $group ? "-increasing" : "-decreasing"}] $side
+}
+
+proc fitting_sinks {group toward amount} {
+    set chosen {}
+    set moved 0
+    foreach item [lrange [group_sinks $group $toward] 0 600] {
+        set weight [flop_count [lindex $item 1]]
+        if {$weight < 1 || $moved + $weight > $amount} continue
+        lappend chosen [lindex $item 1]
+        incr moved $weight
+        if {$moved == $amount} break
+    }
+    list $moved $chosen
+}
+
 set group_tolerance [expr {$chains_per_group * ($chain_balance / 2)}]
-for {set round 0} {$round < 2000} {incr round} {
-    set worst_boundary -1
-    set worst_gap 0
-    for {set boundary 0} {$boundary < $scan_groups - 1} {incr boundary} {
-        set gap [expr {[lindex $counts $boundary] - [lindex $counts [expr {$boundary + 1}]]}]
-        if {abs($gap) > abs($worst_gap)} {
-            set worst_gap $gap
-            set worst_boundary $boundary
-        }
+for {set round 0} {$round < 200} {incr round} {
+    set fullest [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+    set emptiest [lsearch -exact $counts [tcl::mathfunc::min {*}$counts]]
+    set gap [expr {[lindex $counts $fullest] - [lindex $counts $emptiest]}]
+    if {$gap <= $group_tolerance} break
+    set step [expr {$emptiest > $fullest ? 1 : -1}]
+    # The step into the emptiest group decides the amount, and the steps before it
+    # pass the same number of flops on.
+    set amount [expr {$gap / 2}]
+    set moves {}
+    for {set group [expr {$emptiest - $step}]} {$group != $fullest - $step} {incr group [expr {-$step}]} {
+        lassign [fitting_sinks $group [expr {$group + $step}] $amount] moved chosen
+        if {!$moved} break
+        set amount $moved
+        lappend moves [list $group [expr {$group + $step}] $chosen]
     }
-    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-    if {$spread <= $group_tolerance || $worst_boundary < 0} break
-    set from [expr {$worst_gap > 0 ? $worst_boundary : $worst_boundary + 1}]
-    set to [expr {$worst_gap > 0 ? $worst_boundary + 1 : $worst_boundary}]
-    set half [expr {abs($worst_gap) / 2}]
-    set side [lsort -real -index 0 [lmap entry $free {
-        lassign $entry x name
-        expr {[dict get $groups $name] == $from ? [list $x $name] : [continue]}
-    }]]
-    if {$to < $from} { set side [lsort -real -index 0 -increasing $side] } else { set side [lsort -real -index 0 -decreasing $side] }
-    set chosen ""
-    set considered 0
-    foreach entry $side {
-        lassign $entry x name
-        set weight [flop_count $name]
-        if {$weight >= 1 && $weight <= $half} { set chosen $name; break }
-        if {[incr considered] > 400} break
-    }
-    if {$chosen eq ""} {
-        puts "no sink of group $from fits the gap of $worst_gap flops to group $to"
+    if {[llength $moves] != abs($emptiest - $fullest)} {
+        puts "no sinks fit the path from group $fullest to group $emptiest, flops [join $counts { }]"
         break
     }
-    dict set groups $chosen $to
-    set weight [flop_count $chosen]
-    lset counts $from [expr {[lindex $counts $from] - $weight}]
-    lset counts $to [expr {[lindex $counts $to] + $weight}]
+    # Earlier steps may have moved more than the last one allows: take them again with
+    # the final amount, from the fullest group outwards.
+    set before $groups
+    set passed 1
+    foreach move [lreverse $moves] {
+        lassign $move from to
+        lassign [fitting_sinks $from $to $amount] moved chosen
+        if {$moved != $amount} { set passed 0; break }
+        foreach name $chosen { dict set groups $name $to }
+    }
+    if {!$passed} {
+        set groups $before
+        puts "no sinks pass $amount flops from group $fullest to group $emptiest, flops [join $counts { }]"
+        break
+    }
+    lset counts $fullest [expr {[lindex $counts $fullest] - $amount}]
+    lset counts $emptiest [expr {[lindex $counts $emptiest] + $amount}]
 }
 
 # Strip bounds lie halfway between the mean places of neighbouring groups' free sinks

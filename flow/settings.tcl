@@ -44,8 +44,10 @@ set flow_sdc [file join constraints flow.sdc]
 
 # FLOORPLAN
 # The outline is 1.4:1 and sized so that the routed standard cells and the SRAMs take
-# 52% of the core less the keep-out. The cell area is that of the last routed run.
-set routed_cell_area 726063.0           ;# um2
+# 52% of the core less the keep-out. The cell area is that of the last routed run, with
+# an allowance for the half percent by which layouts of one RTL differ.
+set routed_cell_area 748768.4           ;# um2, of r17
+set area_allowance 1.005
 set aspect_ratio 1.4
 set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
 set core_margin 20.0
@@ -62,17 +64,37 @@ proc macro_area {lef master} {
 }
 set sram_area [expr {$line_banks * [macro_area [lindex $macro_lefs 0] $line_master] + $map_banks * [macro_area [lindex $macro_lefs 1] $map_master]}]
 
-# The core is (W - 2m)(H - 2m) with W = 1.4 H, solved for H and rounded up to 0.1 um.
-set core_area [expr {($routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
+proc site_size {lef site} {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+        if {[regexp "^SITE +$site\\s*$" $line]} { set inside 1 }
+        if {[info exists inside] && [regexp {^ *SIZE +([0-9.]+) +BY +([0-9.]+) *;} $line -> width height]} { return [list $width $height] }
+    }
+    error "no size of site $site in $lef"
+}
+lassign [site_size $cell_lef CoreSite] site_width row_height
+
+# The core is (W - 2m)(H - 2m) with W = 1.4 H, solved for H. The rows and sites then
+# cut the core down to whole rows and sites, so H grows by 0.1 um steps until that core
+# still holds the area.
+set core_area [expr {($area_allowance * $routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
 set margins [expr {2 * $core_margin}]
 set die_height [expr {ceil(10 * ($margins * ($aspect_ratio + 1) + sqrt(($margins * ($aspect_ratio + 1)) ** 2 - 4 * $aspect_ratio * ($margins ** 2 - $core_area))) / (2 * $aspect_ratio)) / 10.0}]
-set die_width [expr {ceil(10 * $aspect_ratio * $die_height) / 10.0}]
+while 1 {
+    set die_width [expr {ceil(10 * $aspect_ratio * $die_height) / 10.0}]
+    set rows [expr {floor(($die_height - $margins) / $row_height)}]
+    set sites [expr {floor(($die_width - $margins) / $site_width)}]
+    if {$rows * $row_height * $sites * $site_width >= $core_area} break
+    set die_height [expr {round(10 * $die_height + 1) / 10.0}]
+}
 set signal_layers {Metal2 Metal5}       ;# routed, over Metal1 with the cell pins
 set track_pitch {0.48 0.42}             ;# x and y, Metal1 to Metal5
-set macro_halo 4.0
+set macro_halo 8.0                       ;# at least one gcell of 7.2 um between rows and a macro edge
 set back_to_back_gap 20.0
 set line_channel 60.0
-set map_channel 100.0
+set map_channel 110.0
 set keepout_from_west 0.30              ;# share of the die width
 set keepout_below_north 250.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopVia1 TopMetal1}
