@@ -289,7 +289,8 @@ ci-early: $(FLOW_DIR)/detail_place.def
 
 # SIGN-OFF
 # The layout from synthesis to GDS, the sign-off command on it, then the project's own
-# scripts and the hand-off views, which run the IR check for their reports.
+# scripts and the hand-off views, which run the IR check for their reports, and the
+# power of the full-rate row from that check's report.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -298,4 +299,5 @@ signoff: $(FLOW_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-layout-metrics cell-count $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \
 	exit $$status

@@ -16,6 +16,7 @@ LOGIC_MASTER = re.compile(r"sg13g2_(a|o|and|or|nand|nor|xor|xnor|inv|buf|mux|dly
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 CONSTANT_BUFFER = re.compile(r"sg13g2_(buf|inv)_")
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
+REGISTER_MASTER = re.compile(r"sg13g2_s?df")
 
 COUNTED = [
     ("combinational logic", "logic"),
@@ -79,6 +80,38 @@ def constant_buffers(cells, nets):
                         following.append(output_net[inst])
         front = following
     return len(buffers)
+
+
+# CLOCK GATES
+# A register is behind a gate when its clock net leads back, through clock buffers and
+# inverters alone, to the output of a clock gate.
+def gated_registers(cells, nets):
+    masters = dict(cells)
+    driver = {}
+    input_net = {}
+    clock_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "GCLK"):
+                driver[net] = inst
+            elif pin == "A":
+                input_net[inst] = net
+            elif pin == "CLK" and REGISTER_MASTER.match(masters.get(inst, "")):
+                clock_net[inst] = net
+    gated = 0
+    for net in clock_net.values():
+        for _ in range(64):
+            inst = driver.get(net)
+            if inst is None:
+                break
+            master = masters.get(inst, "")
+            if master.startswith("sg13g2_slgcp"):
+                gated += 1
+                break
+            if not CONSTANT_BUFFER.match(master) or inst not in input_net:
+                break
+            net = input_net[inst]
+    return gated, len(clock_net)
 
 
 def cell_sizes(paths):
@@ -160,10 +193,13 @@ def main():
     lines.append("")
     lines.append(f"of the logic, buffers and inverters      {synthesized_buffers:7d}")
     lines.append(f"of the logic, gates remapped by repair   {remapped:7d}")
-    constant = constant_buffers(cells, connections(arguments.def_file))
+    nets = connections(arguments.def_file)
+    constant = constant_buffers(cells, nets)
+    gated, registers = gated_registers(cells, nets)
     ties_in_all = counts["tie"] + constant
     lines.append(f"buffers and inverters on constant nets   {constant:7d}")
     lines.append(f"tie cells with those buffers             {ties_in_all:7d}  limit {arguments.tie_limit}")
+    lines.append(f"registers behind a clock gate            {gated:7d}  of {registers}, {100.0 * gated / max(registers, 1):.1f}%")
     lines.append("")
     for label, key in APART:
         lines.append(f"{label + ' (not counted)':40s} {counts[key]:7d}  {'':6s}  {areas[key]:10.1f}")

@@ -18,7 +18,7 @@ IR_LOADS := func shift
 IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(FLOW_DIR)/final.v))
 IR_ACTIVITY_SCOPE ?= $(WORKLOAD_SCOPE)
 
-.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad
+.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad check-row-power check-row-power-bad
 
 metrics: check-ir check-layout-metrics
 metrics-bad: check-ir-bad check-layout-metrics-bad
@@ -111,3 +111,24 @@ check-layout-metrics-bad: $(METRICS_DEF)
 	done; rm -f $$log.part; \
 	grep -h -E '^FAIL (utilization|hold|shift slow group 1)' $$log; \
 	$(call expect_rejection,$$status,layout_metrics faults,$$log,'^FAIL utilization' '^FAIL hold buffers' '^FAIL shift slow group 1 ')
+
+# ROW POWER
+# The power of the workload's full-rate row, as the functional IR report gives it, must
+# lie at least 15% under release 1.0's 45.89 mW on the same window. The twin ending in
+# -bad must reject a copy of the report that carries release 1.0's figure.
+ROW_POWER_BEFORE_MW := 45.89
+ROW_POWER_CUT := 0.15
+row_power = python3 scripts/row_power.py $(1) --before-mw $(ROW_POWER_BEFORE_MW) --cut $(ROW_POWER_CUT)
+
+check-row-power:
+	@test -s $(METRICS_DIR)/ir_func.rpt || { echo "FAIL row power: no $(METRICS_DIR)/ir_func.rpt, run make check-ir METRICS_STAGE=final"; exit 1; }
+	@$(call row_power,$(METRICS_DIR)/ir_func.rpt)
+
+check-row-power-bad:
+	@test -s $(METRICS_DIR)/ir_func.rpt || { echo "FAIL row power: no $(METRICS_DIR)/ir_func.rpt, run make check-ir METRICS_STAGE=final"; exit 1; }
+	@mkdir -p $(FAULT_DIR)/row_power
+	@awk '/^Workload$$/ { workload = 1 } workload && /^power / { sub(/[0-9.]+ mW,/, "$(ROW_POWER_BEFORE_MW) mW,"); workload = 0 } { print }' \
+	    $(METRICS_DIR)/ir_func.rpt > $(FAULT_DIR)/row_power/ir_func.rpt
+	@$(call row_power,$(FAULT_DIR)/row_power/ir_func.rpt) > $(FAULT_DIR)/row_power/row_power.log 2>&1; status=$$?; \
+	    cat $(FAULT_DIR)/row_power/row_power.log; \
+	    $(call expect_rejection,$$status,row_power,$(FAULT_DIR)/row_power/row_power.log,'^FAIL row power: 45.89 mW')
