@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time on the
-requirements and the plan alone, by working concrete cases through it. Each
-fault below came with a failing case; the plan and the specification were
-fixed as stated. The last column names the bench case (``+test=NAME``;
+The plan was reviewed twice before design work, and the plan for the clock
+gating of the pixel pipeline once, each time on the requirements and the
+plan alone, by working concrete cases through it. Each fault below came with
+a failing case; the plan and the specification were fixed as stated. The
+last column names the bench case (``+test=NAME``;
 ``ring_reset`` and ``test_mode`` share a run, as do ``mbist`` and
 ``mbist_fault``) or the layout run that covers it, with the run whose
 figures it gives.
@@ -164,3 +165,164 @@ Second review
      - ``mbist``, and ``mbist_fault`` with a stuck bit in each macro in
        turn; gate-level BIST on the r12 netlist, which passes on all
        16 macros and fails with a stuck bit
+
+Clock gating review
+-------------------
+
+The bench was locked during this change, so a case that no run reaches is
+marked as not covered and gets its bench run after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The read flags took ``functional & ((men & ren) | (bist_men &
+       bist_ren))``. With ``b_men & b_ren`` stuck at 0 in
+       ``u_line_bank3`` the flag's D was 0 in scan capture and the term was
+       idle in BIST, so the die passed sort, and ``distance[3]`` was then
+       built from stale data.
+     - medium
+     - The macros are deselected in test mode at their pins only. Each flag
+       takes ``(men & ren) | (bist_men & bist_ren)`` of the wrapper's
+       request inputs, ahead of the deselect, so scan capture observes the
+       functional select logic.
+     - RTL wrapper assertion in every bench run. A copy with the functional
+       term dropped from ``b_read_taken`` failed all 12 runs on
+       ``u_line_bank0`` at the first pixel. The silicon fault is observed by
+       the flag's scan flop, but pattern generation is not part of this
+       project, so it is not covered here.
+   * - The lane assertion ``lane_valid[k] |-> lane_clock_enable`` did not
+       elaborate on the old RTL and passed with the lane gate on the
+       distance valids, where a window with no bank in range kept the last
+       pixel's costs instead of 511.
+     - medium
+     - The lanes are checked against their own input.
+       ``lane_cost_read |-> lane_cost[k] == $past(lane_cost_next[k])`` in
+       ``g_lane``, with ``lane_cost_read`` = ``stage[7] | stage[8]`` from
+       ``winner_select`` and ``lane_cost_next`` the D of the cost register.
+     - lane assertion in every bench run. The first pixels of each row have
+       no bank in range for the far half, and a copy with the lane gate on
+       the OR of the lane valids failed all 12 runs there.
+   * - The workload result of 20.2 to 20.9 mW is 0.70 mW wide, but the net
+       savings differ by 0.40 mW, so no single baseline gives both ends,
+       and the 20.0 mW target is not in the requirements.
+     - low
+     - The estimate is withdrawn. The power of sign-off on the gated layout
+       replaces it.
+     - sign-off ``power`` on r17, on the bench's workload, against 29.9 mW
+       for release 1.0 (``runs/recovery.rst``)
+   * - The workload duty of 3.9% is a tenth of the specified pixel rate
+       (57.6 Mpixel/s, 42% of the 136 MHz cycles).
+     - low
+     - At the specified rate the saving is about 0.85 x 5.2 + 0.15 x 9.4 =
+       5.8 mW, against 9.0 to 9.4 mW for the bench workload. The workload
+       figure holds for the bench alone.
+     - sign-off ``power`` on the workload only. No bench run has the full
+       rate, so the 5.8 mW is not covered.
+   * - The first ``census_input`` row of the free registers named 12
+       one-bit registers but gave 13 bits, so the table added to 119.
+     - low
+     - The row has 12 bits and the table 118. In the synthesized netlist
+       791 registers of the whole block stay on a free clock.
+     - ``make synth`` register report (``build/synth/registers.tsv``)
+   * - The estimate of about 800 fewer cells counted each of some 390
+       merged cells as removed. The firm removals give about 500.
+     - low
+     - The measured figure replaces it. Synthesis gives 30,900 cells
+       against 32,542 for release 1.0, 1,642 fewer. The placed count
+       follows with the next layout.
+     - ``make synth`` (FLOW-040 line), ``make cell-count`` after layout
+   * - The plan said every gate but the wrappers' closes at a core reset,
+       but the port-word gate follows ``census_valid``, which the reset
+       does not clear.
+     - low
+     - The specification names the port-word gate as an exception. Its
+       words are read only under ``accept``, which the reset clears.
+     - ``core_reset`` with the ``accept`` assertion of ``census_input``
+   * - After a scan pattern, power-up or a random start, ``dout`` kept its
+       own bits until the port's first read, against the plan's claim that
+       it always equals today's value.
+     - low
+     - The claim holds from the port's first read on. The wrapper
+       assertion checks a load after each change of the macro output, so
+       it makes no claim before the first read, and gate-level checks must
+       not compare ``dout`` with the macro before it.
+     - wrapper assertions in ``test_mode`` (capture, then exit through the
+       resets); sign-off ``gatesim`` from random starts, not run in this
+       change
+   * - ``functional`` was not defined. As "functional mode" it is 0 in
+       BIST, and every collar would compare stale data.
+     - low
+     - ``functional`` is ``~test_mode``, high in memory BIST, and gates only
+       ``MEN`` and ``BIST_MEN`` at the macro pins. The flags no longer use it.
+     - ``mbist``, ``mbist_fault``. A copy without the BIST term in
+       ``a_read_taken`` failed the ``mbist`` run at the wrapper assertion.
+   * - If the kit model drove ``DOUT`` with a blocking assignment, the gated
+       ``b_dout`` would take the stage-4 word instead of the stage-3 word.
+     - low
+     - The model assigns ``DOUT`` nonblocking and changes it only with
+       ``MEN`` and ``REN`` high, so the gated edge takes the word of the
+       read before.
+     - wrapper assertions in every bench run, on the sign-off simulator and
+       in four-state on the project's simulator (all 14 cases)
+   * - No case accesses the block in the first cycle after a reset ends.
+     - low
+     - None in the RTL. Worked through, a pixel in the first cycle after
+       the core reset loads the port words under the pin and is accepted.
+     - not covered. A pixel in the first released cycle of ``core_reset``
+       and a ring access in the first ring cycle of ``ring_reset`` come
+       after this release.
+   * - Chain balance with the new lumps was still to be shown. After
+       synthesis 791 flops remain outside a gate, and the flow's second
+       strip cut left chains of 355 to 384 flops, with 1,533 flops in group
+       2 and 1,423 in group 3.
+     - medium
+     - The strip cut takes the three boundaries in x order that leave every
+       group nearest a quarter, then moves the smallest fitting sinks
+       across a boundary, and an SRAM keeps the gate of its read registers.
+     - scan stitching of r17: chains of 364 to 373 flops (spread 9, limit
+       10), and the floorplan check of the chains
+
+Map pass and ring gating review
+-------------------------------
+
+A second gating plan put 51 gates on the enable registers of the map pass
+(convert, warp, stream, the divider and the accumulator) and of the ring
+registers, 1,019 bits in all. It was reviewed in the same way. It was not
+built in this release, because its two medium faults need new bench
+stimulus while the bench is locked, and its gain is small: about 920 to
+1,500 cells and 1.1 mW on the bench workload, 0.4 mW on a full frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Ring data hold at the fast corner was 0.209 ns with the mux. The plan
+       took off only the mux, but the gate also moves the clock of all 431
+       ring bits, which can take the rest and call for up to 431 hold cells.
+     - medium
+     - The ring gates need the tree's latency at their flops before the
+       plan's hold figure stands.
+     - not built
+   * - No bench case writes ``inv_height``, ``inv_cell_length``,
+       ``inv_cell_width``, ``cell_aspect`` or ``inv_cell_aspect``, none writes
+       two gated fields in consecutive data words, and no reset or BIST
+       entry falls in convert or warp, so a wrong enable there survives.
+     - medium
+     - Bench cases for these come first.
+     - not built; the cases come after this release
+   * - Six low faults: the gate count (51, not 52), two power sums, the
+       clock share of the pass (0.70 is the pass alone), the cell saving
+       (90 fields that reset to 1 need an inverter back) and the core reset
+       text on ``cfg_valid``.
+     - low
+     - Corrected in the plan's figures above.
+     - not built

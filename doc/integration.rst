@@ -46,8 +46,8 @@ the routed database, with the clocks propagated, one file per mode and
 corner. They source nothing and read with the netlist, Liberty and SPEF of
 their corner, which ``make handoff`` checks in a fresh timer session for
 every file. Each port delay is a plain number that already includes the
-clock's arrival at the block's registers at that corner (``core_clk`` 2.21
-to 2.44 ns slow, 0.97 to 1.07 ns fast), so each file must be timed at its
+clock's arrival at the block's registers at that corner (``core_clk`` 2.10
+to 2.32 ns slow, 0.84 to 0.93 ns fast), so each file must be timed at its
 own corner with the block's clocks propagated. Output paths time up to
 0.13 ns tighter than at sign-off, because the clock path that they share
 with the block's registers no longer earns them credit.
@@ -55,9 +55,11 @@ with the block's registers no longer earns them credit.
 Outline and pins
 ----------------
 
-- The block is 2540 x 1814.3 um (4.608 mm2), placed unturned.
+- The block is 2527.5 x 1805.3 um (4.563 mm2), placed unturned. Release
+  1.0 was 2540 x 1814.3 um.
 - The keep-out for the SoC's temperature sensor and process monitor is
-  x 682 to 842, y 1484.3 to 1644.3 um. It holds nothing below TopMetal2.
+  x 678.25 to 838.25, y 1475.3 to 1635.3 um. It holds nothing below
+  TopMetal2.
 - Census inputs are on the west edge and results on the east edge, on
   Metal3. Map stream, register ring, clocks and resets are on the south edge,
   and scan, test and BIST ports on the north edge, on Metal4.
@@ -69,14 +71,20 @@ Supply
 ------
 
 - VDD and VSS each have six taps on TopMetal2, 10 um square, at 1/6, 1/2 and
-  5/6 of the north and south edges: VDD at x 413.34, 1260 and 2106.66 um,
-  VSS at x 433.34, 1280 and 2126.66 um. They are the block's only feeds.
-- The block's own static drop is 0.13% at the functional load (sign-off).
-  At 1.25 times the load our own script gives 0.66% for the functional
-  estimate (inputs toggling on 0.1 of the cycles), 0.45% for the workload's
-  activity over one row at the full pixel rate, simulated on the final
-  netlist, and 0.25% for shift with every flop toggling (``ir_func.rpt``,
-  ``ir_shift.rpt``). The estimate is the heavier functional load, so it is
+  5/6 of the north and south edges: VDD at x 411.26, 1253.75 and
+  2096.24 um, VSS at x 431.26, 1273.75 and 2116.24 um. They are the block's
+  only feeds.
+- At the typical corner the block draws 10.9 mW on the bench's workload,
+  whose pixels fill 3.9% of the cycles (sign-off, run r17), and 33.9 mW
+  over a row at the full pixel rate, 16.1 mW of it in the SRAMs. A frame at
+  1920 x 1200 and 25 frames/s keeps the pipeline busy in about 85% of the
+  cycles, so the SoC should budget near the row figure.
+- The block's own static drop is 0.06% at the functional load (sign-off,
+  run r17). At 1.25 times the load our own script gives 0.65% for the
+  functional estimate (inputs toggling on 0.1 of the cycles), 0.30% for the
+  workload's activity over one row at the full pixel rate, simulated on the
+  final netlist, and 0.27% for shift with every flop toggling
+  (``ir_func.rpt``, ``ir_shift.rpt``). The estimate is the heavier functional load, so it is
   the one judged. The SoC's grid drop to the taps adds to it, and the two
   together must stay
   within the 2% of the specification.
@@ -88,9 +96,11 @@ Timing
   functional budgets are 3.3 ns for the census inputs, 2.9 ns for the results,
   3.7 ns each way for the map stream and 20 ns for the register ring. In
   shift and capture every port has 16 ns of its group's test clock.
-- Clock insertion delay at the slow corner is 2.27 ns for ``core_clk`` and
-  1.26 ns for ``ring_clk``, and 0.96 and 0.53 ns at the fast corner. The
-  shift clocks reach their groups in 0.93 to 1.55 ns at the slow corner.
+- Clock insertion delay at the slow corner is 2.10 ns for ``core_clk`` and
+  1.36 ns for ``ring_clk``, and 0.90 and 0.60 ns at the fast corner. The
+  shift clocks reach their groups in 1.43 to 2.09 ns at the slow corner
+  (mean arrivals of run r17). Most registers sit behind one of 95 clock
+  gates, which the tree balances against the free branches.
 - The port budgets count from the mean arrival of the clock at the block's
   registers, so the SoC must balance its clock to that insertion delay. The
   Liberty views give the constraints at the clock pin instead, which is why
@@ -113,6 +123,6 @@ Test
   its registers must be written again.
 - Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/4, which
   shifts on ``scan_clk`` c/4. The four shift clocks rise 10 ns apart. The
-  chains hold 367 to 369 flops; the order of each is in the chain file.
+  chains hold 364 to 373 flops; the order of each is in the chain file.
 - Memory BIST is started by ``mbist_en`` and reports on ``mbist_done`` and
   ``mbist_fail``, as ``doc/interface.rst`` describes.

@@ -154,6 +154,338 @@ floorplan plans for it. After global placement the flow moves each flop's
 clock pin to the mux of the strip that it was placed in. In functional mode
 every mux passes ``core_clk``, so the function does not change.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads under a single enable takes a gated clock
+instead of a recirculation mux. The RTL has 95 clock gates, each a
+``clock_gate`` with ``scan_en`` on its test enable, placed in the module of
+its registers. Of the 5,914 registers of the synthesized netlist, 5,123
+(86.6%) are behind a gate, against 2,730 of 5,890 (46.3%) in release 1.0.
+
+A pixel sampled at edge n is in stage k in the cycle that starts at edge
+n + k, as the RTL comments count them (``pixel_valid`` marks stage 1,
+``window_valid`` stage 2 and ``stage[k]`` stage k). A group whose enable is
+high in stage k loads at edge n + k + 1. Every pipeline enable is a stage or
+valid bit of the pixel itself, a small function of such bits or the
+``census_valid`` pin, so it is high before each edge that must load its
+group, also for the first pixel after a gap.
+
+.. list-table:: Gated groups added to release 1.0
+   :header-rows: 1
+   :widths: 24 36 8 24 8
+
+   * - gate
+     - registers
+     - bits
+     - enable
+     - stage
+   * - ``u_census_input.u_port_gate``
+     - ``port_left``, ``port_right``
+     - 64
+     - ``census_valid`` (pin)
+     - −1
+   * - ``u_census_input.u_accept_gate``
+     - raster state, pixel registers, ``next_row``, ``next_row_new_frame``
+     - 108
+     - ``accept``
+     - 0
+   * - ``u_window_centre.u_lateral_gate``
+     - ``lateral``
+     - 32
+     - ``pixel_accept``
+     - 0
+   * - ``u_window_centre.u_window_gate``
+     - ``window_base`` .. ``window_cell``
+     - 39
+     - ``pixel_valid``
+     - 1
+   * - ``u_census_line_buffer.u_window_gate``
+     - ``held_reach``, ``write_address``, ``write_data``
+     - 53
+     - ``window_valid``
+     - 2
+   * - ``u_census_line_buffer.u_group_gate``
+     - ``line_b_addr[0:7]``, ``rotation``
+     - 67
+     - ``window_valid | near_stage``
+     - 2, 3
+   * - ``u_window_rotator.u_left_early_gate``
+     - ``left_early``
+     - 32
+     - ``window_valid``
+     - 2
+   * - ``u_window_centre.u_held_gate``
+     - ``held_weight``, ``held_offset``
+     - 24
+     - ``window_stage3``
+     - 3
+   * - ``u_winner_select.u_tag4_gate``
+     - ``tag4``
+     - 15
+     - ``stage[3]``
+     - 3
+   * - ``u_window_centre.u_linear_gate``
+     - ``linear_far``
+     - 24
+     - ``window_stage4``
+     - 4
+   * - ``u_window_rotator.u_left_gate``
+     - ``left``
+     - 32
+     - ``stage4``
+     - 4
+   * - ``u_window_centre.u_weight_gate``
+     - ``penalty_weight``
+     - 16
+     - ``window_stage5``
+     - 5
+   * - ``u_window_centre.u_operand_gate``
+     - ``penalty_linear``, ``penalty_constant``
+     - 52
+     - ``window_stage5 | window_stage6``
+     - 5, 6
+   * - ``u_winner_select.u_tag6_gate``
+     - ``tag6``
+     - 15
+     - ``stage[5]``
+     - 5
+   * - ``u_window_rotator.u_distance_gate``
+     - ``distance[0:7]``, ``rotation``
+     - 51
+     - ``|read_valid``
+     - 5, 6
+   * - ``u_lane_gate``
+     - ``cost`` of ``g_lane[0:5]``
+     - 54
+     - ``lane_clock_enable`` = ``stage[6] | stage[7]``
+     - 6, 7
+   * - ``u_winner_select.u_stage7_gate``
+     - ``tag8``, ``far_least``, ``far_index``
+     - 27
+     - ``stage[7]``
+     - 7
+   * - ``u_winner_select.u_near_gate``
+     - ``near_costs``
+     - 54
+     - ``stage[7] | stage[8]``
+     - 7, 8
+   * - ``u_winner_select.u_stage8_gate``
+     - ``far_costs``, ``least``, ``least_index``
+     - 67
+     - ``stage[8]``
+     - 8
+   * - ``u_winner_select.u_stage9_gate``
+     - ``tag10``, ``runner_half``, ``left_cost``, ``right_cost``
+     - 51
+     - ``stage[9]``
+     - 9
+   * - ``u_winner_select.u_winner_gate``
+     - ``winner_disparity`` .. ``winner_cell``
+     - 25
+     - ``stage[10]``
+     - 10
+   * - ``u_result_output.u_outcome13_gate``, ``u_outcome15_gate``
+     - ``outcome13``, ``outcome15``
+     - 25 + 25
+     - ``stage[12]``, ``stage[14]``
+     - 12, 14
+   * - ``u_result_output.u_result_gate``
+     - ``result_data``
+     - 32
+     - ``stage[16]``
+     - 16
+   * - ``u_map_fusion.u_input_gate``
+     - ``input_cell``, ``input_offset``, ``input_k``, ``input_w``
+     - 75
+     - ``fuse_valid``
+     - f
+   * - ``u_map_fusion.u_measure_gate``
+     - ``measure_cell``, ``measure_w``
+     - 42
+     - ``input_second``
+     - f + 2
+   * - ``u_map_fusion.u_wait_gate``
+     - ``weighted_hold``
+     - 34
+     - ``measure_valid & phase_odd & ~input_second``
+     - odd wait
+   * - ``u_map_fusion.u_sum_gate``
+     - ``sum_word``, ``sum_cell``
+     - 74
+     - ``add_now``
+     - add
+   * - ``u_a_read_gate``, ``u_b_read_gate`` of ``u_line_bank0`` .. ``7``
+     - ``a_dout``, ``b_dout``
+     - 16 x 32
+     - ``a_read_taken``, ``b_read_taken``
+     - read + 1
+   * - ``u_read_gate`` of the eight map banks
+     - ``dout``
+     - 8 x 64
+     - ``read_taken``
+     - read + 1
+   * - ``u_ring_crossing.u_ego_gate``
+     - ``ego``
+     - 64
+     - ``ego_take & commit_marker``
+     - ego take
+   * - ``u_frame_pass.u_motion_gate``
+     - ``motion``
+     - 64
+     - ``state == START``
+     - pass start
+   * - ``u_row_setup.u_cache_write_gate``
+     - ``cache_write_index``, ``cache_write_centre``, ``cache_write_weight``
+     - 32
+     - ``product_kind == WEIGHT_HIGH``
+     - row setup
+
+In ``map_fusion`` stage f is the cycle in which ``fuse_valid`` is high.
+The gated registers there keep the conditions of the old if-chain. Of the
+new groups 493 bits have an asynchronous reset, which they keep. The reset
+acts without a clock, and every such enable comes from a register that the
+same reset clears.
+
+Groups with different enables never share a gate, even where the stages
+look close. ``penalty_weight`` under the gate of ``penalty_linear`` would
+load again in stage 6 and take the ``held_weight`` of the next pixel, and
+``tag8`` would be overwritten before stage 9 under the gate of ``tag4``.
+The lanes take the stage pair and not a distance valid, because they must
+hold the invalid cost 511 of a window with no bank in range.
+
+The stage and valid bits, the one-cycle pulses, the phase and handshake
+flops of ``map_fusion`` and the read flags stay on the free clock. Their
+hold value is not a plain enable, and gating them would need a second
+enable to clear them. ``rotation_delayed`` and ``read_rotation`` of the
+line buffer are 3 bits each and stay free too. ``ego`` is read by the core
+only after ``ego_commit``, and its enable is the same qualified term as
+that flag's input, so the marker from the ring side is steady whenever the
+gate can open.
+
+SRAM read flags
+^^^^^^^^^^^^^^^
+
+Each wrapper registers its macro output on a clock gated by the read flag
+of the port. The kit model changes ``DOUT`` only at an edge with ``MEN``
+and ``REN`` high, with a nonblocking assignment, and the map store never
+reads and writes one port in one cycle. A read register loaded in the
+cycle after each read therefore equals the macro output of the cycle
+before, from the port's first read on. Before that read, after power-up or
+a scan pattern, it may differ. No reader sees this, because each takes the
+data two edges after its own read, and gate-level checks must not compare
+``dout`` with the macro before the first read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - term
+     - definition
+   * - ``functional``
+     - ``~test_mode``, high in functional mode and memory BIST. It gates
+       ``MEN`` and ``BIST_MEN`` at the macro pins and nothing else.
+   * - ``a_read_taken``
+     - flop without reset, D = ``(a_men & a_ren) | (a_bist_men & a_bist_ren)``
+       of the wrapper's request inputs, ahead of the deselect
+   * - ``b_read_taken``
+     - the same for port B
+   * - ``read_taken``
+     - ``(men & ren) | (bist_men & bist_ren)`` in ``sram_1p_256x64``
+
+The flags take both pin sets whatever ``bist_en`` selects, so a change of
+``BIST_EN`` cannot drop a read, and an extra load only takes an unchanged
+output again. Because they sample the requests ahead of the deselect, scan
+capture observes the functional select logic of every port. Port A of the
+line banks is read only by BIST, so its registers are clocked only then.
+
+Hazards
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - hazard
+     - handling
+     - covered by
+   * - scan shift
+     - ``scan_en`` on SCE opens every gate. The strip cut of the flow moves
+       a gate with all its flops as one lump, and an SRAM with the gate of
+       its read registers, and chooses its three boundaries so that the
+       groups stay within the chain balance.
+     - ``make check-chains`` and ``check-scan`` on the netlist, the
+       floorplan check of the chains
+   * - scan capture
+     - Each gate follows its enable, which comes from scannable flops or
+       the ``census_valid`` pin, never from a macro or a latch. The read
+       flags observe the functional requests.
+     - bench case ``test_mode`` with the assertions, sign-off ``slack`` in
+       capture
+   * - memory BIST entry and exit
+     - ``bist_hold`` resets the core, so the pipeline gates close. BIST
+       reads set the read flags, and the collar compares the data two
+       cycles after its read as before.
+     - ``mbist`` and ``mbist_fault`` with the wrapper assertions, ``make
+       check-bist`` on the netlist
+   * - core reset in mid-row
+     - The reset clears every stage bit and valid at once, so every
+       pipeline gate closes at the next edge except the port-word gate,
+       which follows the pin, and the wrapper gates, which follow the
+       requests. The port
+       words are read only under ``accept``, which the reset clears.
+     - ``core_reset`` with the assertions
+   * - ring reset in mid-row
+     - No pipeline enable depends on the ring domain or on ``cfg``.
+     - ``ring_reset``
+   * - first pixel after a gap, row start while a gate closes
+     - Each enable belongs to the pixel itself. An enable of 1, 0, 1 gives
+       whole clock pulses, because the latch takes it while the clock is low.
+     - ``workload``, ``protocol``, ``random``, ``roi_row0``, ``penalty``
+       with the assertions
+   * - window with no bank in range
+     - The lanes load in stages 6 and 7 whatever the distance valids.
+     - lane assertion, reached at the first pixels of every row
+   * - gated edge against the macro output in simulation
+     - ``DOUT`` changes in the nonblocking region, after the gated edge.
+     - wrapper assertions in every run
+   * - function at the ports
+     - Stages and latency are unchanged.
+     - every bench run, ``make equivalence``
+
+The checks below sit in the RTL next to the registers and run in every
+bench run. Each holds for a free register too, and each was seen to fail on
+a copy of the RTL with one enable wired wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - assertion
+   * - ``sram_2p_256x32``, ``sram_1p_256x64``
+     - ``$changed(a_macro_dout) |=> a_dout == $past(a_macro_dout)``, and the
+       same for port B and ``dout``
+   * - ``census_input``
+     - ``accept |-> port_left == $past(census_left) && port_right == $past(census_right)``
+   * - ``census_line_buffer``
+     - ``near_stage |-> held_reach == $past(reach)``, the write word under
+       ``write_enable``, ``line_b_addr[b]`` under ``bank_read[b]`` and
+       ``rotation`` under ``bank_read != 0``
+   * - ``window_centre``
+     - ``window_stage5 |-> linear_far == $past(product[23:0])``
+   * - ``window_rotator``
+     - ``distance[b]`` under ``distance_valid[b]``, ``rotation`` under
+       ``distance_valid != 0``
+   * - ``road_refiner`` (``g_lane``)
+     - ``lane_cost_read |-> lane_cost[k] == $past(lane_cost_next[k])``, where
+       ``lane_cost_read`` is ``stage[7] | stage[8]`` and ``lane_cost_next``
+       the input of the lane's cost register
+   * - ``winner_select``
+     - ``far_least`` and ``far_index`` in stage 8, ``near_costs`` and
+       ``far_costs`` in stage 9, ``runner_half`` and both neighbour costs
+       in stage 10, each against ``$past`` of its input
+
 Raster and pixel slots
 ----------------------
 
@@ -405,8 +737,9 @@ Memories
 Every macro is reached through ``sram_2p_256x32`` or ``sram_1p_256x64``,
 which tie ``DLY`` to 1, tie ``BM`` and ``BIST_BM`` high (every write is a
 whole word), join ``CLK`` and ``BIST_CLK`` to one clock, and register the
-read data in the first flop after the pin. Read data is therefore usable
-two edges after the read address is sampled. The parity banks give the warp
+read data in the first flop after the pin, on a clock gated by the read
+flag of the port. Read data is therefore usable two edges after the read
+address is sampled. The parity banks give the warp
 its four bilinear neighbours in one cycle.
 
 .. list-table:: Map words
@@ -594,22 +927,28 @@ Floorplan
 
 The data flows west to east: census in, line buffer and lanes in the west,
 winner in the centre, result out in the east, and the map memories in the
-east next to the map stream. The die is 2540 x 1814.3 um (4.608 mm2,
-1.4:1), fixed at RTL freeze from the routed areas of cells and SRAMs so
-that they take 52% of the core less the keep-out (51.8% routed, run r12).
+east next to the map stream. The die is 2527.5 x 1805.3 um (4.563 mm2,
+1.4:1). ``flow/settings.tcl`` solves it from the routed cell area of the
+last layout, with 0.5% in hand, so that cells and SRAMs take 52% of the core
+less the keep-out, and grows it until the whole rows and sites of the core
+hold that area (51.5% routed, run r17). Every position below follows from
+the die, the macro sizes and the channel widths by query.
 
 - Line buffer column at the west edge, x 20 to 723, y 23 to 1422: four
   face-to-face pairs, the lower macro MX with its pins up and the upper
   macro R0 with its pins down, around a 60 um channel that holds the read
   registers, write data and BIST collars.
-- Map column at the east edge, x 1735 to 2520 (the macro is 784.48 um
-  wide), y 23 to 1393: four pairs around 90 um channels in the same way,
-  current banks in the two lower pairs nearest the map stream pins.
+- Map column at the east edge, x 1722 to 2507 (the macro is 784.48 um
+  wide), y 23 to 1483: four pairs around 110 um channels in the same way,
+  current banks in the two lower pairs nearest the map stream pins. At
+  100 um the gcell rows that straddle the edges of the prior pair's SRAMs
+  overflowed (run r16).
+- Rows keep 8 um, one gcell of the global route, from every macro edge.
 - No macro is rotated by 90 degrees. Every macro sits on the placement
   grid, with 20 um between back-to-back macros.
 - The keep-out is 160 x 160 um, centred 30% of the die width in from the
-  west edge and 250 um below the north edge (x 682 to 842, y 1484.3 to
-  1644.3).
+  west edge and 250 um below the north edge (x 678.25 to 838.25, y 1475.3
+  to 1635.3).
   It has a placement blockage and routing blockages on Metal1 to TopMetal1,
   so only TopMetal2 crosses it. It lies just above the line buffer column,
   beside the census input registers.
@@ -617,9 +956,12 @@ that they take 52% of the core less the keep-out (51.8% routed, run r12).
   mid-height, the row setup and fusion in the centre, the frame pass west
   of the map column, the ring slave and clock roots at the south centre.
 - Scan groups are four vertical strips, west to east, whose bounds are
-  chosen so that each holds a quarter of the flops. Each group's clock mux
-  sits at the strip's centre. Chains are stitched by location inside their
-  strip.
+  chosen so that each holds a quarter of the flops. A clock gate moves
+  between groups with all its flops, and an SRAM with the gate of its read
+  registers, so the cut picks its boundaries over these lumps and the
+  single flops together. The core side of the ring crossing is held in the
+  ring's group 2. Each group's clock mux sits at the strip's centre.
+  Chains are stitched by location inside their group.
 
 Power
 -----
@@ -656,11 +998,10 @@ Budgets
   buffers within their budget.
 - Area: the plan counted about 32,000 cells of about 22 um² on average
   with scan flops (0.70 mm²) plus 1.52 mm² of macros. Synthesis of WINDOW
-  12 gives 32,526 standard cells (1,064 of them buffers), and the routed
-  design of r12 places 45,744 standard cells of 0.762 mm² (16.7 um² on
-  average). The placed count is the design's size, and the plan's figure
-  is corrected to it. The 13,200 cells added after synthesis are mostly
-  small buffers:
+  12 with the clock gates gives 30,884 standard cells with 5,914
+  registers, and the routed design of r17 places 41,186 standard cells of
+  0.726 mm² (17.6 um² on average). The placed count is the design's size,
+  and the plan's figure is corrected to it:
 
   .. list-table::
      :header-rows: 1
@@ -669,55 +1010,48 @@ Budgets
        - cells
        - area (um²)
      * - combinational logic
-       - 24,853
-       - 237,741
+       - 23,393
+       - 227,666
      * - registers (scan flops)
-       - 5,890
-       - 374,993
+       - 5,914
+       - 376,766
      * - clock gates and clock muxes
-       - 45
-       - 1,334
+       - 100
+       - 3,030
      * - tie cells
-       - 2,345
-       - 17,019
+       - 647
+       - 4,696
      * - clock-tree buffers
-       - 1,109
-       - 26,418
+       - 1,485
+       - 23,968
      * - setup and electrical repair buffers
-       - 8,114
-       - 63,615
+       - 7,064
+       - 58,574
      * - hold buffers
-       - 3,388
-       - 40,619
+       - 2,583
+       - 30,916
      * - antenna diodes
        - 0
        - 0
 
-  Fill (155,260 cells) and the 16 macros are not counted.
-  ``make cell-count`` writes this table from a DEF.
+  Fill and the 16 macros are not counted. ``make cell-count`` writes this
+  table from a DEF, and fails on more than 700 tie cells and buffers on
+  constant nets together (r17: 647 and none).
 
-  Three causes drive the difference. The cell library allows a fanout of 8,
-  which the constraints and sign-off enforce, so every wider net gets a
-  buffer tree. The synthesized netlist has 90 data and reset nets with more
-  than 8 loads, 9,972 loads in all. The largest are the one tie-high net,
-  which holds the macros' tied pins and the reset pins of the 2,638 flops
-  without a reset, the three core reset nets behind the test-mode bypass
-  (3,246 flops) and the BIST background bits. At a fanout of 8 these alone
-  need about 1,440 buffers, and timing-driven placement, which buffers for
-  fanout, slew, load and setup together, leaves 7,467 buffers and inverters
-  after global placement. The clock trees need leaves of 8 sinks or fewer
-  for the same reason (1,109 buffers for the four group roots of 352 to
-  1,077 sinks each and the ring clock of 550). Second, the repair splits the
-  tie-high net and gives every tied pin of the macros its own tie cell
-  (2,344, about 146 a macro for the bit masks, delay selects and unused
-  enables). Third, hold repair adds 3,388 cells for shift between staggered
-  groups and for the SRAM write pins. The hold figure of the scan budget
-  below counts every delay cell and the buffers in hold chains as well
-  (5.93% of cell area). The mean cell is smaller than planned, so the cell
-  area of 0.762 mm² is within 9% of the plan's 0.70 mm². At 52% utilisation,
-  counted as standard cell and macro area over the core area less the
-  keep-out, on the routed design, this asks for a core of 4.40 mm² and, with
-  20 um margins, the die of 2540 x 1814.3 um.
+  The 10,300 cells added after synthesis have three causes. The cell
+  library allows a fanout of 8, which the constraints and sign-off
+  enforce, so every wider net gets a buffer tree: ``scan_en`` with its
+  5,900 loads, the three core reset nets behind the test-mode bypass and
+  the BIST background bits, and every clock tree, whose leaves hold 8 sinks
+  or fewer (1,485 buffers for the four group roots, the ring clock and the
+  95 gated branches). Second, the repair buffers long and late nets, mostly
+  between the line buffer column and the map column. Third, hold repair
+  adds 2,583 cells, nearly all on paths between two scan groups in capture,
+  which carry the tester's 0.3 ns of pin skew, and at the SRAM pins. Each
+  tie cell serves up to 8 tied pins, runs along an SRAM's edge or reset pins
+  of neighbouring registers without a reset. The hold figure of the scan
+  budget below counts every delay cell and the buffers in hold chains as
+  well (4.94% of cell area).
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
   groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
   area, counting the SRAM hold repair.
