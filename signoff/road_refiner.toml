@@ -16,6 +16,25 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# GOALS
+# Targets of the area and power recovery, beside the specification's goals in the
+# limits file.
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
+[[goal]]
+figure = "power_mw"
+max = 20.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 # MODES
 [[mode]]
 name = "func"
@@ -42,12 +61,12 @@ reason = "Scan flops replace the plain ones after the floorplan and the chains a
 
 # POWER
 # The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
-# edges, are the only feeds.
+# edges of the 2527.5 x 1805.3 um die, are the only feeds.
 [power]
-sources.VDD = [["TopMetal2", 413.34, 5.0], ["TopMetal2", 1260.0, 5.0], ["TopMetal2", 2106.66, 5.0],
-               ["TopMetal2", 413.34, 1809.3], ["TopMetal2", 1260.0, 1809.3], ["TopMetal2", 2106.66, 1809.3]]
-sources.VSS = [["TopMetal2", 433.34, 5.0], ["TopMetal2", 1280.0, 5.0], ["TopMetal2", 2126.66, 5.0],
-               ["TopMetal2", 433.34, 1809.3], ["TopMetal2", 1280.0, 1809.3], ["TopMetal2", 2126.66, 1809.3]]
+sources.VDD = [["TopMetal2", 411.26, 5.0], ["TopMetal2", 1253.75, 5.0], ["TopMetal2", 2096.24, 5.0],
+               ["TopMetal2", 411.26, 1800.3], ["TopMetal2", 1253.75, 1800.3], ["TopMetal2", 2096.24, 1800.3]]
+sources.VSS = [["TopMetal2", 431.26, 5.0], ["TopMetal2", 1273.75, 5.0], ["TopMetal2", 2116.24, 5.0],
+               ["TopMetal2", 431.26, 1800.3], ["TopMetal2", 1273.75, 1800.3], ["TopMetal2", 2116.24, 1800.3]]
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out too.
@@ -103,8 +122,8 @@ reason = "The ring side reloads config_hold only after the core has acknowledged
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_crossing.ego_hold", "u_ring_crossing.commit_marker"]
-to = ["u_ring_crossing.ego", "u_ring_crossing.ego_commit"]
-reason = "ego_hold and commit_marker change only with a new ego_request, and the core reads them on ego_take, which follows from u_ego_request_sync once the request has settled."
+to = ["u_ring_crossing.ego", "u_ring_crossing.ego_commit", "u_ring_crossing.u_ego_gate.u_gate.GATE"]
+reason = "ego_hold and commit_marker change only with a new ego_request, and the core reads them on ego_take, which follows from u_ego_request_sync once the request has settled. The clock gate of the core's ego copy opens on ego_take with commit_marker, so the marker reaches the gate's latch only while it is steady."
 
 [[crossing]]
 scheme = "qualified"
