@@ -122,12 +122,79 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (9 after repair)
      - 0
      - 761,738
+   * - r13, shared tie cells, kit SRAM views, hold margin at the SRAM pins
+     - finish
+     - +0.100 own
+     - 0
+     - +0.052 own
+     - 0
+     - 0
+     - 726,063
+   * - r13a, placement without its own buffering
+     - global route
+     - 
+     - 
+     - 
+     - 36 edges
+     - 
+     - 
+   * - r14, outline solved from r13, 2512.1 x 1794.3
+     - finish
+     - +0.075 own
+     - 0
+     - +0.054 own
+     - 0 (20 after repair)
+     - 0
+     - 742,904 (52.5%)
+   * - r14b, hold repaired on global routes only
+     - finish
+     - +0.180 own
+     - 0
+     - +0.056 own
+     - 0
+     - 0
+     - 741,279
+   * - r15, clock gating RTL, new strip cut, map channels 100 um
+     - finish
+     - +0.103 own
+     - 0
+     - +0.048 own
+     - 0 (3 after repair)
+     - 0
+     - 739,530
+   * - r16, outline 2522.1 x 1801.5
+     - global route
+     - 
+     - 
+     - 
+     - 44 edges
+     - 
+     - 
+   * - r16b, map channels 110 um, macro halo 8 um
+     - finish
+     - +0.112 own
+     - 0
+     - +0.056 own
+     - 0 (9 after repair)
+     - 0
+     - 748,768 (52.2%)
+   * - r17, outline 2527.5 x 1805.3
+     - finish, whole sign-off run
+     - +0.170 sign-off
+     - 0
+     - +0.059 sign-off
+     - 0 (8 after repair)
+     - 0
+     - 725,615 (51.5%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``ir_workload.rst`` (functional IR of r12 from the workload's activity),
-``release.rst`` (release 1.0).
+``release.rst`` (release 1.0), ``recovery.rst`` (the area and power
+recovery, r13 to r17).
 
-RTL freeze: the RTL of commit d4826ba is frozen. r10 to r12 changed only the
-floorplan, the flow's parasitics and the sign-off configuration.
+RTL freeze: the RTL of commit d4826ba was frozen for release 1.0. r10 to
+r12 changed only the floorplan, the flow's parasitics and the sign-off
+configuration. From r15 on the RTL has the clock gates of commit 5dead32,
+whose reason is the power and cell count of release 1.0.

@@ -42,6 +42,37 @@ figure does not move, because the control mutants are drawn apart from the
      - 97.96%
      - 97.07%
 
+Release 1.1 gated most registers of the pixel pipeline, and the mutants
+are drawn from the changed RTL. The function run of that change (commit
+5dead32) and the whole sign-off run of r17 caught 28 of 30 (93.3%) and
+18 of 20 control mutants (90%), with lines at 98.0% and branches at 96.99%.
+No mutant on a changed line survived. The two survivors of the 30 are the
+prior-bank and bank-3 mutants below. The control draw changed with the
+structure: ``map_tuser`` in ``eligible_take`` still survives, and the reset
+of ``config_hold`` in ``ring_crossing`` is new among the survivors. The
+branch rate fell because the gates took covered enable branches out of the
+count: the 21 branches left uncovered are all among the 22 of release 1.0.
+The bench is locked for this release, so no survivor has a new case yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants
+     - control mutants
+     - lines
+     - branches
+   * - function run, commit 5dead32 (clock gates)
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 98.0%
+     - 96.99%
+   * - sign-off of r17
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 98.0%
+     - 96.99%
+
 The extra BIST adds 10,655 core cycles to the 607,104 of the
 ``+test=mbist,mbist_fault`` run. The bench runs of the release run took
 46 s in all, over the 40 s that the
@@ -163,6 +194,13 @@ Survivors
   more cycles where the bench has about 3 s to spare. The model also rejects
   a cut while an earlier closing beat waits (``a second cut while the
   closing beat still waits``), so it would need that support first.
+
+- The reset of ``config_hold`` removed in ``ring_crossing`` (control,
+  drawn in release 1.1): the hold register is reloaded from the ring
+  registers at every ``ring_clk`` edge while no copy is in flight, which is
+  so from the first edge after the ring reset, and the core takes a copy
+  only after a request that follows such a load. The reset value never
+  reaches the core, so no stimulus can show the mutant.
 
 Weaknesses
 ----------

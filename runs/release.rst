@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-The release was built and judged from a clean checkout of commit 70f5629
-(tag ``v1.0``), with an empty ``build/`` folder, in two steps.
+The release was built and judged from a clean checkout of commit 70f5629,
+the release commit of 1.0, with an empty ``build/`` folder, in two steps.
 
 ``make signoff``
 ----------------
