@@ -72,6 +72,7 @@ foreach tie [$block getInsts] {
     odb::dbNet_destroy $net
 }
 set_dont_touch [get_nets tie_*_net]
+global_connect
 puts "tie cells: $tie_count"
 
 # PORT BUFFERS
