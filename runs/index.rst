@@ -186,12 +186,21 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (8 after repair)
      - 0
      - 725,615 (51.5%)
+   * - release 1.1, r17 rebuilt from a clean checkout of 05036d4
+     - finish, ``make signoff`` (SIGNOFF OPEN) and ``--release`` (SIGNOFF
+       FAIL on the placed cell goal)
+     - +0.170 sign-off
+     - 0
+     - +0.059 sign-off
+     - 0 (8 after repair)
+     - 0
+     - 725,615
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``ir_workload.rst`` (functional IR of r12 from the workload's activity),
-``release.rst`` (release 1.0), ``recovery.rst`` (the area and power
+``release.rst`` (releases 1.0 and 1.1), ``recovery.rst`` (the area and power
 recovery, r13 to r17).
 
 RTL freeze: the RTL of commit d4826ba was frozen for release 1.0. r10 to

@@ -1,11 +1,98 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 was built and judged from a clean checkout of commit
+05036d4, the release commit of 1.1, with an empty ``build/`` folder. Its
+run of ``.ci/run`` in a clean clone with an empty ``HOME`` passed in
+7 min 1 s.
+
+``make signoff`` exited 0 after 37 min 25 s. The flow ran from synthesis
+to GDS in 4 min 18 s and wrote a ``final.def`` equal, bit for bit, to that
+of r17. The whole sign-off run gave SIGNOFF OPEN with 29 checks passed and
+the goal of 38,000 placed cells open, as ``signoff/pending`` lists it. The
+own checks, ``make handoff`` and the row power then passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN road_refiner (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   16 chains in 4 groups, lengths 372 373 372 373 369 369 369 370 372 372 372 373 364 365 364 365
+   ok   build/checks/final/scan_shift: SCAN SHIFT PASS: 16 chains, 4524 shifts, 53226 flop values in 9 loads, 16 SRAMs deselected
+   ok   build/checks/final/four_state: FOUR STATE PASS: control outputs known for 4000 core cycles after reset
+   ok   build/checks/final/bist: BIST PASS: 16 macros, every port 2560 reads and 2560 writes
+   PASS utilization 51.5%, target 52%: cells 725615 um2, SRAMs 1515577 um2, core less keep-out 4354989 um2
+   PASS hold buffers 4.94% of cell area, limit 10%: 3086 cells of 35871 um2
+   PASS shift slow group 0 (scan_clk0, 1506 sinks): skew 0.299 ns, insertion 0.884 to 1.183 ns, mean 1.078 ns, limit 0.6 ns
+   PASS cell count: 41186 standard cells placed, 647 tie cells and buffers on constant nets
+   PASS func: slow setup 0.087 hold 0.238 ns, fast setup 2.428 hold 0.052 ns
+   PASS IR func VDD: 7.8 mV, 0.65% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.30%), limit 2.0%
+   PASS IR shift VDD: 3.3 mV, 0.27% of 1.20 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 33.88 mW over the full-rate row, 26.2% under 45.89 mW, limit 39.01 mW
+
+On the same build ``make check-floorplan CHECK_STAGE=final`` passed, and
+every ``-bad`` target rejected its planted faults: ``checks-bad``,
+``check-bench-bad``, ``cell-count-bad`` (with 800 extra tie cells, 1,447
+against the limit of 700), ``check-floorplan-bad``, ``metrics-bad``,
+``check-handoff-constraints-bad`` and ``check-row-power-bad``.
+``runs/layout.png`` was drawn from this build's final DEF.
+
+The release run (``signoff run --release``) on the same checkout and build
+gave SIGNOFF FAIL in 20 min 56 s: 29 checks passed, and the goal of 38,000
+placed cells failed, since a release admits nothing open
+(``runs/release_excerpt.txt``). Release 1.1 is therefore not signed off as
+written; it goes out with that one target listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, slow, all modes
+     - +0.178 ns
+     - +0.170 ns (func and mbist); shift +2.12, capture +1.18
+   * - hold slack, fast, all modes
+     - +0.091 ns
+     - +0.059 ns (func and mbist); shift +0.087, capture +0.085
+   * - power, workload
+     - 29.9 mW
+     - 10.9 mW
+   * - IR drop, functional workload
+     - 0.13%
+     - 0.06%
+   * - mutants
+     - 28 of 30, control 19 of 20
+     - 28 of 30 (93.3%), control 18 of 20 (90%)
+   * - coverage
+     - lines 97.96%, branches 97.07%
+     - lines 98.0%, branches 96.99%
+   * - bench
+     - 1.994 cycles per pixel, latency 18, frame pass 122,943
+     - the same
+   * - die area
+     - 4,608,322 um²
+     - 4,562,896 um²
+   * - cells
+     - 32,526 synthesized, 45,744 placed
+     - 30,884 synthesized, 41,186 placed (goal 38,000)
+
+Left unchecked or over a guide in 1.1: the bench runs took 67 s in the
+run of ``make signoff`` and 69 s in the release run, over the 40 s that the
+sign-off command advises; DRC leaves out the kit's extra and density rules
+and, with LVS, treats the SRAM macros as black boxes; the ``rtl`` check
+rests 207 of its 22,581 compare points, the lane costs, on 20,000 random
+cycles rather than a proof, where the equivalence check proves the netlists.
+
 Release 1.0
-===========
+-----------
 
 The release was built and judged from a clean checkout of commit 70f5629,
 the release commit of 1.0, with an empty ``build/`` folder, in two steps.
 
-``make signoff``
-----------------
+``make signoff`` of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow ran from synthesis to GDS in 5 minutes and wrote a
 ``final.def`` equal, bit for bit, to that of r12. The whole sign-off run on
@@ -40,11 +127,11 @@ read back into a fresh timer session on the hand-off netlist, Liberty and
 SPEF (the other three modes pass likewise). Its slacks come from that
 timer on the flow's extraction, not from the sign-off command.
 
-``signoff run --release``
--------------------------
+``signoff run --release`` of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run on the same checkout and build gave SIGNOFF PASS in 17 min
-31 s, with the same 30 checks and figures (``runs/release_excerpt.txt``):
+31 s, with the same 30 checks and figures (``runs/release_excerpt_1.0.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +157,8 @@ The release run on the same checkout and build gave SIGNOFF PASS in 17 min
    * - cells
      - 32,526 synthesized, 45,744 placed
 
-Left unchecked or over a guide
-------------------------------
+Left unchecked in 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 - DRC at a release of over 10,000 cells leaves out the kit's extra rules
   and the density rules, and treats the SRAM macros as black boxes.
