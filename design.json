@@ -89,15 +89,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset,test_mode",
-      "+test=protocol",
-      "+test=frame_length",
-      "+test=backpressure",
-      "+test=ego_motion",
-      "+test=map_edges",
-      "+test=mbist,mbist_fault",
-      "+test=penalty",
+      "+test=core_reset,reset_in_pass",
+      "+test=ring_reset,test_mode,scan_exit",
+      "+test=protocol,setup_pending,pixel_burst",
+      "+test=frame_length,short_frame_setup",
+      "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
+      "+test=ego_motion,map_fields",
+      "+test=map_edges,map_saturation",
+      "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
+      "+test=penalty,window_far_edge",
       "+test=roi_row0",
       "+test=random"
     ]

@@ -566,7 +566,8 @@ Resets
        are ignored; a pixel on the third edge is taken (its column counts
        as beyond the line until a line start). The core takes the next
        configuration transfer (after a wait of 32 cycles) and then runs
-       the initialisation (256 cycles).
+       the initialisation (256 cycles). Until that transfer it works with
+       the default configuration.
        Frames that reach their first road row before it ends are not fused.
    * - ``ring_rst_n`` low
      - Every register returns to its default, ``ring_out_valid`` falls and
@@ -598,8 +599,9 @@ Colliding requests
    * - a measurement that would overflow a cell
      - The cell is left unchanged and the measurement is lost.
    * - frame pass and the next frame
-     - Convert and warp never wait. Rows set up while they run are matched
-       without prior and are not fused. A frame is fused only if the clear
+     - Convert and warp never wait. Rows set up from the start of the
+       pass's drain until the warp ends are matched without prior and are
+       not fused. A frame is fused only if the clear
        ended before its first road row (else ``MAP_OVERRUN``). A stream
        still running at the next pass is cut (``STREAM_CUT``) and its
        uncleared cells count as holding no measurement.

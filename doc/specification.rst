@@ -520,8 +520,10 @@ Protocol errors set a status bit and are otherwise handled as follows:
 - A line start after the frame has ended and before the next frame start
   begins a row that is not road-eligible (``LONG_FRAME``).
 
-Every pixel that is not dropped gets exactly one result. The gap of a
-pixel that comes too soon is counted from the last pixel taken. After a
+Every pixel that is not dropped gets exactly one result. A pixel is too
+soon when a pixel was presented in the cycle before it, taken or
+dropped, so of pixels in consecutive cycles only the first is taken. A
+pixel ignored in a core reset leaves no trace. After a
 short line the next row has no setup of its own and is matched as an
 unprepared row. Before the first row setup after a reset the factors are
 unspecified, so only the flags of such pixels are specified.
@@ -543,14 +545,24 @@ blanking. It starts when the last pixel of a row (column ``FRAME_WIDTH`` -
 1) has been sampled, and finishes within 96 cycles, so a horizontal blanking
 of 96 cycles (48 slots, against 280 in the raster) is the shortest that the
 block accepts. The **next row** is the current row + 1 while in a frame,
-else row 0.
+else row 0. A row end that comes while a setup is still running, which
+only a too short line blanking allows, queues its setup, and that setup
+starts when the running one finishes.
 
 A setup runs in one of two kinds:
 
-- **with prior**: when no convert or warp is running and the map has been
+- **with prior**: when the prior banks are free and the map has been
   initialised. It loads ``row_prior_cache``.
-- **without prior**: while a convert or warp is running, or before the
-  first initialisation has finished. It does not touch the prior banks.
+- **without prior**: while the prior banks are held by a frame pass, or
+  before the first initialisation has finished. It does not touch the
+  prior banks.
+
+A frame pass holds the prior banks from the start of its drain, 18 cycles
+after the pixel that ends the frame (the cycle of that pixel's result),
+until its warp has finished. A setup with prior whose reads are not done
+when the drain starts, as after a short frame start during the setup,
+finishes without prior. One whose reads are done keeps the prior of the
+frame that has just ended.
 
 Setups for row 0 also run once the initialisation after a reset or BIST
 has finished, and once a warp has finished, in each case only when the
@@ -601,7 +613,8 @@ Registers are named in capitals and described in ``doc/interface.rst``;
     ``u8.24``: ``kk_raw = sat_u(32, (PRIOR_GAIN_raw * k_raw * k_raw) >> 20)``.
 
 A setup with prior of a map row then loads the 16 prior cells of range
-cell r (mean and precision) into ``row_prior_cache``, 2 banks in 8 cycles.
+cell r (mean and precision) into ``row_prior_cache``, one cell every three
+cycles, in the 48 cycles that end 81 cycles after the row end.
 
 Pixel path
 ----------

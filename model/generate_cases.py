@@ -23,11 +23,17 @@ QUICK_FRAME_BLANKING = 127600
 SETTLE = 400
 RESET_SETTLE = 800
 SHORTEST_FRAME_BLANKING = 123200
+# Twice the longest row setup. Cases whose checks do not rest on the nominal raster
+# use it to keep their frames short.
+QUICK_LINE_BLANKING = 200
+STREAM_LEAD_MARGIN = 400            # left to WAIT_BEATS before the beat that the model expects
 HELD_THROUGH_PASS = 80600          # from the STATUS read after the cut to past the end of the warp
 # One even and one odd wait, so that cell 0 of one of the two packets waits an odd
 # number of cycles at its push whatever the latency of the stream.
 HELD_CELL_WAITS = (60, 61)
 SECOND_CUT_BEATS = 700              # taken from the packet after the first cut before the next stall
+PASS_TO_HELD_BEATS = 82400          # from a frame end past the warp, until the stream holds two beats
+CUT_SETTLE = 300                    # from a frame end past the pass start and the convert of cell 0
 SCAN_PERIODS = 320                  # 40 ns scan clock periods in test mode
 SCAN_SHIFT = 32                     # shift periods between two bursts of capture pulses
 SCAN_BURST = 48                     # capture pulses in a burst, the first 24 with pixels
@@ -324,6 +330,24 @@ class Case:
             stimulus.wait(length)
             stimulus.ready(model.READY_HIGH)
 
+    def lead_in(self, beats=None, margin=STREAM_LEAD_MARGIN):
+        # The testbench checks the beat count of WAIT_BEATS in every cycle, which makes such a
+        # cycle about a fifth dearer to simulate than a plain wait. Spend the cycles that the
+        # model gives up to the beat (the last one if None) in a WAIT first.
+        ahead = RefinerModel()
+        ahead.run(self.stimulus.commands)
+        if beats is None:
+            ahead.beats_when_drained()
+        else:
+            while len(ahead.beats) < beats:
+                event = ahead._next_event()
+                if event is None:
+                    return
+                ahead.advance(model.When(event[0], ahead.now.anchor))
+        if ahead.last_beat_time is not None:
+            earliest, _ = ahead.clock.gap(ahead.now, ahead.last_beat_time)
+            self.stimulus.wait(earliest - margin)
+
     def motion(self, yaw=0.0, pitch=0.0, forward=0.0, lateral=0.0):
         return model.Motion(angle(yaw), angle(pitch), metres(forward), metres(lateral))
 
@@ -389,7 +413,7 @@ def case_core_reset():
                 "line starts through the initialisation")
     case.start()
     motion = case.motion(yaw=0.002, forward=0.4, lateral=0.05)
-    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)}, line_blanking=QUICK_LINE_BLANKING)
     case.blank(90000)
 
     stimulus = case.stimulus
@@ -408,17 +432,18 @@ def case_core_reset():
 
     moved = BUMPY.moved(case.registers, case.signed_motion(motion))
     case.frame(moved, pitch=0, after={4: stall}, hooks={(6, 20): reset},
-               blanking={6: 1200})
+               blanking={6: 1200}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.read("STATUS", require=(0x20, 0x20))
 
     # The frame that the reset cut starts no pass, and the next one follows it closely.
     case.blank(5000)
     case.pitch = 0
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
 
     # Line starts every pixel slot, outside a frame, from the release until
     # after the latest end of the initialisation, so one of them surely meets
     # the row 0 setup that follows it.
+    case.lead_in()
     stimulus.drain()
     stimulus.write("STATUS", 0x3FF)
     stimulus.wait(200)
@@ -427,8 +452,9 @@ def case_core_reset():
     for _ in range(360):
         stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), line_start=True)
         stimulus.wait(1)
-    stimulus.wait(2000)
+    stimulus.wait(500)
     stimulus.read("STATUS", require=(0x4, 0x4))
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -466,9 +492,10 @@ def case_ring_reset():
     motion = case.motion(yaw=-0.002, forward=0.5, lateral=-0.1)
     stimulus.write("EGO_FORWARD", metres(0.3))
     stimulus.wait(SETTLE)
-    case.frame(BUMPY, hooks={(1, 40): ring_reset, (1, 60): keep_matching, (1, 90): restore})
-    case.blank(QUICK_FRAME_BLANKING)
-    case.frame(BUMPY.moved(case.registers, case.signed_motion(motion)))
+    case.frame(BUMPY, hooks={(1, 40): ring_reset, (1, 60): keep_matching, (1, 90): restore},
+               line_blanking=QUICK_LINE_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING)
+    case.frame(BUMPY.moved(case.registers, case.signed_motion(motion)), line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x3FF, 0x80))
 
@@ -486,6 +513,7 @@ def case_ring_reset():
         stimulus.read(register.name, require=(0xFFFF, values[register.name]))
     for address in aliases:
         stimulus.read_address(address, require=(0xFFFF, 0))
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -502,13 +530,13 @@ def case_protocol():
         stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32))
 
     hooks = {(5, 30): too_soon, (12, 77): too_soon, (16, 100): too_soon}
-    case.frame(BUMPY, hooks=hooks, length={0: 134, 1: 100}, blanking={9: 2})
+    case.frame(BUMPY, hooks=hooks, length={0: 134, 1: 100}, blanking={9: 2}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x1F, 0x07))
     stimulus.write("STATUS", 0x3FF)
     stimulus.wait(200)
     stimulus.read("STATUS", require=(0x3FF, 0))
-    case.blank(QUICK_FRAME_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING - 2200)
 
     def burst_start():
         stimulus.write("STATUS", 0x1)
@@ -518,12 +546,13 @@ def case_protocol():
 
     hooks = {(6, column): burst for column in range(10, 120, 6)}
     hooks[(6, 64)] = lambda: (burst_start(), burst())
-    case.frame(BUMPY, hooks=hooks)
+    case.frame(BUMPY, hooks=hooks, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x1, 0x1))
     stimulus.write("STATUS", 0x1)
     stimulus.wait(200)
     stimulus.read("STATUS", require=(0x1, 0x0))
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -536,9 +565,9 @@ def case_frame_length():
     first = case.motion(yaw=0.003, pitch=0.002, forward=0.5, lateral=0.1)
     second = case.motion(yaw=-0.002, pitch=0.0, forward=0.8, lateral=-0.05)
 
-    case.frame(BUMPY, rows=10)
-    stimulus.wait(LINE_BLANKING - 1)
-    case.frame(BUMPY, blanking={5: 84000, 12: 30000},
+    case.frame(BUMPY, rows=10, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(QUICK_LINE_BLANKING - 1)
+    case.frame(BUMPY, blanking={5: 79000, 12: 30000},
                after={8: lambda: case.commit(first)})
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x88, 0x88))
@@ -548,11 +577,11 @@ def case_frame_length():
     case.frame(BUMPY, after={5: lambda: case.commit(second)})
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x200, 0x200))
-    case.blank(105000)
+    case.blank(98000)
     case.pitch = first.pitch
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
     for row in range(case.height, case.height + 2):
-        stimulus.wait(LINE_BLANKING - 1)
+        stimulus.wait(QUICK_LINE_BLANKING - 1)
         pixels = case.scene.row_codes(row, case.width, case.pitch, FLAT)
         for column, (left, right) in enumerate(pixels):
             if column:
@@ -560,6 +589,7 @@ def case_frame_length():
             stimulus.pixel(left, right, line_start=column == 0)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x90, 0x10))
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -572,20 +602,21 @@ def case_backpressure():
                 "held beats through two later passes, with cell 0 waiting both parities")
     case.start()
     stimulus = case.stimulus
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
 
-    # Host stall of some 84,000 cycles, through the warp and the first road row
+    # Host stall of some 77,000 cycles, through the warp and the first road row
     stimulus.wait(10000)
     stimulus.ready(model.READY_LOW)
-    case.blank(80000)
+    case.blank(75000)
 
     def release():
         stimulus.ready(model.READY_HIGH)
 
-    case.frame(BUMPY, after={4: release}, blanking={5: 46000})
+    case.frame(BUMPY, after={4: release}, blanking={5: 37000}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x60, 0x20))
     stimulus.write("STATUS", 0x3FF)
+    case.lead_in(1024 + 300)
     stimulus.wait_beats(1024 + 300)
     stimulus.ready(model.READY_LOW)
     case.blank(5000)                                   # the next frame ends inside the stall
@@ -605,14 +636,16 @@ def case_backpressure():
         stimulus.ready(model.READY_HIGH)
 
     first_wait, second_wait = HELD_CELL_WAITS
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
     held_beats(first_wait)
     stimulus.write("STATUS", 0x3FF)
+    case.lead_in(1024 + 303 + SECOND_CUT_BEATS)
     stimulus.wait_beats(1024 + 303 + SECOND_CUT_BEATS)
     stimulus.ready(model.READY_LOW)
     case.blank(5000)
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
     held_beats(second_wait)
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -643,27 +676,29 @@ def case_ego_motion():
         for _ in range(6):
             stimulus.expect()
 
-    case.frame(BUMPY, after={4: two_commits})
+    case.frame(BUMPY, after={4: two_commits}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x180, 0x100))
     stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
     stimulus.read("EGO_FORWARD", require=(0xFFFF, shadow_forward))
     stimulus.write("STATUS", 0x3FF)
-    case.blank(QUICK_FRAME_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING - 2000)
     road = BUMPY.moved(case.registers, case.signed_motion(later))
     case.pitch = later.pitch
 
     # No commit after a pass that moved the map
-    case.frame(road)
+    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x80, 0x80))
     stimulus.write("STATUS", 0x3FF)
-    case.blank(QUICK_FRAME_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING - 2000)
     case.pitch = 0
 
-    case.frame(road, after={7: lambda: stimulus.write("EGO_COMMIT", 1)})
+    case.frame(road, after={7: lambda: stimulus.write("EGO_COMMIT", 1)},
+               line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x180, 0x0))
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -684,13 +719,15 @@ def case_map_edges():
                case.motion(yaw=-0.025, forward=-1.2, lateral=-0.6),
                case.motion(yaw=0.0, forward=2.3, lateral=0.0)]
     for index, motion in enumerate(motions):
-        case.frame(road, after={5: lambda motion=motion: case.commit(motion)})
+        case.frame(road, after={5: lambda motion=motion: case.commit(motion)}, line_blanking=QUICK_LINE_BLANKING)
         if index == 0:
+            case.lead_in(200)
             case.host_stalls(200, (150, 151, 152, 153))
             case.blank(QUICK_FRAME_BLANKING - 92000)     # the stalls end some 92,000 cycles after the frame
-        else:
-            case.blank(QUICK_FRAME_BLANKING)
+        elif index < len(motions) - 1:
+            case.blank(SHORTEST_FRAME_BLANKING)
         road = road.moved(case.registers, case.signed_motion(motion))
+    case.lead_in()
     case.stimulus.end()
     return case
 
@@ -700,7 +737,7 @@ def case_mbist():
                 "BIST entered with pixels and a stream running, pass, exit, clean frames after on a sharp prior")
     case.start()
     stimulus = case.stimulus
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
     case.blank(90000)
 
     def enter():
@@ -731,9 +768,10 @@ def case_mbist():
     case.frame(BUMPY, rows=6, after={4: enter}, hooks={(5, 50): bist})
     finish()
     case.pitch = 0
-    case.frame(BUMPY)
-    case.blank(QUICK_FRAME_BLANKING)
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -745,8 +783,8 @@ def case_test_mode():
     case.start()
     stimulus = case.stimulus
     motion = case.motion(yaw=0.003, forward=0.6, lateral=-0.05)
-    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
-    case.blank(30000)
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)}, line_blanking=QUICK_LINE_BLANKING)
+    case.blank(5000)
 
     # The rest of row 5 comes after the exit, beyond the line.
     def scan():
@@ -757,10 +795,11 @@ def case_test_mode():
         stimulus.wait(RESET_SETTLE)
         case.configure()
 
-    case.frame(BUMPY, rows=6, hooks={(5, 50): scan})
+    case.frame(BUMPY, rows=6, hooks={(5, 50): scan}, line_blanking=QUICK_LINE_BLANKING)
     case.blank(5000)
     case.pitch = 0
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -808,22 +847,23 @@ def case_penalty():
     stimulus = case.stimulus
     road = Road((Bump(4.0, 6.0, 0.15, 1.5, 2.0), Bump(6.0, 11.0, 0.10, 1.2, 1.5),
                  Bump(9.0, 3.0, 0.15, 1.2, 1.5)))
-    case.frame(road)
+    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
     case.blank(20000)
     stimulus.write("ROI_FIRST_COLUMN", 20)
     stimulus.write("ROI_LAST_COLUMN", 100)
     stimulus.write("ROI_LAST_ROW", 16)
     stimulus.wait(SETTLE)
-    case.blank(QUICK_FRAME_BLANKING - 20000)
+    case.blank(SHORTEST_FRAME_BLANKING - 20000)
     changed = Road((Bump(6.0, 11.0, 0.10, 1.2, 1.5), Bump(9.0, 3.0, 0.05, 1.2, 1.5)))
-    case.frame(changed, half_rows=(12, 14, 15, 16, 18))
+    case.frame(changed, half_rows=(12, 14, 15, 16, 18), line_blanking=QUICK_LINE_BLANKING)
     case.blank(20000)
     stimulus.write("ROI_FIRST_COLUMN", 0)
     stimulus.write("ROI_LAST_COLUMN", 127)
     stimulus.write("ROI_LAST_ROW", 19)
     stimulus.wait(SETTLE)
-    case.blank(QUICK_FRAME_BLANKING - 20000)
-    case.frame(changed)
+    case.blank(SHORTEST_FRAME_BLANKING - 20000)
+    case.frame(changed, line_blanking=QUICK_LINE_BLANKING)
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -838,19 +878,20 @@ def case_roi_row0():
     stimulus = case.stimulus
     raised = case.motion(pitch=0.005)
 
-    case.frame(BUMPY, after={5: lambda: case.commit(raised)})
+    case.frame(BUMPY, after={5: lambda: case.commit(raised)}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(100000)
     stimulus.write("CONTROL", 0x2)
     case.blank(SHORTEST_FRAME_BLANKING - 100000)
     case.pitch = raised.pitch
-    case.frame(BUMPY, after={5: lambda: case.commit(raised)})
+    case.frame(BUMPY, after={5: lambda: case.commit(raised)}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(100000)
     stimulus.write("CONTROL", 0x1)
     case.blank(SHORTEST_FRAME_BLANKING - 100000)
-    case.frame(BUMPY)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x20, 0x0))
     stimulus.write("CONTROL", 0x3)
+    case.lead_in()
     stimulus.end()
     return case
 
@@ -889,12 +930,14 @@ def case_random(seed=1212):
             motion = case.motion(yaw=generator.uniform(-0.02, 0.02), pitch=generator.uniform(-0.003, 0.003),
                                  forward=generator.uniform(-0.5, 2.0), lateral=generator.uniform(-0.6, 0.6))
         after = {generator.randint(2, height - 3): (lambda motion=motion: case.commit(motion))} if motion else {}
-        case.frame(road, gap=generator.choice((2, 2, 3)), line_blanking=generator.randint(600, 900),
+        case.frame(road, gap=generator.choice((2, 2, 3)), line_blanking=generator.randint(200, 500),
                    after=after)
         blanking = generator.randint(QUICK_FRAME_BLANKING - 4000, QUICK_FRAME_BLANKING + 8000)
         host = generator.choice(("ready", "random", "stall"))
         if host == "stall":
-            stimulus.wait_beats(1024 * index + generator.randint(1, 900))
+            stall_beat = 1024 * index + generator.randint(1, 900)
+            case.lead_in(stall_beat)
+            stimulus.wait_beats(stall_beat)
             stimulus.ready(model.READY_LOW)
             stimulus.wait(generator.randint(1000, 40000))
             stimulus.ready(model.READY_HIGH)
@@ -911,6 +954,417 @@ def case_random(seed=1212):
             case.pitch = motion.pitch
         else:
             case.pitch = 0
+    case.lead_in()
+    stimulus.end()
+    return case
+
+
+# RESETS, BIST AND RING WRITES AROUND THE PASS
+# The convert starts some 35 cycles after the last pixel of a frame and the warp 40,960
+# cycles later, so these waits from the last pixel fall near cell 500 of each.
+IN_CONVERT = 20000
+IN_WARP = 61000
+# Cells of 0.625 by 0.4 m, and the 1/H of a 1.3 m camera that CAMERA_HEIGHT does not
+# follow, so that every field moves the streamed map in its own way.
+MAP_FIELDS = {"INV_CELL_LENGTH": 6554, "INV_CELL_WIDTH": 10240, "CELL_ASPECT": 6400, "INV_CELL_ASPECT": 2621,
+              "INV_HEIGHT": 12603}
+
+
+def case_reset_in_pass():
+    case = Case("reset_in_pass", camera_128(), 1515,
+                "core reset in the warp and in the convert, pixels on the first three edges after each release, "
+                "the frame from the third edge streamed")
+    case.start()
+    stimulus = case.stimulus
+    motion = case.motion(yaw=0.004, forward=0.6, lateral=-0.1)
+
+    # The pixels on the first two edges find the core still in reset, and the frame
+    # start on the third edge is taken.
+    def reset():
+        stimulus.core_reset(16)
+        for _ in range(2):
+            stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), frame_start=True)
+
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
+    stimulus.wait(IN_WARP)
+    case.frame(BUMPY, hooks={(0, 0): reset})
+    stimulus.wait(IN_CONVERT)
+    case.frame(BUMPY, hooks={(0, 0): reset})
+    stimulus.end()
+    return case
+
+
+def case_bist_in_pass():
+    case = Case("bist_in_pass", camera_128(), 1616,
+                "memory BIST entered in the warp and in the convert, fused frames after each exit streamed")
+    case.start()
+    stimulus = case.stimulus
+    motion = case.motion(yaw=-0.003, forward=0.7, lateral=0.08)
+
+    def bist():
+        stimulus.mbist(1)
+        stimulus.wait_mbist()
+        stimulus.mbist(0)
+        stimulus.wait(RESET_SETTLE)
+
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
+    stimulus.wait(IN_WARP)
+    bist()
+    case.frame(BUMPY)
+    stimulus.wait(IN_CONVERT)
+    bist()
+    case.frame(BUMPY)
+    stimulus.end()
+    return case
+
+
+def case_map_fields():
+    case = Case("map_fields", camera_128(), 1717,
+                "ring words on the first ring edges after a release, the warp fields and INV_HEIGHT written "
+                "back to back, their effect on two streamed maps")
+    stimulus = case.stimulus
+
+    def header(command, name):
+        return ring_header(command, REGISTER_BY_NAME[name].address)
+
+    # Words on the first two ring edges after a release are ignored, and the third edge
+    # takes a header: first a read there, then a write and the rest back to back.
+    stimulus.ready(model.READY_HIGH)
+    stimulus.ring_reset(4)
+    for _ in range(2):
+        stimulus.raw(header(COMMAND_READ, "CELL_ASPECT"))
+        stimulus.raw(0)
+    for _ in range(2):
+        stimulus.expect()
+    stimulus.wait(40)
+    stimulus.ring_reset(3)
+    stimulus.raw(header(COMMAND_WRITE, "RANGE_OFFSET"))
+    stimulus.raw(0)
+    for name, value in MAP_FIELDS.items():
+        stimulus.raw(header(COMMAND_WRITE, name))
+        stimulus.raw(value)
+    stimulus.raw(header(COMMAND_READ, "INV_HEIGHT"))
+    stimulus.raw(0)
+    for _ in range(2 * len(MAP_FIELDS) + 2):
+        stimulus.expect()
+    case.registers.update(MAP_FIELDS)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    case.configure()
+
+    motion = case.motion(yaw=0.02, forward=0.6, lateral=0.15)
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)})
+    case.blank(QUICK_FRAME_BLANKING)
+    case.frame(BUMPY.moved(case.registers, case.signed_motion(motion)))
+    stimulus.end()
+    return case
+
+
+def tiny_camera():
+    return {"FRAME_WIDTH": 16, "FRAME_HEIGHT": 1, "ROI_LAST_ROW": 0, "ROI_LAST_COLUMN": 15, "CENTRE_COLUMN": 8}
+
+
+def second_cut_case(name, summary, ready_cycles, beats):
+    case = Case(name, tiny_camera(), 1515, summary)
+    case.start()
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_LOW)
+    case.frame(FLAT)
+    case.blank(PASS_TO_HELD_BEATS)
+
+    # One ready cycle leaves the closing beat in the skid register, so the next
+    # packet starts with no room. Two leave it alone in the output register, and
+    # the next packet reads cell 0 into the skid register. With none, the closing
+    # beat stays unpushed behind the two held beats.
+    case.frame(FLAT)
+    stimulus.wait(CUT_SETTLE)
+    if ready_cycles:
+        stimulus.ready(model.READY_HIGH)
+        stimulus.wait(ready_cycles - 1)
+        stimulus.ready(model.READY_LOW)
+    case.blank(PASS_TO_HELD_BEATS - CUT_SETTLE)
+
+    # The beats behind the first closing beat are taken after the convert has
+    # written the posterior of cell 0, which a clear of that cell would lose.
+    case.frame(FLAT)
+    stimulus.wait(CUT_SETTLE)
+    stimulus.ready(model.READY_HIGH)
+    stimulus.wait_beats(beats)
+    stimulus.ready(model.READY_LOW)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+    return case
+
+
+def case_second_cut():
+    return second_cut_case("second_cut", "packet cut while the closing beat of the cut before it waits, "
+                           "both closing beats taken after the next convert has rewritten cell 0", 1, 5)
+
+
+def case_second_cut_held():
+    return second_cut_case("second_cut_held", "packet cut with its cell 0 held behind the closing beat "
+                           "of the cut before it, taken after the next convert has rewritten cell 0", 2, 6)
+
+
+def case_second_cut_stalled():
+    return second_cut_case("second_cut_stalled", "map_tready low through two cuts, a closing beat for each "
+                           "cut packet, then the whole packet of the next pass", 0, 4 + model.MAP_CELLS)
+
+
+# RARE BRANCHES
+FAR_ROW = 254                       # row count reached by single-pixel lines before the far rows
+WALK_STEP_BITS = 12
+# Frame 2 weight of the saturation case, found by a search. Cell (5, 9) then stops at
+# a height sum that its prior Pm pushes past 2^31 - 1 in the convert.
+SATURATION_PRECISION = 63250
+
+
+def case_mbist_abort():
+    case = Case("mbist_abort", camera_128(), 1919,
+                "BIST dropped in its entry and in its run, frames after each exit")
+    case.start()
+    stimulus = case.stimulus
+
+    # The synchronised one-cycle pulse takes the controller into ENTER and is gone in
+    # the next cycle, so the BIST is left from ENTER.
+    stimulus.mbist(1)
+    stimulus.mbist(0)
+    stimulus.wait(RESET_SETTLE)
+    case.frame(BUMPY, rows=3)
+
+    # Entry only once the last result is out
+    stimulus.wait(100)
+    stimulus.mbist(1)
+    stimulus.wait(2000)
+    stimulus.mbist(0)
+    stimulus.wait(RESET_SETTLE)
+    case.frame(BUMPY, rows=3)
+    stimulus.end()
+    return case
+
+
+def case_setup_pending():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 12, "CENTRE_COLUMN": 6, "ROI_LAST_COLUMN": 11, "LATERAL_GAIN": 2800})
+    case = Case("setup_pending", registers, 2222,
+                "row end while the setup of the row before runs, its setup started when that one finishes")
+    case.start()
+    stimulus = case.stimulus
+
+    # Row 5 starts two cycles after the end of row 4 and ends 24 cycles later, inside
+    # the setup of row 5. Row 6 comes after both setups.
+    case.frame(BUMPY, rows=9, blanking={4: 2, 5: 300})
+    stimulus.end()
+    return case
+
+
+def case_window_far_edge():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 256, "FRAME_HEIGHT": 300, "ROI_LAST_ROW": 299, "ROI_LAST_COLUMN": 255,
+                      "HORIZON_ROW": 0, "ROW_GAIN": 65535})
+    case = Case("window_far_edge", registers, 2020,
+                "flat-road disparity of 255 px, window held at the last base")
+    case.start()
+    stimulus = case.stimulus
+
+    # Rows 255 and 256 are prepared, with a coarse centre of 254 and 255.
+    for row in range(FAR_ROW):
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), frame_start=row == 0,
+                       line_start=True)
+        stimulus.wait(1)
+    for row in range(FAR_ROW, FAR_ROW + 3):
+        for column, (left, right) in enumerate(case.scene.row_codes(row, case.width, 0, FLAT)):
+            if column:
+                stimulus.wait(1)
+            stimulus.pixel(left, right, line_start=column == 0)
+        stimulus.wait(LINE_BLANKING - 1)
+    case.frames += 1
+    stimulus.end()
+    return case
+
+
+def walk_codes(generator, count):
+    # Neighbouring codes differ in the same number of bits, so both neighbours of a
+    # match cost the same and the disparity is not refined.
+    codes = [generator.getrandbits(32)]
+    for _ in range(count - 1):
+        flips = 0
+        for bit in generator.sample(range(32), WALK_STEP_BITS):
+            flips |= 1 << bit
+        codes.append(codes[-1] ^ flips)
+    return codes
+
+
+def case_map_saturation():
+    registers = {
+        "FRAME_WIDTH": 256, "FRAME_HEIGHT": 7,
+        "ROI_FIRST_ROW": 0, "ROI_LAST_ROW": 6, "ROI_FIRST_COLUMN": 0, "ROI_LAST_COLUMN": 255,
+        "HORIZON_ROW": 0, "ROW_GAIN": 65535, "CAMERA_HEIGHT": 65535, "INV_HEIGHT": 65535,
+        "RANGE_GAIN": 522, "RANGE_OFFSET": 0, "CENTRE_COLUMN": 128, "LATERAL_GAIN": 380,
+        "DISP_PRECISION": 65535, "PRIOR_GAIN": 0, "PROCESS_NOISE": 0, "HEIGHT_GATE": 65535,
+    }
+    case = Case("map_saturation", registers, 2121,
+                "precision and height sums at their limits, warp and convert saturated both ways")
+    case.start()
+    stimulus = case.stimulus
+    road_row = case.height - 1
+
+    # Only the last row is fused. Each of its lateral cells matches one candidate of
+    # the window that the prior in place gives that cell.
+    def fused_frame(candidates):
+        config = model.Config.from_registers(stimulus.values)
+        factors = model.row_factors(config, road_row, 0)
+        state = RefinerModel()
+        state.run(stimulus.commands)
+        disparities = {}
+        for lateral, candidate in candidates.items():
+            mean = state.prior[model.LATERAL_CELLS * factors.r + lateral][0]
+            centre = model.clamp(factors.d0 + ((factors.g * mean) >> 16), 0, 4095)
+            disparities[lateral] = model.clamp((centre >> 4) - 6, 0, 244) + candidate
+
+        for row in range(road_row - 1):
+            stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), frame_start=row == 0,
+                           line_start=True)
+            stimulus.wait(1)
+        right = [case.random.getrandbits(32) for _ in range(case.width)]
+        for column in range(case.width):
+            if column:
+                stimulus.wait(1)
+            stimulus.pixel(case.random.getrandbits(32), right[column], line_start=column == 0)
+        stimulus.wait(LINE_BLANKING - 1)
+
+        right = walk_codes(case.random, case.width)
+        for column in range(case.width):
+            disparity = disparities.get(model.lateral_cell(config, factors, column))
+            if disparity is not None and column >= disparity:
+                left = right[column - disparity]
+            else:
+                left = case.random.getrandbits(32)
+            if column:
+                stimulus.wait(1)
+            stimulus.pixel(left, right[column], line_start=column == 0)
+        case.frames += 1
+
+    # Heights of +4.1 m in lateral cell 6, -6.6 m in cells 7 and 8 and +0.08 m in cell 9,
+    # each cell up to the limit of its sums
+    fused_frame({6: 9, 7: 1, 8: 1, 9: 6})
+    case.blank(QUICK_FRAME_BLANKING)
+
+    # Cell 8 matched near the start of its window and cell 9 near the end
+    stimulus.write("DISP_PRECISION", SATURATION_PRECISION)
+    stimulus.wait(SETTLE)
+    fused_frame({8: 1, 9: 9})
+
+    # The beats of range cell 5 come early in the second packet.
+    stimulus.wait_beats(1024 + 100)
+    stimulus.core_reset(16)
+    stimulus.end()
+    return case
+
+
+def case_pixel_burst():
+    registers = camera_128()
+    registers.update({"FRAME_HEIGHT": 8, "ROI_LAST_ROW": 7})
+    case = Case("pixel_burst", registers, 2424,
+                "runs of 3, 4 and 5 pixels on consecutive cycles, only the first of each taken")
+    case.start()
+    stimulus = case.stimulus
+
+    # Each run starts with the pixel of its column, and the next column follows two
+    # cycles after the last pixel of the run.
+    runs = {(2, 0): 3, (3, 20): 3, (3, 90): 5, (4, 55): 4, (5, 100): 5, (6, 30): 4}
+    for row in range(case.height):
+        if row:
+            stimulus.wait(LINE_BLANKING - 1)
+        for column, (left, right) in enumerate(case.scene.row_codes(row, case.width, 0, BUMPY)):
+            if column:
+                stimulus.wait(1)
+            stimulus.pixel(left, right, frame_start=row == 0 and column == 0, line_start=column == 0)
+            for _ in range(runs.get((row, column), 1) - 1):
+                stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32))
+    case.frames += 1
+
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x1D, 0x01))
+    stimulus.end()
+    return case
+
+
+# The drain starts with the result of the frame start, 18 cycles after it. It
+# refuses the reads of a setup that started 54 cycles before once its cells 0 to
+# 11 are loaded, so a row that wrongly kept the prior would read loaded cells.
+SHORT_FRAME_GAP = 54
+SHORT_FRAME_TO_WARP = 81000          # from the end of the next frame past the warp and its row 0 setup
+
+
+def case_short_frame_setup():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_LAST_ROW": 7, "CENTRE_COLUMN": 8,
+                      "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800})
+    case = Case("short_frame_setup", registers, 2626,
+                "short frame start while the setup of the first map row reads its prior, that row without prior")
+    case.start()
+    stimulus = case.stimulus
+
+    # Row 4 is the first map row. Rows 0 to 3 of the next frame are short, so its row 4
+    # is prepared by the setup that the drain cut short.
+    case.frame(BUMPY, rows=4)
+    stimulus.wait(SHORT_FRAME_GAP - 1)
+    case.frame(BUMPY, length={row: 4 for row in range(4)}, line_blanking=200)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x28E, 0x28E))
+    stimulus.write("STATUS", 0x3FF)
+
+    # Rows with the warped prior while the packet streams
+    case.blank(SHORT_FRAME_TO_WARP)
+    case.frame(BUMPY, rows=6, line_blanking=200)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x3FF, 0x20))
+    stimulus.end()
+    return case
+
+
+# TEST MODE EXIT
+SCAN_EXIT_PERIODS = 20              # inside the first shift stretch, so scan_en is still high at the exit
+SCAN_ENTRY_BEATS = 16               # taken before map_tready falls ahead of the test mode entry
+
+
+def case_scan_exit():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_LAST_ROW": 7, "CENTRE_COLUMN": 8,
+                      "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800})
+    case = Case("scan_exit", registers, 2727,
+                "test mode entered with a map beat waiting and left from shift with scan_en high, memory BIST "
+                "after the exit, a short frame streamed")
+    stimulus = case.stimulus
+    case.start()
+
+    # Test mode is entered with map_tready low, cell 16 in the output register and cell 17 in the skid
+    # register, so the stream's hold rule is live through the shift periods.
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait_beats(SCAN_ENTRY_BEATS)
+    stimulus.ready(model.READY_LOW)
+    stimulus.wait(2 * model.PASS_CYCLES_PER_CELL)
+
+    # Both synchronizers must be back in use after the exit, so a word on each of the first two ring edges
+    # and a pixel on each of the first two core edges after the releases are ignored.
+    stimulus.test_mode(SCAN_EXIT_PERIODS, SCAN_SHIFT, SCAN_BURST)
+    stimulus.ring_reset(4)
+    stimulus.raw(ring_header(COMMAND_READ, REGISTER_BY_NAME["IDENT"].address))
+    stimulus.raw(0)
+    stimulus.core_reset(16)
+    for _ in range(2):
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), line_start=True)
+    stimulus.ready(model.READY_HIGH)
+    stimulus.wait(RESET_SETTLE)
+    case.configure()
+
+    stimulus.mbist(1)
+    stimulus.wait_mbist()
+    stimulus.mbist(0)
+    stimulus.wait(RESET_SETTLE)
+    case.frame(BUMPY)
     stimulus.end()
     return case
 
@@ -930,6 +1384,19 @@ SCENARIOS = {
     "penalty": case_penalty,
     "roi_row0": case_roi_row0,
     "random": case_random,
+    "reset_in_pass": case_reset_in_pass,
+    "bist_in_pass": case_bist_in_pass,
+    "map_fields": case_map_fields,
+    "second_cut": case_second_cut,
+    "second_cut_held": case_second_cut_held,
+    "second_cut_stalled": case_second_cut_stalled,
+    "mbist_abort": case_mbist_abort,
+    "window_far_edge": case_window_far_edge,
+    "map_saturation": case_map_saturation,
+    "setup_pending": case_setup_pending,
+    "pixel_burst": case_pixel_burst,
+    "short_frame_setup": case_short_frame_setup,
+    "scan_exit": case_scan_exit,
 }
 
 

@@ -24,6 +24,9 @@ PASS_START_SLACK = DRAIN_CYCLES
 STEP_SLACK = 16
 SETUP_SURELY_RUNNING = 8
 SKY_SETUP_SURELY_RUNNING = 2          # a setup outlasts the pixel slot it starts in
+SETUP_SURELY_BUSY = 32                # any setup, from its row end to its earliest finish
+SETUP_LAST_READ = 81                  # last prior read of a setup with prior, after its row end
+READ_SLACK = 4
 INIT_SLACK = 600 - INIT_CYCLES
 CONFIG_SLACK = 200
 COMMIT_SLACK = 300
@@ -38,8 +41,9 @@ MBIST_FIRST_ISSUE = (MBIST_SYNC[0] + 4, MBIST_SYNC[1] + 6)     # from the MBIST 
 MBIST_FAULT_SLACK = 8                  # the read and its compare, and the next falling edge for a stuck bit
 CORE_PERIOD_PS = 7352
 SCAN_PERIOD_PS = 40000
+SCAN_LEAD_PS = 20000                   # test_mode before the first shift edge
 SCAN_EXIT_CYCLES = 4                   # both resets low and test_mode low before the command ends
-SCAN_SLACK = 30                        # ring settling and slot alignment around the scan slots
+SCAN_SLACK = 30                        # ring settling, slot alignment and a scan_en that falls after test_mode
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
 RING_WORD = (4, 12)
@@ -443,11 +447,8 @@ def evaluate_pixel(config, prepared, row_mode, row, eligible, column, left, code
         match = match_pixel(config, left, codes, column, True, 0, 0)
         return PixelResult(value=result_word(match, False, 0), mask=NO_DISPARITY_MASK)
 
-    if row_mode == "mismatch" and factors.map_row:
-        raise Ambiguous("row after a short line would use the map factors of another row")
-
     centre, weight, road, cell = factors.d0, 0, False, 0
-    if row_mode in ("prepared", "mismatch") and factors.map_row and column is not None:
+    if row_mode == "prepared" and factors.map_row and column is not None:
         lateral = lateral_cell(config, factors, column)
         in_cell = 0 <= lateral <= LATERAL_CELLS - 1
         if in_cell and prepared.with_prior:
@@ -783,6 +784,8 @@ class RefinerModel:
         self.previous_prepared = (RESET_ROW,)
         self.setup_start = None
         self.setup_is_map = False
+        self.setup_by_row_end = False
+        self.setup_waits = None
         self.blanking_cover = None
         self.latched = ZERO_MOTION
         self.previous_latched = ZERO_MOTION
@@ -1041,9 +1044,17 @@ class RefinerModel:
         return pitches
 
     def _setup(self, moment, row, kinds=None):
+        self.setup_waits = None
         if self.setup_start is not None and \
                 not self.clock.order(self.setup_start + SETUP_CYCLES, moment, 0):
-            raise Ambiguous("two row setups overlap")
+            # A row end that surely meets the running setup of the row end before it
+            # waits, and its setup starts when that one finishes.
+            if kinds is not None or not self.setup_by_row_end or \
+                    not self.clock.order(self.setup_start, moment, 0) or \
+                    not self.clock.order(moment, self.setup_start + SETUP_SURELY_BUSY, 0):
+                raise Ambiguous("two row setups overlap")
+            self.setup_waits = moment
+            moment = (self.setup_start + SETUP_SURELY_BUSY).widen(SETUP_CYCLES - SETUP_SURELY_BUSY)
         alternatives = []
         for config in self.configs_at(moment):
             for pitch in self._pitches(moment):
@@ -1054,6 +1065,7 @@ class RefinerModel:
         self.previous_prepared = self.prepared
         self.prepared = tuple(alternatives)
         self.setup_start = moment
+        self.setup_by_row_end = kinds is None
         self.setup_is_map = any(prepared.factors.map_row for prepared in alternatives)
         self.blanking_cover = None
 
@@ -1066,6 +1078,10 @@ class RefinerModel:
         if self.clock.order(moment, start, 0) or self.clock.order(start + SETUP_CYCLES, moment, -1):
             return False
         surely = SETUP_SURELY_RUNNING if self.setup_is_map else SKY_SETUP_SURELY_RUNNING
+        if self.setup_by_row_end:
+            surely = SETUP_SURELY_BUSY
+            if all(prepared.with_prior and prepared.factors.map_row for prepared in self.prepared):
+                surely = SETUP_LAST_READ
         if self.clock.order(start, moment, -1) and self.clock.order(moment, start + surely, 0):
             return True
         return None
@@ -1099,6 +1115,23 @@ class RefinerModel:
         if self.pending_pass is not None:
             raise Ambiguous("two frame ends before one pass start")
         self.pending_pass = moment.widen(PASS_START_SLACK)
+        self._refuse_reads(moment + RESULT_LATENCY)
+
+    def _refuse_reads(self, busy):
+        # The prior banks turn busy with the result of the frame's last pixel. A setup
+        # that has not made its last prior read by then finishes without prior.
+        if self.setup_start is None or not self.setup_by_row_end:
+            return
+        if not any(prepared.with_prior and prepared.factors.map_row for prepared in self.prepared):
+            return
+        last_read = self.setup_start + SETUP_LAST_READ
+        if self.clock.order(last_read, busy, READ_SLACK):
+            return
+        if not self.clock.order(busy, last_read, READ_SLACK):
+            raise Ambiguous("frame end against the prior reads of a row setup")
+        self.prepared = tuple(dict.fromkeys(replace(prepared, with_prior=False, cache=None)
+                                            for prepared in self.prepared))
+        self._note(busy, "row setup refused its prior reads")
 
     def _pass_start(self):
         start = self.pending_pass
@@ -1229,7 +1262,8 @@ class RefinerModel:
         if stream is None or stream.done:
             return
         if stream.cut:
-            raise Ambiguous("a second cut while the closing beat still waits")
+            self._cut_queued_stream(stream, start)
+            return
         self.clock.before(stream.present, start, "beat not yet read at the cut", 0)
         if self.ready_mode == READY_LOW:
             self.cut_time = start
@@ -1242,6 +1276,33 @@ class RefinerModel:
                 pending.append((stream.present, stream.words[cell], cell))
         stream.cut = True
         self._note(start, f"stream cut at cell {stream.index}")
+        stream.pending = pending
+        stream.closing = start + 1
+        self._event(STREAM_CUT, start)
+
+    def _cut_queued_stream(self, first, start):
+        # The packet of the last pass has started behind the closing beat of a cut
+        # one. The beats of the cut packet and its closing beat fill the output and
+        # skid registers, so the new packet holds only the cells it read into the
+        # room they left.
+        if not self.stream_queue or self.stream_queue[-1].cut:
+            raise Ambiguous("a cut with no packet started behind the cut one")
+        stream = self.stream_queue[-1]
+        if self.ready_mode == READY_LOW:
+            self.cut_time = start
+        else:
+            self.clock.before(start, self._head_take(), "beat taken around the cut", 2)
+        room = CUT_PENDING_BEATS - len(first.pending) - 1
+        pending = []
+        if room > 0:
+            opened = stream.start
+            if self.last_beat_time is not None:
+                opened = self.clock.latest(opened, self.last_beat_time + 1)
+            present = opened + PASS_CYCLES_PER_CELL
+            if self.clock.before(present, start, "beat read behind a closing beat at the cut", 2):
+                pending.append((present, stream.words[0], 0))
+        stream.cut = True
+        self._note(start, f"stream cut behind a closing beat with {len(pending)} beats held")
         stream.pending = pending
         stream.closing = start + 1
         self._event(STREAM_CUT, start)
@@ -1277,19 +1338,32 @@ class RefinerModel:
     def pixel(self, command):
         moment = self.now
         if self._core_held(moment):
-            self.last_ignored = moment
+            # The port flops are still in reset on the two edges after a core reset, so a pixel
+            # that surely falls there leaves no trace and the next one is not too soon.
+            if self.core_hold is not None or not self.clock.order(moment, self.ignore_until, -1):
+                self.last_ignored = moment
             return
         if self.faults:
             raise Ambiguous("pixel taken while an SRAM fault stands")
-        if self.last_taken is not None and self.clock.gap(self.last_taken, moment) == (1, 1):
+        # A dropped pixel counts as presented, so of a run on consecutive cycles only
+        # the first is taken.
+        too_soon = False
+        for previous, what in ((self.last_taken, "taken"), (self.last_dropped, "dropped")):
+            if previous is None:
+                continue
+            low, high = self.clock.gap(previous, moment)
+            if (low, high) == (1, 1):
+                too_soon = True
+            elif low <= 1 <= high:
+                raise Ambiguous(f"pixel perhaps one cycle after a {what} pixel")
+        if too_soon:
             if command.frame_start or command.line_start:
                 raise Ambiguous("dropped pixel carries a start flag")
             self._event(PIXEL_TOO_SOON, moment)
             self.last_dropped = moment
             return
-        for previous, what in ((self.last_dropped, "dropped"), (self.last_ignored, "ignored")):
-            if previous is not None and self.clock.gap(previous, moment)[0] <= 1:
-                raise Ambiguous(f"pixel one cycle after an {what} pixel")
+        if self.last_ignored is not None and self.clock.gap(self.last_ignored, moment)[0] <= 1:
+            raise Ambiguous("pixel one cycle after an ignored pixel")
         self.last_taken = moment
         self.pixel_count += 1
 
@@ -1308,6 +1382,10 @@ class RefinerModel:
         new_frame = False
         first_roi_pixel = False
         meets = False
+
+        # The row that a waiting setup prepares follows the raster until it starts.
+        if self.setup_waits is not None and not self.clock.order(self.setup_start, moment, 0):
+            raise Ambiguous("pixel while a row setup waits for the one before it")
 
         if line_start:
             meets = self._setup_meets(moment)
@@ -1635,7 +1713,7 @@ class RefinerModel:
             raise Ambiguous("test mode during memory BIST")
         self._reset_core(entry, entry, schedule_init=False)
         self.core_hold = (entry, None)
-        scan = -(-(periods + 1) * SCAN_PERIOD_PS // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
+        scan = -(-((periods + 1) * SCAN_PERIOD_PS + SCAN_LEAD_PS) // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
         self._spend_uncertain(scan, scan + SCAN_SLACK)
 
     # The testbench holds a bit of a macro's storage array stuck. Only memory BIST

@@ -178,6 +178,32 @@ def test_pixel_one_cycle_after_another_is_dropped():
     assert len(outcome.results) == 16
 
 
+@pytest.mark.parametrize("run", [3, 4, 5])
+def test_pixels_on_consecutive_cycles_after_the_first_are_dropped(run):
+    # Column 5 is followed by run - 1 extra pixels, and column 6 comes two cycles
+    # after the last of them.
+    commands = small_frame(1)
+    commands[18:18] = [Command(model.PIXEL, left=7, right=7) for _ in range(run - 1)]
+    commands += [Command(model.WAIT, value=200),
+                 Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None),
+                 Command(model.WAIT_BEATS, value=None), Command(model.END)]
+    outcome = model.RefinerModel().run(commands)
+    assert outcome.pixels == len(outcome.results) == 16
+    status = outcome.commands[-3]
+    assert status.mask & 1 and status.value & 1
+
+
+def test_pixel_on_the_third_edge_after_a_core_reset_is_taken():
+    # The pixels on the first two edges find the port flops in reset, so the one
+    # right behind them is not too soon.
+    commands = [Command(model.CORE_RESET, value=16)]
+    commands += [Command(model.PIXEL, left=1, right=1, frame_start=True) for _ in range(3)]
+    outcome = model.RefinerModel().run(commands + [Command(model.WAIT, value=2000), Command(model.END)])
+    assert len(outcome.results) == 1
+    with pytest.raises(model.Ambiguous):
+        model.RefinerModel().run(commands + [Command(model.PIXEL, left=1, right=1, frame_start=True)])
+
+
 def test_line_start_inside_the_setup_bound_is_refused():
     commands = small_frame(2, blanking=40)
     with pytest.raises(model.Ambiguous):
@@ -238,6 +264,44 @@ def test_one_cycle_of_map_tready_takes_one_held_beat_after_a_cut():
     assert [beat >> 48 & 0x3FF for beat in beats[10:12]] == [10, 11]
     assert beats[12] == model.CLOSING_BEAT
     assert beats[13] >> 48 == 0 and beats[-1] >> 64 == 1
+
+
+def second_cut_beats(ready_cycles):
+    through_pass = [Command(model.WAIT, value=82400)]
+    settle = [Command(model.WAIT, value=300)]
+    pulse = []
+    if ready_cycles:
+        pulse.append(Command(model.TREADY, value=model.READY_HIGH))
+        if ready_cycles > 1:
+            pulse.append(Command(model.WAIT, value=ready_cycles - 1))
+        pulse.append(Command(model.TREADY, value=model.READY_LOW))
+    commands = ([Command(model.TREADY, value=model.READY_LOW)] + small_frame(1) + through_pass
+                + frame_pixels(1) + settle + pulse + through_pass + frame_pixels(1) + settle
+                + [Command(model.TREADY, value=model.READY_HIGH),
+                   Command(model.WAIT_BEATS, value=4 + max(ready_cycles, 1))])
+    return model.RefinerModel().run(commands).beats
+
+
+def test_second_cut_queues_its_closing_beat_behind_the_first():
+    beats = second_cut_beats(1)
+    assert [beat >> 48 & 0x3FF for beat in beats[:2]] == [0, 1]
+    assert beats[2] == beats[3] == model.CLOSING_BEAT
+    # Every cell of the second packet is stale, so cell 0 of the third keeps its posterior.
+    assert beats[4] >> 48 == 0 and beats[4] >> 16 & 0xFFFFFFFF != 0
+
+
+def test_second_cut_keeps_the_cell_read_into_free_room():
+    beats = second_cut_beats(2)
+    assert beats[2] == beats[4] == model.CLOSING_BEAT
+    assert beats[3] >> 48 == 0 and beats[3] != model.CLOSING_BEAT
+    assert beats[5] >> 48 == 0 and beats[5] >> 16 & 0xFFFFFFFF != 0
+
+
+def test_cuts_through_a_stall_give_each_packet_its_closing_beat():
+    beats = second_cut_beats(0)
+    assert [beat >> 48 & 0x3FF for beat in beats[:2]] == [0, 1]
+    assert beats[2] == beats[3] == model.CLOSING_BEAT
+    assert beats[4] >> 48 == 0 and beats[4] >> 16 & 0xFFFFFFFF != 0
 
 
 # TEST MODE AND MEMORY BIST
@@ -306,3 +370,51 @@ def test_stuck_bits_are_cleared_outside_bist_only():
                 Command(model.SRAM_FAULT, value=model.CLEAR_FAULTS << 24)]
     with pytest.raises(model.Ambiguous):
         model.RefinerModel().run(commands)
+
+
+# SHORT FRAME AGAINST A ROW SETUP
+
+SHORT_FRAME_CAMERA = {"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "CENTRE_COLUMN": 8, "LATERAL_GAIN": 2800,
+                      "HORIZON_ROW": 24, "FOCAL_LENGTH": 108, "ROW_GAIN": 58982, "RANGE_GAIN": 1872}
+
+
+def short_frame_run(gap):
+    # Row 4 is the first map row, and its setup starts at the end of row 3. The next
+    # frame starts gap cycles later, and its short rows 0 to 3 leave row 4 to that setup.
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=800)]
+    for name, value in SHORT_FRAME_CAMERA.items():
+        commands.append(Command(model.RING_WRITE, address=model.REGISTER_BY_NAME[name].address, value=value))
+    commands.append(Command(model.WAIT, value=400))
+
+    for frame, rows in enumerate(((16,) * 4, (4,) * 4 + (16,))):
+        for row, length in enumerate(rows):
+            if row:
+                commands.append(Command(model.WAIT, value=599 if frame == 0 else 199))
+            for column in range(length):
+                if column:
+                    commands.append(Command(model.WAIT, value=1))
+                commands.append(Command(model.PIXEL, left=column, right=column,
+                                        frame_start=row == 0 and column == 0, line_start=column == 0))
+        if frame == 0:
+            commands.append(Command(model.WAIT, value=gap - 1))
+    commands += [Command(model.WAIT_BEATS, value=None), Command(model.END)]
+    return model.RefinerModel().run(commands)
+
+
+@pytest.mark.parametrize("gap, with_prior", [(2, False), (10, False), (54, False), (70, True)])
+def test_short_frame_start_against_the_prior_reads_of_a_setup(gap, with_prior):
+    # The drain starts 18 cycles after the frame start and refuses the reads that
+    # the setup has not made by then, up to 81 cycles after its row end.
+    outcome = short_frame_run(gap)
+    first_row = outcome.results[64:68]
+    row_4 = outcome.results[80:96]
+    assert all(mask == model.ROAD_FLAG_MASK and value == 0 for mask, value in first_row)
+    assert all(mask == model.FULL_MASK for mask, _ in row_4)
+    assert all(bool(value >> 18 & 1) == with_prior for _, value in row_4)
+
+
+@pytest.mark.parametrize("gap", [60, 66, 90])
+def test_short_frame_start_close_to_the_last_prior_read_is_ambiguous(gap):
+    with pytest.raises(model.Ambiguous):
+        short_frame_run(gap)

@@ -1,17 +1,49 @@
-# TESTBENCH RUNS ON THE SRAM WATCH
-# The two cases that lean on the testbench's own SRAM models, in the simulator on the RTL and on RTL copies with
-# one fault each. A copy must fail with the message that its fault should cause. Both need the kit models and
-# the run macros of scripts/checks.mk.
+# TESTBENCH RUNS ON RTL AND TESTBENCH COPIES
+# check-bench runs the two cases that lean on the testbench's own SRAM models in the simulator. check-bench-bad
+# runs cases on copies of the RTL or of the testbench with one fault each, and each copy must fail with the
+# message that its fault should cause. Both need the kit models and the run macros of scripts/checks.mk.
 BENCH_DIR ?= $(RTL_CHECK_DIR)/bench
 BENCH_TB := tb/road_refiner_tb.sv
 BENCH_MODELS := $(CELL_MODELS) $(SRAM_CORES)
 BENCH_CASES := test_mode mbist_fault
 BENCH_PATCHES := tests/cases/test_mode/line_bank6_select.patch tests/cases/mbist_fault/map_collar6_write_enable.patch \
-                 tests/cases/mbist_fault/last_compare_dropped.patch
+                 tests/cases/mbist_fault/last_compare_dropped.patch tests/cases/second_cut/closing_beat_counted.patch \
+                 tests/cases/second_cut_held/held_flag_single.patch \
+                 tests/cases/reset_in_pass/port_valid_unreset.patch tests/cases/bist_in_pass/warp_running_kept.patch \
+                 tests/cases/map_fields/config_write_late.patch tests/cases/mbist_abort/enter_drop_completed.patch \
+                 tests/cases/window_far_edge/far_base_moved.patch tests/cases/map_saturation/overflow_written.patch \
+                 tests/cases/setup_pending/pending_dropped.patch tests/cases/pixel_burst/gap_from_taken.patch \
+                 tests/cases/short_frame_setup/refused_kept_with_prior.patch tests/cases/scan_exit/scan_lead_short.patch \
+                 tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch
 
 # Line bank 6 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped
 TEST_MODE_SHOWS := u_line_bank6[^ ]* selected in test mode
 MBIST_FAULT_SHOWS := mbist_fail expected 1 got 0
+# A second closing beat counted as a data beat clears cell 0 after the next convert
+SECOND_CUT_SHOWS := beat 4 expected 0000000029d960000 got 00000000000000000
+# One flag for every queued beat, cleared by the first closing beat, lets a held beat of the second cut packet
+# clear cell 0
+SECOND_CUT_HELD_SHOWS := beat 5 expected 0000000029d960000 got 00000000000000000
+# Port valid out of reset one edge early, a warp left running by the BIST hold, and configuration writes two ring
+# cycles late, which put back-to-back packets into the next field
+RESET_IN_PASS_SHOWS := result 2560 came 17 cycles after the oldest outstanding pixel
+BIST_IN_PASS_SHOWS := beat 49 expected 000310000075bffbd got 0003100000889ffae
+MAP_FIELDS_SHOWS := ring word expected 313b \(mask ffff\) got 0a3d
+# A BIST dropped in ENTER that ends as completed, the far window clamp one base short, a fusion sum written past
+# its limit, and a row end that meets a running setup dropped
+MBIST_ABORT_SHOWS := mbist_done rose outside memory BIST
+WINDOW_FAR_EDGE_SHOWS := result 510 expected 0000ffd0 \(mask ffffffff\) got 0000ffcc
+MAP_SATURATION_SHOWS := beat 86 expected 00056000000012089 got 00056000081ef8000
+SETUP_PENDING_SHOWS := result 72 expected 0cb4fc00 \(mask ffffffff\) got 00004800
+# The gap counted from the last pixel taken, which takes every second pixel of a run
+PIXEL_BURST_SHOWS := result 257 came 16 cycles after the oldest outstanding pixel
+# A setup whose prior reads the drain refused, kept as a setup with prior
+SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18acfc00
+# A testbench copy that raises scan_en 5 ns before the first shift edge, and the bypass of the core or the ring
+# reset synchronizer selected by a flop on scan_clk2, which keeps it after the exit
+SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
+CORE_BYPASS_SHOWS := result 128 came with no pixel outstanding
+RING_BYPASS_SHOWS := unexpected ring word e100
 
 .PHONY: check-bench check-bench-bad
 
@@ -33,7 +65,30 @@ define bench_fault
 	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
 endef
 
+# $(call bench_tb_fault,CASE,PATCH,MESSAGE), the patch applied to a copy of the testbench
+define bench_tb_fault
+	@rm -rf $(call bench_bad,$(2)) && mkdir -p $(call bench_bad,$(2))/copy
+	@cp --parents $(BENCH_TB) $(call bench_bad,$(2))/copy
+	@patch -s -p1 -d $(call bench_bad,$(2))/copy < $(2)
+	@$(call file_list,$(call bench_bad,$(2)),$(BENCH_MODELS) $(CHECK_RTL) $(call bench_bad,$(2))/copy/$(BENCH_TB) +test=$(1))
+	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
+endef
+
 check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,test_mode,tests/cases/test_mode/line_bank6_select.patch,$(TEST_MODE_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/map_collar6_write_enable.patch,$(MBIST_FAULT_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/last_compare_dropped.patch,$(MBIST_FAULT_SHOWS))
+	$(call bench_fault,second_cut,tests/cases/second_cut/closing_beat_counted.patch,$(SECOND_CUT_SHOWS))
+	$(call bench_fault,second_cut_held,tests/cases/second_cut_held/held_flag_single.patch,$(SECOND_CUT_HELD_SHOWS))
+	$(call bench_fault,reset_in_pass,tests/cases/reset_in_pass/port_valid_unreset.patch,$(RESET_IN_PASS_SHOWS))
+	$(call bench_fault,bist_in_pass,tests/cases/bist_in_pass/warp_running_kept.patch,$(BIST_IN_PASS_SHOWS))
+	$(call bench_fault,map_fields,tests/cases/map_fields/config_write_late.patch,$(MAP_FIELDS_SHOWS))
+	$(call bench_fault,mbist_abort,tests/cases/mbist_abort/enter_drop_completed.patch,$(MBIST_ABORT_SHOWS))
+	$(call bench_fault,window_far_edge,tests/cases/window_far_edge/far_base_moved.patch,$(WINDOW_FAR_EDGE_SHOWS))
+	$(call bench_fault,map_saturation,tests/cases/map_saturation/overflow_written.patch,$(MAP_SATURATION_SHOWS))
+	$(call bench_fault,setup_pending,tests/cases/setup_pending/pending_dropped.patch,$(SETUP_PENDING_SHOWS))
+	$(call bench_fault,pixel_burst,tests/cases/pixel_burst/gap_from_taken.patch,$(PIXEL_BURST_SHOWS))
+	$(call bench_fault,short_frame_setup,tests/cases/short_frame_setup/refused_kept_with_prior.patch,$(SHORT_FRAME_SETUP_SHOWS))
+	$(call bench_tb_fault,scan_exit,tests/cases/scan_exit/scan_lead_short.patch,$(SCAN_LEAD_SHOWS))
+	$(call bench_fault,scan_exit,tests/cases/scan_exit/core_bypass_kept.patch,$(CORE_BYPASS_SHOWS))
+	$(call bench_fault,scan_exit,tests/cases/scan_exit/ring_bypass_kept.patch,$(RING_BYPASS_SHOWS))

@@ -65,7 +65,8 @@ module road_refiner_tb;
     // In shift the four scan clocks rise 10 ns apart, in capture together.
     localparam realtime SCAN_PERIOD = 40ns;
     localparam realtime SCAN_STEP   = 10ns;
-    localparam realtime SCAN_LEAD   = 5ns;
+    localparam realtime SCAN_LEAD   = 20ns;          // test_mode and scan_en before the first shift edge
+    localparam realtime SCAN_LAG    = 20ns;          // scan_en after test_mode at an exit from shift
 
     // COMMANDS
     localparam logic [7:0] COMMAND_END          = 8'h00;
@@ -439,13 +440,14 @@ module road_refiner_tb;
     endtask
 
     // A pixel one cycle after another, or on the first two edges after a core reset, is dropped by the block
-    // and never queued. Pixels ignored during memory BIST are queued and fall out unanswered.
+    // and never queued. A pixel on those two edges finds the port flops in reset, so the one after it is
+    // not too soon. Pixels ignored during memory BIST are queued and fall out unanswered.
     task automatic note_pixel(input logic frame_start, input logic line_start);
         longint edge_sampled;
         bit     too_soon;
 
         edge_sampled = core_edge + 1;
-        too_soon = (last_presented_cycle == core_edge - 1);
+        too_soon = (last_presented_cycle == core_edge - 1 && last_presented_cycle >= core_ignore_until);
         last_presented_cycle = core_edge;
         pixels_presented++;
         if (too_soon || edge_sampled <= core_ignore_until)
@@ -786,12 +788,15 @@ module road_refiner_tb;
             end
         end
 
-        // Resets first, then test_mode, so that the clock muxes switch under reset.
+        // Resets first, then test_mode, so that the clock muxes switch under reset. A scan_en still high from
+        // shift falls after test_mode.
         core_rst_n = 1'b0;
         ring_rst_n = 1'b0;
         #(SCAN_STEP);
         sram_watch::test_mode = 1'b0;
         test_mode = 1'b0;
+        if (scan_en)
+            #(SCAN_LAG);
         scan_en = 1'b0;
         scan_in = 16'd0;
         census_valid = 1'b0;
@@ -807,6 +812,68 @@ module road_refiner_tb;
         wait_core_cycles(SCAN_EXIT);
         core_checks_on = 1'b1;
         ring_checks_on = 1'b1;
+    endtask
+
+    // SCAN ENABLE WINDOW
+    // A tester may change scan_en in test mode only with all four scan clocks low, at least 5 ns after the last
+    // fall and 10 ns before the next rise, so that it can switch clocks inside the block without a glitch. The
+    // rule also holds in the step in which test_mode rises or falls. A change in the step of a scan clock edge
+    // counts as too close.
+    localparam realtime WINDOW_AFTER_FALL  = 5ns;
+    localparam realtime WINDOW_BEFORE_RISE = 10ns;
+
+    task automatic watch_scan_window();
+        logic [3:0] clocks;
+        logic [3:0] previous_clocks;
+        logic       previous_scan_en;
+        logic       previous_test_mode;
+        realtime    last_fall;
+        realtime    scan_en_moved;
+        realtime    test_mode_moved;
+        realtime    checked;                     // last scan_en change under the rule
+        bit         rise_pending;
+
+        previous_clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
+        previous_scan_en = scan_en;
+        previous_test_mode = test_mode;
+        last_fall = -WINDOW_AFTER_FALL;
+        scan_en_moved = -1.0;
+        test_mode_moved = -1.0;
+        checked = -1.0;
+        rise_pending = 1'b0;
+        forever begin
+            @(scan_clk0 or scan_clk1 or scan_clk2 or scan_clk3 or scan_en or test_mode);
+            clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
+            if (scan_en !== previous_scan_en)
+                scan_en_moved = $realtime;
+            if (test_mode !== previous_test_mode)
+                test_mode_moved = $realtime;
+            if ((previous_clocks & ~clocks) != 4'd0)
+                last_fall = $realtime;
+
+            if (scan_en_moved == $realtime && checked != $realtime
+                && (test_mode === 1'b1 || test_mode_moved == $realtime)) begin
+                checked = $realtime;
+                rise_pending = 1'b1;
+                if ((previous_clocks | clocks) !== 4'd0)
+                    fail($sformatf("scan_en window: scan_en changed to %b with scan clocks %b", scan_en,
+                                   previous_clocks | clocks));
+                else if ($realtime - last_fall < WINDOW_AFTER_FALL)
+                    fail($sformatf("scan_en window: scan_en changed to %b %0.3f ns after a scan clock fell, %0.0f ns needed",
+                                   scan_en, $realtime - last_fall, WINDOW_AFTER_FALL));
+            end
+
+            if (rise_pending && (~previous_clocks & clocks) != 4'd0) begin
+                rise_pending = 1'b0;
+                if ($realtime - checked < WINDOW_BEFORE_RISE)
+                    fail($sformatf("scan_en window: scan clocks %b rose %0.3f ns after scan_en changed, %0.0f ns needed",
+                                   clocks, $realtime - checked, WINDOW_BEFORE_RISE));
+            end
+
+            previous_clocks = clocks;
+            previous_scan_en = scan_en;
+            previous_test_mode = test_mode;
+        end
     endtask
 
     task automatic sram_fault(input logic [31:0] fields);
@@ -1126,6 +1193,7 @@ module road_refiner_tb;
         fork
             run_core_cycles();
             run_ring_cycles();
+            watch_scan_window();
         join_none
 
         // Both resets are held over several edges of their clocks and released between edges, the ring first.
