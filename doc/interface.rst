@@ -235,7 +235,9 @@ pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
 
 A packet that is cut by the next frame pass ends with one closing beat of
 ``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1, after the beats
-already read.
+already read. Every pass gives one packet, also when the host stalls
+through up to 15 cuts: a packet that was cut before it could read a cell is
+its closing beat alone.
 
 Register ring
 -------------

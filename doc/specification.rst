@@ -820,6 +820,13 @@ beat with ``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1
 follows. Cells whose beat had not been taken at the cut keep their old
 posterior and are **stale**.
 
+A host that stalls through two pass starts sees every packet. The next
+stream starts behind the waiting beats of the cut packet and reads only
+into the room that they leave, so its packet may hold no data beat at all.
+When it is cut in turn, its held beats are again sent without clearing
+their cells, and its own closing beat queues behind the first. Up to 15
+closing beats can wait, and a cut beyond that adds none.
+
 Convert
 ~~~~~~~
 

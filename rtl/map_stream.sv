@@ -49,6 +49,9 @@ module map_stream
     logic skid_valid;
     logic close_pending;
     logic clear_valid;
+    logic [3:0] close_count;                   // closing beats not yet pushed
+
+    assign close_pending = |close_count;
 
     clock_gate u_clock_gate (
         .clk       (clk),
@@ -59,15 +62,15 @@ module map_stream
 
     // BEAT TAKEN
     logic        take;
-    logic        clear_blocked;
+    logic        map_held;                     // output beat belongs to a cut packet
     logic        eligible_take;
     logic        last_waiting;
     logic [10:0] taken_count;
     logic [9:0]  taken_next;
 
     assign take          = map_tvalid & map_tready;
-    assign eligible_take = take & ~map_tuser & ~clear_blocked;
-    assign last_waiting  = map_tvalid & map_tlast & ~map_tuser & ~clear_blocked;
+    assign eligible_take = take & ~map_tuser & ~map_held;
+    assign last_waiting  = map_tvalid & map_tlast & ~map_tuser & ~map_held;
 
     // The count is incremented ahead of the take, so map_tready only selects.
     assign taken_next = taken_count[9:0] + 1'b1;
@@ -230,10 +233,34 @@ module map_stream
     logic [63:0] skid_data;
     logic        skid_last;
     logic        skid_user;
+    logic        skid_held;
 
     assign push      = close_push | task_push;
     assign push_data = close_push ? 64'd0 : {6'b000000, cell_index, height_variance, height};
     assign push_last = close_push | (cell_index == 10'(MAP_CELLS - 1));
+
+    // HELD BEATS
+    // Every beat queued at a cut belongs to the cut packet and clears no cell. The
+    // flag travels with its beat, since a second cut can come before the first
+    // cut's beats have left.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_held  <= 1'b0;
+            skid_held <= 1'b0;
+        end else if (cut) begin
+            map_held  <= 1'b1;
+            skid_held <= 1'b1;
+        end else begin
+            if (take) begin
+                map_held <= skid_valid & skid_held;
+            end else if (push && !map_tvalid) begin
+                map_held <= 1'b0;
+            end
+            if (push && map_tvalid) begin
+                skid_held <= 1'b0;
+            end
+        end
+    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -279,24 +306,14 @@ module map_stream
         end
     end
 
-    // CLOSING BEAT
-    // Beats still queued at a cut belong to the cut packet, so their cells are
-    // not cleared. A cut while a closing beat waits adds no second one.
+    // CLOSING BEATS
+    // Each cut packet gets its own closing beat, so a host that stalls through
+    // several cuts still sees one packet a pass. The count stops at 15.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            close_pending <= 1'b0;
-            clear_blocked <= 1'b0;
+            close_count <= '0;
         end else begin
-            if (cut) begin
-                close_pending <= 1'b1;
-            end else if (close_push) begin
-                close_pending <= 1'b0;
-            end
-            if (cut) begin
-                clear_blocked <= 1'b1;
-            end else if (take && map_tuser) begin
-                clear_blocked <= 1'b0;
-            end
+            close_count <= close_count + 4'(cut && !(&close_count)) - 4'(close_push);
         end
     end
 
