@@ -273,9 +273,14 @@ marked as not covered and gets its bench run after the release.
      - low
      - None in the RTL. Worked through, a pixel in the first cycle after
        the core reset loads the port words under the pin and is accepted.
-     - not covered. A pixel in the first released cycle of ``core_reset``
-       and a ring access in the first ring cycle of ``ring_reset`` come
-       after this release.
+     - ``reset_in_pass``: after each of its two core resets, pixels sampled
+       on the first and second edges after the release are ignored and the
+       one on the third edge is taken as a frame start, followed by a frame
+       checked against the model. ``map_fields``: after each of two ring
+       resets, a read and a write on the first edges after the release are
+       ignored and the words on the third edge are taken, followed by frames
+       and their packets. A copy whose ``port_valid`` has no reset failed
+       ``reset_in_pass`` (``check-bench-bad``).
    * - Chain balance with the new lumps was still to be shown. After
        synthesis 791 flops remain outside a gate, and the flow's second
        strip cut left chains of 355 to 384 flops, with 1,533 flops in group
@@ -293,9 +298,12 @@ Map pass and ring gating review
 A second gating plan put 51 gates on the enable registers of the map pass
 (convert, warp, stream, the divider and the accumulator) and of the ring
 registers, 1,019 bits in all. It was reviewed in the same way. It was not
-built in this release, because its two medium faults need new bench
-stimulus while the bench is locked, and its gain is small: about 920 to
+built in release 1.1, because its two medium faults needed new bench
+stimulus while the bench was locked, and its gain is small: about 920 to
 1,500 cells and 1.1 mW on the bench workload, 0.4 mW on a full frame.
+Release 1.2 adds the bench cases of the second finding and answers the
+first in the plan, ``doc/plan_map_pass_gating.rst``, which is still not
+built. A second review of that plan follows this table.
 
 .. list-table::
    :header-rows: 1
@@ -310,15 +318,27 @@ stimulus while the bench is locked, and its gain is small: about 920 to
        ring bits, which can take the rest and call for up to 431 hold cells.
      - medium
      - The ring gates need the tree's latency at their flops before the
-       plan's hold figure stands.
-     - not built
+       plan's hold figure stands. Answered in the plan from r17 at the fast
+       corner: the worst ``ring_in_data`` path holds 0.177 ns with the mux,
+       the 95 gates of r17 put their flops −0.011 to +0.079 ns from their
+       free neighbours, and at the worst offset no path fails. The tree
+       stage checks each ring gate's latency.
+     - the clock tree stage's latency check and sign-off ``slack`` on the
+       layout of the plan, not built
    * - No bench case writes ``inv_height``, ``inv_cell_length``,
        ``inv_cell_width``, ``cell_aspect`` or ``inv_cell_aspect``, none writes
        two gated fields in consecutive data words, and no reset or BIST
        entry falls in convert or warp, so a wrong enable there survives.
      - medium
      - Bench cases for these come first.
-     - not built; the cases come after this release
+     - ``map_fields``: the five fields written back to back from the third
+       ring edge after a release, each changing 222 to 405 beats of the
+       packet, and copies with a field write dropped, sent to its
+       neighbour or landing two ring cycles late all failed.
+       ``reset_in_pass`` and ``bist_in_pass``: a core reset and a BIST
+       entry near cell 500 of the warp and of the convert, each followed by
+       a frame checked against the model. Copies whose convert or warp
+       ``running`` has no reset failed both (``check-bench-bad``).
    * - Six low faults: the gate count (51, not 52), two power sums, the
        clock share of the pass (0.70 is the pass alone), the cell saving
        (90 fields that reset to 1 need an inverter back) and the core reset
@@ -326,3 +346,288 @@ stimulus while the bench is locked, and its gain is small: about 920 to
      - low
      - Corrected in the plan's figures above.
      - not built
+
+Map pass and ring gating, second review
+---------------------------------------
+
+We reviewed the plan for 51 clock gates on the map pass and ring registers
+against the RTL (with the held flags and closing-beat count of
+``map_stream``), the clock gating section of the specification and the r17
+layout. Each group's enable was worked against its load condition in
+``func``, shift, capture and mbist, at a core reset and a BIST entry in the
+convert and the warp, for two gated ring fields in consecutive data words
+and for a ring reset during a configuration copy. No enable differs from
+today's load condition in any of these cases. We timed r17 again at the
+fast corner with the flow's extraction. The worst ``ring_in_data`` hold path
+(``ring_in_data[8]`` to ``cell_aspect[8]``) has 0.177 ns, 0.094 ns of it in
+the mux cells, and 0.181 ns in shift and capture. The latency table, the
+range of the 95 gate offsets (−0.011 to +0.079 ns) and the sweep of the
+plan came out the same within 0.002 ns. We then put the 51 gates into the
+placed r17 database and ran the flow's tree step on it and on the unchanged
+database. The ring gates' leaves landed within −0.007 and +0.012 ns of the
+``ring_slave`` leaves, the ``ring_in_data`` hold paths moved by −0.025 to
++0.018 ns, the second-level gates' leaves landed within −0.035 and
++0.045 ns of their parent's free leaves at the slow corner, and the tree
+gained 61 cells. The plan's answer to the ring hold finding stands, and no
+hold cell is expected. The power figures match the r17 sign-off to 0.1 uW
+(1,662.8 uW on the 1,019 bits). The faults below are all low, and each is
+corrected in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Nested gates at the slow corner. Setup out of ``quotient`` and
+       ``remainder`` to ``product`` is 0.275 ns today, out of
+       ``height_register`` 0.328 ns and out of the convert ``cell_index`` to
+       the map bank address pins 0.345 ns, and a gate takes 0.16 to 0.24 ns
+       from CLK to GCLK at that corner. The plan accepts second-level leaves
+       within 0.2 ns of their group, which would let ``quotient`` to
+       ``product`` fall to about 0.07 ns, under the 0.10 ns goal. The trial
+       tree stayed within +0.045 ns, so only the bound is at fault.
+     - low
+     - Plan changed. The clock tree stage stops if a second-level gate's
+       leaves are more than 0.15 ns later than the free leaves of its parent
+       gate at the slow corner, and the trial layout must show 0.10 ns of
+       setup at slow out of those groups.
+     - Latency check of each second-level gate in the clock tree stage,
+       sign-off ``slack`` and ``goals`` (``setup_slack_ns``) on the trial
+       layout.
+   * - Ring port reference outside ``func``. In shift and capture the ring
+       ports refer to ``scan_clk2``, which also clocks the 571 registers of
+       core group 2, so the reference follows only 431 of 1,489 sinks. At
+       the +0.079 ns offset capture keeps 0.030 ns on its worst
+       ``ring_in_data`` path and 4 paths on 3 bits fall under 0.04 ns,
+       where the plan gave 0.041 ns. The tree-stage check took the mean of
+       all 431 gated leaves, which can hide one late field, since r17's
+       gates differ by 0.09 ns among themselves. ``-balance_levels`` changes
+       nothing in our tree builder, which balances gated branches anyway.
+     - low
+     - Plan changed. The check is made for each ring gate, the trial bar of
+       0.04 ns applies in ``func``, shift and capture, and the option is
+       kept only for other tree builders.
+     - Latency check of each ring gate in the clock tree stage, the trial
+       layout's ``ring_in_data`` paths at the fast corner in three modes,
+       sign-off ``slack``.
+   * - The plan's free ``map_stream`` registers are those before the
+       correction. ``close_pending`` is now a wire on ``close_count`` and
+       ``clear_blocked`` is gone, while ``map_held``, ``skid_held``,
+       ``close_count``, ``skid_valid`` and ``clear_valid`` were missing (18
+       bits, not 12). The cut was said to go through ``close_pending``.
+     - low
+     - Plan changed to the corrected names in the free-register table and
+       the pass start hazard. The gated enables already use
+       ``eligible_take`` with ``map_held``, as in the RTL.
+     - ``second_cut``, ``second_cut_held``, ``second_cut_stalled``,
+       ``backpressure`` with the group assertions.
+   * - The coverage table described cases that the bench does not hold.
+       ``map_fields`` reads back ``inv_height`` alone and shows the four
+       warp fields through the second streamed map. ``reset_in_pass`` and
+       ``bist_in_pass`` act near cell 500 of the warp and of the convert,
+       not at convert slot cycle 2 and warp prologue slot cycle 17. Working
+       those two cycles through shows no enable that a reset treats
+       differently, because every enable is a decode that the reset clears
+       (``divide_start`` under BIST is held as today). The ring reset text
+       put the first write in the second ring cycle, but the first header
+       is taken at the third edge after release.
+     - low
+     - Plan changed to describe the cases as they are. No new case is
+       needed.
+     - ``map_fields``, ``reset_in_pass``, ``bist_in_pass``, ``ring_reset``
+       with the group assertions.
+   * - Small and second-level gates were miscounted. Nine ring gates (9 and
+       11 flops) are also below r17's smallest gated branch of 15, beside
+       the five frame pass gates, and the gate of ``init_address`` is on the
+       free clock, so 20 gates are second level, not 21. The proof fallback
+       named four changed modules where seven change (``road_refiner``
+       wires the new ``scan_en`` of ``ring_registers``).
+     - low
+     - Plan changed.
+     - Clock tree stage report, ``make cell-count``, ``equiv`` with the
+       latch model.
+   * - RTL simulation in test mode. ``map_tdata``, ``map_tlast`` and
+       ``map_tuser`` are ports and now load in shift. A test-mode run
+       entered while a beat waits would fail the stream rule
+       ``map_tvalid && !map_tready |=> $stable(map_tdata)``, which is
+       disabled only under reset. The ``test_mode`` case enters with the
+       stream idle, so nothing fails today.
+     - low
+     - Plan changed. The rule is disabled under ``scan_en`` as the new
+       assertions are, in the same RTL change.
+     - ``scan_exit``, which enters test mode with ``map_tready`` low and
+       cell 16 waiting in ``map_tdata``. A copy of today's RTL that rotates
+       ``map_tdata`` under ``scan_en`` fails the rule there.
+   * - Power and cells. The arithmetic gate is open in 0.714 of the
+       workload frame in r17's activity, not 0.700, because fusion opens it
+       for about 2,400 cycles of its own (about 10 uW more gain). The 89th
+       bit with a lone ``a22oi_1`` is ``lateral_position[22]`` of
+       ``map_warp``. The 88 bits that reset to 1 are all ring bits. The
+       64-bit ``u_ring_crossing.ego_hold`` (59.8 uW, enable
+       ``commit_request``) loads as rarely as ``ego_shadow`` and was left out
+       without a word. The trial tree also put the clock pins of current
+       map banks 2 and 3 0.10 ns later and left 35 more SRAM pins (mostly
+       their data pins) under the hold margin before repair, which the plan
+       did not foresee.
+     - low
+     - Plan changed. The share text, the cell paragraph (with the trial's
+       61 tree cells and hold endpoints) and a line on ``ego_hold`` under
+       work outside the plan.
+     - Sign-off ``power`` and ``goals``, ``make cell-count`` on the trial
+       layout.
+
+Capture clocking review
+-----------------------
+
+The capture clocking plan (``doc/plan_capture_clocking.rst``) puts every
+group and the ring on ``scan_clk0`` in capture through a new mux per group,
+selected by ``scan_en``. It is not built. We reviewed it against the
+specification, the notes, the constraints, the hand-off script, the RTL and
+the bench's ``test_mode`` case, and timed its figures on r17's routed
+database. The switch itself holds. The bench stops all four pins for a scan
+period, ``scan_en`` falls 10 ns after the last fall and 20 ns before the
+first capture edge, and that edge comes 50 ns after group 3's last shift
+edge. Capture with pixels, the exit through both resets (the bypassed
+synchronizers were cleared by the pins, so no release pulse), BIST entry
+with ``test_mode`` low and the skew within a group in shift hold as well,
+and no chain needs a lockup latch. The hold figures repeat (worst 0.093,
+0.230 and 0.165 ns, on 1,074 cross-group endpoints by our count against the
+plan's 1,031), and the sign-off search for crossings takes a free scan
+enable port as 0, so the ``related_clocks`` entry can go. The faults below
+were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At the entry to test mode the bench raises ``test_mode`` and
+       ``scan_en`` 5 ns before the first shift edge (``SCAN_LEAD``). With
+       the planned RTL the new muxes of groups 1 to 3 leave ``scan_clk0`` at
+       that moment, and a select that takes the allowed 5 ns can pass the
+       start of the first ``scan_clk0`` pulse to those groups and then cut
+       it short. The plan's window covered only the switches, and its bench
+       check would either fail the ``test_mode`` run at the entry or skip it.
+     - medium
+     - The window covers every change of ``scan_en`` in test mode, the rise
+       at the entry and the fall at the exit included. ``SCAN_LEAD`` becomes
+       20 ns, and the bench check also applies in the step in which
+       ``test_mode`` rises or falls. Plan changed (Switching, Testbench,
+       interface notes).
+     - bench window check in the ``ring_reset``, ``test_mode`` run
+       (``test_mode`` and the new ``scan_exit``)
+   * - ``capture.sdc`` gives ``scan_en`` 16 ns after the capture edge, so
+       sign-off allows its tree about 23 ns before the next edge. Under the
+       window the earliest change is 25 ns after a rise (fall at 20 ns plus
+       5 ns) and the latest 10 ns before the next one, which leaves about
+       9 ns, so a ``scan_en`` tree of 12 ns would pass sign-off and fail on
+       the tester. On r17 the latest of the 6,009 scan enables
+       (``u_map_store.read_bank[1][1]``) is reached 4.60 ns after the pin at
+       the slow corner.
+     - medium
+     - ``scan_en`` takes ``-max 30.0`` from ``capture_clk`` (40 ns less
+       10 ns) in capture, which leaves 5.8 ns on r17. The port table gives
+       the window for ``scan_en`` in place of 16 ns, and the hand-off
+       capture files carry the 30 ns. Plan changed (Constraints, Hand-off,
+       interface notes).
+     - sign-off setup in capture, slow (``scan_en`` paths); the hand-off
+       check of ``capture_slow.sdc``
+   * - The 5 ns limit from ``scan_en`` to the three selects and the group
+       means within 0.10 ns (fast) and 0.15 ns (slow) had no check that
+       fails. The timer infers no check on a mux select (a data input on
+       the S pin of sg13g2_mux2_2 gives no path), sign-off has no figure
+       per group, and ``scripts/layout_metrics.tcl`` only prints the capture
+       spread. A trunk left like today's pin trunks (group 3 0.28 ns after
+       group 1, fast) or a select reached after 8 ns would pass. The plan
+       also named a sign-off skew check in shift, which is the 0.6 ns limit
+       of the same script.
+     - medium
+     - ``scripts/layout_metrics.tcl`` fails above both limits in capture,
+       on the tree stage and on the final layout. On r17 the ``scan_en``
+       loads next to the root muxes are reached in 1.53 to 2.78 ns (slow).
+       Plan changed (Switching, Tree balance, Cases).
+     - ``make check-layout-metrics`` in capture at slow (selects, means)
+       and fast (means), and in shift at both corners (skew)
+   * - The plan stopped ``core_clk`` in test mode in the bench, with a pulse
+       in step with each capture pulse, to serve the fallback too. The
+       interface lets the SoC run ``core_clk`` through test mode, and the
+       ``test_mode`` run is the only one that shows the roots blocking a
+       running ``core_clk`` and switching back to it under reset. Stopped,
+       every exit would switch between two low inputs.
+     - medium
+     - ``core_clk`` keeps running freely in test mode. An assertion in
+       ``road_refiner`` checks that on each fall of ``core_clk`` with
+       ``test_mode`` high and the scan clocks low every group clock was
+       low, and ``ring_root_clk`` likewise on ``ring_clk``. The fallback's
+       bench change comes with the fallback. Plan changed (Testbench, Risks).
+     - RTL assertion in the ``ring_reset``, ``test_mode`` run
+   * - Nothing checks that groups 1 to 3 and the ring still shift on their
+       own pins. A new mux with its inputs swapped or its select tied low
+       puts them on ``scan_clk0`` in shift. Shift timing still sees one
+       clock per group, the gate-level shift check strobes each group 5 ns
+       after its own edge and so 15 to 35 ns after the ``scan_clk0`` edge
+       that really shifted it, and the bench may not reach inside the
+       design. A select tied low also passes capture, so the stagger that
+       keeps the groups' shift current apart would be lost unseen.
+     - medium
+     - Assertions in ``road_refiner``, added with the RTL change, sample on
+       the fall of each pin. In shift ``core_group_clk[g]`` is high before
+       ``scan_clk``\ g falls (g = 1 to 3, and ``ring_root_clk`` with
+       ``scan_clk2``), and in capture every group clock and
+       ``ring_root_clk`` are high before ``scan_clk0`` falls. Both hold on
+       today's RTL, because the bench pulses the four pins together in
+       capture. Plan changed (Testbench).
+     - RTL assertions in the ``ring_reset``, ``test_mode`` run (shift and
+       capture bursts)
+   * - The plan claimed the exit "in either order" and BIST entry after a
+       test-mode exit as covered by ``test_mode``, ``mbist`` and
+       ``mbist_fault``. The ``test_mode`` run ends inside a capture burst
+       (period 319 is position 73 of a round of 82), so ``scan_en`` is
+       already low at the exit, and every BIST case enters from functional
+       mode.
+     - low
+     - A case ``scan_exit``: test mode with 20 periods, shift 32 and burst
+       48, so it ends in shift with ``scan_en`` high. With the scan clocks
+       low both resets fall, ``test_mode`` falls 10 ns later and
+       ``scan_en`` 20 ns after it. The resets are released as in
+       ``test_mode`` (4 ring and 16 core cycles), the registers are written,
+       BIST runs, and one frame follows. Checks: the frame and its beats
+       match the model, ``mbist_done`` rises with ``mbist_fail`` 0, and the
+       window check and the clock assertions stay quiet. The bench has its
+       twelve runs, so the case joins ``ring_reset`` and ``test_mode``.
+       Plan changed (Testbench, Cases).
+     - ``scan_exit`` in the ``ring_reset``, ``test_mode``, ``scan_exit``
+       run
+   * - The third hold-repair model times capture on ``core_clk`` with
+       ``test_mode`` at 0, where the ring runs on ``ring_clk`` and its paths
+       to and from the core side of the crossing are asynchronous. Those
+       paths capture on one clock in the plan and are not in its 1,281
+       cells.
+     - low
+     - Noted in the plan. The ring tree reaches its registers 0.015 ns
+       after group 2 at the fast corner on r17, which helps hold into the
+       core, so few cells are expected. The count comes from the new
+       layout.
+     - sign-off hold in capture, fast and slow; hold repair of the global
+       route on the new layout
+   * - The lists of changes missed several lines. The port table kept
+       ``scan_en`` at 16 ns of the group's clock, the notes kept "16 ns of
+       its group's test clock" for capture, and the specification's mode
+       table, its entry for ``u_ring_clock_mux``, the 0.35 ns in its
+       uncertainty rule and its hold figures were not listed. The plan said
+       only ``road_refiner`` changes and named no constraint, script or
+       sign-off file.
+     - low
+     - Capture ports have 16 ns of ``scan_clk0``, shift ports 16 ns of
+       their group's clock. The specification lines and the files outside
+       the RTL (``capture.sdc``, ``flow.sdc``, ``layout_metrics.tcl``,
+       ``handoff_constraints.tcl``, ``road_refiner.toml``) are listed. Plan
+       changed (RTL change, interface notes).
+     - sign-off port budgets in capture; the hand-off check of the capture
+       files
