@@ -195,15 +195,55 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (8 after repair)
      - 0
      - 725,615
+   * - r18, map stream fix of release 1.2, whole flow on r17's settings
+     - finish, whole sign-off run ``so13``
+     - +0.161 sign-off
+     - 0
+     - +0.042 sign-off
+     - 0 (1 after repair)
+     - 0
+     - 745,417 (51.9%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``ir_workload.rst`` (functional IR of r12 from the workload's activity),
-``release.rst`` (releases 1.0 and 1.1), ``recovery.rst`` (the area and power
-recovery, r13 to r17).
+``release.rst`` (releases 1.0 to 1.2), ``recovery.rst`` (the area and power
+recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18).
+
+Bench runs of release 1.2, each ``signoff run --only`` with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - on
+     - outcome
+   * - ``fn13``
+     - lock, design, bench, coverage, mutants
+     - commit b8d2b22
+     - pass: 27 cases in 12 runs, 83 s in all; mutants 28 of 30, control
+       19 of 20; lines 99.69%, branches 99.14%
+   * - ``gl13``
+     - gatesim
+     - r18's synthesized and final netlists, commit b8d2b22
+     - pass: 24 of 24, each run from three random starts and all ones
+   * - ``gl13_r17``
+     - gatesim
+     - r17's netlists rebuilt bit for bit from the RTL of 813fc95, bench
+       of b8d2b22
+     - fail, 22 of 24: the ``backpressure`` run fails on both netlists at
+       ``second_cut_held`` (the fault of ``stream_cut.rst``)
+   * - ``so13``
+     - whole sign-off with ``--record``
+     - r18, commit b8d2b22
+     - SIGNOFF OPEN: 28 passed, the placed cell goal open
 
 RTL freeze: the RTL of commit d4826ba was frozen for release 1.0. r10 to
 r12 changed only the floorplan, the flow's parasitics and the sign-off
 configuration. From r15 on the RTL has the clock gates of commit 5dead32,
-whose reason is the power and cell count of release 1.0.
+whose reason is the power and cell count of release 1.0. r18 has the correction of
+``map_stream`` of commit 88f790f, which ``second_cut_held`` and
+``second_cut_stalled`` called for.

@@ -73,11 +73,39 @@ The bench is locked for this release, so no survivor has a new case yet.
      - 98.0%
      - 96.99%
 
+Release 1.2 adds 13 bench cases (``runs/coverage.rst`` lists them with the
+branches they reach). The function run ``fn13`` on commit b8d2b22
+(``signoff run --only lock,design,bench,coverage,mutants``) caught 28 of
+30 mutants (93.3%) and 19 of 20 control mutants (95%), with lines at
+99.69% (1,601 of 1,606) and branches at 99.14% (693 of 699). The
+``map_tuser`` control mutant is caught by ``second_cut`` and, on the
+corrected stream RTL, by ``backpressure`` first. Three mutants survive:
+the two of the 30 from release 1.0 and the reset of ``config_hold``; each
+has its reason below. The correction of ``map_stream`` changed the control
+draw: the ``clear_blocked`` mutant left it, one in ``census_input`` joined
+it, and the ``config_hold`` mutant is number 106.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants
+     - control mutants
+     - lines
+     - branches
+   * - function run ``fn13``, commit b8d2b22
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 99.69%
+     - 99.14%
+
 The extra BIST adds 10,655 core cycles to the 607,104 of the
 ``+test=mbist,mbist_fault`` run. The bench runs of the release run took
 46 s in all, over the 40 s that the
 sign-off command advises for its gate-level and mutant runs (a note, not a
-failure).
+failure). In ``fn13`` the twelve runs, now with 27 cases,
+took 83 s in all, on a machine shared with two gate-level runs; release
+1.1 took 69 s.
 
 The sign-off command allows twelve bench runs, so each new case shares a run
 with its nearest old one: ``+test=ring_reset,test_mode`` and
@@ -167,40 +195,89 @@ Answered
 Survivors
 ---------
 
-- ``~prior_busy`` stuck at 1 in ``row_setup``: the extra cache reads only
-  win a prior bank that convert and warp leave idle, and their data lands in
-  a cache whose mean and precision the row, marked without prior, never
-  uses.
-- A bank constant in bank 3's convert write test in ``map_store``: it changes
-  bank 3's read enable only in cycles in which convert writes a bank 2 cell,
-  and nothing else reads bank 3 then.
-- ``map_tuser`` stuck at 0 in ``eligible_take`` in ``map_stream`` (control):
-  not answered. A closing beat is normally taken with ``clear_blocked``
-  high, because the cut that queued it also set the flag and only the take
-  of a closing beat clears it. The mutant differs only when two closing
-  beats are queued at once. A pass start must begin a packet while the first
-  closing beat still waits, and the next pass start must cut that packet
-  before the first closing beat is taken. The take of the first then clears
-  ``clear_blocked``, and the second is counted and clears cell 0 (its
-  ``map_tdata`` is 0). If the second is taken before the following start,
-  nothing shows at the ports. No beat of the second packet can be taken
-  ahead of the first closing beat, so ``stale_from`` is 0 and the convert
-  already treats cell 0 as stale, and the start clears the count. If
-  ``map_tready`` stays low until after that start, the new packet's count
-  runs one ahead, and a cut of that packet would move ``stale_from`` one
-  cell up, so one cell that was never cleared would be converted as if it
-  had been. We have not simulated this route. It needs the stream held
-  through three pass starts and a fourth to show it, about half a million
-  more cycles where the bench has about 3 s to spare. The model also rejects
-  a cut while an earlier closing beat waits (``a second cut while the
-  closing beat still waits``), so it would need that support first.
+The function run with ``second_cut``, ``second_cut_held`` and
+``second_cut_stalled`` added to the ``backpressure`` run caught 28 of 30
+mutants and 19 of 20 control mutants. Since each queued beat now carries
+its own held flag, the control draw lost the ``clear_blocked`` mutant and
+gained one in ``census_input``, and the ``config_hold`` mutant is number
+106 (107 in r17).
 
-- The reset of ``config_hold`` removed in ``ring_crossing`` (control,
-  drawn in release 1.1): the hold register is reloaded from the ring
-  registers at every ``ring_clk`` edge while no copy is in flight, which is
-  so from the first edge after the ring reset, and the core takes a copy
-  only after a request that follows such a load. The reset value never
-  reaches the core, so no stimulus can show the mutant.
+- ``map_tuser`` stuck at 0 in ``eligible_take`` in ``map_stream`` (92,
+  control): answered by ``second_cut``. A closing beat pushed after its cut
+  has no held flag, so only ``map_tuser`` keeps its take from being
+  counted. The case holds ``map_tready`` low from the first pass, and the
+  second pass start cuts the packet with cells 0 and 1 held. One ready
+  cycle then takes cell 0 and moves the closing beat into the skid
+  register, the next packet starts with no room, and the third pass start
+  cuts it. The first closing beat is still queued at that cut and gets the
+  flag, but the second is pushed after it. ``map_tready`` rises 300 cycles
+  after the third frame, when the convert has written the posterior of
+  cell 0. The mutant counts the take of the second closing beat, whose
+  ``map_tdata`` is 0, and clears cell 0, and the case stops at the first
+  beat of the next packet with ``beat 4 expected 0000000029d960000 got
+  00000000000000000``. Any closing beat taken without the flag shows the
+  mutant, so ``backpressure`` (beat 2730, the first failure in the sign-off
+  run), ``second_cut_held`` (beat 5) and ``second_cut_stalled`` (beat 4)
+  catch it as well. ``make check-bench-bad`` repeats the catch of
+  ``second_cut`` on an RTL copy (``closing_beat_counted``).
+
+- The reset of ``config_hold`` removed in ``ring_crossing`` (106,
+  control): the hold is loaded from the ring registers at every
+  ``ring_clk`` edge on which no copy is in flight. A ring reset returns the
+  registers to their defaults at once and clears the request and the
+  synchronised acknowledge, so from the first ``ring_clk`` edge after the
+  assertion the hold of the mutant holds the defaults as well. Up to that
+  edge it keeps the copy that was in flight. The reset value therefore
+  reaches the core only through a copy in flight at the ring reset, taken
+  by the core between the assertion and that edge. The core then keeps
+  the defaults (with the mutant, the configuration from before the reset)
+  until the first transfer after the release.
+
+  Whether the core takes a copy in that window of less than one ring cycle
+  depends on where the reset edge falls in the handshake, which is set by
+  the phase of ``ring_rst_n`` against both clocks. The specification only
+  says that the core takes the default configuration at the next transfer,
+  and the model leaves its arrival open from the assertion to 200 cycles
+  after the release and raises ``Ambiguous`` for a pixel that depends on
+  it. A case that showed the mutant would rest on clock phase, not on the
+  specification.
+
+- ``~prior_busy`` stuck at 1 in ``row_setup`` (5): the mutant changes only
+  ``cache_rd_en``, so a row setup also reads the prior cache while the
+  initialisation or a pass holds the prior banks. No stimulus shows it:
+
+  * The priority chain hands each prior bank to the initialisation, a warp
+    write or a convert read first, so an extra read only gets a bank that
+    none of them uses in that cycle. The read has no grant, so no request
+    is stalled or acknowledged and nothing is delayed.
+  * ``read_refused`` still sees ``prior_busy``. The row is marked without
+    prior and goes to FINISH as before, and ``window_centre`` never uses
+    the cache of such a row.
+  * A bank's data register loads two edges after its read. The convert
+    takes its prior word in slot cycle 2, before an extra read in the
+    cycle after its own can reach the register, and the warp reads only
+    the current banks.
+  * In test mode the macros are deselected, and during memory BIST the
+    hold keeps the core in reset.
+
+- Bit 0 of the bank constant inverted in bank 3's convert write test in
+  ``map_store`` (8): in the logic of ``u_current_bank3.ren`` the convert
+  write test then matches bank 2 cells instead of bank 3 cells, so ``ren``
+  can change only in cycles in which the convert writes a cell of bank 2
+  or bank 3. No other unit
+  reads bank 3 in such a cycle. The warp reads only in its own step, the
+  stream was cut or had finished at the pass start and starts again only
+  after the warp, and fusion is idle, because the pass starts only once
+  fusion is idle and a frame whose first road row comes during a pass is
+  not fused. The convert reads in slot cycle 0 and writes in slot cycle
+  38, never both. ``ren`` is therefore 0 with and without the mutant.
+
+The then arm of ``stale_from`` (``rtl/map_stream.sv:107``) is not covered.
+It needs a data beat taken in the exact cycle of the pass start, which the
+specification places only within 64 cycles after the last pixel of the
+frame. The model widens the start by that much and raises ``Ambiguous``
+for any take that may fall within two cycles of it, so no case can
+predict such a take.
 
 Weaknesses
 ----------
