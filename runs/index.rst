@@ -203,6 +203,15 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (1 after repair)
      - 0
      - 745,417 (51.9%)
+   * - release 1.2, r18 rebuilt from a clean checkout of 8c252b8
+     - finish, ``make signoff`` (SIGNOFF OPEN) and ``--release`` (SIGNOFF
+       FAIL on the placed cell goal)
+     - +0.161 sign-off
+     - 0
+     - +0.042 sign-off
+     - 0 (1 after repair)
+     - 0
+     - 745,417
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and

@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 was built and judged from a clean checkout of commit 8c252b8
+with an empty ``build/`` folder. It carries the bench cases of release 1.2
+and the correction of ``map_stream`` (``runs/stream_cut.rst``), laid out
+as r18.
+
+``make signoff`` exited 0 after 42 min 46 s. The flow ran from synthesis
+to GDS in 4 min 45 s and wrote a ``final.def`` equal, bit for bit, to that
+of r18 in ``so13``. The whole sign-off run gave SIGNOFF OPEN with 29 checks
+passed and the goal of 38,000 placed cells open, as ``signoff/pending``
+lists it; its ``record`` check found the run's figures equal to those of
+``so13`` in ``runs/signoff.csv``. The own checks, ``make handoff`` and the
+row power then passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN road_refiner (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   16 chains in 4 groups, lengths 370 370 370 370 369 370 370 370 369 370 370 370 370 370 370 370
+   ok   build/checks/final/scan_shift: SCAN SHIFT PASS: 16 chains, 4488 shifts, 53262 flop values in 9 loads, 16 SRAMs deselected
+   ok   build/checks/final/four_state: FOUR STATE PASS: control outputs known for 4000 core cycles after reset
+   ok   build/checks/final/bist: BIST PASS: 16 macros, every port 2560 reads and 2560 writes
+   PASS utilization 51.9%, target 52%: cells 745417 um2, SRAMs 1515577 um2, core less keep-out 4354989 um2
+   PASS hold buffers 5.86% of cell area, limit 10%: 3596 cells of 43680 um2 (3077 named or delay cells, 519 buffers in their chains)
+   PASS shift slow group 0 (scan_clk0, 1496 sinks): skew 0.294 ns, insertion 1.014 to 1.307 ns, mean 1.196 ns, limit 0.6 ns
+   PASS cell count: 42267 standard cells placed, 647 tie cells and buffers on constant nets
+   PASS func: slow setup 0.108 hold 0.216 ns, fast setup 2.312 hold 0.043 ns
+   PASS IR func VDD: 7.6 mV, 0.63% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.44%), limit 2.0%
+   PASS IR shift VDD: 3.0 mV, 0.25% of 1.20 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 34.42 mW over the full-rate row, 25.0% under 45.89 mW, limit 39.01 mW
+
+On the same build ``make check-floorplan CHECK_STAGE=final`` passed, and
+every ``-bad`` target rejected its planted faults: ``check-bench-bad`` (all
+17 copies), ``checks-bad``, ``cell-count-bad``, ``check-floorplan-bad``,
+``metrics-bad``, ``check-handoff-constraints-bad`` and
+``check-row-power-bad``. ``runs/layout.png`` was drawn from r18's final DEF.
+``.ci/run`` passed on the same commit in a clean clone with an empty
+``HOME`` in 11 min 46 s.
+
+The release run (``signoff run --release``) on the same checkout and build
+gave SIGNOFF FAIL in 29 min 35 s: 29 checks passed, and the goal of 38,000
+placed cells failed, since a release admits nothing open
+(``runs/release_excerpt.txt``). Release 1.2 is therefore not signed off as
+written; it goes out with that one target listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack, slow, all modes
+     - +0.170 ns
+     - +0.161 ns (func and mbist); shift +2.14, capture +2.33
+   * - hold slack, fast, all modes
+     - +0.059 ns
+     - +0.042 ns (func and mbist); shift and capture +0.062
+   * - power, workload
+     - 10.9 mW
+     - 11.6 mW (clock 5.31, registers 4.34, combinational 1.32, macros
+       0.66)
+   * - IR drop, functional workload
+     - 0.06%
+     - 0.07%
+   * - mutants
+     - 28 of 30 (93.3%), control 18 of 20 (90%)
+     - 28 of 30 (93.3%), control 19 of 20 (95%)
+   * - coverage
+     - lines 98.0%, branches 96.99%
+     - lines 99.69%, branches 99.14%
+   * - bench
+     - 14 cases; 1.994 cycles per pixel, latency 18, frame pass 122,943
+     - 27 cases; the same figures
+   * - die area
+     - 4,562,896 um²
+     - the same
+   * - cells
+     - 30,884 synthesized, 41,186 placed (goal 38,000)
+     - 30,891 synthesized, 42,267 placed (goal 38,000)
+
+Left unchecked or over a guide in 1.2: the bench runs took 104 s in the
+run of ``make signoff`` (91 s in the release run), over the 40 s
+that the sign-off command advises, and the gate-level check took 26 min;
+DRC leaves out the kit's extra and density rules and, with LVS, treats the
+SRAM macros as black boxes; the ``rtl`` check rests 207 of its compare
+points, the lane costs, on 20,000 random cycles rather than a proof, where
+the equivalence check proves the netlists.
+
 Release 1.1
 -----------
 
@@ -41,7 +130,7 @@ against the limit of 700), ``check-floorplan-bad``, ``metrics-bad``,
 The release run (``signoff run --release``) on the same checkout and build
 gave SIGNOFF FAIL in 20 min 56 s: 29 checks passed, and the goal of 38,000
 placed cells failed, since a release admits nothing open
-(``runs/release_excerpt.txt``). Release 1.1 is therefore not signed off as
+(``runs/release_excerpt_1.1.txt``). Release 1.1 is therefore not signed off as
 written; it goes out with that one target listed.
 
 .. list-table::
