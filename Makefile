@@ -186,6 +186,32 @@ cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
 	    else echo "ok   $$fault: rejected, $$(tail -1 $$log)"; fi; \
 	done; exit $$failed
 
+# CELL CAUSES
+# The inserted cells of a stage by the net they serve: repair buffers by the class of
+# their root net, hold buffers by the groups they sit between, clock-tree buffers by
+# root. A cell that cannot be traced fails, which the -bad twin shows on a DEF with the
+# input of one repair buffer cut.
+cell_causes = python3 scripts/cell_causes.py $(1) $(2) --lef $(KIT_LEF)
+
+.PHONY: cell-causes cell-causes-bad
+
+cell-causes: $(CELL_COUNT_DEF) scripts/cell_causes.py scripts/cell_count.py
+	@mkdir -p $(CELL_COUNT_DIR)
+	@$(call cell_causes,$(CELL_COUNT_DEF),$(CELL_COUNT_DIR)/cell_causes.rpt) > $(CELL_COUNT_DIR)/cell_causes.log 2>&1 \
+	    || { tail -5 $(CELL_COUNT_DIR)/cell_causes.log; exit 1; }
+	@sed -n '/^Repair buffers by/,/^.fewest/p;/^Hold buffers by cause/,/^Hold buffers between/p' $(CELL_COUNT_DIR)/cell_causes.rpt | grep -v '^Hold buffers between'
+
+cell-causes-bad: $(CELL_COUNT_DEF) scripts/cell_causes.py scripts/cell_count.py
+	@mkdir -p $(CELL_COUNT_DIR)/faults
+	@name=$$(grep -m1 -o '^ *- rebuffer[0-9]* ' $(CELL_COUNT_DEF) | tr -d ' -'); \
+	    sed "0,/( $$name A )/s///" $(CELL_COUNT_DEF) > $(CELL_COUNT_DIR)/faults/cut_buffer.def
+	@if $(call cell_causes,$(CELL_COUNT_DIR)/faults/cut_buffer.def,$(CELL_COUNT_DIR)/faults/cut_buffer.rpt) \
+	        > $(CELL_COUNT_DIR)/faults/cut_buffer.log 2>&1; then \
+	    echo "FAIL cell-causes-bad: a cut buffer was traced"; exit 1; \
+	elif ! grep -q "has no root" $(CELL_COUNT_DIR)/faults/cut_buffer.log; then \
+	    tail -5 $(CELL_COUNT_DIR)/faults/cut_buffer.log; echo "FAIL cell-causes-bad: no message on the cut buffer"; exit 1; \
+	else echo "ok   cut_buffer: rejected, $$(tail -1 $(CELL_COUNT_DIR)/faults/cut_buffer.log)"; fi
+
 # HAND-OFF VIEWS
 # GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,
 # parasitics and the constraints of each mode at each corner, with the chain description
