@@ -100,7 +100,7 @@ $(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/global_place.odb $(SDC) flow/scan_st
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.inputs
 	$(call run_stage,scan_stitch)
 
-$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC) flow/detail_place.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC) flow/detail_place.tcl flow/fanout_trees.tcl $(FLOW_SCRIPTS) FORCE
 	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 	$(call run_stage,detail_place)

@@ -8,7 +8,42 @@ estimate_parasitics -placement
 # Each group's tree starts at its clock mux, and the core_clk trunk to the four muxes is
 # balanced against the trees behind them. The SRAM clock pins stay on the register
 # trees, where the tree builder leaves them.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# Trees of buffers alone: with inverters, each branch behind a clock gate took an even
+# number of levels, and 95 branches held 1,186 cells where buffers alone need 1,045.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
+
+# SRAM CLOCKS
+# The SRAMs hold their inputs 0.29 to 0.41 ns past the clock at the fast corner, longer
+# than a register path to them takes, so the repair padded every such path. Each SRAM
+# clock pin moves up its tree instead, by as many levels as the nets above have room
+# under the fanout limit, and reads its clock that much earlier.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+        for {set level 0} {$level < $sram_clock_levels} {incr level} {
+            set net [$iterm getNet]
+            set buffer ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
+            }
+            if {$buffer eq "" || ![string match clkbuf* [$buffer getName]]} break
+            set upper [[lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
+            set sinks [llength [lmap pin [$upper getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]
+            if {$sinks >= $cts_cluster_size} break
+            $iterm disconnect
+            $iterm connect $upper
+            if {![llength [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            incr moved
+        }
+    }
+}
+puts "SRAM clock pins: $moved levels up"
 
 # PORT BUDGETS
 # Port delays refer to the mean arrival at the registers, which the tree has just set.

@@ -75,11 +75,15 @@ set_dont_touch [get_nets tie_*_net]
 global_connect
 puts "tie cells: $tie_count"
 
+# FANOUT TREES
+source [file join [file dirname [info script]] fanout_trees.tcl]
+rebuild_fanout_trees
+hold_control_trees
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
 # DESIGN RULES
-# The fanout limit of 8 also builds the scan enable and reset trees.
 estimate_parasitics -placement
 repair_design
 

@@ -146,6 +146,7 @@ set tie_band 20.0                       ;# height of the rows of a serpentine ti
 # CLOCK TREE
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
 set cts_max_skew 0.2
+set sram_clock_levels 4                ;# levels that an SRAM clock pin may move up its tree
 set hold_margin 0.04                    ;# the SRAM pins keep 0.1 ns more, by their clock uncertainty
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area
