@@ -53,43 +53,89 @@ module road_refiner #(
     localparam int LANES = WINDOW / 2;
 
     // CLOCK ROOTS
+    // In test mode every group captures on scan_clk0 and shifts on its own scan clock.
+    // scan_en selects between them, so the tester changes it only while all four scan
+    // clocks are low.
+    logic [3:0] group_test_clk;
     logic [3:0] core_group_clk;
     logic       ring_root_clk;
 
+    assign group_test_clk[0] = scan_clk0;
+
+    clock_mux u_scan_clock_mux1 (
+        .functional_clk (scan_clk0),
+        .test_clk       (scan_clk1),
+        .test_mode      (scan_en),
+        .clk            (group_test_clk[1])
+    );
+
+    clock_mux u_scan_clock_mux2 (
+        .functional_clk (scan_clk0),
+        .test_clk       (scan_clk2),
+        .test_mode      (scan_en),
+        .clk            (group_test_clk[2])
+    );
+
+    clock_mux u_scan_clock_mux3 (
+        .functional_clk (scan_clk0),
+        .test_clk       (scan_clk3),
+        .test_mode      (scan_en),
+        .clk            (group_test_clk[3])
+    );
+
     clock_mux u_core_clock_mux0 (
         .functional_clk (core_clk),
-        .test_clk       (scan_clk0),
+        .test_clk       (group_test_clk[0]),
         .test_mode      (test_mode),
         .clk            (core_group_clk[0])
     );
 
     clock_mux u_core_clock_mux1 (
         .functional_clk (core_clk),
-        .test_clk       (scan_clk1),
+        .test_clk       (group_test_clk[1]),
         .test_mode      (test_mode),
         .clk            (core_group_clk[1])
     );
 
     clock_mux u_core_clock_mux2 (
         .functional_clk (core_clk),
-        .test_clk       (scan_clk2),
+        .test_clk       (group_test_clk[2]),
         .test_mode      (test_mode),
         .clk            (core_group_clk[2])
     );
 
     clock_mux u_core_clock_mux3 (
         .functional_clk (core_clk),
-        .test_clk       (scan_clk3),
+        .test_clk       (group_test_clk[3]),
         .test_mode      (test_mode),
         .clk            (core_group_clk[3])
     );
 
     clock_mux u_ring_clock_mux (
         .functional_clk (ring_clk),
-        .test_clk       (scan_clk2),
+        .test_clk       (group_test_clk[2]),
         .test_mode      (test_mode),
         .clk            (ring_root_clk)
     );
+
+    // CLOCK SELECTION CHECKS
+    // Each samples on the fall of a pin, so the group clock it reads is the level just
+    // before that fall.
+    logic scan_clocks_low;
+    assign scan_clocks_low = !scan_clk0 && !scan_clk1 && !scan_clk2 && !scan_clk3;
+
+    assert property (@(negedge scan_clk1) test_mode && scan_en |-> core_group_clk[1])
+        else $error("group 1 clock low at a fall of scan_clk1 in shift");
+    assert property (@(negedge scan_clk2) test_mode && scan_en |-> core_group_clk[2] && ring_root_clk)
+        else $error("group 2 or ring clock low at a fall of scan_clk2 in shift");
+    assert property (@(negedge scan_clk3) test_mode && scan_en |-> core_group_clk[3])
+        else $error("group 3 clock low at a fall of scan_clk3 in shift");
+    assert property (@(negedge scan_clk0) test_mode && !scan_en |-> &core_group_clk && ring_root_clk)
+        else $error("a group or ring clock low at a fall of scan_clk0 in capture");
+    assert property (@(negedge core_clk) test_mode && scan_clocks_low |-> !core_group_clk)
+        else $error("core_clk passed a group clock mux in test mode");
+    assert property (@(negedge ring_clk) test_mode && scan_clocks_low |-> !ring_root_clk)
+        else $error("ring_clk passed the ring clock mux in test mode");
 
     // RESETS
     logic core_reset_n;
