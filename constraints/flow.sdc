@@ -9,17 +9,23 @@ source [file join $sdc_folder scan_clocks.sdc]
 source [file join $sdc_folder functional.sdc]
 
 # CLOCK MUXES
-# With test_mode free, each clock mux passes a functional and a scan clock to the
-# same registers, but only one of them at a time, so the two sets are never timed
-# against each other.
-set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+# With test_mode and scan_en free, the root muxes pass a functional or a test clock and
+# the scan clock muxes of groups 1 to 3 pass scan_clk0 or the group's own scan clock,
+# one at a time. scan_clk0 into any group is then timed as capture, each other scan
+# clock within its group as shift, and no two of them against each other.
+set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group scan_clk0 -group scan_clk1 \
+    -group scan_clk2 -group scan_clk3
+# The arc from the select is cut as in capture.sdc, so that the scan_en tree is not
+# timed into the group trees.
+set_disable_timing -from S -to X [get_cells {u_scan_clock_mux*}]
 
 set test_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 source [file join $sdc_folder scan_ports.sdc]
 
 # SCAN ENABLE
-# scan_en switches only between shift and capture, with 24 ns to spare in capture.
-# Here it is timed from core_clk, which asks more, so that placement builds its tree.
+# scan_en switches only between shift and capture, and capture.sdc gives it 30 ns of
+# scan_clk0. Here it is timed from core_clk, which asks more, so that placement builds
+# its tree.
 set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 

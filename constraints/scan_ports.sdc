@@ -1,4 +1,5 @@
-# Each scan port takes 16 ns of its group's test clock, the same in shift and capture.
+# Each scan port takes 16 ns of the clock that test_clocks names for its group: the
+# group's own scan clock in shift, and the one capture clock in capture.
 # The delays are added to any budget that the same file set before.
 proc test_port_budget {clock ports} {
     set tester [at_mean_arrival $clock]

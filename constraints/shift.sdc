@@ -1,8 +1,8 @@
 set sdc_folder [file dirname [info script]]
 
 # MODE
-set_case_analysis 1 [get_ports test_mode]    ;# the muxes pass the scan clocks
-set_case_analysis 1 [get_ports scan_en]      ;# flops take their scan input
+set_case_analysis 1 [get_ports test_mode]    ;# the root muxes pass the group test clocks
+set_case_analysis 1 [get_ports scan_en]      ;# flops take their scan input, groups 1 to 3 their own scan clock
 set_case_analysis 1 [get_ports core_rst_n]   ;# resets stay released while shifting
 set_case_analysis 1 [get_ports ring_rst_n]   ;# resets stay released while shifting
 

@@ -7,7 +7,8 @@ set_thread_count $threads
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db [file join $stage_folder final.odb]
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+# HANDOFF_SOURCE replaces the mode's own file, for the check's faulty inputs.
+read_sdc [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : [file join constraints $mode.sdc]}]
 set_propagated_clock [all_clocks]
 read_spef [file join $stage_folder final_$corner.spef]
 
@@ -82,5 +83,19 @@ set text [read $handle]
 close $handle
 foreach word {reference_pin at_mean_arrival mean_clock_arrival /opt/ sdc.tcl} {
     if {[string first $word $text] >= 0} { error "$written still holds $word" }
+}
+
+# ONE CAPTURE CLOCK
+# Every group captures on scan_clk0, so a second clock or a hold uncertainty between two
+# clocks in a capture file can only come from stale constraints, such as the old skew
+# between the scan clock pins.
+if {$mode eq "capture"} {
+    set clocks [regexp -all -line {^create_(generated_)?clock } $text]
+    foreach line [split $text \n] {
+        if {[regexp {^set_clock_uncertainty .*-(rise_|fall_)?from } $line] && ![regexp { -setup } $line]} {
+            error "$written holds a hold uncertainty between two clocks: $line"
+        }
+    }
+    if {$clocks != 1} { error "$written defines $clocks clocks, capture has one" }
 }
 puts "wrote $written with $resolved port delays resolved"

@@ -146,9 +146,9 @@ foreach {pattern group} $port_groups {
 puts "port registers held to their group: [dict size $forced] sinks, $conflicts in two groups"
 
 # RING CROSSING
-# The core side of the ring crossing joins the ring's group. Its registers then capture
-# on the same capture clock as the ring registers that feed them, without the tester's
-# pin skew between two capture clocks, which cost a hold cell on most of their bits.
+# The core side of the ring crossing joins the ring's group, so that its registers hang
+# on the same tree as the ring registers that feed them and the paths between the two
+# sides see no skew between group trees.
 set crossing 0
 dict for {name sink} $sinks {
     if {[dict exists $forced $name]} continue

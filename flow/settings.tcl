@@ -153,8 +153,8 @@ set port_buffer sg13g2_buf_2
 set capture_sdc [file join constraints capture.sdc]
 
 # From the clock tree on, stages time the flow's constraints and capture at both corners.
-# Capture clocks all groups on one waveform with more hold uncertainty between them,
-# which the staggered shift clocks of the flow's constraints never show.
+# Capture times every group on scan_clk0 with its own port budgets and the scan_en
+# window, which the flow's constraints do not give.
 proc open_clocked_stage {previous} {
     global stage_folder wire_rc threads dont_use
     set_thread_count $threads

@@ -1,10 +1,6 @@
 include = "signoff/road_refiner.limits.toml"
 design = "design.json"
 
-# The four capture clocks share one waveform from the tester, which keeps their pins
-# within 0.3 ns, and capture.sdc times them together with that skew added to hold.
-related_clocks = [["capture_clk", "capture_clk1", "capture_clk2", "capture_clk3"]]
-
 [files]
 synth = "build/synth/road_refiner.v"
 def = "build/flow/final.def"
