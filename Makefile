@@ -273,7 +273,8 @@ check-handoff-constraints:
 	done; exit $$failed
 
 # The check must reject a file that sources the sign-off procs, one with a port name
-# that matches nothing and one that leaves a port unconstrained.
+# that matches nothing and one that leaves a port unconstrained. The writer itself must
+# refuse capture sources with a second clock or a hold uncertainty between two clocks.
 HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
 
 check-handoff-constraints-bad:
@@ -291,6 +292,16 @@ check-handoff-constraints-bad:
 	    if grep -q '^PASS ' $$log; then echo "FAIL $$fault: the check passed it"; failed=1; \
 	    elif ! grep -q "^  .*$$message" $$log; then tail -10 $$log; echo "FAIL $$fault: no message like '$$message'"; failed=1; \
 	    else echo "ok   $$fault: rejected, $$(grep -m1 "^  .*$$message" $$log | sed 's/^ *//')"; fi; \
+	done; \
+	for case in "capture_second_clock:defines 2 clocks, capture has one" \
+	        "capture_pin_skew:holds a hold uncertainty between two clocks"; do \
+	    fault=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_FAULTS)/$$fault.log; \
+	    mkdir -p $(HANDOFF_FAULTS)/$$fault/constraints; \
+	    HANDOFF_MODE=capture HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_FAULTS)/$$fault HANDOFF_SOURCE=tests/cases/handoff_constraints/$$fault.sdc \
+	        DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff_constraints.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "FAIL $$fault: the writer passed it"; failed=1; \
+	    elif ! grep -q "$$message" $$log; then tail -10 $$log; echo "FAIL $$fault: no message like '$$message'"; failed=1; \
+	    else echo "ok   $$fault: rejected, $$(grep -m1 -o "[^ ]* $$message.*" $$log | cut -c1-160)"; fi; \
 	done; exit $$failed
 
 # CONTINUOUS INTEGRATION

@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] .. flow stage.tcl]
 set database $::env(METRICS_DEF)
 set part $::env(METRICS_PART)
 set shift_skew_limit 0.6
+set select_arrival_limit 5.0            ;# from scan_en to the scan clock mux selects, slow corner
+set group_spread_limits {slow 0.15 fast 0.10}   ;# of the group means in capture
+set scan_clock_muxes {u_scan_clock_mux1 u_scan_clock_mux2 u_scan_clock_mux3}
 set hold_cell_pattern {^hold\d+$}       ;# names that the layout tool's hold repair gives
 set delay_masters sg13g2_dlygate*
 set buffer_masters sg13g2_buf_*
@@ -232,9 +235,44 @@ dict for {group sinks} $groups {
         puts "info $text"
     }
 }
+
+# CAPTURE CLOCK
+# Every group captures on scan_clk0, and the tree builder balances its four branches.
+# The timer gives no figure per group, so the spread of the group means is judged here.
 if {$mode eq "capture"} {
-    puts [format "info capture %s between groups: mean insertion spread %.3f ns" $corner \
-        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+    set limit [dict get $group_spread_limits $corner]
+    set spread [expr {[llength $means] ? [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] : "inf"}]
+    result [expr {[llength $means] == $scan_groups && $spread <= $limit}] [format "capture %s between groups: mean insertion spread %.3f ns over %d groups, limit %.2f ns" \
+        $corner $spread [llength $means] $limit]
+}
+
+# SCAN CLOCK SELECTS
+# scan_en changes in a window of all scan clocks low, and the selects of the scan
+# clock muxes must settle inside it. The timer puts no check on a mux select, so the
+# latest arrival after the scan_en pin is judged here, at the slow corner.
+if {$mode eq "capture"} {
+    set port_pin [sta::get_port_pin [get_ports scan_en]]
+    set port_arrival [expr {max([get_property $port_pin arrival_max_rise], [get_property $port_pin arrival_max_fall])}]
+    set latest -1.0
+    set latest_pin none
+    foreach wrapper $scan_clock_muxes {
+        set pins [get_pins -quiet $wrapper*/S]
+        if {[llength $pins] != 1} {
+            result 0 "capture $corner: [llength $pins] select pins for $wrapper"
+            continue
+        }
+        set arrival [expr {max([get_property $pins arrival_max_rise], [get_property $pins arrival_max_fall]) - $port_arrival}]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pins]
+        }
+    }
+    set text [format "capture %s scan clock selects: latest %.3f ns after the scan_en pin, at %s" $corner $latest $latest_pin]
+    if {$corner eq "slow"} {
+        result [expr {$latest >= 0.0 && $latest <= $select_arrival_limit}] [format "%s, limit %.1f ns" $text $select_arrival_limit]
+    } else {
+        puts "info $text"
+    }
 }
 
 # Every register clocked in this mode must hang on one of the trees.

@@ -18,10 +18,11 @@ IR_LOADS := func shift
 IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(FLOW_DIR)/final.v))
 IR_ACTIVITY_SCOPE ?= $(WORKLOAD_SCOPE)
 
-.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad check-row-power check-row-power-bad
+.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad check-row-power check-row-power-bad \
+        check-capture-clocking check-capture-clocking-bad
 
 metrics: check-ir check-layout-metrics
-metrics-bad: check-ir-bad check-layout-metrics-bad
+metrics-bad: check-ir-bad check-layout-metrics-bad check-capture-clocking-bad
 
 # Every session of a check reads this copy, so that a stage written again meanwhile
 # does not mix two layouts in one report.
@@ -111,6 +112,38 @@ check-layout-metrics-bad: $(METRICS_DEF)
 	done; rm -f $$log.part; \
 	grep -h -E '^FAIL (utilization|hold|shift slow group 1)' $$log; \
 	$(call expect_rejection,$$status,layout_metrics faults,$$log,'^FAIL utilization' '^FAIL hold buffers' '^FAIL shift slow group 1 ')
+
+# CAPTURE CLOCK
+# The capture parts of the layout metrics, with the two limits of the single capture
+# clock: the scan clock mux selects within 5 ns of the scan_en pin at the slow corner,
+# and the group means within 0.15 ns (slow) and 0.10 ns (fast). check-layout-metrics
+# judges them too, among its other figures.
+CAPTURE_CLOCKING_SHOWS := '^PASS capture slow scan clock selects' '^PASS capture slow between groups' '^PASS capture fast between groups'
+
+check-capture-clocking: $(METRICS_DEF)
+	@report=$(METRICS_DIR)/capture_clocking.rpt; failed=0; \
+	echo "Capture clocking of $(FLOW_DIR)/$(METRICS_STAGE).def" > $$report; \
+	for corner in $(METRICS_CORNERS); do \
+	    log=$(METRICS_DIR)/layout_metrics_capture_$$corner.log; \
+	    $(call metrics_run,$(METRICS_DEF),capture $$corner,$$log) || failed=1; \
+	    grep -h -E '^(PASS|FAIL|info) capture' $$log | tee -a $$report; \
+	done; \
+	for message in $(CAPTURE_CLOCKING_SHOWS); do \
+	    grep -q -E "$$message" $$report || { echo "FAIL no line like '$$message', see $(METRICS_DIR)/layout_metrics_capture_*.log" | tee -a $$report; failed=1; }; \
+	done; echo "report: $$report"; exit $$failed
+
+# The check must report a select of group 1 behind twelve delay cells and group 3
+# behind two, at both corners.
+check-capture-clocking-bad: $(METRICS_DEF)
+	@$(call make_fault,layout_metrics,capture_faults)
+	@status=0; log=$(FAULT_DIR)/capture_faults/capture_clocking.log; : > $$log; \
+	for corner in $(METRICS_CORNERS); do \
+	    $(call metrics_run,$(FAULT_DIR)/capture_faults/capture_faults.def,capture $$corner,$$log.part) || status=1; \
+	    cat $$log.part >> $$log; \
+	done; rm -f $$log.part; \
+	grep -h -E '^FAIL capture' $$log; \
+	$(call expect_rejection,$$status,capture_faults,$$log,'^FAIL capture slow scan clock selects: latest [0-9.]+ ns after the scan_en pin. at u_scan_clock_mux1' \
+	    '^FAIL capture slow between groups' '^FAIL capture fast between groups')
 
 # ROW POWER
 # The power of the workload's full-rate row, as the functional IR report gives it, must
