@@ -155,8 +155,11 @@ Second review
      - medium
      - Each scan clock pin has its own capture clock, with 0.3 ns of pin
        skew added to the hold uncertainty between groups; chip integration
-       keeps the pins within 0.3 ns.
-     - sign-off hold in capture (r12: +0.103 ns)
+       keeps the pins within 0.3 ns. Replaced since by the capture clocking
+       plan, in which every group captures on ``scan_clk0`` and no pin skew
+       enters capture (see Capture clocking review).
+     - sign-off hold in capture (r12: +0.103 ns); now sign-off
+       ``hold/capture/fast`` and ``make check-capture-clocking``
    * - With one background bit per port, March C- wrote only all-zero and
        all-one words, so a short between bits 3 and 4 of a word passed.
      - medium
@@ -484,7 +487,7 @@ Capture clocking review
 
 The capture clocking plan (``doc/plan_capture_clocking.rst``) puts every
 group and the ring on ``scan_clk0`` in capture through a new mux per group,
-selected by ``scan_en``. It is not built. We reviewed it against the
+selected by ``scan_en``. We reviewed it before it was built, against the
 specification, the notes, the constraints, the hand-off script, the RTL and
 the bench's ``test_mode`` case, and timed its figures on r17's routed
 database. The switch itself holds. The bench stops all four pins for a scan
@@ -497,7 +500,10 @@ and no chain needs a lockup latch. The hold figures repeat (worst 0.093,
 0.230 and 0.165 ns, on 1,074 cross-group endpoints by our count against the
 plan's 1,031), and the sign-off search for crossings takes a free scan
 enable port as 0, so the ``related_clocks`` entry can go. The faults below
-were fixed in the plan.
+were fixed in the plan. The last column names what covers each of them in
+the built design: the RTL assertions of ``road_refiner`` (quoted by their
+messages), the bench cases, our checks with the copy or layout each must
+reject, and the sign-off items.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +526,11 @@ were fixed in the plan.
        20 ns, and the bench check also applies in the step in which
        ``test_mode`` rises or falls. Plan changed (Switching, Testbench,
        interface notes).
-     - bench window check in the ``ring_reset``, ``test_mode`` run
-       (``test_mode`` and the new ``scan_exit``)
+     - bench window check in the ``ring_reset``, ``test_mode``,
+       ``scan_exit`` run; ``make check-bench-bad`` rejects the testbench
+       copy ``scan_exit/scan_lead_short.patch`` (``SCAN_LEAD`` 5 ns) with
+       "scan_en window: scan clocks 0001 rose 5.000 ns after scan_en
+       changed"
    * - ``capture.sdc`` gives ``scan_en`` 16 ns after the capture edge, so
        sign-off allows its tree about 23 ns before the next edge. Under the
        window the earliest change is 25 ns after a rise (fall at 20 ns plus
@@ -536,8 +545,10 @@ were fixed in the plan.
        the window for ``scan_en`` in place of 16 ns, and the hand-off
        capture files carry the 30 ns. Plan changed (Constraints, Hand-off,
        interface notes).
-     - sign-off setup in capture, slow (``scan_en`` paths); the hand-off
-       check of ``capture_slow.sdc``
+     - ``scan_en`` at ``-max 30.0`` in ``constraints/capture.sdc``; sign-off
+       ``setup/capture/slow`` on the ``scan_en`` paths and the port limits
+       of the ``sdc`` check; ``capture_slow.sdc`` written by
+       ``make handoff`` and read back by ``make check-handoff-constraints``
    * - The 5 ns limit from ``scan_en`` to the three selects and the group
        means within 0.10 ns (fast) and 0.15 ns (slow) had no check that
        fails. The timer infers no check on a mux select (a data input on
@@ -552,8 +563,13 @@ were fixed in the plan.
        on the tree stage and on the final layout. On r17 the ``scan_en``
        loads next to the root muxes are reached in 1.53 to 2.78 ns (slow).
        Plan changed (Switching, Tree balance, Cases).
-     - ``make check-layout-metrics`` in capture at slow (selects, means)
-       and fast (means), and in shift at both corners (skew)
+     - ``make check-capture-clocking`` on the tree stage and on the final
+       layout (selects at slow, group means at slow and fast), which
+       ``make check-capture-clocking-bad`` shows failing on
+       ``tests/cases/layout_metrics/capture_faults.tcl``; the same lines in
+       ``make check-layout-metrics``, whose shift parts judge the skew
+       within each group and fail on ``faults.tcl``. The first layout
+       fails the group means at the slow corner (plan, First layout).
    * - The plan stopped ``core_clk`` in test mode in the bench, with a pulse
        in step with each capture pulse, to serve the fallback too. The
        interface lets the SoC run ``core_clk`` through test mode, and the
@@ -566,7 +582,9 @@ were fixed in the plan.
        ``test_mode`` high and the scan clocks low every group clock was
        low, and ``ring_root_clk`` likewise on ``ring_clk``. The fallback's
        bench change comes with the fallback. Plan changed (Testbench, Risks).
-     - RTL assertion in the ``ring_reset``, ``test_mode`` run
+     - RTL assertions "core_clk passed a group clock mux in test mode" and
+       "ring_clk passed the ring clock mux in test mode" in the
+       ``ring_reset``, ``test_mode``, ``scan_exit`` run
    * - Nothing checks that groups 1 to 3 and the ring still shift on their
        own pins. A new mux with its inputs swapped or its select tied low
        puts them on ``scan_clk0`` in shift. Shift timing still sees one
@@ -583,8 +601,13 @@ were fixed in the plan.
        ``ring_root_clk`` are high before ``scan_clk0`` falls. Both hold on
        today's RTL, because the bench pulses the four pins together in
        capture. Plan changed (Testbench).
-     - RTL assertions in the ``ring_reset``, ``test_mode`` run (shift and
-       capture bursts)
+     - RTL assertions "group g clock low at a fall of scan_clkg in shift"
+       (g = 1 and 3, and group 2 with the ring) and "a group or ring clock
+       low at a fall of scan_clk0 in capture" in the ``ring_reset``,
+       ``test_mode``, ``scan_exit`` run; ``make check-bench-bad`` rejects
+       ``scan_exit/scan_clock_mux1_swapped.patch`` with the first of them.
+       A select tied low gives the same failure, and no copy of it is
+       run.
    * - The plan claimed the exit "in either order" and BIST entry after a
        test-mode exit as covered by ``test_mode``, ``mbist`` and
        ``mbist_fault``. The ``test_mode`` run ends inside a capture burst
@@ -603,7 +626,9 @@ were fixed in the plan.
        twelve runs, so the case joins ``ring_reset`` and ``test_mode``.
        Plan changed (Testbench, Cases).
      - ``scan_exit`` in the ``ring_reset``, ``test_mode``, ``scan_exit``
-       run
+       run; ``make check-bench-bad`` rejects the copies
+       ``scan_exit/core_bypass_kept.patch`` and
+       ``scan_exit/ring_bypass_kept.patch``
    * - The third hold-repair model times capture on ``core_clk`` with
        ``test_mode`` at 0, where the ring runs on ``ring_clk`` and its paths
        to and from the core side of the crossing are asynchronous. Those
@@ -614,8 +639,10 @@ were fixed in the plan.
        after group 2 at the fast corner on r17, which helps hold into the
        core, so few cells are expected. The count comes from the new
        layout.
-     - sign-off hold in capture, fast and slow; hold repair of the global
-       route on the new layout
+     - sign-off ``hold/capture/fast`` and ``hold/capture/slow`` (0.089 and
+       0.169 ns on the first layout with the scan clock muxes); ``make
+       cell-count`` for the hold buffers of the whole layout (1,545 there),
+       which does not split out the ring paths
    * - The lists of changes missed several lines. The port table kept
        ``scan_en`` at 16 ns of the group's clock, the notes kept "16 ns of
        its group's test clock" for capture, and the specification's mode
@@ -629,5 +656,7 @@ were fixed in the plan.
        the RTL (``capture.sdc``, ``flow.sdc``, ``layout_metrics.tcl``,
        ``handoff_constraints.tcl``, ``road_refiner.toml``) are listed. Plan
        changed (RTL change, interface notes).
-     - sign-off port budgets in capture; the hand-off check of the capture
-       files
+     - sign-off ``sdc`` (the limits file gives every port 16 ns in shift
+       and capture); ``make handoff`` fails a capture file with more than
+       one clock or a hold uncertainty between two clocks, and
+       ``make check-handoff-constraints`` reads the files back

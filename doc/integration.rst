@@ -95,34 +95,45 @@ Timing
 - Every port is specified with a sg13g2_buf_4 driver and a load of 10 fF. The
   functional budgets are 3.3 ns for the census inputs, 2.9 ns for the results,
   3.7 ns each way for the map stream and 20 ns for the register ring. In
-  shift and capture every port has 16 ns of its group's test clock.
+  shift every port has 16 ns of its group's shift clock, and in capture
+  16 ns of ``scan_clk0``.
 - Clock insertion delay at the slow corner is 2.10 ns for ``core_clk`` and
   1.36 ns for ``ring_clk``, and 0.90 and 0.60 ns at the fast corner. The
   shift clocks reach their groups in 1.43 to 2.09 ns at the slow corner
-  (mean arrivals of run r17). Most registers sit behind one of 95 clock
+  (mean arrivals of run r17, before the scan clock muxes of groups 1 to 3,
+  which add to them until a new layout gives the figures). Most registers sit behind one of 95 clock
   gates, which the tree balances against the free branches.
 - The port budgets count from the mean arrival of the clock at the block's
   registers, so the SoC must balance its clock to that insertion delay. The
   Liberty views give the constraints at the clock pin instead, which is why
   the census inputs there need about 1.3 ns of hold at the slow corner.
-- In capture the four scan clock pins must arrive within 0.3 ns of each
-  other, since the block's hold repair between groups allows for no more.
+- The SoC's test clock routing has no skew requirement between the scan
+  clock pins. The capture constraints of the hand-off have one clock, on
+  ``scan_clk0``.
 - ``ring_clk`` is asynchronous to ``core_clk``. ``census_*``, ``result_*``
   and ``map_*`` are synchronous to ``core_clk``.
 
 Test
 ----
 
-- ``test_mode`` selects the scan clocks at each group's clock mux and the
+- ``test_mode`` selects the test clocks at each group's root mux and at the
   ``ring_clk`` mux, bypasses both reset synchronizers and deselects every
-  SRAM. ``scan_en`` shifts the chains.
+  SRAM.
+- With ``scan_en`` high, chain c shifts on ``scan_clk`` c/4, and the four
+  shift clocks rise 10 ns apart. With ``scan_en`` low, every group and the
+  ring capture on ``scan_clk0``. The tester may pulse ``scan_clk1`` .. ``3``
+  in capture or hold them low.
+- ``scan_en`` changes only while all four scan clocks are low, at least
+  5 ns after the last falling edge and at least 10 ns before the next
+  rising edge. This holds at the entry to test mode and at the exit too.
+  While the chains shift, two clocks are always high, so the clocks stop
+  around each switch, with all four low for at least 15 ns.
 - Test mode is left through both resets: with the scan clocks stopped low,
   ``core_rst_n`` and ``ring_rst_n`` go low before ``test_mode`` and
   ``scan_en`` fall, and stay low for at least 4 ``ring_clk`` and 16
   ``core_clk`` cycles after. The block then starts as after power-up and
   its registers must be written again.
-- Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/4, which
-  shifts on ``scan_clk`` c/4. The four shift clocks rise 10 ns apart. The
+- Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/4. The
   chains hold 364 to 373 flops; the order of each is in the chain file.
 - Memory BIST is started by ``mbist_en`` and reports on ``mbist_done`` and
   ``mbist_fail``, as ``doc/interface.rst`` describes.

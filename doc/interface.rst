@@ -128,13 +128,15 @@ output sees 10 fF.
      - 1, 1
      - static, scan
      - north
-     - 16 ns of the group's clock
+     - changed only with all scan clocks low, 5 ns after the last fall and
+       10 ns before the next rise
    * - ``scan_clk0`` .. ``scan_clk3``
      - in
      - 1 each
      - 
      - north, above each group
-     - 25 MHz; within 0.3 ns of each other in capture
+     - 25 MHz; ``scan_clk0`` is the capture clock of every group, and
+       ``scan_clk1`` .. ``3`` are shift clocks only
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -142,7 +144,19 @@ output sees 10 fF.
      - north, above each group
      - 16 ns
 
-In shift and capture every functional port also takes a budget of 16 ns.
+Every scan and functional port takes a budget of 16 ns of its group's
+shift clock in shift and 16 ns of ``scan_clk0`` in capture.
+
+With ``scan_en`` high, chain c shifts on ``scan_clk`` c/4, and the four
+shift clocks rise 10 ns apart. With ``scan_en`` low, every group and the
+ring capture on ``scan_clk0``, and the tester may pulse ``scan_clk1`` ..
+``3`` or hold them low. ``scan_en`` selects the clock of groups 1 to 3, so
+it changes only while all four scan clocks are low, at least 5 ns after the
+last falling edge and at least 10 ns before the next rising edge. This
+holds at the entry to test mode and at the exit too. While the chains
+shift, two clocks are always high, so the clocks stop around each switch,
+with all four low for at least 15 ns.
+
 Scan chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to
 group c/4. Outside scan, ``scan_out[c]`` follows the last flop of its chain
 and carries no meaning. The chains are described in the hand-off file

@@ -443,3 +443,48 @@ Risks
   stands in for the new one. The ECO's hold repair was not rerun.
 - About 1,280 hold cells remain for func, shift and the SRAM pins, so the
   38,000 placed cells goal stays out of reach with this change alone.
+
+First layout
+------------
+
+The change is built as planned, and we laid it out once with the flow as
+it stands, from synthesis to the final database. The tree stage is timed on
+placement estimates and the final layout on extracted wires. r18 is the
+same flow without the change.
+
+=================================================  =======  ==========  =======  ======
+figure                                             limit    tree stage  final    r18
+=================================================  =======  ==========  =======  ======
+select arrival after ``scan_en``, slow             5        2.482       1.975
+spread of the capture group means, slow            0.15     0.174       0.207
+spread of the capture group means, fast            0.10     0.170       0.092
+spread of the ``core_clk`` group means, slow                0.155       0.109
+spread of the ``core_clk`` group means, fast                0.136       0.045
+worst hold in capture, fast (sign-off)                                  0.089
+worst ``scan_en`` setup in capture, slow (sign-off)                     3.057
+hold buffers                                                            1,545    3,032
+standard cells as placed                                                40,694   42,267
+=================================================  =======  ==========  =======  ======
+
+Times are in ns. The placed cells stay over the goal of 38,000.
+
+The selects settle well inside the window. The group means miss their
+limits at both corners on the tree stage and at the slow corner on the
+final layout, so ``make check-capture-clocking`` fails on both. The tree builder builds
+``scan_clk0`` as one tree of 5,966 sinks and holds its skew to the 0.2 ns
+of ``-max_skew``, which leaves the four branch means free to spread within
+that bound. On the final layout group 2, which carries the ring in
+capture, arrives 0.207 ns after group 0 at the slow corner, and the
+``core_clk`` trunk over the same trees is balanced twice as well. The
+cure belongs to the tree step, and the RTL stays as it is. A tighter bound
+alone does not do it. We built the tree stage again with ``-max_skew``
+0.1 ns, and the tree builder reported 96.9 ps of skew for ``scan_clk0``,
+while the group means spread 0.218 ns (slow) and 0.227 ns (fast) by the
+timer, group 0 now the latest. The four branches must be balanced against
+each other, as the ``core_clk`` trunk is balanced against the trees.
+
+Even with that spread, hold repair adds 1,487 fewer buffers than in r18,
+and the placed count falls by 1,573, close to the 1,600 hold cells and the
+40,200 placed cells that the estimate above gave from r17. Sign-off
+timing, the constraint checks and the search for crossings pass on this
+layout in every mode without the ``related_clocks`` entry.

@@ -53,17 +53,15 @@ Clocks, modes and names
      - 40 ns
      - shift
      - rising edges at 0, 10, 20 and 30 ns
-   * - ``capture_clk``, ``capture_clk1`` .. ``3``
-     - ``scan_clk0`` .. ``scan_clk3``, one clock on each
+   * - ``capture_clk``
+     - ``scan_clk0``
      - 40 ns
      - capture
-     - the same waveform on the four pins, rising at 0 ns, with 0.3 ns of
-       pin skew added to hold between them
+     - rising at 0 ns, the capture clock of every group and of the ring
 
 Uncertainty is 0.22 ns for setup on ``core_clk``, 1.2 ns for setup on the
-25 MHz clocks and 0.05 ns for hold, or 0.35 ns between two different
-capture clocks. Timing is signed off for
-setup and hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
+25 MHz clocks and 0.05 ns for hold. Timing is signed off for setup and
+hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +76,19 @@ setup and hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
      - ``test_mode`` = 1, ``scan_en`` = 1, resets inactive
      - group g shifts on ``scan_clk``\ g
    * - ``capture``
-     - ``test_mode`` = 1, ``scan_en`` free
-     - group g captures on the clock of ``scan_clk``\ g (``capture_clk``
-       for group 0, ``capture_clk1`` .. ``3`` for groups 1 to 3)
+     - ``test_mode`` = 1, ``scan_en`` free, ``scan_clk1`` .. ``3`` = 0
+     - every group and the ring capture on ``scan_clk0`` (``capture_clk``)
    * - ``mbist``
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 1
      - March C- on every port of all 16 macros at 136 MHz
 
 With ``test_mode`` = 1 a clock mux at the root of each group's tree selects
-that group's scan clock, and a mux at the ``ring_clk`` root selects
-``scan_clk2``, because the ring logic lies in the strip of group 2. Both
+that group's test clock ``group_test_clk[g]``, and a mux at the
+``ring_clk`` root selects ``group_test_clk[2]``, because the ring logic
+lies in the strip of group 2. Group 0's test clock is ``scan_clk0``. For
+groups 1 to 3 a scan clock mux in front of the root passes the group's own
+scan clock while ``scan_en`` is high and ``scan_clk0`` while it is low, so
+the groups shift on staggered edges and capture on one clock. Both
 reset synchronizers are bypassed so that the reset pins act directly, and
 every SRAM is held deselected (``MEN`` = 0 and ``BIST_MEN`` = 0). The clock
 muxes, the clock gates (sg13g2_slgcp_1 with its test enable on
@@ -95,10 +96,18 @@ muxes, the clock gates (sg13g2_slgcp_1 with its test enable on
 instantiated only through the wrappers ``clock_mux``, ``clock_gate``,
 ``reset_sync`` and ``bit_sync``.
 
-In capture the four scan clock pins come from separate tester channels. We
-time each pin as its own capture clock and add 0.3 ns of pin skew to the
-hold uncertainty of paths between groups. Chip integration must keep the
-four pins within 0.3 ns of each other in capture.
+Because ``scan_en`` selects a clock, it changes only while all four scan
+clocks are low, at least 5 ns after the last falling edge and at least
+10 ns before the next rising edge. The rule covers every change while
+``test_mode`` is 1, the rise at the entry to test mode and the fall at the
+exit included. While the chains shift two of the staggered clocks are high
+at any time, so the tester stops the clocks around each switch, with all
+four low for at least 15 ns. The delay from the ``scan_en`` pin to the
+three scan clock mux selects is at most 5 ns at the slow corner, and the
+mean clock arrivals of the four groups in capture lie within 0.10 ns of
+each other at the fast corner and 0.15 ns at the slow corner. The tester
+may pulse ``scan_clk1`` .. ``3`` in capture or hold them low, and the
+scan clock pins need no skew limit between them.
 
 Test mode may be entered at any time, and everything in flight is lost. In
 shift and capture every flop of the core and of the ring is clocked by a
@@ -129,10 +138,15 @@ Top-level instances
      - job
    * - ``u_core_clock_mux0`` .. ``3``
      - ``clock_mux``
-     - roots of the four group trees of ``core_clk``
+     - roots of the four group trees of ``core_clk``, ``group_test_clk[g]``
+       in test mode
+   * - ``u_scan_clock_mux1`` .. ``3``
+     - ``clock_mux``
+     - ``group_test_clk[g]``: ``scan_clk``\ g with ``scan_en`` high,
+       ``scan_clk0`` with it low
    * - ``u_ring_clock_mux``
      - ``clock_mux``
-     - root of ``ring_clk``, ``scan_clk2`` in test mode
+     - root of ``ring_clk``, ``group_test_clk[2]`` in test mode
    * - ``u_core_reset_sync``, ``u_ring_reset_sync``
      - ``reset_sync``
      - asynchronous assertion, release on the second edge
@@ -1067,7 +1081,10 @@ Budgets
   95 gated branches). Second, the repair buffers long and late nets, mostly
   between the line buffer column and the map column. Third, hold repair
   adds 2,583 cells, nearly all on paths between two scan groups in capture,
-  which carry the tester's 0.3 ns of pin skew, and at the SRAM pins. Each
+  which carried the tester's 0.3 ns of pin skew while each scan pin had a
+  capture clock of its own, and at the SRAM pins. These figures are r17's,
+  before capture moved to one clock, and are kept until a layout with the
+  scan clock muxes replaces them. Each
   tie cell serves up to 8 tied pins, runs along an SRAM's edge or reset pins
   of neighbouring registers without a reset. The hold figure of the scan
   budget below counts every delay cell and the buffers in hold chains as
