@@ -11,3 +11,7 @@ SIMULATION_OPTIONS := --threads $(SIMULATION_THREADS) --timescale 1ns/1ps -nospe
 # $(call simulate,FILE_LIST,TOP,LOG,INCLUDE_FOLDER) runs in four states from X and exits
 # 1 on $error, $fatal or a failed assertion.
 simulate = $(SIMULATION_TOOL) sim $(SIMULATION_OPTIONS) -I $(4) -f $(1) --top $(2) --seed $(SIMULATION_SEED) > $(3) 2>&1
+
+# $(call assertion_failed,FILE) matches the simulator's report of a failed assertion in an
+# RTL file of that name.
+assertion_failed = $(1):[0-9]+: \[ProcAssertFail\]
