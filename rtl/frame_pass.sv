@@ -91,7 +91,6 @@ module frame_pass
         if (!rst_n) begin
             state         <= WAIT_CONFIG;
             drain_count   <= '0;
-            init_address  <= '0;
             map_init_done <= 1'b0;
             convert_start <= 1'b0;
             warp_start    <= 1'b0;
@@ -112,7 +111,6 @@ module frame_pass
                     end
                 end
                 INIT_WRITE: begin
-                    init_address <= init_address + 1'b1;
                     if (init_address == 8'hFF) begin
                         state         <= IDLE;
                         map_init_done <= 1'b1;
@@ -148,6 +146,23 @@ module frame_pass
                     end
                 end
             endcase
+        end
+    end
+
+    logic init_clk;
+
+    clock_gate u_init_gate (
+        .clk       (clk),
+        .enable    (state == INIT_WRITE),
+        .scan_en   (scan_en),
+        .gated_clk (init_clk)
+    );
+
+    always_ff @(posedge init_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_address <= '0;
+        end else begin
+            init_address <= init_address + 1'b1;
         end
     end
 
@@ -359,10 +374,12 @@ module frame_pass
     serial_divider #(
         .NUMERATOR_WIDTH   (40),
         .DENOMINATOR_WIDTH (32),
-        .QUOTIENT_WIDTH    (32)
+        .QUOTIENT_WIDTH    (32),
+        .CLOCK_GATES       (1'b1)
     ) u_serial_divider (
         .clk         (arithmetic_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (divide_start),
         .numerator   (divide_numerator),
         .denominator (divide_denominator),
@@ -379,6 +396,7 @@ module frame_pass
     logic               accumulate_load;
     logic               accumulate_add;
     logic signed [51:0] accumulator_shifted;
+    logic               accumulator_clk;
 
     always_comb begin
         if (state == CONVERT) begin
@@ -410,15 +428,24 @@ module frame_pass
 
     always_ff @(posedge arithmetic_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product     <= '0;
-            accumulator <= '0;
+            product <= '0;
         end else begin
             product <= multiply_a * multiply_b;
-            if (accumulate_load) begin
-                accumulator <= product;
-            end else if (accumulate_add) begin
-                accumulator <= product + accumulator_shifted;
-            end
+        end
+    end
+
+    clock_gate u_accumulator_gate (
+        .clk       (arithmetic_clk),
+        .enable    (accumulate_load | accumulate_add),
+        .scan_en   (scan_en),
+        .gated_clk (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator <= '0;
+        end else begin
+            accumulator <= accumulate_load ? product : product + accumulator_shifted;
         end
     end
 
@@ -427,5 +454,35 @@ module frame_pass
     // the stream. Every other step starts its divisions on an idle divider.
     assert property (@(posedge clk) disable iff (!rst_n) divide_start && divider_busy |-> state == CONVERT);
     assert property (@(posedge clk) disable iff (!rst_n) !fusion_idle |-> !(state == CONVERT || state == WARP || stream_running));
+
+    // Each gated group loads at exactly the edges of its former enable, seen on
+    // the free clock through the arithmetic gate's enable. The divider is also
+    // row_setup's, so its groups are checked here. divide_start stays high while
+    // the BIST hold keeps the divider in reset, and the simulator checks an
+    // attempt begun in reset after the release, so rst_n is in the condition.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !arithmetic_enable |=> $stable(product));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        state == INIT_WRITE |=> init_address == $past(init_address + 1'b1));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        state != INIT_WRITE |=> $stable(init_address));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        arithmetic_enable && (accumulate_load || accumulate_add)
+        |=> accumulator == $past(accumulate_load ? product : product + accumulator_shifted));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(arithmetic_enable && (accumulate_load || accumulate_add)) |=> $stable(accumulator));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        rst_n && arithmetic_enable && divide_start |=> u_serial_divider.divisor == $past(divide_denominator));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(arithmetic_enable && divide_start) |=> $stable(u_serial_divider.divisor));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        rst_n && arithmetic_enable && (divide_start || divider_busy)
+        |=> u_serial_divider.remainder == $past(divide_start ? 32'(divide_numerator[39:32])
+                                                : u_serial_divider.fits ? u_serial_divider.difference[31:0]
+                                                : u_serial_divider.shifted[31:0])
+            && quotient == $past(divide_start ? divide_numerator[31:0] : u_serial_divider.quotient_step));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(arithmetic_enable && (divide_start || divider_busy))
+        |=> $stable(u_serial_divider.remainder) && $stable(quotient));
 
 endmodule

@@ -35,11 +35,14 @@ module map_convert
 
     // CLOCK GATE
     logic running;
+    logic clock_enable;
     logic gated_clk;
+
+    assign clock_enable = start | running | done;
 
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (start | running | done),
+        .enable    (clock_enable),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -50,25 +53,25 @@ module map_convert
     logic [5:0] slot_cycle;
     logic [9:0] cell_index;
     logic       last_cell;
+    logic       cell_enable;
+    logic       cell_clk;
 
-    assign last_cell = (cell_index == 10'(MAP_CELLS - 1));
+    assign last_cell   = (cell_index == 10'(MAP_CELLS - 1));
+    assign cell_enable = start | (running && slot_cycle == 6'(LAST_SLOT_CYCLE));
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             running    <= 1'b0;
             done       <= 1'b0;
             slot_cycle <= '0;
-            cell_index <= '0;
         end else begin
             done <= 1'b0;
             if (start) begin
                 running    <= 1'b1;
                 slot_cycle <= '0;
-                cell_index <= '0;
             end else if (running) begin
                 if (slot_cycle == 6'(LAST_SLOT_CYCLE)) begin
                     slot_cycle <= '0;
-                    cell_index <= cell_index + 1'b1;
                     if (last_cell) begin
                         running <= 1'b0;
                         done    <= 1'b1;
@@ -77,6 +80,21 @@ module map_convert
                     slot_cycle <= slot_cycle + 1'b1;
                 end
             end
+        end
+    end
+
+    clock_gate u_cell_gate (
+        .clk       (gated_clk),
+        .enable    (cell_enable),
+        .scan_en   (scan_en),
+        .gated_clk (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_index <= '0;
+        end else begin
+            cell_index <= start ? 10'd0 : cell_index + 1'b1;
         end
     end
 
@@ -112,11 +130,19 @@ module map_convert
     end
 
     logic signed [31:0] height_register;
+    logic               height_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    clock_gate u_height_gate (
+        .clk       (gated_clk),
+        .enable    (slot_cycle == 6'd2),
+        .scan_en   (scan_en),
+        .gated_clk (height_clk)
+    );
+
+    always_ff @(posedge height_clk or negedge rst_n) begin
         if (!rst_n) begin
             height_register <= '0;
-        end else if (slot_cycle == 6'd2) begin
+        end else begin
             height_register <= total_height;
         end
     end
@@ -151,5 +177,17 @@ module map_convert
     // WRITE
     assign convert_write      = running && slot_cycle == 6'd38;
     assign convert_write_word = {mean, 16'h0000, quotient};
+
+    // RULES
+    // Each gated group loads at exactly the edges of its former enable, seen on
+    // the free clock through the unit gate's enable.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && cell_enable) |=> $stable(cell_index));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && slot_cycle == 6'd2 |=> height_register == $past(total_height));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && slot_cycle == 6'd2) |=> $stable(height_register));
 
 endmodule

@@ -45,6 +45,7 @@ module map_stream
 );
 
     // CLOCK GATE
+    logic clock_enable;
     logic gated_clk;
     logic skid_valid;
     logic close_pending;
@@ -52,10 +53,11 @@ module map_stream
     logic [3:0] close_count;                   // closing beats not yet pushed
 
     assign close_pending = |close_count;
+    assign clock_enable  = start | running | map_tvalid | skid_valid | close_pending | clear_valid;
 
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (start | running | map_tvalid | skid_valid | close_pending | clear_valid),
+        .enable    (clock_enable),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -122,11 +124,9 @@ module map_stream
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             task_cycle  <= '0;
-            cell_index  <= '0;
             taken_count <= '0;
         end else if (start) begin
             task_cycle  <= '0;
-            cell_index  <= '0;
             taken_count <= '0;
         end else begin
             if (task_active) begin
@@ -137,7 +137,6 @@ module map_stream
                 end else if (task_cycle == 6'(LAST_TASK_CYCLE)) begin
                     if (task_push) begin
                         task_cycle <= '0;
-                        cell_index <= cell_index + 1'b1;
                     end
                 end else begin
                     task_cycle <= task_cycle + 1'b1;
@@ -146,6 +145,26 @@ module map_stream
             if (eligible_take) begin
                 taken_count <= taken_count + 1'b1;
             end
+        end
+    end
+
+    logic cell_enable;
+    logic cell_clk;
+
+    assign cell_enable = start | task_push;
+
+    clock_gate u_cell_gate (
+        .clk       (gated_clk),
+        .enable    (cell_enable),
+        .scan_en   (scan_en),
+        .gated_clk (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_index <= '0;
+        end else begin
+            cell_index <= start ? 10'd0 : cell_index + 1'b1;
         end
     end
 
@@ -163,11 +182,20 @@ module map_stream
     assign height_denominator = $signed({3'b000, cfg.camera_height})
                               + $signed({{2{current_read_word[63]}}, current_read_word[63:48], 1'b0});
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    logic posterior_clk;
+
+    clock_gate u_posterior_gate (
+        .clk       (gated_clk),
+        .enable    (task_cycle == 6'd2),
+        .scan_en   (scan_en),
+        .gated_clk (posterior_clk)
+    );
+
+    always_ff @(posedge posterior_clk or negedge rst_n) begin
         if (!rst_n) begin
             mean_register     <= '0;
             variance_register <= '0;
-        end else if (task_cycle == 6'd2) begin
+        end else begin
             mean_register     <= current_read_word[63:48];
             variance_register <= current_read_word[31:0];
         end
@@ -187,11 +215,19 @@ module map_stream
     // part times a goes first, then the high part times a plus the low product
     // shifted down by 14.
     logic [21:0] variance_high;
+    logic        variance_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    clock_gate u_variance_gate (
+        .clk       (gated_clk),
+        .enable    (task_cycle == 6'd36),
+        .scan_en   (scan_en),
+        .gated_clk (variance_clk)
+    );
+
+    always_ff @(posedge variance_clk or negedge rst_n) begin
         if (!rst_n) begin
             variance_high <= '0;
-        end else if (task_cycle == 6'd36) begin
+        end else begin
             variance_high <= product[49:28];
         end
     end
@@ -262,29 +298,44 @@ module map_stream
         end
     end
 
+    logic output_enable;
+    logic output_clk;
+    logic skid_clk;
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             map_tvalid <= 1'b0;
-            map_tdata  <= '0;
-            map_tlast  <= 1'b0;
-            map_tuser  <= 1'b0;
         end else if (take) begin
-            if (skid_valid) begin
-                map_tdata <= skid_data;
-                map_tlast <= skid_last;
-                map_tuser <= skid_user;
-            end else if (push) begin
-                map_tdata <= push_data;
-                map_tlast <= push_last;
-                map_tuser <= close_push;
-            end else begin
+            if (!skid_valid && !push) begin
                 map_tvalid <= 1'b0;
             end
         end else if (push && !map_tvalid) begin
             map_tvalid <= 1'b1;
-            map_tdata  <= push_data;
-            map_tlast  <= push_last;
-            map_tuser  <= close_push;
+        end
+    end
+
+    assign output_enable = take ? (skid_valid | push) : (push & ~map_tvalid);
+
+    clock_gate u_output_gate (
+        .clk       (gated_clk),
+        .enable    (output_enable),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_tdata <= '0;
+            map_tlast <= 1'b0;
+            map_tuser <= 1'b0;
+        end else if (take && skid_valid) begin
+            map_tdata <= skid_data;
+            map_tlast <= skid_last;
+            map_tuser <= skid_user;
+        end else begin
+            map_tdata <= push_data;
+            map_tlast <= push_last;
+            map_tuser <= close_push;
         end
     end
 
@@ -293,16 +344,27 @@ module map_stream
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_valid <= 1'b0;
-            skid_data  <= '0;
-            skid_last  <= 1'b0;
-            skid_user  <= 1'b0;
         end else begin
             skid_valid <= skid_valid ? !take : (push && map_tvalid && !take);
-            if (push && map_tvalid) begin
-                skid_data <= push_data;
-                skid_last <= push_last;
-                skid_user <= close_push;
-            end
+        end
+    end
+
+    clock_gate u_skid_gate (
+        .clk       (gated_clk),
+        .enable    (push & map_tvalid),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_data <= '0;
+            skid_last <= 1'b0;
+            skid_user <= 1'b0;
+        end else begin
+            skid_data <= push_data;
+            skid_last <= push_last;
+            skid_user <= close_push;
         end
     end
 
@@ -318,22 +380,66 @@ module map_stream
     end
 
     // CLEAR
+    logic clear_clk;
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            clear_valid       <= 1'b0;
-            stream_clear_cell <= '0;
+            clear_valid <= 1'b0;
         end else begin
             clear_valid <= eligible_take;
-            if (eligible_take) begin
-                stream_clear_cell <= map_tdata[57:48];
-            end
+        end
+    end
+
+    clock_gate u_clear_gate (
+        .clk       (gated_clk),
+        .enable    (eligible_take),
+        .scan_en   (scan_en),
+        .gated_clk (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_clear_cell <= '0;
+        end else begin
+            stream_clear_cell <= map_tdata[57:48];
         end
     end
 
     assign stream_clear = clear_valid;
 
     // RULES
-    assert property (@(posedge clk) disable iff (!rst_n)
+    // A waiting beat may change in scan shift, where every gate is open.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         map_tvalid && !map_tready |=> map_tvalid && $stable(map_tdata) && $stable(map_tlast) && $stable(map_tuser));
+
+    // Each gated group loads at exactly the edges of its former enable, seen on
+    // the free clock through the unit gate's enable.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && cell_enable) |=> $stable(cell_index));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && task_cycle == 6'd2
+        |=> mean_register == $past(current_read_word[63:48]) && variance_register == $past(current_read_word[31:0]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && task_cycle == 6'd2) |=> $stable(mean_register) && $stable(variance_register));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && task_cycle == 6'd36 |=> variance_high == $past(product[49:28]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && task_cycle == 6'd36) |=> $stable(variance_high));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && output_enable
+        |=> {map_tdata, map_tlast, map_tuser}
+            == $past(take && skid_valid ? {skid_data, skid_last, skid_user} : {push_data, push_last, close_push}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && output_enable) |=> $stable({map_tdata, map_tlast, map_tuser}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && push && map_tvalid |=> {skid_data, skid_last, skid_user} == $past({push_data, push_last, close_push}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && push && map_tvalid) |=> $stable({skid_data, skid_last, skid_user}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && eligible_take |=> stream_clear_cell == $past(map_tdata[57:48]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && eligible_take) |=> $stable(stream_clear_cell));
 
 endmodule

@@ -34,11 +34,14 @@ module map_warp
 
     // CLOCK GATE
     logic running;
+    logic clock_enable;
     logic gated_clk;
+
+    assign clock_enable = start | running | done;
 
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (start | running | done),
+        .enable    (clock_enable),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -54,8 +57,11 @@ module map_warp
     logic [9:0] cell_index;
     logic       prologue;
     logic       last_write;
+    logic       cell_enable;
+    logic       cell_clk;
 
-    assign last_write = !prologue && slot_cycle == 6'd35 && cell_index == 10'(MAP_CELLS - 1);
+    assign last_write  = !prologue && slot_cycle == 6'd35 && cell_index == 10'(MAP_CELLS - 1);
+    assign cell_enable = start | (running && !prologue && slot_cycle == 6'(LAST_SLOT_CYCLE));
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,14 +69,12 @@ module map_warp
             prologue   <= 1'b0;
             done       <= 1'b0;
             slot_cycle <= '0;
-            cell_index <= '0;
         end else begin
             done <= 1'b0;
             if (start) begin
                 running    <= 1'b1;
                 prologue   <= 1'b1;
                 slot_cycle <= 6'(FIRST_SLOT_CYCLE);
-                cell_index <= '0;
             end else if (running) begin
                 if (last_write) begin
                     running <= 1'b0;
@@ -79,13 +83,25 @@ module map_warp
                 if (slot_cycle == 6'(LAST_SLOT_CYCLE)) begin
                     slot_cycle <= '0;
                     prologue   <= 1'b0;
-                    if (!prologue) begin
-                        cell_index <= cell_index + 1'b1;
-                    end
                 end else begin
                     slot_cycle <= slot_cycle + 1'b1;
                 end
             end
+        end
+    end
+
+    clock_gate u_cell_gate (
+        .clk       (gated_clk),
+        .enable    (cell_enable),
+        .scan_en   (scan_en),
+        .gated_clk (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_index <= '0;
+        end else begin
+            cell_index <= start ? 10'd0 : cell_index + 1'b1;
         end
     end
 
@@ -94,26 +110,71 @@ module map_warp
     logic signed [19:0] lateral_cells;          // tl, s.8 cells
     logic signed [19:0] yaw_range;              // yz, s.15
     logic signed [19:0] yaw_lateral;            // yl, s.15
+    logic [3:0]         frame_enable;           // forward, lateral, yaw range, yaw lateral
+    logic [3:0]         frame_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    assign frame_enable[0] = prologue && slot_cycle == 6'd16;
+    assign frame_enable[1] = prologue && slot_cycle == 6'd17;
+    assign frame_enable[2] = prologue && slot_cycle == 6'd18;
+    assign frame_enable[3] = prologue && slot_cycle == 6'd19;
+
+    clock_gate u_forward_gate (
+        .clk       (gated_clk),
+        .enable    (frame_enable[0]),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk[0])
+    );
+
+    clock_gate u_lateral_gate (
+        .clk       (gated_clk),
+        .enable    (frame_enable[1]),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk[1])
+    );
+
+    clock_gate u_yaw_range_gate (
+        .clk       (gated_clk),
+        .enable    (frame_enable[2]),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk[2])
+    );
+
+    clock_gate u_yaw_lateral_gate (
+        .clk       (gated_clk),
+        .enable    (frame_enable[3]),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk[3])
+    );
+
+    always_ff @(posedge frame_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
             forward_cells <= '0;
+        end else begin
+            forward_cells <= product[31:12];
+        end
+    end
+
+    always_ff @(posedge frame_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
             lateral_cells <= '0;
-            yaw_range     <= '0;
-            yaw_lateral   <= '0;
-        end else if (prologue) begin
-            if (slot_cycle == 6'd16) begin
-                forward_cells <= product[31:12];
-            end
-            if (slot_cycle == 6'd17) begin
-                lateral_cells <= product[31:12];
-            end
-            if (slot_cycle == 6'd18) begin
-                yaw_range <= product[31:12];
-            end
-            if (slot_cycle == 6'd19) begin
-                yaw_lateral <= product[31:12];
-            end
+        end else begin
+            lateral_cells <= product[31:12];
+        end
+    end
+
+    always_ff @(posedge frame_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            yaw_range <= '0;
+        end else begin
+            yaw_range <= product[31:12];
+        end
+    end
+
+    always_ff @(posedge frame_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            yaw_lateral <= '0;
+        end else begin
+            yaw_lateral <= product[31:12];
         end
     end
 
@@ -124,29 +185,62 @@ module map_warp
     logic signed [21:0] range_position;         // rs, s.8 cells
     logic signed [23:0] lateral_position;       // ls, s.8 cells
     logic [15:0]        corner_weight;          // w11 = fr fl
+    logic signed [21:0] range_next;
+    logic signed [23:0] lateral_next;
+    logic [2:0]         position_clk;           // range, lateral, corner weight
 
     assign head_cell      = prologue ? 10'd0 : cell_index + 1'b1;
     assign lateral_centre = $signed({7'b0000000, head_cell[3:0], 8'b00000000}) - 19'sd1920;
     assign range_centre   = $signed({1'b0, 2'b00, head_cell[9:4], 8'b00000000})
                           + $signed({3'b000, cfg.range_offset}) + 19'sd128;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    assign range_next   = $signed({8'b00000000, head_cell[9:4], 8'b00000000})
+                        + 22'(forward_cells) - product[36:15];
+    assign lateral_next = $signed({12'b000000000000, head_cell[3:0], 8'b00000000})
+                        + 24'(lateral_cells) + product[38:15];
+
+    clock_gate u_range_gate (
+        .clk       (gated_clk),
+        .enable    (slot_cycle == 6'd22),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk[0])
+    );
+
+    clock_gate u_lateral_position_gate (
+        .clk       (gated_clk),
+        .enable    (slot_cycle == 6'd23),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk[1])
+    );
+
+    clock_gate u_corner_gate (
+        .clk       (gated_clk),
+        .enable    (slot_cycle == 6'd26),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk[2])
+    );
+
+    always_ff @(posedge position_clk[0] or negedge rst_n) begin
         if (!rst_n) begin
-            range_position   <= '0;
-            lateral_position <= '0;
-            corner_weight    <= '0;
+            range_position <= '0;
         end else begin
-            if (slot_cycle == 6'd22) begin
-                range_position <= $signed({8'b00000000, head_cell[9:4], 8'b00000000})
-                                + 22'(forward_cells) - product[36:15];
-            end
-            if (slot_cycle == 6'd23) begin
-                lateral_position <= $signed({12'b000000000000, head_cell[3:0], 8'b00000000})
-                                  + 24'(lateral_cells) + product[38:15];
-            end
-            if (slot_cycle == 6'd26) begin
-                corner_weight <= product[15:0];
-            end
+            range_position <= range_next;
+        end
+    end
+
+    always_ff @(posedge position_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            lateral_position <= '0;
+        end else begin
+            lateral_position <= lateral_next;
+        end
+    end
+
+    always_ff @(posedge position_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            corner_weight <= '0;
+        end else begin
+            corner_weight <= product[15:0];
         end
     end
 
@@ -212,11 +306,19 @@ module map_warp
 
     // INTERPOLATED MEAN
     logic signed [15:0] mean_interpolated;      // mi, s3.12 m
+    logic               mean_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    clock_gate u_mean_gate (
+        .clk       (gated_clk),
+        .enable    (slot_cycle == 6'd6),
+        .scan_en   (scan_en),
+        .gated_clk (mean_clk)
+    );
+
+    always_ff @(posedge mean_clk or negedge rst_n) begin
         if (!rst_n) begin
             mean_interpolated <= '0;
-        end else if (slot_cycle == 6'd6) begin
+        end else begin
             mean_interpolated <= accumulator[31:16];
         end
     end
@@ -302,5 +404,45 @@ module map_warp
     assign warp_write      = running && !prologue && slot_cycle == 6'd35;
     assign warp_write_cell = cell_index;
     assign warp_write_word = {mean_interpolated, precision, weighted_mean};
+
+    // RULES
+    // Each gated group loads at exactly the edges of its former enable, seen on
+    // the free clock through the unit gate's enable.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && cell_enable) |=> $stable(cell_index));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && frame_enable[0] |=> forward_cells == $past(product[31:12]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && frame_enable[0]) |=> $stable(forward_cells));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && frame_enable[1] |=> lateral_cells == $past(product[31:12]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && frame_enable[1]) |=> $stable(lateral_cells));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && frame_enable[2] |=> yaw_range == $past(product[31:12]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && frame_enable[2]) |=> $stable(yaw_range));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && frame_enable[3] |=> yaw_lateral == $past(product[31:12]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && frame_enable[3]) |=> $stable(yaw_lateral));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && slot_cycle == 6'd22 |=> range_position == $past(range_next));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && slot_cycle == 6'd22) |=> $stable(range_position));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && slot_cycle == 6'd23 |=> lateral_position == $past(lateral_next));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && slot_cycle == 6'd23) |=> $stable(lateral_position));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && slot_cycle == 6'd26 |=> corner_weight == $past(product[15:0]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && slot_cycle == 6'd26) |=> $stable(corner_weight));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        clock_enable && slot_cycle == 6'd6 |=> mean_interpolated == $past(accumulator[31:16]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !(clock_enable && slot_cycle == 6'd6) |=> $stable(mean_interpolated));
 
 endmodule

@@ -356,6 +356,7 @@ module row_setup
     ) u_divider (
         .clk         (datapath_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (divider_start),
         .numerator   (25'h100_0000),
         .denominator (flat_value),

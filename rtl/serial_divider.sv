@@ -2,10 +2,12 @@
 module serial_divider #(
     parameter int NUMERATOR_WIDTH   = 40,
     parameter int DENOMINATOR_WIDTH = 32,
-    parameter int QUOTIENT_WIDTH    = 32
+    parameter int QUOTIENT_WIDTH    = 32,
+    parameter bit CLOCK_GATES       = 1'b0   // gates on the operand registers
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         scan_en,
     input  logic                         start,
     input  logic [NUMERATOR_WIDTH-1:0]   numerator,
     input  logic [DENOMINATOR_WIDTH-1:0] denominator,
@@ -72,21 +74,61 @@ module serial_divider #(
     end
 
     // DATAPATH
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            remainder <= '0;
-            divisor   <= '0;
-            quotient  <= '0;
-        end else if (start) begin
-            remainder <= REMAINDER_WIDTH'(extended_numerator[EXTENDED_WIDTH:QUOTIENT_WIDTH]);
-            divisor   <= REMAINDER_WIDTH'(denominator);
-            quotient  <= extended_numerator[QUOTIENT_WIDTH-1:0];
-        end else if (busy) begin
-            remainder <= fits ? difference[REMAINDER_WIDTH-1:0] : shifted[REMAINDER_WIDTH-1:0];
-            if (step == LAST_STEP - 1'b1 && saturating) begin
-                quotient <= '1;
+    logic [QUOTIENT_WIDTH-1:0] quotient_step;
+
+    assign quotient_step = (step == LAST_STEP - 1'b1 && saturating) ? '1 : {quotient[QUOTIENT_WIDTH-2:0], fits};
+
+    if (CLOCK_GATES) begin : g_gated
+        logic divisor_clk;
+        logic datapath_clk;
+
+        clock_gate u_divisor_gate (
+            .clk       (clk),
+            .enable    (start),
+            .scan_en   (scan_en),
+            .gated_clk (divisor_clk)
+        );
+
+        clock_gate u_datapath_gate (
+            .clk       (clk),
+            .enable    (start | busy),
+            .scan_en   (scan_en),
+            .gated_clk (datapath_clk)
+        );
+
+        always_ff @(posedge divisor_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                divisor <= '0;
             end else begin
-                quotient <= {quotient[QUOTIENT_WIDTH-2:0], fits};
+                divisor <= REMAINDER_WIDTH'(denominator);
+            end
+        end
+
+        always_ff @(posedge datapath_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                remainder <= '0;
+                quotient  <= '0;
+            end else if (start) begin
+                remainder <= REMAINDER_WIDTH'(extended_numerator[EXTENDED_WIDTH:QUOTIENT_WIDTH]);
+                quotient  <= extended_numerator[QUOTIENT_WIDTH-1:0];
+            end else begin
+                remainder <= fits ? difference[REMAINDER_WIDTH-1:0] : shifted[REMAINDER_WIDTH-1:0];
+                quotient  <= quotient_step;
+            end
+        end
+    end else begin : g_free
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                remainder <= '0;
+                divisor   <= '0;
+                quotient  <= '0;
+            end else if (start) begin
+                remainder <= REMAINDER_WIDTH'(extended_numerator[EXTENDED_WIDTH:QUOTIENT_WIDTH]);
+                divisor   <= REMAINDER_WIDTH'(denominator);
+                quotient  <= extended_numerator[QUOTIENT_WIDTH-1:0];
+            end else if (busy) begin
+                remainder <= fits ? difference[REMAINDER_WIDTH-1:0] : shifted[REMAINDER_WIDTH-1:0];
+                quotient  <= quotient_step;
             end
         end
     end
