@@ -14,7 +14,8 @@ BENCH_PATCHES := tests/cases/test_mode/line_bank6_select.patch tests/cases/mbist
                  tests/cases/window_far_edge/far_base_moved.patch tests/cases/map_saturation/overflow_written.patch \
                  tests/cases/setup_pending/pending_dropped.patch tests/cases/pixel_burst/gap_from_taken.patch \
                  tests/cases/short_frame_setup/refused_kept_with_prior.patch tests/cases/scan_exit/scan_lead_short.patch \
-                 tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch
+                 tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch \
+                 tests/cases/ego_motion/arithmetic_gate_open.patch tests/cases/ego_motion/height_gate_open.patch
 
 # Line bank 6 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped
 TEST_MODE_SHOWS := u_line_bank6[^ ]* selected in test mode
@@ -44,6 +45,10 @@ SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18a
 SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
 CORE_BYPASS_SHOWS := result 128 came with no pixel outstanding
 RING_BYPASS_SHOWS := unexpected ring word e100
+# The arithmetic gate and the convert height gate left open in functional mode, caught by the rules on the
+# registers behind them. The ports show nothing of the first.
+ARITHMETIC_GATE_SHOWS := $(call assertion_failed,frame_pass.sv)
+HEIGHT_GATE_SHOWS := $(call assertion_failed,map_convert.sv)
 
 .PHONY: check-bench check-bench-bad
 
@@ -92,3 +97,5 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_tb_fault,scan_exit,tests/cases/scan_exit/scan_lead_short.patch,$(SCAN_LEAD_SHOWS))
 	$(call bench_fault,scan_exit,tests/cases/scan_exit/core_bypass_kept.patch,$(CORE_BYPASS_SHOWS))
 	$(call bench_fault,scan_exit,tests/cases/scan_exit/ring_bypass_kept.patch,$(RING_BYPASS_SHOWS))
+	$(call bench_fault,ego_motion,tests/cases/ego_motion/arithmetic_gate_open.patch,$(ARITHMETIC_GATE_SHOWS))
+	$(call bench_fault,ego_motion,tests/cases/ego_motion/height_gate_open.patch,$(HEIGHT_GATE_SHOWS))
