@@ -4,6 +4,7 @@ module ring_registers
 (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // REGISTER ACCESS
     input  logic                   register_write,
@@ -174,6 +175,71 @@ module ring_registers
             ADDRESS_EGO_COMMIT:        register_read_data[0] = commit_pending;
             default: ;
         endcase
+    end
+
+    // FIELD RULES
+    // Each of the 30 gated fields must load as the shared register with one case
+    // statement did, so the reference keeps that case statement and the rules run on the
+    // free clock. The masks come from the same function, written with a word of ones and
+    // a word of zeros.
+    typedef struct packed {
+        config_t     configuration;
+        ego_motion_t ego_shadow;
+    } ring_fields_t;
+
+    function automatic ring_fields_t written(input ring_fields_t fields, input logic [7:0] address,
+                                             input logic [15:0] word);
+        written = fields;
+        case (address)
+            ADDRESS_CONTROL: begin
+                written.configuration.fuse_enable = word[0];
+                written.configuration.prior_enable = word[1];
+            end
+            ADDRESS_FRAME_WIDTH:       written.configuration.frame_width = word[10:0];
+            ADDRESS_FRAME_HEIGHT:      written.configuration.frame_height = word[10:0];
+            ADDRESS_ROI_FIRST_ROW:     written.configuration.roi_first_row = word[10:0];
+            ADDRESS_ROI_LAST_ROW:      written.configuration.roi_last_row = word[10:0];
+            ADDRESS_ROI_FIRST_COLUMN:  written.configuration.roi_first_column = word[10:0];
+            ADDRESS_ROI_LAST_COLUMN:   written.configuration.roi_last_column = word[10:0];
+            ADDRESS_HORIZON_ROW:       written.configuration.horizon_row = word;
+            ADDRESS_FOCAL_LENGTH:      written.configuration.focal_length = word;
+            ADDRESS_ROW_GAIN:          written.configuration.row_gain = word;
+            ADDRESS_CAMERA_HEIGHT:     written.configuration.camera_height = word;
+            ADDRESS_INV_HEIGHT:        written.configuration.inv_height = word;
+            ADDRESS_RANGE_GAIN:        written.configuration.range_gain = word;
+            ADDRESS_RANGE_OFFSET:      written.configuration.range_offset = word;
+            ADDRESS_CENTRE_COLUMN:     written.configuration.centre_column = word[10:0];
+            ADDRESS_LATERAL_GAIN:      written.configuration.lateral_gain = word;
+            ADDRESS_DISP_PRECISION:    written.configuration.disp_precision = word;
+            ADDRESS_PRIOR_GAIN:        written.configuration.prior_gain = word;
+            ADDRESS_PROCESS_NOISE:     written.configuration.process_noise = word;
+            ADDRESS_INITIAL_VARIANCE:  written.configuration.initial_variance = word;
+            ADDRESS_UNIQUENESS_MARGIN: written.configuration.uniqueness_margin = word[8:0];
+            ADDRESS_MAX_COST:          written.configuration.max_cost = word[8:0];
+            ADDRESS_HEIGHT_GATE:       written.configuration.height_gate = word;
+            ADDRESS_INV_CELL_LENGTH:   written.configuration.inv_cell_length = word;
+            ADDRESS_INV_CELL_WIDTH:    written.configuration.inv_cell_width = word;
+            ADDRESS_CELL_ASPECT:       written.configuration.cell_aspect = word;
+            ADDRESS_INV_CELL_ASPECT:   written.configuration.inv_cell_aspect = word;
+            ADDRESS_EGO_YAW:           written.ego_shadow.yaw = word;
+            ADDRESS_EGO_PITCH:         written.ego_shadow.pitch = word;
+            ADDRESS_EGO_FORWARD:       written.ego_shadow.forward = word;
+            ADDRESS_EGO_LATERAL:       written.ego_shadow.lateral = word;
+            default: ;
+        endcase
+    endfunction
+
+    // Fields 0 to 25 sit at FRAME_WIDTH to INV_CELL_ASPECT, 26 to 29 at EGO_YAW to EGO_LATERAL.
+    for (genvar field = 0; field < 30; field++) begin : g_field_rules
+        localparam logic [7:0] ADDRESS = field < 26 ? ADDRESS_FRAME_WIDTH + 8'(field) : ADDRESS_EGO_YAW + 8'(field - 26);
+        localparam ring_fields_t MASK = written('0, ADDRESS, '1) ^ written('0, ADDRESS, '0);
+
+        loads: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+            register_write && (written('0, register_address, '1) & MASK) != '0
+            |=> ({configuration, ego_shadow} & MASK) == $past(written({configuration, ego_shadow}, register_address, data) & MASK));
+        holds: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+            !(register_write && (written('0, register_address, '1) & MASK) != '0)
+            |=> $stable({configuration, ego_shadow} & MASK));
     end
 
 endmodule

@@ -163,6 +163,7 @@ module road_refiner #(
     ring_registers u_ring_registers (
         .clk                 (ring_root_clk),
         .rst_n               (ring_reset_n),
+        .scan_en             (scan_en),
         .register_write      (register_write),
         .register_address    (register_address),
         .register_write_data (register_write_data),
