@@ -6,18 +6,21 @@ BENCH_DIR ?= $(RTL_CHECK_DIR)/bench
 BENCH_TB := tb/road_refiner_tb.sv
 BENCH_MODELS := $(CELL_MODELS) $(SRAM_CORES)
 BENCH_CASES := test_mode mbist_fault
-BENCH_PATCHES := tests/cases/test_mode/line_bank6_select.patch tests/cases/mbist_fault/map_collar6_write_enable.patch \
+BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mbist_fault/map_collar6_write_enable.patch \
                  tests/cases/mbist_fault/last_compare_dropped.patch tests/cases/second_cut/closing_beat_counted.patch \
                  tests/cases/second_cut_held/held_flag_single.patch \
                  tests/cases/reset_in_pass/port_valid_unreset.patch tests/cases/bist_in_pass/warp_running_kept.patch \
-                 tests/cases/map_fields/config_write_late.patch tests/cases/mbist_abort/enter_drop_completed.patch \
+                 tests/cases/map_fields/config_write_late.patch tests/cases/map_fields/field_gate_crossed.patch \
+                 tests/cases/mbist_abort/enter_drop_completed.patch \
                  tests/cases/window_far_edge/far_base_moved.patch tests/cases/map_saturation/overflow_written.patch \
                  tests/cases/setup_pending/pending_dropped.patch tests/cases/pixel_burst/gap_from_taken.patch \
                  tests/cases/short_frame_setup/refused_kept_with_prior.patch tests/cases/scan_exit/scan_lead_short.patch \
                  tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch
 
-# Line bank 6 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped
-TEST_MODE_SHOWS := u_line_bank6[^ ]* selected in test mode
+# Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
+# Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
+# then reach no line bank. The gate-level scan check holds every SRAM select low.
+TEST_MODE_SHOWS := u_current_bank2[^ ]* selected in test mode
 MBIST_FAULT_SHOWS := mbist_fail expected 1 got 0
 # A second closing beat counted as a data beat clears cell 0 after the next convert
 SECOND_CUT_SHOWS := beat 4 expected 0000000029d960000 got 00000000000000000
@@ -29,6 +32,9 @@ SECOND_CUT_HELD_SHOWS := beat 5 expected 0000000029d960000 got 00000000000000000
 RESET_IN_PASS_SHOWS := result 2560 came 17 cycles after the oldest outstanding pixel
 BIST_IN_PASS_SHOWS := beat 49 expected 000310000075bffbd got 0003100000889ffae
 MAP_FIELDS_SHOWS := ring word expected 313b \(mask ffff\) got 0a3d
+# The gate of cell_aspect opened by the address of inv_cell_aspect, which the field rules of ring_registers
+# catch
+FIELD_GATE_SHOWS := field at address 1c (missed its write|changed with no write)
 # A BIST dropped in ENTER that ends as completed, the far window clamp one base short, a fusion sum written past
 # its limit, and a row end that meets a running setup dropped
 MBIST_ABORT_SHOWS := mbist_done rose outside memory BIST
@@ -75,7 +81,7 @@ define bench_tb_fault
 endef
 
 check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
-	$(call bench_fault,test_mode,tests/cases/test_mode/line_bank6_select.patch,$(TEST_MODE_SHOWS))
+	$(call bench_fault,test_mode,tests/cases/test_mode/current_bank2_select.patch,$(TEST_MODE_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/map_collar6_write_enable.patch,$(MBIST_FAULT_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/last_compare_dropped.patch,$(MBIST_FAULT_SHOWS))
 	$(call bench_fault,second_cut,tests/cases/second_cut/closing_beat_counted.patch,$(SECOND_CUT_SHOWS))
@@ -83,6 +89,7 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,reset_in_pass,tests/cases/reset_in_pass/port_valid_unreset.patch,$(RESET_IN_PASS_SHOWS))
 	$(call bench_fault,bist_in_pass,tests/cases/bist_in_pass/warp_running_kept.patch,$(BIST_IN_PASS_SHOWS))
 	$(call bench_fault,map_fields,tests/cases/map_fields/config_write_late.patch,$(MAP_FIELDS_SHOWS))
+	$(call bench_fault,map_fields,tests/cases/map_fields/field_gate_crossed.patch,$(FIELD_GATE_SHOWS))
 	$(call bench_fault,mbist_abort,tests/cases/mbist_abort/enter_drop_completed.patch,$(MBIST_ABORT_SHOWS))
 	$(call bench_fault,window_far_edge,tests/cases/window_far_edge/far_base_moved.patch,$(WINDOW_FAR_EDGE_SHOWS))
 	$(call bench_fault,map_saturation,tests/cases/map_saturation/overflow_written.patch,$(MAP_SATURATION_SHOWS))
