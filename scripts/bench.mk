@@ -15,7 +15,8 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/window_far_edge/far_base_moved.patch tests/cases/map_saturation/overflow_written.patch \
                  tests/cases/setup_pending/pending_dropped.patch tests/cases/pixel_burst/gap_from_taken.patch \
                  tests/cases/short_frame_setup/refused_kept_with_prior.patch tests/cases/scan_exit/scan_lead_short.patch \
-                 tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch
+                 tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch \
+                 tests/cases/ring_reset/config_hold_unreset.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -50,6 +51,8 @@ SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18a
 SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
 CORE_BYPASS_SHOWS := result 128 came with no pixel outstanding
 RING_BYPASS_SHOWS := unexpected ring word e100
+# The configuration hold of the crossing left without its reset, which the core can take during a ring reset
+CONFIG_HOLD_SHOWS := config_hold left its reset value during a ring reset
 
 .PHONY: check-bench check-bench-bad
 
@@ -99,3 +102,4 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_tb_fault,scan_exit,tests/cases/scan_exit/scan_lead_short.patch,$(SCAN_LEAD_SHOWS))
 	$(call bench_fault,scan_exit,tests/cases/scan_exit/core_bypass_kept.patch,$(CORE_BYPASS_SHOWS))
 	$(call bench_fault,scan_exit,tests/cases/scan_exit/ring_bypass_kept.patch,$(RING_BYPASS_SHOWS))
+	$(call bench_fault,ring_reset,tests/cases/ring_reset/config_hold_unreset.patch,$(CONFIG_HOLD_SHOWS))
