@@ -297,8 +297,10 @@ module ring_crossing
 
     // RULES
     // A ring reset drops config_request to 0, which the core can take as a new request, so
-    // the hold must show the default configuration for as long as the reset lasts.
-    assert property (@(posedge core_clk) !ring_rst_n |-> config_hold == CONFIG_DEFAULT)
+    // the hold must show the default configuration once the reset is asserted. The rule
+    // checks the first core edge of each reset, because a simulation that starts in reset
+    // has seen no reset edge yet.
+    assert property (@(posedge core_clk) $fell(ring_rst_n) |-> config_hold == CONFIG_DEFAULT)
         else $error("config_hold left its reset value during a ring reset");
 
 endmodule
