@@ -19,8 +19,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # under the fanout limit, and reads its clock that much earlier.
 set block [ord::get_db_block]
 set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
         for {set level 0} {$level < $sram_clock_levels} {incr level} {
@@ -52,74 +52,20 @@ estimate_parasitics -placement
 
 # CAPTURE BALANCE
 # Every group captures on scan_clk0 through its own branch, which the tree builder
-# balances only within its skew bound over all 6,000 sinks, so the group means came
-# 0.17 ns apart at the slow corner. Buffers on the scan_clk0 leg of the early groups
-# bring each mean within the tolerance of the latest one.
-proc group_sinks {net clock_pins} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[dict exists $clock_pins $iterm]} {
-                lappend sinks [dict get $clock_pins $iterm]
-            } else {
-                set outputs [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]} }]
-                if {[llength $outputs] == 1} { lappend nets {*}$outputs }
-            }
-        }
-    }
-    return $sinks
-}
-
-# The timer gives a register the latest arrival over all clocks of the session, which
-# for a group is its own scan clock or core_clk through the other input of the mux
-# whose scan_clk0 leg is balanced here. A group's capture mean is that mean less the
-# arrival at the other input and plus the arrival at the scan_clk0 leg.
-proc pin_arrival {name} {
-    get_property [get_pins $name] arrival_max_rise
-}
-
-proc capture_means {} {
-    global scan_groups capture_groups capture_legs other_legs
-    set block [ord::get_db_block]
-    set clock_pins [dict create]
-    foreach pin [all_registers -clock_pins] { dict set clock_pins [sta::sta_to_db_pin $pin] $pin }
-    set means {}
-    for {set group 0} {$group < $scan_groups} {incr group} {
-        set arrivals {}
-        foreach wrapper [dict get $capture_groups $group] {
-            set output [[$block findInst $wrapper] findITerm X]
-            foreach pin [group_sinks [$output getNet] $clock_pins] { lappend arrivals [get_property $pin arrival_max_rise] }
-        }
-        set leg [pin_arrival [dict get $capture_legs $group]]
-        set other [pin_arrival [dict get $other_legs $group]]
-        lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - max($leg, $other) + $leg}]
-    }
-    return $means
-}
-
-set_mode capture
-set block [ord::get_db_block]
+# balances only within its skew bound over all 6,000 sinks. Buffers on the scan_clk0
+# leg of a group delay its capture clock alone, by about 0.1 ns each at the slow corner;
+# their counts come from the group means of the capture-clocking check on the final
+# layout (runs/placement_trees.rst).
 set balance_buffers 0
-for {set round 0} {$round < $capture_balance_rounds} {incr round} {
-    set means [capture_means]
-    set latest [tcl::mathfunc::max {*}$means]
-    puts "capture group means, round $round: [lmap mean $means { format %.3f $mean }] ns"
-    set added 0
-    for {set group 0} {$group < $scan_groups} {incr group} {
-        if {$latest - [lindex $means $group] <= $capture_balance_tolerance} continue
+dict for {group count} $capture_leg_buffers {
+    for {set index 0} {$index < $count} {incr index} {
         insert_buffer -load_pins [get_pins [dict get $capture_legs $group]] -buffer_cell $capture_balance_buffer \
-            -buffer_name clkbuf_capture_${group}_$round -net_name capture_leg_${group}_$round
-        incr added
+            -buffer_name clkbuf_capture_${group}_$index -net_name capture_leg_${group}_$index
+        incr balance_buffers
     }
-    if {!$added} break
-    incr balance_buffers $added
-    estimate_parasitics -placement
 }
 puts "capture balance: $balance_buffers buffers"
-set_mode flow
+estimate_parasitics -placement
 
 # PORT BUFFERS
 # Each signal port meets exactly one buffer, which later repairs keep. The repairs of

@@ -147,14 +147,10 @@ set tie_band 20.0                       ;# height of the rows of a serpentine ti
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
 set cts_max_skew 0.2
 set sram_clock_levels 4                ;# levels that an SRAM clock pin may move up its tree
-# Each group's registers behind its root mux (group 2 with the ring's in capture), and
-# the pin where scan_clk0 enters its branch and the other input of that mux.
-set capture_groups {0 u_core_clock_mux0.u_mux 1 u_core_clock_mux1.u_mux 2 {u_core_clock_mux2.u_mux u_ring_clock_mux.u_mux} 3 u_core_clock_mux3.u_mux}
+# The pin where scan_clk0 enters each group's branch, and the buffers put there.
 set capture_legs {0 u_core_clock_mux0.u_mux/A1 1 u_scan_clock_mux1.u_mux/A0 2 u_scan_clock_mux2.u_mux/A0 3 u_scan_clock_mux3.u_mux/A0}
-set other_legs {0 u_core_clock_mux0.u_mux/A0 1 u_scan_clock_mux1.u_mux/A1 2 u_scan_clock_mux2.u_mux/A1 3 u_scan_clock_mux3.u_mux/A1}
-set capture_balance_tolerance 0.06     ;# ns at the slow corner, half of one buffer, against a limit of 0.15
+set capture_leg_buffers {0 1 1 1 2 0 3 1}
 set capture_balance_buffer sg13g2_buf_2
-set capture_balance_rounds 6
 set hold_margin 0.04                    ;# the SRAM pins keep 0.1 ns more, by their clock uncertainty
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area

@@ -288,3 +288,57 @@ Weaknesses
   run fails if any of the 16 is not found.
 - The check in test mode covers ``MEN`` and ``BIST_MEN``. The RTL does not
   gate the read and write enables, which act only with a select.
+
+Release 1.3
+-----------
+
+Release 1.3 gates the map pass and the ring registers and captures every
+group on ``scan_clk0`` through the scan clock muxes, so the draw moved with
+the RTL. The function run ``fn_main`` on commit 6876430 (``signoff run
+--only lock,design,bench,coverage,mutants``) caught 27 of 30 mutants (90%)
+and 19 of 20 control mutants (95%), with lines at 99.72% and branches at
+99.22%. The mutant rate misses release 1.2's 93.3% by one mutant, and that
+target stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants
+     - control mutants
+     - lines
+     - branches
+   * - function run ``fn_main``, commit 6876430
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 99.72%
+     - 99.22%
+
+The survivors:
+
+- 5, ``~prior_busy`` stuck at 1 in the logic of ``u_map_store.cache_rd_en``
+  (``row_setup.sv``), and 10, bit 0 of a bank constant in the read enable of
+  ``u_current_bank3`` (``map_store.sv``): the two survivors of release 1.0,
+  with the reasons above. On an RTL copy with mutant 5, an assertion that
+  no cache read starts while the prior bank is busy fails in
+  ``short_frame_setup`` and ``setup_pending``. The sign-off command's mutant
+  run ignores RTL assertions, so that assertion does not count, and no case
+  that shows the mutant at the ports was written for this release.
+- 15, new: ``scan_en`` inverted at the SCE pin of the arithmetic clock gate
+  of the frame pass, so that the gate passes every clock in function mode.
+  While the gate would be closed only ``product`` changes, and it is loaded
+  again with the gate open before fusion, warp or the stream read it, so no
+  port shows the mutant. It costs power alone. The rule that ``product``
+  holds while its enable is low catches it on an RTL copy
+  (``arithmetic_gate_open`` in ``make check-bench-bad``), which the mutant
+  run does not read.
+- 104 (control), ``config_hold`` of the ring crossing never reset: caught on
+  an RTL copy by the new rule that ``config_hold`` holds the default at the
+  first core edge of each ring reset (``config_hold_unreset``), and not by
+  the ports.
+
+The line-bank deselection in test mode is no longer reached in RTL
+simulation: the gated ring fields load the ring word in every shift cycle,
+so the ``test_mode`` bursts reach map banks alone. The faulty copy of that
+check now selects ``u_current_bank2``; the gate-level scan check still holds
+every SRAM select low.
