@@ -70,6 +70,15 @@ proc tree_loads {root} {
     list $loads $cells $nets
 }
 
+# An output port behind the placement's buffers would lose its driver with their
+# nets, so such trees stay as placement built them.
+proc feeds_port {nets} {
+    foreach net $nets {
+        if {[llength [$net getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
 # Splits points {x y item} into groups of at most 8, halving along the longer side.
 proc cluster_points {points groups} {
     if {$groups == 1} { return [list $points] }
@@ -190,14 +199,19 @@ proc rebuild_fanout_trees {} {
         dict set roots [$net getName] $net
     }
     set removed 0
+    set kept 0
     set before $::fanout_tree_count
     dict for {name net} $roots {
         lassign [tree_loads $net] loads cells nets
+        if {[feeds_port $nets]} {
+            incr kept
+            continue
+        }
         foreach load $loads { [lindex $load 0] disconnect }
         foreach cell $cells { odb::dbInst_destroy $cell }
         foreach inner $nets { odb::dbNet_destroy $inner }
         incr removed [llength $cells]
-        set controls [llength [lmap load $loads { expr {[[[lindex $load 0] getMTerm] getName] in {SCE RESET_B} ? 1 : [continue]} }]]
+        set controls [llength [lmap load $loads { expr {[[[lindex $load 0] getMTerm] getName] eq "SCE" ? 1 : [continue]} }]]
         set masters $::fanout_tree_masters
         if {$controls >= 0.9 * [llength $loads]} {
             lappend ::control_roots $name
@@ -221,13 +235,13 @@ proc rebuild_fanout_trees {} {
         }
         connect_loads $net $direct $masters
     }
-    puts "fanout trees: $removed placement buffers removed from [dict size $roots] nets, [expr {$::fanout_tree_count - $before}] buffers and inverters built"
+    puts "fanout trees: $removed placement buffers removed from [dict size $roots] nets, [expr {$::fanout_tree_count - $before}] buffers and inverters built, $kept trees to output ports kept"
 }
 
-# The trees of scan_en and the resets are timed with cycles to spare, yet the repairs
-# rebuilt them: setup repair as chains of inverters, and the design-rule repair those
-# ahead of reset pins against crosstalk, which no limit asks for. Their nets are held,
-# so that later repairs only size their buffers.
+# scan_en is timed with cycles to spare, yet setup repair rebuilt its tree as chains
+# of inverters, so its nets are held from every repair. The reset trees stay free: held,
+# one kept leaves of 0.28 pF, and hold repair padded its root by 1.3 ns, which missed
+# recovery.
 proc hold_control_trees {} {
     set held {}
     foreach root $::control_roots {
