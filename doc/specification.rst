@@ -1032,10 +1032,11 @@ Budgets
   buffers within their budget.
 - Area: the plan counted about 32,000 cells of about 22 um² on average
   with scan flops (0.70 mm²) plus 1.52 mm² of macros. Synthesis of WINDOW
-  12 with the clock gates gives 30,884 standard cells with 5,914
-  registers, and the routed design of r17 places 41,186 standard cells of
-  0.726 mm² (17.6 um² on average). The placed count is the design's size,
-  and the plan's figure is corrected to it:
+  12 with the clock gates of the pixel pipeline, the map pass and the ring
+  registers gives 28,735 cells with 5,918 registers, and the routed design
+  of r34 places 38,049 standard cells of 0.698 mm² (18.3 um² on average).
+  The placed count is the design's size, and the plan's figure is
+  corrected to it:
 
   .. list-table::
      :header-rows: 1
@@ -1044,51 +1045,50 @@ Budgets
        - cells
        - area (um²)
      * - combinational logic
-       - 23,393
-       - 227,666
+       - 21,500
+       - 209,890
      * - registers (scan flops)
-       - 5,914
-       - 376,766
+       - 5,918
+       - 376,844
      * - clock gates and clock muxes
-       - 100
-       - 3,030
+       - 154
+       - 4,663
      * - tie cells
-       - 647
-       - 4,696
+       - 648
+       - 4,703
      * - clock-tree buffers
-       - 1,485
-       - 23,968
+       - 1,359
+       - 24,202
      * - setup and electrical repair buffers
-       - 7,064
-       - 58,574
+       - 6,979
+       - 59,458
      * - hold buffers
-       - 2,583
-       - 30,916
+       - 1,491
+       - 17,788
      * - antenna diodes
        - 0
        - 0
 
   Fill and the 16 macros are not counted. ``make cell-count`` writes this
   table from a DEF, and fails on more than 700 tie cells and buffers on
-  constant nets together (r17: 647 and none).
+  constant nets together (r34: 648 and none).
 
-  The 10,300 cells added after synthesis have three causes. The cell
+  The 9,300 cells added after synthesis have three causes. The cell
   library allows a fanout of 8, which the constraints and sign-off
-  enforce, so every wider net gets a buffer tree: ``scan_en`` with its
-  5,900 loads, the three core reset nets behind the test-mode bypass and
-  the BIST background bits, and every clock tree, whose leaves hold 8 sinks
-  or fewer (1,485 buffers for the four group roots, the ring clock and the
-  95 gated branches). Second, the repair buffers long and late nets, mostly
-  between the line buffer column and the map column. Third, hold repair
-  adds 2,583 cells, nearly all on paths between two scan groups in capture,
-  which carried the tester's 0.3 ns of pin skew while each scan pin had a
-  capture clock of its own, and at the SRAM pins. These figures are r17's,
-  before capture moved to one clock, and are kept until a layout with the
-  scan clock muxes replaces them. Each
+  enforce, so every wider net gets a buffer tree. The flow builds these trees
+  itself, clustered by location with the fewest buffers that the limit
+  allows, and holds that of ``scan_en`` (6,067 loads, 868 buffers) from the
+  repairs, which rebuild the others for slew (798 buffers on the three core
+  reset nets). Every clock tree has leaves of 8 sinks or fewer (1,109
+  buffers behind the 146 clock gates). Second, the repair buffers long and late nets, 1,059 of them on
+  the SRAM inputs, whose columns run 1,700 um against the pins' slew limit
+  of 0.595 ns. Third, hold repair adds 1,491 cells, 686 of them at the SRAM
+  pins, whose hold times at the fast corner are 0.29 to 0.41 ns; each SRAM
+  clock pin is moved up to four levels up its tree to cut that number. Each
   tie cell serves up to 8 tied pins, runs along an SRAM's edge or reset pins
   of neighbouring registers without a reset. The hold figure of the scan
   budget below counts every delay cell and the buffers in hold chains as
-  well (4.94% of cell area).
+  well.
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
   groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
   area, counting the SRAM hold repair.

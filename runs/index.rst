@@ -212,13 +212,71 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (1 after repair)
      - 0
      - 745,417
+   * - r19 to r27, fanout trees, clock trees and SRAM clocks on r18's netlist
+     - global route; table in ``placement_trees.rst``
+     - +0.003 to +0.383 own
+     - 0
+     - 
+     - 0 to 26 after repair
+     - 
+     - 
+   * - r26, r19 to r25's changes kept, SRAM clock pins up 4 levels
+     - finish
+     - +0.103 own
+     - 0
+     - 
+     - 1 after repair
+     - 
+     - 747,054
+   * - r28, capture on one clock, flow of r26
+     - global route
+     - -0.060 own
+     - -0.331
+     - 
+     - 0
+     - 
+     - 
+   * - r29, all RTL of 1.3, capture balance by estimate
+     - finish
+     - +0.089 own
+     - 0
+     - 
+     - 1 after repair
+     - 
+     - 688,296
+   * - r30, all RTL of 1.3, fixed capture leg buffers
+     - finish
+     - +0.133 own
+     - 0
+     - 
+     - 4 after repair
+     - 
+     - 700,148
+   * - r31 to r33, output port trees kept; control trees held before or after repair, or no own trees
+     - global route, stopped (setup -1.19, overflow 36, setup -0.935)
+     - -1.190 to +0.406 own
+     - 
+     - 
+     - 0 to 36
+     - 
+     - 
+   * - r34, only the scan_en tree held, whole sign-off run ``so31``
+     - finish
+     - +0.106 own
+     - 0
+     - 
+     - 4 after repair
+     - 
+     - 697,548
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``ir_workload.rst`` (functional IR of r12 from the workload's activity),
-``release.rst`` (releases 1.0 to 1.2), ``recovery.rst`` (the area and power
-recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18).
+``release.rst`` (releases 1.0 to 1.3), ``recovery.rst`` (the area and power
+recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
+``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
+r34).
 
 Bench runs of release 1.2, each ``signoff run --only`` with its own
 ``--out``:

@@ -1,5 +1,5 @@
 Fanout trees, clock trees and SRAM clocks on r18's netlist
-=========================================================
+==========================================================
 
 Before the RTL of release 1.3 went in, we tried the flow's own causes of
 r18's repair, clock-tree and SRAM hold cells on r18's netlist (synthesis
@@ -66,6 +66,90 @@ What each run taught
 The repair buffers on logic nets moved between 3,410 and 4,321 between runs
 with the same netlist and no change to their nets, so a change is judged by
 the class that it aims at.
+
+With the RTL of release 1.3
+---------------------------
+
+The same flow then took the RTL with capture on one clock (r28) and with the
+map pass and ring gating as well (r29, r30). Synthesis gives 28,735 cells
+against r18's 30,891.
+
+==========================================  ======  ======  =====  =======  =======  ======
+run                                         global  final   hold   capture  capture  setup
+                                            route   placed  cells  slow     fast     own
+==========================================  ======  ======  =====  =======  =======  ======
+r28, capture clocking alone                 38,755
+r29, all RTL of 1.3, balance by estimate    36,869  37,142  1,737  0.192    0.083    +0.089
+r30, all RTL of 1.3, fixed leg buffers      37,002  38,099  1,753  0.058    0.023    +0.133
+r34, r30 with ports and resets mended       37,110  38,049  1,491  0.173    0.077    +0.106
+==========================================  ======  ======  =====  =======  =======  ======
+
+"capture" is the spread of the group means in capture (limits 0.15 ns slow,
+0.10 ns fast), setup the flow's own worst slack on the final layout in ns.
+
+r28 reached global route at -0.060 ns after four rounds and was not carried
+on. In r29 the clock-tree stage estimated each group's capture mean from the
+flow's own clocks and put buffers on the scan_clk0 legs until the estimates
+lay within 0.06 ns. On the final layout the capture-clocking check read
+groups 1 and 2, with two buffers each, 0.15 to 0.19 ns later than groups 0
+and 3: the estimate does not follow the group means that the check reads in
+a session of capture alone. r30 puts one buffer on the legs of groups 0, 1
+and 3 (``capture_leg_buffers``), chosen from r29's measured means, and the
+check passes with 0.058 ns at the slow corner and 0.023 ns at the fast one.
+
+r30 places 38,099 cells, 99 over the goal, where r29 placed 37,142. The
+difference is in the repair buffers (6,698 against 5,834): in r30 the
+detailed route read -0.567 ns on line-buffer address paths, a weak
+``a22oi_1`` driving 0.109 pF among them, and the setup repair on the routed
+design added 861 buffers. The two runs differ only in three clock buffers,
+so this is the scatter of the flow and not a cause that r30 adds.
+
+r29 and r30 had a fault of the flow that sign-off's structure check found:
+eight ``result_data`` ports were left undriven, because the fanout trees
+took apart placement trees whose inner nets also fed output ports. The
+flow now keeps those 22 trees as placement built them. Three more runs
+followed on the corrected flow, each stopped where it failed:
+
+- r31, the trees of ``scan_en`` and the resets held before the design-rule
+  repair, as in r30. Global route read -1.19 ns: a reset tree kept leaves
+  of 0.28 pF, the hold repair padded the reset synchronizer's output by
+  1.3 ns for removal, and recovery into ``result_data`` then missed.
+- r32, the control trees held after the design-rule repair. Global route
+  overflowed on 36 gcell edges before its repairs, so detailed routing did
+  not start.
+- r33, no fanout trees of our own (placement's buffers kept). Global route
+  read -0.935 ns after four rounds. This is the reference for what the
+  fanout trees gain in timing.
+- r34, only the ``scan_en`` tree held before the repairs, the reset trees
+  left to them. It reached the final layout with 38,049 placed cells, 49
+  over the goal, and +0.106 ns of setup in the flow's own timing. Its
+  capture group means lie 0.173 ns apart at the slow corner against the
+  limit of 0.15 ns (0.077 ns fast), since the leg buffers were chosen from
+  r29's means and the trees moved since. ``make check-capture-clocking``
+  therefore fails on r34.
+
+r34's classes against r18's, as placed:
+
+=====================================  ======  ======
+class                                  r18     r34
+=====================================  ======  ======
+combinational logic                    23,663  21,500
+registers                              5,918   5,918
+clock gates and clock muxes            100     154
+tie cells                              647     648
+clock-tree buffers                     1,551   1,359
+setup and electrical repair buffers    7,356   6,979
+hold buffers                           3,032   1,491
+standard cells as placed               42,267  38,049
+=====================================  ======  ======
+
+Of r34's repair buffers, ``scan_en`` holds 868 (fewest 866), the resets 798
+(462), the SRAM inputs 1,059 and logic nets 3,741. Of its hold cells, 686
+are at SRAM pins, 471 between scan groups, 189 from input ports, 89 within
+one group and 56 other. The 146 clock gates drive 1,109 tree buffers for
+5,586 sinks. The capture balance needs a measurement of the group means in
+capture alone at the tree stage, which the flow's session of two modes
+does not give (r29); that is the next change to make.
 
 Not done
 --------
