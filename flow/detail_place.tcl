@@ -79,6 +79,7 @@ puts "tie cells: $tie_count"
 source [file join [file dirname [info script]] fanout_trees.tcl]
 rebuild_fanout_trees
 hold_control_trees
+global_connect
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
