@@ -545,3 +545,15 @@ Outside this plan, ``u_ring_crossing.status_hold`` (9 bits, enable
 rarely as ``ego_shadow`` on ``ring_root_clk`` and costs 59.8 uW in r17. Its
 D comes from ``ego_shadow``, not from a port, so a gate there would save
 about 55 uW with no hold path of the kind above.
+
+Built
+-----
+
+The 51 gates are in the RTL of commit 6876430 and laid out in r34
+(``runs/placement_trees.rst``). The worst hold of the ``ring_in_data``
+paths into the ring registers is 0.150 ns at the fast corner in the flow's
+own timing of r34 (``ring_in_data[14]`` to ``inv_cell_aspect[14]``),
+against the 0.057 to 0.083 ns that the plan expected before repair; the
+``ring_in_valid`` paths keep 0.524 ns. We did not trace whether hold cells
+stand on those paths: the flow's hold cells from input ports rose from 33
+in r18 to 189 in r34, and none of them was traced to its port.

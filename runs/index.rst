@@ -261,13 +261,21 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 
    * - r34, only the scan_en tree held, whole sign-off run ``so31``
-     - finish
-     - +0.106 own
+     - finish, SIGNOFF FAIL (record; placed cell goal open)
+     - +0.190 sign-off
+     - 0
+     - +0.052 sign-off
+     - 4 after repair
+     - 0
+     - 697,548 (50.8%)
+   * - r35, r34 with the tree buffers joined to the supply at placement
+     - finish; own capture check fails (0.173 ns slow)
+     - +0.095 own
      - 0
      - 
-     - 4 after repair
      - 
-     - 697,548
+     - 
+     - 693,319
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -276,7 +284,7 @@ their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``release.rst`` (releases 1.0 to 1.3), ``recovery.rst`` (the area and power
 recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 ``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
-r34).
+r35).
 
 Bench runs of release 1.2, each ``signoff run --only`` with its own
 ``--out``:

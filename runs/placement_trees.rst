@@ -82,6 +82,7 @@ r28, capture clocking alone                 38,755
 r29, all RTL of 1.3, balance by estimate    36,869  37,142  1,737  0.192    0.083    +0.089
 r30, all RTL of 1.3, fixed leg buffers      37,002  38,099  1,753  0.058    0.023    +0.133
 r34, r30 with ports and resets mended       37,110  38,049  1,491  0.173    0.077    +0.106
+r35, r34, tree buffers on the supply                37,661         0.173    0.077    +0.095
 ==========================================  ======  ======  =====  =======  =======  ======
 
 "capture" is the spread of the group means in capture (limits 0.15 ns slow,
@@ -127,6 +128,11 @@ followed on the corrected flow, each stopped where it failed:
   limit of 0.15 ns (0.077 ns fast), since the leg buffers were chosen from
   r29's means and the trees moved since. ``make check-capture-clocking``
   therefore fails on r34.
+
+r35 joins the tree buffers to the supply nets right after building them,
+which CI's floorplan check on the detailed placement asked for, and the
+layout took another course: 37,661 placed, the capture spread unchanged.
+Only r34 was judged by a whole sign-off run (``so31``).
 
 r34's classes against r18's, as placed:
 

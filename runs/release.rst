@@ -1,6 +1,22 @@
 Releases
 ========
 
+Release 1.3 (not cut)
+---------------------
+
+The RTL and flow of release 1.3 were laid out as r34 on commit 216ff8e
+(``runs/placement_trees.rst``), and one whole sign-off run (``so31``) judged
+r34 on the development build. The release steps from a clean checkout
+were not run, because r34 misses the placed cell goal (38,049 against
+38,000) and the capture balance of its own check at the slow corner
+(0.173 ns against 0.15 ns). The run gave SIGNOFF FAIL with 28 checks passed (DRC, LVS, antennas, equivalence, gate-level runs of all 24 bench runs on the final netlist, slack, IR and mutants among them), the placed cell goal open and ``record`` failing because the figures moved from release 1.2's record (power 9.10 against 11.63 mW, cell area, synthesis cells, exceptions) and were not recorded for an uncut release (``runs/so31_excerpt.txt``). Setup +0.190 ns (func and mbist, slow), hold +0.052 ns (func, fast), shift +0.080 and capture +0.081 ns hold at fast; power on the workload 9.10 mW: clock 4.06, registers 3.13, combinational 1.25, macros 0.66; static IR 0.06%.
+
+``.ci/run`` on commit 13c33dc in a clean clone with an empty ``HOME``
+failed in ``ci-flow``: the floorplan check on the detailed placement found
+5,028 supply pins open, those of the fanout tree buffers, which the flow
+created without joining them to the grid until global routing. The flow
+now calls ``global_connect`` after building the trees. CI_AFTER_FIX
+
 Release 1.2
 -----------
 
