@@ -15,7 +15,9 @@ were not run, because r34 misses the placed cell goal (38,049 against
 failed in ``ci-flow``: the floorplan check on the detailed placement found
 5,028 supply pins open, those of the fanout tree buffers, which the flow
 created without joining them to the grid until global routing. The flow
-now calls ``global_connect`` after building the trees. CI_AFTER_FIX
+now calls ``global_connect`` after building the trees.
+``.ci/run`` then passed on commit 744f002 in a clean clone with an empty
+``HOME`` in 9 min 9 s.
 
 Release 1.2
 -----------
