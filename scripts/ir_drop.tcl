@@ -58,6 +58,10 @@ if {$routed} {
     restore_resistances
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $extraction_rules
+    # The extraction reaches the timer and the power analysis only through a file.
+    set spef [file join $folder ir_$load.spef]
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from the routed wires"
 } else {
     estimate_parasitics -placement

@@ -137,6 +137,17 @@ if {$routed} {
     dict for {name ohms} $kit_ohms { [$tech findLayer $name] setResistance $ohms }
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $extraction_rules
+    # The extraction reaches the timer only through a parasitics file. Its capacitance
+    # is scaled for the corner as sign-off scales it.
+    set spef [file rootname $database]_metrics_$corner.spef
+    write_spef $spef
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    set handle [open $spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [dict get $corner_capacitance $corner] PF"]
+    close $handle
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
@@ -210,12 +221,19 @@ set means {}
 dict for {group sinks} $groups {
     set latencies {}
     set names {}
+    set flop_latencies {}
+    set sram_latencies {}
     foreach pin $sinks {
         set found [insertion $pin]
         if {![llength $found]} continue
         lassign $found clock latency
         lappend latencies $latency
         lappend names $clock
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend sram_latencies $latency
+        } else {
+            lappend flop_latencies $latency
+        }
     }
     incr clocked [llength $latencies]
     set label [expr {$group eq "ring" ? "ring tree" : "group $group"}]
@@ -229,10 +247,23 @@ dict for {group sinks} $groups {
     lappend means $mean
     set text [format "%s %s %s (%s, %d sinks): skew %.3f ns, insertion %.3f to %.3f ns, mean %.3f ns" \
         $mode $corner $label [join [lsort -unique $names] /] [llength $latencies] [expr {$high - $low}] $low $high $mean]
+    puts "info $text"
+    # Shift skew is judged between the group's flops, which the chains join. No shift
+    # path reaches an SRAM clock pin, and the flow clocks those pins early on purpose
+    # (up to four levels up the tree, for their hold times), so they are shown apart.
     if {$mode eq "shift"} {
-        result [expr {$high - $low <= $shift_skew_limit}] [format "%s, limit %.1f ns" $text $shift_skew_limit]
-    } else {
-        puts "info $text"
+        if {![llength $flop_latencies]} {
+            result 0 "shift $corner $label: no clocked flop"
+        } else {
+            set flop_low [tcl::mathfunc::min {*}$flop_latencies]
+            set flop_high [tcl::mathfunc::max {*}$flop_latencies]
+            result [expr {$flop_high - $flop_low <= $shift_skew_limit}] [format "shift %s %s flops (%d): skew %.3f ns, insertion %.3f to %.3f ns, limit %.1f ns" \
+                $corner $label [llength $flop_latencies] [expr {$flop_high - $flop_low}] $flop_low $flop_high $shift_skew_limit]
+        }
+        if {[llength $sram_latencies]} {
+            puts [format "info shift %s %s SRAM clock pins (%d): insertion %.3f to %.3f ns" $corner $label [llength $sram_latencies] \
+                [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
+        }
     }
 }
 
