@@ -51,20 +51,10 @@ read_timing_modes
 estimate_parasitics -placement
 
 # CAPTURE BALANCE
-# Every group captures on scan_clk0 through its own branch, which the tree builder
-# balances only within its skew bound over all 6,000 sinks. Buffers on the scan_clk0
-# leg of a group delay its capture clock alone, by about 0.1 ns each at the slow corner;
-# their counts come from the group means of the capture-clocking check on the final
-# layout (runs/placement_trees.rst).
-set balance_buffers 0
-dict for {group count} $capture_leg_buffers {
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -load_pins [get_pins [dict get $capture_legs $group]] -buffer_cell $capture_balance_buffer \
-            -buffer_name clkbuf_capture_${group}_$index -net_name capture_leg_${group}_$index
-        incr balance_buffers
-    }
-}
-puts "capture balance: $balance_buffers buffers"
+# Buffers on the scan_clk0 leg of a group delay its capture clock alone, and the flow
+# adds them where the group means of the capture scenes lie apart (settings.tcl). Hold
+# repair follows, so that no hold buffer pads a path for a skew that the legs remove.
+balance_capture tree 1 slow
 estimate_parasitics -placement
 
 # PORT BUFFERS

@@ -109,6 +109,8 @@ while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0
     foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
     global_route -start_incremental
+    # The first round ends the capture balance on extracted wires, ahead of the repairs.
+    if {$round == 1} { balance_capture eco 0 {slow fast} }
     repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
@@ -140,6 +142,12 @@ while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0
     set hold_slack [sta::worst_slack -min]
     set misses [rule_misses]
     puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns, %d design rule misses" $round $setup_slack $hold_slack $misses]
+    set members [capture_members]
+    foreach corner {slow fast} {
+        set text "ECO round $round: capture group means at $corner"
+        dict for {group mean} [capture_group_means capture_$corner $members] { append text [format " %s:%.3f" $group $mean] }
+        puts $text
+    }
 }
 
 if {!$round} {

@@ -46,7 +46,7 @@ set flow_sdc [file join constraints flow.sdc]
 # The outline is 1.4:1 and sized so that the routed standard cells and the SRAMs take
 # 52% of the core less the keep-out. The cell area is that of the last routed run, with
 # an allowance for the half percent by which layouts of one RTL differ.
-set routed_cell_area 748768.4           ;# um2, of r17
+set routed_cell_area 697548.0           ;# um2, of r34
 set area_allowance 1.005
 set aspect_ratio 1.4
 set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
@@ -149,8 +149,10 @@ set cts_max_skew 0.2
 set sram_clock_levels 4                ;# levels that an SRAM clock pin may move up its tree
 # The pin where scan_clk0 enters each group's branch, and the buffers put there.
 set capture_legs {0 u_core_clock_mux0.u_mux/A1 1 u_scan_clock_mux1.u_mux/A0 2 u_scan_clock_mux2.u_mux/A0 3 u_scan_clock_mux3.u_mux/A0}
-set capture_leg_buffers {0 1 1 1 2 0 3 1}
 set capture_balance_buffer sg13g2_buf_2
+set capture_spread_limits {slow 0.15 fast 0.10}   ;# of the group means, from the specification
+set capture_buffer_delays {slow 0.10 fast 0.042}  ;# what one leg buffer adds, as timed at the tree
+set capture_balance_most 12             ;# leg buffers in one balance
 set hold_margin 0.04                    ;# the SRAM pins keep 0.1 ns more, by their clock uncertainty
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area
@@ -183,6 +185,144 @@ proc read_timing_modes {} {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
+}
+
+# CAPTURE BALANCE
+# Every group captures on scan_clk0 through its own branch, which the tree builder
+# balances only within its skew bound over all 6,000 sinks. A group's capture clock is
+# the mean late arrival at its register and SRAM clock pins, read from the hold checks
+# of each capture scene alone: with both corners and the flow's clocks loaded, a pin's
+# arrival property gives the latest over all of them.
+proc capture_members {} {
+    global scan_groups core_clock_muxes ring_clock_mux ring_group
+    set block [ord::get_db_block]
+    set register_pins [dict create]
+    foreach pin [all_registers -clock_pins] { dict set register_pins [sta::sta_to_db_pin $pin] 1 }
+    set roots {}
+    for {set group 0} {$group < $scan_groups} {incr group} { lappend roots $group [lindex $core_clock_muxes $group] }
+    lappend roots $ring_group $ring_clock_mux
+    set members [dict create]
+    foreach {group wrapper} $roots {
+        set nets {}
+        foreach inst [$block getInsts] {
+            if {![string match "$wrapper.*" [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+        }
+        set seen [dict create]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $register_pins $iterm]} {
+                    dict set members [$inst getName] $group
+                    continue
+                }
+                set outputs [lmap output [$inst getITerms] {
+                    expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}
+                }]
+                if {[llength $outputs] == 1} { lappend nets {*}$outputs }
+            }
+        }
+    }
+    return $members
+}
+
+proc capture_group_means {scene members} {
+    set sums [dict create]
+    set counts [dict create]
+    set seen [dict create]
+    foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1000] {
+        set db_inst [sta::sta_to_db_inst [get_property [get_property $end endpoint] instance]]
+        if {$db_inst eq "NULL"} continue
+        set name [$db_inst getName]
+        if {[dict exists $seen $name] || ![dict exists $members $name]} continue
+        dict set seen $name 1
+        set group [dict get $members $name]
+        dict incr counts $group
+        dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + 1e9 * [$end target_clk_delay]}]
+    }
+    set means [dict create]
+    foreach group [lsort [dict keys $counts]] {
+        dict set means $group [expr {[dict get $sums $group] / [dict get $counts $group]}]
+    }
+    return $means
+}
+
+# The larger of the spreads, each over its limit.
+proc capture_score {means} {
+    global capture_spread_limits
+    set score 0.0
+    dict for {corner values} $means {
+        set limit [dict get $capture_spread_limits $corner]
+        set values [dict values $values]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        set score [expr {max($score, $spread / $limit)}]
+    }
+    return $score
+}
+
+# A buffer goes on the leg of the group that lowers the score most, while it lowers it.
+# With estimate set, each buffer is timed on new estimates and its measured delay
+# predicts the next one; without, as on routed wires, the predictions stand. Before
+# routing only the slow corner is judged: on r34 the estimates put group 0's fast mean
+# 0.21 ns and group 3's 0.16 ns off the extracted figures, the slow ones within 0.14.
+proc balance_capture {label estimate corners} {
+    global capture_legs capture_balance_buffer capture_buffer_delays capture_balance_most
+    set block [ord::get_db_block]
+    set members [capture_members]
+    set delays $capture_buffer_delays
+    set means [dict create]
+    foreach corner $corners {
+        dict set means $corner [capture_group_means capture_$corner $members]
+    }
+    set added 0
+    while 1 {
+        set score [capture_score $means]
+        set text [format "capture balance %s, %d leg buffers: score %.2f" $label $added $score]
+        dict for {corner values} $means {
+            append text [format ", %s" $corner]
+            dict for {group mean} $values { append text [format " %s:%.3f" $group $mean] }
+        }
+        puts $text
+        if {$added >= $capture_balance_most} break
+        set best ""
+        set best_score $score
+        dict for {group pin} $capture_legs {
+            set trial $means
+            dict for {corner values} $means {
+                dict set trial $corner $group [expr {[dict get $values $group] + [dict get $delays $corner]}]
+            }
+            set trial_score [capture_score $trial]
+            if {$trial_score < $best_score - 0.01} {
+                set best $group
+                set best_score $trial_score
+            }
+        }
+        if {$best eq ""} break
+        set index 0
+        while {[$block findInst clkbuf_capture_${best}_$index] ne "NULL"} { incr index }
+        insert_buffer -load_pins [get_pins [dict get $capture_legs $best]] -buffer_cell $capture_balance_buffer \
+            -buffer_name clkbuf_capture_${best}_$index -net_name capture_leg_${best}_$index
+        incr added
+        if {$estimate} {
+            estimate_parasitics -placement
+            dict for {corner values} $means {
+                set now [capture_group_means capture_$corner $members]
+                dict set delays $corner [expr {max(0.01, [dict get $now $best] - [dict get $values $best])}]
+                dict set means $corner $now
+            }
+        } else {
+            dict for {corner values} $means {
+                dict set means $corner $best [expr {[dict get $values $best] + [dict get $delays $corner]}]
+            }
+        }
+    }
+    return $added
 }
 
 # GLOBAL ROUTE
