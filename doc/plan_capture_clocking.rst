@@ -488,3 +488,25 @@ and the placed count falls by 1,573, close to the 1,600 hold cells and the
 40,200 placed cells that the estimate above gave from r17. Sign-off
 timing, the constraint checks and the search for crossings pass on this
 layout in every mode without the ``related_clocks`` entry.
+
+Balanced by measurement (r36)
+-----------------------------
+
+The own layout metrics timed routed layouts without wires until commit
+111af78, so the final-layout figures of the table above, and of r29 to r35,
+read the clock arrivals about a third low. With the extraction read back,
+r34's capture group means lie 0.403 ns apart at the slow corner and
+0.208 ns at the fast one.
+
+The flow now measures the means of each capture scene alone and puts
+buffers on the ``scan_clk0`` leg of the earliest groups
+(``balance_capture`` in ``flow/settings.tcl``): at the tree on the slow
+corner's placement estimates, and in the first ECO round at both corners on
+the extracted wires. On r36 (commit cda3cda) the tree added 2 leg buffers
+and the ECO 2, and ``make check-capture-clocking METRICS_STAGE=final``
+passes: spread 0.085 ns slow and 0.021 ns fast, latest select 1.969 ns
+after the ``scan_en`` pin. On the tree stage's DEF the same check passes
+the slow corner (0.049 ns) and the select arrival (2.236 ns) and fails the
+fast one (0.167 ns on placement estimates): the flow leaves the fast corner
+to the ECO, since the fast estimates lay up to 0.21 ns off the extraction
+on r34 (``runs/placement_trees.rst``).

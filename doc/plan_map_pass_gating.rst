@@ -549,11 +549,13 @@ about 55 uW with no hold path of the kind above.
 Built
 -----
 
-The 51 gates are in the RTL of commit 6876430 and laid out in r34
+The 51 gates are in the RTL of commit 6876430 and laid out in r34 and r36
 (``runs/placement_trees.rst``). The worst hold of the ``ring_in_data``
-paths into the ring registers is 0.150 ns at the fast corner in the flow's
-own timing of r34 (``ring_in_data[14]`` to ``inv_cell_aspect[14]``),
-against the 0.057 to 0.083 ns that the plan expected before repair; the
-``ring_in_valid`` paths keep 0.524 ns. We did not trace whether hold cells
-stand on those paths: the flow's hold cells from input ports rose from 33
-in r18 to 189 in r34, and none of them was traced to its port.
+paths into the ring registers at the fast corner is 0.207 ns on r36's
+extracted wires in the flow's own timing (``ring_in_data[10]`` to
+``height_gate[10]``, through the port buffer and one inverter, with no hold
+cell), against the 0.057 to 0.083 ns that the plan expected before repair;
+the ``ring_in_valid`` paths keep 0.232 ns. On r34 the same figure was
+0.150 ns (``ring_in_data[14]`` to ``inv_cell_aspect[14]``). Where the
+difference from the plan's figures arises was not traced. The 168 hold cells
+from input ports in r36 (33 in r18) were not traced to their ports.

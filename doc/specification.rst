@@ -1034,7 +1034,7 @@ Budgets
   with scan flops (0.70 mm²) plus 1.52 mm² of macros. Synthesis of WINDOW
   12 with the clock gates of the pixel pipeline, the map pass and the ring
   registers gives 28,735 cells with 5,918 registers, and the routed design
-  of r34 places 38,049 standard cells of 0.698 mm² (18.3 um² on average).
+  of r36 places 37,491 standard cells of 0.693 mm² (18.5 um² on average).
   The placed count is the design's size, and the plan's figure is
   corrected to it:
 
@@ -1045,11 +1045,11 @@ Budgets
        - cells
        - area (um²)
      * - combinational logic
-       - 21,500
-       - 209,890
+       - 21,519
+       - 210,245
      * - registers (scan flops)
        - 5,918
-       - 376,844
+       - 376,771
      * - clock gates and clock muxes
        - 154
        - 4,663
@@ -1057,32 +1057,32 @@ Budgets
        - 648
        - 4,703
      * - clock-tree buffers
-       - 1,359
-       - 24,202
+       - 1,352
+       - 25,895
      * - setup and electrical repair buffers
-       - 6,979
-       - 59,458
+       - 6,286
+       - 52,612
      * - hold buffers
-       - 1,491
-       - 17,788
+       - 1,614
+       - 17,984
      * - antenna diodes
        - 0
        - 0
 
   Fill and the 16 macros are not counted. ``make cell-count`` writes this
   table from a DEF, and fails on more than 700 tie cells and buffers on
-  constant nets together (r34: 648 and none).
+  constant nets together (r36: 648 and none).
 
-  The 9,300 cells added after synthesis have three causes. The cell
+  The 8,756 cells added after synthesis have three causes. The cell
   library allows a fanout of 8, which the constraints and sign-off
   enforce, so every wider net gets a buffer tree. The flow builds these trees
   itself, clustered by location with the fewest buffers that the limit
   allows, and holds that of ``scan_en`` (6,067 loads, 868 buffers) from the
-  repairs, which rebuild the others for slew (798 buffers on the three core
-  reset nets). Every clock tree has leaves of 8 sinks or fewer (1,109
-  buffers behind the 146 clock gates). Second, the repair buffers long and late nets, 1,059 of them on
+  repairs, which rebuild the others for slew (793 buffers on the three core
+  reset nets). Every clock tree has leaves of 8 sinks or fewer (1,141
+  buffers behind the 146 clock gates). Second, the repair buffers long and late nets, 1,012 of them on
   the SRAM inputs, whose columns run 1,700 um against the pins' slew limit
-  of 0.595 ns. Third, hold repair adds 1,491 cells, 686 of them at the SRAM
+  of 0.595 ns. Third, hold repair adds 1,614 cells, 769 of them at the SRAM
   pins, whose hold times at the fast corner are 0.29 to 0.41 ns; each SRAM
   clock pin is moved up to four levels up its tree to cut that number. Each
   tie cell serves up to 8 tied pins, runs along an SRAM's edge or reset pins
@@ -1090,6 +1090,9 @@ Budgets
   budget below counts every delay cell and the buffers in hold chains as
   well.
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
-  groups. Shift skew within a group 0.6 ns. Hold buffers below 10% of cell
-  area, counting the SRAM hold repair.
+  groups. Shift skew within a group 0.6 ns, between the clock pins of the
+  group's flops; the SRAM clock pins, which no shift path reaches, are
+  clocked up to four tree levels early for their hold times and are not
+  part of it. Hold buffers below 10% of cell area, counting the SRAM hold
+  repair.
 - Signals use Metal1 to Metal5 only.

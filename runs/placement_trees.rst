@@ -157,6 +157,86 @@ one group and 56 other. The 146 clock gates drive 1,109 tree buffers for
 capture alone at the tree stage, which the flow's session of two modes
 does not give (r29); that is the next change to make.
 
+r36: the capture means measured, and the outline solved again
+-------------------------------------------------------------
+
+The own layout metrics extracted a routed layout but never read the
+extraction back, so their clock arrivals on routed layouts were timed
+without wires. With the extraction read back (and scaled 1.12 and 0.88 for
+the corners, as sign-off scales it), r34's capture group means lie
+0.403 ns apart at the slow corner and 0.208 ns at the fast one, not the
+0.173 and 0.077 ns recorded above; r35's lie 0.397 and 0.205 ns apart. The
+same fault held for the IR script's power analysis on routed layouts, and
+for the shift skew figures of releases 1.0 to 1.2, which were read without
+wires.
+
+r36 changes two things against r35's flow:
+
+- The capture balance is measured. The flow reads each group's mean late
+  clock arrival from the hold checks of one capture scene at a time, and
+  puts a buffer on the ``scan_clk0`` leg of the group that lowers the
+  spread most, while it lowers it. At the tree it judges the slow corner
+  alone on placement estimates, since on r34 the fast estimates lay up to
+  0.21 ns off the extracted figures (group 0) where the slow ones lay
+  within 0.14 ns. The first ECO round balances both corners again on the
+  extracted wires. On r34 much of the spread came from the ``scan_clk0``
+  tree itself: below the buffer where the legs of groups 0 and 1 part,
+  the tree builder led group 0's leg to ``u_core_clock_mux0`` through five
+  buffers of fanout one (0.82 ns at the slow corner), and group 1's leg
+  through one.
+- The outline is solved from r34's routed cell area (697,548 um2) in place
+  of r17's (748,768 um2): the die shrinks from 4,562,896 to 4,467,786
+  um2 (2,501.0 by 1,786.4 um).
+
+Figures of r36, the flow at commit cda3cda:
+
+- Tree: 2 leg buffers (groups 1 and 2); the slow spread falls from
+  0.112 to 0.020 ns in the flow's estimate. ECO: 2 more (groups 1 and 2),
+  on extracted wires.
+- Own capture check on the final layout: spread 0.085 ns slow, 0.021 ns
+  fast, select arrival 1.969 ns (limits 0.15, 0.10 and 5 ns). On the tree
+  stage's DEF, on the metrics' placement estimates, the slow spread is
+  0.049 ns and the fast one 0.167 ns, which fails the fast limit: the
+  flow does not balance the fast corner before routing, for the reason
+  above.
+- Shift skew between a group's flops at most 0.364 ns (group 3, slow);
+  the SRAM clock pins of groups 0 and 3 arrive up to 1.2 ns before their
+  group's flops.
+- Placed standard cells 37,491; utilization 51.8%; hold buffers 3.41% of
+  cell area (own metrics).
+- The flow's own timing at the end of the ECO: setup +0.101 ns, hold
+  +0.057 ns. ``signoff run --only structure,slack,corners,goals,clocks``
+  (``so36q``): structure, slack, corners and clocks pass, setup
+  +0.168 ns and hold +0.051 ns.
+- The ring data hold at the fast corner: 0.207 ns at worst
+  (``ring_in_data[10]`` to ``height_gate[10]``), with no hold cell on the
+  path; ``ring_in_valid`` keeps 0.232 ns.
+
+r36's classes against r18's and r34's, as placed (``make cell-count
+cell-causes METRICS_STAGE=final``):
+
+=====================================  ======  ======  ======
+class                                  r18     r34     r36
+=====================================  ======  ======  ======
+combinational logic                    23,663  21,500  21,519
+registers                              5,918   5,918   5,918
+clock gates and clock muxes            100     154     154
+tie cells                              647     648     648
+clock-tree buffers                     1,551   1,359   1,352
+setup and electrical repair buffers    7,356   6,979   6,286
+hold buffers                           3,032   1,491   1,614
+standard cells as placed               42,267  38,049  37,491
+=====================================  ======  ======  ======
+
+Of r36's repair buffers, logic nets hold 3,102, the SRAM inputs 1,012,
+``scan_en`` 868 (fewest 866) and the resets 799 (fewest 462). Of its hold
+cells, 769 are at SRAM pins, 573 between scan groups (group 1 to 3: 134,
+group 1 to 0: 127, group 0 to 1: 95), 168 from input ports, 70 within one
+group and 34 other. The 693 fewer repair buffers than r34 come mostly from
+logic nets (3,741 to 3,102); the smaller core shortens the nets, and the
+run-to-run scatter of about 900 buffers of one netlist is of the same
+size, so the share of each cause was not measured apart.
+
 Not done
 --------
 
