@@ -334,7 +334,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-layout-metrics cell-count $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k checks check-layout-metrics check-capture-clocking cell-count cell-causes $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \
 	exit $$status
