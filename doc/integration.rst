@@ -55,10 +55,10 @@ with the block's registers no longer earns them credit.
 Outline and pins
 ----------------
 
-- The block is 2527.5 x 1805.3 um (4.563 mm2), placed unturned. Release
-  1.0 was 2540 x 1814.3 um.
+- The block is 2501.0 x 1786.4 um (4.468 mm2), placed unturned. Releases
+  1.1 and 1.2 were 2527.5 x 1805.3 um, release 1.0 2540 x 1814.3 um.
 - The keep-out for the SoC's temperature sensor and process monitor is
-  x 678.25 to 838.25, y 1475.3 to 1635.3 um. It holds nothing below
+  x 670.3 to 830.3, y 1456.4 to 1616.4 um. It holds nothing below
   TopMetal2.
 - Census inputs are on the west edge and results on the east edge, on
   Metal3. Map stream, register ring, clocks and resets are on the south edge,

@@ -961,11 +961,11 @@ Floorplan
 
 The data flows west to east: census in, line buffer and lanes in the west,
 winner in the centre, result out in the east, and the map memories in the
-east next to the map stream. The die is 2527.5 x 1805.3 um (4.563 mm2,
+east next to the map stream. The die is 2501.0 x 1786.4 um (4.468 mm2,
 1.4:1). ``flow/settings.tcl`` solves it from the routed cell area of the
 last layout, with 0.5% in hand, so that cells and SRAMs take 52% of the core
 less the keep-out, and grows it until the whole rows and sites of the core
-hold that area (51.5% routed, run r17). Every position below follows from
+hold that area (51.8% routed, run r36). Every position below follows from
 the die, the macro sizes and the channel widths by query.
 
 - Line buffer column at the west edge, x 20 to 723, y 23 to 1422: four
@@ -981,8 +981,8 @@ the die, the macro sizes and the channel widths by query.
 - No macro is rotated by 90 degrees. Every macro sits on the placement
   grid, with 20 um between back-to-back macros.
 - The keep-out is 160 x 160 um, centred 30% of the die width in from the
-  west edge and 250 um below the north edge (x 678.25 to 838.25, y 1475.3
-  to 1635.3).
+  west edge and 250 um below the north edge (x 670.3 to 830.3, y 1456.4
+  to 1616.4).
   It has a placement blockage and routing blockages on Metal1 to TopMetal1,
   so only TopMetal2 crosses it. It lies just above the line buffer column,
   beside the census input registers.

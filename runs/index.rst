@@ -269,13 +269,21 @@ group on the same database. Area is standard-cell area without fill.
      - 0
      - 697,548 (50.8%)
    * - r35, r34 with the tree buffers joined to the supply at placement
-     - finish; own capture check fails (0.173 ns slow)
+     - finish; own capture check fails (0.173 ns slow without wires, 0.397 ns with them)
      - +0.095 own
      - 0
      - 
      - 
      - 
      - 693,319
+   * - r36, capture means measured and balanced, outline from r34's area, whole sign-off run ``so36`` and ``so36ir``
+     - finish; so36 SIGNOFF FAIL on ir alone (power.sources of the old die), so36ir PASS
+     - +0.168 sign-off
+     - 0
+     - +0.051 sign-off
+     - 4 after repair
+     - 0
+     - 692,874 (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -284,7 +292,7 @@ their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``release.rst`` (releases 1.0 to 1.3), ``recovery.rst`` (the area and power
 recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 ``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
-r35).
+r36).
 
 Bench runs of release 1.2, each ``signoff run --only`` with its own
 ``--out``:

@@ -57,12 +57,13 @@ reason = "Scan flops replace the plain ones after the floorplan and the chains a
 
 # POWER
 # The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
-# edges of the 2527.5 x 1805.3 um die, are the only feeds.
+# edges of the 2501.0 x 1786.4 um die, are the only feeds (the centres of the supply
+# pins that flow/power_grid.tcl draws there).
 [power]
-sources.VDD = [["TopMetal2", 411.26, 5.0], ["TopMetal2", 1253.75, 5.0], ["TopMetal2", 2096.24, 5.0],
-               ["TopMetal2", 411.26, 1800.3], ["TopMetal2", 1253.75, 1800.3], ["TopMetal2", 2096.24, 1800.3]]
-sources.VSS = [["TopMetal2", 431.26, 5.0], ["TopMetal2", 1273.75, 5.0], ["TopMetal2", 2116.24, 5.0],
-               ["TopMetal2", 431.26, 1800.3], ["TopMetal2", 1273.75, 1800.3], ["TopMetal2", 2116.24, 1800.3]]
+sources.VDD = [["TopMetal2", 406.84, 5.0], ["TopMetal2", 1240.5, 5.0], ["TopMetal2", 2074.16, 5.0],
+               ["TopMetal2", 406.84, 1781.4], ["TopMetal2", 1240.5, 1781.4], ["TopMetal2", 2074.16, 1781.4]]
+sources.VSS = [["TopMetal2", 426.84, 5.0], ["TopMetal2", 1260.5, 5.0], ["TopMetal2", 2094.16, 5.0],
+               ["TopMetal2", 426.84, 1781.4], ["TopMetal2", 1260.5, 1781.4], ["TopMetal2", 2094.16, 1781.4]]
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out too.
