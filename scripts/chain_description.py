@@ -368,7 +368,12 @@ class Graph:
         return found
 
     def test_clock(self, instance):
-        """The port that clocks a flop in test mode, through clock gates, buffers and muxes."""
+        """The port that clocks a flop in shift, through clock gates, buffers and muxes.
+
+        Shift holds test_mode and scan_en high, so a clock mux selected by either
+        passes its A1 input: the root muxes pass the group's test clock, and the
+        scan clock muxes of groups 1 to 3 pass their own scan clock (scan_clk0
+        only in capture)."""
         bit = self.pin_bit(instance, "CLK")
         path = []
         while True:
@@ -385,8 +390,8 @@ class Graph:
                 bit = self.pin_bit(source, "CLK")
             elif kind == "mux":
                 select, select_pin, select_inverted = self.source(self.pin_bit(source, "S"))
-                if select != "'port" or select_pin != "test_mode" or select_inverted:
-                    return None, f"clock mux {source} not selected by test_mode"
+                if select != "'port" or select_pin not in ("test_mode", "scan_en") or select_inverted:
+                    return None, f"clock mux {source} not selected by test_mode or scan_en"
                 bit = self.pin_bit(source, "A1")
             else:
                 return None, f"a clock from {self.netlist.instances[source][0]} {source}"
