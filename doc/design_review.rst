@@ -326,8 +326,11 @@ built. A second review of that plan follows this table.
        the 95 gates of r17 put their flops −0.011 to +0.079 ns from their
        free neighbours, and at the worst offset no path fails. The tree
        stage checks each ring gate's latency.
-     - the clock tree stage's latency check and sign-off ``slack`` on the
-       layout of the plan, not built
+     - sign-off ``slack`` on r36, the layout of the built plan (``so36``
+       and the release run), and the flow's own timing of r36 on extracted
+       wires: the worst ``ring_in_data`` hold at the fast corner is
+       0.207 ns, with no hold cell on the path
+       (``doc/plan_map_pass_gating.rst``, Built)
    * - No bench case writes ``inv_height``, ``inv_cell_length``,
        ``inv_cell_width``, ``cell_aspect`` or ``inv_cell_aspect``, none writes
        two gated fields in consecutive data words, and no reset or BIST
@@ -348,7 +351,9 @@ built. A second review of that plan follows this table.
        text on ``cfg_valid``.
      - low
      - Corrected in the plan's figures above.
-     - not built
+     - the built RTL (commit 6876430): 154 clock gates and muxes in
+       ``make cell-count`` on r36, the 95 gates of release 1.1, these 51
+       and the 8 clock muxes; bench 20 of 20 on it
 
 Map pass and ring gating, second review
 ---------------------------------------
@@ -569,7 +574,10 @@ reject, and the sign-off items.
        ``tests/cases/layout_metrics/capture_faults.tcl``; the same lines in
        ``make check-layout-metrics``, whose shift parts judge the skew
        within each group and fail on ``faults.tcl``. The first layout
-       fails the group means at the slow corner (plan, First layout).
+       fails the group means at the slow corner (plan, First layout). r36,
+       balanced by measurement, passes on the final layout at both corners
+       (0.085 and 0.021 ns), and on the tree stage fails the fast corner on
+       placement estimates (0.167 ns; plan, Balanced by measurement).
    * - The plan stopped ``core_clk`` in test mode in the bench, with a pulse
        in step with each capture pulse, to serve the fallback too. The
        interface lets the SoC run ``core_clk`` through test mode, and the
@@ -606,8 +614,11 @@ reject, and the sign-off items.
        low at a fall of scan_clk0 in capture" in the ``ring_reset``,
        ``test_mode``, ``scan_exit`` run; ``make check-bench-bad`` rejects
        ``scan_exit/scan_clock_mux1_swapped.patch`` with the first of them.
-       A select tied low gives the same failure, and no copy of it is
-       run.
+       A select tied low gives the same failure, and no RTL copy of it is
+       run. On the netlist, the chain description traces each flop's shift
+       clock and stops on a clock mux selected by anything but ``scan_en``
+       or ``test_mode``; ``make check-chains-bad`` rejects a copy with the
+       select of ``u_scan_clock_mux1`` tied high.
    * - The plan claimed the exit "in either order" and BIST entry after a
        test-mode exit as covered by ``test_mode``, ``mbist`` and
        ``mbist_fault``. The ``test_mode`` run ends inside a capture burst

@@ -461,7 +461,7 @@ spread of the capture group means, fast            0.10     0.170       0.092
 spread of the ``core_clk`` group means, slow                0.155       0.109
 spread of the ``core_clk`` group means, fast                0.136       0.045
 worst hold in capture, fast (sign-off)                                  0.089
-worst ``scan_en`` setup in capture, slow (sign-off)                     3.057
+worst ``scan_en`` setup, capture slow (sign-off)                        3.057
 hold buffers                                                            1,545    3,032
 standard cells as placed                                                40,694   42,267
 =================================================  =======  ==========  =======  ======

@@ -284,6 +284,24 @@ group on the same database. Area is standard-cell area without fill.
      - 4 after repair
      - 0
      - 692,874 (51.8%)
+   * - release 1.3 first attempt, r36 rebuilt from a clean checkout of f0cd299
+     - finish, ``make signoff`` (SIGNOFF PASS, own chain description failed,
+       exit 2) and ``--release`` (SIGNOFF PASS)
+     - +0.168 sign-off
+     - 0
+     - +0.051 sign-off
+     - 4 after repair
+     - 0
+     - 692,874
+   * - release 1.3, r36 rebuilt from a clean checkout of 0c58cf5
+     - finish, ``make signoff`` (SIGNOFF PASS, own checks pass, exit 0) and
+       ``--release`` (SIGNOFF PASS)
+     - +0.168 sign-off
+     - 0
+     - +0.051 sign-off
+     - 4 after repair
+     - 0
+     - 692,874 (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and

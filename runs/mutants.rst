@@ -337,6 +337,14 @@ The survivors:
   first core edge of each ring reset (``config_hold_unreset``), and not by
   the ports.
 
+The whole sign-off run ``so36`` on r36 (commit 2af01bd, the RTL of
+6876430) drew the same 30 mutants and 20 control mutants and left the same
+four survivors: 27 of 30 (90%) and 19 of 20 (95%), lines 99.72% and
+branches 99.22%. The sign-off bar of 85% passes; the release's own target,
+release 1.2's 93.3%, is missed by one mutant, and no case was written in
+this release that shows survivor 5, 10 or 15 at the ports, for the reasons
+above.
+
 The line-bank deselection in test mode is no longer reached in RTL
 simulation: the gated ring fields load the ring word in every shift cycle,
 so the ``test_mode`` bursts reach map banks alone. The faulty copy of that

@@ -1,23 +1,90 @@
 Releases
 ========
 
-Release 1.3 (not cut)
----------------------
+Release 1.3
+-----------
 
-The RTL and flow of release 1.3 were laid out as r34 on commit 216ff8e
-(``runs/placement_trees.rst``), and one whole sign-off run (``so31``) judged
-r34 on the development build. The release steps from a clean checkout
-were not run, because r34 misses the placed cell goal (38,049 against
-38,000) and the capture balance of its own check at the slow corner
-(0.173 ns against 0.15 ns). The run gave SIGNOFF FAIL with 28 checks passed (DRC, LVS, antennas, equivalence, gate-level runs of all 24 bench runs on the final netlist, slack, IR and mutants among them), the placed cell goal open and ``record`` failing because the figures moved from release 1.2's record (power 9.10 against 11.63 mW, cell area, synthesis cells, exceptions) and were not recorded for an uncut release (``runs/so31_excerpt.txt``). Setup +0.190 ns (func and mbist, slow), hold +0.052 ns (func, fast), shift +0.080 and capture +0.081 ns hold at fast; power on the workload 9.10 mW: clock 4.06, registers 3.13, combinational 1.25, macros 0.66; static IR 0.06%.
+Release 1.3 was built and judged from a clean checkout of commit 0c58cf5
+with an empty ``build/`` folder. It carries the capture clocking and the
+map pass and ring gating in the RTL of 6876430, laid out as r36
+(``runs/placement_trees.rst``).
 
-``.ci/run`` on commit 13c33dc in a clean clone with an empty ``HOME``
-failed in ``ci-flow``: the floorplan check on the detailed placement found
-5,028 supply pins open, those of the fanout tree buffers, which the flow
-created without joining them to the grid until global routing. The flow
-now calls ``global_connect`` after building the trees.
-``.ci/run`` then passed on commit 744f002 in a clean clone with an empty
-``HOME`` in 9 min 9 s.
+``make signoff`` exited 0 after 49 min 29 s. The flow ran from synthesis
+to GDS in 6 min 42 s and wrote a ``final.def`` equal, bit for bit, to
+that of r36 on the development build, which ``so36`` had judged. The whole
+sign-off run gave SIGNOFF PASS with 30 checks passed; its ``record`` check
+found its 18 figures within their bounds of ``so36``'s in ``runs/signoff.csv``. The
+own checks, ``make handoff`` and the row power then passed (the lines
+``PASS func:`` and the like are the hand-off constraint check, which
+reads each written file back; see below):
+
+.. code-block:: text
+
+   SIGNOFF PASS road_refiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   16 chains in 4 groups, lengths 371 371 371 372 368 369 368 369 369 370 370 370 370 370 370 370
+   ok   build/checks/final/bist: BIST PASS: 16 macros, every port 2560 reads and 2560 writes
+   ok   build/checks/final/four_state: FOUR STATE PASS: control outputs known for 4000 core cycles after reset
+   ok   build/checks/final/scan_shift: SCAN SHIFT PASS: 16 chains, 4512 shifts, 53262 flop values in 9 loads, 16 SRAMs deselected
+   ok   build/checks/rtl/four_state: FOUR STATE PASS: control outputs known for 4000 core cycles after reset
+   PASS utilization 51.8%, target 52%: cells 692874 um2, SRAMs 1515577 um2, core less keep-out 4261983 um2
+   PASS hold buffers 3.41% of cell area, limit 10%: 2238 cells of 23622 um2 (1635 named or delay cells, 603 buffers in their chains)
+   PASS shift slow group 3 flops (1480): skew 0.364 ns, insertion 2.747 to 3.111 ns, limit 0.6 ns
+   PASS capture slow between groups: mean insertion spread 0.085 ns over 4 groups, limit 0.15 ns
+   PASS capture slow scan clock selects: latest 1.969 ns after the scan_en pin, at u_scan_clock_mux1.u_mux/S, limit 5.0 ns
+   PASS capture fast between groups: mean insertion spread 0.021 ns over 4 groups, limit 0.10 ns
+   PASS cell count: 37491 standard cells placed, 648 tie cells and buffers on constant nets
+   PASS capture: slow setup 2.164 hold 0.163 ns, fast setup 5.343 hold 0.049 ns
+   PASS func: slow setup 0.099 hold 0.158 ns, fast setup 2.383 hold 0.057 ns
+   PASS mbist: slow setup 0.099 hold 0.158 ns, fast setup 2.383 hold 0.057 ns
+   PASS shift: slow setup 1.241 hold -0.088 ns, fast setup 5.738 hold -0.017 ns
+   PASS IR func VDD: 11.1 mV, 0.93% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.81%), limit 2.0%
+   PASS IR func VSS: 7.6 mV, 0.63% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.47%), limit 2.0%
+   PASS IR shift VDD: 7.8 mV, 0.65% of 1.20 V at 1.25 times the shift load, limit 2.0%
+   PASS IR shift VSS: 3.6 mV, 0.30% of 1.20 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 38.12 mW over the full-rate row, 16.9% under 45.89 mW, limit 39.01 mW
+
+The release run on the same build (``signoff run signoff/road_refiner.toml
+--release``) gave SIGNOFF PASS with 30 checks passed after 25 min 27 s
+(``runs/release13_excerpt.txt``). On the same build
+``make check-floorplan CHECK_STAGE=final`` passed, and every ``-bad``
+target rejected its planted faults: ``check-bench-bad`` (all 22 copies),
+``checks-bad`` (10 faults, on the detailed-placement netlist, its default
+stage), ``cell-count-bad``, ``cell-causes-bad``, ``check-floorplan-bad``
+(all four faults), ``metrics-bad`` (6), ``check-handoff-constraints-bad``
+(5) and ``check-row-power-bad``. ``runs/layout.png`` was drawn
+from this build's final DEF. ``.ci/run`` passed on the same commit in a
+clean clone with an empty ``HOME`` in 10 min 15 s.
+
+The capture clocking check on the tree stage's DEF (``make
+check-capture-clocking METRICS_STAGE=clock_tree``) fails at the fast corner,
+0.167 ns against 0.10 ns on placement estimates, while it passes the slow
+corner (0.049 ns) and the select arrival (2.236 ns); the final layout
+passes all three. The flow balances the fast corner only on extracted
+wires.
+
+The hand-off constraints read clean in every mode and corner, but the
+shift files time the ``map_tdata`` outputs at -0.088 ns (slow) and
+-0.017 ns (fast) of hold, and func at slow at +0.099 ns of setup, where
+sign-off reads +0.047, +0.044 and +0.168 ns. The written port budgets are
+numbers from the ideal clock edge and lose the common-path credit that the
+sign-off constraints have against their reference register
+(``flow/handoff_constraints.tcl``), and the check does not judge slack. An
+integrator who times the block from these files sees those misses.
+
+The first attempt at this release, commit f0cd299, was built and judged
+the same way. Its flow rebuilt r36 bit for bit, its whole sign-off run and
+its release run both gave SIGNOFF PASS (30 passed), and ``.ci/run`` passed
+on it in 11 min 16 s. Its ``make signoff`` exited 2 after 42 min 44 s: the
+chain description stopped on every flop of groups 1 to 3, whose scan clock
+muxes select on ``scan_en``, so the scan shift check, ``make handoff`` and
+the row power did not run. Commit 0c58cf5 changes the chain description
+and adds a faulty netlist for it, and nothing that the flow or sign-off
+reads.
+
+The own figures of releases 1.0 to 1.2 below that come from a routed layout
+(shift skew, own IR and row power) were read without wire parasitics: the
+own scripts extracted the wires but did not read the extraction back until
+commit 111af78.
 
 Release 1.2
 -----------
