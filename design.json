@@ -92,7 +92,7 @@
       "+test=core_reset,reset_in_pass",
       "+test=ring_reset,test_mode,scan_exit",
       "+test=protocol,setup_pending,pixel_burst",
-      "+test=frame_length,short_frame_setup",
+      "+test=frame_length,short_frame_setup,short_frame_row0",
       "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
       "+test=ego_motion,map_fields",
       "+test=map_edges,map_saturation",

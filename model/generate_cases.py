@@ -1325,6 +1325,39 @@ def case_short_frame_setup():
     return case
 
 
+# A pitch of 0.005 rad at a focal length of 800 px lifts the horizon to row -2.5, so
+# row 0 has a flat-road disparity of 2.2 px and is a map row (range cell 49).
+SHORT_ROW0_FOCAL_LENGTH = 800
+SHORT_ROW0_PIXELS = 8
+# The next frame start comes after the 64 cycles in which the fusion of the short row drains.
+SHORT_ROW0_GAP = 100
+
+
+def case_short_frame_row0():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_LAST_ROW": 7, "CENTRE_COLUMN": 8,
+                      "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800, "FOCAL_LENGTH": SHORT_ROW0_FOCAL_LENGTH})
+    case = Case("short_frame_row0", registers, 2828,
+                "short frame start in row 0 with the factors of row 0 in place, the row it begins unprepared")
+    case.start()
+    stimulus = case.stimulus
+    raised = case.motion(pitch=0.005)
+
+    # The warp leaves row 0 prepared with prior for the next frame start
+    case.frame(BUMPY, after={3: lambda: case.commit(raised)}, line_blanking=QUICK_LINE_BLANKING)
+    case.blank(QUICK_FRAME_BLANKING)
+    case.pitch = raised.pitch
+
+    # Row 0 ends short at the next frame start, which finds those factors still in place
+    case.frame(BUMPY, rows=1, length={0: SHORT_ROW0_PIXELS})
+    stimulus.wait(SHORT_ROW0_GAP - 1)
+    case.frame(BUMPY, rows=1)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x3FF, 0x8A))
+    stimulus.end()
+    return case
+
+
 # TEST MODE EXIT
 SCAN_EXIT_PERIODS = 20              # inside the first shift stretch, so scan_en is still high at the exit
 SCAN_ENTRY_BEATS = 16               # taken before map_tready falls ahead of the test mode entry
@@ -1396,6 +1429,7 @@ SCENARIOS = {
     "setup_pending": case_setup_pending,
     "pixel_burst": case_pixel_burst,
     "short_frame_setup": case_short_frame_setup,
+    "short_frame_row0": case_short_frame_row0,
     "scan_exit": case_scan_exit,
 }
 

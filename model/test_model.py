@@ -418,3 +418,32 @@ def test_short_frame_start_against_the_prior_reads_of_a_setup(gap, with_prior):
 def test_short_frame_start_close_to_the_last_prior_read_is_ambiguous(gap):
     with pytest.raises(model.Ambiguous):
         short_frame_run(gap)
+
+
+# SHORT FRAME IN ROW 0
+
+def test_short_frame_start_in_row_0_is_unprepared():
+    # The case must meet the factors of row 0 with prior at the short frame start, and
+    # every pixel of the row it begins must tell the two readings apart.
+    import generate_cases
+
+    _, outcome = generate_cases.build("short_frame_row0")
+    commands = outcome.commands
+    start = max(index for index, command in enumerate(commands) if command.op == model.PIXEL and command.frame_start)
+    before = model.RefinerModel()
+    before.run(commands[:start])
+    assert before.in_frame and before.row == 0 and not before.row_complete
+    (prepared,) = before.prepared
+    assert prepared.factors.row == 0 and prepared.factors.map_row and prepared.with_prior
+
+    config = before.configs_at(before.now)[0]
+    pixels = [command for command in commands[start:] if command.op == model.PIXEL]
+    assert len(pixels) == config.frame_width
+    codes = []
+    for column, pixel in enumerate(pixels):
+        codes.append(pixel.right)
+        mask, value = outcome.results[len(outcome.results) - len(pixels) + column]
+        unprepared = model.evaluate_pixel(config, prepared, "unprepared", 0, True, column, pixel.left, codes)
+        kept = model.evaluate_pixel(config, prepared, "prepared", 0, True, column, pixel.left, codes)
+        assert mask == model.FULL_MASK and value == unprepared.value and not unprepared.road
+        assert kept.road and kept.value != value
