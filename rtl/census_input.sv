@@ -157,12 +157,14 @@ module census_input
     assign blanking    = line_start & (setup_busy | request_now);
 
     // PREPARED ROW
+    // A frame start inside a frame finds factors made for another frame, even when
+    // they were made for row 0, so its row is unprepared.
     logic target_matches;
     logic prepared_next;
 
     always_comb begin
         if (frame_start) begin
-            target_matches = setup_target_new_frame;
+            target_matches = ~in_frame & setup_target_new_frame;
         end else begin
             target_matches = in_frame & ~setup_target_new_frame & (setup_target_row == row_next);
         end
