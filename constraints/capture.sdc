@@ -38,3 +38,4 @@ set_false_path -hold -from $reset_inputs
 
 source [file join $sdc_folder scan_ports.sdc]
 source [file join $sdc_folder test_ports.sdc]
+source [file join $sdc_folder stress.sdc]

@@ -12,3 +12,4 @@ source [file join $sdc_folder common.sdc]
 set test_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 source [file join $sdc_folder scan_ports.sdc]
 source [file join $sdc_folder test_ports.sdc]
+source [file join $sdc_folder stress.sdc]

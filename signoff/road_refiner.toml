@@ -6,11 +6,54 @@ synth = "build/synth/road_refiner.v"
 def = "build/flow/final.def"
 gds = "build/flow/road_refiner.gds"
 
+# CORNERS
+# The three of the kit at the nominal 1.2 V supply, and the three of the stress screen
+# at 1.5 V (doc/stress_screen.rst): hold is judged at 1.65 V, -40 C and setup at 1.35 V,
+# 125 C, in shift and capture only.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "slow_1p35V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p50V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p65V_m40C"
+role = "fast"
+
+# The kit characterizes its SRAMs up to 1.32 V. At the stress corners each takes its
+# view of the same role at the nominal supply, with the derate of the stress
+# constraints (constraints/stress.sdc); in test mode the macros are deselected.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib.slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+lib.slow_1p35V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typ_1p50V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast_1p65V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib.slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
+lib.slow_1p35V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typ_1p50V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast_1p65V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # GOALS
 # Targets of the area and power recovery, beside the specification's goals in the
@@ -35,18 +78,22 @@ min = 0.0
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C", "slow_1p35V_125C", "typ_1p50V_25C", "fast_1p65V_m40C"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C", "slow_1p35V_125C", "typ_1p50V_25C", "fast_1p65V_m40C"]
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 # SCAN
 [[inserted]]
@@ -60,6 +107,7 @@ reason = "Scan flops replace the plain ones after the floorplan and the chains a
 # edges of the 2501.0 x 1786.4 um die, are the only feeds (the centres of the supply
 # pins that flow/power_grid.tcl draws there).
 [power]
+corner = "typ_1p20V_25C"
 sources.VDD = [["TopMetal2", 406.84, 5.0], ["TopMetal2", 1240.5, 5.0], ["TopMetal2", 2074.16, 5.0],
                ["TopMetal2", 406.84, 1781.4], ["TopMetal2", 1240.5, 1781.4], ["TopMetal2", 2074.16, 1781.4]]
 sources.VSS = [["TopMetal2", 426.84, 5.0], ["TopMetal2", 1260.5, 5.0], ["TopMetal2", 2094.16, 5.0],
