@@ -19,6 +19,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # under the fanout limit, and reads its clock that much earlier.
 set block [ord::get_db_block]
 set moved 0
+set sram_clock_nets [dict create]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
@@ -35,6 +36,7 @@ foreach inst $macros {
             if {$sinks >= $cts_cluster_size} break
             $iterm disconnect
             $iterm connect $upper
+            dict set sram_clock_nets [$upper getName] $upper
             if {![llength [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $net
@@ -44,6 +46,22 @@ foreach inst $macros {
     }
 }
 puts "SRAM clock pins: $moved levels up"
+
+# The tree sized each buffer for its own sinks. A net that takes SRAM clock pins from
+# below can span a column of macros (1.2 mm and seven pins on r37, 0.93 ns of slew at
+# the slow corner), so its driver is made the root's size.
+set upsized 0
+dict for {name net} $sram_clock_nets {
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        if {[[$driver getMaster] getName] ne $sram_clock_driver} {
+            $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+            incr upsized
+        }
+    }
+}
+puts "SRAM clock nets: [dict size $sram_clock_nets], $upsized drivers made $sram_clock_driver"
 
 # PORT BUDGETS
 # Port delays refer to the mean arrival at the registers, which the tree has just set.

@@ -94,6 +94,7 @@ repair_design
 # they leave gets buffers. Hold waits for the clock tree.
 repair_timing -setup -sequence {size swap}
 repair_timing -setup
+size_control_trees
 
 # LEGALISATION
 detailed_placement

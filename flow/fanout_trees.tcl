@@ -260,5 +260,25 @@ proc hold_control_trees {} {
         }
     }
     set_dont_touch [get_nets $held]
+    set ::held_control_nets $held
     puts "control trees: [llength $held] nets of [llength $::control_roots] roots held"
+}
+
+# Setup repair may size a buffer of a held tree down to unload the one above it, and
+# repair_design then leaves the held net over its limits (sg13g2_buf_1 with 0.38 pF of
+# scan_en on r37). Each such buffer gets back the smallest size of the trees.
+proc size_control_trees {} {
+    set smallest [dict create sg13g2_buf_1 [lindex $::control_tree_masters 0] sg13g2_inv_1 sg13g2_inv_2]
+    set restored 0
+    foreach name $::held_control_nets {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $smallest $master]} continue
+            $inst swapMaster [[ord::get_db] findMaster [dict get $smallest $master]]
+            incr restored
+        }
+    }
+    puts "control trees: $restored buffers and inverters sized back up"
 }

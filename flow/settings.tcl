@@ -31,6 +31,17 @@ set corner_libs [dict create \
     fast [list [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
                [sram_view ${line_master}_fast_1p32V_m55C.lib] \
                [sram_view ${map_master}_fast_1p32V_m55C.lib]]]
+# The stress screen's corners time shift and capture at 1.35 V and 1.65 V. The kit has no
+# SRAM views above 1.32 V, so the SRAMs keep those of the nominal supply there
+# (constraints/stress.sdc scales their early delays at 1.65 V).
+set stress_corner_libs [dict create \
+    stress_slow [list [kit_view lib sg13g2_stdcell_slow_1p35V_125C.lib] \
+                      [sram_view ${line_master}_slow_1p08V_125C.lib] \
+                      [sram_view ${map_master}_slow_1p08V_125C.lib]] \
+    stress_fast [list [kit_view lib sg13g2_stdcell_fast_1p65V_m40C.lib] \
+                      [sram_view ${line_master}_fast_1p32V_m55C.lib] \
+                      [sram_view ${map_master}_fast_1p32V_m55C.lib]]]
+set stress_signoff_corners {stress_slow slow_1p35V_125C stress_fast fast_1p65V_m40C}
 set wire_rc [file join $platform setRC.tcl]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
@@ -147,6 +158,7 @@ set tie_band 20.0                       ;# height of the rows of a serpentine ti
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
 set cts_max_skew 0.2
 set sram_clock_levels 4                ;# levels that an SRAM clock pin may move up its tree
+set sram_clock_driver sg13g2_buf_16     ;# of every net that takes SRAM clock pins
 # The pin where scan_clk0 enters each group's branch, and the buffers put there.
 set capture_legs {0 u_core_clock_mux0.u_mux/A1 1 u_scan_clock_mux1.u_mux/A0 2 u_scan_clock_mux2.u_mux/A0 3 u_scan_clock_mux3.u_mux/A0}
 set capture_balance_buffer sg13g2_buf_2
