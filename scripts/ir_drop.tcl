@@ -5,7 +5,7 @@ set load $::env(IR_LOAD)
 set folder $::env(METRICS_DIR)
 set activity_file [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : ""}]
 set activity_scope [expr {[info exists ::env(IR_ACTIVITY_SCOPE)] ? $::env(IR_ACTIVITY_SCOPE) : ""}]
-if {$load ni {func shift}} { error "IR_LOAD is func or shift, not $load" }
+if {$load ni {func shift stress stress_fast}} { error "IR_LOAD is func, shift, stress or stress_fast, not $load" }
 
 # A workload that was asked for and can't be read fails the load, and never leaves the
 # estimate to stand alone.
@@ -24,19 +24,31 @@ set estimated_activity 0.1              ;# toggles per core_clk cycle at the inp
 set shift_activity 1.0                  ;# toggles per scan clock cycle at every scan flop output
 set annotation_floor 0.95               ;# share of the pins that a workload file must annotate
 
-# TYPICAL CORNER
-set typical_libs [concat [list [kit_view lib sg13g2_stdcell_typ_1p20V_25C.lib]] \
+# CORNER
+# The stress loads are the shift load at the 1.5 V of the wafer-sort stress screen, on the
+# cells' typical view at 1.50 V and on their fast view at 1.65 V, which draws the most
+# current. Both are judged. The kit has no SRAM views above 1.32 V,
+# so the SRAMs keep their typical 1.20 V views. They are deselected in test mode and draw
+# clock and leakage power alone, which that view understates at the raised supply.
+set corners {
+    func        {typical typ_1p20V_25C 1.2}
+    shift       {typical typ_1p20V_25C 1.2}
+    stress      {typical typ_1p50V_25C 1.5}
+    stress_fast {fast fast_1p65V_m40C 1.65}
+}
+lassign [dict get $corners $load] corner cell_view supply_voltage
+set power_libs [concat [list [kit_view lib sg13g2_stdcell_$cell_view.lib]] \
     [lmap master [list $line_master $map_master] { sram_view ${master}_typ_1p20V_25C.lib }]]
-set supply_voltage 1.2
+set mode [expr {$load eq "func" ? "func" : "shift"}]
 
 # DESIGN
 set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-foreach lib $typical_libs { read_liberty $lib }
+foreach lib $power_libs { read_liberty $lib }
 read_def $database
-read_sdc [file join constraints $load.sdc]
+read_sdc [file join constraints $mode.sdc]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -307,11 +319,20 @@ proc node_text {row} {
 
 set report [file join $folder ir_$load.rpt]
 set handle [open $report w]
-puts $handle "Static IR drop, [expr {$load eq "func" ? "functional" : "shift"}] load"
+set titles {
+    func        "functional load"
+    shift       "shift load"
+    stress      "shift load at the stress supply"
+    stress_fast "shift load at the stress supply, fast view"
+}
+puts $handle "Static IR drop, [dict get $titles $load]"
 puts $handle ""
 puts $handle "database    $database"
-puts $handle [format "corner      typical, %s, supply %.2f V" [file rootname [file tail [lindex $typical_libs 0]]] $supply_voltage]
-puts $handle "constraints [file join constraints $load.sdc]"
+puts $handle [format "corner      %s, %s, supply %.2f V" $corner [file rootname [file tail [lindex $power_libs 0]]] $supply_voltage]
+if {$mode ne $load} {
+    puts $handle "srams       [join [lmap lib [lrange $power_libs 1 end] { file rootname [file tail $lib] }] {, }], deselected in test mode"
+}
+puts $handle "constraints [file join constraints $mode.sdc]"
 puts $handle "parasitics  $parasitics"
 puts $handle "sources     six taps a rail on TopMetal2, at [join $tap_shares {, }] of the north and south edges"
 puts $handle [format "limit       %.1f%% of %.2f V per rail, at %.2f times the load" [expr {100 * $drop_limit}] $supply_voltage $load_factor]

@@ -18,8 +18,8 @@ IR_LOADS := func shift
 IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(FLOW_DIR)/final.v))
 IR_ACTIVITY_SCOPE ?= $(WORKLOAD_SCOPE)
 
-.PHONY: metrics metrics-bad check-ir check-ir-bad check-layout-metrics check-layout-metrics-bad check-row-power check-row-power-bad \
-        check-capture-clocking check-capture-clocking-bad
+.PHONY: metrics metrics-bad check-ir check-ir-bad check-ir-stress check-ir-stress-bad check-layout-metrics check-layout-metrics-bad \
+        check-row-power check-row-power-bad check-capture-clocking check-capture-clocking-bad
 
 metrics: check-ir check-layout-metrics
 metrics-bad: check-ir-bad check-layout-metrics-bad check-capture-clocking-bad
@@ -84,6 +84,35 @@ check-ir-bad: $(METRICS_DEF) tests/cases/ir_drop/bench_scope.saif
 	@$(call ir_run,$(METRICS_DEF),$(FAULT_DIR)/bench_scope,func,tests/cases/ir_drop/bench_scope.saif,$(WORKLOAD_SCOPE)); status=$$?; \
 	    grep -h '^FAIL IR' $(FAULT_DIR)/bench_scope/ir_func.log; \
 	    $(call expect_rejection,$$status,bench_scope,$(FAULT_DIR)/bench_scope/ir_func.log,'^FAIL IR func: the workload activity .* annotates 0\.[0-9]% of the pins')
+
+# STRESS SUPPLY
+# The shift load at the 1.5 V of the wafer-sort stress screen, judged like check-ir on
+# the typical view at 1.50 V and on the fast view at 1.65 V.
+check-ir-stress: $(METRICS_DEF)
+	@failed=0; for load in stress stress_fast; do \
+	    log=$(METRICS_DIR)/ir_$$load.log; rm -f $(METRICS_DIR)/ir_$$load.rpt; \
+	    $(call ir_run,$(METRICS_DEF),$(METRICS_DIR),$$load); status=$$?; \
+	    grep -h -E '^(PASS|FAIL|info) IR' $$log; \
+	    result=PASS; \
+	    if grep -q -E 'PSM-007[123]' $$log; then echo "FAIL IR $$load: a tap lies on no node of the grid, see $$log"; status=1; fi; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c "^$$result IR" $$log) -ne 2 ]; then \
+	        grep -q '^FAIL IR' $$log || { tail -5 $$log; echo "FAIL IR $$load: no result, see $$log"; }; \
+	        failed=1; \
+	    fi; \
+	done; echo "reports: $(METRICS_DIR)/ir_stress.rpt $(METRICS_DIR)/ir_stress_fast.rpt"; exit $$failed
+
+# The stress load must fail on the grid with one TopMetal1 strap in eight and stop when
+# a VDD tap is missing.
+check-ir-stress-bad: $(METRICS_DEF)
+	@$(call make_fault,ir_drop,thin_grid)
+	@$(call ir_run,$(FAULT_DIR)/thin_grid/thin_grid.def,$(FAULT_DIR)/thin_grid,stress); status=$$?; \
+	    grep -h '^FAIL IR' $(FAULT_DIR)/thin_grid/ir_stress.log; \
+	    $(call expect_rejection,$$status,thin_grid stress,$(FAULT_DIR)/thin_grid/ir_stress.log,'^FAIL IR stress (VDD|VSS): ')
+	@$(call make_fault,ir_drop,missing_tap)
+	@$(call ir_run,$(FAULT_DIR)/missing_tap/missing_tap.def,$(FAULT_DIR)/missing_tap,stress); status=$$?; \
+	    if grep -q '^PASS IR' $(FAULT_DIR)/missing_tap/ir_stress.log; then status=0; fi; \
+	    grep -h -o 'no VDD tap.*' $(FAULT_DIR)/missing_tap/ir_stress.log; \
+	    $(call expect_rejection,$$status,missing_tap stress,$(FAULT_DIR)/missing_tap/ir_stress.log,'no VDD tap on TopMetal2')
 
 # UTILIZATION, CLOCK TREES AND HOLD BUFFERS
 # One session for the area figures, and one for each mode and corner, since each reads
