@@ -176,9 +176,11 @@ check-capture-clocking-bad: $(METRICS_DEF)
 
 # ROW POWER
 # The power of the workload's full-rate row, as the functional IR report gives it, must
-# lie at least 15% under release 1.0's 45.89 mW on the same window. The twin ending in
-# -bad must reject a copy of the report that carries release 1.0's figure.
-ROW_POWER_BEFORE_MW := 45.89
+# lie at least 15% under release 1.0's on the same window. Release 1.0 read 45.89 mW
+# without its wires; rebuilt and read with them, as every layout is now, it gives
+# 51.51 mW (runs/row_baselines.rst). The twin ending in -bad must reject a copy of the
+# report that carries release 1.0's figure.
+ROW_POWER_BEFORE_MW := 51.51
 ROW_POWER_CUT := 0.15
 row_power = python3 scripts/row_power.py $(1) --before-mw $(ROW_POWER_BEFORE_MW) --cut $(ROW_POWER_CUT)
 
