@@ -153,6 +153,7 @@ ci-flow: place
 	$(MAKE) -k check-constraints check-floorplan equivalence
 
 include scripts/checks.mk
+include scripts/stress.mk
 include scripts/bench.mk
 include scripts/metrics.mk
 
