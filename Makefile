@@ -214,92 +214,161 @@ cell-causes-bad: $(CELL_COUNT_DEF) scripts/cell_causes.py scripts/cell_count.py
 	else echo "ok   cut_buffer: rejected, $$(tail -1 $(CELL_COUNT_DIR)/faults/cut_buffer.log)"; fi
 
 # HAND-OFF VIEWS
-# GDS, the routed database and its DEF, abstract, timing views at both corners, netlist,
-# parasitics and the constraints of each mode at each corner, with the chain description
-# and the IR reports of both loads, in one folder for chip integration. The last two come
-# from the final netlist and DEF.
+# GDS, the routed database and its DEF, abstract, timing views at every corner, netlist,
+# parasitics and the constraints of each mode at each of its corners, with the chain
+# description and the IR reports of both loads, in one folder for chip integration. The
+# last two come from the final netlist and DEF. The stress corners time shift and
+# capture alone. The parasitics of each corner are sign-off's own extraction, and the
+# constraints take each clock's reference register from sign-off's constraints as read,
+# so sign-off runs first.
 HANDOFF_CORNERS := slow fast
+HANDOFF_STRESS_CORNERS := stress_slow stress_fast
 HANDOFF_MODES := func shift capture mbist
+HANDOFF_STRESS_MODES := shift capture
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))) \
+                 $(foreach mode,$(HANDOFF_STRESS_MODES),$(addprefix $(mode)_,$(HANDOFF_STRESS_CORNERS)))
 HANDOFF_LOGS = $(HANDOFF_DIR)_logs
+HANDOFF_JOBS ?= 3
+SIGNOFF_TIMING ?= build/signoff/$(TOP)/timing
+SIGNOFF_PARASITICS = $(dir $(SIGNOFF_TIMING))parasitics
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_DIR)/final.v METRICS_STAGE=final
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),constraints/$(mode)_$(corner).sdc))
+HANDOFF_SDC = $(foreach case,$(HANDOFF_CASES),constraints/$(case).sdc)
+case_mode = $(firstword $(subst _, ,$(1)))
+case_corner = $(patsubst $(call case_mode,$(1))_%,%,$(1))
 
-# handoff_check SDC CORNER LOG
-handoff_check = CHECK_SDC=$(1) CHECK_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) \
-    sta -no_splash -exit scripts/check_handoff_constraints.tcl > $(3) 2>&1
+# handoff_constraints CASE FOLDER LOG [SOURCE]
+handoff_constraints = HANDOFF_MODE=$(call case_mode,$(1)) HANDOFF_CORNER=$(call case_corner,$(1)) HANDOFF_DIR=$(2) \
+    $(if $(4),HANDOFF_SOURCE=$(4)) FLOW_DIR=$(FLOW_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+    SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) DESIGN_TOP=$(TOP) sta -no_splash -exit flow/handoff_constraints.tcl > $(3) 2>&1
 
 .PHONY: handoff check-handoff-constraints check-handoff-constraints-bad
 
 handoff: $(FLOW_DIR)/final.def flow/handoff.tcl flow/handoff_constraints.tcl
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff.tcl \
-	        > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
+	@for corner in $(HANDOFF_CORNERS) $(HANDOFF_STRESS_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	        DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) \
-	        $(RUN_LAYOUT) flow/handoff_constraints.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
-	    grep -h '^slack ' $$log | sed 's/^slack /as signed off, /'; \
-	done; done
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/constraints/$(case).sdc)
 	cp $(FLOW_DIR)/$(TOP).gds $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
-	@for corner in $(HANDOFF_CORNERS); do cp $(FLOW_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	$(MAKE) check-handoff-constraints
-	$(MAKE) handoff-chains check-ir $(FINAL_CHECKS)
-	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(HANDOFF_DIR)/
-	@for view in $(TOP).gds $(TOP).odb $(TOP).def $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
-	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt $(HANDOFF_SDC); do \
+	$(MAKE) handoff-chains check-ir check-ir-stress $(FINAL_CHECKS)
+	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(METRICS_DIR)/ir_stress.rpt $(METRICS_DIR)/ir_stress_fast.rpt $(HANDOFF_DIR)/
+	@for view in $(TOP).gds $(TOP).odb $(TOP).def $(TOP).lef $(TOP).v \
+	        $(foreach corner,$(HANDOFF_CORNERS) $(HANDOFF_STRESS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	        $(TOP)_scan_chains.csv ir_func.rpt ir_shift.rpt ir_stress.rpt ir_stress_fast.rpt $(HANDOFF_SDC); do \
 	    test -s $(HANDOFF_DIR)/$$view || { echo "hand-off view $$view is missing"; exit 1; }; \
 	done; ls $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
+$(HANDOFF_DIR)/constraints/%.sdc:
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call handoff_constraints,$*,$(HANDOFF_DIR),$(HANDOFF_LOGS)/constraints_$*.log) \
+	    || { tail -30 $(HANDOFF_LOGS)/constraints_$*.log; exit 1; }
+	@grep -h '^reference \|^wrote ' $(HANDOFF_LOGS)/constraints_$*.log
+
 # HAND-OFF CONSTRAINTS
 # Each written file is read on the hand-off netlist, Liberty and parasitics by a timer
-# that has none of the sign-off procs. A mode passes when both corners read without an
-# error or warning, every name matches and no endpoint is left unconstrained.
+# that has none of the sign-off procs. It passes when it reads without an error or
+# warning, every name matches, no endpoint is left unconstrained, and the worst setup
+# and hold slack of every port is within the tolerance of what sign-off's constraints of
+# that mode and corner give, timed in a session of their own on the hand-off netlist and
+# sign-off's parasitics. The check fails where sign-off's constraints, parasitics or
+# report are missing. How far each port is from sign-off's own report is logged and
+# judges nothing.
+HANDOFF_SLACK_TOLERANCE := 0.001
+
+# handoff_check SDC CASE LOG PORTS [FOLDER]
+handoff_check = CHECK_SDC=$(1) CHECK_MODE=$(call case_mode,$(2)) CHECK_CORNER=$(call case_corner,$(2)) \
+    CHECK_SIGNOFF_PORTS=$(HANDOFF_LOGS)/signoff_ports_$(2).txt CHECK_PORTS=$(4) \
+    CHECK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) HANDOFF_DIR=$(or $(5),$(HANDOFF_DIR)) DESIGN_TOP=$(TOP) \
+    sta -no_splash -exit scripts/check_handoff_constraints.tcl > $(3) 2>&1
+
+# signoff_ports CASE FILE LOG [PARASITICS]
+signoff_ports = CHECK_SIGNOFF=1 CHECK_MODE=$(call case_mode,$(1)) CHECK_CORNER=$(call case_corner,$(1)) CHECK_SIGNOFF_PORTS=$(2) \
+    SIGNOFF_TIMING=$(SIGNOFF_TIMING) SIGNOFF_PARASITICS=$(or $(4),$(SIGNOFF_PARASITICS)) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN_TOP=$(TOP) \
+    sta -no_splash -exit scripts/check_handoff_constraints.tcl > $(3) 2>&1
+
+$(HANDOFF_LOGS)/signoff_ports_%.txt:
+	@$(call signoff_ports,$*,$@,$(HANDOFF_LOGS)/signoff_ports_$*.log) || { tail -5 $(HANDOFF_LOGS)/signoff_ports_$*.log; exit 1; }
+
+# The log is kept whatever the outcome, and its PASS line alone passes the file.
+$(HANDOFF_LOGS)/check_%.log: $(HANDOFF_LOGS)/signoff_ports_%.txt
+	@$(call handoff_check,$(HANDOFF_DIR)/constraints/$*.sdc,$*,$@.new,$(HANDOFF_LOGS)/ports_$*.txt); mv $@.new $@
+
 check-handoff-constraints:
 	@test -s $(HANDOFF_DIR)/$(TOP).v || { echo "no hand-off views in $(HANDOFF_DIR), run make handoff"; exit 1; }
-	@mkdir -p $(HANDOFF_LOGS); failed=0; for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	        $(call handoff_check,$(HANDOFF_DIR)/constraints/$${mode}_$$corner.sdc,$$corner,$(HANDOFF_LOGS)/check_$${mode}_$$corner.log) & \
-	    done; wait; \
-	    logs="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_$${mode}_$(corner).log)"; \
-	    if [ $$(cat $$logs | grep -c '^PASS ') -eq $(words $(HANDOFF_CORNERS)) ]; then \
-	        echo "PASS $$mode: $$(sed -n 's/^PASS [a-z]*_\([a-z]*\): /\1 /p' $$logs | paste -s -d';' | sed 's/;/, /g')"; \
-	    else \
-	        echo "FAIL $$mode"; for log in $$logs; do grep -q '^PASS ' $$log || { grep -A20 '^FAIL ' $$log || tail -5 $$log; }; done; \
-	        failed=1; \
-	    fi; \
+	@mkdir -p $(HANDOFF_LOGS) && rm -f $(HANDOFF_LOGS)/signoff_ports_*.txt $(HANDOFF_LOGS)/check_*.log
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) \
+	    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_LOGS)/signoff_ports_$(case).txt $(HANDOFF_LOGS)/check_$(case).log) || true
+	@failed=0; for case in $(HANDOFF_CASES); do \
+	    log=$(HANDOFF_LOGS)/check_$$case.log; \
+	    if grep -q '^PASS ' $$log 2>/dev/null; then grep -h '^PASS ' $$log; continue; fi; \
+	    echo "FAIL $$case"; failed=1; \
+	    if [ -s $$log ]; then grep -A20 '^FAIL ' $$log || tail -5 $$log; else tail -5 $(HANDOFF_LOGS)/signoff_ports_$$case.log; fi; \
 	done; exit $$failed
 
 # The check must reject a file that sources the sign-off procs, one with a port name
-# that matches nothing and one that leaves a port unconstrained. The writer itself must
-# refuse capture sources with a second clock or a hold uncertainty between two clocks.
+# that matches nothing, one that leaves a port unconstrained, a hand-off folder with the
+# flow's extraction in place of sign-off's, and every file of release 1.3. That
+# release's writer (commit 0c58cf5, run here on the same layout) took each output's
+# clock arrival at the reference register from the wrong side, and the register and its
+# arrivals from the router's timer. It must also stop where sign-off's parasitics are
+# missing. The writer itself must refuse capture sources with a second clock or a hold
+# uncertainty between two clocks.
 HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
+HANDOFF_RELEASE := 0c58cf5
+HANDOFF_RELEASE_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+
+$(HANDOFF_FAULTS)/%.log: $(HANDOFF_FAULTS)/%.sdc
+	@$(call handoff_check,$<,$(basename $*),$@.new,$(HANDOFF_FAULTS)/$*.ports); mv $@.new $@
+
+$(HANDOFF_FAULTS)/func_slow.flow_spef.log:
+	@$(call handoff_check,$(HANDOFF_DIR)/constraints/func_slow.sdc,func_slow,$@.new,$(HANDOFF_FAULTS)/func_slow.flow_spef.ports,$(HANDOFF_FAULTS)/flow_spef); \
+	    mv $@.new $@
 
 check-handoff-constraints-bad:
 	@test -s $(HANDOFF_DIR)/constraints/func_slow.sdc || { echo "no hand-off constraints in $(HANDOFF_DIR), run make handoff"; exit 1; }
-	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/constraints/func_slow.sdc; } > $(HANDOFF_FAULTS)/sources_procs.sdc
-	@sed 's/{census_left\[0\]}/{census_left[64]}/' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/renamed_port.sdc
-	@grep -v '{census_left\[0\]}' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/dropped_port.sdc
-	@for fault in sources_procs renamed_port dropped_port; do \
-	    $(call handoff_check,$(HANDOFF_FAULTS)/$$fault.sdc,slow,$(HANDOFF_FAULTS)/$$fault.log) & \
-	done; wait
-	@failed=0; for case in "sources_procs:sources /opt/signoff/sdc.tcl" "renamed_port:port 'census_left\[64\]' not found" \
-	        "dropped_port:There is 1 unconstrained endpoint"; do \
+	@for case in $(HANDOFF_RELEASE_CASES); do test -s $(HANDOFF_LOGS)/signoff_ports_$$case.txt \
+	    || { echo "no port slacks of sign-off for $$case in $(HANDOFF_LOGS), run make check-handoff-constraints"; exit 1; }; done
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/release/constraints $(HANDOFF_FAULTS)/flow_spef $(HANDOFF_FAULTS)/no_parasitics
+	@ln -s $(abspath $(HANDOFF_DIR))/$(TOP).v $(HANDOFF_FAULTS)/flow_spef/$(TOP).v
+	@ln -s $(abspath $(FLOW_DIR))/final_slow.spef $(HANDOFF_FAULTS)/flow_spef/$(TOP)_slow.spef
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/constraints/func_slow.sdc; } > $(HANDOFF_FAULTS)/func_slow.sources_procs.sdc
+	@sed 's/{census_left\[0\]}/{census_left[64]}/' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/func_slow.renamed_port.sdc
+	@grep -v '{census_left\[0\]}' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/func_slow.dropped_port.sdc
+	@git show $(HANDOFF_RELEASE):flow/handoff_constraints.tcl \
+	    | sed -e 's|\[file dirname \[info script\]\] settings.tcl|flow settings.tcl|' -e 's|\$$stage_folder|$$::env(FLOW_DIR)|g' \
+	    > $(HANDOFF_FAULTS)/release/handoff_constraints.tcl
+	@for case in $(HANDOFF_RELEASE_CASES); do \
+	    log=$(HANDOFF_FAULTS)/release/constraints_$$case.log; \
+	    HANDOFF_MODE=$${case%%_*} HANDOFF_CORNER=$${case#*_} HANDOFF_DIR=$(HANDOFF_FAULTS)/release FLOW_DIR=$(FLOW_DIR) DESIGN_TOP=$(TOP) \
+	        $(RUN_LAYOUT) $(HANDOFF_FAULTS)/release/handoff_constraints.tcl > $$log 2>&1 || { tail -10 $$log; exit 1; }; \
+	    cp $(HANDOFF_FAULTS)/release/constraints/$$case.sdc $(HANDOFF_FAULTS)/$$case.release13.sdc; \
+	done
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix $(HANDOFF_FAULTS)/func_slow.,sources_procs.log renamed_port.log dropped_port.log flow_spef.log) \
+	    $(foreach case,$(HANDOFF_RELEASE_CASES),$(HANDOFF_FAULTS)/$(case).release13.log)
+	@failed=0; for case in "func_slow.sources_procs:sources /opt/signoff/sdc.tcl" "func_slow.renamed_port:port 'census_left\[64\]' not found" \
+	        "func_slow.dropped_port:There is 1 unconstrained endpoint" "func_slow.flow_spef:port slacks differ from sign-off's" \
+	        $(foreach case,$(HANDOFF_RELEASE_CASES),"$(case).release13:port slacks differ from sign-off's"); do \
 	    fault=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_FAULTS)/$$fault.log; \
 	    if grep -q '^PASS ' $$log; then echo "FAIL $$fault: the check passed it"; failed=1; \
 	    elif ! grep -q "^  .*$$message" $$log; then tail -10 $$log; echo "FAIL $$fault: no message like '$$message'"; failed=1; \
-	    else echo "ok   $$fault: rejected, $$(grep -m1 "^  .*$$message" $$log | sed 's/^ *//')"; fi; \
+	    else shown=$$(grep -m1 "^  .*$$message" $$log | sed 's/^ *//'); \
+	        case $$fault in *.release13|*.flow_spef) shown="$$shown, largest $$(grep -m1 -A1 "^  .*$$message" $$log | sed -n '2s/^ *//p')";; esac; \
+	        echo "ok   $$fault: rejected, $$shown"; fi; \
 	done; \
+	log=$(HANDOFF_FAULTS)/no_parasitics.log; \
+	if $(call signoff_ports,func_slow,$(HANDOFF_FAULTS)/no_parasitics.txt,$$log,$(HANDOFF_FAULTS)/no_parasitics); then \
+	    echo "FAIL no_parasitics: the check ran without sign-off's parasitics"; failed=1; \
+	elif ! grep -q "no sign-off output .*\.spef" $$log; then tail -10 $$log; echo "FAIL no_parasitics: no message like 'no sign-off output'"; failed=1; \
+	else echo "ok   no_parasitics: rejected, $$(grep -m1 -o "no sign-off output .*\.spef" $$log)"; fi; \
 	for case in "capture_second_clock:defines 2 clocks, capture has one" \
 	        "capture_pin_skew:holds a hold uncertainty between two clocks"; do \
 	    fault=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_FAULTS)/$$fault.log; \
 	    mkdir -p $(HANDOFF_FAULTS)/$$fault/constraints; \
-	    HANDOFF_MODE=capture HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_FAULTS)/$$fault HANDOFF_SOURCE=tests/cases/handoff_constraints/$$fault.sdc \
-	        DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff_constraints.tcl > $$log 2>&1; status=$$?; \
+	    $(call handoff_constraints,capture_slow,$(HANDOFF_FAULTS)/$$fault,$$log,tests/cases/handoff_constraints/$$fault.sdc); status=$$?; \
 	    if [ $$status -eq 0 ]; then echo "FAIL $$fault: the writer passed it"; failed=1; \
 	    elif ! grep -q "$$message" $$log; then tail -10 $$log; echo "FAIL $$fault: no message like '$$message'"; failed=1; \
 	    else echo "ok   $$fault: rejected, $$(grep -m1 -o "[^ ]* $$message.*" $$log | cut -c1-160)"; fi; \
@@ -335,7 +404,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-layout-metrics check-capture-clocking cell-count cell-causes $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes \
+	    $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \
 	exit $$status

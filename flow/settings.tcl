@@ -42,6 +42,7 @@ set stress_corner_libs [dict create \
                       [sram_view ${line_master}_fast_1p32V_m55C.lib] \
                       [sram_view ${map_master}_fast_1p32V_m55C.lib]]]
 set stress_signoff_corners {stress_slow slow_1p35V_125C stress_fast fast_1p65V_m40C}
+set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set wire_rc [file join $platform setRC.tcl]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
