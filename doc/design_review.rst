@@ -671,3 +671,98 @@ reject, and the sign-off items.
        and capture); ``make handoff`` fails a capture file with more than
        one clock or a hold uncertainty between two clocks, and
        ``make check-handoff-constraints`` reads the files back
+
+Stress screen review
+--------------------
+
+The stress screen plan (``doc/stress_screen.rst``) was reviewed on the
+requirements, the plan, the SHOVE reference and the kit's views and process
+specification alone. The plan was then rewritten as stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Counting pins driven to both levels is a toggle criterion. Four
+       states of a four-input NAND with one input low each drive every pin
+       to both levels and never turn on its NMOS stack, and 24 random loads
+       miss such a stack with a probability of 0.21.
+     - high
+     - Two figures: pins driven to both levels, and pins held at each level
+       in a held state in which flipping the pin changes the cell's output
+       (the reference's stress condition, section 4).
+     - ``make check-stress-set``, both figures on the final netlist
+   * - With every hold after a capture, the clock pins of all flops, every
+       clock-tree buffer input and every ``SCE`` pin sit at one level in
+       every held state; the functional inputs are not defined at all.
+     - high
+     - Each load is held after shift with the scan clocks parked high and
+       ``scan_en`` high, and after capture with every clock low; one hold
+       with both resets asserted; the functional inputs alternate between
+       loads. Pins that test mode holds constant are listed by cause.
+     - ``make check-stress-set`` (held-state figures and the uncovered pins
+       by cause)
+   * - At the 10% window of the nominal supply, the low end (1.35 V) needs
+       18 times the stress time of 1.50 V (41 s against 2.3 s a load), and
+       the high end reaches the kit's 1.65 V rating of the thin-oxide
+       devices.
+     - high
+     - The tester holds 1.50 V within 2% (1.47 to 1.53 V). Timing at 1.35 V
+       and 1.65 V bounds the window.
+     - plan; sign-off setup and hold in shift and capture at
+       ``slow_1p35V_125C`` and ``fast_1p65V_m40C``
+   * - The plan took the oxide from the compact models (2.24 and 1.97 nm),
+       but the kit's process specification gives measured thicknesses of
+       2.45 nm (PMOS) and 2.65 nm (NMOS), which move equation 2 to 1.47 and
+       1.59 V. The stress time of equation 1 then ranges from 2.3 s to
+       270 s a load at 1.50 V, yet the plan fixed it at 2.3 s.
+     - medium
+     - The supply is argued from the measured thicknesses and the 1.65 V
+       rating. The stress time per held state is a parameter of the test
+       program, with its range stated.
+     - plan
+   * - IDDQ in a single all-zero state cannot see a damaged oxide whose gate
+       sits at 0, about half of them.
+     - medium
+     - IDDQ before and after the stress in two states, the chains loaded
+       with all zeros and with all ones, each judged on its own.
+     - ``make check-quiescent`` (both states)
+   * - The quiescent state was not defined: the SRAMs' read data is unknown
+       after power-up since test mode never reads them, a load of all ones
+       puts the BIST controller in no defined state, and the functional
+       inputs had no level.
+     - medium
+     - Memory BIST runs first and leaves the read data known; the BIST state
+       flops are loaded with the idle code in both states; the functional
+       inputs are low. The run fails on any net at X or Z.
+     - ``make check-quiescent`` and ``make check-quiescent-bad``
+   * - Static IR from the typical 1.50 V view reads up to about 15% below
+       the current at 1.65 V, whose internal energy is 1.33 to 1.44 times
+       as large.
+     - low
+     - Shift IR at the stress supply is judged from the fast 1.65 V view.
+     - ``make check-ir-stress``
+   * - Only hold at 1.65 V and setup at 1.35 V were listed, and a path at
+       zero hold slack at 1.32 V goes to about -14 ps at 1.65 V, since
+       delays shrink and the uncertainty stays.
+     - low
+     - Both checks at both stress corners in sign-off; hold cells counted
+       on the layout that meets them.
+     - sign-off ``hold/shift/fast_1p65V_m40C`` and
+       ``hold/capture/fast_1p65V_m40C``; ``make cell-causes``
+   * - The SRAM derate of 0.665 did not follow from the stated cell range,
+       a flop's clock-to-output shrinks to 0.692, and keeping the 1.32 V
+       hold checks is optimistic for the negative ones (BIST enables,
+       -0.136 ns).
+     - low
+     - Derate 0.65, below the flop's 0.657 with the 5%. The SRAM views
+       time their input checks only while a memory enable is high, so in
+       shift and capture no SRAM input check is timed at any corner, and
+       the derate acts on the read data outputs alone.
+     - ``constraints/stress.sdc``; an own timing run of r38 in shift at
+       ``fast_1p65V_m40C`` finds no timed path to the SRAM input pins
+       and timed paths from their read data outputs

@@ -107,10 +107,12 @@ output is connected to a supply rail through it, which a stuck-at test of
 the gate's input provides (section 4). A pin driven to both levels is
 necessary but not enough: four states of a four-input NAND with one input
 low each drive every pin to both levels and never turn on the NMOS stack.
-We therefore count two figures on the final netlist: input pins driven to
-both levels during the set, and input pins held at each level in a held
-state in which flipping the pin would change the cell's output. The set is
-applied through the 16 scan chains:
+We therefore count three figures on the final netlist: input pins driven
+to both levels during the set, pins held at both levels in the held states,
+and pins held at each level in a held state in which flipping the pin would
+change the cell's output. For a flop the output is the state that a clock
+edge would load, so a clock pin counts where that state differs from the
+one held. The set is applied through the 16 scan chains:
 
 - Memory BIST at the nominal supply runs first. It leaves every SRAM's read
   data at a known level, since the macros are not read again in test mode.
