@@ -302,6 +302,43 @@ group on the same database. Area is standard-cell area without fill.
      - 4 after repair
      - 0
      - 692,874 (51.8%)
+   * - r36 at the stress corners, sign-off runs ``so_stress0`` (slack) and
+       ``so_stress1`` (timing group)
+     - timing group passes at six corners
+     - +0.168 sign-off
+     - 0
+     - +0.037 sign-off at 1.65 V
+     - 
+     - 
+     - 692,874
+   * - r37, the short-frame fix in ``census_input``
+     - finish; timing group fails ``electrical`` (SRAM clock slew 0.93 ns,
+       one ``scan_en`` buffer at 0.38 pF)
+     - +0.106 own
+     - 0
+     - +0.054 own
+     - 
+     - 
+     - 697,782
+   * - r38, r37 with strong SRAM clock drivers and the held tree sizes kept,
+       sign-off runs ``so38`` and ``so38r`` (``--record``)
+     - finish; so38 SIGNOFF FAIL on ``record`` alone (power moved),
+       so38r SIGNOFF PASS
+     - +0.180 sign-off
+     - 0
+     - +0.025 sign-off at 1.65 V, +0.035 at 1.32 V
+     - 0
+     - 0
+     - 688,249 (51.7%)
+   * - r39, r38 with delay cells at 101 input ports and an ECO balance target
+       (``input_hold.rst``)
+     - global route, overflow on one gcell edge; detailed routing refused
+     - 
+     - 
+     - 
+     - 2 after repair
+     - 
+     - 
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -310,7 +347,10 @@ their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
 ``release.rst`` (releases 1.0 to 1.3), ``recovery.rst`` (the area and power
 recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 ``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
-r36).
+r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
+``input_hold.rst`` (the input-port hold cells, r36e and r39),
+``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
+wires).
 
 Bench runs of release 1.2, each ``signoff run --only`` with its own
 ``--out``:
