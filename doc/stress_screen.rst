@@ -144,8 +144,9 @@ corners, both checks at both of 1.35 V, 125 C and 1.65 V, -40 C, with the
 derates and uncertainties of the nominal corners and extracted wires. Hold at
 1.65 V binds, since delays there are about 0.72 times those at 1.32 V while
 the 50 ps of uncertainty stay. Static IR in shift is judged with every flop
-toggling at 1.25 times the load, from the power of the 1.65 V fast view,
-which is the highest, against 2% per rail.
+toggling at 1.25 times the load, from the power of the 1.50 V typical view
+and of the 1.65 V fast view, which is the highest, each against 2% of its
+supply per rail.
 
 Quiescent states
 ----------------

@@ -70,6 +70,11 @@ numbers from the ideal clock edge and lose the common-path credit that the
 sign-off constraints have against their reference register
 (``flow/handoff_constraints.tcl``), and the check does not judge slack. An
 integrator who times the block from these files sees those misses.
+(Corrected in release 1.4: the +0.047 and +0.044 ns were the router's own
+reading; sign-off's report has +0.383 ns at ``map_tdata[60]``. Sign-off's
+timer gives a reference-pin delay no common-path credit. The writer took
+each output's reference arrival from the wrong side, early for ``-max``
+and late for ``-min``, and the func setup gap was the flow's extraction.)
 
 The first attempt at this release, commit f0cd299, was built and judged
 the same way. Its flow rebuilt r36 bit for bit, its whole sign-off run and
