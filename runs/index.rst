@@ -330,6 +330,15 @@ group on the same database. Area is standard-cell area without fill.
      - 0
      - 0
      - 688,249 (51.7%)
+   * - release 1.4, r38 rebuilt from a clean checkout of 6fef279
+     - finish, ``make signoff`` with ``--record`` (SIGNOFF PASS, own checks
+       pass, exit 0) and ``--release`` (SIGNOFF PASS)
+     - +0.180 sign-off
+     - 0
+     - +0.025 sign-off at 1.65 V
+     - 0
+     - 0
+     - 688,249 (51.7%)
    * - r39, r38 with delay cells at 101 input ports and an ECO balance target
        (``input_hold.rst``)
      - global route, overflow on one gcell edge; detailed routing refused

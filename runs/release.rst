@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 was built and judged from a clean checkout of commit 6fef279
+with an empty ``build/`` folder. It carries the short-frame fix in
+``census_input`` and the flow's SRAM clock drivers and held tree sizes,
+laid out as r38 (``runs/stress_screen.rst``), and sign-off at the stress
+corners.
+
+``make signoff SIGNOFF_FLAGS=--record`` exited 0 after 51 min 55 s. The
+flow ran from synthesis to GDS in 5 min 11 s and wrote a ``final.def``
+equal, bit for bit, to that of r38 on the development build (sha256
+fb2168ff...), which ``so38r`` had judged. The whole sign-off run gave
+SIGNOFF PASS with 29 checks passed; its 16 figures, written to
+``runs/signoff.csv``, equal those of so38r. The own checks, ``make
+handoff`` and the row power then passed (``runs/release14_excerpt.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS road_refiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   STRESS PINS DONE: 90140 of 94360 pins driven to both levels
+   QUIESCENT PASS: ... 11.869 uW leakage
+   QUIESCENT PASS: ... 12.148 uW leakage
+   PASS shift_stress_fast: setup 6.746 hold 0.025 ns, ...; 474 port slacks at most 0.008 ps from sign-off's, 474 at most 0.013 ps from its report
+   PASS IR stress VDD: 6.1 mV, 0.41% of 1.50 V at 1.25 times the shift load, limit 2.0%
+   PASS IR stress_fast VDD: 6.8 mV, 0.41% of 1.65 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 38.40 mW over the full-rate row, 25.5% under 51.51 mW, limit 43.78 mW
+
+The release run on the same build (``signoff run --release``) gave SIGNOFF
+PASS with 30 checks passed, ``record`` among them, in 43 min 25 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS road_refiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` passed on 6fef279 in a clean clone with an empty ``HOME`` in
+7 min 29 s.
+
+The hand-off of this release carries sign-off's own SPEF, and its
+constraint check compares each port's slack with sign-off's constraints on
+it, so ``make handoff`` needs the sign-off run of the same build first,
+which ``make signoff`` provides.
+
+Not run on the release build: the ``-bad`` twins of the own checks (each
+was seen to fail on its faulty input on r37 or r38 in the development
+build), and the input-port change of r39, which stays out.
+
 Release 1.3
 -----------
 
