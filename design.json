@@ -25,6 +25,7 @@
     "rtl/map_stream.sv",
     "rtl/frame_pass.sv",
     "rtl/ring_slave.sv",
+    "rtl/revision_ties.sv",
     "rtl/ring_registers.sv",
     "rtl/ring_crossing.sv",
     "rtl/mbist_controller.sv",
@@ -98,7 +99,7 @@
       "+test=map_edges,map_saturation",
       "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
       "+test=penalty,window_far_edge",
-      "+test=roi_row0",
+      "+test=roi_row0,revision",
       "+test=random"
     ]
   },

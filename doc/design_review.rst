@@ -766,3 +766,32 @@ specification alone. The plan was then rewritten as stated below.
      - ``constraints/stress.sdc``; an own timing run of r38 in shift at
        ``fast_1p65V_m40C`` finds no timed path to the SRAM input pins
        and timed paths from their read data outputs
+
+Revision register
+-----------------
+
+Release 1.5 adds the ``REVISION`` register. The row below gives its reason
+and its checks in the form of the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - No register changes with the metal masks, so software cannot tell a
+       metal revision of the block from the masks it was first made with.
+     - low
+     - ``REVISION`` (0x03, read-only, 4 bits). Each bit is taken from one
+       cell of a pair of tie cells placed side by side, so a change in
+       Metal1 or above selects the other level without touching the base
+       layers. Release 1.5 reads 0, the first metal revision 1.
+     - ``revision`` in the ``roi_row0``, ``revision`` run: ``REVISION``
+       read after reset and after a write of 0xFFFF, ``IDENT`` and
+       ``CONTROL`` read around it, and a write of 0xFFFF with ``CONTROL``
+       at 0. ``make check-bench-bad`` rejects
+       ``revision/revision_one.patch``, which sets the value 1. The case
+       passes on the RTL of release 1.4 as well, where 0x03 is unused and
+       reads 0.

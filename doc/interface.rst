@@ -317,6 +317,12 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - 0
      - bits
      - sticky event bits, below; writing 1 clears a bit
+   * - 0x03
+     - ``REVISION``
+     - RO
+     - 0
+     - bits 3..0
+     - revision of the metal masks, set by tie cells
    * - 0x04
      - ``FRAME_WIDTH``
      - RW

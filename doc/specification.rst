@@ -956,6 +956,20 @@ core reset. If ``mbist_en`` falls before the test ends, the test stops and
 ``mbist_done`` stays low. On exit the core runs the initialisation and then
 behaves as after a core reset.
 
+Register ring
+-------------
+
+The ring slave and the registers run on ``ring_clk`` and are described in
+``doc/interface.rst``. ``REVISION`` (0x03) lets software read the revision
+of the metal masks, and so tell a metal revision of the block from the
+masks it was first made with. Each of its four bits is taken from one cell
+of a pair of tie cells, an sg13g2_tiehi and an sg13g2_tielo placed side by
+side (``u_ring_registers.u_revision``). A change in Metal1 or above can then
+move a bit to the other cell of its pair without touching the base layers.
+Release 1.5 reads 0, and the first metal revision will read 1. The value is
+``REVISION_VALUE`` in ``road_refiner_pkg``, which a metal revision changes
+along with the masks, so that the RTL and the layout agree.
+
 Floorplan
 ---------
 

@@ -1402,6 +1402,34 @@ def case_scan_exit():
     return case
 
 
+# REVISION REGISTER
+
+def case_revision():
+    case = Case("revision", {}, 2929,
+                "REVISION read after reset, written with ones and read again, IDENT and CONTROL around it")
+    case.start()
+    stimulus = case.stimulus
+
+    def neighbours():
+        for name in ("IDENT", "CONTROL"):
+            stimulus.read(name, require=(0xFFFF, DEFAULTS[name]))
+
+    neighbours()
+    stimulus.read("REVISION", require=(0xFFFF, 0))
+    stimulus.write("REVISION", 0xFFFF)
+    stimulus.read("REVISION", require=(0xFFFF, 0))
+    neighbours()
+
+    # A write of ones that reached CONTROL would leave its default of 3 as it was, so
+    # CONTROL is cleared before the second one.
+    stimulus.write("CONTROL", 0)
+    stimulus.write("REVISION", 0xFFFF)
+    stimulus.read("CONTROL", require=(0xFFFF, 0))
+    stimulus.read("REVISION", require=(0xFFFF, 0))
+    stimulus.end()
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1431,6 +1459,7 @@ SCENARIOS = {
     "short_frame_setup": case_short_frame_setup,
     "short_frame_row0": case_short_frame_row0,
     "scan_exit": case_scan_exit,
+    "revision": case_revision,
 }
 
 

@@ -186,6 +186,7 @@ REGISTERS = (
     Register(0x00, "IDENT", 0x5248, 16, "RO"),
     Register(0x01, "CONTROL", 0x0003, 2, "RW"),
     Register(0x02, "STATUS", 0, STATUS_WIDTH, "W1C"),
+    Register(0x03, "REVISION", 0, 4, "RO"),
     Register(0x04, "FRAME_WIDTH", 1920, 11, "RW"),
     Register(0x05, "FRAME_HEIGHT", 1200, 11, "RW"),
     Register(0x06, "ROI_FIRST_ROW", 0, 11, "RW"),

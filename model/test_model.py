@@ -447,3 +447,18 @@ def test_short_frame_start_in_row_0_is_unprepared():
         kept = model.evaluate_pixel(config, prepared, "prepared", 0, True, column, pixel.left, codes)
         assert mask == model.FULL_MASK and value == unprepared.value and not unprepared.road
         assert kept.road and kept.value != value
+
+
+# RING REGISTERS
+
+def test_revision_reads_zero_and_ignores_writes():
+    address = model.REGISTER_BY_NAME["REVISION"].address
+    commands = [Command(model.RING_RESET, value=4), Command(model.WAIT, value=800),
+                Command(model.RING_READ, address=address, value=None),
+                Command(model.RING_WRITE, address=address, value=0xFFFF),
+                Command(model.RING_READ, address=address, value=None)]
+    commands += [Command(model.RING_READ, address=model.REGISTER_BY_NAME[name].address, value=None)
+                 for name in ("IDENT", "CONTROL")]
+    outcome = model.RefinerModel().run(commands + [Command(model.END)])
+    reads = [(command.value, command.mask) for command in outcome.commands if command.op == model.RING_READ]
+    assert reads == [(0, 0xFFFF), (0, 0xFFFF), (0x5248, 0xFFFF), (0x0003, 0xFFFF)]

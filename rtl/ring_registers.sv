@@ -24,6 +24,7 @@ module ring_registers
     localparam logic [7:0] ADDRESS_IDENT             = 8'h00;
     localparam logic [7:0] ADDRESS_CONTROL           = 8'h01;
     localparam logic [7:0] ADDRESS_STATUS            = 8'h02;
+    localparam logic [7:0] ADDRESS_REVISION          = 8'h03;
     localparam logic [7:0] ADDRESS_FRAME_WIDTH       = 8'h04;
     localparam logic [7:0] ADDRESS_FRAME_HEIGHT      = 8'h05;
     localparam logic [7:0] ADDRESS_ROI_FIRST_ROW     = 8'h06;
@@ -687,6 +688,13 @@ module ring_registers
         end
     end
 
+    // REVISION
+    logic [3:0] revision;
+
+    revision_ties #(.VALUE(REVISION_VALUE)) u_revision (
+        .revision (revision)
+    );
+
     // READ
     always_comb begin
         register_read_data = '0;
@@ -694,6 +702,7 @@ module ring_registers
             ADDRESS_IDENT:             register_read_data = IDENT_VALUE;
             ADDRESS_CONTROL:           register_read_data[1:0] = {configuration.prior_enable, configuration.fuse_enable};
             ADDRESS_STATUS:            register_read_data[STATUS_BITS-1:0] = status;
+            ADDRESS_REVISION:          register_read_data[3:0] = revision;
             ADDRESS_FRAME_WIDTH:       register_read_data[10:0] = configuration.frame_width;
             ADDRESS_FRAME_HEIGHT:      register_read_data[10:0] = configuration.frame_height;
             ADDRESS_ROI_FIRST_ROW:     register_read_data[10:0] = configuration.roi_first_row;

@@ -10,6 +10,7 @@ package road_refiner_pkg;
     // RING
     localparam logic [5:0] RING_NODE = 6'h21;
     localparam logic [15:0] IDENT_VALUE = 16'h5248;
+    localparam logic [3:0]  REVISION_VALUE = 4'd0;   // changed only by a metal revision
 
     // STATUS BITS
     localparam int STATUS_PIXEL_TOO_SOON = 0;

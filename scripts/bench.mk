@@ -19,7 +19,7 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/scan_exit/scan_clock_mux1_swapped.patch \
                  tests/cases/ego_motion/arithmetic_gate_open.patch tests/cases/ego_motion/height_gate_open.patch \
                  tests/cases/ring_reset/config_hold_unreset.patch \
-                 tests/cases/short_frame_row0/short_start_prepared.patch
+                 tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_one.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -51,6 +51,8 @@ PIXEL_BURST_SHOWS := result 257 came 16 cycles after the oldest outstanding pixe
 SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18acfc00
 # A frame start in row 0 taking the factors made for the next frame's row 0
 SHORT_FRAME_ROW0_SHOWS := result 136 expected 00004800 \(mask ffffffff\) got 18acfc00
+# The revision that the first metal change will set, which the case must tell from the first masks
+REVISION_ONE_SHOWS := ring word expected 0000 \(mask ffff\) got 0001
 # A testbench copy that raises scan_en 5 ns before the first shift edge, and the bypass of the core or the ring
 # reset synchronizer selected by a flop on scan_clk2, which keeps it after the exit
 SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
@@ -118,3 +120,4 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,ego_motion,tests/cases/ego_motion/height_gate_open.patch,$(HEIGHT_GATE_SHOWS))
 	$(call bench_fault,ring_reset,tests/cases/ring_reset/config_hold_unreset.patch,$(CONFIG_HOLD_SHOWS))
 	$(call bench_fault,short_frame_row0,tests/cases/short_frame_row0/short_start_prepared.patch,$(SHORT_FRAME_ROW0_SHOWS))
+	$(call bench_fault,revision,tests/cases/revision/revision_one.patch,$(REVISION_ONE_SHOWS))
