@@ -100,7 +100,7 @@ $(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/global_place.odb $(SDC) flow/scan_st
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.inputs
 	$(call run_stage,scan_stitch)
 
-$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC) flow/detail_place.tcl flow/fanout_trees.tcl $(FLOW_SCRIPTS) FORCE
+$(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb $(SDC) flow/detail_place.tcl flow/fanout_trees.tcl flow/spare_cells.tcl $(FLOW_SCRIPTS) FORCE
 	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.inputs
 	$(call run_stage,detail_place)
@@ -113,6 +113,14 @@ PICTURE_STAGE ?= detail_place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) DESIGN_TOP=$(TOP) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# Cells, SRAMs, the keep-out and the spare clusters of a stage, without wires or grid.
+PYTHON_EXE ?= python3
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(FLOW_DIR)/$(PICTURE_STAGE).def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(FLOW_DIR)/$(PICTURE_STAGE)_floorplan.png --lef $(KIT_LEF)
 
 include tools/equivalence.mk
 include flow/backend.mk
@@ -186,6 +194,23 @@ cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
 	        tail -5 $$log; echo "FAIL cell-count-bad: no message on $$fault"; failed=1; \
 	    else echo "ok   $$fault: rejected, $$(tail -1 $$log)"; fi; \
 	done; exit $$failed
+
+# SPARE CELLS
+# The spare clusters of a stage against their plan: places, mix, ties and held pins,
+# with their reach over the logic. The twin ending in -bad shows the check reject each
+# fault of tests/cases/spare_cells/faults.csv on copies of that DEF.
+SPARE_DIR := build/spare_cells
+
+.PHONY: check-spares check-spares-bad
+
+check-spares: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_cells.py $(CELL_COUNT_DEF) --lef $(KIT_LEF) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --csv $(SPARE_DIR)/clusters.csv
+
+check-spares-bad: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl tests/cases/spare_cells/faults.csv
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/cases/spare_cells/run_faults.py $(CELL_COUNT_DEF) $(SPARE_DIR)/faults --spared --lef $(KIT_LEF)
 
 # CELL CAUSES
 # The inserted cells of a stage by the net they serve: repair buffers by the class of

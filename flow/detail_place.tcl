@@ -4,6 +4,9 @@ open_stage scan_stitch
 routing_estimate
 set block [ord::get_db_block]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # TIE CELLS
 # Each tie cell serves up to 8 pins: runs of neighbouring tied pins along an SRAM's
 # edge, and the reset pins of registers without a reset in serpentine order by rows.
@@ -42,7 +45,7 @@ proc tie_runs {loads} {
 set tie_count 0
 foreach tie [$block getInsts] {
     set master [$tie getMaster]
-    if {[$master getName] ni $tie_masters} continue
+    if {[$master getName] ni $tie_masters || [$tie isDoNotTouch]} continue
     set output [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     set net [$output getNet]
     if {$net eq "NULL"} continue

@@ -55,10 +55,10 @@ set stage_folder [file join build flow]
 set flow_sdc [file join constraints flow.sdc]
 
 # FLOORPLAN
-# The outline is 1.4:1 and sized so that the routed standard cells and the SRAMs take
-# 52% of the core less the keep-out. The cell area is that of the last routed run, with
-# an allowance for the half percent by which layouts of one RTL differ.
-set routed_cell_area 697548.0           ;# um2, of r34
+# The outline is 1.4:1 and sized so that the routed standard cells, the spare cells and
+# the SRAMs take 52% of the core less the keep-out. The cell area is that of the last
+# routed run, with an allowance for the half percent by which layouts of one RTL differ.
+set routed_cell_area 688249.0           ;# um2, of r38, without spares
 set area_allowance 1.005
 set aspect_ratio 1.4
 set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
@@ -66,6 +66,25 @@ set core_margin 20.0
 set line_banks 8
 set map_banks 8
 set keepout_size 160.0
+
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes (doc/spare_cells.rst): one in each cell
+# of a grid over the core at the pitch below, and a double one beside each anchor group
+# of registers. Every input is held low by the cluster's own tie cells.
+set spare_mix {
+    sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2
+}
+set spare_pitch 350.0                   ;# um between grid clusters, both ways
+set spare_anchors {
+    ring   {u_ring_registers.* u_ring_slave.*}
+    map    {u_frame_pass.u_map_stream.map_t*}
+    result {u_result_output.*}
+}
+set spare_anchor_copies 2
+set spare_tie sg13g2_tielo
+set tie_fanout 8                        ;# the library's fanout limit
+set spare_row_width 30.0                ;# um of a cluster's row before the next row
 
 proc macro_area {lef master} {
     set handle [open $lef]
@@ -91,16 +110,47 @@ lassign [site_size $cell_lef CoreSite] site_width row_height
 # The core is (W - 2m)(H - 2m) with W = 1.4 H, solved for H. The rows and sites then
 # cut the core down to whole rows and sites, so H grows by 0.1 um steps until that core
 # still holds the area.
-set core_area [expr {($area_allowance * $routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
-set margins [expr {2 * $core_margin}]
-set die_height [expr {ceil(10 * ($margins * ($aspect_ratio + 1) + sqrt(($margins * ($aspect_ratio + 1)) ** 2 - 4 * $aspect_ratio * ($margins ** 2 - $core_area))) / (2 * $aspect_ratio)) / 10.0}]
-while 1 {
-    set die_width [expr {ceil(10 * $aspect_ratio * $die_height) / 10.0}]
-    set rows [expr {floor(($die_height - $margins) / $row_height)}]
-    set sites [expr {floor(($die_width - $margins) / $site_width)}]
-    if {$rows * $row_height * $sites * $site_width >= $core_area} break
-    set die_height [expr {round(10 * $die_height + 1) / 10.0}]
+proc solve_die {core_area} {
+    global core_margin aspect_ratio row_height site_width
+    set margins [expr {2 * $core_margin}]
+    set height [expr {ceil(10 * ($margins * ($aspect_ratio + 1) + sqrt(($margins * ($aspect_ratio + 1)) ** 2 - 4 * $aspect_ratio * ($margins ** 2 - $core_area))) / (2 * $aspect_ratio)) / 10.0}]
+    while 1 {
+        set width [expr {ceil(10 * $aspect_ratio * $height) / 10.0}]
+        set rows [expr {floor(($height - $margins) / $row_height)}]
+        set sites [expr {floor(($width - $margins) / $site_width)}]
+        if {$rows * $row_height * $sites * $site_width >= $core_area} break
+        set height [expr {round(10 * $height + 1) / 10.0}]
+    }
+    list $width $height
 }
+
+proc input_pins {lef master} {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    if {![regexp "MACRO $master\\s(.*?)END $master\\s" $text -> body]} { error "no $master in $lef" }
+    regexp -all {DIRECTION INPUT ;\s*USE SIGNAL ;} $body
+}
+
+set cell_core_area [expr {($area_allowance * $routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
+lassign [solve_die $cell_core_area] die_width die_height
+
+# The spares take the grid over that core, and their area is added before the die is
+# solved again.
+set cluster_area 0.0
+set cluster_inputs 0
+dict for {name count} $spare_mix {
+    set cluster_area [expr {$cluster_area + $count * [macro_area $cell_lef $name]}]
+    incr cluster_inputs [expr {$count * [input_pins $cell_lef $name]}]
+}
+set tie_area [macro_area $cell_lef $spare_tie]
+set spare_regions [expr {int(ceil(($die_width - 2 * $core_margin) / $spare_pitch) * ceil(($die_height - 2 * $core_margin) / $spare_pitch))}]
+set grid_spare_area [expr {$cluster_area + ceil($cluster_inputs / double($tie_fanout)) * $tie_area}]
+set anchor_spare_area [expr {$spare_anchor_copies * $cluster_area + ceil($spare_anchor_copies * $cluster_inputs / double($tie_fanout)) * $tie_area}]
+set spare_area [expr {$spare_regions * $grid_spare_area + [dict size $spare_anchors] * $anchor_spare_area}]
+set core_area [expr {$cell_core_area + $spare_area / $target_utilization}]
+lassign [solve_die $core_area] die_width die_height
+
 set signal_layers {Metal2 Metal5}       ;# routed, over Metal1 with the cell pins
 set track_pitch {0.48 0.42}             ;# x and y, Metal1 to Metal5
 set macro_halo 8.0                       ;# at least one gcell of 7.2 um between rows and a macro edge
@@ -152,8 +202,8 @@ set place_density 0.60
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set placed_slack_share 0.05             ;# of the core period, the most that placement may miss by
 set tie_masters {sg13g2_tiehi sg13g2_tielo}
-set tie_fanout 8                        ;# the library's fanout limit
 set tie_band 20.0                       ;# height of the rows of a serpentine tie order
+
 
 # CLOCK TREE
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too

@@ -28,6 +28,7 @@ COUNTED = [
     ("hold buffers", "hold"),
     ("antenna diodes", "antenna"),
 ]
+SPARE = [("spare gates and flip-flops", "spare"), ("spare tie cells", "spare_tie")]
 APART = [("fill", "fill"), ("decap", "decap"), ("SRAM macros", "macro")]
 
 
@@ -68,7 +69,8 @@ def constant_buffers(cells, nets):
         for inst, pin in pins:
             if pin in ("X", "Y", "L_HI", "L_LO"):
                 output_net[inst] = net
-    front = [output_net[inst] for inst, master in cells if master in TIE_MASTERS and inst in output_net]
+    front = [output_net[inst] for inst, master in cells
+             if master in TIE_MASTERS and inst in output_net and not inst.startswith("spare_")]
     buffers = set()
     while front:
         following = []
@@ -96,7 +98,7 @@ def gated_registers(cells, nets):
                 driver[net] = inst
             elif pin == "A":
                 input_net[inst] = net
-            elif pin == "CLK" and REGISTER_MASTER.match(masters.get(inst, "")):
+            elif pin == "CLK" and REGISTER_MASTER.match(masters.get(inst, "")) and not inst.startswith("spare_"):
                 clock_net[inst] = net
     gated = 0
     for net in clock_net.values():
@@ -131,6 +133,8 @@ def classify(name, master):
         return "decap"
     if master.startswith("RM_IHPSG13_"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare_tie" if master in TIE_MASTERS else "spare"
     if master.startswith("sg13g2_antennanp"):
         return "antenna"
     if master in TIE_MASTERS:
@@ -161,8 +165,8 @@ def main():
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
-    counts = {key: 0 for _, key in COUNTED + APART}
-    areas = {key: 0.0 for _, key in COUNTED + APART}
+    counts = {key: 0 for _, key in COUNTED + SPARE + APART}
+    areas = {key: 0.0 for _, key in COUNTED + SPARE + APART}
     synthesized_buffers = 0
     remapped = 0
     unknown = []
@@ -191,6 +195,12 @@ def main():
                      f"{areas[key]:10.1f}  {100.0 * areas[key] / total_area:5.1f}%")
     lines.append(f"{'standard cells as placed':40s} {total:7d}  {'':6s}  {total_area:10.1f}")
     lines.append("")
+    spares = sum(counts[key] for _, key in SPARE)
+    spare_area = sum(areas[key] for _, key in SPARE)
+    for label, key in SPARE:
+        lines.append(f"{label + ' (apart)':40s} {counts[key]:7d}  {'':6s}  {areas[key]:10.1f}")
+    lines.append(f"{'placed with the spares':40s} {total + spares:7d}  {'':6s}  {total_area + spare_area:10.1f}")
+    lines.append("")
     lines.append(f"of the logic, buffers and inverters      {synthesized_buffers:7d}")
     lines.append(f"of the logic, gates remapped by repair   {remapped:7d}")
     nets = connections(arguments.def_file)
@@ -212,7 +222,8 @@ def main():
         sys.exit(f"FAIL cell count: {len(unknown)} cells of no class")
     if ties_in_all > arguments.tie_limit:
         sys.exit(f"FAIL cell count: {ties_in_all} tie cells and buffers on constant nets, over {arguments.tie_limit}")
-    print(f"PASS cell count: {total} standard cells placed, {ties_in_all} tie cells and buffers on constant nets")
+    print(f"PASS cell count: {total} standard cells placed, {spares} spare cells apart, {total + spares} in all, "
+          f"{ties_in_all} tie cells and buffers on constant nets")
 
 
 if __name__ == "__main__":

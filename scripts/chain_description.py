@@ -405,6 +405,17 @@ def trace(graph, chain_count, clock_count, balance):
     chains = []
     errors = list(graph.errors)
 
+    # Spare flops stay off the chains, with every input on a tie cell until an ECO
+    # takes them.
+    spares = [flop for flop in flops if flop.startswith("spare_")]
+    flops = [flop for flop in flops if not flop.startswith("spare_")]
+    for flop in spares:
+        for pin in ("CLK", "RESET_B", "D", "SCD", "SCE"):
+            source, _, _ = graph.source(graph.pin_bit(flop, pin))
+            master = graph.netlist.instances.get(source, ("",))[0]
+            if not master.startswith("sg13g2_tie"):
+                errors.append(f"spare {flop}: {pin} is not held by a tie cell")
+
     for flop in flops:
         source, pin, inverted = graph.source(graph.pin_bit(flop, "SCE"))
         if source != "'port" or pin != "scan_en" or inverted:

@@ -329,7 +329,21 @@ if {!$stitched} {
         }
     }
     set unchained 0
+    set spares 0
+    set loose_spares {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            if {![is_scan_flop $inst]} continue
+            incr spares
+            foreach pin {CLK RESET_B D SCD SCE} {
+                set net [[$inst findITerm $pin] getNet]
+                set driver [expr {$net eq "NULL" ? "" : [$net getFirstOutput]}]
+                if {$driver eq "" || $driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend loose_spares "[$inst getName]/$pin"
+                }
+            }
+            continue
+        }
         if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} { incr unchained }
         if {[dict exists $scan_flops [[$inst getMaster] getName]]} { incr unchained }
     }
@@ -337,6 +351,7 @@ if {!$stitched} {
     result [expr {![llength $chain_faults]}] "$chain_count chains from scan_in to scan_out, each in its group's clock and strip, none ending on a first stage[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 5]" : ""}]"
     result [expr {$spread <= $chain_balance}] "chain lengths [join $lengths { }], spread $spread of at most $chain_balance"
     result [expr {!$unchained}] "every flop is a scan flop in a chain[expr {$unchained ? ": $unchained are not" : ""}]"
+    result [expr {![llength $loose_spares]}] "$spares spare flops off the chains, every input held by a tie cell[expr {[llength $loose_spares] ? ": not [lrange $loose_spares 0 5]" : ""}]"
 }
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]

@@ -117,8 +117,14 @@ class Design:
                 yield name, direction, self.net(bit)
 
     def logic_cells(self):
-        """Standard cells with an output, so not fill, decap or antenna diodes."""
-        return [instance for instance, cell in self.cells.items() if self.library[cell].outputs]
+        """Standard cells with an output, so not fill, decap or antenna diodes, and not the
+        spare cells, whose inputs stay on tie cells until an ECO takes them."""
+        return [instance for instance, cell in self.cells.items()
+                if self.library[cell].outputs and not instance.startswith("spare_")]
+
+    def spare_cells(self):
+        return [instance for instance, cell in self.cells.items()
+                if self.library[cell].outputs and instance.startswith("spare_")]
 
     def nets(self):
         return set(self.bits)
@@ -608,9 +614,13 @@ def main():
     lines.append("  (flops: the state after the clear and the next state; a clock pin counts where they differ. "
                  "Clock gates: the latch node and the gated clock)")
     cells = len(design.logic_cells())
-    excluded = len(design.cells) - cells
+    spares = design.spare_cells()
+    spare_pins = sum(1 for instance in spares for _, direction, _ in design.pin_bits(instance) if direction == "input")
+    excluded = len(design.cells) - cells - len(spares)
     lines.append(f"{cells} standard cells with inputs, {excluded} fill, decap and antenna cells left out, "
                  f"{len(design.macros)} SRAM macros counted apart")
+    lines.append(f"{len(spares)} spare cells and their tie cells left out: {spare_pins} input pins held low; "
+                 f"with them, (i) would be {100.0 * driven / (len(logic) + spare_pins):.2f}%")
 
     os.makedirs(arguments.output, exist_ok=True)
     write_table(os.path.join(arguments.output, "uncovered_pins.csv"), uncovered, causes)
