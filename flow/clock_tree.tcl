@@ -100,8 +100,23 @@ foreach bterm [$block getBTerms] {
     }
     lappend port_buffers [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
 }
+
+# DELAYED INPUTS
+# A port's hold check counts from the mean clock arrival with the early derate on the
+# reference register and the late one on the port register, so an input that goes
+# straight to registers misses it at the fast corner (r36: census by up to 0.06 ns),
+# and the hold repair pads every port path under about 0.13 ns there. Such an input
+# gets a delay cell as its port buffer instead of one to five hold buffers.
+set delay_master [[ord::get_db] findMaster $input_delay_cell]
+set delayed 0
+foreach port [get_ports $delayed_inputs] {
+    set iterms [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+    if {[llength $iterms] != 1} { error "[get_full_name $port] meets [llength $iterms] cells, not its port buffer alone" }
+    [[lindex $iterms 0] getInst] swapMaster $delay_master
+    incr delayed
+}
 set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers], $added of them added"
+puts "port buffers: [llength $port_buffers], $added of them added, $delayed made $input_delay_cell"
 
 # REPAIR
 repair_design

@@ -110,7 +110,9 @@ while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0
 
     global_route -start_incremental
     # The first round ends the capture balance on extracted wires, ahead of the repairs.
-    if {$round == 1} { balance_capture eco 0 {slow fast} }
+    # It stops within the target: on r36 the two leg buffers that it added under the
+    # limits cost 125 hold buffers on the paths into groups 1 and 2.
+    if {$round == 1} { balance_capture eco 0 {slow fast} $capture_balance_target }
     repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves

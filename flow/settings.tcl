@@ -216,10 +216,13 @@ set capture_balance_buffer sg13g2_buf_2
 set capture_spread_limits {slow 0.15 fast 0.10}   ;# of the group means, from the specification
 set capture_buffer_delays {slow 0.10 fast 0.042}  ;# what one leg buffer adds, as timed at the tree
 set capture_balance_most 12             ;# leg buffers in one balance
+set capture_balance_target 0.8         ;# share of a spread limit where a routed balance stops
 set hold_margin 0.04                    ;# the SRAM pins keep 0.1 ns more, by their clock uncertainty
 set tree_setup_margin 0.3               ;# kept at the tree for the wires that global routes add
 set hold_buffer_limit 0.10              ;# share of the cell area
 set port_buffer sg13g2_buf_2
+set delayed_inputs {census_* ring_in_* scan_in* mbist_en}   ;# inputs that go straight to registers
+set input_delay_cell sg13g2_dlygate4sd3_1
 set capture_sdc [file join constraints capture.sdc]
 
 # From the clock tree on, stages time the flow's constraints and capture at both corners.
@@ -329,12 +332,13 @@ proc capture_score {means} {
     return $score
 }
 
-# A buffer goes on the leg of the group that lowers the score most, while it lowers it.
+# A buffer goes on the leg of the group that lowers the score most, while it lowers it
+# and the score is over the target.
 # With estimate set, each buffer is timed on new estimates and its measured delay
 # predicts the next one; without, as on routed wires, the predictions stand. Before
 # routing only the slow corner is judged: on r34 the estimates put group 0's fast mean
 # 0.21 ns and group 3's 0.16 ns off the extracted figures, the slow ones within 0.14.
-proc balance_capture {label estimate corners} {
+proc balance_capture {label estimate corners {target 0.0}} {
     global capture_legs capture_balance_buffer capture_buffer_delays capture_balance_most
     set block [ord::get_db_block]
     set members [capture_members]
@@ -352,7 +356,7 @@ proc balance_capture {label estimate corners} {
             dict for {group mean} $values { append text [format " %s:%.3f" $group $mean] }
         }
         puts $text
-        if {$added >= $capture_balance_most} break
+        if {$added >= $capture_balance_most || $score <= $target} break
         set best ""
         set best_score $score
         dict for {group pin} $capture_legs {
