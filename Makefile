@@ -164,6 +164,7 @@ include scripts/checks.mk
 include scripts/stress.mk
 include scripts/bench.mk
 include scripts/metrics.mk
+include scripts/eco_checks.mk
 
 # CELL COUNT
 # The placed cells of a stage by class, fill, decap and macros apart. A cell of no
