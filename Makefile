@@ -29,7 +29,7 @@ SDC := $(wildcard constraints/*.sdc)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 NETLIST = $(SYNTH_DIR)/$(TOP).v
-FLOW_SCRIPTS := flow/stage.tcl flow/settings.tcl
+FLOW_SCRIPTS := flow/stage.tcl flow/settings.tcl tools/layout_hooks.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place ci-flow check-constraints check-floorplan check-floorplan-bad FORCE

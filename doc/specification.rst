@@ -1035,8 +1035,10 @@ Budgets
 - SRAM read: clock to data is about 5.3 ns at the slow corner, so with
   0.22 ns uncertainty, 5% derate and a scan flop's setup about 1.2 ns
   remains for the wire to the first flop and the clock skew between macro
-  and flop. The wrappers register the read data at once, and the floorplan
-  puts those registers in the channels between facing macros.
+  and flop. The wrappers register the read data at once, and placement
+  keeps most of those registers in the channels between facing macros.
+  Global placement may fill a map channel only to a capped density, since
+  every wire of a cell in the channel leaves by its west mouth.
 - SRAM write hold: the data pins need about 1.0 ns of hold at the slow
   corner and 0.4 ns at the fast one, and the address pins 0.85 and
   0.34 ns. Delay cells scale less than that from fast to slow, so hold is

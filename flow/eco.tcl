@@ -115,7 +115,7 @@ while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0
     if {$round == 1} { balance_capture eco 0 {slow fast} $capture_balance_target }
     repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves {*}$hold_repair_options
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -20,7 +20,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $repair_report
 

@@ -47,6 +47,9 @@ set wire_rc [file join $platform setRC.tcl]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
 set threads 4
+# Options of the layout tool's own come from a file of tools/, where one is given.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # DESIGN
 set design_top $::env(DESIGN_TOP)
@@ -71,9 +74,12 @@ set keepout_size 160.0
 # Clusters of spare cells for metal-only changes (doc/spare_cells.rst): one in each cell
 # of a grid over the core at the pitch below, and a double one beside each anchor group
 # of registers. Every input is held low by the cluster's own tie cells.
+# A change can add no diode, so each cluster keeps one for the antenna rule of its new
+# wires, and a third mux leaves a select free beside the hold muxes of its two flops.
 set spare_mix {
     sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1
-    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 3 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2
+    sg13g2_antennanp 1
 }
 set spare_pitch 350.0                   ;# um between grid clusters, both ways
 set spare_anchors {
@@ -129,7 +135,7 @@ proc input_pins {lef master} {
     set text [read $handle]
     close $handle
     if {![regexp "MACRO $master\\s(.*?)END $master\\s" $text -> body]} { error "no $master in $lef" }
-    regexp -all {DIRECTION INPUT ;\s*USE SIGNAL ;} $body
+    regexp -all {DIRECTION INPUT ;(?!\s*USE (?:POWER|GROUND))} $body
 }
 
 set cell_core_area [expr {($area_allowance * $routed_cell_area + $sram_area) / $target_utilization + $keepout_size ** 2}]
@@ -199,6 +205,7 @@ set tap_clearance 5.0                    ;# TopMetal2 spacing beside straps wide
 
 # PLACEMENT
 set place_density 0.60
+set map_channel_density 40              ;# percent, for global placement alone
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set placed_slack_share 0.05             ;# of the core period, the most that placement may miss by
 set tie_masters {sg13g2_tiehi sg13g2_tielo}
@@ -227,7 +234,10 @@ set capture_sdc [file join constraints capture.sdc]
 
 # From the clock tree on, stages time the flow's constraints and capture at both corners.
 # Capture times every group on scan_clk0 with its own port budgets and the scan_en
-# window, which the flow's constraints do not give.
+# window, which the flow's constraints do not give. Shift and capture are also timed at
+# the stress corners, each scene in a mode of its own, so that the SRAM early derate of
+# stress.sdc stays in the 1.65 V scenes. The functional paths are not timed there.
+set stress_scenes {shift stress_slow shift stress_fast capture stress_slow capture stress_fast}
 proc open_clocked_stage {previous} {
     global stage_folder wire_rc threads dont_use
     set_thread_count $threads
@@ -240,17 +250,39 @@ proc open_clocked_stage {previous} {
 
 # The first named mode takes over the corners of the session. Capture gets its scenes
 # before its constraints, since its port budgets measure the tree at every scene.
+# A budget refers to the register nearest the mean arrival of its clock at every scene
+# that has that clock, and scan_clk0 reaches every group in the flow's mode but only
+# group 0 in shift. Read after the flow's constraints, shift took a group 3 register
+# for its scan_clk0 budgets (-1.4 ns of hold at 1.35 V on r38). Each stress scene is
+# therefore read first and alone, and its clocks stay ideal until the flow and capture
+# have their budgets, since ideal arrivals add no spread.
 proc read_timing_modes {} {
-    global flow_sdc capture_sdc corner_libs
+    global flow_sdc capture_sdc corner_libs stress_scenes
     set ::clock_tree_built 1
+    set_mode flow
+    set modes {}
+    foreach {mode corner} $stress_scenes { lappend modes [read_stress_scene $mode $corner] }
     read_sdc -mode flow $flow_sdc
     set_mode capture
     dict for {corner libs} $corner_libs { define_scene capture_$corner -mode capture -liberty $libs }
     read_sdc -mode capture $capture_sdc
-    foreach mode {capture flow} {
+    foreach mode [concat $modes capture flow] {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
+}
+
+# stress.sdc takes the corner from SIGNOFF_CORNER, as at sign-off.
+proc read_stress_scene {mode corner} {
+    global stress_corner_libs stress_signoff_corners
+    set scene ${mode}_$corner
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [dict get $stress_corner_libs $corner]
+    set ::env(SIGNOFF_CORNER) [dict get $stress_signoff_corners $corner]
+    read_sdc -mode $scene [file join constraints $mode.sdc]
+    unset ::env(SIGNOFF_CORNER)
+    unset_propagated_clock [all_clocks]
+    return $scene
 }
 
 # CAPTURE BALANCE
@@ -430,10 +462,11 @@ proc extract_routes {spef} {
 
 # The kit's extraction rules are nominal. Sign-off times the slow corner with their
 # capacitance times 1.12 and the fast corner with 0.88, so the flow reads copies of each
-# extraction scaled the same way.
+# extraction scaled the same way. The stress corners take the copy of their side, as at
+# sign-off.
 set corner_capacitance {slow 1.12 fast 0.88}
 proc read_corner_spefs {spef} {
-    global corner_capacitance
+    global corner_capacitance stress_scenes
     set handle [open $spef]
     set text [read $handle]
     close $handle
@@ -442,7 +475,11 @@ proc read_corner_spefs {spef} {
         set handle [open $copy w]
         puts -nonewline $handle [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $factor PF"]
         close $handle
-        foreach scene [list $corner capture_$corner] { read_spef -corner $scene $copy }
+        set scenes [list $corner capture_$corner]
+        foreach {mode stress} $stress_scenes {
+            if {$stress eq "stress_$corner"} { lappend scenes ${mode}_$stress }
+        }
+        foreach scene $scenes { read_spef -corner $scene $copy }
     }
 }
 

@@ -1,11 +1,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# Every view of the nominal and the stress corners is read before the database, so that
+# each scene can name its own. A scene takes only libraries read before it, and with
+# define_corners the flow's mode took every corner.
 proc read_corners {} {
-    global corner_libs
-    define_corners {*}[dict keys $corner_libs]
-    dict for {corner libs} $corner_libs {
-        foreach lib $libs { read_liberty -corner $corner $lib }
+    global corner_libs stress_corner_libs
+    set views {}
+    foreach libs [concat [dict values $corner_libs] [dict values $stress_corner_libs]] {
+        foreach lib $libs {
+            if {$lib ni $views} { lappend views $lib }
+        }
     }
+    foreach lib $views { read_liberty $lib }
+    dict for {corner libs} $corner_libs { define_scene $corner -liberty $libs }
 }
 
 # A stage starts from the checkpoint that the one before it saved.
