@@ -3,7 +3,7 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
 RUN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synthesize.tcl
-RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+RUN_LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit
 
 # A new version of a tool redoes its stages.
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS_TOOL) --version)
