@@ -795,3 +795,178 @@ and its checks in the form of the tables above.
        ``revision/revision_one.patch``, which sets the value 1. The case
        passes on the RTL of release 1.4 as well, where 0x03 is unused and
        reads 0.
+
+Spare cells review
+------------------
+
+The spare-cell plan (``doc/spare_cells.rst``) was reviewed with the flow
+that builds it (``flow/spare_cells.tcl`` and the SPARE CELLS settings), its
+checks and r40, the first layout with spares, for the late changes that a
+block like this gets: register-map fixes, an extra status or control bit, a
+counter and a mux on an output. We ran ``scripts/spare_cells.py``, its 14
+fault cases and the cell count on a copy of r40's final DEF, read the
+placement status and ``dont_touch`` of the spares in r40's final database,
+compared the spares in r40's DEFs from the clock tree to the final stage,
+and counted with a script of our own the clock, reset and ``scan_en`` leaf
+nets around each spare flop and the design's tie-high cells. On r40 the
+spare check passes every rule and rejects all 14 faults, the cell count
+passes with 37,342 cells, and the floorplan check finds 92 spare flops off
+the chains. The quiescent runs of r40 pass with the spares in the netlist
+(11.778 and 12.061 uW), and the spare check puts the spares' leakage at
+0.150 uW at the typical corner. The stress-set figures are those of the run
+on r40's final netlist. The sign-off run of r40 (so40) was still running,
+and only its antenna step is quoted. No trial ECO was made, so no figure
+below comes from a used spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - After a metal ECO a used spare keeps its ``spare_`` name. The spare
+       check then fails it (an input off its tie net, an output connected,
+       the mix), the floorplan check and the chain description fail a used
+       spare flop because no tie cell drives its pins, the cell count keeps
+       it apart from the design's classes, and the stress-set check leaves
+       its pins out of the figure that the pass mark judges. That mark
+       depends on the exclusion. On r40 the full set drives 95.57% of the
+       input pins (89,703 of 93,863), 533 pins above the 95.0% mark, and
+       94.14% with the 1,426 held spare pins counted.
+     - high
+     - Each ECO comes with a list of the spares it uses, and all five
+       scripts read it. A listed spare is judged and counted as design
+       logic, and the spare check keeps its rules for the rest of the mix,
+       so an unlisted spare on a signal net still fails. The plan states
+       how much of the stress-set margin an ECO may use.
+     - not covered yet. A ``-bad`` case would wire one ``nand2_1`` and one
+       flop of r40 into the logic and must fail every script without the
+       list and pass them with it. Figures from the stress-set run of r40
+       (``build/checks/final/stress/summary.txt``)
+   * - An ECO flop has no scan connection that works. Every ``scan_en``
+       leaf is full. On r40, 754 of the 759 nets that reach register
+       ``SCE`` pins have 8 loads, the fanout limit that the constraints and
+       sign-off enforce. For 88 of the 92 spare flops the nearest
+       register's ``SCE`` net is full, and the nearest register on a net
+       with a free load lies 645 um away on average and 1,804 um at most.
+       The other choices of the plan leave the flop off the chains. Its
+       state at capture is then whatever its ``D`` held at the last shift
+       edge, which pattern generation cannot set, and the logic behind it
+       loses its coverage. The plan names no chain for a stitched flop.
+     - high
+     - An ECO flop is stitched into a chain of the group whose shift clock
+       reaches it, beside a flop of the same strip, and its ``SCE`` comes
+       from a spare ``buf_2`` that splits the nearest ``scan_en`` leaf, or
+       the flow leaves one free load on a ``scan_en`` leaf beside each
+       cluster. The chain description and the hand-off chain file are
+       written again after the ECO.
+     - r40, own count of the leaf nets on the final DEF. The chain rules on
+       an ECO layout are those of ``make check-floorplan`` (r40: 16 chains
+       of 368 to 371 flops, spread 3 of at most 10) once used spares are
+       listed. A free ``scan_en`` load near each cluster is not covered
+       yet, and a rule of the spare check would cover it.
+   * - A new sink on a clock or reset leaf can break the fanout limit, and
+       what it does to the tree is not measured. On r40, 386 of the 920
+       nets that reach register clock pins have 8 sinks, and so do 262 of
+       the 577 reset nets that no tie cell drives. For 44 of the 92 spare
+       flops the nearest register's clock leaf is full. A clock leaf of any
+       domain with a free sink lies 76.3 um away on average and 340.3 um at
+       most, and a reset net with a free load 123.1 um and 489.6 um. The
+       ring cluster is well placed, with an ungated ``ring_clk`` leaf with
+       room within 58.7 um of its flops and a ring reset net with room
+       within 78.3 um. But 431 of the 471 ring registers sit behind their
+       register's own clock gate and the mix holds no clock gate, so a new
+       ring register takes a spare mux and one of the 10 ungated leaves.
+     - medium
+     - The plan gives the order for a spare flop's clock and reset: a leaf
+       of its domain with a free sink, else a spare ``buf_2`` that splits
+       a leaf. It names the skew and capture-balance limits that an ECO
+       layout must meet.
+     - r40, own count on the final DEF. The skew after a new sink is not
+       covered yet. ``make check-layout-metrics`` and ``make
+       check-capture-clocking`` would measure it on a trial ECO of r40
+       that hangs a spare flop on a full leaf and on a free one.
+   * - The mix serves a new bit or a decode fix, but not a new register,
+       and it holds no constant 1. A cluster has only ``sg13g2_tielo``, so
+       a pin that must be high (``RESET_B`` of a flop without reset, the
+       spare input of an ``o21ai_1`` used as a NOR or of an ``xor2_1`` used
+       as an inverter) needs a design tie-high. On r40, 589 of the 606
+       design ``sg13g2_tiehi`` cells already drive 8 loads, and the nearest
+       one with room lies 309.5 um from a cluster's centre at the median
+       and 685.9 um at most (``grid_6_4``). The two muxes of a cluster are
+       the hold-or-load of its two flops, so a mux on an output takes one
+       of them. A register is 16 bits wide, the ring cluster holds 4 flops,
+       and a ring register has a median of 8 spare flops within 350 um. A
+       counter needs an ``xor2_1`` a bit, and a cluster holds one.
+     - medium
+     - A third mux is added to each cluster, so a select stays free beside
+       the hold muxes of the two flops. A 1 comes from an unused inverting
+       spare (``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``)
+       whose inputs stay on the tie net, as the plan states, so no tie-high
+       is added.
+     - r40, own count on the final DEF. The mix rule of ``make
+       check-spares`` on r42 covers the third mux (PASS, 46 of each single
+       cell, 138 of the mux and 92 of the flop). The 1 from an inverting
+       spare is in the plan only, and no ECO has used one yet
+   * - The revision change holds in the layout, but nothing shows it. On
+       r40 each bit's ``u_low`` drives only ``A2`` of a
+       ``sg13g2_a22oi_1`` of the read mux, its ``u_high`` abuts it with an
+       output net of no load, and both are FIRM and ``dont_touch``. Moving
+       that ``A2`` to the other cell changes Metal1 and above only. The
+       revision rule of the spare check looks only at the abutment and the
+       status. It does not check that one cell of each pair drives the read
+       mux and the other nothing, and no run reads 1 from a netlist with a
+       bit moved. ``REVISION_VALUE`` in the RTL must change with the masks,
+       or the equivalence check fails.
+     - medium
+     - A script moves bit 0 on r40's final DEF and netlist, and the RTL is
+       set to ``REVISION_VALUE`` 1. The gate-level ``revision`` case must
+       read 1, the equivalence checker must pass it against that RTL, and
+       the layers below Metal1 of the two GDS must be equal. The spare
+       check adds the rule on the pair's loads.
+     - not covered yet, by the runs named in the fix. Today the
+       ``revision`` bench case covers the RTL value and ``make
+       check-spares`` the abutment (r40: PASS).
+   * - A metal ECO cannot add an antenna diode, which is a base-layer cell,
+       and the clusters hold none. r40 has no antenna diode and the antenna
+       step of so40 reports no violation, but an ECO net runs from its
+       logic to a spare and back, up to about twice the worst reach of
+       327.4 um, and only a change of layer can then cure it.
+     - medium
+     - One ``sg13g2_antennanp`` in each cluster (two in an anchor), its pin
+       tied low like every other spare input until an ECO connects it to a
+       long new net.
+     - the mix rule of the spare check on r42 (PASS, 46 diodes, each pin on
+       a tie net by the inputs rule), and the antenna step of so40 for the
+       base layout (0 net violations). For an ECO layout not covered yet,
+       by the sign-off antenna check of that layout.
+   * - The plan says the spares and revision ties are FIXED, but
+       ``flow/spare_cells.tcl`` places them FIRM. In r40's final database
+       the 736 spares and ties and the 8 revision ties are FIRM and
+       ``dont_touch``, and the 184 tie nets ``dont_touch``. The DEF writes
+       FIRM as FIXED, so the spare check's status rule passes either way
+       and a step that treated FIRM apart would go unseen. In r40 nothing
+       moved. The spares have the same cell, place and orientation in the
+       clock-tree, global-route, detailed-route, ECO and final DEFs, and
+       every cluster lies exactly as the flow laid it out.
+     - low
+     - The plan now says that spares, their ties and the revision ties are
+       placed FIRM and ``dont_touch``, which the DEF writes as FIXED. A
+       check on the final database (``scripts/check_floorplan.tcl`` reads
+       it) would fail on one of them that is not FIRM or not
+       ``dont_touch``, and on a spare tie net that is not ``dont_touch``.
+     - r40, own reading of the final database and of the stage DEFs. The
+       database check is not covered yet.
+   * - No ECO path has been timed. The worst reach is 327.4 um on r40, a
+       path through a spare goes out to its cluster and back, and for
+       about half the spare flops the nearest clock leaf is full (above).
+       The plan gives no slack budget for such paths.
+     - low
+     - A trial ECO of r40 times at the slow and fast corners a path from
+       the farthest logic of ``grid_0_4`` through one of its spare gates
+       and its spare flop on a split leaf. The plan keeps the slack found
+       as the budget of an ECO.
+     - not covered yet, by an own timing run of that trial on r40's
+       extracted wires

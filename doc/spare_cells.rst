@@ -19,14 +19,16 @@ clusters by these rules over r38's cells and measures them. The run with
 the settings as they are (350 um) is called "r38 plan", and the runs at
 300 um and 250 um with the same mix "r38 plan 300" and "r38 plan 250". They
 use the final placement of r38, while the flow places the clusters after
-global placement. The same script without ``--plan`` measures r40, the
-first layout with spares, in the run called "r40", and fails on a broken
-rule (see Checks).
+global placement. The same script without ``--plan`` measures r42, the
+layout of release 1.5, in the run called "r42", and fails on a broken rule
+(see Checks). r40, the first layout with spares, was built with two muxes
+and no diode in a cluster, and its figures are kept only where they are
+named as r40's.
 
 Mix
 ---
 
-A grid cluster holds 12 cells. Logic gates are of the smallest drive, since
+A grid cluster holds 14 cells. Logic gates are of the smallest drive, since
 an ECO gate usually drives one or two nearby pins. Drive is kept where it
 matters for repair. Each simple gate is there once, because the placed-cell
 goal counts the spares (see Count, reach and pitch).
@@ -60,10 +62,10 @@ goal counts the spares (see Count, reach and pitch).
      - 3
      - a further term in a decode or an enable, in one stage
    * - ``sg13g2_mux2_1``
-     - 2
      - 3
-     - a hold-or-load register (the kit has no enable flop), one for each
-       spare flop, and selects
+     - 3
+     - a hold-or-load register (the kit has no enable flop) for each of
+       the two spare flops, and a third for a select
    * - ``sg13g2_xor2_1``
      - 1
      - 2
@@ -73,15 +75,20 @@ goal counts the spares (see Count, reach and pitch).
      - 5
      - a register, a scan flop with asynchronous reset like the
        registers of the design
+   * - ``sg13g2_antennanp``
+     - 1
+     - 1
+     - an antenna diode for a long net that a change adds, since a metal
+       change cannot add a diode
 
-A grid cluster has 31 input pins. A ``sg13g2_tielo`` holds at most 8, so
-each grid cluster has 4 tie cells of its own. Late changes land mostly at
-the interfaces and the registers, so each anchor cluster beside a register
-group holds the mix twice (``spare_anchor_copies``), which makes 24 cells
-with 62 input pins and 8 tie cells. All 5,918 registers of the design are
-scan flops with reset (``sg13g2_sdfrbpq_1`` and ``_2``), so a register added
-by an ECO resets with its neighbours and can be stitched into a chain like
-them.
+A grid cluster has 35 input pins, the diode's included. A ``sg13g2_tielo``
+holds at most 8, so each grid cluster has 5 tie cells of its own. Late
+changes land mostly at the interfaces and the registers, so each anchor
+cluster beside a register group holds the mix twice
+(``spare_anchor_copies``), which makes 28 cells with 70 input pins and 9 tie
+cells. All 5,918 registers of the design are scan flops with reset
+(``sg13g2_sdfrbpq_1`` and ``_2``), so a register added by an ECO resets with
+its neighbours and can be stitched into a chain like them.
 
 Placement
 ---------
@@ -89,7 +96,7 @@ Placement
 The core is cut into a grid at a pitch of 350 um, which gives 8 columns by
 5 rows of 307.56 x 348.52 um over the rows from (20.16, 22.68) to
 (2480.64, 1765.26) um. The flow lays a cluster out in rows of at most
-30 um, which makes a block of 3 rows by 28.80 um for a grid cluster and of
+30 um, which makes a block of 3 rows by 29.76 um for a grid cluster and of
 7 rows by 29.28 um for an anchor cluster. A layout is legal where every
 cell lies on a row and clear of the SRAMs with their 8 um halo, the
 placement blockages between back-to-back SRAMs, the 160 um keep-out and
@@ -100,7 +107,7 @@ the region, nearest to the centre of the region first, and keeps the first
 legal layout. The start point is the south-west corner of the block, so a
 cluster lies about half a block north-east of it. The plan puts the centre
 of the block on the legal spot nearest to the centre of the region instead,
-which is why the grid clusters of r40 lie 12.1 to 18.2 um from their
+which is why the grid clusters of r42 lie 12.5 to 18.6 um from their
 planned places (see As built).
 
 In r38 plan each region has a legal spot, so 40 grid clusters are placed,
@@ -155,8 +162,8 @@ farther off.
 Count, reach and pitch
 ----------------------
 
-The count follows from the rule, as 12 spares and 4 ties a grid cluster
-and 24 spares and 8 ties an anchor cluster. Reach is the Manhattan distance
+The count follows from the rule, as 14 spares and 5 ties a grid cluster
+and 28 spares and 9 ties an anchor cluster. Reach is the Manhattan distance
 from a cell's centre to the nearest cluster centre. A cluster holds each
 kind, so one figure covers all of them. It is measured over the 37,075
 logic cells of r38, which are the placed standard cells less fill (r38 has
@@ -178,47 +185,53 @@ three pitches with the same mix.
    * - 250 um
      - 10 x 7, 8 regions with no legal spot
      - 65
-     - 816 and 272
+     - 952 and 337
      - 264.7 um
      - 229.4 um
      - 112.3 um
-     - 38,163
+     - 38,364
      - r38 plan 250
    * - 300 um
      - 9 x 6
      - 57
-     - 720 and 240
+     - 840 and 297
      - 309.6 um
      - 259.3 um
      - 121.9 um
-     - 38,035
+     - 38,212
      - r38 plan 300
    * - 350 um
      - 8 x 5
      - 43
-     - 552 and 184
+     - 644 and 227
      - 327.4 um
      - 291.2 um
      - 141.6 um
-     - 37,811
+     - 37,946
      - r38 plan
 
 The placed-cell goal of the sign-off (at most 38,000) counts every placed
 standard cell, spares and their ties included. r38 had 37,075, which leaves
-room for 925. The spares and ties come to 1,088 at 250 um and to 960 at
-300 um, both over the goal. At 350 um they come to 736, and r38 with them
-has 37,811 cells, 189 under the goal. We take 350 um, and the same goal
-keeps the mix to one of each simple gate. Against 300 um this costs 17.8 um
-on the worst reach, 31.9 um on the 99th percentile and 19.7 um on the mean.
+room for 925. The spares and ties come to 1,289 at 250 um and to 1,137 at
+300 um, both over that room. At 350 um they come to 871, and r38 with them
+would have 37,946 cells, 54 under the goal. We take 350 um. r42 places
+36,169 cells of its own, 906 fewer than r38, of which 649 are hold buffers
+(637 in r42 against 1,286 in r38). With its spares r42 has 37,040 cells, so
+the spares leave room for 960 more under the goal. At 300 um r42 would come
+to 37,306, also under the goal, but the design's own count moved by 906
+cells between r38 and r42, and at r38's count 300 um is over the goal. On
+r38's count the goal also keeps the mix to one of each simple gate. Against
+300 um this costs 17.8 um on the worst reach, 31.9 um on the 99th
+percentile and 19.7 um on the mean.
 The worst cell is ``fanout_tree_1992`` (a ``sg13g2_buf_8``), 327.4 um from
 ``grid_3_4``. For the 5,918 registers alone the reach at 350 um is 317.9 um
 at most, 288.5 um at the 99th percentile and 139.3 um on average.
 
-The spares are 1.49% of the logic cells overall. By region the share
+The spares are 1.74% of the logic cells overall. By region the share
 follows the density of the logic, since each region gets the same cluster.
-It is lowest in the dense middle of the core, 0.33% in region 4_2 (12
+It is lowest in the dense middle of the core, 0.39% in region 4_2 (14
 spares over 3,625 logic cells), and the regions that hold an anchor cluster
-have 36 spares. The table gives the share in percent with the logic cells
+have 42 spares. The table gives the share in percent with the logic cells
 of the region, north row first, from r38 plan.
 
 .. list-table::
@@ -235,70 +248,72 @@ of the region, north row first, from r38 plan.
      - 6
      - 7
    * - 4
-     - 3.8 (320)
-     - 5.4 (221)
-     - 133 (9)
-     - 3.0 (394)
-     - 5.8 (206)
-     - 75.0 (16)
-     - 300 (4)
-     - 25.5 (47)
+     - 4.4 (320)
+     - 6.3 (221)
+     - 156 (9)
+     - 3.6 (394)
+     - 6.8 (206)
+     - 87.5 (16)
+     - 350 (4)
+     - 29.8 (47)
    * - 3
-     - 6.2 (192)
-     - 3.8 (313)
-     - 0.4 (2,943)
-     - 0.5 (2,284)
-     - 0.9 (4,149)
-     - 0.9 (1,282)
-     - 3.1 (389)
-     - 7.4 (162)
+     - 7.3 (192)
+     - 4.5 (313)
+     - 0.5 (2,943)
+     - 0.6 (2,284)
+     - 1.0 (4,149)
+     - 1.1 (1,282)
+     - 3.6 (389)
+     - 8.6 (162)
    * - 2
-     - 5.8 (207)
-     - 2.4 (494)
-     - 0.7 (1,615)
-     - 1.3 (2,758)
-     - 0.33 (3,625)
-     - 0.6 (2,141)
-     - 1.4 (875)
-     - 4.3 (281)
+     - 6.8 (207)
+     - 2.8 (494)
+     - 0.9 (1,615)
+     - 1.5 (2,758)
+     - 0.39 (3,625)
+     - 0.7 (2,141)
+     - 1.6 (875)
+     - 5.0 (281)
    * - 1
-     - 7.3 (165)
-     - 3.7 (322)
-     - 1.6 (774)
-     - 1.2 (975)
+     - 8.5 (165)
+     - 4.3 (322)
+     - 1.8 (774)
+     - 1.4 (975)
      - 0.4 (3,199)
      - 0.5 (2,656)
-     - 1.1 (1,106)
-     - 7.6 (158)
+     - 1.3 (1,106)
+     - 8.9 (158)
    * - 0
-     - 8.5 (141)
-     - 4.0 (297)
-     - 3.0 (400)
-     - 600 (2)
-     - 2.0 (611)
-     - 4.4 (817)
-     - 2.9 (420)
-     - 11.4 (105)
+     - 9.9 (141)
+     - 4.7 (297)
+     - 3.5 (400)
+     - 700 (2)
+     - 2.3 (611)
+     - 5.1 (817)
+     - 3.3 (420)
+     - 13.3 (105)
 
 How the spares are held
 -----------------------
 
 - The inputs of a spare, the flops' ``CLK``, ``D``, ``RESET_B``, ``SCD`` and
-  ``SCE`` included, are on the nets of its cluster's own tie cells and are
-  held low. The nets are named ``spare_<cluster>_tie_<n>_net``.
+  ``SCE`` and the diode's ``A`` included, are on the nets of its cluster's
+  own tie cells and are held low. The nets are named
+  ``spare_<cluster>_tie_<n>_net``.
 - The flops are therefore held in reset, with their clock, scan enable and
   scan data low, and ``Q`` is a known 0. They are created after scan
   stitching and are on no chain.
 - The outputs are left open, so no spare adds load to a signal net.
-- Spares and their ties are FIXED and dont_touch, so placement, repair,
-  the tie-cell merge of detailed placement, the clock tree, routing, the
-  ECO rounds and fill all leave them as they are.
+- Spares and their ties are placed FIRM and dont_touch in the database,
+  which the DEF writes as FIXED. Placement, repair, the tie-cell merge of
+  detailed placement, the clock tree, routing, the ECO rounds and fill all
+  leave them as they are.
 - Spares are named ``spare_<cluster>_<cell>_<n>`` (``spare_grid_3_2_nand2_1_0``,
   ``spare_ring_sdfrbpq_1_0``) and their ties ``spare_<cluster>_tie_<n>``.
   Clusters are named ``grid_<column>_<row>``, counted from the south-west
   corner, and ``ring``, ``map`` and ``result``.
 - The revision ties (``u_ring_registers.u_revision.g_bit[k].u_high`` and
-  ``u_low``) abut in one row and are FIXED.
+  ``u_low``) abut in one row and are FIRM and dont_touch as well.
 
 Using a spare
 -------------
@@ -307,6 +322,12 @@ A change takes the nearest spare of the kind it needs. The input pins it
 uses are moved off the tie net and onto the signal nets, and its output is
 connected to the load, which is cut from its old driver. A tie net may keep
 the inputs that stay unused.
+
+The clusters hold no tie-high. A pin that must be high takes the output of
+an unused inverting spare whose inputs stay on the tie net (``inv_1``,
+``nand2_1``, ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` give 1). A change that
+adds a long net connects the diode of the nearest cluster to it, and the
+diode's ``A`` leaves its tie net.
 
 A spare flop also needs a clock, a reset and its scan pins:
 
@@ -333,46 +354,54 @@ Each figure names the run that made it.
    * - item
      - cost
    * - area
-     - 10,850.1 um² of spares and 1,335.4 um² of ties, 1.77% of the
-       logic's 688,249.1 um² (r38 plan)
+     - 11,935.1 um² of spares and 1,647.5 um² of ties, 1.97% of the
+       logic's 688,249.1 um² (r38 plan), and 2.01% of r42's 677,052.4 um²
+       (r42)
    * - outline
      - ``flow/settings.tcl`` solves the die on r38's cell area, lays the
-       grid over that core, adds the 12,185.5 um² of the spares at the
+       grid over that core, adds the 13,582.6 um² of the spares at the
        target of 52% and solves the die again. On the cell area alone the
        die would be 2495.7 x 1782.6 um, and with the spares it is
        2501.0 x 1786.4 um, the same as r38's (which was solved on the
-       larger cell area of r34). r40 fills 51.8% of the core less the
-       keep-out with the spares counted (the cell and SRAM areas of the
-       r40 cell count over 4,261,983 um²)
+       larger cell area of r34). r42 fills 51.8% of the core less the
+       keep-out with the spares counted (690,635 um² of cells and
+       1,515,577 um² of SRAMs over 4,261,983 um², r42 floorplan check)
    * - leakage at typical (``sg13g2_stdcell_typ_1p20V_25C.lib``)
-     - 0.150 uW, 3.25 nW a grid cluster (r38 plan), against 11.869 uW of
-       the quiescent state with all zeros on r38 (``runs/stress_screen.rst``)
+     - 0.164 uW, 3.56 nW a grid cluster (r38 plan and r42), against
+       11.869 uW of the quiescent state with all zeros on r38
+       (``runs/stress_screen.rst``)
    * - timing and power in operation
      - none, since no signal net reaches a spare and none of them switches
    * - input pins on tie cells
-     - 1,426, which the stress set cannot drive. The stress-set check
-       leaves the spares and their ties out. With its full set of held
-       states on r40 it finds 95.57% of the standard-cell input pins
-       driven to both levels (89,703 of 93,863), and 94.14% with the held
-       pins of the spares counted (``build/checks/final/stress/summary.txt``)
+     - 1,610 (r42), which the stress set cannot drive. The stress-set
+       check leaves the spares and their ties out. With its full set of
+       held states on r42 it finds 95.67% of the standard-cell input pins
+       driven to both levels (89,381 of 93,424), and 94.10% with the held
+       pins of the spares counted (``build/checks/final/stress/summary.txt``).
+       It leaves the 46 spare diodes out with the antenna cells, so it
+       counts 825 spares and ties with 1,564 held pins
    * - standard cells placed
-     - 36,606 of the design and 37,342 with the spares and their ties
-       (r40 cell count), under the goal of 38,000, which counts them all
+     - 36,169 of the design and 37,040 with the spares and their ties
+       (r42 cell count), 960 under the goal of 38,000, which counts them
+       all
    * - tie cells
      - the cell count counts the spares and their ties apart from the
        design's classes. The limit of 700 tie cells and buffers on constant
-       nets is for the design's own, 656 on r40 (the 648 of r38 and the 8
-       revision ties) with no buffer on a constant net
+       nets is for the design's own, 656 on r42 with the 8 revision ties,
+       and no buffer on a constant net
 
-As built (r40)
+As built (r42)
 --------------
 
-r40 was built with these rules. The flow placed 43 clusters (40 grid and 3
-anchor) with 552 spares and 184 ties, and every region had a legal spot.
-The r40 run finds each cluster with its whole mix (46 of each single cell
-and 92 each of ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1``) and passes every
-rule. The spares are 1.51% of the 36,606 logic cells, and 0.28% in region
-4_3, the lowest.
+r42, the layout of release 1.5, was built with these rules. It also times
+shift and capture at the stress corners, and global placement caps the
+density over the map channels. The anchors follow global placement, so they
+moved with that cap. The flow placed 43 clusters (40 grid and 3 anchor)
+with 644 spares and 227 ties, and every region had a legal spot. The r42
+run finds each cluster with its whole mix (46 of each single cell, 138 of
+``sg13g2_mux2_1`` and 92 of ``sg13g2_sdfrbpq_1``) and passes every rule.
+The spares are 1.78% of the 36,169 logic cells, and 0.36% in region 4_2
+(14 over 3,864), the lowest.
 
 .. list-table::
    :header-rows: 1
@@ -381,17 +410,17 @@ rule. The spares are 1.51% of the 36,606 logic cells, and 0.28% in region
      - max
      - 99th percentile
      - mean
-   * - logic cells (36,606)
-     - 327.4 um
-     - 301.5 um
-     - 146.6 um
+   * - logic cells (36,169)
+     - 328.6 um
+     - 300.7 um
+     - 144.8 um
    * - registers (5,918)
-     - 327.4 um
-     - 301.9 um
-     - 136.3 um
+     - 324.8 um
+     - 294.8 um
+     - 139.4 um
 
-The worst cell is ``input7817``, 327.4 um from ``grid_0_4``. The anchors
-went to the following places.
+The worst cell is the hold buffer ``hold13616``, 328.6 um from
+``grid_0_4``. The anchors went to the following places.
 
 .. list-table::
    :header-rows: 1
@@ -402,28 +431,30 @@ went to the following places.
      - registers to the cluster, max
      - mean
    * - ``ring``
-     - (1230.24, 757.89)
+     - (1187.04, 773.01)
      - 3_2
-     - 493.7 um
-     - 188.9 um
+     - 549.7 um
+     - 187.6 um
    * - ``map``
-     - (1595.04, 240.03)
+     - (1585.44, 232.47)
      - 5_0
-     - 158.2 um
-     - 83.0 um
+     - 164.5 um
+     - 86.0 um
    * - ``result``
-     - (1604.64, 1370.25)
-     - 5_3
-     - 932.0 um
-     - 253.5 um
+     - (1542.24, 1415.61)
+     - 4_3
+     - 1010.9 um
+     - 155.8 um
 
-Each anchor lies 18.5 to 20.1 um from the spot that the plan finds for it
-on r40's final registers, which is about half its block, by the corner rule
-of Placement. A grid cluster lies 12.6 to 17.6 um from the centre of its
-region for the same reason, apart from the four that the plan also moves.
-The three of row 3 over the east SRAMs lie 28.4 to 30.5 um from their
-centres, and ``grid_2_4`` has the largest offset, 35.2 um (13.5 um east and
-32.5 um north, clear of the keep-out).
+In r40 the result cluster lay in region 5_3 at (1604.64, 1370.25) um, with
+its registers 253.5 um away on average. Each anchor of r42 lies 18.0 to
+21.0 um from the spot that the plan finds for it on r42's final registers,
+which is about half its block, by the corner rule of Placement. A grid
+cluster lies 13.1 to 18.0 um from the centre of its region for the same
+reason, apart from the four that the plan also moves. The three of row 3
+over the east SRAMs lie 28.6 to 30.8 um from their centres, and
+``grid_2_4`` has the largest offset, 35.4 um (14.0 um east and 32.5 um
+north, clear of the keep-out).
 
 Checks
 ------
@@ -434,7 +465,7 @@ without spares, as for this note. Without it, it finds the clusters by name
 and measures them the same way, per kind of cell, and fails on:
 
 - a spare or its tie in the keep-out, in the halo of an SRAM or on an SRAM
-- a spare or a tie that is not FIXED
+- a spare or a tie that is not FIXED in the DEF
 - a spare input that is not connected, or is on a net other than a tie net
   of its cluster
 - a spare output connected
@@ -448,7 +479,7 @@ and measures them the same way, per kind of cell, and fails on:
 
 ``scripts/chain_description.py`` and ``scripts/check_floorplan.tcl`` keep
 the spare flops out of the chains and fail on a spare flop input that no
-tie cell drives. On r40 ``make check-floorplan CHECK_STAGE=final`` reports
+tie cell drives. On r42 ``make check-floorplan CHECK_STAGE=final`` reports
 92 spare flops off the chains, every input held by a tie cell. The cell
 count (``scripts/cell_count.py``) has classes of its own for spare cells
 and spare ties, and the stress-set check (``scripts/stress_pins.py``)
@@ -458,7 +489,7 @@ leaves them out of its count and prints the figure with them.
 without spares (or takes a DEF that has them, with ``--spared``), shows that
 the check passes it, and then shows the check rejecting 14 faulty copies
 (``faults.csv``), among them a spare moved into a halo, a spare input on a
-signal net and a spare flop's ``SCE`` on ``scan_en``. On r40 with
+signal net and a spare flop's ``SCE`` on ``scan_en``. On r42 with
 ``--spared`` and on r38 with the settings as they are, the check passes the
-clean copy and rejects all 14. ``dont_touch`` is not in the DEF, so the
-check cannot see it.
+clean copy and rejects all 14. ``dont_touch`` is not in the DEF, and the
+DEF writes FIRM as FIXED, so the check sees neither.
