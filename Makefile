@@ -430,7 +430,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.def
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes \
+	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes check-spares \
 	    $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \

@@ -348,6 +348,34 @@ group on the same database. Area is standard-cell area without fill.
      - 2 after repair
      - 
      - 
+   * - r40, spare clusters (552 spares, 184 ties), revision ties, r39's
+       delay cells and balance target; sign-off run ``so40``
+     - finish; so40 SIGNOFF PASS (30 passed)
+     - +0.128 sign-off
+     - 0
+     - +0.027 sign-off at 1.65 V
+     - 0 (8 after repair)
+     - 0
+     - 692,740 with spares (51.8%)
+   * - r41, r40 with stress-corner scenes in the flow, a third mux and a
+       diode in each cluster
+     - finish; 38,288 cells with spares, over the goal of 38,000
+     - +0.101 own (ECO)
+     - 0
+     - +0.045 own (ECO)
+     - 0 (13 after repair)
+     - 0
+     - 708,605 with spares (52.2%)
+   * - r42, r41 with a density cap on the map channels at global placement
+       and hold repair of missed ends only; ``so42q`` (slack and
+       electrical)
+     - finish; so42q slack and electrical pass
+     - +0.179 sign-off
+     - 0
+     - +0.026 sign-off at 1.32 V, +0.029 at 1.65 V
+     - 0 (0 after repair)
+     - 0
+     - 690,635 with spares (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -358,6 +386,7 @@ recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 ``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
 r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
 ``input_hold.rst`` (the input-port hold cells, r36e and r39),
+``spare_base.rst`` (the base with spares, r40 to r42),
 ``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
 wires).
 
