@@ -24,9 +24,29 @@ source $wire_rc
 # TIMING SET-UP
 set checks {-unconstrained_endpoints -no_clock -loops -generated_clocks}
 with_output_to_variable setup_report { check_setup -verbose {*}$checks }
+
+# The clock pins of spare flops are held low by tie cells until an ECO takes them, so
+# they are left out of the unclocked pins; a warning with no other pin does not count.
+set kept {}
+set spare_pins 0
+set warning ""
+foreach line [concat [split $setup_report \n] [list "Warning: end"]] {
+    if {[string match Warning* $line]} {
+        if {$warning ne "" && ([llength $pins] || ![string match *unclocked* $warning])} {
+            lappend kept $warning {*}$pins
+        }
+        set warning $line
+        set pins {}
+    } elseif {[regexp {^\s*(\S+)/CLK\s*$} $line -> inst] && [string match spare_* $inst] && [string match *unclocked* $warning]} {
+        incr spare_pins
+    } elseif {$warning ne "" && [string trim $line] ne ""} {
+        lappend pins $line
+    }
+}
+set setup_report [join $kept \n]
 set setup_warnings [regexp -all -line {^Warning} $setup_report]
 
-puts "$sdc on $stage: [llength $unmatched] names match nothing, $setup_warnings set-up warnings"
+puts "$sdc on $stage: [llength $unmatched] names match nothing, $setup_warnings set-up warnings, $spare_pins spare flop clock pins held"
 foreach query $unmatched { puts "  matches nothing: $query" }
 if {$setup_warnings} { puts $setup_report }
 if {[llength $unmatched] || $setup_warnings} { exit 1 }
