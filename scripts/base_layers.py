@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--layer-properties", required=True, help="the kit's KLayout .lyp")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile-size", type=float, default=400.0, help="um")
+    parser.add_argument("--metal-report", action="store_true",
+                        help="also XOR the drawn routing layers and list the masks that change, which judges nothing")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -186,6 +188,13 @@ def main():
         boxes = [polygon.bbox().to_dtype(base.dbu) for polygon in itertools.islice(differences[pair].each(), EXAMPLES)]
         print("  %s differs within %s um, first at %s" % (classes[pair][0], differences[pair].bbox().to_dtype(base.dbu),
                                                          " ".join(str(box) for box in boxes)))
+    if arguments.metal_report:
+        drawn = [pair for pair in pairs if classes[pair][1] == "routing" and pair[1] == 0]
+        metal = xor_layers(base, eco, drawn, arguments.threads, arguments.tile_size)
+        print("XOR of %d drawn routing layers, for the list of masks" % len(drawn))
+        for pair in drawn:
+            print("  %-8s %-20s %12d xor polygons, %s" % ("%d/%d" % pair, classes[pair][0], metal[pair].count(),
+                                                         "changes" if metal[pair].count() else "unchanged"))
     seconds = time.time() - start
     if failed:
         print("FAIL: layers below Metal1 differ on %s (%.0f s)" % (", ".join(classes[pair][0] for pair in failed), seconds))

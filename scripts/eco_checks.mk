@@ -21,7 +21,7 @@ KIT_GDS := $(call kit_view,gds/sg13g2_stdcell.gds) \
 merge_gds = klayout -zz -r flow/merge_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
     -rd lef_files="$(KIT_LEF)" -rd kit_gds="$(KIT_GDS)" -rd layer_map=$(LAYER_MAP)
 base_layers = $(PYTHON_EXE) scripts/base_layers.py $(1) $(2) --layer-map $(LAYER_MAP) \
-    --layer-properties $(LAYER_PROPERTIES) --threads $(XOR_THREADS)
+    --layer-properties $(LAYER_PROPERTIES) --threads $(XOR_THREADS) $(BASE_LAYERS_FLAGS)
 same_instances = python3 scripts/same_instances.py $(1) $(2)
 
 .PHONY: check-base-layers check-same-instances check-eco-bad
