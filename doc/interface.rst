@@ -243,15 +243,24 @@ pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
    * - 57..48
      - ``cell``
      - cell index ``16 r + l``
-   * - 63..58
+   * - 61..58
+     - ``tag``
+     - frame tag of the pass, 0 while ``FRAME_TAG`` is clear
+   * - 63..62
      - 
      - 0
 
-A packet that is cut by the next frame pass ends with one closing beat of
-``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1, after the beats
-already read. Every pass gives one packet, also when the host stalls
-through up to 15 cuts: a packet that was cut before it could read a cell is
-its closing beat alone.
+A packet that is cut by the next frame pass ends with one closing beat with
+``map_tlast`` = 1 and ``map_tuser`` = 1, after the beats already read. Its
+``map_tdata`` is 0 except for the tag in bits 61..58. Every pass gives one
+packet, also when the host stalls through up to 15 cuts: a packet that was
+cut before it could read a cell is its closing beat alone.
+
+The tag numbers the frame end that started the pass, counted modulo 16 from
+the last core reset, so a frame that started no pass shows as a gap. The
+closing beat of a cut packet carries the tag of the packet that it closes,
+except when the closing beats of more than one cut wait at once, which all
+carry one tag. ``doc/specification.rst`` (Frame tag) gives the rules.
 
 Register ring
 -------------
@@ -310,7 +319,7 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - RW
      - 0x0003
      - bits
-     - bit 0 ``FUSE_ENABLE``, bit 1 ``PRIOR_ENABLE``
+     - bit 0 ``FUSE_ENABLE``, bit 1 ``PRIOR_ENABLE``, bit 2 ``FRAME_TAG``
    * - 0x02
      - ``STATUS``
      - R/W1C
@@ -320,7 +329,7 @@ are not listed read 0 and ignore writes. A read of an unused address returns
    * - 0x03
      - ``REVISION``
      - RO
-     - 0
+     - 1
      - bits 3..0
      - revision of the metal masks, set by tie cells
    * - 0x04
@@ -581,8 +590,9 @@ Resets
        reads 1 and a new commit is dropped with ``COMMIT_DROPPED``:
        ``result_valid``, ``map_tvalid``, ``mbist_done`` and ``mbist_fail``
        fall, pixels are ignored, a map packet is abandoned, and the frame
-       state returns to before the first line start. The map contents are
-       kept but are overwritten by the initialisation.
+       state returns to before the first line start, with the count of
+       frame ends for the frame tag at 0. The map contents are kept but are
+       overwritten by the initialisation.
    * - ``core_rst_n`` released
      - Pixels sampled on the first two ``core_clk`` edges after the release
        are ignored; a pixel on the third edge is taken (its column counts
@@ -654,3 +664,10 @@ Colliding requests
    * - configuration write and a frame in progress
      - The core takes the new value at the next transfer; row factors
        change at the next row setup.
+   * - ``FRAME_TAG`` write and a packet in progress
+     - The packet keeps the tag that its pass took. The new value applies
+       from the next frame end that starts a pass.
+   * - ``FRAME_TAG`` write and a frame end
+     - The pass takes ``FRAME_TAG`` as the core holds it at the frame end.
+       A write less than 1 us before the frame end may or may not be
+       there.

@@ -830,9 +830,9 @@ output register and skid buffer), and reads no further cell while both are
 full. If the stream of the last pass is still running when a new pass
 starts, its packet is closed (``STREAM_CUT``): no further cell is read, the
 beats already held are sent without clearing their cells, and one closing
-beat with ``map_tdata`` = 0, ``map_tlast`` = 1 and ``map_tuser`` = 1
-follows. Cells whose beat had not been taken at the cut keep their old
-posterior and are **stale**.
+beat with ``map_tlast`` = 1 and ``map_tuser`` = 1 follows, whose
+``map_tdata`` is 0 except for the frame tag. Cells whose beat had not been
+taken at the cut keep their old posterior and are **stale**.
 
 A host that stalls through two pass starts sees every packet. The next
 stream starts behind the waiting beats of the cut packet and reads only
@@ -913,6 +913,51 @@ For each cell in order, from its posterior (mean, V), with
 The host may stall the stream. The clear has finished when the beat of cell
 1023 has been taken.
 
+Frame tag
+~~~~~~~~~
+
+A frame that ends during a convert or warp starts no pass and sends no
+packet (``PASS_SKIPPED``), so the packets alone do not tell the host which
+frame each one belongs to. With ``FRAME_TAG`` set, every beat of a packet
+carries in ``map_tdata`` bits 61..58 a 4-bit tag that numbers the frame end
+which started its pass, and a skipped frame shows as a gap in the tags.
+
+- The core counts frame ends modulo 16. The count is 0 after a core reset,
+  and so also after memory BIST and test mode, which leave the core as a
+  core reset does. Every frame end adds one, whether it starts a pass or
+  raises ``PASS_SKIPPED``. A frame end is the end of the last road-eligible
+  row or a short frame start, as above.
+- A frame end that starts a pass gives the pass the count that includes
+  this frame end as its tag, if ``FRAME_TAG`` is set in the core at that
+  frame end, else 0. The first frame end after a core reset gives tag 1
+  and the sixteenth gives tag 0.
+- A pass keeps its tag for every beat of its packet. ``FRAME_TAG`` reaches
+  the core by the configuration transfer (``doc/interface.rst``,
+  Crossings), and a write that arrives while a packet is sent changes
+  nothing in that packet, since a beat must not change while it waits.
+  The new value applies from the next frame end that starts a pass.
+- The closing beat of a cut packet carries the tag of the packet that it
+  closes.
+- With ``FRAME_TAG`` clear, bits 61..58 are 0 in every beat, as in release
+  1.5. Bits 63..62 are always 0.
+
+For example, frame ends 1 to 3 after a core reset, of which the second
+comes during the convert of the first pass, give two packets with tags 1
+and 3, and ``PASS_SKIPPED`` is set.
+
+The stream keeps a single closing-beat tag, not one for each of the up to
+15 closing beats that can wait, which would take 60 flops. A closing beat
+waits from its cut until it enters the output register or the skid buffer,
+and the tag is loaded at a cut only while no closing beat waits. This is a
+limit of the tag: when the host stalls through more than one cut, so that
+several closing beats wait at once, every one of them carries the tag of
+the first packet cut while none waited. The host then still sees one
+closing beat for each cut packet, in order, but cannot read from the tags
+which packet each one closes. If passes 1, 2 and 3 have tags 1, 2 and 3
+and the host stalls from the packet of pass 1 through the starts of passes
+2 and 3, both closing beats carry tag 1, and the packet of pass 3 carries
+tag 3.
+
 Initialisation
 ~~~~~~~~~~~~~~
 
@@ -966,9 +1011,9 @@ masks it was first made with. Each of its four bits is taken from one cell
 of a pair of tie cells, an sg13g2_tiehi and an sg13g2_tielo placed side by
 side (``u_ring_registers.u_revision``). A change in Metal1 or above can then
 move a bit to the other cell of its pair without touching the base layers.
-Release 1.5 reads 0, and the first metal revision will read 1. The value is
-``REVISION_VALUE`` in ``road_refiner_pkg``, which a metal revision changes
-along with the masks, so that the RTL and the layout agree.
+Release 1.5 read 0. The metal revision that adds the frame tag reads 1. The
+value is ``REVISION_VALUE`` in ``road_refiner_pkg``, which a metal revision
+changes along with the masks, so that the RTL and the layout agree.
 
 Floorplan
 ---------
