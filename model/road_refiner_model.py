@@ -53,6 +53,10 @@ WAIT_BEATS_SLACK = 4
 # After a cut the beats held in the output register and the skid buffer are sent.
 CUT_PENDING_BEATS = 2
 
+# FRAME TAG
+TAG_SHIFT = 58
+TAG_COUNT = 16
+
 # COMMAND OPCODES
 
 END = 0x00
@@ -184,9 +188,9 @@ class Register:
 
 REGISTERS = (
     Register(0x00, "IDENT", 0x5248, 16, "RO"),
-    Register(0x01, "CONTROL", 0x0003, 2, "RW"),
+    Register(0x01, "CONTROL", 0x0003, 3, "RW"),
     Register(0x02, "STATUS", 0, STATUS_WIDTH, "W1C"),
-    Register(0x03, "REVISION", 0, 4, "RO"),
+    Register(0x03, "REVISION", 1, 4, "RO"),
     Register(0x04, "FRAME_WIDTH", 1920, 11, "RW"),
     Register(0x05, "FRAME_HEIGHT", 1200, 11, "RW"),
     Register(0x06, "ROI_FIRST_ROW", 0, 11, "RW"),
@@ -243,6 +247,7 @@ def ring_header(command, address, node=RING_NODE):
 class Config:
     fuse_enable: int = 1
     prior_enable: int = 1
+    frame_tag: int = 0
     frame_width: int = 1920
     frame_height: int = 1200
     roi_first_row: int = 0
@@ -274,7 +279,8 @@ class Config:
     def from_registers(cls, values):
         fields = {name.lower(): values[name] for name in CONFIG_REGISTERS if name != "CONTROL"}
         control = values["CONTROL"]
-        return cls(fuse_enable=control & 1, prior_enable=(control >> 1) & 1, **fields)
+        return cls(fuse_enable=control & 1, prior_enable=(control >> 1) & 1, frame_tag=(control >> 2) & 1,
+                   **fields)
 
     def in_region(self, row, column):
         return (self.roi_first_row <= row <= self.roi_last_row
@@ -578,6 +584,10 @@ def stream_beat(config, cell, mean, variance):
 CLOSING_BEAT = (1 << 65) | (1 << 64)
 
 
+def tagged(beat, tag):
+    return beat | (tag << TAG_SHIFT)
+
+
 # TIME
 
 @dataclass(frozen=True)
@@ -693,6 +703,8 @@ class Stream:
     pending: list = field(default_factory=list)
     closing: When = None
     done: bool = False
+    tag: int = 0
+    closing_tag: int = 0
 
 
 @dataclass
@@ -791,6 +803,7 @@ class RefinerModel:
         self.latched = ZERO_MOTION
         self.previous_latched = ZERO_MOTION
         self.pending_pass = None
+        self.frame_ends = 0
         self.last_pass = None
         self.warp_running = False
         self.last_warp_end = None
@@ -1137,6 +1150,7 @@ class RefinerModel:
     def _pass_start(self):
         start = self.pending_pass
         self.pending_pass = None
+        self.frame_ends = (self.frame_ends + 1) % TAG_COUNT
 
         if self.warp_running:
             if self.clock.before(start, self.last_pass.warp_end,
@@ -1174,12 +1188,17 @@ class RefinerModel:
         self.current = list(self.posterior)
         self.stale = [True] * MAP_CELLS
         self.prior = warp_map(config, self.latched, self.posterior)
-        words = [stream_beat(config, cell, *self.posterior[cell]) for cell in range(MAP_CELLS)]
-        self.last_pass = Pass(start=start, warp_end=warp_end, stream=Stream(words=words, start=warp_end))
+
+        # Tag of the frame end
+        enabled = self.config_at(start, ("frame_tag",), "FRAME_TAG at the frame end").frame_tag
+        tag = self.frame_ends if enabled else 0
+        words = [tagged(stream_beat(config, cell, *self.posterior[cell]), tag) for cell in range(MAP_CELLS)]
+        stream = Stream(words=words, start=warp_end, tag=tag)
+        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream)
         self.warp_running = True
         self.clear_finished = None
         self.pass_count += 1
-        self._note(start, f"pass {self.pass_count} starts with motion {self.latched}")
+        self._note(start, f"pass {self.pass_count} starts with motion {self.latched} and tag {tag}")
 
     def _warp_done(self):
         self.warp_running = False
@@ -1203,7 +1222,7 @@ class RefinerModel:
         if stream.cut:
             if stream.pending:
                 return stream.pending[0]
-            return stream.closing, CLOSING_BEAT, None
+            return stream.closing, tagged(CLOSING_BEAT, stream.closing_tag), None
         return stream.present, stream.words[stream.index], stream.index
 
     def _head_take(self):
@@ -1279,6 +1298,7 @@ class RefinerModel:
         self._note(start, f"stream cut at cell {stream.index}")
         stream.pending = pending
         stream.closing = start + 1
+        stream.closing_tag = stream.tag
         self._event(STREAM_CUT, start)
 
     def _cut_queued_stream(self, first, start):
@@ -1306,6 +1326,12 @@ class RefinerModel:
         self._note(start, f"stream cut behind a closing beat with {len(pending)} beats held")
         stream.pending = pending
         stream.closing = start + 1
+
+        # One closing-beat tag serves every closing beat not yet pushed. The first
+        # closing beat waits while the held beats fill both registers, so the second
+        # one takes its tag.
+        waiting = len(first.pending) >= CUT_PENDING_BEATS
+        stream.closing_tag = first.closing_tag if waiting else stream.tag
         self._event(STREAM_CUT, start)
 
     def _clear_state(self, moment):

@@ -266,7 +266,7 @@ def test_one_cycle_of_map_tready_takes_one_held_beat_after_a_cut():
     assert beats[13] >> 48 == 0 and beats[-1] >> 64 == 1
 
 
-def second_cut_beats(ready_cycles):
+def second_cut_beats(ready_cycles, setup=()):
     through_pass = [Command(model.WAIT, value=82400)]
     settle = [Command(model.WAIT, value=300)]
     pulse = []
@@ -275,7 +275,8 @@ def second_cut_beats(ready_cycles):
         if ready_cycles > 1:
             pulse.append(Command(model.WAIT, value=ready_cycles - 1))
         pulse.append(Command(model.TREADY, value=model.READY_LOW))
-    commands = ([Command(model.TREADY, value=model.READY_LOW)] + small_frame(1) + through_pass
+    commands = ([Command(model.TREADY, value=model.READY_LOW)] + small_frame(1)[:-32] + list(setup)
+                + small_frame(1)[-32:] + through_pass
                 + frame_pixels(1) + settle + pulse + through_pass + frame_pixels(1) + settle
                 + [Command(model.TREADY, value=model.READY_HIGH),
                    Command(model.WAIT_BEATS, value=4 + max(ready_cycles, 1))])
@@ -302,6 +303,104 @@ def test_cuts_through_a_stall_give_each_packet_its_closing_beat():
     assert [beat >> 48 & 0x3FF for beat in beats[:2]] == [0, 1]
     assert beats[2] == beats[3] == model.CLOSING_BEAT
     assert beats[4] >> 48 == 0 and beats[4] >> 16 & 0xFFFFFFFF != 0
+
+
+# FRAME TAG
+
+CONTROL = model.REGISTER_BY_NAME["CONTROL"].address
+PASS_SKIPPED = 1 << model.PASS_SKIPPED
+
+
+def tag_of(beat):
+    return beat >> model.TAG_SHIFT & 0xF
+
+
+def tags_of_packets(beats):
+    return [tag_of(beat) for beat in beats if beat >> 64 & 1]
+
+
+def tag_frames(control, gaps):
+    # One frame of one row, then one more after each gap, counted from the end of
+    # the frame before.
+    commands = small_frame(1)
+    commands.insert(-33, Command(model.RING_WRITE, address=CONTROL, value=control))
+    for gap in gaps:
+        commands += [Command(model.WAIT, value=gap)] + frame_pixels(1)
+    return commands
+
+
+def drained(commands):
+    return model.RefinerModel().run(commands + [Command(model.WAIT_BEATS, value=None), Command(model.END)])
+
+
+def test_frame_tag_counts_frame_ends_from_the_core_reset():
+    outcome = drained(tag_frames(0x7, (130000, 130000)))
+    assert len(outcome.beats) == 3 * model.MAP_CELLS
+    assert [tag_of(beat) for beat in outcome.beats[::model.MAP_CELLS]] == [1, 2, 3]
+    assert all(tag_of(beat) == 2 for beat in outcome.beats[model.MAP_CELLS:2 * model.MAP_CELLS])
+    assert all(beat >> 62 & 0x3 == 0 for beat in outcome.beats)
+
+
+def test_frame_tag_clear_gives_zero_and_the_count_goes_on():
+    commands = tag_frames(0x3, (130000,))
+    commands += [Command(model.RING_WRITE, address=CONTROL, value=0x7), Command(model.WAIT, value=130000)]
+    outcome = drained(commands + frame_pixels(1))
+    assert tags_of_packets(outcome.beats) == [0, 0, 3]
+    assert not any(tag_of(beat) for beat in outcome.beats[:2 * model.MAP_CELLS])
+
+
+def test_skipped_frame_end_leaves_a_gap_in_the_tags():
+    status = Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None)
+    outcome = drained(tag_frames(0x7, (20000, 110000)) + [Command(model.WAIT, value=2000), status])
+    assert tags_of_packets(outcome.beats) == [1, 3]
+    read = outcome.commands[-3]
+    assert read.mask & PASS_SKIPPED and read.value & PASS_SKIPPED
+
+
+def test_frame_end_count_wraps_after_sixteen():
+    # Frame ends 2 to 15 come during the first pass, so the one after is the sixteenth.
+    outcome = drained(tag_frames(0x7, (5000,) * 14 + (60000, 130000)))
+    assert tags_of_packets(outcome.beats) == [1, 0, 1]
+
+
+def test_core_reset_restarts_the_count():
+    commands = tag_frames(0x7, (130000,)) + [Command(model.WAIT, value=130000),
+                                             Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800)]
+    outcome = drained(commands + frame_pixels(1))
+    assert tags_of_packets(outcome.beats) == [1, 2, 1]
+
+
+def test_frame_tag_written_in_a_packet_changes_nothing_in_it():
+    commands = tag_frames(0x3, ())
+    commands += [Command(model.WAIT, value=100000), Command(model.RING_WRITE, address=CONTROL, value=0x7),
+                 Command(model.WAIT, value=30000)] + frame_pixels(1)
+    commands += [Command(model.WAIT, value=100000), Command(model.RING_WRITE, address=CONTROL, value=0x3),
+                 Command(model.WAIT, value=30000)] + frame_pixels(1)
+    outcome = drained(commands)
+    assert [tag_of(beat) for beat in outcome.beats[::model.MAP_CELLS]] == [0, 2, 0]
+    assert {tag_of(beat) for beat in outcome.beats[model.MAP_CELLS:2 * model.MAP_CELLS]} == {2}
+
+
+def test_frame_tag_write_near_the_frame_end_is_ambiguous():
+    commands = tag_frames(0x3, ())
+    commands.insert(-20, Command(model.RING_WRITE, address=CONTROL, value=0x7))
+    with pytest.raises(model.Ambiguous):
+        drained(commands)
+
+
+def tagged_second_cut_beats(ready_cycles):
+    write = [Command(model.RING_WRITE, address=CONTROL, value=0x7), Command(model.WAIT, value=400)]
+    beats = second_cut_beats(ready_cycles, write)
+    return [tag_of(beat) for beat in beats]
+
+
+def test_closing_beat_carries_the_tag_of_the_packet_it_closes():
+    # The first closing beat is pushed before the second cut, so it no longer waits.
+    assert tagged_second_cut_beats(1)[:5] == [1, 1, 1, 2, 3]
+
+
+def test_closing_beats_waiting_together_share_the_first_tag():
+    assert tagged_second_cut_beats(0)[:5] == [1, 1, 1, 1, 3]
 
 
 # TEST MODE AND MEMORY BIST
@@ -451,7 +550,7 @@ def test_short_frame_start_in_row_0_is_unprepared():
 
 # RING REGISTERS
 
-def test_revision_reads_zero_and_ignores_writes():
+def test_revision_reads_one_and_ignores_writes():
     address = model.REGISTER_BY_NAME["REVISION"].address
     commands = [Command(model.RING_RESET, value=4), Command(model.WAIT, value=800),
                 Command(model.RING_READ, address=address, value=None),
@@ -461,4 +560,4 @@ def test_revision_reads_zero_and_ignores_writes():
                  for name in ("IDENT", "CONTROL")]
     outcome = model.RefinerModel().run(commands + [Command(model.END)])
     reads = [(command.value, command.mask) for command in outcome.commands if command.op == model.RING_READ]
-    assert reads == [(0, 0xFFFF), (0, 0xFFFF), (0x5248, 0xFFFF), (0x0003, 0xFFFF)]
+    assert reads == [(1, 0xFFFF), (1, 0xFFFF), (0x5248, 0xFFFF), (0x0003, 0xFFFF)]
