@@ -501,12 +501,15 @@ def case_ring_reset():
 
     # Unused addresses that differ from a register only in bit 6 or 7 take
     # the complement of its value, which must reach neither the register
-    # nor a read of the unused address.
+    # nor a read of the unused address. CONTROL keeps its two bits of release
+    # 1.5 here, so that the case's stimulus stays as it was.
     writable = [register for register in REGISTERS if register.access == "RW"]
     aliases = [alias | register.address for register in writable for alias in (0x80, 0x40)]
     values = dict(stimulus.values)
+    widths = {register.name: register.width for register in writable}
+    widths["CONTROL"] = 2
     for register in writable:
-        complement = ~values[register.name] & ((1 << register.width) - 1)
+        complement = ~values[register.name] & ((1 << widths[register.name]) - 1)
         for alias in (0x80, 0x40):
             stimulus.write_address(alias | register.address, complement)
     for register in writable:
@@ -1415,18 +1418,151 @@ def case_revision():
             stimulus.read(name, require=(0xFFFF, DEFAULTS[name]))
 
     neighbours()
-    stimulus.read("REVISION", require=(0xFFFF, 0))
+    stimulus.read("REVISION", require=(0xFFFF, 1))
     stimulus.write("REVISION", 0xFFFF)
-    stimulus.read("REVISION", require=(0xFFFF, 0))
+    stimulus.read("REVISION", require=(0xFFFF, 1))
     neighbours()
 
-    # A write of ones that reached CONTROL would leave its default of 3 as it was, so
+    # A write of ones that reached CONTROL would leave its two low bits as they were, so
     # CONTROL is cleared before the second one.
     stimulus.write("CONTROL", 0)
     stimulus.write("REVISION", 0xFFFF)
     stimulus.read("CONTROL", require=(0xFFFF, 0))
-    stimulus.read("REVISION", require=(0xFFFF, 0))
+    stimulus.read("REVISION", require=(0xFFFF, 1))
     stimulus.end()
+    return case
+
+
+# FRAME TAG
+# Frame ends in the convert and warp of a pass start no pass. Spaced this far apart,
+# 13 of them end within 66,000 cycles of the frame end that started it.
+SKIPPED_FRAME_SPACING = 5000
+TAG_LAST_BEATS = 32                 # of the last packet, taken before the core reset that ends a case
+TAG_HELD_BEATS = 10                 # of the packet behind two closing beats, taken before its own cut
+TAG_WRITE_BEAT = 300                # beat of a packet at which FRAME_TAG is written
+TAG_WRITE_STALL = 400               # past the transfer of the write to the core
+
+
+def with_control(registers, control):
+    registers = dict(registers)
+    registers["CONTROL"] = control
+    return registers
+
+
+def end_in_packet(case, beats):
+    stimulus = case.stimulus
+    case.lead_in(beats)
+    stimulus.wait_beats(beats)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+
+
+def case_frame_tag_on():
+    case = Case("frame_tag_on", with_control(camera_128(), 0x7), 3030,
+                "FRAME_TAG set, packets tagged 1 and 2, a core reset, the next packet tagged 1")
+    case.start()
+    stimulus = case.stimulus
+    stimulus.read("CONTROL", require=(0xFFFF, 0x7))
+    motion = case.motion(yaw=0.002, forward=0.5, lateral=0.05)
+    case.frame(BUMPY, after={4: lambda: case.commit(motion)}, line_blanking=QUICK_LINE_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING)
+    road = BUMPY.moved(case.registers, case.signed_motion(motion))
+    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
+
+    # The count starts again at the reset, and CONTROL keeps FRAME_TAG through it.
+    case.lead_in()
+    stimulus.drain()
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    case.pitch = 0
+    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
+    end_in_packet(case, 2 * model.MAP_CELLS + TAG_LAST_BEATS)
+    return case
+
+
+def case_frame_tag_skipped():
+    case = Case("frame_tag_skipped", with_control(tiny_camera(), 0x7), 3131,
+                "frame ends in the convert and warp raising PASS_SKIPPED, packets tagged 1, 15 and 2")
+    case.start()
+    stimulus = case.stimulus
+
+    def skipped(count):
+        for _ in range(count):
+            case.blank(SKIPPED_FRAME_SPACING)
+            case.frame(FLAT)
+        stimulus.wait(2000)
+        stimulus.read("STATUS", require=(0x200, 0x200))
+        stimulus.write("STATUS", 0x3FF)
+        case.lead_in()
+        stimulus.drain()
+        stimulus.wait(SETTLE)
+
+    # Frame ends 1 and 15 start passes, and 18 starts the last one after the count
+    # has wrapped at 16.
+    case.frame(FLAT)
+    skipped(13)
+    case.frame(FLAT)
+    skipped(2)
+    case.frame(FLAT)
+    end_in_packet(case, 2 * model.MAP_CELLS + TAG_LAST_BEATS)
+    return case
+
+
+def case_frame_tag_cut():
+    case = Case("frame_tag_cut", with_control(tiny_camera(), 0x7), 3232,
+                "map_tready low through two cuts, both closing beats tagged 1, then a cut of packet 3 alone "
+                "with a closing beat tagged 3")
+    case.start()
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_LOW)
+
+    # Packet 1 holds cells 0 and 1 when pass 2 cuts it, so its closing beat still
+    # waits when pass 3 cuts packet 2, and both take the tag of packet 1.
+    case.frame(FLAT)
+    case.blank(PASS_TO_HELD_BEATS)
+    case.frame(FLAT)
+    case.blank(PASS_TO_HELD_BEATS)
+    case.frame(FLAT)
+    stimulus.wait(CUT_SETTLE)
+    stimulus.ready(model.READY_HIGH)
+
+    # With no closing beat waiting, the cut of packet 3 by pass 4 loads its own tag.
+    taken = 4 + TAG_HELD_BEATS
+    case.lead_in(taken)
+    stimulus.wait_beats(taken)
+    stimulus.ready(model.READY_LOW)
+    stimulus.wait(CUT_SETTLE)
+    case.frame(FLAT)
+    stimulus.wait(CUT_SETTLE)
+    stimulus.ready(model.READY_HIGH)
+    end_in_packet(case, taken + 3 + TAG_LAST_BEATS)
+    return case
+
+
+def case_frame_tag_midpacket():
+    case = Case("frame_tag_midpacket", tiny_camera(), 3333,
+                "FRAME_TAG set in packet 1 and cleared in packet 2 while a beat waits, packets tagged 0, 2 and 0")
+    case.start()
+    stimulus = case.stimulus
+
+    def write_in_packet(beat, control):
+        case.lead_in(beat)
+        stimulus.wait_beats(beat)
+        stimulus.ready(model.READY_LOW)
+        stimulus.write("CONTROL", control)
+        stimulus.wait(TAG_WRITE_STALL)
+        stimulus.ready(model.READY_HIGH)
+        case.lead_in()
+        stimulus.drain()
+        stimulus.wait(SETTLE)
+
+    case.frame(FLAT)
+    write_in_packet(TAG_WRITE_BEAT, 0x7)
+    case.frame(FLAT)
+    write_in_packet(model.MAP_CELLS + TAG_WRITE_BEAT, 0x3)
+    case.frame(FLAT)
+    end_in_packet(case, 2 * model.MAP_CELLS + TAG_LAST_BEATS)
     return case
 
 
@@ -1460,6 +1596,10 @@ SCENARIOS = {
     "short_frame_row0": case_short_frame_row0,
     "scan_exit": case_scan_exit,
     "revision": case_revision,
+    "frame_tag_on": case_frame_tag_on,
+    "frame_tag_skipped": case_frame_tag_skipped,
+    "frame_tag_cut": case_frame_tag_cut,
+    "frame_tag_midpacket": case_frame_tag_midpacket,
 }
 
 
