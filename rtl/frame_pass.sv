@@ -202,6 +202,32 @@ module frame_pass
         end
     end
 
+    // FRAME TAG
+    // Every frame end counts, also one that a running pass skips. A pass takes the count
+    // at the frame end that starts it and hands it to its packet at stream_start, by
+    // which time later frame ends may have been counted.
+    logic [3:0] frame_end_count;
+    logic [3:0] frame_end_count_next;
+    logic [3:0] pass_tag;
+
+    assign frame_end_count_next = frame_end_count + 1'b1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_end_count <= '0;
+        end else if (frame_end) begin
+            frame_end_count <= frame_end_count_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_tag <= '0;
+        end else if (frame_end && state == IDLE) begin
+            pass_tag <= cfg.frame_tag ? frame_end_count_next : 4'd0;
+        end
+    end
+
     // EVENTS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -315,6 +341,7 @@ module frame_pass
         .cfg                (cfg),
         .start              (stream_start),
         .pass_start         (state == START),
+        .pass_tag           (pass_tag),
         .running            (stream_running),
         .cut                (stream_cut),
         .stale_valid        (stale_valid),

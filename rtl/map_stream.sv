@@ -8,6 +8,7 @@ module map_stream
     input  config_t            cfg,
     input  logic               start,
     input  logic               pass_start,
+    input  logic [3:0]         pass_tag,
     output logic               running,
     output logic               cut,
 
@@ -262,6 +263,18 @@ module map_stream
         end
     end
 
+    // TAGS
+    logic [3:0] packet_tag;
+    logic [3:0] closing_tag;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_tag <= '0;
+        end else if (start) begin
+            packet_tag <= pass_tag;
+        end
+    end
+
     // OUTPUT AND SKID REGISTERS
     logic        push;
     logic [63:0] push_data;
@@ -272,7 +285,8 @@ module map_stream
     logic        skid_held;
 
     assign push      = close_push | task_push;
-    assign push_data = close_push ? 64'd0 : {6'b000000, cell_index, height_variance, height};
+    assign push_data = close_push ? {2'b00, closing_tag, 58'd0}
+                                  : {2'b00, packet_tag, cell_index, height_variance, height};
     assign push_last = close_push | (cell_index == 10'(MAP_CELLS - 1));
 
     // HELD BEATS
@@ -379,6 +393,16 @@ module map_stream
         end
     end
 
+    // Only one closing tag is kept. A cut while closing beats wait leaves it as it
+    // is, so every waiting closing beat carries the tag of the first cut packet.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            closing_tag <= '0;
+        end else if (cut && !close_pending) begin
+            closing_tag <= packet_tag;
+        end
+    end
+
     // CLEAR
     logic clear_clk;
 
@@ -441,5 +465,11 @@ module map_stream
         clock_enable && eligible_take |=> stream_clear_cell == $past(map_tdata[57:48]));
     assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         !(clock_enable && eligible_take) |=> $stable(stream_clear_cell));
+
+    // The tags hold on the unit gate, so each load must find it open.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        start |=> packet_tag == $past(pass_tag));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        cut && !close_pending |=> closing_tag == $past(packet_tag));
 
 endmodule

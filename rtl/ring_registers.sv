@@ -67,9 +67,10 @@ module ring_registers
     assign data = register_write_data;
 
     // CONTROL
-    // The two control bits stay on the free clock, too few for a gate of their own.
+    // The control bits stay on the free clock, too few for a gate of their own.
     logic fuse_enable;
     logic prior_enable;
+    logic frame_tag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -78,6 +79,14 @@ module ring_registers
         end else if (register_write && register_address == ADDRESS_CONTROL) begin
             fuse_enable  <= data[0];
             prior_enable <= data[1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_tag <= CONFIG_DEFAULT.frame_tag;
+        end else if (register_write && register_address == ADDRESS_CONTROL) begin
+            frame_tag <= data[2];
         end
     end
 
@@ -627,6 +636,7 @@ module ring_registers
 
     // TO THE CROSSING
     assign configuration = '{
+        frame_tag:         frame_tag,
         fuse_enable:       fuse_enable,
         prior_enable:      prior_enable,
         frame_width:       frame_width,
@@ -700,7 +710,8 @@ module ring_registers
         register_read_data = '0;
         case (register_address)
             ADDRESS_IDENT:             register_read_data = IDENT_VALUE;
-            ADDRESS_CONTROL:           register_read_data[1:0] = {configuration.prior_enable, configuration.fuse_enable};
+            ADDRESS_CONTROL:           register_read_data[2:0] = {configuration.frame_tag, configuration.prior_enable,
+                                                                  configuration.fuse_enable};
             ADDRESS_STATUS:            register_read_data[STATUS_BITS-1:0] = status;
             ADDRESS_REVISION:          register_read_data[3:0] = revision;
             ADDRESS_FRAME_WIDTH:       register_read_data[10:0] = configuration.frame_width;
@@ -755,6 +766,7 @@ module ring_registers
             ADDRESS_CONTROL: begin
                 written.configuration.fuse_enable = word[0];
                 written.configuration.prior_enable = word[1];
+                written.configuration.frame_tag = word[2];
             end
             ADDRESS_FRAME_WIDTH:       written.configuration.frame_width = word[10:0];
             ADDRESS_FRAME_HEIGHT:      written.configuration.frame_height = word[10:0];

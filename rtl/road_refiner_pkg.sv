@@ -10,7 +10,7 @@ package road_refiner_pkg;
     // RING
     localparam logic [5:0] RING_NODE = 6'h21;
     localparam logic [15:0] IDENT_VALUE = 16'h5248;
-    localparam logic [3:0]  REVISION_VALUE = 4'd0;   // changed only by a metal revision
+    localparam logic [3:0]  REVISION_VALUE = 4'd1;   // changed only by a metal revision
 
     // STATUS BITS
     localparam int STATUS_PIXEL_TOO_SOON = 0;
@@ -26,7 +26,10 @@ package road_refiner_pkg;
     localparam int STATUS_BITS           = 10;
 
     // CONFIGURATION AS SEEN BY THE CORE
+    // frame_tag leads the struct so that the older fields keep their bit positions, and
+    // with them the register names of the netlist that the metal change is made on.
     typedef struct packed {
+        logic        frame_tag;
         logic        fuse_enable;
         logic        prior_enable;
         logic [10:0] frame_width;
@@ -58,6 +61,7 @@ package road_refiner_pkg;
     } config_t;
 
     localparam config_t CONFIG_DEFAULT = '{
+        frame_tag:         1'b0,
         fuse_enable:       1'b1,
         prior_enable:      1'b1,
         frame_width:       11'd1920,
