@@ -1438,6 +1438,7 @@ def case_revision():
 # 13 of them end within 66,000 cycles of the frame end that started it.
 SKIPPED_FRAME_SPACING = 5000
 TAG_LAST_BEATS = 32                 # of the last packet, taken before the core reset that ends a case
+TAG_RESET_BEATS = 64                # of the untagged packet, taken before the core reset
 TAG_HELD_BEATS = 10                 # of the packet behind two closing beats, taken before its own cut
 TAG_WRITE_BEAT = 300                # beat of a packet at which FRAME_TAG is written
 TAG_WRITE_STALL = 400               # past the transfer of the write to the core
@@ -1459,31 +1460,34 @@ def end_in_packet(case, beats):
 
 
 def case_frame_tag_on():
-    case = Case("frame_tag_on", with_control(camera_128(), 0x7), 3030,
-                "FRAME_TAG set, packets tagged 1 and 2, a core reset, the next packet tagged 1")
+    case = Case("frame_tag_on", camera_128(), 3030,
+                "packet tagged 0 cut short by a core reset after FRAME_TAG is set, the next packets tagged 1 and 2")
     case.start()
     stimulus = case.stimulus
-    stimulus.read("CONTROL", require=(0xFFFF, 0x7))
     motion = case.motion(yaw=0.002, forward=0.5, lateral=0.05)
     case.frame(BUMPY, after={4: lambda: case.commit(motion)}, line_blanking=QUICK_LINE_BLANKING)
-    case.blank(SHORTEST_FRAME_BLANKING)
-    road = BUMPY.moved(case.registers, case.signed_motion(motion))
-    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
 
-    # The count starts again at the reset, and CONTROL keeps FRAME_TAG through it.
-    case.lead_in()
-    stimulus.drain()
+    # Frame end 1 is counted and its packet untagged. The count starts again at the
+    # reset, and CONTROL keeps FRAME_TAG through it.
+    case.lead_in(TAG_RESET_BEATS)
+    stimulus.wait_beats(TAG_RESET_BEATS)
+    stimulus.ready(model.READY_LOW)
+    stimulus.write("CONTROL", 0x7)
+    stimulus.read("CONTROL", require=(0xFFFF, 0x7))
     stimulus.core_reset(16)
     stimulus.wait(RESET_SETTLE)
+    stimulus.ready(model.READY_HIGH)
     case.pitch = 0
-    case.frame(road, line_blanking=QUICK_LINE_BLANKING)
-    end_in_packet(case, 2 * model.MAP_CELLS + TAG_LAST_BEATS)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    case.blank(SHORTEST_FRAME_BLANKING)
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    end_in_packet(case, TAG_RESET_BEATS + model.MAP_CELLS + TAG_LAST_BEATS)
     return case
 
 
 def case_frame_tag_skipped():
-    case = Case("frame_tag_skipped", with_control(tiny_camera(), 0x7), 3131,
-                "frame ends in the convert and warp raising PASS_SKIPPED, packets tagged 1, 15 and 2")
+    case = Case("frame_tag_skipped", tiny_camera(), 3131,
+                "frame ends in the convert and warp raising PASS_SKIPPED, packets tagged 0, 15 and 2")
     case.start()
     stimulus = case.stimulus
 
@@ -1498,9 +1502,11 @@ def case_frame_tag_skipped():
         stimulus.drain()
         stimulus.wait(SETTLE)
 
-    # Frame ends 1 and 15 start passes, and 18 starts the last one after the count
-    # has wrapped at 16.
+    # Frame end 1 starts a pass with FRAME_TAG clear. Frame ends 15 and 18 start the
+    # next two, the last after the count has wrapped at 16.
     case.frame(FLAT)
+    stimulus.wait(SETTLE)
+    stimulus.write("CONTROL", 0x7)
     skipped(13)
     case.frame(FLAT)
     skipped(2)

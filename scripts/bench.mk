@@ -19,7 +19,10 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/scan_exit/scan_clock_mux1_swapped.patch \
                  tests/cases/ego_motion/arithmetic_gate_open.patch tests/cases/ego_motion/height_gate_open.patch \
                  tests/cases/ring_reset/config_hold_unreset.patch \
-                 tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_one.patch
+                 tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_zero.patch \
+                 tests/cases/frame_tag_on/count_after_frame_end.patch tests/cases/frame_tag_on/count_kept_in_reset.patch \
+                 tests/cases/frame_tag_skipped/skipped_not_counted.patch tests/cases/frame_tag_cut/closing_tag_running.patch \
+                 tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -51,8 +54,17 @@ PIXEL_BURST_SHOWS := result 257 came 16 cycles after the oldest outstanding pixe
 SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18acfc00
 # A frame start in row 0 taking the factors made for the next frame's row 0
 SHORT_FRAME_ROW0_SHOWS := result 136 expected 00004800 \(mask ffffffff\) got 18acfc00
-# The revision that the first metal change will set, which the case must tell from the first masks
-REVISION_ONE_SHOWS := ring word expected 0000 \(mask ffff\) got 0001
+# The revision of the first masks, which the case must tell from the metal revision
+REVISION_ZERO_SHOWS := ring word expected 0001 \(mask ffff\) got 0000
+# The frame tag taken from the count before its own frame end, a count that a core reset leaves as it was, frame
+# ends counted only when they start a pass, and FRAME_TAG applied to each beat at its push
+TAG_COUNT_EARLY_SHOWS := beat 64 expected 004000002902e0000 got 000000002902e0000
+TAG_COUNT_KEPT_SHOWS := beat 64 expected 004000002902e0000 got 008000002902e0000
+TAG_SKIPPED_SHOWS := beat 1024 expected 03c00000296d10000 got 00800000296d10000
+TAG_PER_BEAT_SHOWS := beat 300 expected 0012c0002902e0000 got 0052c0002902e0000
+# A closing beat with the tag of the packet being read, and a closing-beat tag loaded at every cut. Either gives
+# the first of two waiting closing beats the tag of packet 2.
+CLOSING_TAG_SHOWS := beat 2 expected 30400000000000000 got 30800000000000000
 # A testbench copy that raises scan_en 5 ns before the first shift edge, and the bypass of the core or the ring
 # reset synchronizer selected by a flop on scan_clk2, which keeps it after the exit
 SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
@@ -120,4 +132,10 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,ego_motion,tests/cases/ego_motion/height_gate_open.patch,$(HEIGHT_GATE_SHOWS))
 	$(call bench_fault,ring_reset,tests/cases/ring_reset/config_hold_unreset.patch,$(CONFIG_HOLD_SHOWS))
 	$(call bench_fault,short_frame_row0,tests/cases/short_frame_row0/short_start_prepared.patch,$(SHORT_FRAME_ROW0_SHOWS))
-	$(call bench_fault,revision,tests/cases/revision/revision_one.patch,$(REVISION_ONE_SHOWS))
+	$(call bench_fault,revision,tests/cases/revision/revision_zero.patch,$(REVISION_ZERO_SHOWS))
+	$(call bench_fault,frame_tag_on,tests/cases/frame_tag_on/count_after_frame_end.patch,$(TAG_COUNT_EARLY_SHOWS))
+	$(call bench_fault,frame_tag_on,tests/cases/frame_tag_on/count_kept_in_reset.patch,$(TAG_COUNT_KEPT_SHOWS))
+	$(call bench_fault,frame_tag_skipped,tests/cases/frame_tag_skipped/skipped_not_counted.patch,$(TAG_SKIPPED_SHOWS))
+	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_running.patch,$(CLOSING_TAG_SHOWS))
+	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_every_cut.patch,$(CLOSING_TAG_SHOWS))
+	$(call bench_fault,frame_tag_midpacket,tests/cases/frame_tag_midpacket/tag_per_beat.patch,$(TAG_PER_BEAT_SHOWS))
