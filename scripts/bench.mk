@@ -1,11 +1,20 @@
 # TESTBENCH RUNS ON RTL AND TESTBENCH COPIES
-# check-bench runs the two cases that lean on the testbench's own SRAM models in the simulator. check-bench-bad
-# runs cases on copies of the RTL or of the testbench with one fault each, and each copy must fail with the
-# message that its fault should cause. Both need the kit models and the run macros of scripts/checks.mk.
+# check-bench runs the two cases that lean on the testbench's own SRAM models in the simulator, and the frame-tag
+# cases. check-bench-bad runs cases on copies of the RTL or of the testbench with one fault each, and each copy
+# must fail with the message that its fault should cause. Both need the kit models and the run macros of
+# scripts/checks.mk.
 BENCH_DIR ?= $(RTL_CHECK_DIR)/bench
 BENCH_TB := tb/road_refiner_tb.sv
 BENCH_MODELS := $(CELL_MODELS) $(SRAM_CORES)
 BENCH_CASES := test_mode mbist_fault
+
+# The locked testbench fails every tag bit, so the frame-tag cases and their faults run on the testbench derived
+# from it, which allows map_tdata bits 61..58.
+TAG_BENCH ?= tb/frame_tag_tb.sv
+TAG_BENCH_DERIVED := $(BENCH_DIR)/derived/frame_tag_tb.sv
+TAG_CASES := frame_tag_on frame_tag_skipped frame_tag_cut frame_tag_midpacket
+case_bench = $(if $(filter $(TAG_CASES),$(1)),$(TAG_BENCH),$(BENCH_TB))
+case_top = $(if $(filter $(TAG_CASES),$(1)),frame_tag_tb,road_refiner_tb)
 BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mbist_fault/map_collar6_write_enable.patch \
                  tests/cases/mbist_fault/last_compare_dropped.patch tests/cases/second_cut/closing_beat_counted.patch \
                  tests/cases/second_cut_held/held_flag_single.patch \
@@ -79,24 +88,42 @@ HEIGHT_GATE_SHOWS := $(call assertion_failed,map_convert.sv)
 # The configuration hold of the crossing left without its reset, which the core can take during a ring reset
 CONFIG_HOLD_SHOWS := config_hold left its reset value during a ring reset
 
-.PHONY: check-bench check-bench-bad
+.PHONY: check-bench check-bench-bad check-tag-bench-derived
 
-check-bench: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(foreach name,$(BENCH_CASES),tests/cases/$(name)/stimulus.hex)
-	@for name in $(BENCH_CASES); do \
+# DERIVED TESTBENCH
+check-tag-bench-derived: scripts/derive_tag_bench.py $(BENCH_TB) $(TAG_BENCH)
+	@mkdir -p $(dir $(TAG_BENCH_DERIVED))
+	@python3 scripts/derive_tag_bench.py $(BENCH_TB) $(TAG_BENCH_DERIVED)
+	@if ! cmp -s $(TAG_BENCH_DERIVED) $(TAG_BENCH); then \
+	    diff $(TAG_BENCH_DERIVED) $(TAG_BENCH) | head -20; \
+	    echo "FAIL $(TAG_BENCH) differs from $(TAG_BENCH_DERIVED), derived from $(BENCH_TB)"; exit 1; \
+	fi
+	@echo "ok   $(TAG_BENCH): as derived from $(BENCH_TB)"
+
+# CASE RUNS
+# $(call bench_runs,CASES,TESTBENCH,TOP)
+define bench_runs
+	@for name in $(1); do \
 	    run=$(BENCH_DIR)/$$name; \
-	    $(call file_list,$$run,$(BENCH_MODELS) $(CHECK_RTL) $(BENCH_TB) +test=$$name); \
-	    $(call expect_pass,$$run,road_refiner_tb,BENCH PASS); \
+	    $(call file_list,$$run,$(BENCH_MODELS) $(CHECK_RTL) $(2) +test=$$name); \
+	    $(call expect_pass,$$run,$(3),BENCH PASS); \
 	done
+endef
 
-# $(call bench_fault,CASE,PATCH,MESSAGE), run in a folder named after the patch
+check-bench: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $(BENCH_MODELS) \
+             $(foreach name,$(BENCH_CASES) $(TAG_CASES),tests/cases/$(name)/stimulus.hex)
+	$(call bench_runs,$(BENCH_CASES),$(BENCH_TB),road_refiner_tb)
+	$(call bench_runs,$(TAG_CASES),$(TAG_BENCH),frame_tag_tb)
+
+# $(call bench_fault,CASE,PATCH,MESSAGE), run in a folder named after the patch on the testbench of the case
 bench_bad = $(BENCH_DIR)_bad/$(basename $(notdir $(1)))
 
 define bench_fault
 	@rm -rf $(call bench_bad,$(2)) && mkdir -p $(call bench_bad,$(2))/copy
 	@cp --parents $(CHECK_RTL) $(call bench_bad,$(2))/copy
 	@patch -s -p1 -d $(call bench_bad,$(2))/copy < $(2)
-	@$(call file_list,$(call bench_bad,$(2)),$(BENCH_MODELS) $(addprefix $(call bench_bad,$(2))/copy/,$(CHECK_RTL)) $(BENCH_TB) +test=$(1))
-	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
+	@$(call file_list,$(call bench_bad,$(2)),$(BENCH_MODELS) $(addprefix $(call bench_bad,$(2))/copy/,$(CHECK_RTL)) $(call case_bench,$(1)) +test=$(1))
+	@$(call expect_failure,$(call bench_bad,$(2)),$(call case_top,$(1)),$(3))
 endef
 
 # $(call bench_tb_fault,CASE,PATCH,MESSAGE), the patch applied to a copy of the testbench
@@ -108,7 +135,7 @@ define bench_tb_fault
 	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
 endef
 
-check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
+check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,test_mode,tests/cases/test_mode/current_bank2_select.patch,$(TEST_MODE_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/map_collar6_write_enable.patch,$(MBIST_FAULT_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/last_compare_dropped.patch,$(MBIST_FAULT_SHOWS))
