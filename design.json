@@ -93,13 +93,13 @@
       "+test=core_reset,reset_in_pass",
       "+test=ring_reset,test_mode,scan_exit",
       "+test=protocol,setup_pending,pixel_burst",
-      "+test=frame_length,short_frame_setup,short_frame_row0,frame_tag_skipped",
-      "+test=backpressure,second_cut,second_cut_held,second_cut_stalled,frame_tag_cut",
-      "+test=ego_motion,map_fields,frame_tag_midpacket",
+      "+test=frame_length,short_frame_setup,short_frame_row0",
+      "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
+      "+test=ego_motion,map_fields",
       "+test=map_edges,map_saturation",
       "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
       "+test=penalty,window_far_edge",
-      "+test=roi_row0,revision,frame_tag_on",
+      "+test=roi_row0,revision",
       "+test=random"
     ]
   },

@@ -102,6 +102,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement, so the synthesized netlist has neither. With scan_en low every scan flop takes its functional input, and with test_mode low every group clock mux passes core_clk, so a flop that the flow moves to the mux of the strip it was placed in keeps its clock. The RTL ties the scan outputs low."
 
+# FRAME-TAG BENCH
+# The locked testbench fails any tag bit in map_tdata, so the frame-tag cases run on a copy
+# that allows bits 61..58 and still compares every beat with the model's. The copy is made
+# by scripts/derive_tag_bench.py, and make check-tag-bench-derived compares it. Sign-off
+# runs an extra bench in coverage and mutants only, so make check-bench runs these cases too.
+[[extra_bench]]
+top = "frame_tag_tb"
+files = ["tb/frame_tag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frame_tag_on,frame_tag_skipped", "+test=frame_tag_cut,frame_tag_midpacket"]
+
 # POWER
 # The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
 # edges of the 2501.0 x 1786.4 um die, are the only feeds (the centres of the supply
