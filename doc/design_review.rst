@@ -767,11 +767,12 @@ specification alone. The plan was then rewritten as stated below.
        ``fast_1p65V_m40C`` finds no timed path to the SRAM input pins
        and timed paths from their read data outputs
 
-Revision register
------------------
+Revision register and frame tag
+-------------------------------
 
-Release 1.5 adds the ``REVISION`` register. The row below gives its reason
-and its checks in the form of the tables above.
+Release 1.5 adds the ``REVISION`` register, and the metal revision after it
+adds the frame tag and reads 1 there. The rows below give their reasons and
+their checks in the form of the tables above.
 
 .. list-table::
    :header-rows: 1
@@ -787,11 +788,53 @@ and its checks in the form of the tables above.
      - ``REVISION`` (0x03, read-only, 4 bits). Each bit is taken from one
        cell of a pair of tie cells placed side by side, so a change in
        Metal1 or above selects the other level without touching the base
-       layers. Release 1.5 reads 0, the first metal revision 1.
+       layers. Release 1.5 reads 0, and the metal revision that adds the
+       frame tag reads 1.
      - ``revision`` in the ``roi_row0``, ``revision`` run: ``REVISION``
-       read after reset and after a write of 0xFFFF, ``IDENT`` and
+       read as 1 after reset and after a write of 0xFFFF, ``IDENT`` and
        ``CONTROL`` read around it, and a write of 0xFFFF with ``CONTROL``
        at 0. ``make check-bench-bad`` rejects
-       ``revision/revision_one.patch``, which sets the value 1. The case
-       passes on the RTL of release 1.4 as well, where 0x03 is unused and
-       reads 0.
+       ``revision/revision_zero.patch``, which sets the value 0 of release
+       1.5, with "ring word expected 0001 (mask ffff) got 0000".
+   * - A frame end that comes during a convert or warp starts no pass and
+       sends no packet (``PASS_SKIPPED``), so the host cannot tell from the
+       packets which frame each one belongs to.
+     - medium
+     - ``FRAME_TAG`` (``CONTROL`` bit 2). With it set, every beat of a
+       packet carries in ``map_tdata`` bits 61..58 the count of frame ends
+       since the core reset, modulo 16, taken at the frame end that started
+       its pass, so a skipped frame shows as a gap in the tags. The closing
+       beat of a cut packet carries the tag of the packet it closes, within
+       the limit of the single closing-beat tag (specification, Frame tag).
+     - ``frame_tag_on``, ``frame_tag_skipped``, ``frame_tag_cut`` and
+       ``frame_tag_midpacket`` on the derived testbench ``frame_tag_tb``
+       (next row), whose full compare with the model's beats checks the tag
+       bits. ``make check-tag-bench-derived`` keeps that testbench in step
+       with the locked one. ``make check-bench-bad`` rejects six faulty
+       copies of the RTL on it: ``count_after_frame_end`` and
+       ``count_kept_in_reset`` at beat 64 of ``frame_tag_on``,
+       ``skipped_not_counted`` at beat 1024 of ``frame_tag_skipped``,
+       ``closing_tag_running`` and ``closing_tag_every_cut`` at beat 2 of
+       ``frame_tag_cut``, and ``tag_per_beat`` at beat 300 of
+       ``frame_tag_midpacket``.
+   * - The locked testbench fails every data beat whose ``map_tdata`` bits
+       63..58 are not 0 and every closing beat whose ``map_tdata`` is not 0,
+       so each tagged packet fails there, although its full compare with
+       the model's beats would pass.
+     - low
+     - The testbench stays locked. ``scripts/derive_tag_bench.py`` writes
+       ``tb/frame_tag_tb.sv`` from it with the module renamed
+       ``frame_tag_tb`` and only these two checks changed. A data beat must
+       still have bits 63..62 at 0 and its cell index right, and a closing
+       beat must have every bit but 61..58 at 0 and ``map_tlast`` high. The
+       script fails when the module line or either check is not found
+       exactly once in the locked testbench. The four frame-tag cases move
+       from the design's bench runs to the two runs of ``frame_tag_tb``,
+       an ``[[extra_bench]]`` of ``signoff/road_refiner.toml``, and
+       ``revision`` stays in the design's runs.
+     - ``make check-tag-bench-derived``, which regenerates the testbench
+       in the build folder and fails on a hand-edited copy, and sign-off
+       ``lock`` on the unchanged locked testbench. ``make check-bench`` runs
+       the four cases on ``frame_tag_tb``. Sign-off runs an extra bench in
+       its coverage and mutant checks only, not in its bench check and not
+       at a release.
