@@ -6,11 +6,11 @@ eco_connect _43866_ A2 _24088_
 # The new flops keep SCE and SCD on their ties and stay off the scan chains.
 eco_connect spare_ring_mux2_1_0 S _22891_
 eco_connect spare_ring_mux2_1_0 A0 u_ring_registers.frame_tag
-eco_connect spare_ring_mux2_1_0 A1 net8064
+eco_connect spare_ring_mux2_1_0 A1 fanout_tree_27_net
 eco_connect spare_ring_mux2_1_0 X u_ring_registers.frame_tag_next
 eco_connect spare_ring_sdfrbpq_1_0 D u_ring_registers.frame_tag_next
-eco_connect spare_ring_sdfrbpq_1_0 CLK clknet_leaf_25__01367_
-eco_connect spare_ring_sdfrbpq_1_0 RESET_B net13096
+eco_connect spare_ring_sdfrbpq_1_0 CLK clknet_leaf_17__01367_
+eco_connect spare_ring_sdfrbpq_1_0 RESET_B net13867
 eco_connect spare_ring_sdfrbpq_1_0 Q u_ring_registers.frame_tag
 
 # FRAME TAG READ
@@ -28,12 +28,12 @@ eco_connect _44003_ A2 u_ring_registers.read_data_2_n
 
 # CROSSING COPIES
 eco_connect spare_ring_sdfrbpq_1_1 D u_ring_registers.frame_tag
-eco_connect spare_ring_sdfrbpq_1_1 CLK clknet_leaf_43__01329_
-eco_connect spare_ring_sdfrbpq_1_1 RESET_B net13096
+eco_connect spare_ring_sdfrbpq_1_1 CLK clknet_leaf_37__01329_
+eco_connect spare_ring_sdfrbpq_1_1 RESET_B net13867
 eco_connect spare_ring_sdfrbpq_1_1 Q u_ring_crossing.config_hold_frame_tag
 eco_connect spare_ring_sdfrbpq_1_2 D u_ring_crossing.config_hold_frame_tag
-eco_connect spare_ring_sdfrbpq_1_2 CLK clknet_leaf_9__01325_
-eco_connect spare_ring_sdfrbpq_1_2 RESET_B net8919
+eco_connect spare_ring_sdfrbpq_1_2 CLK clknet_leaf_4__01325_
+eco_connect spare_ring_sdfrbpq_1_2 RESET_B fanout_tree_2151_net
 eco_connect spare_ring_sdfrbpq_1_2 Q u_ring_crossing.cfg_frame_tag
 
 # FRAME-END COUNT
@@ -58,12 +58,12 @@ eco_connect spare_grid_4_2_a21oi_1_0 Y {u_frame_pass.frame_end_carry_n\[2\]}
 eco_connect spare_grid_4_2_inv_4_0 A {u_frame_pass.frame_end_carry_n\[2\]}
 eco_connect spare_grid_4_2_inv_4_0 Y {u_frame_pass.frame_end_carry\[2\]}
 eco_connect spare_grid_4_2_sdfrbpq_1_0 D {u_frame_pass.frame_end_count_next\[0\]}
-eco_connect spare_grid_4_2_sdfrbpq_1_0 CLK clknet_leaf_14__01460_
-eco_connect spare_grid_4_2_sdfrbpq_1_0 RESET_B net9483
+eco_connect spare_grid_4_2_sdfrbpq_1_0 CLK clknet_leaf_18__01460_
+eco_connect spare_grid_4_2_sdfrbpq_1_0 RESET_B fanout_tree_2329_net
 eco_connect spare_grid_4_2_sdfrbpq_1_0 Q {u_frame_pass.frame_end_count\[0\]}
 eco_connect spare_grid_4_2_sdfrbpq_1_1 D {u_frame_pass.frame_end_count_next\[1\]}
-eco_connect spare_grid_4_2_sdfrbpq_1_1 CLK clknet_leaf_14__01460_
-eco_connect spare_grid_4_2_sdfrbpq_1_1 RESET_B net9483
+eco_connect spare_grid_4_2_sdfrbpq_1_1 CLK clknet_leaf_18__01460_
+eco_connect spare_grid_4_2_sdfrbpq_1_1 RESET_B net13922
 eco_connect spare_grid_4_2_sdfrbpq_1_1 Q {u_frame_pass.frame_end_count\[1\]}
 eco_connect spare_grid_5_2_xor2_1_0 A {u_frame_pass.frame_end_count\[2\]}
 eco_connect spare_grid_5_2_xor2_1_0 B {u_frame_pass.frame_end_carry\[2\]}
@@ -78,12 +78,12 @@ eco_connect spare_grid_5_2_mux2_1_0 A0 {u_frame_pass.frame_end_carry\[3\]}
 eco_connect spare_grid_5_2_mux2_1_0 A1 {u_frame_pass.frame_end_carry_n\[3\]}
 eco_connect spare_grid_5_2_mux2_1_0 X {u_frame_pass.frame_end_count_next\[3\]}
 eco_connect spare_grid_5_2_sdfrbpq_1_0 D {u_frame_pass.frame_end_count_next\[2\]}
-eco_connect spare_grid_5_2_sdfrbpq_1_0 CLK clknet_leaf_20__01333_
-eco_connect spare_grid_5_2_sdfrbpq_1_0 RESET_B net9518
+eco_connect spare_grid_5_2_sdfrbpq_1_0 CLK clknet_leaf_17__01333_
+eco_connect spare_grid_5_2_sdfrbpq_1_0 RESET_B net8981
 eco_connect spare_grid_5_2_sdfrbpq_1_0 Q {u_frame_pass.frame_end_count\[2\]}
 eco_connect spare_grid_5_2_sdfrbpq_1_1 D {u_frame_pass.frame_end_count_next\[3\]}
-eco_connect spare_grid_5_2_sdfrbpq_1_1 CLK clknet_leaf_20__01333_
-eco_connect spare_grid_5_2_sdfrbpq_1_1 RESET_B net9518
+eco_connect spare_grid_5_2_sdfrbpq_1_1 CLK clknet_leaf_17__01333_
+eco_connect spare_grid_5_2_sdfrbpq_1_1 RESET_B net8981
 eco_connect spare_grid_5_2_sdfrbpq_1_1 Q {u_frame_pass.frame_end_count\[3\]}
 
 # PASS TAG VALUE
@@ -109,43 +109,33 @@ eco_connect spare_grid_4_1_mux2_1_0 A0 {u_frame_pass.pass_tag_next\[0\]}
 eco_connect spare_grid_4_1_mux2_1_0 A1 {u_frame_pass.pass_tag\[0\]}
 eco_connect spare_grid_4_1_mux2_1_0 X {u_frame_pass.pass_tag_d\[0\]}
 eco_connect spare_grid_4_1_sdfrbpq_1_0 D {u_frame_pass.pass_tag_d\[0\]}
-eco_connect spare_grid_4_1_sdfrbpq_1_0 CLK clknet_leaf_13__01460_
-eco_connect spare_grid_4_1_sdfrbpq_1_0 RESET_B net13119
+eco_connect spare_grid_4_1_sdfrbpq_1_0 CLK clknet_leaf_24__01333_
+eco_connect spare_grid_4_1_sdfrbpq_1_0 RESET_B fanout_tree_2526_net
 eco_connect spare_grid_4_1_sdfrbpq_1_0 Q {u_frame_pass.pass_tag\[0\]}
 eco_connect spare_grid_4_1_mux2_1_1 S _21803_
 eco_connect spare_grid_4_1_mux2_1_1 A0 {u_frame_pass.pass_tag_next\[1\]}
 eco_connect spare_grid_4_1_mux2_1_1 A1 {u_frame_pass.pass_tag\[1\]}
 eco_connect spare_grid_4_1_mux2_1_1 X {u_frame_pass.pass_tag_d\[1\]}
 eco_connect spare_grid_4_1_sdfrbpq_1_1 D {u_frame_pass.pass_tag_d\[1\]}
-eco_connect spare_grid_4_1_sdfrbpq_1_1 CLK clknet_leaf_13__01460_
-eco_connect spare_grid_4_1_sdfrbpq_1_1 RESET_B net13119
+eco_connect spare_grid_4_1_sdfrbpq_1_1 CLK clknet_leaf_24__01333_
+eco_connect spare_grid_4_1_sdfrbpq_1_1 RESET_B net12345
 eco_connect spare_grid_4_1_sdfrbpq_1_1 Q {u_frame_pass.pass_tag\[1\]}
 eco_connect spare_grid_5_1_mux2_1_0 S _21803_
 eco_connect spare_grid_5_1_mux2_1_0 A0 {u_frame_pass.pass_tag_next\[2\]}
 eco_connect spare_grid_5_1_mux2_1_0 A1 {u_frame_pass.pass_tag\[2\]}
 eco_connect spare_grid_5_1_mux2_1_0 X {u_frame_pass.pass_tag_d\[2\]}
 eco_connect spare_grid_5_1_sdfrbpq_1_0 D {u_frame_pass.pass_tag_d\[2\]}
-eco_connect spare_grid_5_1_sdfrbpq_1_0 CLK clknet_leaf_34__01333_
-eco_connect spare_grid_5_1_sdfrbpq_1_0 RESET_B net11248
+eco_connect spare_grid_5_1_sdfrbpq_1_0 CLK clknet_leaf_23__01333_
+eco_connect spare_grid_5_1_sdfrbpq_1_0 RESET_B net12626
 eco_connect spare_grid_5_1_sdfrbpq_1_0 Q {u_frame_pass.pass_tag\[2\]}
 eco_connect spare_grid_5_1_mux2_1_1 S _21803_
 eco_connect spare_grid_5_1_mux2_1_1 A0 {u_frame_pass.pass_tag_next\[3\]}
 eco_connect spare_grid_5_1_mux2_1_1 A1 {u_frame_pass.pass_tag\[3\]}
 eco_connect spare_grid_5_1_mux2_1_1 X {u_frame_pass.pass_tag_d\[3\]}
 eco_connect spare_grid_5_1_sdfrbpq_1_1 D {u_frame_pass.pass_tag_d\[3\]}
-eco_connect spare_grid_5_1_sdfrbpq_1_1 CLK clknet_leaf_34__01333_
-eco_connect spare_grid_5_1_sdfrbpq_1_1 RESET_B net11248
+eco_connect spare_grid_5_1_sdfrbpq_1_1 CLK clknet_leaf_23__01333_
+eco_connect spare_grid_5_1_sdfrbpq_1_1 RESET_B net12626
 eco_connect spare_grid_5_1_sdfrbpq_1_1 Q {u_frame_pass.pass_tag\[3\]}
-
-# MAP STREAM TAG CLOCK
-# The leaves of the unit gate near the output registers have 8 loads each, so every
-# cluster gets a leaf of its own, buffered from the net that drives those leaves.
-eco_connect spare_map_buf_2_0 A clknet_1_0__f__01462_
-eco_connect spare_map_buf_2_0 X u_frame_pass.u_map_stream.tag_clock_map
-eco_connect spare_grid_4_0_buf_2_0 A clknet_1_0__f__01462_
-eco_connect spare_grid_4_0_buf_2_0 X u_frame_pass.u_map_stream.tag_clock_grid_4_0
-eco_connect spare_grid_5_0_buf_2_0 A clknet_1_0__f__01462_
-eco_connect spare_grid_5_0_buf_2_0 X u_frame_pass.u_map_stream.tag_clock_grid_5_0
 
 # CLOSING TAG LOAD
 # cut && !close_pending, as the NOR of ~cut (_22765_) and close_pending (_04378_).
@@ -154,121 +144,121 @@ eco_connect spare_map_nor2_1_0 B _04378_
 eco_connect spare_map_nor2_1_0 Y u_frame_pass.u_map_stream.closing_load
 
 # TAG BIT 0
-# The packet tag mux selects on ~start (net11505), and close_push is net10131. With
-# no fourth mux in a cluster, the output register takes INV(A21OI(~select, push tag,
-# old AND2)), and each ~select comes from a branch of the select tree with room.
-eco_connect spare_grid_4_0_mux2_1_0 S net11505
-eco_connect spare_grid_4_0_mux2_1_0 A0 {u_frame_pass.pass_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_0 A1 {u_frame_pass.u_map_stream.packet_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_0 X {u_frame_pass.u_map_stream.packet_tag_d\[0\]}
-eco_connect spare_grid_4_0_sdfrbpq_1_0 D {u_frame_pass.u_map_stream.packet_tag_d\[0\]}
-eco_connect spare_grid_4_0_sdfrbpq_1_0 CLK u_frame_pass.u_map_stream.tag_clock_grid_4_0
-eco_connect spare_grid_4_0_sdfrbpq_1_0 RESET_B fanout_tree_1585_net
-eco_connect spare_grid_4_0_sdfrbpq_1_0 Q {u_frame_pass.u_map_stream.packet_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_1 S u_frame_pass.u_map_stream.closing_load
-eco_connect spare_grid_4_0_mux2_1_1 A0 {u_frame_pass.u_map_stream.closing_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_1 A1 {u_frame_pass.u_map_stream.packet_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_1 X {u_frame_pass.u_map_stream.closing_tag_d\[0\]}
-eco_connect spare_grid_4_0_sdfrbpq_1_1 D {u_frame_pass.u_map_stream.closing_tag_d\[0\]}
-eco_connect spare_grid_4_0_sdfrbpq_1_1 CLK u_frame_pass.u_map_stream.tag_clock_grid_4_0
-eco_connect spare_grid_4_0_sdfrbpq_1_1 RESET_B fanout_tree_1585_net
-eco_connect spare_grid_4_0_sdfrbpq_1_1 Q {u_frame_pass.u_map_stream.closing_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_2 S net10131
-eco_connect spare_grid_4_0_mux2_1_2 A0 {u_frame_pass.u_map_stream.packet_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_2 A1 {u_frame_pass.u_map_stream.closing_tag\[0\]}
-eco_connect spare_grid_4_0_mux2_1_2 X {u_frame_pass.u_map_stream.push_tag\[0\]}
+# The packet tag mux selects on ~start and the push mux on close_push, each on a net
+# of that signal's buffer tree with room. With no fourth mux in a cluster, the output
+# register takes INV(A21OI(~select, push tag, old AND2)), ~select again from its tree.
+eco_connect spare_map_mux2_1_3 S net13765
+eco_connect spare_map_mux2_1_3 A0 {u_frame_pass.pass_tag\[0\]}
+eco_connect spare_map_mux2_1_3 A1 {u_frame_pass.u_map_stream.packet_tag\[0\]}
+eco_connect spare_map_mux2_1_3 X {u_frame_pass.u_map_stream.packet_tag_d\[0\]}
+eco_connect spare_map_sdfrbpq_1_2 D {u_frame_pass.u_map_stream.packet_tag_d\[0\]}
+eco_connect spare_map_sdfrbpq_1_2 CLK clknet_leaf_2__01462_
+eco_connect spare_map_sdfrbpq_1_2 RESET_B fanout_tree_2322_net
+eco_connect spare_map_sdfrbpq_1_2 Q {u_frame_pass.u_map_stream.packet_tag\[0\]}
+eco_connect spare_map_mux2_1_4 S u_frame_pass.u_map_stream.closing_load
+eco_connect spare_map_mux2_1_4 A0 {u_frame_pass.u_map_stream.closing_tag\[0\]}
+eco_connect spare_map_mux2_1_4 A1 {u_frame_pass.u_map_stream.packet_tag\[0\]}
+eco_connect spare_map_mux2_1_4 X {u_frame_pass.u_map_stream.closing_tag_d\[0\]}
+eco_connect spare_map_sdfrbpq_1_3 D {u_frame_pass.u_map_stream.closing_tag_d\[0\]}
+eco_connect spare_map_sdfrbpq_1_3 CLK clknet_leaf_2__01462_
+eco_connect spare_map_sdfrbpq_1_3 RESET_B fanout_tree_2322_net
+eco_connect spare_map_sdfrbpq_1_3 Q {u_frame_pass.u_map_stream.closing_tag\[0\]}
+eco_connect spare_map_mux2_1_5 S fanout_tree_651_net
+eco_connect spare_map_mux2_1_5 A0 {u_frame_pass.u_map_stream.packet_tag\[0\]}
+eco_connect spare_map_mux2_1_5 A1 {u_frame_pass.u_map_stream.closing_tag\[0\]}
+eco_connect spare_map_mux2_1_5 X {u_frame_pass.u_map_stream.push_tag\[0\]}
 eco_connect {u_frame_pass.u_map_stream.skid_data\[58\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.push_tag\[0\]}
-eco_connect spare_grid_4_0_a21oi_1_0 A1 fanout_tree_713_net
-eco_connect spare_grid_4_0_a21oi_1_0 A2 {u_frame_pass.u_map_stream.push_tag\[0\]}
-eco_connect spare_grid_4_0_a21oi_1_0 B1 _21221_
-eco_connect spare_grid_4_0_a21oi_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[58\]}
-eco_connect spare_grid_4_0_inv_1_0 A {u_frame_pass.u_map_stream.map_tdata_d_n\[58\]}
-eco_connect spare_grid_4_0_inv_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d\[58\]}
+eco_connect spare_map_a21oi_1_1 A1 net13799
+eco_connect spare_map_a21oi_1_1 A2 {u_frame_pass.u_map_stream.push_tag\[0\]}
+eco_connect spare_map_a21oi_1_1 B1 _21221_
+eco_connect spare_map_a21oi_1_1 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[58\]}
+eco_connect spare_map_inv_1_1 A {u_frame_pass.u_map_stream.map_tdata_d_n\[58\]}
+eco_connect spare_map_inv_1_1 Y {u_frame_pass.u_map_stream.map_tdata_d\[58\]}
 eco_connect {u_frame_pass.u_map_stream.map_tdata\[58\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.map_tdata_d\[58\]}
 
 # TAG BIT 1
-eco_connect spare_map_mux2_1_0 S net11505
-eco_connect spare_map_mux2_1_0 A0 {u_frame_pass.pass_tag\[1\]}
-eco_connect spare_map_mux2_1_0 A1 {u_frame_pass.u_map_stream.packet_tag\[1\]}
-eco_connect spare_map_mux2_1_0 X {u_frame_pass.u_map_stream.packet_tag_d\[1\]}
-eco_connect spare_map_sdfrbpq_1_0 D {u_frame_pass.u_map_stream.packet_tag_d\[1\]}
-eco_connect spare_map_sdfrbpq_1_0 CLK u_frame_pass.u_map_stream.tag_clock_map
-eco_connect spare_map_sdfrbpq_1_0 RESET_B net13111
-eco_connect spare_map_sdfrbpq_1_0 Q {u_frame_pass.u_map_stream.packet_tag\[1\]}
-eco_connect spare_map_mux2_1_1 S u_frame_pass.u_map_stream.closing_load
-eco_connect spare_map_mux2_1_1 A0 {u_frame_pass.u_map_stream.closing_tag\[1\]}
-eco_connect spare_map_mux2_1_1 A1 {u_frame_pass.u_map_stream.packet_tag\[1\]}
-eco_connect spare_map_mux2_1_1 X {u_frame_pass.u_map_stream.closing_tag_d\[1\]}
-eco_connect spare_map_sdfrbpq_1_1 D {u_frame_pass.u_map_stream.closing_tag_d\[1\]}
-eco_connect spare_map_sdfrbpq_1_1 CLK u_frame_pass.u_map_stream.tag_clock_map
-eco_connect spare_map_sdfrbpq_1_1 RESET_B net13111
-eco_connect spare_map_sdfrbpq_1_1 Q {u_frame_pass.u_map_stream.closing_tag\[1\]}
-eco_connect spare_map_mux2_1_2 S net10131
-eco_connect spare_map_mux2_1_2 A0 {u_frame_pass.u_map_stream.packet_tag\[1\]}
-eco_connect spare_map_mux2_1_2 A1 {u_frame_pass.u_map_stream.closing_tag\[1\]}
-eco_connect spare_map_mux2_1_2 X {u_frame_pass.u_map_stream.push_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_0 S net13765
+eco_connect spare_grid_4_0_mux2_1_0 A0 {u_frame_pass.pass_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_0 A1 {u_frame_pass.u_map_stream.packet_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_0 X {u_frame_pass.u_map_stream.packet_tag_d\[1\]}
+eco_connect spare_grid_4_0_sdfrbpq_1_0 D {u_frame_pass.u_map_stream.packet_tag_d\[1\]}
+eco_connect spare_grid_4_0_sdfrbpq_1_0 CLK clknet_leaf_2__01462_
+eco_connect spare_grid_4_0_sdfrbpq_1_0 RESET_B fanout_tree_2414_net
+eco_connect spare_grid_4_0_sdfrbpq_1_0 Q {u_frame_pass.u_map_stream.packet_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_1 S u_frame_pass.u_map_stream.closing_load
+eco_connect spare_grid_4_0_mux2_1_1 A0 {u_frame_pass.u_map_stream.closing_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_1 A1 {u_frame_pass.u_map_stream.packet_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_1 X {u_frame_pass.u_map_stream.closing_tag_d\[1\]}
+eco_connect spare_grid_4_0_sdfrbpq_1_1 D {u_frame_pass.u_map_stream.closing_tag_d\[1\]}
+eco_connect spare_grid_4_0_sdfrbpq_1_1 CLK clknet_leaf_4__01462_
+eco_connect spare_grid_4_0_sdfrbpq_1_1 RESET_B fanout_tree_2413_net
+eco_connect spare_grid_4_0_sdfrbpq_1_1 Q {u_frame_pass.u_map_stream.closing_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_2 S net11895
+eco_connect spare_grid_4_0_mux2_1_2 A0 {u_frame_pass.u_map_stream.packet_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_2 A1 {u_frame_pass.u_map_stream.closing_tag\[1\]}
+eco_connect spare_grid_4_0_mux2_1_2 X {u_frame_pass.u_map_stream.push_tag\[1\]}
 eco_connect {u_frame_pass.u_map_stream.skid_data\[59\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.push_tag\[1\]}
-eco_connect spare_map_a21oi_1_0 A1 fanout_tree_715_net
-eco_connect spare_map_a21oi_1_0 A2 {u_frame_pass.u_map_stream.push_tag\[1\]}
-eco_connect spare_map_a21oi_1_0 B1 _21222_
-eco_connect spare_map_a21oi_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[59\]}
-eco_connect spare_map_inv_1_0 A {u_frame_pass.u_map_stream.map_tdata_d_n\[59\]}
-eco_connect spare_map_inv_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d\[59\]}
+eco_connect spare_grid_4_0_a21oi_1_0 A1 fanout_tree_656_net
+eco_connect spare_grid_4_0_a21oi_1_0 A2 {u_frame_pass.u_map_stream.push_tag\[1\]}
+eco_connect spare_grid_4_0_a21oi_1_0 B1 _21222_
+eco_connect spare_grid_4_0_a21oi_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[59\]}
+eco_connect spare_grid_4_0_inv_1_0 A {u_frame_pass.u_map_stream.map_tdata_d_n\[59\]}
+eco_connect spare_grid_4_0_inv_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d\[59\]}
 eco_connect {u_frame_pass.u_map_stream.map_tdata\[59\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.map_tdata_d\[59\]}
 
 # TAG BIT 2
-eco_connect spare_map_mux2_1_3 S net11505
-eco_connect spare_map_mux2_1_3 A0 {u_frame_pass.pass_tag\[2\]}
-eco_connect spare_map_mux2_1_3 A1 {u_frame_pass.u_map_stream.packet_tag\[2\]}
-eco_connect spare_map_mux2_1_3 X {u_frame_pass.u_map_stream.packet_tag_d\[2\]}
-eco_connect spare_map_sdfrbpq_1_2 D {u_frame_pass.u_map_stream.packet_tag_d\[2\]}
-eco_connect spare_map_sdfrbpq_1_2 CLK u_frame_pass.u_map_stream.tag_clock_map
-eco_connect spare_map_sdfrbpq_1_2 RESET_B net13111
-eco_connect spare_map_sdfrbpq_1_2 Q {u_frame_pass.u_map_stream.packet_tag\[2\]}
-eco_connect spare_map_mux2_1_4 S u_frame_pass.u_map_stream.closing_load
-eco_connect spare_map_mux2_1_4 A0 {u_frame_pass.u_map_stream.closing_tag\[2\]}
-eco_connect spare_map_mux2_1_4 A1 {u_frame_pass.u_map_stream.packet_tag\[2\]}
-eco_connect spare_map_mux2_1_4 X {u_frame_pass.u_map_stream.closing_tag_d\[2\]}
-eco_connect spare_map_sdfrbpq_1_3 D {u_frame_pass.u_map_stream.closing_tag_d\[2\]}
-eco_connect spare_map_sdfrbpq_1_3 CLK u_frame_pass.u_map_stream.tag_clock_map
-eco_connect spare_map_sdfrbpq_1_3 RESET_B net13111
-eco_connect spare_map_sdfrbpq_1_3 Q {u_frame_pass.u_map_stream.closing_tag\[2\]}
-eco_connect spare_map_mux2_1_5 S net10131
-eco_connect spare_map_mux2_1_5 A0 {u_frame_pass.u_map_stream.packet_tag\[2\]}
-eco_connect spare_map_mux2_1_5 A1 {u_frame_pass.u_map_stream.closing_tag\[2\]}
-eco_connect spare_map_mux2_1_5 X {u_frame_pass.u_map_stream.push_tag\[2\]}
+eco_connect spare_map_mux2_1_0 S net10669
+eco_connect spare_map_mux2_1_0 A0 {u_frame_pass.pass_tag\[2\]}
+eco_connect spare_map_mux2_1_0 A1 {u_frame_pass.u_map_stream.packet_tag\[2\]}
+eco_connect spare_map_mux2_1_0 X {u_frame_pass.u_map_stream.packet_tag_d\[2\]}
+eco_connect spare_map_sdfrbpq_1_0 D {u_frame_pass.u_map_stream.packet_tag_d\[2\]}
+eco_connect spare_map_sdfrbpq_1_0 CLK clknet_leaf_1__01462_
+eco_connect spare_map_sdfrbpq_1_0 RESET_B net13883
+eco_connect spare_map_sdfrbpq_1_0 Q {u_frame_pass.u_map_stream.packet_tag\[2\]}
+eco_connect spare_map_mux2_1_1 S u_frame_pass.u_map_stream.closing_load
+eco_connect spare_map_mux2_1_1 A0 {u_frame_pass.u_map_stream.closing_tag\[2\]}
+eco_connect spare_map_mux2_1_1 A1 {u_frame_pass.u_map_stream.packet_tag\[2\]}
+eco_connect spare_map_mux2_1_1 X {u_frame_pass.u_map_stream.closing_tag_d\[2\]}
+eco_connect spare_map_sdfrbpq_1_1 D {u_frame_pass.u_map_stream.closing_tag_d\[2\]}
+eco_connect spare_map_sdfrbpq_1_1 CLK clknet_leaf_1__01462_
+eco_connect spare_map_sdfrbpq_1_1 RESET_B net13883
+eco_connect spare_map_sdfrbpq_1_1 Q {u_frame_pass.u_map_stream.closing_tag\[2\]}
+eco_connect spare_map_mux2_1_2 S net9739
+eco_connect spare_map_mux2_1_2 A0 {u_frame_pass.u_map_stream.packet_tag\[2\]}
+eco_connect spare_map_mux2_1_2 A1 {u_frame_pass.u_map_stream.closing_tag\[2\]}
+eco_connect spare_map_mux2_1_2 X {u_frame_pass.u_map_stream.push_tag\[2\]}
 eco_connect {u_frame_pass.u_map_stream.skid_data\[60\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.push_tag\[2\]}
-eco_connect spare_map_a21oi_1_1 A1 fanout_tree_717_net
-eco_connect spare_map_a21oi_1_1 A2 {u_frame_pass.u_map_stream.push_tag\[2\]}
-eco_connect spare_map_a21oi_1_1 B1 _21223_
-eco_connect spare_map_a21oi_1_1 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[60\]}
-eco_connect spare_map_inv_1_1 A {u_frame_pass.u_map_stream.map_tdata_d_n\[60\]}
-eco_connect spare_map_inv_1_1 Y {u_frame_pass.u_map_stream.map_tdata_d\[60\]}
+eco_connect spare_map_a21oi_1_0 A1 net13799
+eco_connect spare_map_a21oi_1_0 A2 {u_frame_pass.u_map_stream.push_tag\[2\]}
+eco_connect spare_map_a21oi_1_0 B1 _21223_
+eco_connect spare_map_a21oi_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[60\]}
+eco_connect spare_map_inv_1_0 A {u_frame_pass.u_map_stream.map_tdata_d_n\[60\]}
+eco_connect spare_map_inv_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d\[60\]}
 eco_connect {u_frame_pass.u_map_stream.map_tdata\[60\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.map_tdata_d\[60\]}
 
 # TAG BIT 3
-eco_connect spare_grid_5_0_mux2_1_0 S net11505
+eco_connect spare_grid_5_0_mux2_1_0 S net10669
 eco_connect spare_grid_5_0_mux2_1_0 A0 {u_frame_pass.pass_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_0 A1 {u_frame_pass.u_map_stream.packet_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_0 X {u_frame_pass.u_map_stream.packet_tag_d\[3\]}
 eco_connect spare_grid_5_0_sdfrbpq_1_0 D {u_frame_pass.u_map_stream.packet_tag_d\[3\]}
-eco_connect spare_grid_5_0_sdfrbpq_1_0 CLK u_frame_pass.u_map_stream.tag_clock_grid_5_0
-eco_connect spare_grid_5_0_sdfrbpq_1_0 RESET_B net9501
+eco_connect spare_grid_5_0_sdfrbpq_1_0 CLK clknet_leaf_1__01462_
+eco_connect spare_grid_5_0_sdfrbpq_1_0 RESET_B net8961
 eco_connect spare_grid_5_0_sdfrbpq_1_0 Q {u_frame_pass.u_map_stream.packet_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_1 S u_frame_pass.u_map_stream.closing_load
 eco_connect spare_grid_5_0_mux2_1_1 A0 {u_frame_pass.u_map_stream.closing_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_1 A1 {u_frame_pass.u_map_stream.packet_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_1 X {u_frame_pass.u_map_stream.closing_tag_d\[3\]}
 eco_connect spare_grid_5_0_sdfrbpq_1_1 D {u_frame_pass.u_map_stream.closing_tag_d\[3\]}
-eco_connect spare_grid_5_0_sdfrbpq_1_1 CLK u_frame_pass.u_map_stream.tag_clock_grid_5_0
-eco_connect spare_grid_5_0_sdfrbpq_1_1 RESET_B net9501
+eco_connect spare_grid_5_0_sdfrbpq_1_1 CLK clknet_leaf_3__01462_
+eco_connect spare_grid_5_0_sdfrbpq_1_1 RESET_B net8961
 eco_connect spare_grid_5_0_sdfrbpq_1_1 Q {u_frame_pass.u_map_stream.closing_tag\[3\]}
-eco_connect spare_grid_5_0_mux2_1_2 S net10131
+eco_connect spare_grid_5_0_mux2_1_2 S net9739
 eco_connect spare_grid_5_0_mux2_1_2 A0 {u_frame_pass.u_map_stream.packet_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_2 A1 {u_frame_pass.u_map_stream.closing_tag\[3\]}
 eco_connect spare_grid_5_0_mux2_1_2 X {u_frame_pass.u_map_stream.push_tag\[3\]}
 eco_connect {u_frame_pass.u_map_stream.skid_data\[61\]$_DFF_PN0_} D {u_frame_pass.u_map_stream.push_tag\[3\]}
-eco_connect spare_grid_5_0_a21oi_1_0 A1 fanout_tree_719_net
+eco_connect spare_grid_5_0_a21oi_1_0 A1 _20996_
 eco_connect spare_grid_5_0_a21oi_1_0 A2 {u_frame_pass.u_map_stream.push_tag\[3\]}
 eco_connect spare_grid_5_0_a21oi_1_0 B1 _21224_
 eco_connect spare_grid_5_0_a21oi_1_0 Y {u_frame_pass.u_map_stream.map_tdata_d_n\[61\]}
