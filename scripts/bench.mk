@@ -1,11 +1,20 @@
 # TESTBENCH RUNS ON RTL AND TESTBENCH COPIES
-# check-bench runs the two cases that lean on the testbench's own SRAM models in the simulator. check-bench-bad
-# runs cases on copies of the RTL or of the testbench with one fault each, and each copy must fail with the
-# message that its fault should cause. Both need the kit models and the run macros of scripts/checks.mk.
+# check-bench runs the two cases that lean on the testbench's own SRAM models in the simulator, and the frame-tag
+# cases. check-bench-bad runs cases on copies of the RTL or of the testbench with one fault each, and each copy
+# must fail with the message that its fault should cause. Both need the kit models and the run macros of
+# scripts/checks.mk.
 BENCH_DIR ?= $(RTL_CHECK_DIR)/bench
 BENCH_TB := tb/road_refiner_tb.sv
 BENCH_MODELS := $(CELL_MODELS) $(SRAM_CORES)
 BENCH_CASES := test_mode mbist_fault
+
+# The locked testbench fails every tag bit, so the frame-tag cases and their faults run on the testbench derived
+# from it, which allows map_tdata bits 61..58.
+TAG_BENCH ?= tb/frame_tag_tb.sv
+TAG_BENCH_DERIVED := $(BENCH_DIR)/derived/frame_tag_tb.sv
+TAG_CASES := frame_tag_on frame_tag_skipped frame_tag_cut frame_tag_midpacket
+case_bench = $(if $(filter $(TAG_CASES),$(1)),$(TAG_BENCH),$(BENCH_TB))
+case_top = $(if $(filter $(TAG_CASES),$(1)),frame_tag_tb,road_refiner_tb)
 BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mbist_fault/map_collar6_write_enable.patch \
                  tests/cases/mbist_fault/last_compare_dropped.patch tests/cases/second_cut/closing_beat_counted.patch \
                  tests/cases/second_cut_held/held_flag_single.patch \
@@ -19,7 +28,10 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/scan_exit/scan_clock_mux1_swapped.patch \
                  tests/cases/ego_motion/arithmetic_gate_open.patch tests/cases/ego_motion/height_gate_open.patch \
                  tests/cases/ring_reset/config_hold_unreset.patch \
-                 tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_one.patch
+                 tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_zero.patch \
+                 tests/cases/frame_tag_on/count_after_frame_end.patch tests/cases/frame_tag_on/count_kept_in_reset.patch \
+                 tests/cases/frame_tag_skipped/skipped_not_counted.patch tests/cases/frame_tag_cut/closing_tag_running.patch \
+                 tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -51,8 +63,17 @@ PIXEL_BURST_SHOWS := result 257 came 16 cycles after the oldest outstanding pixe
 SHORT_FRAME_SETUP_SHOWS := result 80 expected 00003800 \(mask ffffffff\) got 18acfc00
 # A frame start in row 0 taking the factors made for the next frame's row 0
 SHORT_FRAME_ROW0_SHOWS := result 136 expected 00004800 \(mask ffffffff\) got 18acfc00
-# The revision that the first metal change will set, which the case must tell from the first masks
-REVISION_ONE_SHOWS := ring word expected 0000 \(mask ffff\) got 0001
+# The revision of the first masks, which the case must tell from the metal revision
+REVISION_ZERO_SHOWS := ring word expected 0001 \(mask ffff\) got 0000
+# The frame tag taken from the count before its own frame end, a count that a core reset leaves as it was, frame
+# ends counted only when they start a pass, and FRAME_TAG applied to each beat at its push
+TAG_COUNT_EARLY_SHOWS := beat 64 expected 004000002902e0000 got 000000002902e0000
+TAG_COUNT_KEPT_SHOWS := beat 64 expected 004000002902e0000 got 008000002902e0000
+TAG_SKIPPED_SHOWS := beat 1024 expected 03c00000296d10000 got 00800000296d10000
+TAG_PER_BEAT_SHOWS := beat 300 expected 0012c0002902e0000 got 0052c0002902e0000
+# A closing beat with the tag of the packet being read, and a closing-beat tag loaded at every cut. Either gives
+# the first of two waiting closing beats the tag of packet 2.
+CLOSING_TAG_SHOWS := beat 2 expected 30400000000000000 got 30800000000000000
 # A testbench copy that raises scan_en 5 ns before the first shift edge, and the bypass of the core or the ring
 # reset synchronizer selected by a flop on scan_clk2, which keeps it after the exit
 SCAN_LEAD_SHOWS := scan_en window: scan clocks 0001 rose 5.000 ns after scan_en changed
@@ -67,24 +88,42 @@ HEIGHT_GATE_SHOWS := $(call assertion_failed,map_convert.sv)
 # The configuration hold of the crossing left without its reset, which the core can take during a ring reset
 CONFIG_HOLD_SHOWS := config_hold left its reset value during a ring reset
 
-.PHONY: check-bench check-bench-bad
+.PHONY: check-bench check-bench-bad check-tag-bench-derived
 
-check-bench: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(foreach name,$(BENCH_CASES),tests/cases/$(name)/stimulus.hex)
-	@for name in $(BENCH_CASES); do \
+# DERIVED TESTBENCH
+check-tag-bench-derived: scripts/derive_tag_bench.py $(BENCH_TB) $(TAG_BENCH)
+	@mkdir -p $(dir $(TAG_BENCH_DERIVED))
+	@python3 scripts/derive_tag_bench.py $(BENCH_TB) $(TAG_BENCH_DERIVED)
+	@if ! cmp -s $(TAG_BENCH_DERIVED) $(TAG_BENCH); then \
+	    diff $(TAG_BENCH_DERIVED) $(TAG_BENCH) | head -20; \
+	    echo "FAIL $(TAG_BENCH) differs from $(TAG_BENCH_DERIVED), derived from $(BENCH_TB)"; exit 1; \
+	fi
+	@echo "ok   $(TAG_BENCH): as derived from $(BENCH_TB)"
+
+# CASE RUNS
+# $(call bench_runs,CASES,TESTBENCH,TOP)
+define bench_runs
+	@for name in $(1); do \
 	    run=$(BENCH_DIR)/$$name; \
-	    $(call file_list,$$run,$(BENCH_MODELS) $(CHECK_RTL) $(BENCH_TB) +test=$$name); \
-	    $(call expect_pass,$$run,road_refiner_tb,BENCH PASS); \
+	    $(call file_list,$$run,$(BENCH_MODELS) $(CHECK_RTL) $(2) +test=$$name); \
+	    $(call expect_pass,$$run,$(3),BENCH PASS); \
 	done
+endef
 
-# $(call bench_fault,CASE,PATCH,MESSAGE), run in a folder named after the patch
+check-bench: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $(BENCH_MODELS) \
+             $(foreach name,$(BENCH_CASES) $(TAG_CASES),tests/cases/$(name)/stimulus.hex)
+	$(call bench_runs,$(BENCH_CASES),$(BENCH_TB),road_refiner_tb)
+	$(call bench_runs,$(TAG_CASES),$(TAG_BENCH),frame_tag_tb)
+
+# $(call bench_fault,CASE,PATCH,MESSAGE), run in a folder named after the patch on the testbench of the case
 bench_bad = $(BENCH_DIR)_bad/$(basename $(notdir $(1)))
 
 define bench_fault
 	@rm -rf $(call bench_bad,$(2)) && mkdir -p $(call bench_bad,$(2))/copy
 	@cp --parents $(CHECK_RTL) $(call bench_bad,$(2))/copy
 	@patch -s -p1 -d $(call bench_bad,$(2))/copy < $(2)
-	@$(call file_list,$(call bench_bad,$(2)),$(BENCH_MODELS) $(addprefix $(call bench_bad,$(2))/copy/,$(CHECK_RTL)) $(BENCH_TB) +test=$(1))
-	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
+	@$(call file_list,$(call bench_bad,$(2)),$(BENCH_MODELS) $(addprefix $(call bench_bad,$(2))/copy/,$(CHECK_RTL)) $(call case_bench,$(1)) +test=$(1))
+	@$(call expect_failure,$(call bench_bad,$(2)),$(call case_top,$(1)),$(3))
 endef
 
 # $(call bench_tb_fault,CASE,PATCH,MESSAGE), the patch applied to a copy of the testbench
@@ -96,7 +135,7 @@ define bench_tb_fault
 	@$(call expect_failure,$(call bench_bad,$(2)),road_refiner_tb,$(3))
 endef
 
-check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
+check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,test_mode,tests/cases/test_mode/current_bank2_select.patch,$(TEST_MODE_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/map_collar6_write_enable.patch,$(MBIST_FAULT_SHOWS))
 	$(call bench_fault,mbist_fault,tests/cases/mbist_fault/last_compare_dropped.patch,$(MBIST_FAULT_SHOWS))
@@ -120,4 +159,10 @@ check-bench-bad: $(CHECK_RTL) $(BENCH_TB) $(BENCH_MODELS) $(BENCH_PATCHES)
 	$(call bench_fault,ego_motion,tests/cases/ego_motion/height_gate_open.patch,$(HEIGHT_GATE_SHOWS))
 	$(call bench_fault,ring_reset,tests/cases/ring_reset/config_hold_unreset.patch,$(CONFIG_HOLD_SHOWS))
 	$(call bench_fault,short_frame_row0,tests/cases/short_frame_row0/short_start_prepared.patch,$(SHORT_FRAME_ROW0_SHOWS))
-	$(call bench_fault,revision,tests/cases/revision/revision_one.patch,$(REVISION_ONE_SHOWS))
+	$(call bench_fault,revision,tests/cases/revision/revision_zero.patch,$(REVISION_ZERO_SHOWS))
+	$(call bench_fault,frame_tag_on,tests/cases/frame_tag_on/count_after_frame_end.patch,$(TAG_COUNT_EARLY_SHOWS))
+	$(call bench_fault,frame_tag_on,tests/cases/frame_tag_on/count_kept_in_reset.patch,$(TAG_COUNT_KEPT_SHOWS))
+	$(call bench_fault,frame_tag_skipped,tests/cases/frame_tag_skipped/skipped_not_counted.patch,$(TAG_SKIPPED_SHOWS))
+	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_running.patch,$(CLOSING_TAG_SHOWS))
+	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_every_cut.patch,$(CLOSING_TAG_SHOWS))
+	$(call bench_fault,frame_tag_midpacket,tests/cases/frame_tag_midpacket/tag_per_beat.patch,$(TAG_PER_BEAT_SHOWS))
