@@ -25,9 +25,10 @@ define equivalence_job
 	    "budget_wall_s: 3600" \
 	    "threads: 4" \
 	    "report_json: '$(3).json'" \
-	    "log_file: '$(3).log'" > $(EQUIVALENCE_DIR)/$(3).yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config $(3).yaml > $(3).out 2>&1; \
-	    status=$$?; echo "$(3): $$(grep -h 'Verdict' $(3).out | sed 's/.*Verdict: //')"; exit $$status
+	    "log_file: '$(3).log'" > $(or $(5),$(EQUIVALENCE_DIR))/$(3).yaml
+	cd $$(realpath $(or $(5),$(EQUIVALENCE_DIR))) && $(EQUIVALENCE_TOOL) --config $(3).yaml > $(3).out 2>&1; \
+	    status=$$?; echo "$(3): $$(grep -h 'Verdict' $(3).out | sed 's/.*Verdict: //')"; \
+	    $(if $(6),test $$status -eq $(6) || { echo "FAIL $(3): exit $$status, not $(6)"; exit 1; },exit $$status)
 endef
 
 .PHONY: equivalence
@@ -43,10 +44,44 @@ equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/in
 	@$(SYNTHESIS_TOOL) ref --top $(TOP) $(patsubst %,--lib %,$(SLOW_LIBERTY)) --remove-port scan_out \
-	    --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL) \
+	    --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/reference.v $(LAYOUT_RTL) \
 	    > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	@$(call without_scan_outputs,$(NETLIST),$(EQUIVALENCE_DIR)/in/synthesis.v)
 	@$(call without_scan_outputs,$(FLOW_DIR)/$(EQUIVALENCE_STAGE).v,$(EQUIVALENCE_DIR)/in/layout.v)
 	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	$(call equivalence_job,reference.v,synthesis.v,synthesis,"mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']")
 	$(call equivalence_job,synthesis.v,layout.v,layout,"registers: paired")
+
+# The metal ECO's netlist against the RTL it carries, in the same two jobs: the RTL
+# against its own synthesis, then that against the ECO's netlist with each spare flop
+# that the change takes renamed to its register (eco/frame_tag_registers.csv). The twin
+# ending in -bad compares the base's synthesis, of release 1.5's RTL, with the ECO's
+# netlist after reset, registers free, and passes only on NOT-EQUIVALENT.
+ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+ECO_REGISTERS := eco/frame_tag_registers.csv
+renamed_registers = python3 scripts/rename_registers.py $(1) $(ECO_REGISTERS) $(ECO_SYNTH_DIR)/registers.tsv $(2)
+
+.PHONY: equivalence-eco equivalence-eco-bad
+
+equivalence-eco: $(ECO_DIR)/final.v $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_REGISTERS)
+	@rm -rf $(ECO_EQUIVALENCE_DIR)
+	@mkdir -p $(ECO_EQUIVALENCE_DIR)/in
+	@$(SYNTHESIS_TOOL) ref --top $(TOP) $(patsubst %,--lib %,$(SLOW_LIBERTY)) --remove-port scan_out \
+	    --findings $(ECO_EQUIVALENCE_DIR)/in/findings.txt -o $(ECO_EQUIVALENCE_DIR)/in/reference.v $(RTL) \
+	    > $(ECO_EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@$(call without_scan_outputs,$(ECO_SYNTH_DIR)/$(TOP).v,$(ECO_EQUIVALENCE_DIR)/in/synthesis.v)
+	@$(call renamed_registers,$(ECO_DIR)/final.v,$(ECO_EQUIVALENCE_DIR)/renamed.v)
+	@$(call without_scan_outputs,$(ECO_EQUIVALENCE_DIR)/renamed.v,$(ECO_EQUIVALENCE_DIR)/in/layout.v)
+	@cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
+	$(call equivalence_job,reference.v,synthesis.v,synthesis,"mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']",$(ECO_EQUIVALENCE_DIR))
+	$(call equivalence_job,synthesis.v,layout.v,layout,"registers: paired",$(ECO_EQUIVALENCE_DIR))
+
+equivalence-eco-bad: $(ECO_DIR)/final.v $(NETLIST)
+	@rm -rf $(ECO_EQUIVALENCE_DIR)_bad
+	@mkdir -p $(ECO_EQUIVALENCE_DIR)_bad/in
+	@$(SYNTHESIS_TOOL) ref --top $(TOP) $(patsubst %,--lib %,$(SLOW_LIBERTY)) --remove-port scan_out \
+	    --findings $(ECO_EQUIVALENCE_DIR)_bad/in/findings.txt -o $(ECO_EQUIVALENCE_DIR)_bad/in/reference.v $(LAYOUT_RTL) \
+	    > $(ECO_EQUIVALENCE_DIR)_bad/reference.log 2>&1 || { tail -20 $(ECO_EQUIVALENCE_DIR)_bad/reference.log; exit 1; }
+	@$(call without_scan_outputs,$(NETLIST),$(ECO_EQUIVALENCE_DIR)_bad/in/synthesis.v)
+	@$(call without_scan_outputs,$(ECO_DIR)/final.v,$(ECO_EQUIVALENCE_DIR)_bad/in/layout.v)
+	$(call equivalence_job,synthesis.v,layout.v,release15,"mode: reset" "reset: {core_rst_n: 0, ring_rst_n: 0}" "reset_cycles: 4",$(ECO_EQUIVALENCE_DIR)_bad,1)
