@@ -1,6 +1,10 @@
 DESIGN_JSON ?= design.json
 TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# The layout is the base of release 1.5, built from that release's RTL; the frame tag is
+# made on it in metal alone (METAL ECO below).
+LAYOUT_JSON ?= base/design_base.json
+LAYOUT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_JSON)"))["files"]))')
 
 include tools/tools.mk
 
@@ -57,13 +61,13 @@ SYNTH_SDC := constraints/func.sdc
 
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/synth.inputs: $(RTL) $(SDC) tools/synthesize.tcl tools/tools.mk $(DESIGN_JSON) FORCE
+$(SYNTH_DIR)/synth.inputs: $(LAYOUT_RTL) $(SDC) tools/synthesize.tcl tools/tools.mk $(LAYOUT_JSON) FORCE
 	$(call inputs_stamp,$(TOP) $(SYNTH_SDC) $(SLOW_LIBERTY) $(KIT_LEF) $(SYNTH_DONT_USE) $(SYNTHESIS_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/synth.inputs
 	@echo "synth: started $$(date +%T)"
 	@start=$$(date +%s); \
-	$(RUN_SYNTHESIS) top $(TOP) out $(SYNTH_DIR) sdc $(SYNTH_SDC) files "$(RTL)" \
+	$(RUN_SYNTHESIS) top $(TOP) out $(SYNTH_DIR) sdc $(SYNTH_SDC) files "$(LAYOUT_RTL)" \
 	    liberty "$(SLOW_LIBERTY)" lef "$(KIT_LEF)" dont_use "$(SYNTH_DONT_USE)" \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s"
@@ -122,12 +126,71 @@ PYTHON_EXE ?= python3
 floorplan-picture: $(FLOW_DIR)/$(PICTURE_STAGE).def scripts/floorplan_picture.py
 	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(FLOW_DIR)/$(PICTURE_STAGE)_floorplan.png --lef $(KIT_LEF)
 
-include tools/equivalence.mk
 include flow/backend.mk
+
+# METAL ECO
+# The frame tag of the RTL made on the final database of the base in metal alone: the
+# change file moves pins of spares, revision ties and the cells they meet, and only the
+# nets it touches are routed again. The RTL is synthesized apart, as the reference of the
+# equivalence checks.
+ECO_DIR := build/eco
+ECO_CHANGE := eco/frame_tag.tcl
+USED_SPARES_ECO := eco/frame_tag_spares.csv
+ECO_SYNTH_DIR := build/synth_eco
+BASE_RELEASE := 2e5f1c7
+BASE_CHECKSUM := eco/base_release.sha256
+
+.PHONY: eco synth-eco base-rtl check-base-rtl check-base-release
+
+eco: $(ECO_DIR)/final.def
+
+$(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.def flow/metal_eco.tcl $(ECO_CHANGE) $(BACKEND_SCRIPTS) FORCE
+	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
+$(ECO_DIR)/final.def: $(ECO_DIR)/eco.inputs
+	@echo "metal_eco: started $$(date +%T)"
+	@start=$$(date +%s); \
+	ECO_CHANGE=$(ECO_CHANGE) DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/metal_eco.log; exit 1; }; \
+	echo "metal_eco: $$(( $$(date +%s) - start )) s"
+$(ECO_DIR)/$(TOP).gds $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
+
+synth-eco: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/synth.inputs: $(RTL) $(SDC) tools/synthesize.tcl tools/tools.mk $(DESIGN_JSON) FORCE
+	$(call inputs_stamp,$(TOP) $(SYNTH_SDC) $(SLOW_LIBERTY) $(KIT_LEF) $(SYNTH_DONT_USE) $(SYNTHESIS_VERSION))
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/synth.inputs
+	$(RUN_SYNTHESIS) top $(TOP) out $(ECO_SYNTH_DIR) sdc $(SYNTH_SDC) files "$(RTL)" \
+	    liberty "$(SLOW_LIBERTY)" lef "$(KIT_LEF)" dont_use "$(SYNTH_DONT_USE)" \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# The RTL files of the base that the frame tag changed, as release 1.5 has them, and the
+# file list of the base. check-base-rtl writes them again and compares; check-base-release
+# compares the base's final DEF with the checksum of release 1.5's.
+BASE_CHANGED := frame_pass.sv map_stream.sv ring_registers.sv road_refiner_pkg.sv
+
+base-rtl:
+	python3 scripts/base_rtl.py $(BASE_RELEASE) base $(BASE_CHANGED)
+
+check-base-rtl:
+	@rm -rf build/base_rtl && python3 scripts/base_rtl.py $(BASE_RELEASE) build/base_rtl $(BASE_CHANGED) > /dev/null
+	@diff -r build/base_rtl/rtl base/rtl && diff build/base_rtl/design_base.json base/design_base.json \
+	    && echo "ok   base/: as written from $(BASE_RELEASE)" \
+	    || { echo "FAIL base/ differs from release $(BASE_RELEASE)"; exit 1; }
+
+check-base-release: $(FLOW_DIR)/final.def $(BASE_CHECKSUM)
+	@if [ "$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_CHECKSUM))" ]; then \
+	    echo "ok   $(FLOW_DIR)/final.def: release 1.5's base, bit for bit"; \
+	else echo "FAIL $(FLOW_DIR)/final.def is not release 1.5's base ($$(cut -d' ' -f1 $(BASE_CHECKSUM)))"; exit 1; fi
+
+include tools/equivalence.mk
 
 # CHECKS
 CHECK_STAGE ?= detail_place
 CHECK_MODES := func shift capture mbist flow
+
+# The spares that a metal ECO has wired into the logic, as a CSV of instance, cluster and
+# cell. The own checks judge them as design logic. Leave it empty for a layout without one.
+USED_SPARES ?=
 
 .PHONY: check-constraints check-floorplan check-floorplan-bad ci-flow
 
@@ -139,8 +202,8 @@ check-constraints: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	    grep -h 'names match nothing' $$log; \
 	done; exit $$failed
 
-check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
-	@CHECK_DB=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_CHAINS=1 DESIGN_TOP=$(TOP) \
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb $(USED_SPARES)
+	@CHECK_DB=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_CHAINS=1 USED_SPARES=$(USED_SPARES) DESIGN_TOP=$(TOP) \
 	    $(RUN_LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL) |FLOORPLAN CHECK' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
@@ -174,15 +237,16 @@ include scripts/eco_checks.mk
 CELL_COUNT_DEF = $(FLOW_DIR)/$(METRICS_STAGE).def
 CELL_COUNT_DIR := build/metrics
 TIE_LIMIT := 700
-cell_count = python3 scripts/cell_count.py $(1) $(2) --lef $(KIT_LEF) --tie-limit $(TIE_LIMIT)
+cell_count = python3 scripts/cell_count.py $(1) $(2) --lef $(KIT_LEF) --tie-limit $(TIE_LIMIT) \
+    $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 .PHONY: cell-count cell-count-bad
 
-cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py
+cell-count: $(CELL_COUNT_DEF) scripts/cell_count.py $(USED_SPARES)
 	@mkdir -p $(CELL_COUNT_DIR)
 	@$(call cell_count,$(CELL_COUNT_DEF),$(CELL_COUNT_DIR)/cell_count.rpt)
 
-cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
+cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py $(USED_SPARES)
 	@mkdir -p $(CELL_COUNT_DIR)/faults
 	@sed -E '0,/^ *- hold[0-9]+ /s//- stray_buffer /' $(CELL_COUNT_DEF) > $(CELL_COUNT_DIR)/faults/stray_buffer.def
 	@awk '/^ *- FILLER_/ && turned < 800 { sub(/sg13g2_fill_[0-9]+/, "sg13g2_tiehi"); turned++ } { print }' \
@@ -201,17 +265,39 @@ cell-count-bad: $(CELL_COUNT_DEF) scripts/cell_count.py
 # with their reach over the logic. The twin ending in -bad shows the check reject each
 # fault of tests/cases/spare_cells/faults.csv on copies of that DEF.
 SPARE_DIR := build/spare_cells
+SPARE_FAULT_DIR = $(SPARE_DIR)/used_faults
+spare_cells = python3 scripts/spare_cells.py $(1) --lef $(KIT_LEF)$(if $(2), --used-spares $(2))
 
 .PHONY: check-spares check-spares-bad
 
-check-spares: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl
+check-spares: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl $(USED_SPARES)
 	@mkdir -p $(SPARE_DIR)
-	python3 scripts/spare_cells.py $(CELL_COUNT_DEF) --lef $(KIT_LEF) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(call spare_cells,$(CELL_COUNT_DEF),$(USED_SPARES)) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --csv $(SPARE_DIR)/clusters.csv
 
-check-spares-bad: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl tests/cases/spare_cells/faults.csv
+# The faults of the CSV are made on spares of the ring cluster, which an ECO may have
+# used, so a layout with a list is shown instead with two faulty copies of that list: one
+# without its first spare and one that names a cell that is not a spare.
+check-spares-bad: $(CELL_COUNT_DEF) scripts/spare_cells.py flow/settings.tcl tests/cases/spare_cells/faults.csv $(USED_SPARES)
 	@mkdir -p $(SPARE_DIR)
+ifeq ($(USED_SPARES),)
 	python3 tests/cases/spare_cells/run_faults.py $(CELL_COUNT_DEF) $(SPARE_DIR)/faults --spared --lef $(KIT_LEF)
+else
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	@awk -v dropped=$(SPARE_FAULT_DIR)/dropped.csv '!/^#/ && rows++ == 1 { print > dropped; next } { print }' \
+	    $(USED_SPARES) > $(SPARE_FAULT_DIR)/missing.csv
+	@{ cat $(USED_SPARES); echo; echo spare_grid_9_9_nand2_1_0,grid_9_9,sg13g2_nand2_1; } > $(SPARE_FAULT_DIR)/stranger.csv
+	@test -s $(SPARE_FAULT_DIR)/dropped.csv || { echo "FAIL check-spares-bad: $(USED_SPARES) lists no spare to leave out"; exit 1; }
+	@dropped=$$(cut -d, -f1 $(SPARE_FAULT_DIR)/dropped.csv); failed=0; \
+	for case in "missing:$$dropped is off its ties" "stranger:spare_grid_9_9_nand2_1_0 is listed as used but is not a spare cell"; do \
+	    fault=$${case%%:*}; message="FAIL spare used: $${case#*:}"; log=$(SPARE_FAULT_DIR)/$$fault.log; \
+	    if $(call spare_cells,$(CELL_COUNT_DEF),$(SPARE_FAULT_DIR)/$$fault.csv) > $$log 2>&1; then \
+	        echo "FAIL check-spares-bad: the check passed $(SPARE_FAULT_DIR)/$$fault.csv"; failed=1; \
+	    elif ! grep -q "^$$message" $$log; then \
+	        tail -5 $$log; echo "FAIL check-spares-bad: no message like '$$message'"; failed=1; \
+	    else echo "ok   $$fault: rejected, $$(grep -m1 "^$$message" $$log)"; fi; \
+	done; exit $$failed
+endif
 
 # CELL CAUSES
 # The inserted cells of a stage by the net they serve: repair buffers by the class of
@@ -427,11 +513,17 @@ ci-early: $(FLOW_DIR)/detail_place.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_DIR)/final.def
+# The base is built and checked against release 1.5's database, the metal ECO is made
+# on it, and sign-off and the own checks judge the ECO's layout and netlist. The IR,
+# layout metrics, hand-off and row power scripts read the base's stage folder alone, so
+# they are not run on the ECO.
+ECO_FILES := BASE_DEF=$(FLOW_DIR)/final.def BASE_GDS=$(FLOW_DIR)/$(TOP).gds ECO_DEF=$(ECO_DIR)/final.def \
+    ECO_GDS=$(ECO_DIR)/$(TOP).gds
+ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final.v CELL_COUNT_DEF=$(ECO_DIR)/final.def USED_SPARES=$(USED_SPARES_ECO)
+
+signoff: $(ECO_DIR)/final.def $(ECO_SYNTH_DIR)/$(TOP).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes check-spares \
-	    $(FINAL_CHECKS) || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k check-base-release check-base-rtl check-base-layers check-same-instances $(ECO_FILES) || status=1; \
+	$(MAKE) -k checks check-stress-set check-quiescent cell-count check-spares check-bench $(ECO_CHECKS) || status=1; \
 	exit $$status

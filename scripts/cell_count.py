@@ -2,6 +2,7 @@
 """Count the placed cells of a DEF by class."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -28,6 +29,7 @@ COUNTED = [
     ("hold buffers", "hold"),
     ("antenna diodes", "antenna"),
 ]
+USED = ("spares used by the ECO", "spare_used")
 SPARE = [("spare gates and flip-flops", "spare"), ("spare tie cells", "spare_tie")]
 APART = [("fill", "fill"), ("decap", "decap"), ("SRAM macros", "macro")]
 
@@ -84,10 +86,31 @@ def constant_buffers(cells, nets):
     return len(buffers)
 
 
+# USED SPARES
+def read_used(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(line for line in handle if line.strip() and not line.startswith("#")))
+    if not rows or [word.strip() for word in rows[0]][:1] != ["instance"]:
+        sys.exit(f"FAIL cell count: {path}: the header must start with instance")
+    return {row[0].strip() for row in rows[1:] if row and row[0].strip()}
+
+
+# A spare is in use when one of its pins shares a net with another pin, other than the
+# tie net of its cluster.
+def spares_in_use(cells, nets):
+    spares = {inst for inst, master in cells if inst.startswith("spare_") and master not in TIE_MASTERS}
+    found = set()
+    for net, pins in nets.items():
+        if len(pins) < 2 or re.fullmatch(r"spare_.+_tie_\d+_net", net):
+            continue
+        found.update(inst for inst, _ in pins if inst in spares)
+    return found
+
+
 # CLOCK GATES
 # A register is behind a gate when its clock net leads back, through clock buffers and
 # inverters alone, to the output of a clock gate.
-def gated_registers(cells, nets):
+def gated_registers(cells, nets, used=frozenset()):
     masters = dict(cells)
     driver = {}
     input_net = {}
@@ -98,7 +121,7 @@ def gated_registers(cells, nets):
                 driver[net] = inst
             elif pin == "A":
                 input_net[inst] = net
-            elif pin == "CLK" and REGISTER_MASTER.match(masters.get(inst, "")) and not inst.startswith("spare_"):
+            elif pin == "CLK" and REGISTER_MASTER.match(masters.get(inst, "")) and (not inst.startswith("spare_") or inst in used):
                 clock_net[inst] = net
     gated = 0
     for net in clock_net.values():
@@ -124,7 +147,9 @@ def cell_sizes(paths):
     return sizes
 
 
-def classify(name, master):
+def classify(name, master, used=frozenset()):
+    if name in used:
+        return "spare_used"
     name = name.lstrip("\\")
     synthesized = re.match(r"_\d+_$", name) or re.match(r"[ug]_", name)
     if master.startswith("sg13g2_fill_"):
@@ -162,17 +187,27 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tie-limit", type=int, required=True, help="tie cells and buffers on constant nets")
+    parser.add_argument("--used-spares", help="CSV of the spares that an ECO uses, instance first")
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
-    counts = {key: 0 for _, key in COUNTED + SPARE + APART}
-    areas = {key: 0.0 for _, key in COUNTED + SPARE + APART}
+    counted = COUNTED + ([USED] if arguments.used_spares else [])
+    counts = {key: 0 for _, key in counted + SPARE + APART}
+    areas = {key: 0.0 for _, key in counted + SPARE + APART}
     synthesized_buffers = 0
     remapped = 0
     unknown = []
     cells = components(arguments.def_file)
+    nets = connections(arguments.def_file)
+
+    # USED SPARES
+    used = read_used(arguments.used_spares) if arguments.used_spares else set()
+    spare_names = {name for name, master in cells if name.startswith("spare_") and master not in TIE_MASTERS}
+    strangers = sorted(used - spare_names)
+    unlisted = sorted(spares_in_use(cells, nets) - used)
+
     for name, master in cells:
-        kind = classify(name, master)
+        kind = classify(name, master, used)
         if kind is None:
             unknown.append(f"{name} ({master})")
             continue
@@ -187,10 +222,10 @@ def main():
             remapped += 1
 
     lines = [f"Placed cells of {arguments.def_file}", ""]
-    total = sum(counts[key] for _, key in COUNTED)
-    total_area = sum(areas[key] for _, key in COUNTED)
+    total = sum(counts[key] for _, key in counted)
+    total_area = sum(areas[key] for _, key in counted)
     lines.append(f"{'class':40s} {'cells':>7s}  {'share':>6s}  {'area um2':>10s}  {'share':>6s}")
-    for label, key in COUNTED:
+    for label, key in counted:
         lines.append(f"{label:40s} {counts[key]:7d}  {100.0 * counts[key] / total:5.1f}%  "
                      f"{areas[key]:10.1f}  {100.0 * areas[key] / total_area:5.1f}%")
     lines.append(f"{'standard cells as placed':40s} {total:7d}  {'':6s}  {total_area:10.1f}")
@@ -203,9 +238,8 @@ def main():
     lines.append("")
     lines.append(f"of the logic, buffers and inverters      {synthesized_buffers:7d}")
     lines.append(f"of the logic, gates remapped by repair   {remapped:7d}")
-    nets = connections(arguments.def_file)
     constant = constant_buffers(cells, nets)
-    gated, registers = gated_registers(cells, nets)
+    gated, registers = gated_registers(cells, nets, used)
     ties_in_all = counts["tie"] + constant
     lines.append(f"buffers and inverters on constant nets   {constant:7d}")
     lines.append(f"tie cells with those buffers             {ties_in_all:7d}  limit {arguments.tie_limit}")
@@ -216,14 +250,24 @@ def main():
     if unknown:
         lines.append("")
         lines.extend(f"unclassified: {entry}" for entry in unknown[:20])
+    if strangers or unlisted:
+        lines.append("")
+        lines.extend(f"listed as used, not a spare: {name}" for name in strangers[:20])
+        lines.extend(f"in use, not listed as used: {name}" for name in unlisted[:20])
     open(arguments.report, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
     if unknown:
         sys.exit(f"FAIL cell count: {len(unknown)} cells of no class")
+    if strangers:
+        sys.exit(f"FAIL cell count: {len(strangers)} listed spares are not spare cells of the DEF, such as {strangers[0]}")
+    if unlisted:
+        sys.exit(f"FAIL cell count: {len(unlisted)} spare cells are in use and counted apart, not listed as used, "
+                 f"such as {unlisted[0]}")
     if ties_in_all > arguments.tie_limit:
         sys.exit(f"FAIL cell count: {ties_in_all} tie cells and buffers on constant nets, over {arguments.tie_limit}")
-    print(f"PASS cell count: {total} standard cells placed, {spares} spare cells apart, {total + spares} in all, "
-          f"{ties_in_all} tie cells and buffers on constant nets")
+    print(f"PASS cell count: {total} standard cells placed"
+          + (f" with {counts['spare_used']} spares used by the ECO" if arguments.used_spares else "")
+          + f", {spares} spare cells apart, {total + spares} in all, {ties_in_all} tie cells and buffers on constant nets")
 
 
 if __name__ == "__main__":

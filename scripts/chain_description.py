@@ -279,6 +279,15 @@ def read_netlist(path, cells):
     return netlist
 
 
+def read_used_spares(path):
+    """Instance names from an ECO's list of used spares (instance,cluster,cell)."""
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(line for line in handle if line.strip() and not line.startswith("#")))
+    if not rows or [word.strip() for word in rows[0]][:1] != ["instance"]:
+        raise NetlistError(f"{path}: the header must start with instance")
+    return {row[0].strip() for row in rows[1:] if row and row[0].strip()}
+
+
 def bit_name(bit):
     name, index = bit
     return name if index is None else f"{name}[{index}]"
@@ -398,7 +407,7 @@ class Graph:
 
 
 # CHAINS
-def trace(graph, chain_count, clock_count, balance):
+def trace(graph, chain_count, clock_count, balance, used=frozenset()):
     per_group = chain_count // clock_count
     flops = sorted(name for name in graph.netlist.instances if graph.kind(name) == "scan_flop")
     placed = {}
@@ -406,8 +415,10 @@ def trace(graph, chain_count, clock_count, balance):
     errors = list(graph.errors)
 
     # Spare flops stay off the chains, with every input on a tie cell until an ECO
-    # takes them.
-    spares = [flop for flop in flops if flop.startswith("spare_")]
+    # takes them. A spare flop that an ECO uses is traced like any other, and may stay
+    # off the chains with its SCE held low.
+    spares = [flop for flop in flops if flop.startswith("spare_") and flop not in used]
+    eco_flops = [flop for flop in flops if flop.startswith("spare_") and flop in used]
     flops = [flop for flop in flops if not flop.startswith("spare_")]
     for flop in spares:
         for pin in ("CLK", "RESET_B", "D", "SCD", "SCE"):
@@ -468,10 +479,23 @@ def trace(graph, chain_count, clock_count, balance):
     loose = [flop for flop in flops if flop not in placed]
     if loose:
         errors.append(f"{len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}")
+
+    # ECO FLOPS
+    off_chains = []
+    for flop in eco_flops:
+        source, pin, inverted = graph.source(graph.pin_bit(flop, "SCE"))
+        if flop in placed:
+            if source != "'port" or pin != "scan_en" or inverted:
+                errors.append(f"{flop}: scan enable not from scan_en")
+            continue
+        master = graph.netlist.instances.get(source, ("",))[0]
+        if (master, inverted) not in (("sg13g2_tielo", False), ("sg13g2_tiehi", True)):
+            errors.append(f"{flop}: ECO flop off the chains, SCE not held low by a tie cell")
+        off_chains.append(flop)
     lengths = [len(chain["flops"]) for chain in chains]
     if lengths and max(lengths) - min(lengths) > balance:
         errors.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {balance}")
-    return chains, errors
+    return chains, errors, off_chains
 
 
 def main():
@@ -480,11 +504,13 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
     parser.add_argument("--balance", type=int, default=10, help="largest difference of chain lengths")
+    parser.add_argument("--used-spares", help="CSV of the spares that an ECO uses, instance first")
     arguments = parser.parse_args()
 
     try:
         cells = read_models(arguments.models)
         netlist = read_netlist(arguments.netlist, cells)
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else set()
     except (NetlistError, OSError) as problem:
         print(f"chain description: {problem}", file=sys.stderr)
         return 1
@@ -497,7 +523,12 @@ def main():
         print(f"chain description: {chain_count} scan inputs, {outputs} scan outputs and {clock_count} scan clocks do not form groups", file=sys.stderr)
         return 1
 
-    chains, errors = trace(graph, chain_count, clock_count, arguments.balance)
+    strangers = sorted(name for name in used if not name.startswith("spare_") or name not in netlist.instances)
+    if strangers:
+        print(f"chain description: {len(strangers)} listed spares are not spare cells of the netlist, such as "
+              f"{', '.join(strangers[:3])}", file=sys.stderr)
+        return 1
+    chains, errors, off_chains = trace(graph, chain_count, clock_count, arguments.balance, used)
     for error in errors:
         print(f"chain description: {error}", file=sys.stderr)
     if errors:
@@ -514,6 +545,10 @@ def main():
                                  length, int(chain["out_inverted"]), position, flop, int(inverted)])
     lengths = " ".join(str(len(chain["flops"])) for chain in chains)
     print(f"{len(chains)} chains in {clock_count} groups, lengths {lengths}")
+    if arguments.used_spares:
+        stitched = sum(1 for chain in chains for flop, _ in chain["flops"] if flop in used)
+        print(f"{len(off_chains)} ECO flops off the chains with SCE held low, {stitched} stitched"
+              + (f": {' '.join(off_chains)}" if off_chains else ""))
     return 0
 
 

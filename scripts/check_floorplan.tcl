@@ -6,6 +6,23 @@ set tech [ord::get_db_tech]
 set require_chains [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
 set failures 0
 
+# USED SPARES
+# An ECO's list of the spares it uses, a CSV with the instance first.
+set used_list [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+set used [dict create]
+if {$used_list ne ""} {
+    set handle [open $used_list]
+    set header ""
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set instance [string trim [lindex [split $line ,] 0]]
+        if {$header eq ""} { set header $instance; continue }
+        dict set used $instance 1
+    }
+    close $handle
+    if {$header ne "instance"} { error "$used_list: the header must start with instance" }
+}
+
 proc result {ok what} {
     if {!$ok} { incr ::failures }
     puts [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] $what]
@@ -331,9 +348,23 @@ if {!$stitched} {
     set unchained 0
     set spares 0
     set loose_spares {}
+    set eco_flops {}
+    set eco_faults {}
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
             if {![is_scan_flop $inst]} continue
+            # A used spare flop on a chain was judged there. Off the chains its SCE must
+            # stay low.
+            if {[dict exists $used [$inst getName]]} {
+                if {[dict exists $chained [$inst getName]]} continue
+                lappend eco_flops [$inst getName]
+                set net [[$inst findITerm SCE] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+                    lappend eco_faults "[$inst getName]/SCE"
+                }
+                continue
+            }
             incr spares
             foreach pin {CLK RESET_B D SCD SCE} {
                 set net [[$inst findITerm $pin] getNet]
@@ -352,6 +383,13 @@ if {!$stitched} {
     result [expr {$spread <= $chain_balance}] "chain lengths [join $lengths { }], spread $spread of at most $chain_balance"
     result [expr {!$unchained}] "every flop is a scan flop in a chain[expr {$unchained ? ": $unchained are not" : ""}]"
     result [expr {![llength $loose_spares]}] "$spares spare flops off the chains, every input held by a tie cell[expr {[llength $loose_spares] ? ": not [lrange $loose_spares 0 5]" : ""}]"
+    if {$used_list ne ""} {
+        result [expr {![llength $eco_faults]}] "[llength $eco_flops] ECO flops off the chains, SCE held low by a tie cell[expr {[llength $eco_faults] ? ": not [lrange $eco_faults 0 5]" : ""}][expr {[llength $eco_flops] ? ": [join $eco_flops { }]" : ""}]"
+    }
+}
+if {$used_list ne ""} {
+    set strangers [lmap name [dict keys $used] { expr {[string match spare_* $name] && [$block findInst $name] ne "NULL" ? [continue] : $name} }]
+    result [expr {![llength $strangers]}] "[dict size $used] used spares listed in $used_list[expr {[llength $strangers] ? ", not spare cells: [lrange $strangers 0 5]" : ""}]"
 }
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]

@@ -51,11 +51,14 @@ checks: check-chains check-scan check-four-state check-bist
 checks-bad: check-chains-bad check-scan-bad check-four-state-bad check-bist-bad
 
 # CHAIN DESCRIPTION
+# Spare flops that an ECO uses (USED_SPARES) are traced like the others, and may stay
+# off the chains with SCE held low.
 chain-description check-chains: $(CHAIN_DESCRIPTION)
 
-$(CHAIN_DESCRIPTION): $(CHECK_NETLIST) scripts/chain_description.py $(CELL_MODEL) $(SRAM_WRAPPERS)
+$(CHAIN_DESCRIPTION): $(CHECK_NETLIST) scripts/chain_description.py $(CELL_MODEL) $(SRAM_WRAPPERS) $(USED_SPARES)
 	@mkdir -p $(@D)
-	@python3 scripts/chain_description.py $(CHECK_NETLIST) $@ --models $(CELL_MODEL) $(SRAM_WRAPPERS)
+	@python3 scripts/chain_description.py $(CHECK_NETLIST) $@ --models $(CELL_MODEL) $(SRAM_WRAPPERS) \
+	    $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 handoff-chains: $(CHAIN_DESCRIPTION)
 	@mkdir -p $(HANDOFF_DIR)

@@ -456,6 +456,25 @@ def reach_line(label, figures, dbu):
             f"   {cell.name} ({cell.master}) to {cluster}")
 
 
+# USED SPARES
+def read_used(path):
+    """Rows of instance, cluster and cell from an ECO's list, by instance."""
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(line for line in handle if line.strip() and not line.startswith("#")))
+    if not rows or [word.strip() for word in rows[0]] != ["instance", "cluster", "cell"]:
+        raise InputError(f"{path}: the header must be instance,cluster,cell")
+    used = {}
+    repeated = []
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 3 or not all(word.strip() for word in row):
+            raise InputError(f"{path}: row {number} is not instance,cluster,cell: {','.join(row)}")
+        name, cluster, cell = (word.strip() for word in row)
+        if name in used:
+            repeated.append(name)
+        used[name] = (cluster, cell if cell.startswith("sg13g2_") else "sg13g2_" + cell)
+    return used, repeated
+
+
 # SPARES FOUND
 def parse_spare(cell, mix, tie):
     body = cell.name[len("spare_"):]
@@ -481,6 +500,7 @@ def main():
     parser.add_argument("--mix", help="masters and counts, instead of spare_mix")
     parser.add_argument("--anchor-copies", type=int, help="mixes in an anchor cluster, instead of spare_anchor_copies")
     parser.add_argument("--csv")
+    parser.add_argument("--used-spares", help="CSV of instance,cluster,cell of the spares that an ECO uses")
     arguments = parser.parse_args()
     try:
         return run(arguments)
@@ -567,6 +587,24 @@ def run(arguments):
     if unparsed:
         failures["names"] += [f"{cell.name} ({cell.master}) is named spare_ but fits no spare or tie name" for cell in unparsed]
 
+    # USED SPARES
+    used = set()
+    if arguments.used_spares:
+        if arguments.plan:
+            raise InputError("--plan takes no list of used spares")
+        listed, repeated = read_used(arguments.used_spares)
+        failures["used"] += [f"{name} is listed more than once" for name in repeated]
+        spare_by_name = {cell.name: cell for cell in spares}
+        tie_names = {cell.name for cell in ties}
+        for name, (cluster, master) in sorted(listed.items()):
+            cell = spare_by_name.get(name)
+            if cell is None:
+                failures["used"].append(f"{name} is listed as used but is {'a spare tie' if name in tie_names else 'not a spare cell'}")
+                continue
+            if cluster != cluster_of[cell.raw] or master != cell.master:
+                failures["used"].append(f"{name} is listed as {master} of cluster {cluster}, but is {cell.master} of cluster {cluster_of[cell.raw]}")
+            used.add(cell.raw)
+
     # CLUSTERS
     members = defaultdict(list)
     for cell in spares + ties:
@@ -633,6 +671,8 @@ def run(arguments):
         lines.append(f"spare cells                   {len(spares)}, ties apart {len(ties)}")
         by_kind = Counter(cell.master for cell in spares)
         lines.append("by kind                       " + ", ".join(f"{master[7:]} {by_kind[master]}" for master in sorted(by_kind)))
+        if arguments.used_spares:
+            lines.append(f"used by the ECO               {len(used)} in {len({cluster_of[raw] for raw in used})} clusters ({arguments.used_spares})")
     moved = [cluster for cluster in grid_clusters if cluster["moved"] > row_height]
     lines.append(f"grid regions without a spot   {len(empty)}{': ' + ' '.join(empty) if empty else ''}")
     farthest = sorted(moved, key=lambda cluster: -cluster["moved"])[:5]
@@ -690,6 +730,9 @@ def run(arguments):
         tie_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in ties)
         tie_total = len(ties)
         pins_tied = sum(len(macros[cell.master]["inputs"]) for cell in spares)
+        if arguments.used_spares:
+            spare_names = {cell.raw for cell in spares}
+            pins_tied = sum(1 for cell in ties for inst, _ in nets.get(f"{cell.raw}_net", []) if inst in spare_names)
     logic_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in logic)
     design_ties = sum(1 for cell in logic if cell.master in ("sg13g2_tiehi", "sg13g2_tielo"))
     lines.append(f"area                          {spare_area:.1f} um2 of spares and {tie_area:.1f} um2 of ties, "
@@ -712,17 +755,21 @@ def run(arguments):
         lines.append("rule checks: not run with --plan")
     else:
         expected = {name: Counter(contents[kind_of(name)]["masters"]) for name in members}
-        check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo)
+        check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo,
+                    used if arguments.used_spares else None)
         check_revision(failures, cells, dbu)
         for cluster in planned:
             if cluster["name"] not in members:
                 failures["clusters"].append(f"no cluster {cluster['name']}, planned at ({um(cluster['centre'][0], dbu):.2f}, {um(cluster['centre'][1], dbu):.2f}) um")
         for name in sorted(set(members) - {cluster["name"] for cluster in planned}):
             failures["clusters"].append(f"cluster {name} is not in the plan")
-        for check in ("names", "placement", "fixed", "inputs", "outputs", "ties", "flip-flops", "mix", "clusters", "revision"):
+        checks = ("names", "placement", "fixed", "inputs", "outputs", "ties", "flip-flops", "mix", "clusters", "revision")
+        for check in checks + (("used",) if arguments.used_spares else ()):
             items = failures.get(check, [])
             lines.append(f"{check + ' check':30s}{'PASS' if not items else f'FAIL, {len(items)}'}")
         lines.append("")
+        if arguments.used_spares:
+            lines += used_lines(members, used, mix)
         for check, items in failures.items():
             for item in items[:REPORT_LIMIT]:
                 lines.append(f"FAIL spare {check}: {item}")
@@ -744,7 +791,7 @@ def run(arguments):
 
 
 # RULE CHECKS
-def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo):
+def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo, used):
     pin_net = {}
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -783,13 +830,18 @@ def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expec
         for inst, pin in loads:
             if inst not in spare_names:
                 failures["ties"].append(f"{unescape(net)} holds {unescape(inst) if inst != 'PIN' else 'port ' + pin}/{pin}, which is not a spare")
+            elif used and inst in used:
+                continue
             elif cluster_of[inst] != cluster_of[cell.raw]:
                 failures["ties"].append(f"{unescape(net)} holds {unescape(inst)}/{pin} of cluster {cluster_of[inst]}")
 
     # PINS
+    # A spare that an ECO lists is judged only on its place. Any other spare off its ties
+    # fails each rule it breaks, and once more with a list for being left off it.
     for cell in spares:
         macro = macros[cell.master]
         flip_flop = REGISTER_MASTER.match(cell.master) is not None
+        off_ties = []
         for pin in macro["inputs"]:
             net = pin_net.get((cell.raw, pin))
             if net is None:
@@ -799,6 +851,9 @@ def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expec
             elif tie_net_cluster[net] != cluster_of[cell.raw]:
                 problem = f"is on the tie net of cluster {tie_net_cluster[net]}"
             else:
+                continue
+            off_ties.append(f"{pin} {problem}")
+            if used is not None and cell.raw in used:
                 continue
             if flip_flop:
                 failures["flip-flops"].append(f"{cell.name} {pin} {problem}, so it is not tied")
@@ -811,7 +866,15 @@ def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expec
         for pin in macro["outputs"]:
             net = pin_net.get((cell.raw, pin))
             if net is not None and len(nets[net]) > 1:
-                failures["outputs"].append(f"{cell.name}/{pin} drives {unescape(net)} with {len(nets[net]) - 1} other pins")
+                off_ties.append(f"{pin} drives {unescape(net)}")
+                if used is None or cell.raw not in used:
+                    failures["outputs"].append(f"{cell.name}/{pin} drives {unescape(net)} with {len(nets[net]) - 1} other pins")
+        if used is None:
+            continue
+        if cell.raw in used and not off_ties:
+            failures["used"].append(f"{cell.name} is listed as used, but its inputs are on its ties and its output is open")
+        elif cell.raw not in used and off_ties:
+            failures["used"].append(f"{cell.name} is off its ties ({off_ties[0]}) and not in the list of used spares")
 
     # MIX
     spare_set = set(spares)
@@ -822,6 +885,35 @@ def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expec
             differences = [f"{master[7:]} {found[master]} for {mix[master]}"
                            for master in sorted(set(found) | set(mix)) if found[master] != mix[master]]
             failures["mix"].append(f"cluster {name}: {', '.join(differences)}")
+
+
+# USED AND LEFT
+def used_lines(members, used, mix):
+    masters = list(mix)
+    width = max(len(name) for name in members) + 2
+    header = "".join(f"{master[7:]:>11s}" for master in masters)
+    lines = ["spares used by cluster and kind", f"  {'cluster':{width}s}{header}"]
+    for name, cells in sorted(members.items()):
+        taken = Counter(cell.master for cell in cells if cell.raw in used)
+        if taken:
+            lines.append(f"  {name:{width}s}" + "".join(f"{taken[master] or '':>11}" for master in masters))
+    total = Counter(cell.master for cells in members.values() for cell in cells if cell.raw in used)
+    lines.append(f"  {'all':{width}s}" + "".join(f"{total[master]:>11d}" for master in masters))
+    lines += ["", "spares left by cluster and kind", f"  {'cluster':{width}s}{header}"]
+    left_total = Counter()
+    whole = []
+    for name, cells in sorted(members.items()):
+        left = Counter(cell.master for cell in cells if cell.raw not in used and cell.master in mix)
+        left_total += left
+        if any(cell.raw in used for cell in cells):
+            lines.append(f"  {name:{width}s}" + "".join(f"{left[master]:>11d}" for master in masters))
+        else:
+            whole.append(name)
+    lines.append(f"  {'all':{width}s}" + "".join(f"{left_total[master]:>11d}" for master in masters))
+    if whole:
+        lines.append(f"  {len(whole)} clusters with none used keep their whole mix")
+    lines.append("")
+    return lines
 
 
 # REVISION TIES

@@ -79,8 +79,11 @@ endef
 # $(call bist_passed,FOLDER) fails a run of the good netlist whose memory BIST failed.
 bist_passed = grep -q '^BIST PASS' $(1)/simulation.log || { grep -h '^BIST' $(1)/simulation.log; echo "FAIL $(1): memory BIST did not pass"; exit 1; }
 
+# The spares that an ECO uses (USED_SPARES) count as logic, and the chain description
+# that every run takes is written with them.
 stress_pins = python3 scripts/stress_pins.py count $(1) $(2) --runs $(3) --scope $(STRESS_SCOPE) \
-    --models $(STRESS_MODELS) --liberty $(TYPICAL_LIBERTY) --test-ports $(TEST_PORTS) --minimum $(STRESS_MINIMUM)
+    --models $(STRESS_MODELS) --liberty $(TYPICAL_LIBERTY) --test-ports $(TEST_PORTS) --minimum $(STRESS_MINIMUM) \
+    $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 quiescent_state = python3 scripts/quiescent_state.py $(1) $(2)/activity.saif $(2) --scope $(STRESS_SCOPE) \
     --models $(STRESS_MODELS) --liberty $(TYPICAL_LIBERTY) --macro-liberty $(SRAM_TYPICAL_LIBERTY) \
@@ -93,7 +96,7 @@ quiescent_state = python3 scripts/quiescent_state.py $(1) $(2)/activity.saif $(2
 # what the random loads add. Pins are counted on the activity of the whole window and on
 # the values of every net in each held state, and their causes are given on the whole
 # set.
-check-stress-set: $(CHAIN_DESCRIPTION) $(CHECK_NETLIST) $(STRESS_SOURCES) scripts/stress_pins.py $(TYPICAL_LIBERTY)
+check-stress-set: $(CHAIN_DESCRIPTION) $(CHECK_NETLIST) $(STRESS_SOURCES) scripts/stress_pins.py $(TYPICAL_LIBERTY) $(USED_SPARES)
 	@$(call stress_run,$(STRESS_DIR)/fixed,$(CHECK_NETLIST),+random_loads=0,STRESS SET DONE,probes); \
 	$(call bist_passed,$(STRESS_DIR)/fixed)
 	@$(call stress_run,$(STRESS_DIR)/full,$(CHECK_NETLIST),+random_loads=$(STRESS_RANDOM_LOADS),STRESS SET DONE,probes); \
@@ -139,7 +142,7 @@ check-stress-set-bad: $(CHAIN_DESCRIPTION) $(CHECK_NETLIST) $(STRESS_SOURCES) sc
 # Each state is entered after memory BIST and test mode entry with one load, and
 # checked and summed on its own.
 check-quiescent: $(CHAIN_DESCRIPTION) $(CHECK_NETLIST) $(STRESS_SOURCES) scripts/stress_pins.py scripts/quiescent_state.py \
-                 $(TYPICAL_LIBERTY) $(SRAM_TYPICAL_LIBERTY)
+                 $(TYPICAL_LIBERTY) $(SRAM_TYPICAL_LIBERTY) $(USED_SPARES)
 	@mkdir -p $(QUIESCENT_DIR) && echo "# written by scripts/stress.mk from $(CHECK_NETLIST)" > $(QUIESCENT_DIR)/summary.txt
 	@for value in $(QUIESCENT_STATES); do \
 	    run=$(QUIESCENT_DIR)/load$$value; \

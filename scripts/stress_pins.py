@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter, defaultdict, namedtuple
 
-from chain_description import Graph, NetlistError, bit_name, read_models, read_netlist
+from chain_description import Graph, NetlistError, bit_name, read_models, read_netlist, read_used_spares
 from liberty import LibertyError, read_library
 from saif_pins import SaifError, parse, scope_nets
 
@@ -77,7 +77,8 @@ def literal_bit(bit):
 
 
 class Design:
-    def __init__(self, netlist_path, model_paths, liberty_path):
+    def __init__(self, netlist_path, model_paths, liberty_path, used=frozenset()):
+        self.used = used
         self.models = read_models(model_paths)
         self.netlist = read_netlist(netlist_path, self.models)
         self.graph = Graph(self.netlist, self.models)
@@ -118,13 +119,36 @@ class Design:
 
     def logic_cells(self):
         """Standard cells with an output, so not fill, decap or antenna diodes, and not the
-        spare cells, whose inputs stay on tie cells until an ECO takes them."""
+        spare cells, whose inputs stay on tie cells until an ECO takes them. The spares
+        that an ECO uses are logic."""
         return [instance for instance, cell in self.cells.items()
-                if self.library[cell].outputs and not instance.startswith("spare_")]
+                if self.library[cell].outputs and (not instance.startswith("spare_") or instance in self.used)]
 
     def spare_cells(self):
         return [instance for instance, cell in self.cells.items()
-                if self.library[cell].outputs and instance.startswith("spare_")]
+                if self.library[cell].outputs and instance.startswith("spare_") and instance not in self.used]
+
+    def spares_in_use(self):
+        """Spare gates and flops, not their ties, with an input off a tie cell or an output
+        with loads."""
+        found = []
+        for instance in self.spare_cells():
+            cell = self.netlist.instances[instance][0]
+            if cell.startswith("sg13g2_tie"):
+                continue
+            for pin, direction, net in self.pin_bits(instance):
+                if not isinstance(net, str):
+                    continue
+                bit = self.bits[net]
+                if direction == "output" and self.graph.loads.get(bit):
+                    found.append(instance)
+                    break
+                driver = self.graph.driver.get(bit)
+                if direction == "input" and driver is not None and (
+                        driver[0] == "'port" or not self.netlist.instances[driver[0]][0].startswith("sg13g2_tie")):
+                    found.append(instance)
+                    break
+        return found
 
     def nets(self):
         return set(self.bits)
@@ -544,14 +568,23 @@ def main():
     count.add_argument("--scope", required=True, help="instance path of the netlist's top, parts split by /")
     count.add_argument("--test-ports", nargs="+", required=True, help="input ports held by test mode")
     count.add_argument("--minimum", type=float, help="fail below this percentage of pins driven to both levels")
+    count.add_argument("--used-spares", help="CSV of the spares that an ECO uses, instance first, counted as logic")
     arguments = parser.parse_args()
 
     try:
-        design = Design(arguments.netlist, arguments.models, arguments.liberty)
+        used = read_used_spares(arguments.used_spares) if getattr(arguments, "used_spares", None) else set()
+        design = Design(arguments.netlist, arguments.models, arguments.liberty, used)
         if arguments.command == "probes":
             count = write_probes(design, arguments.netlist, arguments.output)
             print(f"{count} nets probed, written to {arguments.output}")
             return 0
+        strangers = sorted(name for name in used if not name.startswith("spare_") or name not in design.netlist.instances)
+        if strangers:
+            raise NetlistError(f"{len(strangers)} listed spares are not spare cells of the netlist, such as {', '.join(strangers[:3])}")
+        unlisted = design.spares_in_use()
+        if unlisted:
+            raise NetlistError(f"{len(unlisted)} spare cells are in use but not listed as used, so their pins would be left out, "
+                               f"such as {', '.join(unlisted[:3])}")
         names = probe_order(design)
         position = {name: index for index, name in enumerate(names)}
         runs = []
@@ -619,6 +652,10 @@ def main():
     excluded = len(design.cells) - cells - len(spares)
     lines.append(f"{cells} standard cells with inputs, {excluded} fill, decap and antenna cells left out, "
                  f"{len(design.macros)} SRAM macros counted apart")
+    if arguments.used_spares:
+        eco_cells = [instance for instance in design.logic_cells() if instance.startswith("spare_")]
+        eco_pins = sum(1 for instance in eco_cells for _, direction, _ in design.pin_bits(instance) if direction == "input")
+        lines.append(f"{len(eco_cells)} spare cells used by the ECO counted as logic, with {eco_pins} input pins")
     lines.append(f"{len(spares)} spare cells and their tie cells left out: {spare_pins} input pins held low; "
                  f"with them, (i) would be {100.0 * driven / (len(logic) + spare_pins):.2f}%")
 

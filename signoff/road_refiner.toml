@@ -1,10 +1,17 @@
 include = "signoff/road_refiner.limits.toml"
 design = "design.json"
 
+# The layout is release 1.5's base with the frame tag made in metal alone (build/eco);
+# the reference of the equivalence is the RTL synthesized afresh.
 [files]
-synth = "build/synth/road_refiner.v"
-def = "build/flow/final.def"
-gds = "build/flow/road_refiner.gds"
+synth = "build/synth_eco/road_refiner.v"
+def = "build/eco/final.def"
+gds = "build/eco/road_refiner.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "a metal-only change on the base of release 1.5: no cell of the base is added, moved, resized or removed"
 
 # CORNERS
 # The three of the kit at the nominal 1.2 V supply, and the three of the stress screen
