@@ -163,8 +163,22 @@ foreach line [split [read_parasitics [file join $folder ${design_top}_$corner.sp
 with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-foreach line [split $setup_report \n] {
-    if {[regexp {^Warning} $line]} { lappend problems [string trim $line] }
+# The clock pins of spare flops are held low by their tie cells until an ECO takes
+# them, so a warning of unclocked pins counts only for the pins of other cells.
+set warning ""
+set pins {}
+foreach line [concat [split $setup_report \n] [list "Warning: end"]] {
+    if {[regexp {^Warning} $line]} {
+        if {$warning ne "" && ([llength $pins] || ![string match *unclocked* $warning])} {
+            lappend problems "[string trim $warning][expr {[llength $pins] ? ", such as [lindex $pins 0]" : ""}]"
+        }
+        set warning $line
+        set pins {}
+    } elseif {[regexp {^\s*(\S+)/CLK\s*$} $line -> inst] && [string match spare_* $inst]} {
+        continue
+    } elseif {[string trim $line] ne ""} {
+        lappend pins [string trim $line]
+    }
 }
 
 # PORT SLACK AGAINST SIGN-OFF
