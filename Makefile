@@ -144,7 +144,7 @@ BASE_CHECKSUM := eco/base_release.sha256
 
 eco: $(ECO_DIR)/final.def
 
-$(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.def flow/metal_eco.tcl $(ECO_CHANGE) $(BACKEND_SCRIPTS) FORCE
+$(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.def flow/metal_eco.tcl scripts/splice_nets.py $(ECO_CHANGE) $(BACKEND_SCRIPTS) FORCE
 	$(call inputs_stamp,$(TOP) $(LAYOUT_VERSION))
 $(ECO_DIR)/final.def: $(ECO_DIR)/eco.inputs
 	@echo "metal_eco: started $$(date +%T)"
