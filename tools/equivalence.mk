@@ -28,7 +28,7 @@ define equivalence_job
 	    "log_file: '$(3).log'" > $(or $(5),$(EQUIVALENCE_DIR))/$(3).yaml
 	cd $$(realpath $(or $(5),$(EQUIVALENCE_DIR))) && $(EQUIVALENCE_TOOL) --config $(3).yaml > $(3).out 2>&1; \
 	    status=$$?; echo "$(3): $$(grep -h 'Verdict' $(3).out | sed 's/.*Verdict: //')"; \
-	    $(if $(6),test $$status -eq $(6) || { echo "FAIL $(3): exit $$status, not $(6)"; exit 1; },exit $$status)
+	    $(if $(6),test $$status -eq $(6) || { echo "FAIL $(3): exit $$status where $(6) is expected"; exit 1; },exit $$status)
 endef
 
 .PHONY: equivalence
@@ -84,4 +84,4 @@ equivalence-eco-bad: $(ECO_DIR)/final.v $(NETLIST)
 	    > $(ECO_EQUIVALENCE_DIR)_bad/reference.log 2>&1 || { tail -20 $(ECO_EQUIVALENCE_DIR)_bad/reference.log; exit 1; }
 	@$(call without_scan_outputs,$(NETLIST),$(ECO_EQUIVALENCE_DIR)_bad/in/synthesis.v)
 	@$(call without_scan_outputs,$(ECO_DIR)/final.v,$(ECO_EQUIVALENCE_DIR)_bad/in/layout.v)
-	$(call equivalence_job,synthesis.v,layout.v,release15,"mode: reset" "reset: {core_rst_n: 0, ring_rst_n: 0}" "reset_cycles: 4",$(ECO_EQUIVALENCE_DIR)_bad,1)
+	$(call equivalence_job,synthesis.v,layout.v,release15,"mode: reset" "reset: {core_rst_n: 0$(comma) ring_rst_n: 0}" "reset_cycles: 4",$(ECO_EQUIVALENCE_DIR)_bad,1)
