@@ -376,6 +376,25 @@ group on the same database. Area is standard-cell area without fill.
      - 0 (0 after repair)
      - 0
      - 690,635 with spares (51.8%)
+   * - release 1.5, r42 rebuilt from a clean checkout of 23b2070, ``so15``
+     - finish, ``make signoff`` with ``--record`` (SIGNOFF PASS, own checks
+       pass, hand-off check exit 2 on the spare flops' clock pins, passed
+       with a32796d) and ``--release`` (SIGNOFF PASS)
+     - +0.179 sign-off
+     - 0
+     - +0.026 sign-off at 1.32 V, +0.029 at 1.65 V
+     - 0
+     - 0
+     - 690,635 with spares (51.8%)
+   * - e1, the frame tag made on release 1.5's database in metal alone
+       (``metal_eco.rst``)
+     - metal ECO, 154 nets routed
+     - +0.071 own
+     - 0
+     - +0.03 own
+     - 
+     - 0
+     - 690,635 with spares (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -386,7 +405,8 @@ recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 ``cell_causes.rst`` (r17 and r18 by cause), ``placement_trees.rst`` (r19 to
 r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
 ``input_hold.rst`` (the input-port hold cells, r36e and r39),
-``spare_base.rst`` (the base with spares, r40 to r42),
+``spare_base.rst`` (the base with spares, r40 to r42), ``metal_eco.rst``
+(the frame tag in metal, e1),
 ``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
 wires).
 

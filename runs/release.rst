@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 was built and judged from a clean checkout of commit 23b2070
+with an empty ``build/`` folder. It carries the ``REVISION`` register, the
+spare clusters, the delay cells at the inputs, the density cap of the map
+channels and hold repair at the stress corners, laid out as r42
+(``runs/spare_base.rst``). Commit 2e5f1c7 was the first candidate: its
+``.ci/run`` failed, since the constraint check counted the spare flops'
+tied clock pins as unclocked, and 23b2070 mends that check alone.
+
+``make signoff SIGNOFF_FLAGS=--record`` exited 2 after 59 min 4 s. The flow
+wrote a ``final.def`` equal, bit for bit, to r42's on the development build
+(sha256 e96a23ac..., recorded in ``eco/base_release.sha256``). The whole
+sign-off run gave SIGNOFF PASS with 29 checks passed, and its figures went
+into ``runs/signoff.csv``. The own checks passed: scan shift, four-state,
+BIST, the stress set, both quiescent states, layout metrics, capture
+clocking, the cell count and its causes, and the spare check. The hand-off
+constraint check then failed in all 12 cases, on the same tied clock pins
+of the 92 spare flops, and the IR and row-power steps after it in ``make
+handoff`` did not run. Commit a32796d mends that check. With it, the check,
+the IR runs and the row power were run on the same release build
+(``runs/release15_excerpt.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS road_refiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   STRESS PINS DONE: 89381 of 93424 pins driven to both levels
+   QUIESCENT PASS: ... 11.754 uW leakage
+   QUIESCENT PASS: ... 12.045 uW leakage
+   PASS cell count: 36169 standard cells placed, 871 spare cells apart, 37040 in all, 656 tie cells and buffers on constant nets
+   PASS spare cells: 43 clusters, 644 spares, 227 ties
+   FAIL func_slow: 1 problems ... Warning: There are 92 unclocked register/latch pins.   (check of 23b2070)
+   PASS func_slow: setup 0.179 hold 0.164 ns, ...; 424 port slacks at most 0.003 ps from sign-off's   (check of a32796d)
+   PASS shift_stress_fast: setup 6.667 hold 0.029 ns, ...; 474 port slacks at most 0.004 ps from sign-off's
+   PASS IR stress VDD: 5.5 mV, 0.37% of 1.50 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 37.88 mW over the full-rate row, 26.5% under 51.51 mW, limit 43.78 mW
+
+The release run on the same build (``signoff run --release``) gave SIGNOFF
+PASS with 30 checks passed, ``record`` among them, in 42 min 51 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS road_refiner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` passed on 23b2070 in a clean clone with an empty ``HOME`` in
+9 min 12 s.
+
+Not run on the release build: the ``-bad`` twins of the own checks (each
+was seen to fail on its faulty input on r40 or r42 in the development
+build), and ``make signoff`` of a32796d from a clean checkout.
+
 Release 1.4
 -----------
 

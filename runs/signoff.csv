@@ -2,16 +2,16 @@ name,figure,value
 road_refiner,bench_cycles_per_pixel,1.994
 road_refiner,bench_frame_pass_cycles,122943
 road_refiner,bench_latency_cycles,18
-road_refiner,cell_area_um2,688249
+road_refiner,cell_area_um2,690635
 road_refiner,core_area_um2,4.28758e+06
 road_refiner,die_area_um2,4.46779e+06
 road_refiner,excepted_endpoints,8412
 road_refiner,exceptions,27
-road_refiner,hold_slack_ns,0.024866
+road_refiner,hold_slack_ns,0.025508
 road_refiner,max_delays_ns,7.352
 road_refiner,period_ns,7.352
-road_refiner,power_mw,9.67539
-road_refiner,setup_slack_ns,0.180165
-road_refiner,synth_cells,28765
+road_refiner,power_mw,9.33088
+road_refiner,setup_slack_ns,0.17944
+road_refiner,synth_cells,28716
 road_refiner,timed_endpoints,68828
-road_refiner,wire_length_um,3.56272e+06
+road_refiner,wire_length_um,3.42293e+06
