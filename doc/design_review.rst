@@ -884,10 +884,12 @@ below comes from a used spare.
        logic, and the spare check keeps its rules for the rest of the mix,
        so an unlisted spare on a signal net still fails. The plan states
        how much of the stress-set margin an ECO may use.
-     - not covered yet. A ``-bad`` case would wire one ``nand2_1`` and one
-       flop of r40 into the logic and must fail every script without the
-       list and pass them with it. Figures from the stress-set run of r40
-       (``build/checks/final/stress/summary.txt``)
+     - ``USED_SPARES`` (``eco/frame_tag_spares.csv``) in the five scripts.
+       On the ECO layout e1 (``runs/metal_eco.rst``) each passes with the
+       list of 61 used spares; on an ECO'd copy of r41 each failed without
+       it. ``make check-spares-bad`` with a list rejects a list that misses
+       one used spare and one naming a cell that is no spare. The stress
+       set of e1 counts the used spares as logic: 95.64%.
    * - An ECO flop has no scan connection that works. Every ``scan_en``
        leaf is full. On r40, 754 of the 759 nets that reach register
        ``SCE`` pins have 8 loads, the fanout limit that the constraints and

@@ -403,3 +403,32 @@ The SRAM pins reach both levels in 2,328 of 4,720 cases, since the macros
 are deselected in test mode. The leakage is the Liberty's figure at 25 C;
 the current at the wafer-sort temperature will be higher.
 
+Metal revision
+--------------
+
+Release 1.6 is a change of release 1.5's metal alone: the frame tag
+(``CONTROL`` bit 2) and ``REVISION`` = 1 are made from spare cells and one
+revision tie, and no instance of 1.5 is added, moved, resized or removed. The
+masks of the layers below Metal1, and Metal1 itself, are release 1.5's. The
+XOR of the two GDS (``make check-base-layers`` with
+``BASE_LAYERS_FLAGS=--metal-report``, run ``e1``, ``runs/metal_eco.rst``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.6
+   * - NWell, Activ, GatPoly, pSD, Cont, DigiBnd, SRAM, Recog.diode
+     - release 1.5's, no XOR polygon
+   * - Metal1
+     - release 1.5's, no XOR polygon
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - new: 212, 818, 995, 563, 293, 218, 186 and 89 XOR polygons
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - release 1.5's, no XOR polygon
+
+The block's outline, pins and supply grid are those of 1.5, so its
+abstract (LEF) and its place in the SoC floorplan do not change. Its timing
+views and constraints were not written again for 1.6: the hand-off above is
+release 1.5's. The new flip-flops of the frame tag keep their scan pins on
+their tie cells and are on no chain (``doc/spare_cells.rst``); the chain description of 1.5 holds.

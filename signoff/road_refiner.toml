@@ -182,6 +182,14 @@ from = ["u_ring_crossing.config_hold"]
 to = ["u_ring_crossing.cfg"]
 reason = "The ring side reloads config_hold only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady."
 
+# The frame tag's hold and core copies, made of spare flops in metal (eco/frame_tag.tcl,
+# eco/frame_tag_registers.csv), hang on leaves of the same two gated clocks.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_ring_sdfrbpq_1_1"]
+to = ["spare_ring_sdfrbpq_1_2"]
+reason = "u_ring_crossing.config_hold.frame_tag and cfg.frame_tag of the RTL: the hold copy is clocked by a leaf of config_hold's gated clock and the core copy by a leaf of cfg's, so it is reloaded and taken exactly as config_hold and cfg are."
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_crossing.ego_hold", "u_ring_crossing.commit_marker"]
