@@ -395,6 +395,15 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 690,635 with spares (51.8%)
+   * - so16, whole sign-off of e1 with ``--record`` (``make signoff``)
+     - SIGNOFF FAIL on ``crossings`` alone (no entry for the spare copies;
+       16 of 16 with it, ``so16x``); frozen and every own check pass
+     - +0.118 sign-off
+     - 0
+     - +0.026 sign-off at 1.32 V, +0.029 at 1.65 V
+     - 
+     - 0
+     - 690,635 with spares (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
