@@ -32,6 +32,9 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2
 SDC := $(wildcard constraints/*.sdc)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+# The layout that the hand-off views, IR, layout metrics and cell counts read: the
+# base's stage folder by default, the metal ECO's at sign-off.
+LAYOUT_DIR ?= $(FLOW_DIR)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SCRIPTS := flow/stage.tcl flow/settings.tcl tools/layout_hooks.tcl
 
@@ -234,7 +237,7 @@ include scripts/eco_checks.mk
 # class fails the count, and so do more tie cells and buffers on constant nets than the
 # specification's 700. The twin ending in -bad shows both on a renamed buffer and on
 # 800 fill cells turned into tie cells.
-CELL_COUNT_DEF = $(FLOW_DIR)/$(METRICS_STAGE).def
+CELL_COUNT_DEF = $(LAYOUT_DIR)/$(METRICS_STAGE).def
 CELL_COUNT_DIR := build/metrics
 TIE_LIMIT := 700
 cell_count = python3 scripts/cell_count.py $(1) $(2) --lef $(KIT_LEF) --tie-limit $(TIE_LIMIT) \
@@ -343,28 +346,28 @@ HANDOFF_LOGS = $(HANDOFF_DIR)_logs
 HANDOFF_JOBS ?= 3
 SIGNOFF_TIMING ?= build/signoff/$(TOP)/timing
 SIGNOFF_PARASITICS = $(dir $(SIGNOFF_TIMING))parasitics
-FINAL_CHECKS := CHECK_NETLIST=$(FLOW_DIR)/final.v METRICS_STAGE=final
+FINAL_CHECKS := CHECK_NETLIST=$(LAYOUT_DIR)/final.v METRICS_STAGE=final
 HANDOFF_SDC = $(foreach case,$(HANDOFF_CASES),constraints/$(case).sdc)
 case_mode = $(firstword $(subst _, ,$(1)))
 case_corner = $(patsubst $(call case_mode,$(1))_%,%,$(1))
 
 # handoff_constraints CASE FOLDER LOG [SOURCE]
 handoff_constraints = HANDOFF_MODE=$(call case_mode,$(1)) HANDOFF_CORNER=$(call case_corner,$(1)) HANDOFF_DIR=$(2) \
-    $(if $(4),HANDOFF_SOURCE=$(4)) FLOW_DIR=$(FLOW_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+    $(if $(4),HANDOFF_SOURCE=$(4)) FLOW_DIR=$(LAYOUT_DIR) SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
     SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) DESIGN_TOP=$(TOP) sta -no_splash -exit flow/handoff_constraints.tcl > $(3) 2>&1
 
 .PHONY: handoff check-handoff-constraints check-handoff-constraints-bad
 
-handoff: $(FLOW_DIR)/final.def flow/handoff.tcl flow/handoff_constraints.tcl
+handoff: $(LAYOUT_DIR)/final.def flow/handoff.tcl flow/handoff_constraints.tcl
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_LOGS)
 	@for corner in $(HANDOFF_CORNERS) $(HANDOFF_STRESS_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(LAYOUT_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
 	        DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/constraints/$(case).sdc)
-	cp $(FLOW_DIR)/$(TOP).gds $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(LAYOUT_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(LAYOUT_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	$(MAKE) check-handoff-constraints
 	$(MAKE) handoff-chains check-ir check-ir-stress $(FINAL_CHECKS)
 	cp $(METRICS_DIR)/ir_func.rpt $(METRICS_DIR)/ir_shift.rpt $(METRICS_DIR)/ir_stress.rpt $(METRICS_DIR)/ir_stress_fast.rpt $(HANDOFF_DIR)/
@@ -446,7 +449,7 @@ check-handoff-constraints-bad:
 	    || { echo "no port slacks of sign-off for $$case in $(HANDOFF_LOGS), run make check-handoff-constraints"; exit 1; }; done
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/release/constraints $(HANDOFF_FAULTS)/flow_spef $(HANDOFF_FAULTS)/no_parasitics
 	@ln -s $(abspath $(HANDOFF_DIR))/$(TOP).v $(HANDOFF_FAULTS)/flow_spef/$(TOP).v
-	@ln -s $(abspath $(FLOW_DIR))/final_slow.spef $(HANDOFF_FAULTS)/flow_spef/$(TOP)_slow.spef
+	@ln -s $(abspath $(LAYOUT_DIR))/final_slow.spef $(HANDOFF_FAULTS)/flow_spef/$(TOP)_slow.spef
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/constraints/func_slow.sdc; } > $(HANDOFF_FAULTS)/func_slow.sources_procs.sdc
 	@sed 's/{census_left\[0\]}/{census_left[64]}/' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/func_slow.renamed_port.sdc
 	@grep -v '{census_left\[0\]}' $(HANDOFF_DIR)/constraints/func_slow.sdc > $(HANDOFF_FAULTS)/func_slow.dropped_port.sdc
@@ -455,7 +458,7 @@ check-handoff-constraints-bad:
 	    > $(HANDOFF_FAULTS)/release/handoff_constraints.tcl
 	@for case in $(HANDOFF_RELEASE_CASES); do \
 	    log=$(HANDOFF_FAULTS)/release/constraints_$$case.log; \
-	    HANDOFF_MODE=$${case%%_*} HANDOFF_CORNER=$${case#*_} HANDOFF_DIR=$(HANDOFF_FAULTS)/release FLOW_DIR=$(FLOW_DIR) DESIGN_TOP=$(TOP) \
+	    HANDOFF_MODE=$${case%%_*} HANDOFF_CORNER=$${case#*_} HANDOFF_DIR=$(HANDOFF_FAULTS)/release FLOW_DIR=$(LAYOUT_DIR) DESIGN_TOP=$(TOP) \
 	        $(RUN_LAYOUT) $(HANDOFF_FAULTS)/release/handoff_constraints.tcl > $$log 2>&1 || { tail -10 $$log; exit 1; }; \
 	    cp $(HANDOFF_FAULTS)/release/constraints/$$case.sdc $(HANDOFF_FAULTS)/$$case.release13.sdc; \
 	done
@@ -514,16 +517,21 @@ ci-early: $(FLOW_DIR)/detail_place.def
 SIGNOFF_FLAGS ?=
 
 # The base is built and checked against release 1.5's database, the metal ECO is made
-# on it, and sign-off and the own checks judge the ECO's layout and netlist. The IR,
-# layout metrics, hand-off and row power scripts read the base's stage folder alone, so
-# they are not run on the ECO.
+# on it, and sign-off and the own checks judge the ECO's layout and netlist. The hand-off
+# views, IR, layout metrics and row power of the ECO go to folders of their own, apart
+# from the base's.
 ECO_FILES := BASE_DEF=$(FLOW_DIR)/final.def BASE_GDS=$(FLOW_DIR)/$(TOP).gds ECO_DEF=$(ECO_DIR)/final.def \
     ECO_GDS=$(ECO_DIR)/$(TOP).gds
-ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final.v CELL_COUNT_DEF=$(ECO_DIR)/final.def USED_SPARES=$(USED_SPARES_ECO)
+ECO_LAYOUT := LAYOUT_DIR=$(ECO_DIR) METRICS_STAGE=final METRICS_DIR=build/metrics_eco WORKLOAD_ROOT=build/activity_eco \
+    HANDOFF_DIR=build/handoff_eco CHECK_DIR=build/checks/eco USED_SPARES=$(USED_SPARES_ECO)
+ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final.v $(ECO_LAYOUT)
 
 signoff: $(ECO_DIR)/final.def $(ECO_SYNTH_DIR)/$(TOP).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-base-release check-base-rtl check-base-layers check-same-instances $(ECO_FILES) || status=1; \
-	$(MAKE) -k checks check-stress-set check-quiescent cell-count check-spares check-bench $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes \
+	    check-spares check-bench $(ECO_CHECKS) || status=1; \
+	$(MAKE) handoff $(ECO_CHECKS) || status=1; \
+	$(MAKE) check-row-power $(ECO_CHECKS) || status=1; \
 	exit $$status

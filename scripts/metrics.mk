@@ -15,7 +15,7 @@ IR_LOADS := func shift
 # in it. The final stage takes the workload activity of its own netlist, and its
 # functional load is judged on the heavier of that and the estimate. Other stages have
 # the estimate alone unless a file is given.
-IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(FLOW_DIR)/final.v))
+IR_ACTIVITY ?= $(if $(filter final,$(METRICS_STAGE)),$(call workload_activity,$(LAYOUT_DIR)/final.v))
 IR_ACTIVITY_SCOPE ?= $(WORKLOAD_SCOPE)
 
 .PHONY: metrics metrics-bad check-ir check-ir-bad check-ir-stress check-ir-stress-bad check-layout-metrics check-layout-metrics-bad \
@@ -25,10 +25,11 @@ metrics: check-ir check-layout-metrics
 metrics-bad: check-ir-bad check-layout-metrics-bad check-capture-clocking-bad
 
 # Every session of a check reads this copy, so that a stage written again meanwhile
-# does not mix two layouts in one report.
-$(METRICS_DEF): $(FLOW_DIR)/$(METRICS_STAGE).def
+# does not mix two layouts in one report. The copy follows the content of the stage,
+# since the base and the ECO both have a final stage of older or newer date.
+$(METRICS_DEF): $(LAYOUT_DIR)/$(METRICS_STAGE).def FORCE
 	@mkdir -p $(@D)
-	@cp $< $@
+	@cmp -s $< $@ || cp $< $@
 
 # RUNS
 # ir_run DEF FOLDER LOAD ACTIVITY SCOPE and metrics_run DEF PART LOG
@@ -119,7 +120,7 @@ check-ir-stress-bad: $(METRICS_DEF)
 # its own constraints and Liberty.
 check-layout-metrics: $(METRICS_DEF)
 	@report=$(METRICS_DIR)/layout_metrics.rpt; failed=0; \
-	echo "Layout metrics of $(FLOW_DIR)/$(METRICS_STAGE).def" > $$report; \
+	echo "Layout metrics of $(LAYOUT_DIR)/$(METRICS_STAGE).def" > $$report; \
 	for part in area $(foreach mode,$(METRICS_MODES),$(foreach corner,$(METRICS_CORNERS),$(mode):$(corner))); do \
 	    name=$$(echo $$part | tr : _); log=$(METRICS_DIR)/layout_metrics_$$name.log; \
 	    $(call metrics_run,$(METRICS_DEF),$$(echo $$part | tr : ' '),$$log); status=$$?; \
@@ -151,7 +152,7 @@ CAPTURE_CLOCKING_SHOWS := '^PASS capture slow scan clock selects' '^PASS capture
 
 check-capture-clocking: $(METRICS_DEF)
 	@report=$(METRICS_DIR)/capture_clocking.rpt; failed=0; \
-	echo "Capture clocking of $(FLOW_DIR)/$(METRICS_STAGE).def" > $$report; \
+	echo "Capture clocking of $(LAYOUT_DIR)/$(METRICS_STAGE).def" > $$report; \
 	for corner in $(METRICS_CORNERS); do \
 	    log=$(METRICS_DIR)/layout_metrics_capture_$$corner.log; \
 	    $(call metrics_run,$(METRICS_DEF),capture $$corner,$$log) || failed=1; \

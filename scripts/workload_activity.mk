@@ -25,13 +25,13 @@ workload-activity: $(call workload_activity,$(CHECK_NETLIST))
 
 .PRECIOUS: $(WORKLOAD_ROOT)/%/workload.inputs
 
-$(WORKLOAD_ROOT)/%/workload.inputs: $(FLOW_DIR)/%.v $(WORKLOAD_SOURCES) FORCE
+$(WORKLOAD_ROOT)/%/workload.inputs: $(LAYOUT_DIR)/%.v $(WORKLOAD_SOURCES) FORCE
 	$(call inputs_stamp,$(WORKLOAD_WINDOW) $(WORKLOAD_SCOPE) $(SIMULATION_OPTIONS) $(SIMULATION_SEED) $(SIMULATION_VERSION))
 
 $(WORKLOAD_ROOT)/%/workload.saif: $(WORKLOAD_ROOT)/%/workload.inputs
-	@echo "workload activity of $(FLOW_DIR)/$*.v: started $$(date +%T)"
+	@echo "workload activity of $(LAYOUT_DIR)/$*.v: started $$(date +%T)"
 	@rm -f $(@D)/window.txt $(@D)/nets.saif
-	@printf '%s\n' $(KIT_MODELS) $(FLOW_DIR)/$*.v $(WORKLOAD_BENCH) scripts/workload_window.sv > $(@D)/files.f
+	@printf '%s\n' $(KIT_MODELS) $(LAYOUT_DIR)/$*.v $(WORKLOAD_BENCH) scripts/workload_window.sv > $(@D)/files.f
 	@start=$$(date +%s); \
 	$(call simulate_tops,$(@D)/files.f,$(WORKLOAD_TOPS),$(WORKLOAD_WINDOW),$(@D)/survey.log); status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(@D)/survey.log || ! grep -q '^WINDOW first' $(@D)/survey.log; then \
@@ -45,7 +45,7 @@ $(WORKLOAD_ROOT)/%/workload.saif: $(WORKLOAD_ROOT)/%/workload.inputs
 	if [ $$status -ne 0 ] || ! grep -q '^WINDOW ends' $(@D)/window.log || [ ! -s $(@D)/nets.saif ]; then \
 	    tail -20 $(@D)/window.log; echo "FAIL workload activity: the window run did not pass, see $(@D)/window.log"; exit 1; \
 	fi; \
-	python3 scripts/saif_pins.py $(FLOW_DIR)/$*.v $(@D)/nets.saif $@.part --scope $(WORKLOAD_SCOPE) \
+	python3 scripts/saif_pins.py $(LAYOUT_DIR)/$*.v $(@D)/nets.saif $@.part --scope $(WORKLOAD_SCOPE) \
 	    --models $(CELL_MODEL) $(SRAM_WRAPPERS) > $(@D)/pins.log 2>&1 || { cat $(@D)/pins.log; exit 1; }; \
 	mv $@.part $@; \
 	echo "workload activity: $$(( $$(date +%s) - start )) s, $$(cat $(@D)/pins.log)"
