@@ -99,7 +99,7 @@
       "+test=map_edges,map_saturation",
       "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
       "+test=penalty,window_far_edge",
-      "+test=roi_row0,revision",
+      "+test=roi_row0,revision,frame_tag_wrap",
       "+test=random"
     ]
   },

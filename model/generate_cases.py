@@ -1450,6 +1450,19 @@ def with_control(registers, control):
     return registers
 
 
+def skip_frames(case, count):
+    stimulus = case.stimulus
+    for _ in range(count):
+        case.blank(SKIPPED_FRAME_SPACING)
+        case.frame(FLAT)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x200, 0x200))
+    stimulus.write("STATUS", 0x3FF)
+    case.lead_in()
+    stimulus.drain()
+    stimulus.wait(SETTLE)
+
+
 def end_in_packet(case, beats):
     stimulus = case.stimulus
     case.lead_in(beats)
@@ -1491,25 +1504,14 @@ def case_frame_tag_skipped():
     case.start()
     stimulus = case.stimulus
 
-    def skipped(count):
-        for _ in range(count):
-            case.blank(SKIPPED_FRAME_SPACING)
-            case.frame(FLAT)
-        stimulus.wait(2000)
-        stimulus.read("STATUS", require=(0x200, 0x200))
-        stimulus.write("STATUS", 0x3FF)
-        case.lead_in()
-        stimulus.drain()
-        stimulus.wait(SETTLE)
-
     # Frame end 1 starts a pass with FRAME_TAG clear. Frame ends 15 and 18 start the
     # next two, the last after the count has wrapped at 16.
     case.frame(FLAT)
     stimulus.wait(SETTLE)
     stimulus.write("CONTROL", 0x7)
-    skipped(13)
+    skip_frames(case, 13)
     case.frame(FLAT)
-    skipped(2)
+    skip_frames(case, 2)
     case.frame(FLAT)
     end_in_packet(case, 2 * model.MAP_CELLS + TAG_LAST_BEATS)
     return case
@@ -1572,6 +1574,25 @@ def case_frame_tag_midpacket():
     return case
 
 
+def case_frame_tag_wrap():
+    case = Case("frame_tag_wrap", tiny_camera(), 3434,
+                "FRAME_TAG set in the pass of frame end 1, frame ends 2 to 15 skipped, packets tagged 0 and 0")
+    case.start()
+    stimulus = case.stimulus
+
+    # Both packets must carry tag 0 for the locked testbench. Pass 1 takes its tag
+    # before FRAME_TAG is set. The last of the 14 skipped frame ends comes about 11,000
+    # cycles before the warp ends, and frame end 16 then starts pass 2 as the count wraps.
+    case.frame(FLAT)
+    stimulus.wait(SETTLE)
+    stimulus.write("CONTROL", 0x7)
+    stimulus.read("CONTROL", require=(0xFFFF, 0x7))
+    skip_frames(case, 14)
+    case.frame(FLAT)
+    end_in_packet(case, model.MAP_CELLS + TAG_LAST_BEATS)
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1606,6 +1627,7 @@ SCENARIOS = {
     "frame_tag_skipped": case_frame_tag_skipped,
     "frame_tag_cut": case_frame_tag_cut,
     "frame_tag_midpacket": case_frame_tag_midpacket,
+    "frame_tag_wrap": case_frame_tag_wrap,
 }
 
 

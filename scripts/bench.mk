@@ -6,10 +6,11 @@
 BENCH_DIR ?= $(RTL_CHECK_DIR)/bench
 BENCH_TB := tb/road_refiner_tb.sv
 BENCH_MODELS := $(CELL_MODELS) $(SRAM_CORES)
-BENCH_CASES := test_mode mbist_fault
+BENCH_CASES := test_mode mbist_fault frame_tag_wrap
 
 # The locked testbench fails every tag bit, so the frame-tag cases and their faults run on the testbench derived
-# from it, which allows map_tdata bits 61..58.
+# from it, which allows map_tdata bits 61..58. frame_tag_wrap, whose packets all carry tag 0, runs on the locked
+# testbench with BENCH_CASES.
 TAG_BENCH ?= tb/frame_tag_tb.sv
 TAG_BENCH_DERIVED := $(BENCH_DIR)/derived/frame_tag_tb.sv
 TAG_CASES := frame_tag_on frame_tag_skipped frame_tag_cut frame_tag_midpacket
@@ -31,7 +32,8 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_zero.patch \
                  tests/cases/frame_tag_on/count_after_frame_end.patch tests/cases/frame_tag_on/count_kept_in_reset.patch \
                  tests/cases/frame_tag_skipped/skipped_not_counted.patch tests/cases/frame_tag_cut/closing_tag_running.patch \
-                 tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch
+                 tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch \
+                 tests/cases/frame_tag_wrap/count_skips_zero.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -71,6 +73,8 @@ TAG_COUNT_EARLY_SHOWS := beat 64 expected 004000002902e0000 got 000000002902e000
 TAG_COUNT_KEPT_SHOWS := beat 64 expected 004000002902e0000 got 008000002902e0000
 TAG_SKIPPED_SHOWS := beat 1024 expected 03c00000296d10000 got 00800000296d10000
 TAG_PER_BEAT_SHOWS := beat 300 expected 0012c0002902e0000 got 0052c0002902e0000
+# A count that goes from 15 to 1 and keeps 0 for untagged packets, which tags the packet of frame end 16 with 1
+TAG_WRAP_SHOWS := beat 1024 expected 00000000296d10000 got 00400000296d10000
 # A closing beat with the tag of the packet being read, and a closing-beat tag loaded at every cut. Either gives
 # the first of two waiting closing beats the tag of packet 2.
 CLOSING_TAG_SHOWS := beat 2 expected 30400000000000000 got 30800000000000000
@@ -166,3 +170,4 @@ check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $
 	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_running.patch,$(CLOSING_TAG_SHOWS))
 	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_every_cut.patch,$(CLOSING_TAG_SHOWS))
 	$(call bench_fault,frame_tag_midpacket,tests/cases/frame_tag_midpacket/tag_per_beat.patch,$(TAG_PER_BEAT_SHOWS))
+	$(call bench_fault,frame_tag_wrap,tests/cases/frame_tag_wrap/count_skips_zero.patch,$(TAG_WRAP_SHOWS))
