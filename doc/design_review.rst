@@ -816,7 +816,12 @@ their checks in the form of the tables above.
        ``skipped_not_counted`` at beat 1024 of ``frame_tag_skipped``,
        ``closing_tag_running`` and ``closing_tag_every_cut`` at beat 2 of
        ``frame_tag_cut``, and ``tag_per_beat`` at beat 300 of
-       ``frame_tag_midpacket``.
+       ``frame_tag_midpacket``. ``frame_tag_wrap`` runs on the design's own
+       testbench: ``FRAME_TAG`` is set in the pass of frame end 1, frame
+       ends 2 to 15 are skipped, and the packet of frame end 16 carries tag
+       0, so the own testbench alone reaches the tagged arm (branches
+       99.244%). It rejects ``count_skips_zero``, a count that goes from 15
+       to 1, at beat 1024.
    * - The locked testbench fails every data beat whose ``map_tdata`` bits
        63..58 are not 0 and every closing beat whose ``map_tdata`` is not 0,
        so each tagged packet fails there, although its full compare with
@@ -929,10 +934,11 @@ below comes from a used spare.
        of its domain with a free sink, else a spare ``buf_2`` that splits
        a leaf. It names the skew and capture-balance limits that an ECO
        layout must meet.
-     - r40, own count on the final DEF. The skew after a new sink is not
-       covered yet. ``make check-layout-metrics`` and ``make
-       check-capture-clocking`` would measure it on a trial ECO of r40
-       that hangs a spare flop on a full leaf and on a free one.
+     - r40, own count on the final DEF. The 19 flops of e1 hang on
+       existing leaves, and ``make check-layout-metrics`` and ``make
+       check-capture-clocking`` pass on its final DEF (shift skew at most
+       0.378 ns of 0.6 ns, capture spread 0.098/0.060 ns of 0.15/0.10 ns).
+       A leaf split by a spare ``buf_2`` has not been tried.
    * - The mix serves a new bit or a decode fix, but not a new register,
        and it holds no constant 1. A cluster has only ``sg13g2_tielo``, so
        a pin that must be high (``RESET_B`` of a flop without reset, the
@@ -971,9 +977,13 @@ below comes from a used spare.
        read 1, the equivalence checker must pass it against that RTL, and
        the layers below Metal1 of the two GDS must be equal. The spare
        check adds the rule on the pair's loads.
-     - not covered yet, by the runs named in the fix. Today the
-       ``revision`` bench case covers the RTL value and ``make
-       check-spares`` the abutment (r40: PASS).
+     - e1, the metal ECO of r42, moves bit 0 to its ``TIEHI``. Its
+       netlist is equivalent to the RTL with ``REVISION_VALUE`` 1 and not
+       to release 1.5's (``make equivalence-eco``, ``equivalence-eco-bad``),
+       the gate-level ``revision`` case reads 1 on it (sign-off's gatesim,
+       so16), and the layers below Metal1 equal r42's (``make
+       check-base-layers``). The rule on the pair's loads is not in the
+       spare check.
    * - A metal ECO cannot add an antenna diode, which is a base-layer cell,
        and the clusters hold none. r40 has no antenna diode and the antenna
        step of so40 reports no violation, but an ECO net runs from its
@@ -985,8 +995,9 @@ below comes from a used spare.
        long new net.
      - the mix rule of the spare check on r42 (PASS, 46 diodes, each pin on
        a tie net by the inputs rule), and the antenna step of so40 for the
-       base layout (0 net violations). For an ECO layout not covered yet,
-       by the sign-off antenna check of that layout.
+       base layout (0 net violations). The ECO layout e1 passes the
+       antenna step of so16 with its 154 rerouted nets, and used no
+       diode.
    * - The plan says the spares and revision ties are FIXED, but
        ``flow/spare_cells.tcl`` places them FIRM. In r40's final database
        the 736 spares and ties and the 8 revision ties are FIRM and
@@ -1013,5 +1024,7 @@ below comes from a used spare.
        the farthest logic of ``grid_0_4`` through one of its spare gates
        and its spare flop on a split leaf. The plan keeps the slack found
        as the budget of an ECO.
-     - not covered yet, by an own timing run of that trial on r40's
-       extracted wires
+     - not covered as planned. The ECO e1 gives one measure instead: its
+       worst setup path at sign-off (so16) is +0.118 ns against r42's
+       +0.179 ns, on a path beside a rerouted net, and hold is unchanged
+       at +0.026 ns. No budget is kept in the plan

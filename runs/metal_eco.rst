@@ -98,9 +98,33 @@ moved and an added cell (on r40). The gate-level run of every locked case
 and the four frame-tag cases passed on the layout netlist with the change
 applied, before routing (the change file on r42's netlist).
 
+Hand-off, IR and layout metrics
+-------------------------------
+
+``make signoff`` now points the hand-off, IR, layout metrics, cell causes
+and row power at the ECO's folder (``LAYOUT_DIR``), with folders of their
+own. Run on e1 with so16's timing and parasitics, on the working build:
+
+.. code-block:: text
+
+   PASS func_slow: setup 0.118 hold 0.164 ns ... 424 port slacks at most 0.001 ps from sign-off's
+   PASS func_fast: setup 2.198 hold 0.026 ns ... 424 port slacks at most 0.001 ps from sign-off's
+   PASS shift_stress_fast: setup 6.667 hold 0.029 ns ... 474 port slacks at most 0.004 ps from sign-off's
+   PASS IR func VDD: 11.6 mV, 0.96% of 1.20 V at 1.25 times the estimate load (heavier than workload 0.79%), limit 2.0%
+   PASS IR shift VDD: 4.6 mV, 0.39% of 1.20 V at 1.25 times the shift load, limit 2.0%
+   PASS IR stress_fast VDD: 6.2 mV, 0.37% of 1.65 V at 1.25 times the shift load, limit 2.0%
+   PASS row power: 37.96 mW over the full-rate row, 26.3% under 51.51 mW, limit 43.78 mW
+   PASS hold buffers 1.83% of cell area, limit 10%: 1039 cells of 12614 um2
+   PASS shift slow group 3 flops (1487): skew 0.378 ns, insertion 2.237 to 2.615 ns, limit 0.6 ns
+   PASS capture slow between groups: mean insertion spread 0.098 ns over 4 groups, limit 0.15 ns
+   PASS capture fast between groups: mean insertion spread 0.060 ns over 4 groups, limit 0.10 ns
+
+All 12 constraint cases pass within 0.004 ps of sign-off's port slacks.
+The 19 new flops hang on existing clock leaves, and the clock checks count
+5,961 clocked sinks behind the group muxes (r42: 5,942). The row power is
+37.96 mW against r42's 37.88 mW.
+
 Not run
 -------
 
-- The IR, layout metrics, hand-off views and constraints and row power on
-  e1: their scripts read the base's stage folder alone.
 - ATPG: the coverage cost of the 19 flops off the chains is not measured.
