@@ -117,17 +117,17 @@ PICTURE_STAGE ?= detail_place
 
 .PHONY: picture
 
-picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	PICTURE_STAGE=$(PICTURE_STAGE) DESIGN_TOP=$(TOP) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def
+	PICTURE_STAGE=$(PICTURE_STAGE) FLOW_DIR=$(LAYOUT_DIR) DESIGN_TOP=$(TOP) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Cells, SRAMs, the keep-out and the spare clusters of a stage, without wires or grid.
 PYTHON_EXE ?= python3
 
 .PHONY: floorplan-picture
 
-floorplan-picture: $(FLOW_DIR)/$(PICTURE_STAGE).def scripts/floorplan_picture.py
-	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(FLOW_DIR)/$(PICTURE_STAGE)_floorplan.png --lef $(KIT_LEF)
+floorplan-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $(LAYOUT_DIR)/$(PICTURE_STAGE)_floorplan.png --lef $(KIT_LEF)
 
 include flow/backend.mk
 
