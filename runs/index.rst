@@ -404,6 +404,17 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 690,635 with spares (51.8%)
+   * - so16r, release 1.6 (7ff20ba) from a clean checkout
+       (``release.rst``)
+     - ``make signoff`` with ``--record`` (SIGNOFF PASS, base bit for bit,
+       own checks and the ECO's hand-off, IR and row power pass) and
+       ``--release`` (SIGNOFF PASS, 31 checks)
+     - +0.118 sign-off
+     - 0
+     - +0.026 sign-off at 1.32 V, +0.029 at 1.65 V
+     - 
+     - 0
+     - 690,635 with spares (51.8%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and

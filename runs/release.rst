@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 was built and judged from a clean checkout of commit 7ff20ba
+with an empty ``build/`` folder. It is the frame tag made in metal alone on
+release 1.5's base, the ECO e1 (``runs/metal_eco.rst``), with the case
+``frame_tag_wrap`` on the design's own testbench and the ECO's own hand-off
+views, IR, layout metrics and row power in ``make signoff``.
+
+``make signoff SIGNOFF_FLAGS=--record`` exited 0 after 64 min 11 s. The flow rebuilt
+r42 bit for bit (``ok build/flow/final.def: release 1.5's base, bit for
+bit``), the ECO stage made e1 on it in 107 s, and the whole sign-off run
+(so16r) gave SIGNOFF PASS with 30 checks passed, ``frozen`` and
+``crossings`` among them. It wrote its 16 figures to ``runs/signoff.csv``,
+equal to so16's already there. Every own check passed: the base checksum and
+RTL, the XOR below Metal1 and the instance check, scan shift, four-state,
+BIST, the stress set (89,543 of 93,625 pins, 95.64%), both quiescent states
+(11.754 and 12.045 uW), layout metrics, capture clocking, the cell count and
+its causes, the spare check with the used-spare list, the bench cases on
+the derived and own testbenches, the hand-off constraints in all 12 cases,
+IR and the row power (``runs/release16_excerpt.txt``).
+
+The release run on the same build (``signoff run --release``) gave SIGNOFF
+PASS with 31 checks passed, ``frozen`` and ``record`` (18 of 18) among them,
+in 46 min 49 s. It was started when the whole run gave its verdict and ran
+beside the own checks of ``make signoff``, which slowed its gate-level runs:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 202 s
+   PASS  coverage     3 of 3 items passed, 456 s
+           note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 2801 s
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS road_refiner: 31 passed; not applicable: rebuilt, levels, faults
+
+``.ci/run`` passed on 7ff20ba in a clean clone with an empty ``HOME`` in
+6 min 58 s.
+
+Not run on the release build: the ``-bad`` twins of the own checks (each
+was seen to fail on its faulty input in the development build), the
+equivalence runs of the ECO netlist against the 1.6 and 1.5 RTL by the own
+targets (``make equivalence-eco``, ``equivalence-eco-bad``, run on the
+working build; sign-off's ``equiv`` passed on the release build), and ATPG.
+
 Release 1.5
 -----------
 
