@@ -53,14 +53,16 @@ endef
 define run_stage
 	@echo "$(1): started $$(date +%T)"
 	@start=$$(date +%s); \
-	DESIGN_TOP=$(TOP) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	DESIGN_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
 # SYNTHESIS
 # Synthesis times the functional mode alone. With the scan clocks of the flow's own
 # constraints on the same registers it relaxed the whole core clock.
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC ?= constraints/func.sdc
+# The flow's own constraints, with the period of the grade that the layout is built for.
+FLOW_SDC ?= constraints/flow.sdc
 
 synth: $(NETLIST)
 

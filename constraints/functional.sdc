@@ -1,7 +1,10 @@
 set sdc_folder [file dirname [info script]]
 
 # CORE CLOCK
-create_clock -name core_clk -period 7.352 [get_ports core_clk]
+# The 25 frames/s part runs at 136 MHz. A speed grade sets core_period before it reads
+# these constraints (func_163.sdc).
+if {![info exists core_period]} { set core_period 7.352 }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -43,23 +46,24 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # Both resets are asserted asynchronously and released through reset_sync, so only
 # the wire to the synchronizer is bounded, and hold is left to the synchronizer.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 7.352 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # RING TO CORE CROSSING
 # ring_clk and core_clk are asynchronous. Every path between them ends in a bit_sync
 # or a handshake register, so the wire is bounded to one core period and hold does not apply.
-set_max_delay 7.352 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # CORE TO RING CROSSING
 # The same bound holds the other way, into the ring-side synchronizers.
-set_max_delay 7.352 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # MEMORY BIST RESULT
 # mbist_done and mbist_fail are read by the tester only after mbist_done has risen and
 # then hold still, so they are bounded like an asynchronous output and take no hold check.
+# The bound is the 136 MHz period in every grade, as for the test-mode outputs.
 set mbist_outputs [get_ports {mbist_done mbist_fail}]
 set_max_delay 7.352 -ignore_clock_latency -to $mbist_outputs
 set_false_path -hold -to $mbist_outputs

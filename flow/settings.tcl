@@ -56,6 +56,7 @@ set design_top $::env(DESIGN_TOP)
 set synth_netlist [file join build synth $design_top.v]
 set stage_folder [file join build flow]
 set flow_sdc [file join constraints flow.sdc]
+if {[info exists ::env(FLOW_SDC)]} { set flow_sdc $::env(FLOW_SDC) }
 
 # FLOORPLAN
 # The outline is 1.4:1 and sized so that the routed standard cells, the spare cells and

@@ -1,0 +1,2 @@
+set core_period 6.127
+source [file join [file dirname [info script]] mbist.sdc]
