@@ -13,55 +13,92 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
 
 # SRAM CLOCKS
-# The SRAMs hold their inputs 0.29 to 0.41 ns past the clock at the fast corner, longer
-# than a register path to them takes, so the repair padded every such path. Each SRAM
-# clock pin moves up its tree instead, by as many levels as the nets above have room
-# under the fanout limit, and reads its clock that much earlier.
+# The SRAM read takes about 5.4 ns from the clock pin at the slow corner, so the macros
+# read their clock early (doc/speed_grade.rst). Each pair of macros across a channel
+# gets a tap buffer of its own, fed from the root net of its group's tree, and every
+# clock pin of the pair moves onto it. The tree's branches that fed them alone go.
 set block [ord::get_db_block]
-set moved 0
-set sram_clock_nets [dict create]
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $macros {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
-        for {set level 0} {$level < $sram_clock_levels} {incr level} {
-            set net [$iterm getNet]
-            set buffer ""
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
-            }
-            if {$buffer eq "" || ![string match clkbuf* [$buffer getName]]} break
-            set upper [[lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0] getNet]
-            set sinks [llength [lmap pin [$upper getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]
-            if {$sinks >= $cts_cluster_size} break
-            $iterm disconnect
-            $iterm connect $upper
-            dict set sram_clock_nets [$upper getName] $upper
-            if {![llength [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
-            }
-            incr moved
-        }
-    }
-}
-puts "SRAM clock pins: $moved levels up"
-
-# The tree sized each buffer for its own sinks. A net that takes SRAM clock pins from
-# below can span a column of macros (1.2 mm and seven pins on r37, 0.93 ns of slew at
-# the slow corner), so its driver is made the root's size.
-set upsized 0
-dict for {name net} $sram_clock_nets {
+proc net_driver {net} {
     foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} continue
-        set driver [$pin getInst]
-        if {[[$driver getMaster] getName] ne $sram_clock_driver} {
-            $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
-            incr upsized
-        }
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return ""
+}
+proc net_sinks {net} {
+    lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }
+}
+proc root_net {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} { return $net }
+        set input [lindex [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        set upper [$input getNet]
+        set upper_driver [net_driver $upper]
+        if {$upper_driver eq "" || ![string match clkbuf* [[$upper_driver getInst] getName]]} { return $net }
+        set net $upper
     }
 }
-puts "SRAM clock nets: [dict size $sram_clock_nets], $upsized drivers made $sram_clock_driver"
+
+set taps {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [lmap iterm [$inst getITerms] {
+        expr {[[$iterm getMTerm] getName] in $sram_clock_pins && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    set root [root_net [[lindex $pins 0] getNet]]
+    lassign [[lindex $pins 0] getAvgXY] -> x y
+    set placed 0
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+        lassign [lindex $taps $index] tap_root tap_x tap_y tap_pins
+        if {$tap_root ne $root || [llength $tap_pins] + [llength $pins] > $cts_cluster_size} continue
+        if {abs($tap_x - $x) + abs($tap_y - $y) > [ord::microns_to_dbu $sram_clock_tap_span]} continue
+        lset taps $index 3 [concat $tap_pins $pins]
+        set placed 1
+        break
+    }
+    if {!$placed} { lappend taps [list $root $x $y $pins] }
+}
+
+set tap_master [[ord::get_db] findMaster $sram_clock_driver]
+set index 0
+set removed 0
+foreach tap $taps {
+    lassign $tap root x y pins
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] -> pin_x pin_y
+        incr sum_x $pin_x
+        incr sum_y $pin_y
+    }
+    set buffer [odb::dbInst_create $block $tap_master clkbuf_sram_tap_$index]
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_sram_tap_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        # A branch left without sinks goes, up to the first net that still has some.
+        while {![llength [net_sinks $old]]} {
+            set driver [net_driver $old]
+            if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} break
+            set upper [[lindex [lmap item [[$driver getInst] getITerms] { expr {[$item isInputSignal] ? $item : [continue]} }] 0] getNet]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old
+            incr removed
+            set old $upper
+        }
+    }
+    incr index
+}
+foreach root [lsort -unique [lmap tap $taps { lindex $tap 0 }]] {
+    if {[llength [net_sinks $root]] > $cts_cluster_size} { error "[$root getName] takes [llength [net_sinks $root]] clock sinks with the SRAM taps" }
+}
+puts "SRAM clock taps: [llength $taps] on [llength [lsort -unique [lmap tap $taps { lindex $tap 0 }]]] roots, $removed tree buffers removed"
 
 # PORT BUDGETS
 # Port delays refer to the mean arrival at the registers, which the tree has just set.
