@@ -6,6 +6,7 @@ set shift_skew_limit 0.6
 set select_arrival_limit 5.0            ;# from scan_en to the scan clock mux selects, slow corner
 set group_spread_limits {slow 0.15 fast 0.10}   ;# of the group means in capture
 set scan_clock_muxes {u_scan_clock_mux1 u_scan_clock_mux2 u_scan_clock_mux3}
+set sram_clock_leads {slow {0.4 1.4} fast {0.15 0.6}}   ;# ns before the read registers, doc/speed_grade.rst
 set hold_cell_pattern {^hold\d+$}       ;# names that the layout tool's hold repair gives
 set delay_masters sg13g2_dlygate*
 set buffer_masters sg13g2_buf_*
@@ -304,6 +305,42 @@ if {$mode eq "capture"} {
     } else {
         puts "info $text"
     }
+}
+
+# SRAM CLOCK SCHEDULE
+# Each SRAM reads its clock ahead of the registers that take its read data (a_dout,
+# b_dout or dout of its wrapper), by an amount that the read path needs and the input
+# side can pay for. The lead is the mean insertion of those registers less the latest
+# of the macro's clock pins.
+if {$mode eq "func"} {
+    lassign [dict get $sram_clock_leads $corner] lead_low lead_high
+    set macros 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        incr macros
+        set wrapper [regsub {\.u_macro$} [$inst getName] ""]
+        set macro_latencies {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} || [$iterm getNet] eq "NULL"} continue
+            set found [insertion [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            if {[llength $found]} { lappend macro_latencies [lindex $found 1] }
+        }
+        set read_latencies {}
+        foreach pin [get_pins -quiet "$wrapper.*dout*/CLK"] {
+            set found [insertion $pin]
+            if {[llength $found]} { lappend read_latencies [lindex $found 1] }
+        }
+        if {![llength $macro_latencies] || ![llength $read_latencies]} {
+            result 0 "func $corner SRAM clock $wrapper: [llength $macro_latencies] clocked macro pins, [llength $read_latencies] read registers"
+            continue
+        }
+        set macro_latest [tcl::mathfunc::max {*}$macro_latencies]
+        set read_mean [expr {[tcl::mathop::+ {*}$read_latencies] / [llength $read_latencies]}]
+        set lead [expr {$read_mean - $macro_latest}]
+        result [expr {$lead >= $lead_low && $lead <= $lead_high}] [format "func %s SRAM clock %s: %.3f ns ahead of its %d read registers (macro %.3f ns, registers %.3f ns), window %.2f to %.2f ns" \
+            $corner $wrapper $lead [llength $read_latencies] $macro_latest $read_mean $lead_low $lead_high]
+    }
+    if {!$macros} { result 0 "func $corner: no SRAM in the database" }
 }
 
 # Every register clocked in this mode must hang on one of the trees.

@@ -131,17 +131,17 @@ check-layout-metrics: $(METRICS_DEF)
 	    fi; \
 	done; echo "report: $$report"; exit $$failed
 
-# The check must report hold cells over their budget, utilization over its target and
-# a skewed flop in scan group 1.
+# The check must report hold cells over their budget, utilization over its target, a
+# skewed flop in scan group 1 and an SRAM clocked as late as its read registers.
 check-layout-metrics-bad: $(METRICS_DEF)
 	@$(call make_fault,layout_metrics,faults)
 	@status=0; log=$(FAULT_DIR)/faults/layout_metrics.log; : > $$log; \
-	for part in area 'shift slow'; do \
+	for part in area 'shift slow' 'func slow'; do \
 	    $(call metrics_run,$(FAULT_DIR)/faults/faults.def,$$part,$$log.part) || status=1; \
 	    cat $$log.part >> $$log; \
 	done; rm -f $$log.part; \
-	grep -h -E '^FAIL (utilization|hold|shift slow group 1)' $$log; \
-	$(call expect_rejection,$$status,layout_metrics faults,$$log,'^FAIL utilization' '^FAIL hold buffers' '^FAIL shift slow group 1 ')
+	grep -h -E '^FAIL (utilization|hold|shift slow group 1|func slow SRAM clock u_line_bank0)' $$log; \
+	$(call expect_rejection,$$status,layout_metrics faults,$$log,'^FAIL utilization' '^FAIL hold buffers' '^FAIL shift slow group 1 ' '^FAIL func slow SRAM clock u_line_bank0:')
 
 # CAPTURE CLOCK
 # The capture parts of the layout metrics, with the two limits of the single capture

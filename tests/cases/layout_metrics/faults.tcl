@@ -81,4 +81,23 @@ for {set stage 0} {$stage < 4} {incr stage} {
 }
 $clock_pin connect $previous
 puts "[$flop getName] clocked through four delay cells"
+
+# LATE SRAM CLOCK
+# The clock pins of u_line_bank0's macro move onto the leaf net of one of its read
+# registers, so that the macro reads its clock no earlier than they do.
+set macro [$block findInst u_line_bank0.u_macro]
+set leaf NULL
+foreach inst [$block getInsts] {
+    if {[string match {u_line_bank0.a_dout*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set leaf [[$inst findITerm CLK] getNet]
+        break
+    }
+}
+if {$leaf eq "NULL"} { error "no read register of u_line_bank0" }
+foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
+    $iterm disconnect
+    $iterm connect $leaf
+}
+puts "u_line_bank0.u_macro clocked from [$leaf getName]"
 write_def $::env(FAULT_DEF)

@@ -1,0 +1,152 @@
+Setup paths at 6.127 ns by family
+=================================
+
+We placed the RTL of release 1.6 (the frame tag in RTL) at the 163.2 MHz grade's
+period and timed it at the slow corner with OCV (5% early and late), the setup
+uncertainty of 0.22 ns and the scan flops and clock gates of the layout in. The
+constraints are ``constraints/func_163.sdc``. Each endpoint is counted once, in the
+family of its worst path, by ``scripts/path_families.tcl``; its tables are in
+``runs/paths163/`` (generated, each with the stage and the constraints in its first
+line). ``mbist_163.sdc`` gave the same tables at every stage, since the BIST paths
+have more than 0.5 ns to spare.
+
+Runs
+----
+
+- ``g0``: commit a6de57b, the flow of release 1.6 with the grade's constraints
+  (``LAYOUT_JSON=design.json SYNTH_SDC=constraints/func_163.sdc
+  FLOW_SDC=constraints/flow_163.sdc``), to the clock tree. Global placement is timed
+  before any repair, with ideal clocks, detailed placement after repair with ideal
+  clocks, the clock tree with propagated clocks on placement estimates.
+- ``g1``: commit 67dcb2f, the same with the SRAM clock taps of
+  ``flow/clock_tree.tcl``, taken to the final database. The final stage is timed
+  on the flow's own extraction of the slow corner.
+
+Families
+--------
+
+Endpoints failing, worst slack and total negative slack (ns). The worst path of
+each family is named in the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - g0 global placement
+     - g0 clock tree
+     - g1 clock tree
+     - g1 final
+   * - SRAM read to its register (``sram_read``)
+     - 39, -0.090, -2.01
+     - 112, -0.023, -0.90
+     - 0, +0.758
+     - 0, +0.854
+   * - write, address and BIST side into the macros (``sram_input``)
+     - 15, -2.739, -30.85
+     - 0, +0.446
+     - 0, +0.620
+     - 1, -0.182
+   * - frame pass multiplier (``frame_multiplier``)
+     - 36, -0.363, -6.82
+     - 0, +0.046
+     - 31, -0.191, -3.35
+     - 37, -0.341, -8.46
+   * - row setup multiplier (``row_multiplier``)
+     - 9, -0.145, -0.54
+     - 0, +0.138
+     - 19, -0.172, -1.43
+     - 27, -0.264, -4.51
+   * - cost lanes, penalty to cost (``lanes``)
+     - 1, -0.016
+     - 0, +0.198
+     - 3, -0.052, -0.11
+     - 15, -0.212, -1.97
+   * - census rotator into the lanes (``rotator_lanes``)
+     - 0, +1.010
+     - 0, +0.667
+     - 0, +0.736
+     - 0, +0.563
+   * - 16-way compare tree and runner-up (``compare_tree``)
+     - 0, +0.234
+     - 0, +0.322
+     - 0, +0.102
+     - 1, -0.002
+   * - parabolic refinement and uniqueness (``refinement``)
+     - 0, +0.552
+     - 0, +0.474
+     - 0, +0.554
+     - 0, +0.274
+   * - fusion read-add-write (``fusion``)
+     - 2, -0.118, -0.15
+     - 0, +0.236
+     - 0, +0.404
+     - 0, +0.086
+   * - warp, divider quotient to the warp (``warp``)
+     - 1, -0.110
+     - 0, +0.304
+     - 0, +0.220
+     - 1, -0.027
+   * - ring crossing and ring registers (``ring_crossing``)
+     - 0, +1.705
+     - 0, +1.046
+     - 0, +1.002
+     - 0, +1.293
+   * - BIST compare (``bist_compare``)
+     - 0, +0.820
+     - 0, +0.773
+     - 0, +0.685
+     - 0, +0.514
+   * - map stream (``map_stream``)
+     - 0, +1.344
+     - 0, +0.732
+     - 0, +1.103
+     - 0, +1.077
+   * - ports (``ports``)
+     - 0, +0.127
+     - 0, +0.220
+     - 0, +0.124
+     - 1, -0.012
+   * - line buffer addresses (``line_buffer``)
+     - 3, -1.783, -4.52
+     - 0, +0.419
+     - 0, +0.355
+     - 3, -0.183, -0.39
+   * - census input (``census_input``)
+     - 0, +0.198
+     - 0, +0.377
+     - 0, +0.225
+     - 1, -0.092
+   * - all
+     - 106, -2.739, -45.00
+     - 112, -0.023, -0.90
+     - 53, -0.191, -4.88
+     - 87, -0.341, -15.65
+
+Findings
+--------
+
+- Global placement shows the unrepaired netlist. Its large misses are nets of high
+  fanout that the flow's fanout trees and repair take apart (``u_frame_pass.state[1]``
+  into the prior banks' addresses, ``u_window_centre.window_base`` into the line
+  buffer's address). After repair only the SRAM read family failed.
+- The SRAM read takes 5.70 ns from ``u_line_bank2.u_macro/A_CLK`` to ``A_DOUT[22]``
+  with the late derate, at a clock slew of 0.52 ns. In ``g0`` the macro's clock pin
+  was reached 0.05 ns after its read register's clock, and 112 of the 1,024 read
+  bits failed. With the taps of ``g1`` the macros read their clock 0.98 to 1.24 ns
+  ahead at the slow corner, and the family has +0.76 ns.
+- With the SRAM read out of the way, the repair left three families of long logic
+  below zero after the tree: the frame pass multiplier (``state[2]`` to ``product[45]``,
+  5.29 ns of data of which 1.9 ns is the operand select), the row setup multiplier
+  (``step[0]`` to ``product[40]``, 5.41 ns) and the lanes (``penalty_linear`` to
+  ``cost[7]``, 5.17 ns). In ``g0`` the same families passed by 0.05 to 0.20 ns: the
+  repair spends area until a step gains less than it costs, and the misses of these
+  families move by that much between runs. Each launch register is clocked 0.3 to
+  0.5 ns after its capture register with OCV, since the two sit in different scan
+  groups and share only the trunk.
+- Routing took another 0.1 to 0.2 ns from each of them, and the ECO rounds of
+  ``g1`` made no progress past -0.344 ns. Two paths lost time to single nets whose
+  route came out long (a ``xor2_1`` into ``u_census_line_buffer.bank_read`` at 1.56 ns
+  of slew, a ``nand3_1`` into ``u_current_bank1.u_macro/A_ADDR[1]`` at 1.64 ns).
+- ``g1`` places 38,959 standard cells without the 871 spare cells, over the goal of
+  38,000. Against the ECO layout of release 1.6 it has 1,516 more logic cells and
+  1,734 more setup and electrical repair buffers, and 421 fewer hold buffers.
