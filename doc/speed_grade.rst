@@ -1,0 +1,188 @@
+Speed grade of 163.2 MHz
+========================
+
+The 30 frames/s part takes the same 1920 x 1200 cameras and raster format as the
+25 frames/s part at a raster pixel clock of 81.6 MHz, so ``core_clk`` runs at
+163.2 MHz (6.127 ns), memory BIST included. It is a drop-in for the slower part:
+ports, register map and pixel timing (a result 18 cycles after its pixel, one pixel
+every two cycles) are unchanged, and the frame pass must still end within 154,000
+cycles. One layout serves both grades. It is built at 6.127 ns and signed off twice,
+with ``signoff/road_refiner_163.toml`` and with ``signoff/road_refiner.toml`` at
+7.352 ns.
+
+Clocks and constraints
+----------------------
+
+``constraints/functional.sdc`` takes the core period from ``core_period``, 7.352 ns
+unless a grade sets it. ``func_163.sdc``, ``mbist_163.sdc`` and ``flow_163.sdc`` set
+6.127 ns. The resets and both ring crossings are bounded to one core period. The
+BIST outputs, the test-mode reset, and the scan outputs keep 7.352 ns, the longest
+bound of both grades. Ring, shift and capture clocks, every port budget in ns, the
+uncertainties (0.22 ns setup, 0.05 ns hold) and the derates are those of the slower
+grade. At 6.127 ns the census inputs keep 2.83 ns of the cycle after their 3.3 ns
+budget, the result outputs 3.23 ns and the map stream 2.43 ns.
+
+Where the time goes
+-------------------
+
+``runs/speed_grade_paths.rst`` tables the setup paths by family on two runs of
+the 1.6 RTL at 6.127 ns (``g0`` with the 1.6 flow, ``g1`` with the SRAM clock
+taps below). Every figure is at the slow corner with OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - worst path
+     - g1 after the tree
+     - g1 final
+     - cure
+   * - SRAM read
+     - ``u_line_bank2.u_macro/A_DOUT[22]`` to ``a_dout[22]``
+     - +0.758 (g0: -0.023)
+     - +0.854
+     - SRAM clock schedule
+   * - SRAM input side
+     - ``u_map_convert.slot_cycle[4]`` to ``u_current_bank1.u_macro/A_ADDR[1]``
+     - +0.620
+     - -0.182
+     - repair of one long net, lead bounded
+   * - frame pass multiplier
+     - ``u_frame_pass.state[2]`` to ``product[45]``
+     - -0.191
+     - -0.341
+     - operand select taken off the multiplier's front
+   * - row setup multiplier
+     - ``u_row_setup.step[0]`` to ``product[40]``
+     - -0.172
+     - -0.264
+     - operand select taken off the multiplier's front
+   * - cost lanes
+     - ``u_window_centre.penalty_linear[1]`` to ``g_lane[5].u_cost_lane.cost[7]``
+     - -0.052
+     - -0.212
+     - penalty registered a cycle early in the lane
+   * - compare tree, refinement
+     - ``g_lane[3].u_cost_lane.cost[1]`` to ``u_winner_select.least[3]``
+     - +0.102
+     - -0.002
+     - repair, then retiming within the tree if routing still misses
+   * - fusion, warp, map stream, BIST compare, ring crossing, ports
+     - (see the record)
+     - +0.12 to +1.10
+     - -0.03 to +1.29
+     - repair
+
+SRAM read
+~~~~~~~~~
+
+The read is the one path whose delay the flow cannot change. At the slow corner the
+macro takes 5.27 to 5.40 ns from its clock pin to ``A_DOUT`` (the clock slew moves it
+by 0.13 ns, the load by less), 5.53 to 5.67 ns with the late derate. With the read
+register's setup of 0.31 to 0.37 ns and the 0.22 ns of uncertainty, 6.127 ns leaves
+-0.03 ns before any wire or clock skew. The read register (``a_dout``, ``b_dout`` or
+``dout`` of each bank wrapper) takes the macro's output one cycle after the read, as
+it does at 136 MHz.
+
+We therefore clock each macro early. After the tree is built, each pair of macros
+across a channel gets a tap buffer (``sg13g2_buf_16``) on the root net of its scan
+group's tree, and all four clock pins of both macros (``A_CLK``, ``B_CLK`` and the
+BIST clocks) move onto it. Group 0's root then drives two tree branches and four
+taps, group 3's one branch and four taps. The lead of a macro is the mean clock
+insertion of its read registers less the latest of its clock pins:
+
+- The lower bound is 0.40 ns at the slow corner. The read needs 0.03 ns, the goal
+  0.10 ns, the wire from pin to register about 0.05 ns, and the late derate on the
+  macro's clock against the early derate on the register's takes about 0.2 ns more,
+  since the two share only the group's root.
+- The upper bound is 1.40 ns. Every path into a macro pin loses setup as the lead
+  grows. In ``g1`` the input side kept +0.62 ns after the tree with leads up to
+  1.24 ns, so a lead of 1.40 ns still leaves it 0.45 ns.
+- At the fast corner the leads are 0.15 to 0.60 ns. The read data then arrives at
+  least 1.87 ns (the fast clock to output) less 0.60 ns after the register's edge,
+  far beyond its hold time.
+
+The layout metrics judge every macro against these windows in the func parts of
+``make check-layout-metrics`` (slow and fast), and ``check-layout-metrics-bad``
+sees one macro clocked from a read register's leaf fail. On ``g1`` the leads are 0.98
+to 1.24 ns at the slow corner and 0.39 to 0.52 ns at the fast one.
+
+What the schedule costs:
+
+- Setup on the input side drops by the lead, by 1.0 to 1.2 ns against a flat tree.
+  The BIST pins gained instead (+0.446 to +0.620 ns after the tree), because the BIST
+  clock pins had stayed on late leaves while the functional ones moved up.
+- Hold at the macro pins gains the lead. The worst hold after the tree went from
+  -0.69 ns at a BIST data pin (``g0``) to -0.05 ns, before repair.
+- The same taps carry the test clocks in shift and capture, where the macros are
+  deselected. Shift skew is judged between flops, which no shift path joins to an
+  SRAM.
+- Cells: eight taps added and nine tree buffers removed. Power: the taps drive the
+  same 48 clock pins as the leaves they replace, with shorter nets.
+
+Multipliers and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The frame pass shares one 33 x 19 multiplier between convert, warp, stream and
+fusion, and the row setup one 25 x 17 multiplier between its steps. In both, the
+operands are chosen by the state (``state``, ``stream_running``; ``phase``, ``step``,
+``pass``) in front of the multiplier, and the select takes 1.5 to 1.9 ns of the
+5.3 to 5.4 ns path. Each launch register also sits in another scan group than its
+capture register, which with OCV costs 0.3 to 0.5 ns on paths that share only the
+trunk. The cure is to decode the select one cycle earlier into registers, so that
+the multiplier starts from registered selects or registered operands. The pixel
+path keeps its cycles. If a select has to lag, an assertion must show that the
+product of the lagging cycle is never used. The frame pass may take more cycles
+within its goal (122,943 cycles in the workload case today).
+
+Each cost lane adds the distance to a penalty formed from three held operands
+(``8 k^2 W - k (W o) + ((W o^2) >> 5)``), so the three-operand sum, its saturation
+and the 9-bit add share one cycle. Since no stage may be added on the pixel path,
+the penalty of the next half is to be formed a cycle early from the values that
+``window_centre`` is about to load, and held in the lane as 8 bits. An assertion
+must show that it equals the old sum in every cycle that the cost is taken.
+
+The changes are made and measured in ``runs/speed_grade_rtl.rst``, each with the
+path that it cures.
+
+Other families
+~~~~~~~~~~~~~~
+
+The compare tree, refinement, fusion, warp, map stream, BIST compare, ring crossing
+and ports keep 0.1 to 1.3 ns after the tree and are left to repair. After routing,
+single nets routed long cost up to 0.4 ns (a ``xor2_1`` driving 0.12 pF into the line
+buffer, a ``nand3_1`` into a map bank's address), which the ECO rounds must repair.
+A family that still misses after routing gets its own cure in the next run rather
+than a wider repair.
+
+Modes, corners and the slower grade
+-----------------------------------
+
+- ``func`` and ``mbist`` are timed at 6.127 ns from placement on (``flow_163.sdc``).
+  ``mbist`` gave the same families as ``func`` in ``g0`` and ``g1``: the BIST
+  compare keeps more than 0.5 ns.
+- Hold is repaired at the slow and fast corners of the flow. The stress corners
+  (1.35 V and 1.65 V) are timed in shift and capture only, where the SRAM taps do
+  not matter.
+- At 7.352 ns every path gains 1.225 ns of setup. Hold does not depend on the
+  period. The SRAM leads are the same at both rates.
+
+Cells and power
+---------------
+
+``g1`` places 38,959 standard cells without spares, 959 over the goal of 38,000
+(release 1.6: 36,169 without the spares that its ECO used). The RTL cures should
+give back part of the 1,734 extra repair buffers. Power at 163.2 MHz is the workload
+power at 136 MHz scaled by the clock for its switching part. It is measured on the
+final layout at both rates.
+
+What stays from release 1.6
+---------------------------
+
+- The spare plan, re-applied by the flow, with its reach measured again by
+  ``make check-spares``.
+- ``REVISION`` reads 1 on the new base. Software reads it to learn whether the
+  frame tag is there (0 on release 1.5, 1 from release 1.6's metal revision on), and
+  the new base has the tag in its RTL, so it keeps 1 and the tie pairs stay for a
+  later metal revision, which counts on from 1.
+- The frame tag's registers are ordinary RTL registers on the scan chains.
