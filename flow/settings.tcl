@@ -62,7 +62,7 @@ if {[info exists ::env(FLOW_SDC)]} { set flow_sdc $::env(FLOW_SDC) }
 # The outline is 1.4:1 and sized so that the routed standard cells, the spare cells and
 # the SRAMs take 52% of the core less the keep-out. The cell area is that of the last
 # routed run, with an allowance for the half percent by which layouts of one RTL differ.
-set routed_cell_area 688249.0           ;# um2, of r38, without spares
+set routed_cell_area 709175.0           ;# um2, of g1 at 6.127 ns, without spares
 set area_allowance 1.005
 set aspect_ratio 1.4
 set target_utilization 0.52             ;# cells and macros over the core less the keep-out, routed
