@@ -1,9 +1,10 @@
 DESIGN_JSON ?= design.json
 TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-# The layout is the base of release 1.5, built from that release's RTL; the frame tag is
-# made on it in metal alone (METAL ECO below).
-LAYOUT_JSON ?= base/design_base.json
+# The layout is built from the RTL at the 163.2 MHz grade's period and signed off at both
+# rates. Release 1.6's layout (release 1.5's base with its metal ECO) is built from its
+# own commit, 7ff20ba.
+LAYOUT_JSON ?= $(DESIGN_JSON)
 LAYOUT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LAYOUT_JSON)"))["files"]))')
 
 include tools/tools.mk
@@ -60,9 +61,9 @@ endef
 # SYNTHESIS
 # Synthesis times the functional mode alone. With the scan clocks of the flow's own
 # constraints on the same registers it relaxed the whole core clock.
-SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC ?= constraints/func_163.sdc
 # The flow's own constraints, with the period of the grade that the layout is built for.
-FLOW_SDC ?= constraints/flow.sdc
+FLOW_SDC ?= constraints/flow_163.sdc
 
 synth: $(NETLIST)
 
@@ -191,7 +192,7 @@ include tools/equivalence.mk
 
 # CHECKS
 CHECK_STAGE ?= detail_place
-CHECK_MODES := func shift capture mbist flow
+CHECK_MODES := func shift capture mbist flow func_163 mbist_163 flow_163
 
 # The spares that a metal ECO has wired into the logic, as a CSV of instance, cluster and
 # cell. The own checks judge them as design logic. Leave it empty for a layout without one.
@@ -381,7 +382,7 @@ handoff: $(LAYOUT_DIR)/final.def flow/handoff.tcl flow/handoff_constraints.tcl
 
 $(HANDOFF_DIR)/constraints/%.sdc:
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@$(call handoff_constraints,$*,$(HANDOFF_DIR),$(HANDOFF_LOGS)/constraints_$*.log) \
+	@$(call handoff_constraints,$*,$(HANDOFF_DIR),$(HANDOFF_LOGS)/constraints_$*.log,$(if $(HANDOFF_GRADE),constraints/$(call case_mode,$*)_$(HANDOFF_GRADE).sdc)) \
 	    || { tail -30 $(HANDOFF_LOGS)/constraints_$*.log; exit 1; }
 	@grep -h '^reference \|^wrote ' $(HANDOFF_LOGS)/constraints_$*.log
 
@@ -492,9 +493,10 @@ check-handoff-constraints-bad:
 	done; exit $$failed
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow through placement with its checks and the equivalence
-# proof, and the early sign-off run on the placed DEF.
+# The function checks at 136 MHz, the flow through placement with its checks and the
+# equivalence proof, and the early sign-off run of the 163.2 MHz grade on the placed DEF.
 SIGNOFF_CONFIG := signoff/road_refiner.toml
+GRADE_CONFIG := signoff/road_refiner_163.toml
 CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-early signoff
@@ -509,7 +511,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-early: $(FLOW_DIR)/detail_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(CI_OUT)/early
+	signoff run $(GRADE_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(CI_OUT)/early
 
 # SIGN-OFF
 # The layout from synthesis to GDS, the sign-off command on it, then the project's own
@@ -518,22 +520,38 @@ ci-early: $(FLOW_DIR)/detail_place.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# The base is built and checked against release 1.5's database, the metal ECO is made
-# on it, and sign-off and the own checks judge the ECO's layout and netlist. The hand-off
-# views, IR, layout metrics and row power of the ECO go to folders of their own, apart
-# from the base's.
-ECO_FILES := BASE_DEF=$(FLOW_DIR)/final.def BASE_GDS=$(FLOW_DIR)/$(TOP).gds ECO_DEF=$(ECO_DIR)/final.def \
-    ECO_GDS=$(ECO_DIR)/$(TOP).gds
-ECO_LAYOUT := LAYOUT_DIR=$(ECO_DIR) METRICS_STAGE=final METRICS_DIR=build/metrics_eco WORKLOAD_ROOT=build/activity_eco \
-    HANDOFF_DIR=build/handoff_eco CHECK_DIR=build/checks/eco USED_SPARES=$(USED_SPARES_ECO)
-ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final.v $(ECO_LAYOUT)
+# Both grades are signed off on the one layout, the faster first. The own checks judge
+# the layout and its final netlist. Those whose figures follow the clock run at both
+# rates: the workload activity, IR and the full-rate row's power (judged at 136 MHz,
+# reported at 163.2 MHz), and the hand-off constraints of each grade against its own
+# sign-off run.
+GRADE_163 := METRICS_DIR=build/metrics_163 WORKLOAD_ROOT=build/activity_163 WORKLOAD_PERIOD=6.127 \
+    IR_FUNC_SDC=constraints/func_163.sdc
+GRADE_163_HANDOFF := HANDOFF_GRADE=163 HANDOFF_MODES="func mbist" HANDOFF_STRESS_MODES= HANDOFF_DIR=build/handoff_163 \
+    SIGNOFF_TIMING=build/signoff/$(TOP)_163/timing
 
-signoff: $(ECO_DIR)/final.def $(ECO_SYNTH_DIR)/$(TOP).v
+.PHONY: handoff-163 check-ir-163
+
+handoff-163: $(LAYOUT_DIR)/final.def
+	@test -s $(HANDOFF_DIR)/$(TOP).v || { echo "no hand-off views in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	@rm -rf build/handoff_163 build/handoff_163_logs && mkdir -p build/handoff_163/constraints
+	@cp $(filter-out $(HANDOFF_DIR)/constraints,$(wildcard $(HANDOFF_DIR)/*)) build/handoff_163/
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(GRADE_163_HANDOFF) \
+	    $(foreach mode,func mbist,$(foreach corner,$(HANDOFF_CORNERS),build/handoff_163/constraints/$(mode)_$(corner).sdc))
+	$(MAKE) check-handoff-constraints $(GRADE_163_HANDOFF)
+
+check-ir-163:
+	$(MAKE) check-ir $(FINAL_CHECKS) $(GRADE_163) IR_LOADS=func
+	$(MAKE) check-row-power $(FINAL_CHECKS) $(GRADE_163) ROW_POWER_FLAGS=--report-only
+
+signoff: $(FLOW_DIR)/final.def $(NETLIST)
 	@status=0; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-base-release check-base-rtl check-base-layers check-same-instances $(ECO_FILES) || status=1; \
 	$(MAKE) -k checks check-stress-set check-quiescent check-layout-metrics check-capture-clocking cell-count cell-causes \
-	    check-spares check-bench $(ECO_CHECKS) || status=1; \
-	$(MAKE) handoff $(ECO_CHECKS) || status=1; \
-	$(MAKE) check-row-power $(ECO_CHECKS) || status=1; \
+	    check-spares check-bench $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff-163 $(FINAL_CHECKS) || status=1; \
+	$(MAKE) check-row-power $(FINAL_CHECKS) || status=1; \
+	$(MAKE) check-ir-163 || status=1; \
 	exit $$status

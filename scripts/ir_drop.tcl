@@ -40,6 +40,9 @@ lassign [dict get $corners $load] corner cell_view supply_voltage
 set power_libs [concat [list [kit_view lib sg13g2_stdcell_$cell_view.lib]] \
     [lmap master [list $line_master $map_master] { sram_view ${master}_typ_1p20V_25C.lib }]]
 set mode [expr {$load eq "func" ? "func" : "shift"}]
+# The functional load of a speed grade is timed on the grade's own constraints.
+set mode_sdc [file join constraints $mode.sdc]
+if {$mode eq "func" && [info exists ::env(IR_FUNC_SDC)] && $::env(IR_FUNC_SDC) ne ""} { set mode_sdc $::env(IR_FUNC_SDC) }
 
 # DESIGN
 set_thread_count $threads
@@ -48,7 +51,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $power_libs { read_liberty $lib }
 read_def $database
-read_sdc [file join constraints $mode.sdc]
+read_sdc $mode_sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -332,7 +335,7 @@ puts $handle [format "corner      %s, %s, supply %.2f V" $corner [file rootname 
 if {$mode ne $load} {
     puts $handle "srams       [join [lmap lib [lrange $power_libs 1 end] { file rootname [file tail $lib] }] {, }], deselected in test mode"
 }
-puts $handle "constraints [file join constraints $mode.sdc]"
+puts $handle "constraints $mode_sdc"
 puts $handle "parasitics  $parasitics"
 puts $handle "sources     six taps a rail on TopMetal2, at [join $tap_shares {, }] of the north and south edges"
 puts $handle [format "limit       %.1f%% of %.2f V per rail, at %.2f times the load" [expr {100 * $drop_limit}] $supply_voltage $load_factor]

@@ -33,7 +33,8 @@ $(METRICS_DEF): $(LAYOUT_DIR)/$(METRICS_STAGE).def FORCE
 
 # RUNS
 # ir_run DEF FOLDER LOAD ACTIVITY SCOPE and metrics_run DEF PART LOG
-ir_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_DIR=$(2) IR_LOAD=$(3) IR_ACTIVITY='$(4)' \
+IR_FUNC_SDC ?=
+ir_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_DIR=$(2) IR_LOAD=$(3) IR_ACTIVITY='$(4)' IR_FUNC_SDC=$(IR_FUNC_SDC) \
     IR_ACTIVITY_SCOPE='$(5)' openroad -exit scripts/ir_drop.tcl > $(2)/ir_$(3).log 2>&1
 metrics_run = DESIGN_TOP=$(TOP) METRICS_DEF=$(1) METRICS_PART="$(2)" openroad -exit scripts/layout_metrics.tcl > $(3) 2>&1
 make_fault = mkdir -p $(FAULT_DIR)/$(2) && DESIGN_TOP=$(TOP) FAULT_SOURCE=$(METRICS_DEF) FAULT_DEF=$(FAULT_DIR)/$(2)/$(2).def \
@@ -183,7 +184,7 @@ check-capture-clocking-bad: $(METRICS_DEF)
 # report that carries release 1.0's figure.
 ROW_POWER_BEFORE_MW := 51.51
 ROW_POWER_CUT := 0.15
-row_power = python3 scripts/row_power.py $(1) --before-mw $(ROW_POWER_BEFORE_MW) --cut $(ROW_POWER_CUT)
+row_power = python3 scripts/row_power.py $(1) --before-mw $(ROW_POWER_BEFORE_MW) --cut $(ROW_POWER_CUT) $(ROW_POWER_FLAGS)
 
 check-row-power:
 	@test -s $(METRICS_DIR)/ir_func.rpt || { echo "FAIL row power: no $(METRICS_DIR)/ir_func.rpt, run make check-ir METRICS_STAGE=final"; exit 1; }

@@ -22,9 +22,14 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--before-mw", type=float, required=True, help="the same window on the release before")
     parser.add_argument("--cut", type=float, required=True, help="least share by which it must fall")
+    parser.add_argument("--report-only", action="store_true", help="give the figure at a rate that the target does not judge")
     arguments = parser.parse_args()
 
     power = workload_power(arguments.report)
+    if arguments.report_only:
+        print(f"info row power: {power:.2f} mW over the full-rate row, {100 * (1.0 - power / arguments.before_mw):.1f}% "
+              f"under {arguments.before_mw:.2f} mW, not judged at this rate")
+        return
     limit = (1.0 - arguments.cut) * arguments.before_mw
     cut = 1.0 - power / arguments.before_mw
     verdict = "PASS" if power <= limit else "FAIL"

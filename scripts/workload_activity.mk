@@ -13,7 +13,9 @@ WORKLOAD_SCOPE := road_refiner_tb/dut
 WORKLOAD_CASE := workload
 WORKLOAD_FRAME ?= 2
 WORKLOAD_ROW ?= 9
-WORKLOAD_WINDOW := +test=$(WORKLOAD_CASE) +window_frame=$(WORKLOAD_FRAME) $(if $(WORKLOAD_ROW),+window_row=$(WORKLOAD_ROW))
+WORKLOAD_PERIOD ?=
+WORKLOAD_WINDOW := +test=$(WORKLOAD_CASE) +window_frame=$(WORKLOAD_FRAME) $(if $(WORKLOAD_ROW),+window_row=$(WORKLOAD_ROW)) \
+                   $(if $(WORKLOAD_PERIOD),+period_ns=$(WORKLOAD_PERIOD))
 WORKLOAD_SOURCES := $(WORKLOAD_BENCH) $(wildcard tests/cases/$(WORKLOAD_CASE)/*.hex) scripts/workload_window.sv \
                     scripts/saif_pins.py scripts/chain_description.py $(KIT_MODELS) tools/activity.mk tools/four_state.mk
 workload_activity = $(WORKLOAD_ROOT)/$(notdir $(basename $(1)))/workload.saif

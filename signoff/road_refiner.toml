@@ -1,17 +1,12 @@
 include = "signoff/road_refiner.limits.toml"
 design = "design.json"
 
-# The layout is release 1.5's base with the frame tag made in metal alone (build/eco);
-# the reference of the equivalence is the RTL synthesized afresh.
+# The layout is built at the 163.2 MHz grade's period (signoff/road_refiner_163.toml)
+# and signed off here at 136 MHz as well.
 [files]
-synth = "build/synth_eco/road_refiner.v"
-def = "build/eco/final.def"
-gds = "build/eco/road_refiner.gds"
-
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-reason = "a metal-only change on the base of release 1.5: no cell of the base is added, moved, resized or removed"
+synth = "build/synth/road_refiner.v"
+def = "build/flow/final.def"
+gds = "build/flow/road_refiner.gds"
 
 # CORNERS
 # The three of the kit at the nominal 1.2 V supply, and the three of the stress screen
@@ -65,9 +60,11 @@ lib.fast_1p65V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_
 # GOALS
 # Targets of the area and power recovery, beside the specification's goals in the
 # limits file.
+# 38,000 standard cells as placed, with the spare plan's 871 cells apart (644 spare
+# gates and flip-flops, 227 tie cells).
 [[goal]]
 figure = "placed_cells"
-max = 38000
+max = 38871
 
 [[goal]]
 figure = "power_mw"
@@ -181,14 +178,6 @@ scheme = "qualified"
 from = ["u_ring_crossing.config_hold"]
 to = ["u_ring_crossing.cfg"]
 reason = "The ring side reloads config_hold only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady."
-
-# The frame tag's hold and core copies, made of spare flops in metal (eco/frame_tag.tcl,
-# eco/frame_tag_registers.csv), hang on leaves of the same two gated clocks.
-[[crossing]]
-scheme = "qualified"
-from = ["spare_ring_sdfrbpq_1_1"]
-to = ["spare_ring_sdfrbpq_1_2"]
-reason = "u_ring_crossing.config_hold.frame_tag and cfg.frame_tag of the RTL: the hold copy is clocked by a leaf of config_hold's gated clock and the core copy by a leaf of cfg's, so it is reloaded and taken exactly as config_hold and cfg are."
 
 [[crossing]]
 scheme = "qualified"
