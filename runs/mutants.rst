@@ -350,3 +350,200 @@ simulation: the gated ring fields load the ring word in every shift cycle,
 so the ``test_mode`` bursts reach map banks alone. The faulty copy of that
 check now selects ``u_current_bank2``; the gate-level scan check still holds
 every SRAM select low.
+
+Survivors of release 1.6
+------------------------
+
+We repeated the mutant run on the RTL of release 1.6 (7ff20ba, the same at
+a6de57b) as run ``mut16``: ``signoff run --only mutants`` with the sign-off
+configuration less the extra bench, so that only the design's own testbench
+and its twelve runs count. It took 871 s on four threads and caught 27 of 30
+mutants (90%) and 19 of 20 control mutants (95%). Mutant 3, a background bit
+of line collar 4, was set aside by the command's rule and redrawn, and
+control mutant 102 was proved equivalent. The proofs of mutants 5, 10 and
+105 stopped at the command's limit of eight frames, and that of 15 compared
+the clock gate alone and found its output changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what differs
+     - own check
+   * - 5
+     - ``~prior_busy`` stuck at 1 in the logic of ``u_map_store.cache_rd_en``
+       (``rtl/row_setup.sv:145``)
+     - read flag and read register of the prior banks that a refused cache
+       read reaches
+     - rule at ``map_store.sv:200``, in ``frame_length`` only
+   * - 10
+     - bit 0 of the bank constant in the convert write test, in the logic of
+       ``u_current_bank3.ren`` (``rtl/map_store.sv:130``)
+     - nothing in any run
+     - none can fail
+   * - 15
+     - ``scan_en`` inverted at the SCE pin of ``u_frame_pass.u_clock_gate``
+     - ``product`` while the arithmetic enable is low
+     - rule at ``frame_pass.sv:490``, ``arithmetic_gate_open`` on
+       ``ego_motion``
+   * - 105 (control)
+     - ``u_ring_crossing.config_hold`` never reset
+       (``rtl/ring_crossing.sv:80``)
+     - the configuration that the core takes before the first ``ring_clk``
+       edge of a ring reset
+     - rule at ``ring_crossing.sv:303``, ``config_hold_unreset`` on
+       ``ring_reset``
+
+No sequence at the ports shows any of the four, for the reasons below, so
+no case was added and the figures stay those of the release. Each reason
+was checked in the simulator on RTL copies, and where the text says all
+twelve runs, every run of ``design.json`` was repeated on the copy. The
+copies, the diagnostic prints and the stimuli of the sweep below are not
+part of the project.
+
+**Mutant 5.** With the mutant, ``cache_rd_en`` equals ``read_slot``, so it
+differs from the RTL in exactly the cycles of ``read_refused``
+(``row_setup.sv:147``). Those are reads of a row setup while the
+initialisation or a pass holds the prior banks.
+
+- The prior banks serve the initialisation, a warp write and a convert read
+  first (``map_store.sv:96-115``), so the extra read gets only banks that
+  none of them uses in that cycle. No unit waits for a cache read, so
+  nothing is delayed.
+- ``read_refused`` and the sequencer are unchanged. The row goes to FINISH
+  and is matched without prior. The word of a refused read would reach
+  ``prior_mean`` three cycles later, when the phase is FINISH and no product
+  is issued.
+- The read flag and read register of a bank (``sram_1p_256x64.sv:53`` and
+  ``67``) load two edges after the extra read. The convert uses the read
+  register only in slot cycle 2 of its own read, which has priority and
+  loads the register at the edge before. An extra read in the cycle after
+  the convert's lands one edge after that use. The warp reads only the
+  current banks, and the BIST collars compare only their own reads, with
+  the core held in reset.
+
+A diagnostic copy counted 57 extra reads in ``frame_length`` and 10 in
+``short_frame_setup``, all but one in INVERSE steps 5 to 7 of setups during
+the convert, each to one pair of banks. In one of those in ``frame_length``
+the convert reads bank 1 in the same cycle, so with the mutant the rule
+that one user of the prior set acts per cycle fails at
+``map_store.sv:200``. That is the only own check that sees the mutant, and
+it rests on this one coincidence. The rule that release 1.3 reported, that
+no cache read starts while the prior banks are busy, was run on an RTL copy
+then and is not in the RTL. Written as ``prior_busy |-> !cache_rd_en`` in
+``row_setup`` it held in all twelve runs, and with the mutant it failed in
+three (``ring_reset,test_mode,scan_exit``,
+``frame_length,short_frame_setup,short_frame_row0`` and
+``roi_row0,revision,frame_tag_wrap``), with ``setup_pending`` not among the
+failing cases.
+
+**Mutant 10.** ``map_store.sv:126-153`` picks one user of each current bank
+per cycle. The mutant makes the convert write test in the logic of
+``u_current_bank3.ren`` match cells of bank 2 (``{cell[4], cell[0]}`` = 2)
+instead of bank 3. The two expressions can differ only in a cycle in which
+the convert writes a cell of bank 2 or 3 and a later arm of the chain sets
+``ren``. That needs another reader of the current set in the same cycle, and none
+comes:
+
+- The convert reads in slot cycle 0 and writes in slot cycle 38.
+- The warp reads only in WARP.
+- The stream is cut or has finished at the pass start and starts again
+  only after the warp.
+- Fusion is idle from the drain to the end of the warp, because a frame
+  whose first road row comes during a pass is not fused.
+
+The rule at ``map_store.sv:202`` holds these users to one per cycle, and
+under it the two expressions are the same function. An RTL copy that forms
+the mutated ``ren`` beside the real one and compares them at both edges of
+the bank clock passed all twelve runs, and the same copy with a wrong
+shadow (a convert read added to the write test) failed in ``ego_motion``.
+The mutant changes no net in any cycle that the testbench reaches, so
+neither a port nor an assertion can show it.
+
+**Mutant 15.** The SCE pin of ``u_frame_pass.u_clock_gate``
+(``frame_pass.sv:257``) takes ``~scan_en``, so ``arithmetic_clk`` runs in
+every functional cycle. The divider's operand gates and the accumulator
+gate keep their own enables, so only the flops clocked by
+``arithmetic_clk`` itself can differ. The divider starts only with the
+enable high, and its ``busy`` and ``done`` fall within the same window, so
+of these only ``product`` differs. With the enable low it takes the product
+of the fusion operands at the next edge and keeps it. Every reader takes
+``product`` only after an edge with the enable high. Fusion reads it in
+``input_second``, the cycle after ``input_first`` cleared ``fusion_idle``,
+the warp reads it in WARP, and the stream from task cycle 36. The mutant
+therefore costs power alone. In shift the mutant gate follows its enable
+instead, but the testbench checks nothing in test mode and the exit resets
+every flop on ``arithmetic_clk``. The rule ``!arithmetic_enable |=>
+$stable(product)`` (``frame_pass.sv:490``) shows it. We reran
+``arithmetic_gate_open``, the same inversion, on ``ego_motion``, and the
+rule failed twice in the run.
+
+**Control mutant 105.** At a ring reset ``config_request`` and the
+synchronised acknowledge fall to 0 at once, so ``config_idle`` is high and
+the hold reloads from the ring registers, already at their defaults, at the
+first ``ring_clk`` edge. Until that edge the mutant keeps the last
+configuration. The core takes the hold in that window only if its own
+``config_acknowledge`` differs from the fallen request, and it does so at
+the third core edge after the assertion (two stages of
+``u_config_request_sync``, then ``cfg_clk``). The testbench asserts
+``ring_rst_n`` 18 ns after a ring edge, 22 ns before the next.
+
+We swept the phase of the reset against the handshake with 32 stimuli made
+with the ``Stimulus`` class of ``model/generate_cases.py``.
+``HORIZON_ROW`` was written to 0x1234 (default 0x2300), the core was reset
+for 200 cycles, and W core cycles after its release the ring was reset for
+20 ring cycles (800 ns). The simulator printed ``cfg.horizon_row`` at each
+change, on the RTL and on a copy with the mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - handshake at the assertion
+     - RTL, default in the core after the assertion
+     - mutant
+   * - 16 to 30
+     - first transfer after the core reset not yet taken
+     - never left
+     - same
+   * - 32 to 46
+     - request 1, core acknowledge 1
+     - 17.5 to 21.6 ns
+     - 918 to 922 ns
+   * - 48 to 52
+     - request 0, core acknowledge 1
+     - 3.7 ns
+     - 923 ns
+   * - 54 to 62
+     - request 0, core acknowledge 0
+     - 919 to 924 ns
+     - same
+   * - 64 to 68
+     - request 1, core acknowledge 0
+     - 1.3 ns
+     - 920 ns
+   * - 70 to 78
+     - request 1, core acknowledge 1
+     - 16.9 to 20.1 ns
+     - 917 to 921 ns
+
+With the mutant the core keeps the old configuration through the reset and
+takes the default at the first transfer after the release, 117 to 124 ns
+after it, at every W. The RTL does the same when the reset meets the
+handshake with request and acknowledge at 0 (W of 54 to 62). Which of the
+two the RTL shows is set by the phase of the handshake, which no port
+shows. ``doc/interface.rst`` (Resets) says only that the core takes the
+default configuration at the next transfer, and the model leaves its
+arrival open from the assertion to 200 cycles after the release and raises
+``Ambiguous`` for a pixel that depends on it. A case that showed the
+mutant would have to predict the crossing to the core cycle, which the
+specification does not define, so we wrote none. The rule at
+``ring_crossing.sv:303`` shows it. Rerun, ``config_hold_unreset`` fails
+``ring_reset`` with ``config_hold left its reset value during a ring
+reset``.
+
+Not checked: ``mut16`` did not measure coverage, and it ran the mutants on
+the design's own testbench alone, without the frame-tag cases of the
+derived testbench. The checks on RTL copies ran in the simulator, not in
+the sign-off command's own build of the testbench.
