@@ -1028,3 +1028,286 @@ below comes from a used spare.
        worst setup path at sign-off (so16) is +0.118 ns against r42's
        +0.179 ns, on a path beside a rerouted net, and hold is unchanged
        at +0.026 ns. No budget is kept in the plan
+
+Speed grade review
+------------------
+
+The plan of the 163.2 MHz grade (``doc/speed_grade.rst``) was reviewed with
+its path record and tables, the specification, the grade's constraints and
+limits, the SRAM taps of ``flow/clock_tree.tcl``, the lead check of
+``scripts/layout_metrics.tcl``, the SRAM Liberty views and the RTL that the
+cures would change. We timed g1's clock-tree and final databases and g0's
+clock-tree database ourselves with ``constraints/func_163.sdc`` at the slow and
+fast corners, and g1's final database also in shift and capture at the fast
+and stress corners, on the flow's extraction scaled by 1.12 and 0.88 (final)
+or on placement estimates (tree), and built no layout and ran no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The upper lead bound of 1.40 ns does not protect the input side. On
+       g1 final at the slow corner ``u_prior_bank3`` keeps +0.056 ns at
+       ``A_ADDR[6]`` (from ``u_frame_pass.state[1]``) with a lead of
+       1.085 ns, so a lead of 1.40 ns gives -0.26 ns. ``u_prior_bank2``,
+       ``u_line_bank0`` and ``1``, ``u_current_bank0`` and
+       ``u_prior_bank0`` would miss too (-0.16 to -0.02 ns). With the long
+       net of ``u_current_bank1`` repaired, the largest lead that keeps
+       every macro at the 0.10 ns goal is 1.04 ns. The plan's +0.62 ns
+       belongs to ``u_current_bank1`` at a lead of 1.065 ns, not 1.24 ns,
+       and routing then took 0.5 to 1.0 ns from the input side of each map
+       and line bank (``u_prior_bank3`` +0.762 to +0.056 ns).
+     - high
+     - Judge the input side by its slack and not by a fixed lead. The lead
+       check reports for each macro the worst setup at its input pins at
+       the slow corner and fails below the goal. The plan derives the upper
+       bound on the routed layout as the least, over the macros, of that
+       slack plus the lead less 0.10 ns, and a macro that misses takes its
+       tap one level down its group's tree.
+     - A layout-metric line per macro on the final database, with g1 final
+       as the first case. ``check-layout-metrics-bad`` adds a macro clocked
+       from its group's clock mux, which must fail, since only the lower
+       bound has been seen to fail so far.
+   * - The far half's penalty cannot be formed a cycle early as described.
+       Its constant ``(W o^2) >> 5`` is ``product >>> 5`` of
+       ``window_centre``'s stage-5 multiplier, loaded at the same edge as
+       the other operands. Forming the 8-bit penalty from it puts that
+       multiplier (4.97 ns of data from ``window_stage5`` into
+       ``penalty_constant[22]``, +0.340 ns on g1 final) and the lane's
+       three-operand sum and saturation (about 3.5 ns of the 5.33 ns path
+       from ``penalty_constant[1]`` to ``g_lane[3].u_cost_lane.cost[7]``)
+       into one cycle of 6.127 ns.
+     - high
+     - Form early only what registered values give. The near half's
+       penalty follows in stage 6 from the far half's registered operands
+       with the lane factor k - LANES, and is held as 8 bits. For the far
+       half the lane holds the partial sum ``8 k^2 W - k (W o)``, formed in
+       stage 5 from ``held_weight`` and ``linear_far``, so that the cost
+       cycle adds two operands before the saturation. The plan counts the
+       flops this adds in the 16 lanes.
+     - An assertion beside the one in ``road_refiner`` that a taken cost
+       equals the distance plus the penalty of today's formula on
+       ``penalty_weight``, ``penalty_linear`` and ``penalty_constant`` in
+       every cycle with ``lane_cost_read`` high. Bench cases
+       ``penalty``, ``window_far_edge``, ``pixel_burst`` and ``random``,
+       with pixels two, three and more cycles apart. The ``lanes`` family
+       on the next run.
+   * - The lower bound of 0.40 ns rests on a read budget that the plan's own
+       figures do not give and on 0.05 ns of wire. With 5.67 ns of clock to
+       output, 0.37 ns of setup and 0.22 ns of uncertainty the read needs
+       0.13 ns, not 0.03 ns. On g1 final six of the 1,024 read data nets
+       pass a repair buffer, three of them since the tree.
+       ``u_prior_bank1``'s ``A_DOUT[17]`` runs through ``rebuffer12897``
+       (``sg13g2_buf_1``, 0.247 ns), and its read keeps +0.900 ns at a lead
+       of 1.233 ns, so at 0.40 ns it would keep +0.07 ns, under the goal.
+       The budget also holds only at the taps' clock slew (0.058 to
+       0.075 ns). In g0 the functional clock pins reached 0.595 ns
+       (``u_line_bank0``, at the pin's limit of 0.5952 ns), which costs the
+       read up to 0.17 ns more.
+     - medium
+     - Derive the bound at the worst clock slew and load that the flow
+       allows, and judge the read by its slack. The lead check reports the
+       worst read setup slack and the worst clock slew at the macro's pins
+       at the slow corner, and fails below the goal or above a slew limit
+       (0.15 ns is enough for the taps). The read data nets are kept from
+       repair, or their registers are placed at the pins.
+     - Metric lines per macro on the final database (g1 final: read slack
+       +0.854 to +1.197 ns, clock slew at most 0.075 ns). A fault with a
+       0.5 ns buffer on one read data net must fail.
+   * - The lead check compares the mean late arrival of the read registers
+       with the latest late arrival at the macro, which is neither pair
+       that timing uses. Read setup pairs the earliest register, early
+       derated, with the latest pin. On g1 final at the slow corner that
+       lead is 0.707 to 0.979 ns where the check reports 0.987 to 1.245 ns,
+       and common path pessimism gives back only 0.11 to 0.13 ns. A
+       macro's registers spread by up to 0.075 ns today, and the tree's
+       skew bound allows 0.2 ns. Read hold pairs the latest register with
+       the earliest pin, and the input side depends on the registers that
+       launch into the macro (``u_frame_pass.state``,
+       ``u_census_line_buffer.write_address``), not on the read registers.
+     - medium
+     - Keep the lead as information and judge the slacks of the two rows
+       above. Where a lead is judged, the lower bound takes the earliest
+       early register against the latest late pin, and the fast bound the
+       latest late register against the earliest early pin.
+     - The metric's lines on g1 final against ``report_checks`` of the
+       same paths.
+   * - The flow keeps 0.1 ns of extra hold at the SRAM pins through an
+       uncertainty on ``*u_macro/A_CLK`` and ``B_CLK`` alone, while the
+       checks at the BIST pins refer to ``A_BIST_CLK`` and ``B_BIST_CLK``.
+       With every clock pin on the tap, the BIST pins now have the least
+       hold at the macros. On g1 final at the fast corner they keep
+       +0.112 ns (``u_prior_bank3``) against +0.128 ns at the functional
+       pins, without the margin meant for sign-off's extraction.
+     - medium
+     - The plan adds ``A_BIST_CLK`` and ``B_BIST_CLK`` to the SRAM HOLD
+       pins of ``constraints/flow.sdc``.
+     - Hold at the fast corner on the BIST pins of the next final database,
+       in the flow and at sign-off.
+   * - A select decoded a cycle early keeps every cycle only if it is the
+       decode of the next state, and the plan's assertion misses what a
+       lagging select breaks. ``stream_running`` is ``map_stream``'s own
+       register, so a stream cut followed at once by a fusion measurement
+       would multiply fusion's operands under the stream's select. A select
+       register on ``arithmetic_clk``, like ``product``, misses the state
+       changes made while the gate is closed (``IDLE``, ``WAIT_CONFIG``).
+       The same select also chooses ``accumulate_load``,
+       ``accumulate_add`` and ``accumulator_shifted``, so a lagging cycle
+       loads the accumulator as well, which an assertion on the product
+       would not see.
+     - medium
+     - Register each select from the next state on the free clock, reset to
+       the decode of the reset state, with the next value of
+       ``stream_running`` taken from ``map_stream``. Prove that it never
+       lags rather than that a lagged product is unused. An assertion in
+       ``frame_pass`` and ``row_setup`` states that each select register
+       equals the decode of the live state (``kind`` in ``row_setup``) in
+       every cycle, disabled in reset and in scan.
+     - The assertions in every bench run, with ``backpressure`` and
+       ``second_cut`` (fusion after a cut), ``frame_length``,
+       ``short_frame_setup`` and ``setup_pending``. The two multiplier
+       families on the next run.
+   * - Registered operands cost cycles that the plan does not allow for.
+       Fusion's second product takes ``height = product[32:8]`` in the
+       very next cycle. In ``row_setup``, FACTORS step 17 reads ``partial``
+       written from step 15's sum at the step-17 edge, and INVERSE step 3
+       reads ``height_factor`` written at the step-3 edge. Each needs
+       forwarding or an extra cycle, and a row setup must end within 96
+       cycles (the specification's shortest line blanking), which the plan
+       does not name. On g1 final the frame multiplier's other start
+       points keep only +0.175 ns (``u_map_convert.slot_cycle``), +0.184 ns
+       (``u_map_stream.task_cycle``) and +0.226 ns
+       (``u_map_fusion.input_second``), and 0.51 ns of the state path is
+       skew between scan groups (launch 2.769 ns, capture 2.217 ns,
+       0.046 ns of common path credit), which no change of the plan removes.
+     - medium
+     - Fusion keeps its operands unregistered behind a registered select,
+       and row setup forwards the results to its dependent steps. The plan
+       keeps row setup's 96 cycles, gives the slack expected after the cure
+       and says how the skew between groups is recovered.
+     - An assertion in ``row_setup`` that ``FINISH`` follows
+       ``start_now`` within 96 cycles, with ``protocol`` and
+       ``setup_pending``. The frame pass cycles of ``workload`` (122,943,
+       goal 154,000). The multiplier families on the next run.
+   * - The family table leaves out two families that fail on g1 final,
+       ``line_buffer`` (3 endpoints, -0.183 ns, -0.430 ns after detailed
+       routing) and ``census_input`` (-0.092 ns), and two that sit under
+       the 0.10 ns goal, ``row_setup`` (+0.060 ns) and ``frame_pass``
+       (+0.052 ns). ``window_centre`` (+0.103 ns) is the family that the
+       lane cure would load. Two worst paths are misnamed. After the tree
+       the SRAM input side's ran from ``u_map_convert.slot_cycle[0]`` to
+       ``u_current_bank1.u_macro/A_MEN``, and the lanes' final one starts
+       at ``penalty_constant[1]`` and ends in ``g_lane[3]``.
+     - medium
+     - Add the four families with their figures and cures, and take each
+       worst path from the table of its stage.
+     - ``runs/paths163/g1_final.tsv`` and ``g1_detail_route.tsv``, and the
+       same tables on the next run.
+   * - Neither sign-off that the plan names can run.
+       ``signoff/road_refiner_163.toml`` does not exist, and
+       ``signoff/road_refiner.toml`` names the ECO layout's files and a
+       frozen base (a metal-only change on release 1.5's base), which a new
+       layout cannot meet.
+     - medium
+     - Write ``road_refiner_163.toml`` with ``func_163.sdc``,
+       ``mbist_163.sdc`` and the grade's limits, and a configuration for
+       7.352 ns on the same files without the frozen base, and name both in
+       the plan.
+     - Both sign-off runs on the grade's final layout.
+   * - The cell count is compared with the wrong figure. The sign-off goal
+       of 38,000 counts the cells placed with the spares
+       (``runs/spare_base.rst``, release 1.6: 37,040). g1 places 38,959
+       cells without and 39,830 with its 871 spare cells and ties, which
+       is 1,830 over the goal, not 959.
+     - medium
+     - State the count with spares and how many cells the cures must give
+       back.
+     - ``make cell-count`` on the next final layout.
+   * - The plan does not say at which rate the row power is judged. Its
+       limit of 43.78 mW is 15% under release 1.0's 51.51 mW at 136 MHz,
+       and release 1.6 read 37.88 mW. At 163.2 MHz the switching power of
+       the same row grows with the clock by 1.2, to about 45.5 mW, over
+       the limit.
+     - medium
+     - Judge the row power and the functional IR at 136 MHz
+       (``IR_FUNC_SDC=constraints/func.sdc``), where the limit was set, and
+       report 163.2 MHz beside them, or give the grade its own limit with
+       the reason.
+     - ``make check-row-power`` on the grade's final layout at both rates.
+   * - The fast window is not derived. Its upper bound quotes 1.87 ns of
+       clock to output, but the fast views give 1.849 ns at least (map
+       SRAM, falling output), or 1.757 ns with the early derate. g1 final
+       keeps +1.257 to +1.424 ns of read hold at leads of 0.39 to 0.53 ns,
+       so 0.60 ns binds nothing. The read does not need the lower bound of
+       0.15 ns, and at that lead the macro pins' hold of g1 final
+       (+0.112 ns at ``u_prior_bank3``, lead 0.415 ns) would fall to about
+       -0.15 ns before repair.
+     - low
+     - Derive the fast bounds from the read hold and the hold at the macro
+       pins, or show the fast lead as information, since it follows the
+       slow one (0.38 to 0.46 of it on g1 final).
+     - Read and input hold at the fast corner on the final database.
+   * - The taps do matter in shift and capture. The read registers load in
+       capture (``read_taken`` takes the functional requests), and the path
+       from the macro output to them is timed in both modes, its hold
+       reduced by the lead. On g1 final it keeps +0.814 ns at 1.65 V
+       (``u_prior_bank0``, with the SRAM early derate of 0.65) and
+       +1.257 ns at the fast corner. The capture group means count the SRAM
+       clock pins as well.
+     - low
+     - State these paths and their hold in the plan, and drop the claim
+       that no shift path joins an SRAM.
+     - Hold of shift and capture at the stress corners on the final
+       database, in the flow's stress scenes and at sign-off.
+   * - ``mbist`` cannot show anything that ``func`` does not. The two
+       constraint sets differ only in the constant on ``mbist_en``, which
+       ends at ``u_mbist_en_sync``, so g0's func and mbist tables agree
+       line for line, and g1 has no mbist table. The views have no arc from
+       the BIST clocks to ``DOUT``, so the BIST read is timed from
+       ``A_CLK``. That is right in g1 only because all four pins share a
+       tap. In g0 the BIST clocks reached the four macros we read 0.39 to
+       0.61 ns after ``A_CLK``.
+     - low
+     - Say that mbist timing equals func timing by construction, and have
+       the lead check fail a macro whose clock pins are not on one net.
+     - The lead check on the final database.
+   * - The costs of the schedule are stated the wrong way round. The
+       +0.446 and +0.620 ns are the worst functional pins
+       (``u_prior_bank0/A_ADDR[6]`` in g0, ``u_current_bank1/A_MEN`` in
+       g1). In g0 the functional clock pins already sat up the tree and the
+       BIST clocks on leaves, so the taps moved the BIST clocks 0.66 to
+       0.91 ns earlier at the four macros we read. The BIST pins' setup fell
+       from 3.9 to 4.5 ns to 3.0 to 3.7 ns, and their hold at the slow
+       corner rose from -0.69 to +0.25 ns. The functional clocks moved only
+       0.05 to 0.52 ns, and the sharper clock raises their setup (the
+       address table gives -1.27 ns at a clock slew of 0.595 ns and
+       -0.74 ns at 0.008 ns).
+     - low
+     - Restate the costs from the two trees.
+     - g0 and g1 clock-tree databases timed with ``func_163.sdc``.
+   * - The taps do not shorten the clock nets. They sit at the macros and
+       hang on the group roots, whose nets grew from 0.09 to 0.53 pF
+       (group 3) and from 0.17 to 0.40 pF (group 0) at the tree, and the
+       tap nets hold 0.04 to 0.05 pF each. A clock power estimate at
+       default activity (slow corner, tree stage) gives 4.90 mW for g0 and
+       4.80 mW for g1, so the total did not rise. At 7.352 ns the core_clk
+       paths, crossings and resets gain 1.225 ns, but the ring_clk paths
+       and the fixed 7.352 ns bounds do not. The specification's budgets
+       and the lead check's comments still place the SRAM clock pins up to
+       four levels up the tree.
+     - low
+     - Give the root nets' growth as the power cost, name what gains at
+       7.352 ns, and update the specification's SRAM and scan budgets for
+       the taps.
+     - Workload power on the final layout at both rates.
+
+The constraints bound the crossings and resets at one core period and the
+BIST outputs, scan outputs and test-mode resets at 7.352 ns, as the grade's
+limits ask, and we found no port without a budget. We did not check the
+record's cell classes (1,516 logic cells, 1,734 repair buffers) or any
+workload power, and the stress corners were timed on g1's final database
+only.
