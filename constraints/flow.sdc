@@ -33,4 +33,4 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 # The SRAMs' hold times grow steeply with the slew at their pins, which sign-off's
 # extraction reads a little worse than the flow's. The flow keeps 0.1 ns more hold at
 # their pins alone, so that the flops do not pay for it.
-set_clock_uncertainty -hold 0.15 [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+set_clock_uncertainty -hold 0.15 [get_pins {*u_macro/A_CLK *u_macro/B_CLK *u_macro/A_BIST_CLK *u_macro/B_BIST_CLK}]

@@ -15,8 +15,11 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # SRAM CLOCKS
 # The SRAM read takes about 5.4 ns from the clock pin at the slow corner, so the macros
 # read their clock early (doc/speed_grade.rst). Each pair of macros across a channel
-# gets a tap buffer of its own, fed from the root net of its group's tree, and every
-# clock pin of the pair moves onto it. The tree's branches that fed them alone go.
+# gets a tap buffer of its own, and every clock pin of the pair moves onto it. A feed
+# buffer beside the root of the group's tree drives the tap's long wire, which sets the
+# lead: taps on the root net itself clocked the map banks up to 1.24 ns early, and the
+# input side of u_prior_bank3 kept +0.056 ns after routing. The tree's branches that fed
+# the macros alone go.
 set block [ord::get_db_block]
 proc net_driver {net} {
     foreach pin [$net getITerms] {
@@ -60,6 +63,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 set tap_master [[ord::get_db] findMaster $sram_clock_driver]
+set feed_master [[ord::get_db] findMaster $sram_clock_feed]
 set index 0
 set removed 0
 foreach tap $taps {
@@ -71,12 +75,21 @@ foreach tap $taps {
         incr sum_x $pin_x
         incr sum_y $pin_y
     }
+    set root_driver [[net_driver $root] getInst]
+    lassign [$root_driver getLocation] root_x root_y
+    set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$index]
+    $feed setLocation $root_x $root_y
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clk_sram_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $root
+    [$feed findITerm X] connect $feed_net
     set buffer [odb::dbInst_create $block $tap_master clkbuf_sram_tap_$index]
     $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clk_sram_tap_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm X] connect $net
     foreach pin $pins {
         set old [$pin getNet]

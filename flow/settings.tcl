@@ -218,6 +218,7 @@ set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree
 set cts_max_skew 0.2
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_clock_driver sg13g2_buf_16     ;# the tap of each pair of SRAMs
+set sram_clock_feed sg13g2_buf_4        ;# beside the group's root, driving the wire to a tap
 set sram_clock_tap_span 150.0           ;# um between the clock pins of macros on one tap
 # The pin where scan_clk0 enters each group's branch, and the buffers put there.
 set capture_legs {0 u_core_clock_mux0.u_mux/A1 1 u_scan_clock_mux1.u_mux/A0 2 u_scan_clock_mux2.u_mux/A0 3 u_scan_clock_mux3.u_mux/A0}

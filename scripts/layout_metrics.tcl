@@ -207,14 +207,15 @@ dict for {tree sinks} $trees {
 }
 
 # LATENCY
-# The insertion delay of a sink is its late rising clock arrival less the clock's edge.
-proc insertion {pin} {
+# The insertion delay of a sink is its late rising clock arrival less the clock's edge,
+# or its early one.
+proc insertion {pin {side max}} {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} { return {} }
     set clock [lindex $clocks 0]
     set scale [expr {[get_property $clock period] / [$clock period]}]
     set edge [expr {[lindex [$clock waveform] 0] * $scale}]
-    list [get_name $clock] [expr {[get_property $pin arrival_max_rise] - $edge}]
+    list [get_name $clock] [expr {[get_property $pin arrival_${side}_rise] - $edge}]
 }
 
 set clocked 0
@@ -310,8 +311,8 @@ if {$mode eq "capture"} {
 # SRAM CLOCK SCHEDULE
 # Each SRAM reads its clock ahead of the registers that take its read data (a_dout,
 # b_dout or dout of its wrapper), by an amount that the read path needs and the input
-# side can pay for. The lead is the mean insertion of those registers less the latest
-# of the macro's clock pins.
+# side can pay for. The lead is taken as setup sees it: the earliest of those registers
+# with the early derate less the latest of the macro's clock pins with the late one.
 if {$mode eq "func"} {
     lassign [dict get $sram_clock_leads $corner] lead_low lead_high
     set macros 0
@@ -327,7 +328,7 @@ if {$mode eq "func"} {
         }
         set read_latencies {}
         foreach pin [get_pins -quiet "$wrapper.*dout*/CLK"] {
-            set found [insertion $pin]
+            set found [insertion $pin min]
             if {[llength $found]} { lappend read_latencies [lindex $found 1] }
         }
         if {![llength $macro_latencies] || ![llength $read_latencies]} {
@@ -335,10 +336,10 @@ if {$mode eq "func"} {
             continue
         }
         set macro_latest [tcl::mathfunc::max {*}$macro_latencies]
-        set read_mean [expr {[tcl::mathop::+ {*}$read_latencies] / [llength $read_latencies]}]
-        set lead [expr {$read_mean - $macro_latest}]
+        set read_earliest [tcl::mathfunc::min {*}$read_latencies]
+        set lead [expr {$read_earliest - $macro_latest}]
         result [expr {$lead >= $lead_low && $lead <= $lead_high}] [format "func %s SRAM clock %s: %.3f ns ahead of its %d read registers (macro %.3f ns, registers %.3f ns), window %.2f to %.2f ns" \
-            $corner $wrapper $lead [llength $read_latencies] $macro_latest $read_mean $lead_low $lead_high]
+            $corner $wrapper $lead [llength $read_latencies] $macro_latest $read_earliest $lead_low $lead_high]
     }
     if {!$macros} { result 0 "func $corner: no SRAM in the database" }
 }
