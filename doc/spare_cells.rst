@@ -90,6 +90,12 @@ cells. All 5,918 registers of the design are scan flops with reset
 (``sg13g2_sdfrbpq_1`` and ``_2``), so a register added by an ECO resets with
 its neighbours and can be stitched into a chain like them.
 
+Each cluster, grid or anchor, also holds one scan enable tap
+(``spare_scan_en_tap``, a ``sg13g2_buf_1``). It is not part of the mix and
+has no tie. Its input is on the ``scan_en`` tree and its output is open, so
+that a spare flop taken by an ECO finds its scan enable in its own cluster
+(see Scan enable taps).
+
 Placement
 ---------
 
@@ -315,6 +321,30 @@ How the spares are held
 - The revision ties (``u_ring_registers.u_revision.g_bit[k].u_high`` and
   ``u_low``) abut in one row and are FIRM and dont_touch as well.
 
+Scan enable taps
+----------------
+
+The tap of a cluster is named ``spare_<cluster>_scan_en`` and is laid out
+last, after the ties, in the cluster's block. It fits in the last row of
+both blocks, so the blocks keep their sizes. The flow connects its ``A`` to
+the net of the port ``scan_en`` when it makes the clusters. The fanout tree
+rebuild of detailed placement then takes the tap as one more load of the
+``scan_en`` tree and puts it on the leaf net nearest to it. In the detailed
+placement of the 163.2 MHz layout (``design.json``, ``func_163.sdc`` and
+``flow_163.sdc``) the 51 taps sit on 47 leaf nets, and the worst ``SCE``
+setup slack from ``scan_en`` is 1.295 ns at the slow corner.
+
+A tap is placed FIRM like the spares, but it becomes dont_touch only after
+the rebuild (``hold_scan_en_taps`` in ``flow/spare_cells.tcl``), because the
+rebuild must move its pin and the database refuses to move a pin of a
+dont_touch cell. By then its leaf net is held with the rest of the tree.
+From there on no later step sizes, moves or removes a tap, as for the
+spares.
+
+A tap costs 7.26 um², and the taps are counted with the spares in the
+outline and in the placed-cell goal. A layout made before the taps (r42 and
+its metal ECO) has none, and the check takes ``--scan-en-tap none`` for it.
+
 Using a spare
 -------------
 
@@ -337,11 +367,25 @@ A spare flop also needs a clock, a reset and its scan pins:
 - ``RESET_B`` goes to the reset net of its domain (``core_reset_n``,
   ``functional_rst_n`` or ``ring_reset_n``, as the registers it works
   with), and ``D`` to its data.
-- ``SCE`` goes to ``scan_en``, and ``SCD`` to its own ``Q`` or into a chain.
-  A flop stitched into a chain changes that chain's length and its
-  description. The plan allows an ECO flop to stay off the chains with
-  ``SCE`` tied low. Its logic then loses stuck-at coverage, which the ECO
-  must state.
+- ``SCE`` goes to the output of its cluster's tap, and ``SCD`` into a
+  chain, or to its own ``Q`` when the flop stays off the chains.
+  The plan allows an ECO flop to stay off the chains with ``SCE`` tied low.
+  Its logic then loses stuck-at coverage, which the ECO must state.
+
+A flop is stitched into a chain as follows:
+
+1. A new net joins ``X`` of ``spare_<cluster>_scan_en`` and ``SCE`` of the
+   flop, which leaves its tie net. The two flops of a grid cluster can share
+   the tap.
+2. The chain is cut between two neighbouring scan flops of the same scan
+   clock group. The ``SCD`` of the later one moves to the spare flop's
+   ``Q``, and the spare flop's ``SCD`` goes to the net that the later one
+   left.
+3. The tap and the flop are listed in the ECO's list of used spares, since
+   the checks reject a tap that drives a net without being listed.
+4. The chain is one flop longer, so the chain description and the chain
+   balance must be checked again. Timing must cover the new shift path and
+   the tap's delay on ``scan_en``.
 
 Cost
 ----
@@ -473,6 +517,10 @@ and measures them the same way, per kind of cell, and fails on:
   its cluster
 - a spare flop whose ``CLK``, ``D``, ``RESET_B``, ``SCD`` or ``SCE`` is not
   tied
+- a cluster without its scan enable tap, a tap whose ``A`` is not on the
+  ``scan_en`` tree, and a tap that drives a net but is not listed as used.
+  The tree is the port net and every net below it through buffers and
+  inverters, and a tap must see an even count of inverters
 - a cluster whose mix differs from the plan, a planned cluster missing, a
   cluster not in the plan, or a ``spare_`` cell of no valid name
 - a revision tie pair that does not abut in one row or is not FIXED
@@ -481,15 +529,19 @@ and measures them the same way, per kind of cell, and fails on:
 the spare flops out of the chains and fail on a spare flop input that no
 tie cell drives. On r42 ``make check-floorplan CHECK_STAGE=final`` reports
 92 spare flops off the chains, every input held by a tie cell. The cell
-count (``scripts/cell_count.py``) has classes of its own for spare cells
-and spare ties, and the stress-set check (``scripts/stress_pins.py``)
-leaves them out of its count and prints the figure with them.
+count (``scripts/cell_count.py``) has classes of its own for spare cells,
+spare ties and scan enable taps, and takes a tap as used only when its
+output drives a net. The stress-set check (``scripts/stress_pins.py``)
+leaves the spares out of its count and prints the figure with them.
 
 ``tests/cases/spare_cells/run_faults.py`` adds the planned clusters to a DEF
 without spares (or takes a DEF that has them, with ``--spared``), shows that
-the check passes it, and then shows the check rejecting 14 faulty copies
+the check passes it, and then shows the check rejecting 18 faulty copies
 (``faults.csv``), among them a spare moved into a halo, a spare input on a
-signal net and a spare flop's ``SCE`` on ``scan_en``. On r42 with
-``--spared`` and on r38 with the settings as they are, the check passes the
-clean copy and rejects all 14. ``dont_touch`` is not in the DEF, and the
-DEF writes FIRM as FIXED, so the check sees neither.
+signal net, a spare flop's ``SCE`` on ``scan_en``, a tap tied low, a tap
+removed, a tap output connected and an inverter put above a tap. On r42
+with ``--spared`` and on r38, before the taps, the check passed the clean
+copy and rejected the 14 faults that the list then held. On the detailed
+placement of the 163.2 MHz layout with ``--spared`` it passes the clean copy
+and rejects all 18. ``dont_touch`` is not in the DEF, and the DEF writes
+FIRM as FIXED, so the check sees neither.

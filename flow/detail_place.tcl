@@ -82,6 +82,7 @@ puts "tie cells: $tie_count"
 source [file join [file dirname [info script]] fanout_trees.tcl]
 rebuild_fanout_trees
 hold_control_trees
+hold_scan_en_taps
 global_connect
 
 # PORT BUFFERS

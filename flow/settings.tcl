@@ -92,6 +92,9 @@ set spare_anchor_copies 2
 set spare_tie sg13g2_tielo
 set tie_fanout 8                        ;# the library's fanout limit
 set spare_row_width 30.0                ;# um of a cluster's row before the next row
+# A buffer on the scan_en tree with its output open, so that an ECO can give a spare
+# flop its scan enable from a pin in its own cluster.
+set spare_scan_en_tap sg13g2_buf_1
 
 proc macro_area {lef master} {
     set handle [open $lef]
@@ -154,7 +157,8 @@ set tie_area [macro_area $cell_lef $spare_tie]
 set spare_regions [expr {int(ceil(($die_width - 2 * $core_margin) / $spare_pitch) * ceil(($die_height - 2 * $core_margin) / $spare_pitch))}]
 set grid_spare_area [expr {$cluster_area + ceil($cluster_inputs / double($tie_fanout)) * $tie_area}]
 set anchor_spare_area [expr {$spare_anchor_copies * $cluster_area + ceil($spare_anchor_copies * $cluster_inputs / double($tie_fanout)) * $tie_area}]
-set spare_area [expr {$spare_regions * $grid_spare_area + [dict size $spare_anchors] * $anchor_spare_area}]
+set tap_area [macro_area $cell_lef $spare_scan_en_tap]
+set spare_area [expr {$spare_regions * ($grid_spare_area + $tap_area) + [dict size $spare_anchors] * ($anchor_spare_area + $tap_area)}]
 set core_area [expr {$cell_core_area + $spare_area / $target_utilization}]
 lassign [solve_die $core_area] die_width die_height
 

@@ -111,6 +111,12 @@ dict for {name count} $spare_mix {
     for {set index 0} {$index < $count} {incr index} { lappend cluster_masters [$db findMaster $name] }
 }
 set tie_master [$db findMaster $spare_tie]
+set tap_master [$db findMaster $spare_scan_en_tap]
+if {$tap_master eq "NULL"} { error "no master $spare_scan_en_tap for the scan_en taps" }
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} { error "no net on the port scan_en for the scan_en taps" }
+set scan_en_net [$scan_en_port getNet]
+set scan_en_taps {}
 
 proc master_inputs {master} {
     set pins 0
@@ -120,9 +126,13 @@ proc master_inputs {master} {
     return $pins
 }
 
-# Makes one cluster at the place found for it: cells, ties and tie nets.
+# Makes one cluster at the place found for it: cells, ties, tie nets and, in the last
+# place, the scan_en tap.
 proc make_cluster {name masters places} {
-    global block tie_master tie_fanout
+    global block tie_master tie_fanout scan_en_net scan_en_taps
+    set tap_place [lindex $places end]
+    set masters [lrange $masters 0 end-1]
+    set places [lrange $places 0 end-1]
     set instances {}
     set counts [dict create]
     foreach master $masters place $places {
@@ -155,7 +165,30 @@ proc make_cluster {name masters places} {
         incr tie_index
     }
     foreach inst $instances { $inst setDoNotTouch 1 }
+
+    # SCAN ENABLE TAP
+    set tap [odb::dbInst_create $block [lindex $tap_place 0] spare_${name}_scan_en]
+    place_cell $tap $tap_place
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $scan_en_net }
+    }
+    lappend scan_en_taps [$tap getName]
     return [llength $instances]
+}
+
+# The fanout tree rebuild moves each tap onto a leaf of the new scan_en tree, and a pin
+# of a dont_touch cell cannot move, so the taps are held only after the rebuild.
+proc hold_scan_en_taps {} {
+    set block [ord::get_db_block]
+    foreach name $::scan_en_taps {
+        set tap [$block findInst $name]
+        if {$tap eq "NULL"} { error "scan_en tap $name is gone" }
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "scan_en tap $name has lost its input net" }
+        }
+        $tap setDoNotTouch 1
+    }
+    puts "scan_en taps: [llength $::scan_en_taps] held"
 }
 
 proc cluster_with_ties {masters} {
@@ -167,8 +200,8 @@ proc cluster_with_ties {masters} {
 }
 
 set row_width [dbu $spare_row_width]
-set grid_masters [cluster_with_ties $cluster_masters]
-set anchor_masters [cluster_with_ties [concat {*}[lrepeat $spare_anchor_copies $cluster_masters]]]
+set grid_masters [concat [cluster_with_ties $cluster_masters] $tap_master]
+set anchor_masters [concat [cluster_with_ties [concat {*}[lrepeat $spare_anchor_copies $cluster_masters]]] $tap_master]
 
 # ANCHOR CLUSTERS
 # Late changes land mostly at the interfaces, so the register ring, the map stream's
@@ -223,7 +256,7 @@ for {set column 0} {$column < $columns} {incr column} {
         incr cluster_count
     }
 }
-puts "spare clusters: $cluster_count, $spare_count spare cells, grid $columns x $rows, empty regions: [expr {[llength $empty] ? $empty : {none}}]"
+puts "spare clusters: $cluster_count, $spare_count spare cells, [llength $scan_en_taps] scan_en taps, grid $columns x $rows, empty regions: [expr {[llength $empty] ? $empty : {none}}]"
 
 # REVISION TIES
 # Each bit's pair stands side by side where placement put the used cell, so that a

@@ -18,6 +18,7 @@ BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 CONSTANT_BUFFER = re.compile(r"sg13g2_(buf|inv)_")
 TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
 REGISTER_MASTER = re.compile(r"sg13g2_s?df")
+SCAN_EN_TAP = re.compile(r"spare_.+_scan_en$")
 
 COUNTED = [
     ("combinational logic", "logic"),
@@ -30,7 +31,7 @@ COUNTED = [
     ("antenna diodes", "antenna"),
 ]
 USED = ("spares used by the ECO", "spare_used")
-SPARE = [("spare gates and flip-flops", "spare"), ("spare tie cells", "spare_tie")]
+SPARE = [("spare gates and flip-flops", "spare"), ("spare tie cells", "spare_tie"), ("spare scan_en taps", "spare_tap")]
 APART = [("fill", "fill"), ("decap", "decap"), ("SRAM macros", "macro")]
 
 
@@ -96,14 +97,15 @@ def read_used(path):
 
 
 # A spare is in use when one of its pins shares a net with another pin, other than the
-# tie net of its cluster.
+# tie net of its cluster. A scan_en tap sits on the scan_en tree, so only its output
+# counts.
 def spares_in_use(cells, nets):
     spares = {inst for inst, master in cells if inst.startswith("spare_") and master not in TIE_MASTERS}
     found = set()
     for net, pins in nets.items():
         if len(pins) < 2 or re.fullmatch(r"spare_.+_tie_\d+_net", net):
             continue
-        found.update(inst for inst, _ in pins if inst in spares)
+        found.update(inst for inst, pin in pins if inst in spares and (pin in ("X", "Y") or not SCAN_EN_TAP.match(inst)))
     return found
 
 
@@ -159,7 +161,9 @@ def classify(name, master, used=frozenset()):
     if master.startswith("RM_IHPSG13_"):
         return "macro"
     if name.startswith("spare_"):
-        return "spare_tie" if master in TIE_MASTERS else "spare"
+        if master in TIE_MASTERS:
+            return "spare_tie"
+        return "spare_tap" if SCAN_EN_TAP.match(name) else "spare"
     if master.startswith("sg13g2_antennanp"):
         return "antenna"
     if master in TIE_MASTERS:

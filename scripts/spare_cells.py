@@ -10,7 +10,9 @@ from collections import Counter, defaultdict
 REGISTER_MASTER = re.compile(r"sg13g2_(s?df|dlh|dll)")
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_")
 FLIP_FLOP_PINS = ("CLK", "RESET_B", "D", "SCD", "SCE")
-SETTINGS = ("spare_mix", "spare_pitch", "spare_anchors", "spare_tie", "macro_halo", "tie_fanout", "place_density")
+TREE_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+SETTINGS = ("spare_mix", "spare_pitch", "spare_anchors", "spare_tie", "spare_scan_en_tap", "macro_halo", "tie_fanout",
+            "place_density")
 REVISION_TIES = "u_ring_registers.u_revision.g_bit*"
 REPORT_LIMIT = 10
 
@@ -75,12 +77,14 @@ def read_settings(path, arguments):
     if len(pairs) % 2 or len(anchors) % 2:
         raise InputError("spare_mix and spare_anchors must be pairs")
     copies = arguments.anchor_copies or int(values.get("spare_anchor_copies", 1))
+    tap = arguments.scan_en_tap or values["spare_scan_en_tap"]
     return {
         "mix": {pairs[index]: int(pairs[index + 1]) for index in range(0, len(pairs), 2)},
         "pitch": arguments.pitch or float(values["spare_pitch"]),
         "anchors": [(anchors[index], tcl_list(anchors[index + 1])) for index in range(0, len(anchors), 2)],
         "copies": copies,
         "tie": values["spare_tie"],
+        "tap": None if tap == "none" else tap,
         "halo": float(values["macro_halo"]),
         "tie_fanout": int(values["tie_fanout"]),
         "density": float(values["place_density"]),
@@ -381,7 +385,7 @@ class Grid:
 
 
 # CLUSTER CONTENT
-def cluster_content(mix, copies, macros, tie, fanout):
+def cluster_content(mix, copies, macros, tie, fanout, tap):
     masters = [master for master, count in mix.items() for _ in range(count * copies)]
     inputs = sum(len(macros[master]["inputs"]) for master in masters)
     ties = math.ceil(inputs / fanout)
@@ -390,9 +394,16 @@ def cluster_content(mix, copies, macros, tie, fanout):
         "cells": len(masters),
         "inputs": inputs,
         "ties": ties,
+        "taps": [tap] if tap else [],
         "area": sum(macros[master]["size"][0] * macros[master]["size"][1] for master in masters),
         "tie_area": ties * macros[tie]["size"][0] * macros[tie]["size"][1],
+        "tap_area": macros[tap]["size"][0] * macros[tap]["size"][1] if tap else 0.0,
     }
+
+
+# The flow lays a cluster out as its spares, then its ties, then its tap.
+def cluster_masters(content, tie):
+    return content["masters"] + [tie] * content["ties"] + content["taps"]
 
 
 def kind_of(name):
@@ -476,8 +487,10 @@ def read_used(path):
 
 
 # SPARES FOUND
-def parse_spare(cell, mix, tie):
+def parse_spare(cell, mix, tie, tap):
     body = cell.name[len("spare_"):]
+    if tap and cell.master == tap and body.endswith("_scan_en"):
+        return body[:-len("_scan_en")], "tap"
     if cell.master == tie:
         found = re.fullmatch(r"(.+)_tie_(\d+)", body)
         return (found.group(1), "tie") if found else (None, None)
@@ -499,6 +512,7 @@ def main():
     parser.add_argument("--pitch", type=float, help="um, instead of spare_pitch")
     parser.add_argument("--mix", help="masters and counts, instead of spare_mix")
     parser.add_argument("--anchor-copies", type=int, help="mixes in an anchor cluster, instead of spare_anchor_copies")
+    parser.add_argument("--scan-en-tap", help="master of the scan_en taps instead of spare_scan_en_tap, or none for a layout made before them")
     parser.add_argument("--csv")
     parser.add_argument("--used-spares", help="CSV of instance,cluster,cell of the spares that an ECO uses")
     arguments = parser.parse_args()
@@ -514,8 +528,9 @@ def run(arguments):
     pitch = settings["pitch"]
     mix = settings["mix"]
     tie = settings["tie"]
+    tap = settings["tap"]
     macros, sites = read_lef(arguments.lef)
-    for master in list(mix) + [tie]:
+    for master in list(mix) + [tie] + ([tap] if tap else []):
         if master not in macros:
             raise InputError(f"{master} is not in the LEFs")
     if "CoreSite" not in sites:
@@ -551,19 +566,19 @@ def run(arguments):
             max(row[1] for row in rows), max(row[2] for row in rows) + row_height)
 
     # CELLS
-    spares, ties, logic, other = [], [], [], []
+    spares, ties, taps, logic, other = [], [], [], [], []
     cluster_of = {}
     unparsed = []
     for cell in cells:
         if cell in sram_set:
             continue
         if cell.name.startswith("spare_"):
-            cluster, kind = parse_spare(cell, mix, tie)
+            cluster, kind = parse_spare(cell, mix, tie, tap)
             if cluster is None:
                 unparsed.append(cell)
                 continue
             cluster_of[cell.raw] = cluster
-            (ties if kind == "tie" else spares).append(cell)
+            {"tie": ties, "tap": taps}.get(kind, spares).append(cell)
             continue
         klass = macros[cell.master]["class"]
         if FILL_MASTER.match(cell.master) or "SPACER" in klass or "ANTENNA" in klass or "WELLTAP" in klass:
@@ -574,11 +589,11 @@ def run(arguments):
             raise InputError(f"{cell.name} ({cell.master}) is of class {klass}")
     registers = [cell for cell in logic if REGISTER_MASTER.match(cell.master)]
 
-    contents = {kind: cluster_content(mix, copies, macros, tie, settings["tie_fanout"])
+    contents = {kind: cluster_content(mix, copies, macros, tie, settings["tie_fanout"], tap)
                 for kind, copies in (("grid", 1), ("anchor", settings["copies"]))}
     floor = Floor(rows, halos + blockages, row_height)
     grid = Grid(core, pitch * dbu)
-    blocks = {kind: cluster_block([round(macros[master]["size"][0] * dbu) for master in content["masters"] + [tie] * content["ties"]],
+    blocks = {kind: cluster_block([round(macros[master]["size"][0] * dbu) for master in cluster_masters(content, tie)],
                                   settings, row_height, site_width, dbu)
               for kind, content in contents.items()}
     planned, empty = plan_clusters(grid, floor, blocks, settings["anchors"], logic)
@@ -594,7 +609,7 @@ def run(arguments):
             raise InputError("--plan takes no list of used spares")
         listed, repeated = read_used(arguments.used_spares)
         failures["used"] += [f"{name} is listed more than once" for name in repeated]
-        spare_by_name = {cell.name: cell for cell in spares}
+        spare_by_name = {cell.name: cell for cell in spares + taps}
         tie_names = {cell.name for cell in ties}
         for name, (cluster, master) in sorted(listed.items()):
             cell = spare_by_name.get(name)
@@ -607,11 +622,13 @@ def run(arguments):
 
     # CLUSTERS
     members = defaultdict(list)
-    for cell in spares + ties:
+    for cell in spares + ties + taps:
         members[cluster_of[cell.raw]].append(cell)
+    spare_set = set(spares)
     if arguments.plan:
-        if spares or ties or unparsed:
-            raise InputError(f"--plan takes a DEF without spares, and this one has {len(spares)} spares and {len(ties)} spare ties")
+        if spares or ties or taps or unparsed:
+            raise InputError(f"--plan takes a DEF without spares, and this one has {len(spares)} spares, {len(ties)} spare ties "
+                             f"and {len(taps)} scan_en taps")
         clusters = planned
         holding = {master: [(cluster["name"], cluster["centre"]) for cluster in clusters] for master in mix}
         spare_points = [(cluster["centre"], contents[kind_of(cluster["name"])]["cells"]) for cluster in clusters]
@@ -630,7 +647,7 @@ def run(arguments):
                              "registers": plan.get("registers", []) if plan else []})
         centres = {cluster["name"]: cluster["centre"] for cluster in clusters}
         holding = {master: [(name, centres[name]) for name in centres
-                            if any(cell.master == master for cell in members[name])] for master in mix}
+                            if any(cell.master == master and cell in spare_set for cell in members[name])] for master in mix}
         spare_points = [(cell.centre(), 1) for cell in spares]
 
     # SHARE
@@ -649,14 +666,15 @@ def run(arguments):
     lines = [f"Spare cells of {arguments.def_file} (scripts/spare_cells.py{' --plan' if arguments.plan else ''}, pitch {pitch:g} um)", ""]
     lines.append(f"mix ({'--mix' if arguments.mix else arguments.settings})".ljust(30) +
                  ", ".join(f"{master[7:]} {count}" for master, count in mix.items()) +
-                 f"; {settings['copies']} in an anchor cluster")
+                 f"; {settings['copies']} in an anchor cluster; scan_en tap {tap or 'none'}")
     lines.append(f"core from the rows            ({um(core[0], dbu):.2f}, {um(core[1], dbu):.2f}) to ({um(core[2], dbu):.2f}, {um(core[3], dbu):.2f}) um")
     lines.append(f"grid                          {grid.columns} x {grid.rows} regions of {um(grid.width, dbu):.2f} x {um(grid.height, dbu):.2f} um")
     lines.append(f"keep-out                      ({um(keepout[0], dbu):.2f}, {um(keepout[1], dbu):.2f}) to ({um(keepout[2], dbu):.2f}, {um(keepout[3], dbu):.2f}) um;"
                  f" {len(srams)} SRAMs with a {settings['halo']:g} um halo; {len(blockages)} placement blockages")
     for kind, content in contents.items():
         width, block_rows = blocks[kind]
-        lines.append(f"{kind + ' cluster':30s}{content['cells']} cells, {content['inputs']} input pins, {content['ties']} ties;"
+        lines.append(f"{kind + ' cluster':30s}{content['cells']} cells, {content['inputs']} input pins, {content['ties']} ties, "
+                     f"{len(content['taps'])} scan_en tap;"
                      f" block {block_rows} rows x {um(width, dbu):.2f} um")
     lines.append(f"logic cells                   {len(logic)}, of them registers {len(registers)}; fill and diodes apart {len(other)}")
     lines.append("")
@@ -665,10 +683,11 @@ def run(arguments):
     if arguments.plan:
         lines.append(f"clusters planned              {len(clusters)}: {len(grid_clusters)} grid, {len(anchor_clusters)} anchor")
         tie_total = sum(contents[kind_of(cluster["name"])]["ties"] for cluster in clusters)
-        lines.append(f"spare cells                   {spare_total}, ties apart {tie_total}")
+        lines.append(f"spare cells                   {spare_total}, ties apart {tie_total}, scan_en taps apart "
+                     f"{sum(len(contents[kind_of(cluster['name'])]['taps']) for cluster in clusters)}")
     else:
         lines.append(f"clusters found                {len(clusters)}: {len(grid_clusters)} grid, {len(anchor_clusters)} other")
-        lines.append(f"spare cells                   {len(spares)}, ties apart {len(ties)}")
+        lines.append(f"spare cells                   {len(spares)}, ties apart {len(ties)}, scan_en taps apart {len(taps)}")
         by_kind = Counter(cell.master for cell in spares)
         lines.append("by kind                       " + ", ".join(f"{master[7:]} {by_kind[master]}" for master in sorted(by_kind)))
         if arguments.used_spares:
@@ -724,29 +743,34 @@ def run(arguments):
     spare_area = sum(kinds_counted[kind] * content["area"] for kind, content in contents.items())
     tie_area = sum(kinds_counted[kind] * content["tie_area"] for kind, content in contents.items())
     tie_total = sum(kinds_counted[kind] * content["ties"] for kind, content in contents.items())
+    tap_area = sum(kinds_counted[kind] * content["tap_area"] for kind, content in contents.items())
+    tap_total = sum(kinds_counted[kind] * len(content["taps"]) for kind, content in contents.items())
     pins_tied = sum(kinds_counted[kind] * content["inputs"] for kind, content in contents.items())
     if not arguments.plan:
         spare_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in spares)
         tie_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in ties)
+        tap_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in taps)
         tie_total = len(ties)
+        tap_total = len(taps)
         pins_tied = sum(len(macros[cell.master]["inputs"]) for cell in spares)
         if arguments.used_spares:
             spare_names = {cell.raw for cell in spares}
             pins_tied = sum(1 for cell in ties for inst, _ in nets.get(f"{cell.raw}_net", []) if inst in spare_names)
     logic_area = sum(macros[cell.master]["size"][0] * macros[cell.master]["size"][1] for cell in logic)
     design_ties = sum(1 for cell in logic if cell.master in ("sg13g2_tiehi", "sg13g2_tielo"))
-    lines.append(f"area                          {spare_area:.1f} um2 of spares and {tie_area:.1f} um2 of ties, "
-                 f"{100 * (spare_area + tie_area) / logic_area:.2f}% of the logic's {logic_area:.1f} um2")
+    lines.append(f"area                          {spare_area:.1f} um2 of spares, {tie_area:.1f} um2 of ties and {tap_area:.1f} um2 of "
+                 f"scan_en taps, {100 * (spare_area + tie_area + tap_area) / logic_area:.2f}% of the logic's {logic_area:.1f} um2")
     if arguments.liberty:
-        leakage = read_liberty(arguments.liberty, list(mix) + [tie])
+        leakage = read_liberty(arguments.liberty, list(mix) + [tie] + ([tap] if tap else []))
         if arguments.plan:
-            total = sum(kinds_counted[kind] * (sum(leakage[master] for master in content["masters"]) + content["ties"] * leakage[tie])
+            total = sum(kinds_counted[kind] * sum(leakage[master] for master in cluster_masters(content, tie))
                         for kind, content in contents.items())
         else:
-            total = sum(leakage[cell.master] for cell in spares + ties)
-        per_grid = sum(leakage[master] for master in contents["grid"]["masters"]) + contents["grid"]["ties"] * leakage[tie]
+            total = sum(leakage[cell.master] for cell in spares + ties + taps)
+        per_grid = sum(leakage[master] for master in cluster_masters(contents["grid"], tie))
         lines.append(f"leakage, typical Liberty      {total / 1000:.3f} uW; {per_grid:.2f} nW a grid cluster")
-    lines.append(f"standard cells with spares    {len(logic) + spare_total + tie_total} (logic {len(logic)})")
+    lines.append(f"standard cells with spares    {len(logic) + spare_total + tie_total + tap_total} "
+                 f"(logic {len(logic)}, spares {spare_total}, ties {tie_total}, scan_en taps {tap_total})")
     lines.append(f"tie cells with spare ties     {design_ties + tie_total} (design {design_ties})")
     lines.append(f"spare input pins on ties      {pins_tied}")
     lines.append("")
@@ -755,21 +779,27 @@ def run(arguments):
         lines.append("rule checks: not run with --plan")
     else:
         expected = {name: Counter(contents[kind_of(name)]["masters"]) for name in members}
-        check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo,
+        check_rules(failures, spares, ties, taps, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo,
                     used if arguments.used_spares else None)
+        if tap:
+            check_taps(failures, taps, cells, cluster_of, members, nets, macros, used if arguments.used_spares else None)
         check_revision(failures, cells, dbu)
         for cluster in planned:
             if cluster["name"] not in members:
                 failures["clusters"].append(f"no cluster {cluster['name']}, planned at ({um(cluster['centre'][0], dbu):.2f}, {um(cluster['centre'][1], dbu):.2f}) um")
         for name in sorted(set(members) - {cluster["name"] for cluster in planned}):
             failures["clusters"].append(f"cluster {name} is not in the plan")
-        checks = ("names", "placement", "fixed", "inputs", "outputs", "ties", "flip-flops", "mix", "clusters", "revision")
+        checks = ("names", "placement", "fixed", "inputs", "outputs", "ties", "flip-flops", "taps", "mix", "clusters", "revision")
         for check in checks + (("used",) if arguments.used_spares else ()):
             items = failures.get(check, [])
+            if check == "taps" and not tap:
+                lines.append(f"{'taps check':30s}none expected (--scan-en-tap none)")
+                continue
             lines.append(f"{check + ' check':30s}{'PASS' if not items else f'FAIL, {len(items)}'}")
         lines.append("")
         if arguments.used_spares:
             lines += used_lines(members, used, mix)
+            lines += [f"scan_en taps used             {sum(1 for cell in taps if cell.raw in used)} of {len(taps)}", ""]
         for check, items in failures.items():
             for item in items[:REPORT_LIMIT]:
                 lines.append(f"FAIL spare {check}: {item}")
@@ -783,22 +813,22 @@ def run(arguments):
     if failed:
         lines.append(f"FAIL spare cells: {failed} rule failures")
     elif arguments.plan:
-        lines.append(f"PLAN spare cells: {cluster_count} clusters, {spare_total} spares, {tie_total} ties")
+        lines.append(f"PLAN spare cells: {cluster_count} clusters, {spare_total} spares, {tie_total} ties, {tap_total} scan_en taps")
     else:
-        lines.append(f"PASS spare cells: {cluster_count} clusters, {len(spares)} spares, {len(ties)} ties")
+        lines.append(f"PASS spare cells: {cluster_count} clusters, {len(spares)} spares, {len(ties)} ties, {len(taps)} scan_en taps")
     print("\n".join(lines))
     return 1 if failed else 0
 
 
 # RULE CHECKS
-def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo, used):
+def check_rules(failures, spares, ties, taps, cluster_of, members, nets, macros, expected, settings, keepout, blockages, srams, halo, used):
     pin_net = {}
     for net, pins in nets.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
     spare_names = {cell.raw for cell in spares}
 
-    for cell in spares + ties:
+    for cell in spares + ties + taps:
         box = (cell.x0, cell.y0, cell.x1, cell.y1)
         if overlaps(box, keepout):
             failures["placement"].append(f"{cell.name} lies in the keep-out")
@@ -887,6 +917,62 @@ def check_rules(failures, spares, ties, cluster_of, members, nets, macros, expec
             failures["mix"].append(f"cluster {name}: {', '.join(differences)}")
 
 
+# SCAN ENABLE TAPS
+# The tree is the net of the port scan_en and every net below it through buffers and
+# inverters, each with its count of inversions.
+def scan_en_tree(cells, nets, macros, pin_net, taps):
+    port = [net for net, pins in nets.items() if ("PIN", "scan_en") in pins]
+    if len(port) != 1:
+        raise InputError(f"{len(port)} nets on the port scan_en, so no scan_en tree")
+    masters = {cell.raw: cell.master for cell in cells}
+    tap_names = {cell.raw for cell in taps}
+    inverted = {port[0]: False}
+    pending = [port[0]]
+    while pending:
+        net = pending.pop()
+        for inst, pin in nets[net]:
+            master = masters.get(inst, "")
+            if inst in tap_names or not TREE_MASTER.match(master) or pin not in macros[master]["inputs"]:
+                continue
+            for output in macros[master]["outputs"]:
+                following = pin_net.get((inst, output))
+                if following is not None and following not in inverted:
+                    inverted[following] = inverted[net] != master.startswith("sg13g2_inv_")
+                    pending.append(following)
+    return inverted
+
+
+def check_taps(failures, taps, cells, cluster_of, members, nets, macros, used):
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    tree = scan_en_tree(cells, nets, macros, pin_net, taps)
+    clusters_with_tap = {cluster_of[cell.raw] for cell in taps}
+    for name in sorted(members):
+        if name not in clusters_with_tap:
+            failures["taps"].append(f"cluster {name} has no scan_en tap")
+    for cell in taps:
+        macro = macros[cell.master]
+        for pin in macro["inputs"]:
+            net = pin_net.get((cell.raw, pin))
+            if net is None:
+                failures["taps"].append(f"{cell.name}/{pin} is not connected, so it is not on the scan_en tree")
+            elif net not in tree:
+                failures["taps"].append(f"{cell.name}/{pin} is on {unescape(net)}, not on the scan_en tree")
+            elif tree[net]:
+                failures["taps"].append(f"{cell.name}/{pin} is on {unescape(net)}, which the scan_en tree reaches through an odd count of inverters")
+        driven = [(pin, pin_net[(cell.raw, pin)]) for pin in macro["outputs"]
+                  if (cell.raw, pin) in pin_net and len(nets[pin_net[(cell.raw, pin)]]) > 1]
+        listed = used is not None and cell.raw in used
+        for pin, net in driven:
+            if not listed:
+                failures["taps"].append(f"{cell.name}/{pin} drives {unescape(net)} with {len(nets[net]) - 1} other pins, "
+                                        "and the tap is not listed as used")
+        if listed and not driven:
+            failures["used"].append(f"{cell.name} is listed as used, but its output is open")
+
+
 # USED AND LEFT
 def used_lines(members, used, mix):
     masters = list(mix)
@@ -943,21 +1029,23 @@ def write_csv(arguments, clusters, grid, logic_in, spares_in, members, contents,
         handle.write(f"# written by scripts/spare_cells.py{' --plan' if arguments.plan else ''} from {arguments.def_file}\n")
         writer = csv.writer(handle)
         writer.writerow(["cluster", "type", "aim_x_um", "aim_y_um", "x_um", "y_um", "from_aim_um", "spare_cells", "tie_cells",
-                         "region", "region_logic_cells", "region_spare_cells", "region_share_pct"])
+                         "region", "region_logic_cells", "region_spare_cells", "region_share_pct", "scan_en_taps"])
         for cluster in clusters:
             region = grid.region(*cluster["centre"])
             logic = logic_in[region]
             if arguments.plan:
                 spare_count = contents[kind_of(cluster["name"])]["cells"]
                 tie_count = contents[kind_of(cluster["name"])]["ties"]
+                tap_count = len(contents[kind_of(cluster["name"])]["taps"])
             else:
                 tie_count = sum(1 for cell in members[cluster["name"]] if "_tie_" in cell.name)
-                spare_count = len(members[cluster["name"]]) - tie_count
+                tap_count = sum(1 for cell in members[cluster["name"]] if cell.name.endswith("_scan_en"))
+                spare_count = len(members[cluster["name"]]) - tie_count - tap_count
             writer.writerow([cluster["name"], cluster["type"].split(",")[0],
                              f"{um(cluster['aim'][0], dbu):.2f}", f"{um(cluster['aim'][1], dbu):.2f}",
                              f"{um(cluster['centre'][0], dbu):.2f}", f"{um(cluster['centre'][1], dbu):.2f}",
                              f"{um(cluster['moved'], dbu):.2f}", spare_count, tie_count, f"{region[0]}_{region[1]}", logic,
-                             spares_in[region], f"{100 * spares_in[region] / logic:.2f}" if logic else ""])
+                             spares_in[region], f"{100 * spares_in[region] / logic:.2f}" if logic else "", tap_count])
 
 
 if __name__ == "__main__":

@@ -130,7 +130,7 @@ class Design:
 
     def spares_in_use(self):
         """Spare gates and flops, not their ties, with an input off a tie cell or an output
-        with loads."""
+        with loads. A scan_en tap counts only by its output."""
         found = []
         for instance in self.spare_cells():
             cell = self.netlist.instances[instance][0]
@@ -144,6 +144,9 @@ class Design:
                     found.append(instance)
                     break
                 driver = self.graph.driver.get(bit)
+                # A scan_en tap hangs on the scan_en tree, so only its output shows a use.
+                if direction == "input" and re.fullmatch(r"spare_.+_scan_en", instance):
+                    continue
                 if direction == "input" and driver is not None and (
                         driver[0] == "'port" or not self.netlist.instances[driver[0]][0].startswith("sg13g2_tie")):
                     found.append(instance)

@@ -1,6 +1,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 from collections import Counter
 
@@ -18,6 +19,7 @@ def main():
     parser.add_argument("--mix")
     parser.add_argument("--pitch", type=float)
     parser.add_argument("--anchor-copies", type=int)
+    parser.add_argument("--scan-en-tap")
     arguments = parser.parse_args()
 
     settings = spare_cells.read_settings(arguments.settings, arguments)
@@ -29,6 +31,7 @@ def main():
     for x, y, count, _, step, orient in design["rows"]:
         row_at.setdefault(y, []).append((x, x + count * step, orient))
     tie = settings["tie"]
+    tap = settings["tap"]
 
     # CLUSTERS
     with open(arguments.plan) as handle:
@@ -37,12 +40,13 @@ def main():
         sys.exit(f"add spares: no cluster in {arguments.plan}")
     components = []
     nets = []
+    tap_pins = []
     ring_top = None
     for cluster in plan:
         name = cluster["cluster"]
         copies = 1 if name.startswith("grid_") else settings["copies"]
-        content = spare_cells.cluster_content(settings["mix"], copies, macros, tie, settings["tie_fanout"])
-        masters = content["masters"] + [tie] * content["ties"]
+        content = spare_cells.cluster_content(settings["mix"], copies, macros, tie, settings["tie_fanout"], tap)
+        masters = spare_cells.cluster_masters(content, tie)
         widths = [round(macros[master]["size"][0] * dbu) for master in masters]
         width, rows = spare_cells.cluster_block(widths, settings, row_height, site_width, dbu)
         centre_x, centre_y = float(cluster["x_um"]) * dbu, float(cluster["y_um"]) * dbu
@@ -53,8 +57,11 @@ def main():
         counts = Counter()
         inputs = []
         tie_names = []
-        for master, (x, y, orient) in zip(masters, places):
-            if master == tie:
+        for index, (master, (x, y, orient)) in enumerate(zip(masters, places)):
+            if content["taps"] and index == len(masters) - 1:
+                instance = f"spare_{name}_scan_en"
+                tap_pins.append(f"( {instance} {macros[tap]['inputs'][0]} )")
+            elif master == tie:
                 instance = f"spare_{name}_tie_{len(tie_names)}"
                 tie_names.append(instance)
             else:
@@ -82,9 +89,15 @@ def main():
         components.append(f"    - u_ring_registers.u_revision.g_bit\\[{bit}\\].u_low sg13g2_tielo + FIXED ( {ring_top[0] + high_width} {y} ) {orient} ;")
 
     # WRITE
+    # The taps join the net of the port scan_en.
     section = None
+    port_net = re.compile(r"^( *- \S+ \( PIN scan_en \))")
+    tapped = not tap_pins
     with open(arguments.def_file) as source, open(arguments.output, "w") as output:
         for line in source:
+            if not tapped and port_net.match(line):
+                line = port_net.sub(lambda found: found.group(1) + " " + " ".join(tap_pins), line, 1)
+                tapped = True
             if line.startswith("COMPONENTS "):
                 line = f"COMPONENTS {int(line.split()[1]) + len(components)} ;\n"
             elif line.startswith("NETS "):
@@ -94,7 +107,10 @@ def main():
             elif line.startswith("END NETS"):
                 output.write("\n".join(nets) + "\n")
             output.write(line)
-    print(f"add spares: {len(plan)} clusters, {len(components) - 8} spares and ties, {len(nets)} tie nets, 4 revision tie pairs")
+    if not tapped:
+        sys.exit(f"add spares: no net on the port scan_en in {arguments.def_file} for the scan_en taps")
+    print(f"add spares: {len(plan)} clusters, {len(components) - 8 - len(tap_pins)} spares and ties, {len(tap_pins)} scan_en taps, "
+          f"{len(nets)} tie nets, 4 revision tie pairs")
     return 0
 
 

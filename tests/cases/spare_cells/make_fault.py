@@ -3,10 +3,12 @@ import re
 import sys
 
 FAULTS = ("keepout", "halo", "sram", "placed", "signal_input", "scan_en", "output", "tie_overload",
-          "tie_foreign", "flop_reset", "mix", "missing_cluster", "revision", "name")
+          "tie_foreign", "flop_reset", "mix", "missing_cluster", "revision", "name", "tap_tied", "tap_missing", "tap_output",
+          "tap_inverted")
 CELL = "spare_ring_inv_1_0"
 GATE = "spare_ring_nand2_1_0"
 FLOP = "spare_ring_sdfrbpq_1_0"
+TAP = "spare_ring_scan_en"
 SRAM = "u_current_bank2.u_macro"
 
 
@@ -57,6 +59,39 @@ def signal_net(text):
     if not found:
         sys.exit("make fault: no signal net with a synthesized load on A")
     return found.group(1), found.group(2)
+
+
+def net_of(text, instance, pin):
+    start, end = section(text, "NETS")
+    position = text.find(f"( {instance} {pin} )", start, end)
+    if position < 0:
+        sys.exit(f"make fault: {instance}/{pin} is on no net")
+    line = text.rfind("\n", start, position)
+    while not text[line + 1:position].lstrip().startswith("- "):
+        line = text.rfind("\n", start, line)
+    head = text[line + 1:text.find(";", position)]
+    name = head.split()[1]
+    drivers = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head.split("+")[0]) if inst != "PIN" and pin in ("X", "Y")]
+    return name, drivers[0] if drivers else None
+
+
+def swap_buffer(text, instance):
+    found = component(text, instance)
+    kind = re.search(r" sg13g2_(buf|inv)_\d+ ", found.group(0))
+    if not kind:
+        sys.exit(f"make fault: {instance} is neither a buffer nor an inverter")
+    other, output, new_output = {"buf": ("inv", "X", "Y"), "inv": ("buf", "Y", "X")}[kind.group(1)]
+    text = text[:found.start()] + found.group(0).replace(f"sg13g2_{kind.group(1)}_", f"sg13g2_{other}_") + text[found.end():]
+    return text.replace(f"( {instance} {output} )", f"( {instance} {new_output} )"), kind.group(1), other
+
+
+def port_load(text, port):
+    start, end = section(text, "NETS")
+    found = re.compile(rf"^ *- \S+ \( PIN {port} \)([^;+]*)", re.M).search(text, start, end)
+    loads = [inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", found.group(1)) if pin == "A" and not inst.startswith("spare_")] if found else []
+    if not loads:
+        sys.exit(f"make fault: the net of port {port} has no load on A but spares")
+    return loads[0]
 
 
 def remove(text, pattern, kind):
@@ -140,6 +175,34 @@ def main():
         text = text[:found.start()] + found.group(0).replace("spare_ring_inv_4_0", "spare_ring_inverter_0") + text[found.end():]
         text = text.replace("( spare_ring_inv_4_0 ", "( spare_ring_inverter_0 ")
         change = "spare_ring_inv_4_0 renamed spare_ring_inverter_0"
+    elif fault == "tap_tied":
+        net, _ = net_of(text, TAP, "A")
+        text = hook(unhook(text, TAP, "A"), "spare_ring_tie_0_net", TAP, "A")
+        change = f"{TAP}/A moved from {net} to spare_ring_tie_0_net"
+    elif fault == "tap_missing":
+        text = remove(text, re.escape(TAP), "COMPONENTS")
+        text = unhook(text, TAP, "A")
+        change = f"{TAP} removed"
+    elif fault == "tap_output":
+        net, _ = signal_net(text)
+        text = hook(text, net, TAP, "X")
+        change = f"{TAP}/X joined to {net}"
+    elif fault == "tap_inverted":
+        # The driver of the tap's net turns from buffer to inverter or back. A tap on the
+        # port net moves below the first cell of the tree, which becomes an inverter.
+        net, driver = net_of(text, TAP, "A")
+        if driver is not None:
+            text, kind, other = swap_buffer(text, driver)
+            change = f"{driver}, which drives {TAP}/A, turned from {kind} into {other}"
+        else:
+            root = port_load(text, "scan_en")
+            buffer = " sg13g2_buf_" in component(text, root).group(0)
+            below, _ = net_of(text, root, "X" if buffer else "Y")
+            text = hook(unhook(text, TAP, "A"), below, TAP, "A")
+            change = f"{TAP}/A moved from {net} to {below}, below {root}"
+            if buffer:
+                text, _, _ = swap_buffer(text, root)
+                change += ", which turned into an inverter"
 
     with open(arguments.output, "w") as handle:
         handle.write(text)

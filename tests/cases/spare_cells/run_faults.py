@@ -23,11 +23,12 @@ def main():
     parser.add_argument("--mix")
     parser.add_argument("--pitch")
     parser.add_argument("--anchor-copies")
+    parser.add_argument("--scan-en-tap")
     parser.add_argument("--spared", action="store_true", help="the DEF has its spares already")
     arguments = parser.parse_args()
     os.makedirs(arguments.folder, exist_ok=True)
     common = ["--lef"] + arguments.lef + ["--settings", arguments.settings]
-    for option in ("mix", "pitch", "anchor_copies"):
+    for option in ("mix", "pitch", "anchor_copies", "scan_en_tap"):
         if getattr(arguments, option):
             common += ["--" + option.replace("_", "-"), getattr(arguments, option)]
 
