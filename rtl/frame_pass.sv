@@ -82,6 +82,7 @@ module frame_pass
     logic        warp_start;
     logic        stream_start;
     logic        stream_running;
+    logic        stream_running_next;
     logic        stream_cut;
     logic        divider_busy;
     logic        divider_done;
@@ -343,6 +344,7 @@ module frame_pass
         .pass_start         (state == START),
         .pass_tag           (pass_tag),
         .running            (stream_running),
+        .running_next       (stream_running_next),
         .cut                (stream_cut),
         .stale_valid        (stale_valid),
         .stale_from         (stale_from),
@@ -423,35 +425,57 @@ module frame_pass
     logic               accumulate_load;
     logic               accumulate_add;
     logic signed [51:0] accumulator_shifted;
+    logic signed [51:0] accumulator_convert;
+    logic signed [51:0] accumulator_stream;
     logic               accumulator_clk;
 
-    always_comb begin
-        if (state == CONVERT) begin
-            multiply_a          = convert_multiply_a;
-            multiply_b          = convert_multiply_b;
-            accumulate_load     = convert_load;
-            accumulate_add      = convert_add;
-            accumulator_shifted = accumulator >>> 16;
-        end else if (state == WARP) begin
-            multiply_a          = warp_multiply_a;
-            multiply_b          = warp_multiply_b;
-            accumulate_load     = warp_load;
-            accumulate_add      = warp_add;
-            accumulator_shifted = accumulator;
-        end else if (stream_running) begin
-            multiply_a          = stream_multiply_a;
-            multiply_b          = stream_multiply_b;
-            accumulate_load     = stream_load;
-            accumulate_add      = stream_add;
-            accumulator_shifted = accumulator >>> 14;
+    // OWNER SELECT
+    // The owner is registered from the next state and the stream's next running
+    // flag, so that no state decode sits in front of the multiplier. The selects
+    // are one-hot and sit behind the arithmetic gate with product, which keeps
+    // the clock tree from launching them later than product captures. While the
+    // gate is shut the owner is fusion, and a select loaded at the edge before
+    // it shut already names fusion, so each select is right whenever product
+    // loads. select_fusion resets high for the first opening after reset.
+    logic convert_next;
+    logic warp_next;
+    logic select_convert;
+    logic select_warp;
+    logic select_stream;
+    logic select_fusion;
+
+    assign convert_next = (state == START) || (state == CONVERT && !convert_done);
+    assign warp_next    = (state == CONVERT && convert_done) || (state == WARP && !warp_done);
+
+    always_ff @(posedge arithmetic_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_convert <= 1'b0;
+            select_warp    <= 1'b0;
+            select_stream  <= 1'b0;
+            select_fusion  <= 1'b1;
         end else begin
-            multiply_a          = fusion_multiply_a;
-            multiply_b          = fusion_multiply_b;
-            accumulate_load     = 1'b0;
-            accumulate_add      = 1'b0;
-            accumulator_shifted = accumulator;
+            select_convert <= convert_next;
+            select_warp    <= warp_next;
+            select_stream  <= stream_running_next && !convert_next && !warp_next;
+            select_fusion  <= !stream_running_next && !convert_next && !warp_next;
         end
     end
+
+    // The shifts are formed apart from the AND-OR below, which is unsigned and
+    // would turn them into logical shifts.
+    assign accumulator_convert = accumulator >>> 16;
+    assign accumulator_stream  = accumulator >>> 14;
+
+    assign multiply_a = ({33{select_convert}} & convert_multiply_a) | ({33{select_warp}} & warp_multiply_a)
+                      | ({33{select_stream}} & stream_multiply_a) | ({33{select_fusion}} & fusion_multiply_a);
+    assign multiply_b = ({19{select_convert}} & convert_multiply_b) | ({19{select_warp}} & warp_multiply_b)
+                      | ({19{select_stream}} & stream_multiply_b) | ({19{select_fusion}} & fusion_multiply_b);
+
+    assign accumulate_load = (select_convert & convert_load) | (select_warp & warp_load) | (select_stream & stream_load);
+    assign accumulate_add  = (select_convert & convert_add) | (select_warp & warp_add) | (select_stream & stream_add);
+
+    assign accumulator_shifted = ({52{select_convert}} & accumulator_convert) | ({52{select_stream}} & accumulator_stream)
+                               | ({52{select_warp | select_fusion}} & accumulator);
 
     always_ff @(posedge arithmetic_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -481,6 +505,17 @@ module frame_pass
     // the stream. Every other step starts its divisions on an idle divider.
     assert property (@(posedge clk) disable iff (!rst_n) divide_start && divider_busy |-> state == CONVERT);
     assert property (@(posedge clk) disable iff (!rst_n) !fusion_idle |-> !(state == CONVERT || state == WARP || stream_running));
+
+    // The selects name the owner at every edge that loads product: after an
+    // open gate from any state, and at an opening after a shut gate.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        arithmetic_enable |=> select_convert == (state == CONVERT) && select_warp == (state == WARP)
+                              && select_stream == (stream_running && state != CONVERT && state != WARP)
+                              && select_fusion == !(stream_running || state == CONVERT || state == WARP));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        !arithmetic_enable |=> !arithmetic_enable
+                               || select_fusion && !select_convert && !select_warp && !select_stream
+                                  && !(stream_running || state == CONVERT || state == WARP));
 
     // Each gated group loads at exactly the edges of its former enable, seen on
     // the free clock through the arithmetic gate's enable. The divider is also

@@ -155,8 +155,20 @@ module map_convert
     // MEAN
     // St V is formed from the two halves of V. The low product goes first, then
     // the high product plus the low one shifted down by 16.
+    // The high half is chosen by a decode made a cycle early on the free clock,
+    // which keeps the slot decode away from the pass multiplier.
+    logic high_half;                            // slot cycle 36
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_half <= 1'b0;
+        end else begin
+            high_half <= !start && (running ? slot_cycle == 6'd35 : slot_cycle == 6'd36);
+        end
+    end
+
     assign multiply_a      = 33'(height_register);
-    assign multiply_b      = (slot_cycle == 6'd36) ? $signed({3'b000, quotient[31:16]}) : $signed({3'b000, quotient[15:0]});
+    assign multiply_b      = high_half ? $signed({3'b000, quotient[31:16]}) : $signed({3'b000, quotient[15:0]});
     assign accumulate_load = running && slot_cycle == 6'd36;
     assign accumulate_add  = running && slot_cycle == 6'd37;
 
@@ -189,5 +201,9 @@ module map_convert
         clock_enable && slot_cycle == 6'd2 |=> height_register == $past(total_height));
     assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd2) |=> $stable(height_register));
+
+    // The early decode holds from any state, also one loaded by scan.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        1'b1 |=> high_half == (slot_cycle == 6'd36));
 
 endmodule

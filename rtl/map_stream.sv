@@ -10,6 +10,7 @@ module map_stream
     input  logic               pass_start,
     input  logic [3:0]         pass_tag,
     output logic               running,
+    output logic               running_next,
     output logic               cut,
 
     // STALE CELLS AFTER A CUT
@@ -94,6 +95,10 @@ module map_stream
     assign room       = ~skid_valid;
     assign close_push = close_pending & room;
     assign task_push  = task_active && task_cycle == 6'(LAST_TASK_CYCLE) && room && !close_pending;
+
+    // The pass registers its multiplier select from running_next, which must
+    // follow the running branches below.
+    assign running_next = cut ? 1'b0 : start ? 1'b1 : (clear_valid && taken_count[10]) ? 1'b0 : running;
 
     // A cut only stops the tasks and records the cut point. The counters in
     // the next block ignore it, which keeps map_tready off their paths.
@@ -233,14 +238,41 @@ module map_stream
         end
     end
 
-    always_comb begin
-        case (task_cycle)
-            6'd35:   multiply_a = 33'(variance_register);
-            6'd36:   multiply_a = 33'(product[27:14]);
-            6'd37:   multiply_a = 33'(variance_high);
-            default: multiply_a = 33'(mean_register);
-        endcase
+    // The operand of each task cycle is decoded a cycle early on the free clock,
+    // which leaves one AND-OR in front of the pass multiplier.
+    logic select_variance;                      // task cycle 35
+    logic select_low_part;                      // task cycle 36
+    logic select_high_part;                     // task cycle 37
+    logic select_mean;                          // any other task cycle
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_variance  <= 1'b0;
+            select_low_part  <= 1'b0;
+            select_high_part <= 1'b0;
+            select_mean      <= 1'b1;
+        end else if (start) begin
+            select_variance  <= 1'b0;
+            select_low_part  <= 1'b0;
+            select_high_part <= 1'b0;
+            select_mean      <= 1'b1;
+        end else if (task_active) begin
+            select_variance  <= task_cycle == 6'd34;
+            select_low_part  <= task_cycle == 6'd35;
+            select_high_part <= task_cycle == 6'd36;
+            select_mean      <= !(task_cycle >= 6'd34 && task_cycle <= 6'd36);
+        end else begin
+            select_variance  <= task_cycle == 6'd35;
+            select_low_part  <= task_cycle == 6'd36;
+            select_high_part <= task_cycle == 6'd37;
+            select_mean      <= !(task_cycle >= 6'd35 && task_cycle <= 6'd37);
+        end
     end
+
+    assign multiply_a = ({33{select_variance}} & 33'(variance_register))
+                      | ({33{select_low_part}} & 33'(product[27:14]))
+                      | ({33{select_high_part}} & 33'(variance_high))
+                      | ({33{select_mean}} & {{17{mean_register[15]}}, mean_register});
 
     assign multiply_b      = 19'(scale);
     assign accumulate_load = task_active && task_cycle == 6'd37;
@@ -451,6 +483,14 @@ module map_stream
         clock_enable && task_cycle == 6'd36 |=> variance_high == $past(product[49:28]));
     assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         !(clock_enable && task_cycle == 6'd36) |=> $stable(variance_high));
+
+    // The early decodes hold from any state, also one loaded by scan.
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        1'b1 |=> running == $past(running_next));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        1'b1 |=> {select_variance, select_low_part, select_high_part, select_mean}
+                 == {task_cycle == 6'd35, task_cycle == 6'd36, task_cycle == 6'd37,
+                     !(task_cycle >= 6'd35 && task_cycle <= 6'd37)});
     assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         clock_enable && output_enable
         |=> {map_tdata, map_tlast, map_tuser}
