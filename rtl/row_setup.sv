@@ -112,6 +112,7 @@ module row_setup
     logic signed [24:0] operand_a;
     logic signed [16:0] operand_b;
     kind_t              kind;
+    kind_t              ahead_kind;            // kind of the next step, if the setup carries on
     logic signed [41:0] product;
     kind_t              product_kind;
     logic [3:0]         product_cell;
@@ -146,132 +147,141 @@ module row_setup
     assign cache_rd_addr = {range_cell, read_cell[3:1]};
     assign read_refused  = read_slot & prior_busy;
 
-    logic [63:0]        prior_word;
-    logic signed [15:0] prior_mean;
-    logic [23:0]        prior_precision;
+    logic [63:0] prior_word;
 
     assign prior_word = read_odd[1] ? cache_rd_odd : cache_rd_even;
 
     always_ff @(posedge datapath_clk) begin
-        read_odd        <= {read_odd[0], read_cell[0]};
-        prior_mean      <= prior_word[63:48];
-        prior_precision <= prior_word[47:24];
+        read_odd <= {read_odd[0], read_cell[0]};
     end
 
     // ISSUE
-    always_comb begin
-        operand_a = '0;
-        operand_b = '0;
-        kind      = NONE;
-        case (phase)
+    function automatic kind_t kind_at(phase_t at_phase, logic [4:0] at_step, logic [1:0] at_pass);
+        kind_t issued;
+        issued = NONE;
+        case (at_phase)
             FACTORS: begin
-                case (step)
-                    5'd0: begin
-                        operand_a = 25'(cfg.focal_length);
-                        operand_b = 17'(signed'(row_pitch));
-                        kind      = PITCH;
-                    end
-                    5'd2: begin
-                        operand_a = 25'(row_offset);
-                        operand_b = 17'(cfg.row_gain);
-                        kind      = FLAT;
-                    end
-                    5'd12: begin
-                        operand_a = 25'(cfg.inv_height);
-                        operand_b = 17'(flat_working);
-                        kind      = GAIN;
-                    end
-                    5'd14: begin
-                        operand_a = 25'(height_gain);
-                        operand_b = 17'(height_gain[15:0]);
-                        kind      = GAIN_SQUARE_LOW;
-                    end
-                    5'd15: begin
-                        operand_a = 25'(height_gain);
-                        operand_b = 17'(height_gain[17:16]);
-                        kind      = GAIN_SQUARE_HIGH;
-                    end
-                    5'd17: begin
-                        operand_a = 25'(partial[13:0]);
-                        operand_b = 17'(cfg.disp_precision);
-                        kind      = PRECISION_LOW;
-                    end
-                    5'd18: begin
-                        operand_a = 25'(partial[35:14]);
-                        operand_b = 17'(cfg.disp_precision);
-                        kind      = PRECISION_HIGH;
-                    end
-                    default: begin
-                    end
+                case (at_step)
+                    5'd0:    issued = PITCH;
+                    5'd2:    issued = FLAT;
+                    5'd12:   issued = GAIN;
+                    5'd14:   issued = GAIN_SQUARE_LOW;
+                    5'd15:   issued = GAIN_SQUARE_HIGH;
+                    5'd17:   issued = PRECISION_LOW;
+                    5'd18:   issued = PRECISION_HIGH;
+                    default: issued = NONE;
                 endcase
             end
             INVERSE: begin
-                case (step)
-                    5'd0: begin
-                        operand_a = 25'(inverse_disparity);
-                        operand_b = 17'(cfg.range_gain);
-                        kind      = RANGE;
-                    end
-                    5'd1: begin
-                        operand_a = 25'(inverse_disparity);
-                        operand_b = 17'(cfg.camera_height);
-                        kind      = HEIGHT;
-                    end
-                    5'd2: begin
-                        operand_a = 25'(inverse_disparity);
-                        operand_b = 17'(cfg.lateral_gain);
-                        kind      = LATERAL;
-                    end
-                    5'd3: begin
-                        operand_a = 25'(height_factor);
-                        operand_b = 17'(height_factor[15:0]);
-                        kind      = FACTOR_SQUARE_LOW;
-                    end
-                    5'd4: begin
-                        operand_a = 25'(height_factor);
-                        operand_b = 17'(height_factor[19:16]);
-                        kind      = FACTOR_SQUARE_HIGH;
-                    end
-                    5'd5: begin
-                        operand_a = 25'(lateral_scale);
-                        operand_b = 17'(cfg.centre_column);
-                        kind      = ORIGIN;
-                    end
-                    5'd6: begin
-                        operand_a = 25'(partial[19:0]);
-                        operand_b = 17'(cfg.prior_gain);
-                        kind      = PENALTY_LOW;
-                    end
-                    5'd7: begin
-                        operand_a = 25'(partial[39:20]);
-                        operand_b = 17'(cfg.prior_gain);
-                        kind      = PENALTY_HIGH;
-                    end
-                    default: begin
-                    end
+                case (at_step)
+                    5'd0:    issued = RANGE;
+                    5'd1:    issued = HEIGHT;
+                    5'd2:    issued = LATERAL;
+                    5'd3:    issued = FACTOR_SQUARE_LOW;
+                    5'd4:    issued = FACTOR_SQUARE_HIGH;
+                    5'd5:    issued = ORIGIN;
+                    5'd6:    issued = PENALTY_LOW;
+                    5'd7:    issued = PENALTY_HIGH;
+                    default: issued = NONE;
                 endcase
             end
             CELLS: begin
-                case (pass)
-                    2'd0: begin
-                        operand_a = 25'(height_gain);
-                        operand_b = 17'(prior_mean);
-                        kind      = CENTRE;
-                    end
-                    2'd1: begin
-                        operand_a = 25'(prior_precision);
-                        operand_b = 17'(penalty_gain[15:0]);
-                        kind      = WEIGHT_LOW;
-                    end
-                    default: begin
-                        operand_a = 25'(prior_precision);
-                        operand_b = 17'(penalty_gain[31:16]);
-                        kind      = WEIGHT_HIGH;
-                    end
+                case (at_pass)
+                    2'd0:    issued = CENTRE;
+                    2'd1:    issued = WEIGHT_LOW;
+                    default: issued = WEIGHT_HIGH;
                 endcase
             end
             default: begin
             end
+        endcase
+        return issued;
+    endfunction
+
+    assign kind = kind_at(phase, step, pass);
+
+    // OPERAND SOURCES
+    // One flag for each source of an operand. The partial register is taken in four
+    // slices, named after the kinds that use them.
+    typedef struct packed {
+        logic focal_length;
+        logic row_offset;
+        logic inv_height;
+        logic height_gain;
+        logic precision_low;                   // partial[13:0]
+        logic precision_high;                  // partial[35:14]
+        logic inverse_disparity;
+        logic height_factor;
+        logic lateral_scale;
+        logic penalty_low;                     // partial[19:0]
+        logic penalty_high;                    // partial[39:20]
+        logic prior_precision;
+    } source_a_t;
+
+    typedef struct packed {
+        logic row_pitch;
+        logic row_gain;
+        logic flat_working;
+        logic gain_low;                        // height_gain[15:0]
+        logic gain_high;                       // height_gain[17:16]
+        logic disp_precision;
+        logic range_gain;
+        logic camera_height;
+        logic lateral_gain;
+        logic factor_low;                      // height_factor[15:0]
+        logic factor_high;                     // height_factor[19:16]
+        logic centre_column;
+        logic prior_gain;
+        logic prior_mean;
+        logic penalty_gain_low;                // penalty_gain[15:0]
+        logic penalty_gain_high;               // penalty_gain[31:16]
+    } source_b_t;
+
+    typedef struct packed {
+        source_a_t a;
+        source_b_t b;
+    } select_t;
+
+    function automatic select_t select_for(kind_t issued);
+        select_t chosen;
+        chosen = '0;
+        case (issued)
+            PITCH:              begin chosen.a.focal_length      = 1'b1; chosen.b.row_pitch         = 1'b1; end
+            FLAT:               begin chosen.a.row_offset        = 1'b1; chosen.b.row_gain          = 1'b1; end
+            GAIN:               begin chosen.a.inv_height        = 1'b1; chosen.b.flat_working      = 1'b1; end
+            GAIN_SQUARE_LOW:    begin chosen.a.height_gain       = 1'b1; chosen.b.gain_low          = 1'b1; end
+            GAIN_SQUARE_HIGH:   begin chosen.a.height_gain       = 1'b1; chosen.b.gain_high         = 1'b1; end
+            PRECISION_LOW:      begin chosen.a.precision_low     = 1'b1; chosen.b.disp_precision    = 1'b1; end
+            PRECISION_HIGH:     begin chosen.a.precision_high    = 1'b1; chosen.b.disp_precision    = 1'b1; end
+            RANGE:              begin chosen.a.inverse_disparity = 1'b1; chosen.b.range_gain        = 1'b1; end
+            HEIGHT:             begin chosen.a.inverse_disparity = 1'b1; chosen.b.camera_height     = 1'b1; end
+            LATERAL:            begin chosen.a.inverse_disparity = 1'b1; chosen.b.lateral_gain      = 1'b1; end
+            FACTOR_SQUARE_LOW:  begin chosen.a.height_factor     = 1'b1; chosen.b.factor_low        = 1'b1; end
+            FACTOR_SQUARE_HIGH: begin chosen.a.height_factor     = 1'b1; chosen.b.factor_high       = 1'b1; end
+            ORIGIN:             begin chosen.a.lateral_scale     = 1'b1; chosen.b.centre_column     = 1'b1; end
+            PENALTY_LOW:        begin chosen.a.penalty_low       = 1'b1; chosen.b.prior_gain        = 1'b1; end
+            PENALTY_HIGH:       begin chosen.a.penalty_high      = 1'b1; chosen.b.prior_gain        = 1'b1; end
+            CENTRE:             begin chosen.a.height_gain       = 1'b1; chosen.b.prior_mean        = 1'b1; end
+            WEIGHT_LOW:         begin chosen.a.prior_precision   = 1'b1; chosen.b.penalty_gain_low  = 1'b1; end
+            WEIGHT_HIGH:        begin chosen.a.prior_precision   = 1'b1; chosen.b.penalty_gain_high = 1'b1; end
+            default: begin
+            end
+        endcase
+        return chosen;
+    endfunction
+
+    // The kind of the next step, on the guess that the setup carries on. The guess misses
+    // only before a cycle that issues nothing (WAIT_INVERSE, FINISH or IDLE).
+    always_comb begin
+        case (phase)
+            IDLE, FINISH: ahead_kind = kind_at(FACTORS, 5'd0, 2'd0);
+            FACTORS:      ahead_kind = (step == LAST_FACTOR_STEP) ? kind_at(INVERSE, 5'd0, 2'd0)
+                                                                  : kind_at(FACTORS, step + 5'd1, 2'd0);
+            WAIT_INVERSE: ahead_kind = kind_at(INVERSE, 5'd0, 2'd0);
+            INVERSE:      ahead_kind = (step == LAST_INVERSE_STEP) ? kind_at(CELLS, 5'd0, 2'd0)
+                                                                   : kind_at(INVERSE, step + 5'd1, 2'd0);
+            CELLS:        ahead_kind = kind_at(CELLS, 5'd0, (pass == 2'd2) ? 2'd0 : pass + 2'd1);
+            default:      ahead_kind = NONE;
         endcase
     end
 
@@ -293,6 +303,7 @@ module row_setup
     // One adder joins the two halves of every two-pass product.
     logic               square_high;
     logic [40:0]        sum;
+    logic signed [21:0] offset_value;
     logic [11:0]        flat_value;
     logic [17:0]        gain_value;
     logic [31:0]        sum_saturated;
@@ -327,6 +338,8 @@ module row_setup
         end
     end
 
+    assign offset_value  = signed'({7'd0, setup_target_row, 4'd0}) - signed'({6'd0, cfg.horizon_row})
+                         + 22'(product >>> 11);
     assign gain_value    = (product[41:28] != '0) ? '1 : product[27:10];
     assign sum_saturated = (sum[40:32] != '0) ? '1 : sum[31:0];
     assign range_value   = signed'({1'b0, product[37:16]}) - signed'({7'd0, cfg.range_offset});
@@ -365,27 +378,93 @@ module row_setup
         .quotient    (inverse_disparity)
     );
 
-    // WORKING REGISTERS
-    always_ff @(posedge datapath_clk) begin
+    // NEXT VALUES
+    logic signed [21:0] row_offset_next;
+    logic [17:0]        height_gain_next;
+    logic [39:0]        partial_next;
+    logic [31:0]        penalty_gain_next;
+    logic [19:0]        height_factor_next;
+
+    always_comb begin
+        row_offset_next    = row_offset;
+        height_gain_next   = height_gain;
+        partial_next       = partial;
+        penalty_gain_next  = penalty_gain;
+        height_factor_next = height_factor;
         case (product_kind)
             PITCH: begin
-                row_offset <= signed'({7'd0, setup_target_row, 4'd0})
-                            - signed'({6'd0, cfg.horizon_row}) + 22'(product >>> 11);
-            end
-            FLAT: begin
-                flat_working <= flat_value;
+                row_offset_next = offset_value;
             end
             GAIN: begin
-                height_gain <= gain_value;
+                height_gain_next = gain_value;
             end
             GAIN_SQUARE_LOW, PRECISION_LOW, FACTOR_SQUARE_LOW, PENALTY_LOW, WEIGHT_LOW: begin
-                partial <= product[39:0];
+                partial_next = product[39:0];
             end
             GAIN_SQUARE_HIGH, FACTOR_SQUARE_HIGH: begin
-                partial <= sum[39:0];
+                partial_next = sum[39:0];
+            end
+            HEIGHT: begin
+                height_factor_next = height_value;
             end
             PENALTY_HIGH: begin
-                penalty_gain <= sum_saturated;
+                penalty_gain_next = sum_saturated;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // OPERAND REGISTERS
+    // The operands of a step are loaded in the cycle before it from the next values of
+    // their sources, so that no select sits in front of the multiplier. The configuration
+    // and the pitch are sampled in that earlier cycle, which the specification allows: a
+    // configuration write reaches the core at no set cycle, and the pitch changes only at
+    // a frame pass start.
+    select_t ahead;
+
+    assign ahead = select_for(ahead_kind);
+
+    always_ff @(posedge datapath_clk) begin
+        operand_a <= ({25{ahead.a.focal_length}}      & 25'(cfg.focal_length))
+                   | ({25{ahead.a.row_offset}}        & 25'(row_offset_next))
+                   | ({25{ahead.a.inv_height}}        & 25'(cfg.inv_height))
+                   | ({25{ahead.a.height_gain}}       & 25'(height_gain_next))
+                   | ({25{ahead.a.precision_low}}     & 25'(partial_next[13:0]))
+                   | ({25{ahead.a.precision_high}}    & 25'(partial_next[35:14]))
+                   | ({25{ahead.a.inverse_disparity}} & 25'(inverse_disparity))
+                   | ({25{ahead.a.height_factor}}     & 25'(height_factor_next))
+                   | ({25{ahead.a.lateral_scale}}     & 25'(lateral_scale))
+                   | ({25{ahead.a.penalty_low}}       & 25'(partial_next[19:0]))
+                   | ({25{ahead.a.penalty_high}}      & 25'(partial_next[39:20]))
+                   | ({25{ahead.a.prior_precision}}   & 25'(prior_word[47:24]));
+        operand_b <= ({17{ahead.b.row_pitch}}         & 17'(signed'(row_pitch)))
+                   | ({17{ahead.b.row_gain}}          & 17'(cfg.row_gain))
+                   | ({17{ahead.b.flat_working}}      & 17'(flat_working))
+                   | ({17{ahead.b.gain_low}}          & 17'(height_gain_next[15:0]))
+                   | ({17{ahead.b.gain_high}}         & 17'(height_gain_next[17:16]))
+                   | ({17{ahead.b.disp_precision}}    & 17'(cfg.disp_precision))
+                   | ({17{ahead.b.range_gain}}        & 17'(cfg.range_gain))
+                   | ({17{ahead.b.camera_height}}     & 17'(cfg.camera_height))
+                   | ({17{ahead.b.lateral_gain}}      & 17'(cfg.lateral_gain))
+                   | ({17{ahead.b.factor_low}}        & 17'(height_factor_next[15:0]))
+                   | ({17{ahead.b.factor_high}}       & 17'(height_factor_next[19:16]))
+                   | ({17{ahead.b.centre_column}}     & 17'(cfg.centre_column))
+                   | ({17{ahead.b.prior_gain}}        & 17'(cfg.prior_gain))
+                   | ({17{ahead.b.prior_mean}}        & 17'(signed'(prior_word[63:48])))
+                   | ({17{ahead.b.penalty_gain_low}}  & 17'(penalty_gain_next[15:0]))
+                   | ({17{ahead.b.penalty_gain_high}} & 17'(penalty_gain_next[31:16]));
+    end
+
+    // WORKING REGISTERS
+    always_ff @(posedge datapath_clk) begin
+        row_offset   <= row_offset_next;
+        height_gain  <= height_gain_next;
+        partial      <= partial_next;
+        penalty_gain <= penalty_gain_next;
+        case (product_kind)
+            FLAT: begin
+                flat_working <= flat_value;
             end
             CENTRE: begin
                 centre_held <= centre_value;
@@ -413,6 +492,7 @@ module row_setup
             if (phase == FINISH) begin
                 flat_disparity <= flat_working;
             end
+            height_factor <= height_factor_next;
             case (product_kind)
                 PRECISION_HIGH: begin
                     precision <= sum_saturated;
@@ -420,9 +500,6 @@ module row_setup
                 RANGE: begin
                     range_cell <= range_value[13:8];
                     row_map    <= ~sky & (range_value >= 0) & (range_value < 23'sd16384);
-                end
-                HEIGHT: begin
-                    height_factor <= height_value;
                 end
                 LATERAL: begin
                     lateral_scale <= lateral_value;
@@ -561,5 +638,9 @@ module row_setup
     // CHECKS
     // The inverse disparity is read from the divider output after its done pulse.
     assert property (@(posedge clk) (phase == INVERSE) |-> !divider_busy);
+
+    // The operands of every cycle that issues a product were loaded for its kind, so a
+    // missed guess of the step ahead never reaches a product that is used.
+    assert property (@(posedge clk) (kind != NONE) |-> ($past(ahead_kind) == kind));
 
 endmodule
