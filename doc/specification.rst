@@ -40,9 +40,10 @@ Clocks, modes and names
      - notes
    * - ``core_clk``
      - ``core_clk``
-     - 7.352 ns (136 MHz)
+     - 7.352 ns (136 MHz), 6.127 ns (163.2 MHz) in the 30 frames/s grade
      - func, mbist
-     - twice the 68 MHz raster pixel rate
+     - twice the raster pixel rate of 68 MHz (25 frames/s) or 81.6 MHz
+       (30 frames/s)
    * - ``ring_clk``
      - ``ring_clk``
      - 40 ns (25 MHz)
@@ -63,6 +64,15 @@ Uncertainty is 0.22 ns for setup on ``core_clk``, 1.2 ns for setup on the
 25 MHz clocks and 0.05 ns for hold. Timing is signed off for setup and
 hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
 
+The block comes in two speed grades on one layout. The 30 frames/s grade
+takes the same 1920 x 1200 cameras and raster format, so every figure in
+cycles stays as it is (latency 18 cycles, two cycles a pixel, the frame pass
+within 154,000 cycles), and ports, register map and port budgets in ns are
+those of the 25 frames/s grade. Its constraints bound the resets and the ring
+crossings at its core period, 6.127 ns. The BIST outputs, the test-mode reset
+and the scan outputs keep 7.352 ns in both grades. The layout is built at
+6.127 ns (``doc/speed_grade.rst``) and signed off at both periods.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,7 +90,7 @@ hold at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
      - every group and the ring capture on ``scan_clk0`` (``capture_clk``)
    * - ``mbist``
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 1
-     - March C- on every port of all 16 macros at 136 MHz
+     - March C- on every port of all 16 macros at the grade's core clock
 
 With ``test_mode`` = 1 a clock mux at the root of each group's tree selects
 that group's test clock ``group_test_clk[g]``, and a mux at the
@@ -1015,6 +1025,11 @@ Release 1.5 read 0. The metal revision that adds the frame tag reads 1. The
 value is ``REVISION_VALUE`` in ``road_refiner_pkg``, which a metal revision
 changes along with the masks, so that the RTL and the layout agree.
 
+The base of both speed grades (release 1.7) has the frame tag in its RTL and
+reads 1 as well. Software takes 1 to mean that the frame tag is there, as it
+is on release 1.6. ``REVISION`` does not tell the two grades apart, since
+both come from one layout. A metal revision of this base counts on from 1.
+
 Floorplan
 ---------
 
@@ -1144,8 +1159,9 @@ Budgets
   buffers behind the 146 clock gates). Second, the repair buffers long and late nets, 1,012 of them on
   the SRAM inputs, whose columns run 1,700 um against the pins' slew limit
   of 0.595 ns. Third, hold repair adds 1,614 cells, 769 of them at the SRAM
-  pins, whose hold times at the fast corner are 0.29 to 0.41 ns; each SRAM
-  clock pin is moved up to four levels up its tree to cut that number. Each
+  pins, whose hold times at the fast corner are 0.29 to 0.41 ns. The SRAMs read
+  their clock early through taps of their own (below), which also cuts
+  that number. Each
   tie cell serves up to 8 tied pins, runs along an SRAM's edge or reset pins
   of neighbouring registers without a reset. The hold figure of the scan
   budget below counts every delay cell and the buffers in hold chains as
@@ -1153,7 +1169,12 @@ Budgets
 - Scan: 16 chains within 10 flops of each other, 4 per group, none crossing
   groups. Shift skew within a group 0.6 ns, between the clock pins of the
   group's flops; the SRAM clock pins, which no shift path reaches, are
-  clocked up to four tree levels early for their hold times and are not
-  part of it. Hold buffers below 10% of cell area, counting the SRAM hold
+  clocked early through their taps and are not part of it.
+- SRAM clocks: each pair of macros across a channel has a tap buffer fed
+  from beside the root of its group's tree, and all four clock pins of both
+  macros hang on it. At the slow corner each macro's clock leads the
+  earliest of its read registers (``a_dout``, ``b_dout``, ``dout``) within
+  the window of ``doc/speed_grade.rst``, which gives the 5.4 ns read its
+  cycle at 6.127 ns. Hold buffers below 10% of cell area, counting the SRAM hold
   repair.
 - Signals use Metal1 to Metal5 only.

@@ -80,45 +80,53 @@ The read is the one path whose delay the flow cannot change. At the slow corner 
 macro takes 5.27 to 5.40 ns from its clock pin to ``A_DOUT`` (the clock slew moves it
 by 0.13 ns, the load by less), 5.53 to 5.67 ns with the late derate. With the read
 register's setup of 0.31 to 0.37 ns and the 0.22 ns of uncertainty, 6.127 ns leaves
--0.03 ns before any wire or clock skew. The read register (``a_dout``, ``b_dout`` or
+-0.13 to +0.07 ns before any wire or clock skew. The read register (``a_dout``, ``b_dout`` or
 ``dout`` of each bank wrapper) takes the macro's output one cycle after the read, as
 it does at 136 MHz.
 
 We therefore clock each macro early. After the tree is built, each pair of macros
-across a channel gets a tap buffer (``sg13g2_buf_16``) on the root net of its scan
-group's tree, and all four clock pins of both macros (``A_CLK``, ``B_CLK`` and the
-BIST clocks) move onto it. Group 0's root then drives two tree branches and four
-taps, group 3's one branch and four taps. The lead of a macro is the mean clock
-insertion of its read registers less the latest of its clock pins:
+across a channel gets a tap buffer (``sg13g2_buf_16``) beside its clock pins, and all
+four clock pins of both macros (``A_CLK``, ``B_CLK`` and the BIST clocks) move onto it.
+A feed buffer (``sg13g2_buf_4``) beside the root of the scan group's tree drives the
+long wire from the root net to each tap. Group 0's root then drives two tree branches
+and four feeds, group 3's one branch and four feeds. Taps fed straight from the root
+net (run ``g1``) made the leads too large: the map banks' input side kept +0.056 ns
+after routing, and the largest lead that kept every macro's input side at the goal was
+1.04 ns.
 
-- The lower bound is 0.40 ns at the slow corner. The read needs 0.03 ns, the goal
-  0.10 ns, the wire from pin to register about 0.05 ns, and the late derate on the
-  macro's clock against the early derate on the register's takes about 0.2 ns more,
-  since the two share only the group's root.
-- The upper bound is 1.40 ns. Every path into a macro pin loses setup as the lead
-  grows. In ``g1`` the input side kept +0.62 ns after the tree with leads up to
-  1.24 ns, so a lead of 1.40 ns still leaves it 0.45 ns.
-- At the fast corner the leads are 0.15 to 0.60 ns. The read data then arrives at
-  least 1.87 ns (the fast clock to output) less 0.60 ns after the register's edge,
-  far beyond its hold time.
+The lead of a macro is taken as setup sees it: the earliest of its read registers with
+the early derate less the latest of its clock pins with the late derate. The layout
+metrics judge it per macro in the func parts of ``make check-layout-metrics``:
 
-The layout metrics judge every macro against these windows in the func parts of
-``make check-layout-metrics`` (slow and fast), and ``check-layout-metrics-bad``
-sees one macro clocked from a read register's leaf fail. On ``g1`` the leads are 0.98
-to 1.24 ns at the slow corner and 0.39 to 0.52 ns at the fast one.
+- At the slow corner it must lie between 0 and 1.0 ns. Below 0 the macro would be
+  clocked after one of its read registers, which the read cannot afford. Above 1.0 ns
+  the input side of the map banks misses the goal (``g1``). Inside the window the read
+  and input sides are judged by sign-off's setup figures, not by the lead.
+- At the fast corner it must lie between 0 and 0.6 ns. The read side then keeps more
+  than 1 ns of hold (the fastest clock to output is 1.76 ns with the early derate), and
+  the macro pins gain hold from the lead.
+- ``check-layout-metrics-bad`` sees a macro clocked from a read register's leaf fail.
+
+With the feeds (run ``g2a``, final database) the leads are 0.07 to 0.72 ns at the slow
+corner and 0.06 to 0.37 ns at the fast one. The read family keeps +0.229 ns and the
+input side +0.228 ns at the slow corner.
 
 What the schedule costs:
 
-- Setup on the input side drops by the lead, by 1.0 to 1.2 ns against a flat tree.
-  The BIST pins gained instead (+0.446 to +0.620 ns after the tree), because the BIST
-  clock pins had stayed on late leaves while the functional ones moved up.
-- Hold at the macro pins gains the lead. The worst hold after the tree went from
-  -0.69 ns at a BIST data pin (``g0``) to -0.05 ns, before repair.
-- The same taps carry the test clocks in shift and capture, where the macros are
-  deselected. Shift skew is judged between flops, which no shift path joins to an
-  SRAM.
-- Cells: eight taps added and nine tree buffers removed. Power: the taps drive the
-  same 48 clock pins as the leaves they replace, with shorter nets.
+- Setup on the input side drops by the lead. The BIST pins, whose clock pins had stayed
+  on late leaves, lose the most (from 3.9 to 4.5 ns down to 3.0 to 3.7 ns after the tree
+  in ``g1``), which they can afford.
+- Hold at the macro pins gains the lead. The flow's extra 0.1 ns of hold uncertainty at
+  the SRAM clock pins covers the BIST clock pins too, since they share the taps.
+- In shift and capture the same taps carry the test clocks. The macros are deselected,
+  but the read registers' paths are still timed, with their hold reduced by the lead
+  (+0.814 ns at 1.65 V on ``g1``). Shift skew is judged between flops.
+- Cells: eight feeds and eight taps added, and the tree buffers that fed the macros
+  alone removed (8 to 23 by run). The root nets carry more wire (0.09 to 0.53 pF on
+  group 0 in ``g1``), and the clock power did not rise.
+- The Liberty views have no arc from the BIST clocks to the read data, so the BIST read
+  is timed from ``A_CLK`` and ``B_CLK``. It is timed right only because all four clock
+  pins of a macro share one tap.
 
 Multipliers and lanes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ set shift_skew_limit 0.6
 set select_arrival_limit 5.0            ;# from scan_en to the scan clock mux selects, slow corner
 set group_spread_limits {slow 0.15 fast 0.10}   ;# of the group means in capture
 set scan_clock_muxes {u_scan_clock_mux1 u_scan_clock_mux2 u_scan_clock_mux3}
-set sram_clock_leads {slow {0.4 1.4} fast {0.15 0.6}}   ;# ns before the read registers, doc/speed_grade.rst
+set sram_clock_leads {slow {0.0 1.0} fast {0.0 0.6}}   ;# ns before the read registers, doc/speed_grade.rst
 set hold_cell_pattern {^hold\d+$}       ;# names that the layout tool's hold repair gives
 set delay_masters sg13g2_dlygate*
 set buffer_masters sg13g2_buf_*
