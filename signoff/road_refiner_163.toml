@@ -59,11 +59,11 @@ lib.fast_1p65V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_
 # GOALS
 # Targets of the area and power recovery, beside the specification's goals in the
 # limits file.
-# 38,000 standard cells as placed, with the spare plan's 871 cells apart (644 spare
-# gates and flip-flops, 227 tie cells).
+# 38,000 standard cells as placed, with the spare plan's 1,074 cells apart (756 spare
+# gates and flip-flops, 267 tie cells, 51 scan_en taps).
 [[goal]]
 figure = "placed_cells"
-max = 38871
+max = 39074
 
 [[goal]]
 figure = "power_mw"
@@ -118,14 +118,14 @@ plusargs = ["+test=frame_tag_on,frame_tag_skipped +period_ns=6.127", "+test=fram
 
 # POWER
 # The six taps of each rail on TopMetal2, at 1/6, 1/2 and 5/6 of the north and south
-# edges of the 2501.0 x 1786.4 um die, are the only feeds (the centres of the supply
+# edges of the 2516.0 x 1797.1 um die, are the only feeds (the centres of the supply
 # pins that flow/power_grid.tcl draws there).
 [power]
 corner = "typ_1p20V_25C"
-sources.VDD = [["TopMetal2", 406.84, 5.0], ["TopMetal2", 1240.5, 5.0], ["TopMetal2", 2074.16, 5.0],
-               ["TopMetal2", 406.84, 1781.4], ["TopMetal2", 1240.5, 1781.4], ["TopMetal2", 2074.16, 1781.4]]
-sources.VSS = [["TopMetal2", 426.84, 5.0], ["TopMetal2", 1260.5, 5.0], ["TopMetal2", 2094.16, 5.0],
-               ["TopMetal2", 426.84, 1781.4], ["TopMetal2", 1260.5, 1781.4], ["TopMetal2", 2094.16, 1781.4]]
+sources.VDD = [["TopMetal2", 409.34, 5.0], ["TopMetal2", 1248.0, 5.0], ["TopMetal2", 2086.66, 5.0],
+               ["TopMetal2", 409.34, 1792.1], ["TopMetal2", 1248.0, 1792.1], ["TopMetal2", 2086.66, 1792.1]]
+sources.VSS = [["TopMetal2", 429.34, 5.0], ["TopMetal2", 1268.0, 5.0], ["TopMetal2", 2106.66, 5.0],
+               ["TopMetal2", 429.34, 1792.1], ["TopMetal2", 1268.0, 1792.1], ["TopMetal2", 2106.66, 1792.1]]
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out too.
