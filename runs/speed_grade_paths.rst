@@ -21,9 +21,15 @@ Runs
 - ``g1``: commit 67dcb2f, the same with the SRAM clock taps of
   ``flow/clock_tree.tcl``, taken to the final database. The final stage is timed
   on the flow's own extraction of the slow corner.
+- ``g1b``: commit 08b53d6, the taps fed from beside the group roots and the BIST
+  clock pins under the SRAM hold margin, still on the 1.6 RTL.
+- ``g2a``: the RTL of commit 460036e (the frame pass multiplier's registered owner)
+  with the spare clusters' scan_en taps of 5390e1f, on a die of 2516.0 x 1797.1 um.
+- ``g2b``: commit af9af78, adding the row setup's registered operands. This is the
+  layout that is signed off (``runs/speed_grade.rst``).
 
-Families
---------
+Families before the cures
+-------------------------
 
 Endpoints failing, worst slack and total negative slack (ns). The worst path of
 each family is named in the tables.
@@ -122,8 +128,123 @@ each family is named in the tables.
      - 53, -0.191, -4.88
      - 87, -0.341, -15.65
 
-Findings
+Attempts
 --------
+
+Endpoints failing and worst slack (ns) of each family on the final database of each
+run, slow corner, ``func_163.sdc``. ``mbist_163.sdc`` gives the same figures on
+``g2b`` (``runs/paths163/g2b_final_mbist.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - g1 (taps)
+     - g1b (fed taps)
+     - g2a (frame pass RTL)
+     - g2b (and row setup RTL)
+   * - ``frame_multiplier``
+     - 37, -0.341
+     - 14, -0.049
+     - 0, +0.337
+     - 0, +0.100
+   * - ``row_multiplier``
+     - 27, -0.264
+     - 17, -0.098
+     - 26, -0.276
+     - 0, +0.197
+   * - ``lanes``
+     - 15, -0.212
+     - 0, +0.014
+     - 10, -0.145
+     - 0, +0.160
+   * - ``warp``
+     - 1, -0.027
+     - 0, +0.168
+     - 23, -0.142
+     - 0, +0.182
+   * - ``ports``
+     - 1, -0.012
+     - 0, +0.291
+     - 6, -0.131
+     - 0, +0.147
+   * - ``compare_tree``
+     - 1, -0.002
+     - 0, +0.141
+     - 6, -0.072
+     - 0, +0.281
+   * - ``line_buffer``
+     - 3, -0.183
+     - 0, +0.030
+     - 0, +0.063
+     - 0, +0.216
+   * - ``census_input``
+     - 1, -0.092
+     - 0, +0.128
+     - 0, +0.286
+     - 0, +0.150
+   * - ``window_rotator``
+     - 0, +0.100
+     - 0, +0.142
+     - 2, -0.028
+     - 0, +0.161
+   * - ``frame_pass``
+     - 0, +0.052
+     - 1, -0.012
+     - 0, +0.093
+     - 0, +0.114
+   * - ``fusion``
+     - 0, +0.086
+     - 0, +0.049
+     - 0, +0.078
+     - 0, +0.105
+   * - ``row_setup``
+     - 0, +0.060
+     - 0, +0.081
+     - 0, +0.054
+     - 0, +0.145
+   * - ``window_centre``
+     - 0, +0.103
+     - 0, +0.149
+     - 0, +0.026
+     - 0, +0.159
+   * - ``sram_input``
+     - 1, -0.182
+     - 0, +0.268
+     - 0, +0.228
+     - 0, +0.146
+   * - ``sram_read``
+     - 0, +0.854
+     - 0, +0.498
+     - 0, +0.229
+     - 0, +0.321
+   * - all
+     - 87, -0.341
+     - 32, -0.098
+     - 73, -0.276
+     - 0, +0.100
+
+- The fed taps (``g1b``) cut the leads by about 0.3 ns. The read family kept
+  +0.498 ns and the input side went from -0.182 to +0.268 ns.
+- The frame pass cure (``g2a``) took its family from -0.049 to +0.337 ns, but the
+  same run lost 0.1 to 0.2 ns on the lanes, the warp, the ports and the row
+  multiplier. Synthesis spent the time freed in front of the multiplier on a slower
+  multiplier, and the clock tree moved the capture clocks by up to 0.4 ns between
+  runs, so a family's slack moves by about 0.2 ns from run to run where its RTL does
+  not change.
+- With the row setup cure (``g2b``) every family keeps the goal of +0.10 ns on the
+  flow's extraction. The worst path is ``u_map_convert.high_half`` into
+  ``u_frame_pass.product`` at +0.100 ns.
+- The lanes' penalty registered a cycle early was built and measured after the tree
+  (+0.441 ns for the lane family, 48 more flops and a clock gate, every bench run
+  passing), but it is not in the layout, since ``g2b`` closes the lanes at +0.160 ns
+  without it.
+- ``g2b`` places 37,187 standard cells without the 1,074 spare cells, under the goal
+  of 38,000. ``g1`` and ``g2a``, which missed timing, placed 38,959 and 39,546: the
+  repair adds buffers for as long as paths fail.
+
+Findings of g0 and g1
+---------------------
 
 - Global placement shows the unrepaired netlist. Its large misses are nets of high
   fanout that the flow's fanout trees and repair take apart (``u_frame_pass.state[1]``
