@@ -238,7 +238,9 @@ run, slow corner, ``func_163.sdc``. ``mbist_163.sdc`` gives the same figures on
 - The lanes' penalty registered a cycle early was built and measured after the tree
   (+0.441 ns for the lane family, 48 more flops and a clock gate, every bench run
   passing), but it is not in the layout, since ``g2b`` closes the lanes at +0.160 ns
-  without it.
+  without it. The same holds for the serial divider's registered saturation flags
+  for the quotient's users, which took the warp family from -0.068 to +0.329 ns
+  after the tree on ``g2a``'s RTL (two more flops, every bench run passing).
 - ``g2b`` places 37,187 standard cells without the 1,074 spare cells, under the goal
   of 38,000. ``g1`` and ``g2a``, which missed timing, placed 38,959 and 39,546: the
   repair adds buffers for as long as paths fail.
