@@ -547,3 +547,111 @@ Not checked: ``mut16`` did not measure coverage, and it ran the mutants on
 the design's own testbench alone, without the frame-tag cases of the
 derived testbench. The checks on RTL copies ran in the simulator, not in
 the sign-off command's own build of the testbench.
+
+Survivors of the 163.2 MHz grade's RTL
+--------------------------------------
+
+The sign-off command's mutant run with ``signoff/road_refiner_163.toml`` on
+the RTL of the grade (commits 460036e and af9af78) caught 25 of 30 mutants
+(83.3%), under the command's bar of 85% and our goal of 90%. Of the control
+mutants 19 were caught, 104 (``config_hold`` never reset) survived and 101
+was proved equivalent. Mutant 5, a background bit of line collar 4, was set
+aside by the command's rule. Survivors 11, 15 and 28 are mutants 10, 15 and
+5 of release 1.6, with the reasons above. Two are new, both in the early
+decodes of the multiplier operands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what differs
+     - own check
+   * - 3
+     - ``select_stream`` stuck at 1 at bit 46 of ``{52{select_stream}} &
+       accumulator_stream`` (``rtl/frame_pass.sv:477``)
+     - nothing in any run
+     - none can fail
+   * - 30
+     - ``start`` stuck at 0 as the condition at ``rtl/map_stream.sv:254``, in
+       the logic of ``select_high_part``
+     - ``select_high_part``, ``multiply_a`` and ``product`` for one cycle
+       after a stream start that follows a cut at task cycle 36
+     - rule at ``map_stream.sv:490``
+
+No sequence at the ports shows either mutant, for the reasons below, so no
+case was added and the figures stay 25 of 30.
+
+**Mutant 3.** Bit 46 of ``accumulator_stream`` (``accumulator >>> 14``) is
+the accumulator's sign, bit 51. The mutant ORs it into bit 46 of
+``accumulator_shifted`` whatever the owner, and the accumulator takes
+``accumulator_shifted`` only at an add (``frame_pass.sv:499``).
+
+- With the stream as owner the term is already selected.
+- With the convert as owner, bit 46 of ``accumulator >>> 16`` is bit 51 as
+  well, so the mutated bit is the same function.
+- With fusion as owner no add or load is issued and the accumulator gate
+  stays shut.
+- With the warp as owner the bit differs only for a sum below -2^46 whose
+  bit 46 is 0. Every add of the warp follows its own load in the same slot
+  (slot cycles 36 and 2, ``map_warp.sv:385``), also in the prologue, which
+  starts at slot cycle 14. The variance sums are four products of a 32-bit
+  variance and a 17-bit weight, both zero-extended, so they are positive and
+  below 2^51. The mean sums are four products of a signed 16-bit mean and a
+  17-bit weight, so their magnitude stays below 2^34 and bits 34 to 51 all
+  equal the sign.
+
+An RTL copy that forms the mutated bit beside the real one counted the
+cycles in which the two differ, and asserted at every add that they agree.
+In the twelve runs of ``design_163.json`` and the two frame-tag runs they
+never differed. The warp sums at its adds ranged from -31,457,280 to
+11,120,214,016 in ``ego_motion,map_fields``, and the convert sums from
+-337,564,206 to 351,778,284. With the shadow moved to bit 0, the same
+comparison failed 6,194 times in that run. The rule of the accumulator
+(``frame_pass.sv:531``) uses ``accumulator_shifted`` itself, and the select
+rules (``frame_pass.sv:511`` and ``515``) see only the select registers, so
+no assertion can fail. The mutant is equivalent in function mode. In test
+mode a scan load could give the warp another sum, but the testbench checks
+nothing there.
+
+**Mutant 30.** At a stream start the mutant loads ``select_high_part`` from
+the task-cycle decode of the ``else`` arms instead of clearing it. A start
+always finds ``task_active`` low, because a running task either finished its
+last cell or was stopped by the cut that the pass start made. The cut
+stops ``task_cycle`` as well, one step past its value at the cut edge
+(``map_stream.sv:138``). With the mutant, ``select_high_part`` is
+therefore high in the first cycle after a start only when the stream was
+cut at task cycle 36, and ``multiply_a`` then holds ``variance_high`` ORed
+with the mean operand.
+
+That product reaches ``product`` at the next edge and nothing else:
+
+- The arithmetic gate stays open while the stream runs, so ``product`` is
+  loaded again at every edge. By task cycle 36, where ``variance_high``
+  takes ``product``, it has been loaded more than 30 times since.
+- The low part is taken in task cycle 37, the accumulator loads and adds
+  only in task cycles 37 and 38, and the height is taken at the push in
+  task cycle 39.
+- Convert, warp and fusion do not own the multiplier while the stream runs.
+
+A cut at task cycle 36 needs a host that takes beats at full rate through
+the pass start. Every cut in the bench comes with the stream stalled at task
+cycle 0, so every start in the fourteen runs found task cycle 0. The
+specification places the pass start only within 64 cycles after the last
+pixel, and a cell takes 40 cycles, so the model raises ``Ambiguous`` at such
+a cut. To see the mutant act we built a stimulus that cuts the stream at
+task cycle 36 (two 16-pixel frames about 94,000
+cycles apart, with ``map_tready`` high) and ran it on the RTL and on a copy with the mutant.
+Its expected beats are the model's, less the three held beats that the model
+assumes. Both runs compared the same 32 results and 403 beats, including
+100 beats of the packet after the start, and their logs differ only in the
+failure of the rule at ``map_stream.sv:490``, which holds the four selects
+to the decode of the current task cycle. A diagnostic print showed the
+selects at 0011 and ``multiply_a`` at 0xa in task cycle 0, the product
+0x3d2c in task cycle 1, and the product back at 0 in task cycle 2. The rule
+does not count in the mutant run, which ignores RTL assertions.
+
+Not checked: the mutant run was not repeated, since no case was added. The
+stimulus of the cut at task cycle 36, the RTL copies and their prints are
+not part of the project, and the checks ran in the simulator, not in the
+sign-off command's own build of the testbench.
