@@ -1,0 +1,72 @@
+Layout g2b at 163.2 MHz and 136 MHz
+===================================
+
+``g2b`` is the layout of commit af9af78 and later (the RTL with the frame pass and
+row setup cures, the fed SRAM clock taps, the spare clusters' scan_en taps), built
+by ``make finish`` at 6.127 ns. Two builds of it, one in a second checkout and one
+in the project's own build folder, gave the same final DEF (sha256 781b8954...). The
+layout picture is ``runs/layout_g2b.png``, and the cells, SRAMs, spare clusters and
+keep-out without wires or grid are ``runs/floorplan_g2b.png``.
+
+Sign-off at 163.2 MHz
+---------------------
+
+Run ``so163a``: ``signoff run signoff/road_refiner_163.toml`` on g2b, from a checkout
+of commit aebd3e7 (the grade's configuration with the new supply taps).
+It ended in SIGNOFF FAIL with 28 checks passed and two failed: ``mutants`` (83.3%, 25
+of 30, under the command's bar of 85%) and ``record`` (no row yet for the grade in
+``runs/signoff.csv``). Every timing, electrical, layout and function check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ns)
+     - hold (ns)
+   * - func, mbist, slow
+     - +0.135 (``u_map_warp.slot_cycle[3]`` to ``u_prior_bank2.u_macro/A_MEN``)
+     - +0.228
+   * - func, mbist, fast
+     - +1.410
+     - +0.061
+   * - shift, slow / fast
+     - +2.549 / +6.272
+     - +0.228 / +0.061
+   * - capture, slow / fast
+     - +4.435 / +6.859
+     - +0.228 / +0.061
+   * - shift and capture, 1.35 V slow
+     - +4.817 / +5.829
+     - +0.127
+   * - shift and capture, 1.65 V fast
+     - +6.994 / +7.246
+     - +0.023 (``u_census_line_buffer.write_enable[2]`` to ``u_line_bank4.b_dout[30]``)
+
+Goals of the run: 1.994 cycles a pixel, latency 18 cycles, frame pass 122,943
+cycles, die 4,521,500 um2 (2516.0 x 1797.1 um), 38,261 placed cells against 39,074
+(37,187 standard cells and the 1,074 spare cells), power 11.59 mW on the workload at
+6.127 ns, setup +0.135 ns, hold +0.023 ns. Static IR 0.08% with ideal supplies.
+Coverage 99.7% lines and 99.2% branches by the design's own testbench.
+
+The two new mutant survivors come from the cures: 3 (``select_stream`` stuck at 1
+in the stream's share of ``accumulator_shifted``) and 30 (the ``start`` branch of
+map_stream's early operand decodes). Their analysis is in ``runs/mutants.rst``.
+
+Own checks
+----------
+
+On the same build, ``make -k checks check-stress-set check-quiescent
+check-layout-metrics check-capture-clocking cell-count cell-causes check-spares
+check-bench`` with ``CHECK_NETLIST=build/flow/final.v METRICS_STAGE=final`` passed
+every check: scan shift through 16 chains, four-state, BIST on 16 macros, the
+stress set and quiescent runs, utilization 51.5% (target 52%), hold cells 1.26% of
+cell area, shift skew at most 0.232 ns, capture spread 0.026 ns (slow) and 0.046 ns
+(fast), the scan clock selects 1.581 ns after ``scan_en``, the SRAM leads (0.45 to
+0.94 ns slow, 0.19 to 0.43 ns fast), 37,187 cells, 51 spare clusters with their
+scan_en taps, and the bench cases.
+
+``make check-ir-163`` ran the workload on the final netlist at 6.127 ns and the
+static IR of the functional load on ``func_163.sdc``: VDD 1.11% and VSS 0.95% at
+1.25 times the heavier load (the estimate), limit 2%. The full-rate row takes
+45.73 mW at 163.2 MHz, which the row target (at most 43.78 mW) does not judge at
+this rate.
