@@ -133,25 +133,34 @@ Multipliers and lanes
 
 The frame pass shares one 33 x 19 multiplier between convert, warp, stream and
 fusion, and the row setup one 25 x 17 multiplier between its steps. In both, the
-operands are chosen by the state (``state``, ``stream_running``; ``phase``, ``step``,
-``pass``) in front of the multiplier, and the select takes 1.5 to 1.9 ns of the
-5.3 to 5.4 ns path. Each launch register also sits in another scan group than its
-capture register, which with OCV costs 0.3 to 0.5 ns on paths that share only the
-trunk. The cure is to decode the select one cycle earlier into registers, so that
-the multiplier starts from registered selects or registered operands. The pixel
-path keeps its cycles. If a select has to lag, an assertion must show that the
-product of the lagging cycle is never used. The frame pass may take more cycles
-within its goal (122,943 cycles in the workload case today).
+operands were chosen by the state (``state``, ``stream_running``; ``phase``,
+``step``, ``pass``) in front of the multiplier, and the select took 1.5 to 1.9 ns of
+the 5.3 to 5.4 ns path. Each launch register also sits in another scan group than
+its capture register, which with OCV costs 0.3 to 0.5 ns on paths that share only
+the trunk. No cycle changes in either cure:
 
-Each cost lane adds the distance to a penalty formed from three held operands
-(``8 k^2 W - k (W o) + ((W o^2) >> 5)``), so the three-operand sum, its saturation
-and the 9-bit add share one cycle. Since no stage may be added on the pixel path,
-the penalty of the next half is to be formed a cycle early from the values that
-``window_centre`` is about to load, and held in the lane as 8 bits. An assertion
-must show that it equals the old sum in every cycle that the cost is taken.
+- Frame pass (commit 460036e): the owner of the multiplier is a one-hot register
+  loaded from the next state and the stream's ``running_next``, on the arithmetic
+  clock like ``product``, and feeds an AND-OR. ``map_stream`` decodes its task-cycle
+  operand select and ``map_convert`` its quotient half a cycle early. Assertions tie
+  each to the live decode in every cycle that loads ``product``.
+- Row setup (commit af9af78): ``operand_a`` and ``operand_b`` are registers loaded
+  in the cycle before their step from the kind of the next step, with values
+  written in that cycle forwarded. An assertion shows that every product used had
+  its operands loaded for its kind.
 
-The changes are made and measured in ``runs/speed_grade_rtl.rst``, each with the
-path that it cures.
+Synthesis spent part of the time freed on smaller multipliers, so the gain after
+the tree was 0.21 ns (frame pass) and 0.34 ns (row setup) rather than the whole
+select. Together they took the layout from -0.276 ns (``g2a``) to +0.100 ns on
+the flow's extraction (``g2b``).
+
+Two more cures were built and measured after the tree, and left out because ``g2b``
+closes without them: the lanes' penalty formed a cycle early and registered in
+each lane (lanes +0.441 ns, 48 flops and a clock gate more), and registered
+saturation flags of the serial divider for the quotient's users (warp from -0.068
+to +0.329 ns, two flops). The far half's penalty cannot be formed a cycle early
+after ``window_centre``'s stage-5 multiplier, so the lane cure moves the operand
+pipeline a stage earlier instead.
 
 Other families
 ~~~~~~~~~~~~~~
@@ -178,11 +187,12 @@ Modes, corners and the slower grade
 Cells and power
 ---------------
 
-``g1`` places 38,959 standard cells without spares, 959 over the goal of 38,000
-(release 1.6: 36,169 without the spares that its ECO used). The RTL cures should
-give back part of the 1,734 extra repair buffers. Power at 163.2 MHz is the workload
-power at 136 MHz scaled by the clock for its switching part. It is measured on the
-final layout at both rates.
+``g2b`` places 37,187 standard cells without the 1,074 spare cells (goal 38,000;
+release 1.6: 36,169 without the spares that its ECO used). The runs that missed
+timing placed up to 39,546 (``g2a``): the repair adds buffers for as long as paths
+fail, so closing the multipliers in RTL also gave back about 2,300 cells. Power on
+the workload at 6.127 ns is 11.59 mW at sign-off (goal 20 mW), and the full-rate row
+takes 45.73 mW at 163.2 MHz; the row target is judged at 136 MHz.
 
 What stays from release 1.6
 ---------------------------

@@ -416,6 +416,64 @@ group on the same database. Area is standard-cell area without fill.
      - 0
      - 690,635 with spares (51.8%)
 
+   * - g0, 1.6 RTL at 6.127 ns (``speed_grade_paths.rst``)
+     - clock tree
+     - -0.023 own
+     - -0.898
+     - 
+     - 
+     - 
+     - 711,239 with spares
+   * - g1, SRAM clock taps on the group roots
+     - final
+     - -0.341 own
+     - -15.646
+     - +0.021 own
+     - 0
+     - 0
+     - 722,757 with spares
+   * - g1b, taps fed from beside the roots
+     - final
+     - -0.098 own
+     - -1.473
+     - +0.021 own
+     - 0
+     - 0
+     - 723,817 with spares
+   * - g2a, frame pass cure, spare scan_en taps, die 2516.0 x 1797.1 um
+     - final
+     - -0.276 own
+     - -8.504
+     - +0.022 own
+     - 0
+     - 0
+     - 734,335 with spares
+   * - g2b, row setup cure (af9af78, ``speed_grade.rst``)
+     - final
+     - +0.100 own
+     - 0
+     - +0.025 own
+     - 0
+     - 0
+     - 708,814 with spares
+   * - so163a, g2b with the 163.2 MHz configuration
+     - whole sign-off (SIGNOFF FAIL: mutants 83.3%, no record row)
+     - +0.135 sign-off
+     - 0
+     - +0.061 at 1.32 V, +0.023 at 1.65 V
+     - 
+     - 0
+     - 708,814 with spares (51.5%)
+   * - so136a, g2b with the 136 MHz configuration, ``--record``
+     - whole sign-off (SIGNOFF FAIL: mutants 83.3%); own checks, hand-off
+       12 of 12, IR, row power 38.21 mW pass
+     - +1.360 sign-off
+     - 0
+     - +0.061 at 1.32 V, +0.023 at 1.65 V
+     - 
+     - 0
+     - 708,814 with spares (51.5%)
+
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
 their sign-off runs), ``cells.rst`` (the cell count of r12 by class),
@@ -426,7 +484,8 @@ recovery, r13 to r17), ``stream_cut.rst`` (the map stream fix, r18),
 r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
 ``input_hold.rst`` (the input-port hold cells, r36e and r39),
 ``spare_base.rst`` (the base with spares, r40 to r42), ``metal_eco.rst``
-(the frame tag in metal, e1),
+(the frame tag in metal, e1), ``speed_grade_paths.rst`` and
+``speed_grade.rst`` (the 163.2 MHz grade, g0 to g2b and their sign-off runs),
 ``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
 wires).
 

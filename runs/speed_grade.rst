@@ -46,11 +46,28 @@ Goals of the run: 1.994 cycles a pixel, latency 18 cycles, frame pass 122,943
 cycles, die 4,521,500 um2 (2516.0 x 1797.1 um), 38,261 placed cells against 39,074
 (37,187 standard cells and the 1,074 spare cells), power 11.59 mW on the workload at
 6.127 ns, setup +0.135 ns, hold +0.023 ns. Static IR 0.08% with ideal supplies.
-Coverage 99.7% lines and 99.2% branches by the design's own testbench.
+Coverage 99.671% of lines and 99.157% of branches by the design's own testbench, under the targets of 99.72% and 99.22%: the row setup's new case defaults (lines 185 and 284) are never reached.
 
 The two new mutant survivors come from the cures: 3 (``select_stream`` stuck at 1
 in the stream's share of ``accumulator_shifted``) and 30 (the ``start`` branch of
 map_stream's early operand decodes). Their analysis is in ``runs/mutants.rst``.
+
+Sign-off at 136 MHz
+-------------------
+
+Run ``so136a``: ``signoff run signoff/road_refiner.toml --record`` on the same
+build in the project's folder (commit 483b214). SIGNOFF FAIL with 28 checks
+passed, on ``mutants`` alone (the same draw, 25 of 30). It renewed the row
+``road_refiner`` of ``runs/signoff.csv``. Setup is +1.360 ns in func and mbist at the slow corner
+(the same path as at 163.2 MHz, 1.225 ns later), and hold, shift, capture and the
+stress corners are as at 163.2 MHz. Power on the workload is 9.75 mW.
+``signoff/pending`` lists the mutant check since; a run that reads it ends in
+SIGNOFF OPEN where mutants alone fail.
+
+``make handoff`` on this run passed: the 12 written constraint files are within
+0.008 ps of sign-off's port slacks, IR func 0.92% and shift 0.34% at 1.25 times
+the load, and ``make check-row-power`` gives 38.21 mW over the full-rate row,
+25.8% under 51.51 mW (limit 43.78 mW; release 1.6: 37.96 mW).
 
 Own checks
 ----------
