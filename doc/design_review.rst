@@ -1311,3 +1311,27 @@ limits ask, and we found no port without a budget. We did not check the
 record's cell classes (1,516 logic cells, 1,734 repair buffers) or any
 workload power, and the stress corners were timed on g1's final database
 only.
+
+What the speed grade review changed, in the order of its table:
+
+- The taps are fed from beside the group roots, which took the leads down by
+  about 0.3 ns, and the upper bound of the lead is 1.0 ns (commit 08b53d6, run
+  ``g1b``). On ``g2b`` the input side keeps +0.146 ns on the flow's extraction and
+  sign-off's worst setup, +0.135 ns, is an input of ``u_prior_bank2``.
+- The far half's penalty is not formed a cycle early. The lane cure that was
+  measured moves the operand pipeline a stage earlier instead, and it is not in the
+  layout, since ``g2b`` closes the lanes at +0.160 ns without it.
+- The lead is measured as setup sees it (earliest read register, early derate,
+  against the latest macro pin, late derate), with windows of 0 to 1.0 ns (slow)
+  and 0 to 0.6 ns (fast), and the BIST clock pins keep the flow's SRAM hold margin.
+- The multiplier cures keep every cycle, with the selects on the arithmetic clock
+  and assertions on the live decode in every cycle that loads ``product``, and the
+  operands of the row setup loaded from the next step's kind with forwarding.
+- ``runs/speed_grade_paths.rst`` tables every family, the line buffer and census
+  input included, over g0 to g2b.
+- Both sign-off configurations point at the new base, and the placed-cell goal is
+  38,000 standard cells with the spare cells written beside it, as the release's
+  target counts them (``g2b``: 37,187 and 1,074).
+- The row target is judged at 136 MHz (38.21 mW) and the 163.2 MHz figure
+  (45.73 mW) is reported beside it.
+

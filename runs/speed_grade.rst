@@ -87,3 +87,8 @@ static IR of the functional load on ``func_163.sdc``: VDD 1.11% and VSS 0.95% at
 1.25 times the heavier load (the estimate), limit 2%. The full-rate row takes
 45.73 mW at 163.2 MHz, which the row target (at most 43.78 mW) does not judge at
 this rate.
+
+``make handoff-163`` on the run ``so163r`` (below) wrote the func and mbist
+constraints of the grade at both corners and passed 4 of 4: every port slack
+within 0.004 ps of sign-off's, setup +0.135 ns and hold +0.061 ns, the inputs
+keeping +0.299 ns at the slow corner.
