@@ -464,6 +464,15 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 708,814 with spares (51.5%)
+   * - so163r, g2b with the 163.2 MHz configuration, ``--record``
+     - whole sign-off (SIGNOFF OPEN: mutants pending); hand-off of the grade
+       4 of 4
+     - +0.135 sign-off
+     - 0
+     - +0.061 at 1.32 V, +0.023 at 1.65 V
+     - 
+     - 0
+     - 708,814 with spares (51.5%)
    * - so136a, g2b with the 136 MHz configuration, ``--record``
      - whole sign-off (SIGNOFF FAIL: mutants 83.3%); own checks, hand-off
        12 of 12, IR, row power 38.21 mW pass

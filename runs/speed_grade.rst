@@ -88,7 +88,13 @@ static IR of the functional load on ``func_163.sdc``: VDD 1.11% and VSS 0.95% at
 45.73 mW at 163.2 MHz, which the row target (at most 43.78 mW) does not judge at
 this rate.
 
-``make handoff-163`` on the run ``so163r`` (below) wrote the func and mbist
+Run ``so163r``: the same configuration with ``--record``, on the project's own
+build (commit 88d5fb2, with ``signoff/pending``), gave SIGNOFF OPEN: 28 checks
+passed, the mutant check open (25 of 30), ``record`` not applicable as it wrote the
+grade's row of ``runs/signoff.csv``. Its figures equal so163a's. The verdict lines
+of both runs are in ``runs/speed_grade_excerpt.txt``.
+
+``make handoff-163`` on the run ``so163r`` wrote the func and mbist
 constraints of the grade at both corners and passed 4 of 4: every port slack
 within 0.004 ps of sign-off's, setup +0.135 ns and hold +0.061 ns, the inputs
 keeping +0.299 ns at the slow corner.
