@@ -98,3 +98,8 @@ of both runs are in ``runs/speed_grade_excerpt.txt``.
 constraints of the grade at both corners and passed 4 of 4: every port slack
 within 0.004 ps of sign-off's, setup +0.135 ns and hold +0.061 ns, the inputs
 keeping +0.299 ns at the slow corner.
+
+On the same final database ``make check-layout-metrics-bad`` rejected its faulty
+layout, the SRAM of ``u_line_bank0`` clocked from a read register's leaf failing
+at a lead of -0.240 ns, and ``make check-spares-bad`` rejected 18 of 18 faults,
+the four on the scan_en taps among them.
