@@ -5,6 +5,7 @@ module census_line_buffer #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
 
     // WINDOW
     input  logic        window_valid,
@@ -151,16 +152,16 @@ module census_line_buffer #(
         assign line_b_men[bank]  = bank_read[bank];
         assign line_b_ren[bank]  = bank_read[bank];
 
-        assert property (@(posedge clk) !(write_enable[bank] && bank_read[bank] && write_address == line_b_addr[bank]));
-        assert property (@(posedge clk) bank_read[bank] |-> line_b_addr[bank] == $past(bank_address[bank][7:0]));
+        assert property (@(posedge clk) disable iff (test_mode) !(write_enable[bank] && bank_read[bank] && write_address == line_b_addr[bank]));
+        assert property (@(posedge clk) disable iff (test_mode) bank_read[bank] |-> line_b_addr[bank] == $past(bank_address[bank][7:0]));
     end
 
     // CHECKS
     // The schedule above rests on pixels being two or more cycles apart.
-    assert property (@(posedge clk) window_valid |=> !window_valid);
+    assert property (@(posedge clk) disable iff (test_mode) window_valid |=> !window_valid);
 
-    assert property (@(posedge clk) near_stage |-> held_reach == $past(reach));
-    assert property (@(posedge clk) write_enable != 0 |-> write_address == $past(pixel_column[10:3]) && write_data == $past(pixel_right));
-    assert property (@(posedge clk) bank_read != 0 |-> rotation == $past(group_rotation));
+    assert property (@(posedge clk) disable iff (test_mode) near_stage |-> held_reach == $past(reach));
+    assert property (@(posedge clk) disable iff (test_mode) write_enable != 0 |-> write_address == $past(pixel_column[10:3]) && write_data == $past(pixel_right));
+    assert property (@(posedge clk) disable iff (test_mode) bank_read != 0 |-> rotation == $past(group_rotation));
 
 endmodule

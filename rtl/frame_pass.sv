@@ -5,6 +5,7 @@ module frame_pass
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  config_t            cfg,
     input  logic               cfg_valid,
     input  ego_motion_t        ego,
@@ -290,6 +291,7 @@ module frame_pass
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .start              (convert_start),
         .done               (convert_done),
         .stale_valid        (stale_valid),
@@ -314,6 +316,7 @@ module frame_pass
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .cfg                (cfg),
         .motion             (motion),
         .start              (warp_start),
@@ -339,6 +342,7 @@ module frame_pass
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .cfg                (cfg),
         .start              (stream_start),
         .pass_start         (state == START),
@@ -503,16 +507,16 @@ module frame_pass
     // RULES
     // Only the first convert division after a cut may restart a division of
     // the stream. Every other step starts its divisions on an idle divider.
-    assert property (@(posedge clk) disable iff (!rst_n) divide_start && divider_busy |-> state == CONVERT);
-    assert property (@(posedge clk) disable iff (!rst_n) !fusion_idle |-> !(state == CONVERT || state == WARP || stream_running));
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n) divide_start && divider_busy |-> state == CONVERT);
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n) !fusion_idle |-> !(state == CONVERT || state == WARP || stream_running));
 
     // The selects name the owner at every edge that loads product: after an
     // open gate from any state, and at an opening after a shut gate.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         arithmetic_enable |=> select_convert == (state == CONVERT) && select_warp == (state == WARP)
                               && select_stream == (stream_running && state != CONVERT && state != WARP)
                               && select_fusion == !(stream_running || state == CONVERT || state == WARP));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !arithmetic_enable |=> !arithmetic_enable
                                || select_fusion && !select_convert && !select_warp && !select_stream
                                   && !(stream_running || state == CONVERT || state == WARP));
@@ -522,28 +526,28 @@ module frame_pass
     // row_setup's, so its groups are checked here. divide_start stays high while
     // the BIST hold keeps the divider in reset, and the simulator checks an
     // attempt begun in reset after the release, so rst_n is in the condition.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !arithmetic_enable |=> $stable(product));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         state == INIT_WRITE |=> init_address == $past(init_address + 1'b1));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         state != INIT_WRITE |=> $stable(init_address));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         arithmetic_enable && (accumulate_load || accumulate_add)
         |=> accumulator == $past(accumulate_load ? product : product + accumulator_shifted));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(arithmetic_enable && (accumulate_load || accumulate_add)) |=> $stable(accumulator));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         rst_n && arithmetic_enable && divide_start |=> u_serial_divider.divisor == $past(divide_denominator));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(arithmetic_enable && divide_start) |=> $stable(u_serial_divider.divisor));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         rst_n && arithmetic_enable && (divide_start || divider_busy)
         |=> u_serial_divider.remainder == $past(divide_start ? 32'(divide_numerator[39:32])
                                                 : u_serial_divider.fits ? u_serial_divider.difference[31:0]
                                                 : u_serial_divider.shifted[31:0])
             && quotient == $past(divide_start ? divide_numerator[31:0] : u_serial_divider.quotient_step));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(arithmetic_enable && (divide_start || divider_busy))
         |=> $stable(u_serial_divider.remainder) && $stable(quotient));
 

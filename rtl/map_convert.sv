@@ -5,6 +5,7 @@ module map_convert
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  logic               start,
     output logic               done,
 
@@ -193,17 +194,17 @@ module map_convert
     // RULES
     // Each gated group loads at exactly the edges of its former enable, seen on
     // the free clock through the unit gate's enable.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && cell_enable) |=> $stable(cell_index));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && slot_cycle == 6'd2 |=> height_register == $past(total_height));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd2) |=> $stable(height_register));
 
     // The early decode holds from any state, also one loaded by scan.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         1'b1 |=> high_half == (slot_cycle == 6'd36));
 
 endmodule

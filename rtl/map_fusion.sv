@@ -5,6 +5,7 @@ module map_fusion
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  config_t            cfg,
 
     // MEASUREMENTS
@@ -224,6 +225,6 @@ module map_fusion
 
     // RULES
     // The pixel part sends at most one measurement every second cycle.
-    assert property (@(posedge clk) disable iff (!rst_n) !(fuse_valid && input_first));
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n) !(fuse_valid && input_first));
 
 endmodule

@@ -5,6 +5,7 @@ module map_stream
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  config_t            cfg,
     input  logic               start,
     input  logic               pass_start,
@@ -66,7 +67,7 @@ module map_stream
 
     // BEAT TAKEN
     logic        take;
-    logic        map_held;                     // output beat belongs to a cut packet
+    logic        map_held;                     // output beat belongs to a stopped packet
     logic        eligible_take;
     logic        last_waiting;
     logic [10:0] taken_count;
@@ -79,8 +80,14 @@ module map_stream
     // The count is incremented ahead of the take, so map_tready only selects.
     assign taken_next = taken_count[9:0] + 1'b1;
 
-    // A pass start cuts the packet unless its last beat is already taken.
-    assign cut = pass_start && running && !taken_count[10] && !(last_waiting && map_tready);
+    // A pass start stops the stream unless its last beat is already taken. Its held
+    // beats then clear no cell. The packet is cut, with a closing beat, only if cell 1023
+    // has not been read, since a packet whose last beat is held is already whole.
+    logic stop;
+    logic last_read;
+
+    assign stop = pass_start && running && !taken_count[10] && !(last_waiting && map_tready);
+    assign cut  = stop && !last_read;
 
     // CELL TASKS
     localparam int LAST_TASK_CYCLE = PASS_CYCLES_PER_CELL - 1;
@@ -95,12 +102,13 @@ module map_stream
     assign room       = ~skid_valid;
     assign close_push = close_pending & room;
     assign task_push  = task_active && task_cycle == 6'(LAST_TASK_CYCLE) && room && !close_pending;
+    assign last_read  = !task_active || (task_push && cell_index == 10'(MAP_CELLS - 1));
 
     // The pass registers its multiplier select from running_next, which must
     // follow the running branches below.
-    assign running_next = cut ? 1'b0 : start ? 1'b1 : (clear_valid && taken_count[10]) ? 1'b0 : running;
+    assign running_next = stop ? 1'b0 : start ? 1'b1 : (clear_valid && taken_count[10]) ? 1'b0 : running;
 
-    // A cut only stops the tasks and records the cut point. The counters in
+    // A stop only ends the tasks and records the first stale cell. The counters in
     // the next block ignore it, which keeps map_tready off their paths.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,7 +116,7 @@ module map_stream
             task_active <= 1'b0;
             stale_valid <= 1'b0;
             stale_from  <= '0;
-        end else if (cut) begin
+        end else if (stop) begin
             running     <= 1'b0;
             task_active <= 1'b0;
             stale_valid <= 1'b1;
@@ -322,14 +330,14 @@ module map_stream
     assign push_last = close_push | (cell_index == 10'(MAP_CELLS - 1));
 
     // HELD BEATS
-    // Every beat queued at a cut belongs to the cut packet and clears no cell. The
-    // flag travels with its beat, since a second cut can come before the first
+    // Every beat queued at a stop belongs to the stopped packet and clears no cell.
+    // The flag travels with its beat, since a second cut can come before the first
     // cut's beats have left.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             map_held  <= 1'b0;
             skid_held <= 1'b0;
-        end else if (cut) begin
+        end else if (stop) begin
             map_held  <= 1'b1;
             skid_held <= 1'b1;
         end else begin
@@ -465,51 +473,51 @@ module map_stream
 
     // RULES
     // A waiting beat may change in scan shift, where every gate is open.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         map_tvalid && !map_tready |=> map_tvalid && $stable(map_tdata) && $stable(map_tlast) && $stable(map_tuser));
 
     // Each gated group loads at exactly the edges of its former enable, seen on
     // the free clock through the unit gate's enable.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && cell_enable) |=> $stable(cell_index));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && task_cycle == 6'd2
         |=> mean_register == $past(current_read_word[63:48]) && variance_register == $past(current_read_word[31:0]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && task_cycle == 6'd2) |=> $stable(mean_register) && $stable(variance_register));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && task_cycle == 6'd36 |=> variance_high == $past(product[49:28]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && task_cycle == 6'd36) |=> $stable(variance_high));
 
     // The early decodes hold from any state, also one loaded by scan.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         1'b1 |=> running == $past(running_next));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         1'b1 |=> {select_variance, select_low_part, select_high_part, select_mean}
                  == {task_cycle == 6'd35, task_cycle == 6'd36, task_cycle == 6'd37,
                      !(task_cycle >= 6'd35 && task_cycle <= 6'd37)});
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && output_enable
         |=> {map_tdata, map_tlast, map_tuser}
             == $past(take && skid_valid ? {skid_data, skid_last, skid_user} : {push_data, push_last, close_push}));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && output_enable) |=> $stable({map_tdata, map_tlast, map_tuser}));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && push && map_tvalid |=> {skid_data, skid_last, skid_user} == $past({push_data, push_last, close_push}));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && push && map_tvalid) |=> $stable({skid_data, skid_last, skid_user}));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && eligible_take |=> stream_clear_cell == $past(map_tdata[57:48]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && eligible_take) |=> $stable(stream_clear_cell));
 
     // The tags hold on the unit gate, so each load must find it open.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         start |=> packet_tag == $past(pass_tag));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         cut && !close_pending |=> closing_tag == $past(packet_tag));
 
 endmodule

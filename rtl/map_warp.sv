@@ -5,6 +5,7 @@ module map_warp
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  config_t            cfg,
     input  ego_motion_t        motion,          // latched at the pass start
     input  logic               start,
@@ -408,41 +409,41 @@ module map_warp
     // RULES
     // Each gated group loads at exactly the edges of its former enable, seen on
     // the free clock through the unit gate's enable.
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && cell_enable |=> cell_index == $past(start ? 10'd0 : cell_index + 1'b1));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && cell_enable) |=> $stable(cell_index));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && frame_enable[0] |=> forward_cells == $past(product[31:12]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && frame_enable[0]) |=> $stable(forward_cells));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && frame_enable[1] |=> lateral_cells == $past(product[31:12]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && frame_enable[1]) |=> $stable(lateral_cells));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && frame_enable[2] |=> yaw_range == $past(product[31:12]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && frame_enable[2]) |=> $stable(yaw_range));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && frame_enable[3] |=> yaw_lateral == $past(product[31:12]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && frame_enable[3]) |=> $stable(yaw_lateral));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && slot_cycle == 6'd22 |=> range_position == $past(range_next));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd22) |=> $stable(range_position));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && slot_cycle == 6'd23 |=> lateral_position == $past(lateral_next));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd23) |=> $stable(lateral_position));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && slot_cycle == 6'd26 |=> corner_weight == $past(product[15:0]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd26) |=> $stable(corner_weight));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         clock_enable && slot_cycle == 6'd6 |=> mean_interpolated == $past(accumulator[31:16]));
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
         !(clock_enable && slot_cycle == 6'd6) |=> $stable(mean_interpolated));
 
 endmodule

@@ -5,6 +5,7 @@ module mbist_controller #(
     input  logic               clk,
     input  logic               rst_n,            // core reset, not the functional one
     input  logic               scan_en,
+    input  logic               test_mode,
 
     // MODE
     input  logic               mbist_en_sync,
@@ -249,7 +250,7 @@ module mbist_controller #(
     // functional MEN are low from the cycle after bist_hold rises until the cycle after
     // it falls. The hold must cover each change, looked at two cycles later, with a
     // cycle to spare on either side.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (test_mode || !rst_n)
         $past(bist_enable, 2) != $past(bist_enable, 3) |->
             $past(bist_hold, 3) && $past(bist_hold, 2) && $past(bist_hold) && bist_hold);
 

@@ -15,6 +15,7 @@ module ring_crossing
     input  logic                   core_clk,
     input  logic                   core_rst_n,
     input  logic                   scan_en,
+    input  logic                   test_mode,
     output config_t                cfg,
     output logic                   cfg_valid,
     output ego_motion_t            ego,
@@ -67,7 +68,9 @@ module ring_crossing
     logic                   status_send;
 
     // CONFIGURATION HOLD
-    // Reloaded and sent again whenever the core has acknowledged the last copy.
+    // Reloaded and sent again whenever the core has acknowledged the last copy. Both
+    // handshakes into the core reset with the core side and run on through a ring reset,
+    // so that a ring reset never changes data that the core may be taking.
     assign config_idle = config_request == config_acknowledge_ring;
 
     clock_gate u_config_hold_gate (
@@ -77,16 +80,12 @@ module ring_crossing
         .gated_clk (config_hold_clk)
     );
 
-    always_ff @(posedge config_hold_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            config_hold <= CONFIG_DEFAULT;
-        end else begin
-            config_hold <= configuration;
-        end
+    always_ff @(posedge config_hold_clk) begin
+        config_hold <= configuration;
     end
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             config_request <= 1'b0;
         end else if (config_idle) begin
             config_request <= ~config_request;
@@ -95,16 +94,15 @@ module ring_crossing
 
     bit_sync u_config_acknowledge_sync (
         .clk      (ring_clk),
-        .rst_n    (ring_rst_n),
+        .rst_n    (core_rst_n),
         .async_in (config_acknowledge),
         .sync_out (config_acknowledge_ring)
     );
 
     // EGO-MOTION COMMIT
-    // The marker clears once the core has acknowledged, or while the core is not ready,
-    // so a request that only looks new after a reset of either side is never taken as a
-    // commit. A commit in flight when the core is reset is lost, and while the core is in
-    // reset a commit counts as pending and is dropped.
+    // While the core is in reset or has not yet finished its wait, a commit counts as
+    // pending and is dropped. A commit in flight when the core is reset is lost; one in
+    // flight at a ring reset is delivered.
     assign commit_in_flight = ego_request != ego_acknowledge_ring;
     assign commit_pending = commit_in_flight | ~core_ready_ring;
 
@@ -114,8 +112,8 @@ module ring_crossing
         end
     end
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             ego_request <= 1'b0;
             commit_marker <= 1'b0;
         end else if (commit_request) begin
@@ -126,19 +124,16 @@ module ring_crossing
         end
     end
 
-    // Resets to ready, so that a ring reset alone does not drop the first commit after it.
-    bit_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_core_ready_sync (
+    bit_sync u_core_ready_sync (
         .clk      (ring_clk),
-        .rst_n    (ring_rst_n),
+        .rst_n    (core_rst_n),
         .async_in (core_ready),
         .sync_out (core_ready_ring)
     );
 
     bit_sync u_ego_acknowledge_sync (
         .clk      (ring_clk),
-        .rst_n    (ring_rst_n),
+        .rst_n    (core_rst_n),
         .async_in (ego_acknowledge),
         .sync_out (ego_acknowledge_ring)
     );
@@ -172,9 +167,9 @@ module ring_crossing
 
     // READY AFTER RESET
     // The core side waits 32 cycles (about six ring cycles) after its reset before it
-    // acts on any handshake. Until then the ring side may still act on an acknowledge
-    // from before the reset, and a short reset pulse could otherwise let the core take
-    // a stale request while the ring reloads its hold.
+    // takes any request. A request outstanding in that wait carries a hold that may have
+    // been loaded before the release, so it is acknowledged without being taken and the
+    // ring side reloads its hold.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             settle_count <= '0;
@@ -193,7 +188,10 @@ module ring_crossing
         .sync_out (config_request_core)
     );
 
-    assign config_take = core_ready && config_request_core != config_acknowledge;
+    logic config_new;
+
+    assign config_new  = config_request_core != config_acknowledge;
+    assign config_take = core_ready && config_new;
 
     clock_gate u_config_gate (
         .clk       (core_clk),
@@ -214,9 +212,13 @@ module ring_crossing
         if (!core_rst_n) begin
             config_acknowledge <= 1'b0;
             cfg_valid <= 1'b0;
-        end else if (config_take) begin
-            config_acknowledge <= config_request_core;
-            cfg_valid <= 1'b1;
+        end else begin
+            if (config_new) begin
+                config_acknowledge <= config_request_core;
+            end
+            if (config_take) begin
+                cfg_valid <= 1'b1;
+            end
         end
     end
 
@@ -296,11 +298,11 @@ module ring_crossing
     end
 
     // RULES
-    // A ring reset drops config_request to 0, which the core can take as a new request, so
-    // the hold must show the default configuration once the reset is asserted. The rule
-    // checks the first core edge of each reset, because a simulation that starts in reset
-    // has seen no reset edge yet.
-    assert property (@(posedge core_clk) $fell(ring_rst_n) |-> config_hold == CONFIG_DEFAULT)
-        else $error("config_hold left its reset value during a ring reset");
+    // The core takes held data only while it is steady.
+    assert property (@(posedge core_clk) disable iff (test_mode || !core_rst_n) config_take |-> $stable(config_hold))
+        else $error("config_hold changed while the core took it");
+    assert property (@(posedge core_clk) disable iff (test_mode || !core_rst_n)
+        ego_take |-> $stable(commit_marker) && (!commit_marker || $stable(ego_hold)))
+        else $error("commit_marker or ego_hold changed while the core took it");
 
 endmodule

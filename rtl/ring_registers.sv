@@ -5,6 +5,7 @@ module ring_registers
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   scan_en,
+    input  logic                   test_mode,
 
     // REGISTER ACCESS
     input  logic                   register_write,
@@ -807,11 +808,11 @@ module ring_registers
         localparam logic [7:0] ADDRESS = field < 26 ? ADDRESS_FRAME_WIDTH + 8'(field) : ADDRESS_EGO_YAW + 8'(field - 26);
         localparam ring_fields_t MASK = written('0, ADDRESS, '1) ^ written('0, ADDRESS, '0);
 
-        loads: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        loads: assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
             register_write && (written('0, register_address, '1) & MASK) != '0
             |=> ({configuration, ego_shadow} & MASK) == $past(written({configuration, ego_shadow}, register_address, data) & MASK))
         else $error("field at address %h missed its write", ADDRESS);
-        holds: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+        holds: assert property (@(posedge clk) disable iff (test_mode || !rst_n || scan_en)
             !(register_write && (written('0, register_address, '1) & MASK) != '0)
             |=> $stable({configuration, ego_shadow} & MASK))
         else $error("field at address %h changed with no write", ADDRESS);

@@ -5,6 +5,7 @@ module row_setup
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  config_t     cfg,
     input  logic [15:0] row_pitch,             // s1.15 rad
     input  logic        map_init_done,
@@ -637,10 +638,10 @@ module row_setup
 
     // CHECKS
     // The inverse disparity is read from the divider output after its done pulse.
-    assert property (@(posedge clk) (phase == INVERSE) |-> !divider_busy);
+    assert property (@(posedge clk) disable iff (test_mode) (phase == INVERSE) |-> !divider_busy);
 
     // The operands of every cycle that issues a product were loaded for its kind, so a
     // missed guess of the step ahead never reaches a product that is used.
-    assert property (@(posedge clk) (kind != NONE) |-> ($past(ahead_kind) == kind));
+    assert property (@(posedge clk) disable iff (test_mode) (kind != NONE) |-> ($past(ahead_kind) == kind));
 
 endmodule

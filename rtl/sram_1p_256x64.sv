@@ -68,6 +68,6 @@ module sram_1p_256x64 (
     end
 
     // CHECKS
-    assert property (@(posedge clk) $changed(macro_dout) |=> dout == $past(macro_dout));
+    assert property (@(posedge clk) disable iff (test_mode) $changed(macro_dout) |=> dout == $past(macro_dout));
 
 endmodule

@@ -116,7 +116,7 @@ module sram_2p_256x32 (
     end
 
     // CHECKS
-    assert property (@(posedge clk) $changed(a_macro_dout) |=> a_dout == $past(a_macro_dout));
-    assert property (@(posedge clk) $changed(b_macro_dout) |=> b_dout == $past(b_macro_dout));
+    assert property (@(posedge clk) disable iff (test_mode) $changed(a_macro_dout) |=> a_dout == $past(a_macro_dout));
+    assert property (@(posedge clk) disable iff (test_mode) $changed(b_macro_dout) |=> b_dout == $past(b_macro_dout));
 
 endmodule

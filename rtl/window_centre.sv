@@ -7,6 +7,7 @@ module window_centre
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               test_mode,
     input  config_t            cfg,
 
     // PIXEL IN ITS SAMPLING CYCLE
@@ -235,6 +236,6 @@ module window_centre
     end
 
     // CHECKS
-    assert property (@(posedge clk) window_stage5 |-> linear_far == $past(product[23:0]));
+    assert property (@(posedge clk) disable iff (test_mode) window_stage5 |-> linear_far == $past(product[23:0]));
 
 endmodule

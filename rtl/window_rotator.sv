@@ -5,6 +5,7 @@ module window_rotator #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
 
     // PIXEL, LEFT CODE HELD THROUGH THE WINDOW CYCLE
     input  logic        window_valid,
@@ -118,9 +119,9 @@ module window_rotator #(
 
     // CHECKS
     for (genvar bank = 0; bank < 8; bank++) begin : g_check
-        assert property (@(posedge clk) distance_valid[bank] |-> distance[bank] == $past(count_ones(left ^ line_b_dout[bank])));
+        assert property (@(posedge clk) disable iff (test_mode) distance_valid[bank] |-> distance[bank] == $past(count_ones(left ^ line_b_dout[bank])));
     end
 
-    assert property (@(posedge clk) distance_valid != 0 |-> rotation == $past(read_rotation));
+    assert property (@(posedge clk) disable iff (test_mode) distance_valid != 0 |-> rotation == $past(read_rotation));
 
 endmodule

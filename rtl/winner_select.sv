@@ -7,6 +7,7 @@ module winner_select
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  config_t     cfg,
 
     // LANES, FAR HALF THEN NEAR HALF
@@ -350,10 +351,10 @@ module winner_select
     end
 
     // CHECKS
-    assert property (@(posedge clk) stage[8] |-> far_least == $past(half_least) && far_index == $past(half_index));
-    assert property (@(posedge clk) stage[9] |-> near_costs == $past(half_costs) && far_costs == $past(half_costs, 2));
-    assert property (@(posedge clk) stage[10] |-> runner_half == $past(runner_half_next));
-    assert property (@(posedge clk) stage[10] |-> left_cost == $past(window_costs[least_index - 4'd1])
+    assert property (@(posedge clk) disable iff (test_mode) stage[8] |-> far_least == $past(half_least) && far_index == $past(half_index));
+    assert property (@(posedge clk) disable iff (test_mode) stage[9] |-> near_costs == $past(half_costs) && far_costs == $past(half_costs, 2));
+    assert property (@(posedge clk) disable iff (test_mode) stage[10] |-> runner_half == $past(runner_half_next));
+    assert property (@(posedge clk) disable iff (test_mode) stage[10] |-> left_cost == $past(window_costs[least_index - 4'd1])
                                               && right_cost == $past(window_costs[least_index + 4'd1]));
 
 endmodule

@@ -28,7 +28,6 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/scan_exit/core_bypass_kept.patch tests/cases/scan_exit/ring_bypass_kept.patch \
                  tests/cases/scan_exit/scan_clock_mux1_swapped.patch \
                  tests/cases/ego_motion/arithmetic_gate_open.patch tests/cases/ego_motion/height_gate_open.patch \
-                 tests/cases/ring_reset/config_hold_unreset.patch \
                  tests/cases/short_frame_row0/short_start_prepared.patch tests/cases/revision/revision_zero.patch \
                  tests/cases/frame_tag_on/count_after_frame_end.patch tests/cases/frame_tag_on/count_kept_in_reset.patch \
                  tests/cases/frame_tag_skipped/skipped_not_counted.patch tests/cases/frame_tag_cut/closing_tag_running.patch \
@@ -89,8 +88,6 @@ SCAN_MUX_SWAPPED_SHOWS := group 1 clock low at a fall of scan_clk1 in shift
 # registers behind them. The ports show nothing of the first.
 ARITHMETIC_GATE_SHOWS := $(call assertion_failed,frame_pass.sv)
 HEIGHT_GATE_SHOWS := $(call assertion_failed,map_convert.sv)
-# The configuration hold of the crossing left without its reset, which the core can take during a ring reset
-CONFIG_HOLD_SHOWS := config_hold left its reset value during a ring reset
 
 .PHONY: check-bench check-bench-bad check-tag-bench-derived
 
@@ -161,7 +158,6 @@ check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $
 	$(call bench_fault,scan_exit,tests/cases/scan_exit/scan_clock_mux1_swapped.patch,$(SCAN_MUX_SWAPPED_SHOWS))
 	$(call bench_fault,ego_motion,tests/cases/ego_motion/arithmetic_gate_open.patch,$(ARITHMETIC_GATE_SHOWS))
 	$(call bench_fault,ego_motion,tests/cases/ego_motion/height_gate_open.patch,$(HEIGHT_GATE_SHOWS))
-	$(call bench_fault,ring_reset,tests/cases/ring_reset/config_hold_unreset.patch,$(CONFIG_HOLD_SHOWS))
 	$(call bench_fault,short_frame_row0,tests/cases/short_frame_row0/short_start_prepared.patch,$(SHORT_FRAME_ROW0_SHOWS))
 	$(call bench_fault,revision,tests/cases/revision/revision_zero.patch,$(REVISION_ZERO_SHOWS))
 	$(call bench_fault,frame_tag_on,tests/cases/frame_tag_on/count_after_frame_end.patch,$(TAG_COUNT_EARLY_SHOWS))

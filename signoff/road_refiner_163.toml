@@ -176,13 +176,13 @@ reason = "mbist_en comes from the SoC without a clock and enters core_clk throug
 scheme = "qualified"
 from = ["u_ring_crossing.config_hold"]
 to = ["u_ring_crossing.cfg"]
-reason = "The ring side reloads config_hold only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady."
+reason = "config_hold has no reset. The ring side reloads it only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady. The handshake resets with the core side alone, so a ring reset changes neither the hold nor its request, and an assertion in ring_crossing.sv checks that the hold is stable at every take."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_crossing.ego_hold", "u_ring_crossing.commit_marker"]
 to = ["u_ring_crossing.ego", "u_ring_crossing.ego_commit", "u_ring_crossing.u_ego_gate.u_gate.GATE"]
-reason = "ego_hold and commit_marker change only with a new ego_request, and the core reads them on ego_take, which follows from u_ego_request_sync once the request has settled. The clock gate of the core's ego copy opens on ego_take with commit_marker, so the marker reaches the gate's latch only while it is steady."
+reason = "ego_hold loads and commit_marker sets only with a new ego_request, and the marker clears only once the core has acknowledged the request or while the core is not ready, when the core takes nothing. The core reads them on ego_take, which follows from u_ego_request_sync once the request has settled. The clock gate of the core's ego copy opens on ego_take with commit_marker, so the marker reaches the gate's latch only while it is steady. The ring reset resets neither, and an assertion in ring_crossing.sv checks both at every take."
 
 [[crossing]]
 scheme = "qualified"
