@@ -239,7 +239,9 @@ pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
      - metric height of the posterior mean (``s3.12`` m)
    * - 47..16
      - ``variance``
-     - metric variance (``u8.24`` m²)
+     - ``V a^2`` (``u8.24`` m²) of the posterior variance ``V``, with
+       ``a = H / (H + mean)`` (``doc/specification.rst``, Stream and
+       clear). The first-order variance of ``height`` is this times ``a^2``.
    * - 57..48
      - ``cell``
      - cell index ``16 r + l``
