@@ -648,9 +648,10 @@ Cell and window centre
 
 For a pixel at column u of a prepared map row:
 
-- Lateral position: ``x = (u - CENTRE_COLUMN_raw) * s_raw`` (exact, signed)
-  and ``l = (x >> 16) + 8``. The pixel **lies in a cell** if
-  ``0 <= l <= 15``. Its cell index is ``cell = 16 * r + l``.
+- Lateral position: ``x = (u - CENTRE_COLUMN_raw) * s_raw`` (exact, signed),
+  with ``CENTRE_COLUMN`` as the row's setup took it, and
+  ``l = (x >> 16) + 8``. The pixel **lies in a cell** if ``0 <= l <= 15``.
+  Its cell index is ``cell = 16 * r + l``.
 - For a pixel in a cell of a row prepared with prior, with prior mean
   ``m_raw`` (``s3.12`` m) and precision ``P_raw`` (``u20.4``) from the
   cache:
