@@ -570,8 +570,10 @@ Configuration registers (0x01 and 0x04 to 0x1D) reach the core by a
 continuous transfer: the ring side copies them all into a hold register,
 and the core takes the copy once it has been synchronised, about every 3
 ring cycles. A write therefore takes effect in the core within 1 us. Pixel
-and frame rules use the new value at once. Row factors, ``CENTRE_COLUMN``
-among them, change at the next row setup.
+and frame rules use the new value at once. A write that reaches the core in
+a pixel's 18 cycles of flight may apply to that pixel for some rules and not
+for others. Row factors, ``CENTRE_COLUMN`` among them, change at the next
+row setup.
 
 The ego-motion registers are a shadow set. Writing 1 to ``EGO_COMMIT``
 copies the shadow into a commit hold register and sends it to the core,
