@@ -569,7 +569,8 @@ blanking. It starts when the last pixel of a row (column ``FRAME_WIDTH`` -
 1) has been sampled, and finishes within 96 cycles, so a horizontal blanking
 of 96 cycles (48 slots, against 280 in the raster) is the shortest that the
 block accepts. The **next row** is the current row + 1 while in a frame,
-else row 0. A row end that comes while a setup is still running, which
+else row 0. The setup that the last pixel of row ``FRAME_HEIGHT`` - 1 starts
+prepares row 0. A row end that comes while a setup is still running, which
 only a too short line blanking allows, queues its setup, and that setup
 starts when the running one finishes.
 
