@@ -570,9 +570,12 @@ blanking. It starts when the last pixel of a row (column ``FRAME_WIDTH`` -
 of 96 cycles (48 slots, against 280 in the raster) is the shortest that the
 block accepts. The **next row** is the current row + 1 while in a frame,
 else row 0. The setup that the last pixel of row ``FRAME_HEIGHT`` - 1 starts
-prepares row 0. A row end that comes while a setup is still running, which
-only a too short line blanking allows, queues its setup, and that setup
-starts when the running one finishes.
+prepares row 0. The row count stops at 2047. In a frame whose last
+road-eligible row was short and that no frame start follows, the setup at
+the end of row 2047 or of any later row prepares row 0, and every row after
+row 2047 is unprepared. A row end that comes while a setup is still running,
+which only a too short line blanking allows, queues its setup, and that
+setup starts when the running one finishes.
 
 A setup runs in one of two kinds:
 
