@@ -575,7 +575,9 @@ road-eligible row was short and that no frame start follows, the setup at
 the end of row 2047 or of any later row prepares row 0, and every row after
 row 2047 is unprepared. A row end that comes while a setup is still running,
 which only a too short line blanking allows, queues its setup, and that
-setup starts when the running one finishes.
+setup starts when the running one finishes. A write that reaches the core
+while a setup runs may apply to some of that row's factors and not to
+others.
 
 A setup runs in one of two kinds:
 
