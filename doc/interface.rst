@@ -578,7 +578,8 @@ row setup.
 The ego-motion registers are a shadow set. Writing 1 to ``EGO_COMMIT``
 copies the shadow into a commit hold register and sends it to the core,
 where it becomes the committed set. The pass at the end of a frame uses the
-committed set if one arrived during that frame, else zero motion.
+committed set if one reached the core since the last pass start, else zero
+motion.
 
 Resets
 ------
