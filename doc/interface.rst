@@ -577,9 +577,10 @@ row setup.
 
 The ego-motion registers are a shadow set. Writing 1 to ``EGO_COMMIT``
 copies the shadow into a commit hold register and sends it to the core,
-where it becomes the committed set. The pass at the end of a frame uses the
-committed set if one reached the core since the last pass start, else zero
-motion.
+where it becomes the committed set. While the core runs, a commit reaches it
+and ``EGO_COMMIT`` reads 0 again within 1 us. The pass at the end of a frame
+uses the committed set if one reached the core since the last pass start,
+else zero motion.
 
 Resets
 ------
