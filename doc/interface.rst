@@ -674,6 +674,6 @@ Colliding requests
      - The packet keeps the tag that its pass took. The new value applies
        from the next frame end that starts a pass.
    * - ``FRAME_TAG`` write and a frame end
-     - The pass takes ``FRAME_TAG`` as the core holds it at the frame end.
-       A write less than 1 us before the frame end may or may not be
-       there.
+     - The pass takes ``FRAME_TAG`` as the core holds it 18 cycles after the
+       frame end. A write that arrives less than 1 us before then may or may
+       not be there.

@@ -945,8 +945,9 @@ which started its pass, and a skipped frame shows as a gap in the tags.
   raises ``PASS_SKIPPED``. A frame end is the end of the last road-eligible
   row or a short frame start, as above.
 - A frame end that starts a pass gives the pass the count that includes
-  this frame end as its tag, if ``FRAME_TAG`` is set in the core at that
-  frame end, else 0. The first frame end after a core reset gives tag 1
+  this frame end as its tag, if ``FRAME_TAG`` is set in the core when the
+  frame end reaches the pass with the last pixel's result, 18 cycles after
+  the frame end, else 0. The first frame end after a core reset gives tag 1
   and the sixteenth gives tag 0.
 - A pass keeps its tag for every beat of its packet. ``FRAME_TAG`` reaches
   the core by the configuration transfer (``doc/interface.rst``,
