@@ -542,7 +542,8 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - a frame start ended a frame early
    * - 4
      - ``LONG_FRAME``
-     - a line started after the last road-eligible row
+     - a line started a row that is not road-eligible, after the first
+       frame start since a core reset or memory BIST
    * - 5
      - ``MAP_OVERRUN``
      - a frame was not fused because the clear had not finished

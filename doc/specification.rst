@@ -541,8 +541,10 @@ Protocol errors set a status bit and are otherwise handled as follows:
   pixels are neither road nor fused; only their flags are specified.
 - A frame start before the last pixel of row ``FRAME_HEIGHT`` - 1 ends the
   frame and starts its frame pass at once (``SHORT_FRAME``).
-- A line start after the frame has ended and before the next frame start
-  begins a row that is not road-eligible (``LONG_FRAME``).
+- A line start of a row that is not road-eligible, after the frame has
+  ended or past row ``FRAME_HEIGHT`` - 1 of a frame whose last row was
+  short, sets ``LONG_FRAME``. Before the first frame start after a core
+  reset or memory BIST, none does.
 
 Every pixel that is not dropped gets exactly one result. A pixel is too
 soon when a pixel was presented in the cycle before it, taken or
