@@ -530,8 +530,8 @@ start. Rows 0 to ``FRAME_HEIGHT`` - 1 of a frame are **road-eligible**.
 
 Protocol errors set a status bit and are otherwise handled as follows:
 
-- A pixel presented one cycle after another is dropped: it is not counted
-  and gets no result (``PIXEL_TOO_SOON``).
+- A pixel presented one cycle after another is dropped with its line and
+  frame start. It is not counted and gets no result (``PIXEL_TOO_SOON``).
 - A line start before column ``FRAME_WIDTH`` - 1 has been reached ends the
   row early, and a pixel at column ``FRAME_WIDTH`` or beyond is matched as
   **beyond the line** (``LINE_LENGTH``). A pixel beyond the line is not
