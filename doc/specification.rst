@@ -534,8 +534,10 @@ Protocol errors set a status bit and are otherwise handled as follows:
   frame start. It is not counted and gets no result (``PIXEL_TOO_SOON``).
 - A line start before column ``FRAME_WIDTH`` - 1 has been reached ends the
   row early, and a pixel at column ``FRAME_WIDTH`` or beyond is matched as
-  **beyond the line** (``LINE_LENGTH``). A pixel beyond the line is not
-  written to the line buffer, and every candidate takes the invalid cost.
+  **beyond the line** (``LINE_LENGTH``). A line start compares the column
+  with ``FRAME_WIDTH`` as the core holds it then. A pixel beyond the line is
+  not written to the line buffer, and every candidate takes the invalid
+  cost.
 - A line start that arrives while the row setup is still running
   (``LINE_BLANKING``) starts a row whose factors are unspecified. Its
   pixels are neither road nor fused; only their flags are specified.
