@@ -726,7 +726,7 @@ See ``doc/interface.rst``. It carries ``dq``, ``min(cmin, 63)``, the unique
 and road flags and the cell index. A pixel is **road** if it lies in a cell
 of a prepared map row with prior, in a road-eligible row, inside the region
 of interest (``ROI_FIRST_ROW`` to ``ROI_LAST_ROW``, ``ROI_FIRST_COLUMN`` to
-``ROI_LAST_COLUMN``, inclusive).
+``ROI_LAST_COLUMN``, inclusive). A pixel beyond the line is never road.
 
 Fusion
 ------
