@@ -760,7 +760,9 @@ A frame is **fused** if, when the first pixel of row ``ROI_FIRST_ROW``
 arrives, ``FUSE_ENABLE`` is set, the map has been initialised, the frame
 began after the last warp had finished, and the last clear has finished.
 If only the clear is missing, the frame is matched against the new prior,
-not fused, and ``MAP_OVERRUN`` is set.
+not fused, and ``MAP_OVERRUN`` is set. The decision is taken at each first
+pixel of row ``ROI_FIRST_ROW`` as the core holds it, so a write of
+``ROI_FIRST_ROW`` during a frame may decide the frame again.
 
 Memories
 --------
