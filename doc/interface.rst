@@ -558,7 +558,8 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - a commit was written while another was pending, and was dropped
    * - 9
      - ``PASS_SKIPPED``
-     - a frame ended while a convert or warp was running
+     - a frame ended while the initialisation, a convert or a warp was
+       running
 
 Bits 0 to 7 and 9 are reported by the core and reach ``STATUS`` within
 about 10 ring cycles of their event. A bit that is cleared in the same cycle

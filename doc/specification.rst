@@ -846,7 +846,10 @@ The pass latches the committed ego-motion set if one reached the core since
 the last pass start, else zero motion (pitch included), and sets
 ``NO_MOTION``. A frame that ends
 while a convert or warp is still running starts no pass
-(``PASS_SKIPPED``); its commit stays for the next pass.
+(``PASS_SKIPPED``); its commit stays for the next pass. A frame that ends
+before the initialisation after a core reset or memory BIST has finished
+starts no pass either (``PASS_SKIPPED``). Its frame end counts for the tag,
+and its commit waits.
 
 The stream holds at most two beats that have been read but not taken (its
 output register and skid buffer), and reads no further cell while both are
