@@ -600,7 +600,8 @@ Resets
        fall, pixels are ignored, a map packet is abandoned, and the frame
        state returns to before the first line start, with the count of
        frame ends for the frame tag at 0. The map contents are kept but are
-       overwritten by the initialisation.
+       overwritten by the initialisation. A core reset or the BIST hold may
+       lose events raised in the 10 ring cycles before it.
    * - ``core_rst_n`` released
      - Pixels sampled on the first two ``core_clk`` edges after the release
        are ignored; a pixel on the third edge is taken (its column counts
@@ -617,9 +618,10 @@ Resets
        lost.
    * - ``ring_rst_n`` released
      - Words sampled on the first two ``ring_clk`` edges after the release
-       are ignored; a word on the third edge is taken as a header. Events
-       in flight at the reset are lost, events raised during it show after
-       the release, and an event already reported may show again.
+       are ignored and not forwarded, and a word on the third edge is taken
+       as a header. Events in flight at the reset are lost, events raised
+       during it show after the release, and an event already reported may
+       show again.
 
 Colliding requests
 ------------------
