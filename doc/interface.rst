@@ -666,11 +666,12 @@ Colliding requests
    * - memory BIST and functional traffic
      - From the synchronised rise of ``mbist_en`` the core is held as in a
        core reset (pixels ignored, no results, the map packet abandoned,
-       every ``MEN`` low) until the BIST has been left. The core then starts
-       as after a core reset: pixels are taken from the third edge after
-       the hold is released, and frames that reach their first road row
-       before the initialisation ends are not fused. The ring and its
-       registers keep working.
+       every ``MEN`` low) until the BIST has been left. The hold ends
+       within 12 ``core_clk`` cycles of the fall of ``mbist_en``. The core
+       then starts as after a core reset: pixels are taken from the third
+       edge after the hold is released, and frames that reach their first
+       road row before the initialisation ends are not fused. The ring and
+       its registers keep working.
    * - configuration write and a frame in progress
      - The core takes the new value at the next transfer; row factors
        change at the next row setup.

@@ -1025,8 +1025,9 @@ together. ``mbist_collar`` compares each read two cycles after its address.
 ``mbist_done`` rises when every port has finished, and ``mbist_fail`` is
 set if any comparison failed. Both stay static until the next BIST entry or
 core reset. If ``mbist_en`` falls before the test ends, the test stops and
-``mbist_done`` stays low. On exit the core runs the initialisation and then
-behaves as after a core reset.
+``mbist_done`` stays low. A core reset with ``mbist_en`` high stops the
+test, and a new run starts after the release. On exit the core runs the
+initialisation and then behaves as after a core reset.
 
 Register ring
 -------------
