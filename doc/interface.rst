@@ -239,7 +239,9 @@ pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
      - metric height of the posterior mean (``s3.12`` m)
    * - 47..16
      - ``variance``
-     - metric variance (``u8.24`` m²)
+     - ``V a^2`` (``u8.24`` m²) of the posterior variance ``V``, with
+       ``a = H / (H + mean)`` (``doc/specification.rst``, Stream and
+       clear). The first-order variance of ``height`` is this times ``a^2``.
    * - 57..48
      - ``cell``
      - cell index ``16 r + l``
@@ -540,7 +542,8 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - a frame start ended a frame early
    * - 4
      - ``LONG_FRAME``
-     - a line started after the last road-eligible row
+     - a line started a row that is not road-eligible, after the first
+       frame start since a core reset or memory BIST
    * - 5
      - ``MAP_OVERRUN``
      - a frame was not fused because the clear had not finished
@@ -555,7 +558,8 @@ are not listed read 0 and ignore writes. A read of an unused address returns
      - a commit was written while another was pending, and was dropped
    * - 9
      - ``PASS_SKIPPED``
-     - a frame ended while a convert or warp was running
+     - a frame ended while the initialisation, a convert or a warp was
+       running
 
 Bits 0 to 7 and 9 are reported by the core and reach ``STATUS`` within
 about 10 ring cycles of their event. A bit that is cleared in the same cycle
@@ -568,13 +572,17 @@ Configuration registers (0x01 and 0x04 to 0x1D) reach the core by a
 continuous transfer: the ring side copies them all into a hold register,
 and the core takes the copy once it has been synchronised, about every 3
 ring cycles. A write therefore takes effect in the core within 1 us. Pixel
-and frame rules use the new value at once; row factors change at the next
+and frame rules use the new value at once. A write that reaches the core in
+a pixel's 18 cycles of flight may apply to that pixel for some rules and not
+for others. Row factors, ``CENTRE_COLUMN`` among them, change at the next
 row setup.
 
 The ego-motion registers are a shadow set. Writing 1 to ``EGO_COMMIT``
 copies the shadow into a commit hold register and sends it to the core,
-where it becomes the committed set. The pass at the end of a frame uses the
-committed set if one arrived during that frame, else zero motion.
+where it becomes the committed set. While the core runs, a commit reaches it
+and ``EGO_COMMIT`` reads 0 again within 1 us. The pass at the end of a frame
+uses the committed set if one reached the core since the last pass start,
+else zero motion.
 
 Resets
 ------
@@ -592,7 +600,8 @@ Resets
        fall, pixels are ignored, a map packet is abandoned, and the frame
        state returns to before the first line start, with the count of
        frame ends for the frame tag at 0. The map contents are kept but are
-       overwritten by the initialisation.
+       overwritten by the initialisation. A core reset or the BIST hold may
+       lose events raised in the 10 ring cycles before it.
    * - ``core_rst_n`` released
      - Pixels sampled on the first two ``core_clk`` edges after the release
        are ignored; a pixel on the third edge is taken (its column counts
@@ -609,9 +618,10 @@ Resets
        lost.
    * - ``ring_rst_n`` released
      - Words sampled on the first two ``ring_clk`` edges after the release
-       are ignored; a word on the third edge is taken as a header. Events
-       in flight at the reset are lost, events raised during it show after
-       the release, and an event already reported may show again.
+       are ignored and not forwarded, and a word on the third edge is taken
+       as a header. Events in flight at the reset are lost, events raised
+       during it show after the release, and an event already reported may
+       show again.
 
 Colliding requests
 ------------------
@@ -656,11 +666,12 @@ Colliding requests
    * - memory BIST and functional traffic
      - From the synchronised rise of ``mbist_en`` the core is held as in a
        core reset (pixels ignored, no results, the map packet abandoned,
-       every ``MEN`` low) until the BIST has been left. The core then starts
-       as after a core reset: pixels are taken from the third edge after
-       the hold is released, and frames that reach their first road row
-       before the initialisation ends are not fused. The ring and its
-       registers keep working.
+       every ``MEN`` low) until the BIST has been left. The hold ends
+       within 12 ``core_clk`` cycles of the fall of ``mbist_en``. The core
+       then starts as after a core reset: pixels are taken from the third
+       edge after the hold is released, and frames that reach their first
+       road row before the initialisation ends are not fused. The ring and
+       its registers keep working.
    * - configuration write and a frame in progress
      - The core takes the new value at the next transfer; row factors
        change at the next row setup.
@@ -668,6 +679,6 @@ Colliding requests
      - The packet keeps the tag that its pass took. The new value applies
        from the next frame end that starts a pass.
    * - ``FRAME_TAG`` write and a frame end
-     - The pass takes ``FRAME_TAG`` as the core holds it at the frame end.
-       A write less than 1 us before the frame end may or may not be
-       there.
+     - The pass takes ``FRAME_TAG`` as the core holds it 18 cycles after the
+       frame end. A write that arrives less than 1 us before then may or may
+       not be there.

@@ -530,19 +530,23 @@ start. Rows 0 to ``FRAME_HEIGHT`` - 1 of a frame are **road-eligible**.
 
 Protocol errors set a status bit and are otherwise handled as follows:
 
-- A pixel presented one cycle after another is dropped: it is not counted
-  and gets no result (``PIXEL_TOO_SOON``).
+- A pixel presented one cycle after another is dropped with its line and
+  frame start. It is not counted and gets no result (``PIXEL_TOO_SOON``).
 - A line start before column ``FRAME_WIDTH`` - 1 has been reached ends the
   row early, and a pixel at column ``FRAME_WIDTH`` or beyond is matched as
-  **beyond the line** (``LINE_LENGTH``). A pixel beyond the line is not
-  written to the line buffer, and every candidate takes the invalid cost.
+  **beyond the line** (``LINE_LENGTH``). A line start compares the column
+  with ``FRAME_WIDTH`` as the core holds it then. A pixel beyond the line is
+  not written to the line buffer, and every candidate takes the invalid
+  cost.
 - A line start that arrives while the row setup is still running
   (``LINE_BLANKING``) starts a row whose factors are unspecified. Its
   pixels are neither road nor fused; only their flags are specified.
 - A frame start before the last pixel of row ``FRAME_HEIGHT`` - 1 ends the
   frame and starts its frame pass at once (``SHORT_FRAME``).
-- A line start after the frame has ended and before the next frame start
-  begins a row that is not road-eligible (``LONG_FRAME``).
+- A line start of a row that is not road-eligible, after the frame has
+  ended or past row ``FRAME_HEIGHT`` - 1 of a frame whose last row was
+  short, sets ``LONG_FRAME``. Before the first frame start after a core
+  reset or memory BIST, none does.
 
 Every pixel that is not dropped gets exactly one result. A pixel is too
 soon when a pixel was presented in the cycle before it, taken or
@@ -569,9 +573,15 @@ blanking. It starts when the last pixel of a row (column ``FRAME_WIDTH`` -
 1) has been sampled, and finishes within 96 cycles, so a horizontal blanking
 of 96 cycles (48 slots, against 280 in the raster) is the shortest that the
 block accepts. The **next row** is the current row + 1 while in a frame,
-else row 0. A row end that comes while a setup is still running, which
-only a too short line blanking allows, queues its setup, and that setup
-starts when the running one finishes.
+else row 0. The setup that the last pixel of row ``FRAME_HEIGHT`` - 1 starts
+prepares row 0. The row count stops at 2047. In a frame whose last
+road-eligible row was short and that no frame start follows, the setup at
+the end of row 2047 or of any later row prepares row 0, and every row after
+row 2047 is unprepared. A row end that comes while a setup is still running,
+which only a too short line blanking allows, queues its setup, and that
+setup starts when the running one finishes. A write that reaches the core
+while a setup runs may apply to some of that row's factors and not to
+others.
 
 A setup runs in one of two kinds:
 
@@ -648,9 +658,10 @@ Cell and window centre
 
 For a pixel at column u of a prepared map row:
 
-- Lateral position: ``x = (u - CENTRE_COLUMN_raw) * s_raw`` (exact, signed)
-  and ``l = (x >> 16) + 8``. The pixel **lies in a cell** if
-  ``0 <= l <= 15``. Its cell index is ``cell = 16 * r + l``.
+- Lateral position: ``x = (u - CENTRE_COLUMN_raw) * s_raw`` (exact, signed),
+  with ``CENTRE_COLUMN`` as the row's setup took it, and
+  ``l = (x >> 16) + 8``. The pixel **lies in a cell** if ``0 <= l <= 15``.
+  Its cell index is ``cell = 16 * r + l``.
 - For a pixel in a cell of a row prepared with prior, with prior mean
   ``m_raw`` (``s3.12`` m) and precision ``P_raw`` (``u20.4``) from the
   cache:
@@ -715,7 +726,7 @@ See ``doc/interface.rst``. It carries ``dq``, ``min(cmin, 63)``, the unique
 and road flags and the cell index. A pixel is **road** if it lies in a cell
 of a prepared map row with prior, in a road-eligible row, inside the region
 of interest (``ROI_FIRST_ROW`` to ``ROI_LAST_ROW``, ``ROI_FIRST_COLUMN`` to
-``ROI_LAST_COLUMN``, inclusive).
+``ROI_LAST_COLUMN``, inclusive). A pixel beyond the line is never road.
 
 Fusion
 ------
@@ -749,7 +760,9 @@ A frame is **fused** if, when the first pixel of row ``ROI_FIRST_ROW``
 arrives, ``FUSE_ENABLE`` is set, the map has been initialised, the frame
 began after the last warp had finished, and the last clear has finished.
 If only the clear is missing, the frame is matched against the new prior,
-not fused, and ``MAP_OVERRUN`` is set.
+not fused, and ``MAP_OVERRUN`` is set. The decision is taken at each first
+pixel of row ``ROI_FIRST_ROW`` as the core holds it, so a write of
+``ROI_FIRST_ROW`` during a frame may decide the frame again.
 
 Memories
 --------
@@ -833,7 +846,10 @@ The pass latches the committed ego-motion set if one reached the core since
 the last pass start, else zero motion (pitch included), and sets
 ``NO_MOTION``. A frame that ends
 while a convert or warp is still running starts no pass
-(``PASS_SKIPPED``); its commit stays for the next pass.
+(``PASS_SKIPPED``); its commit stays for the next pass. A frame that ends
+before the initialisation after a core reset or memory BIST has finished
+starts no pass either (``PASS_SKIPPED``). Its frame end counts for the tag,
+and its commit waits.
 
 The stream holds at most two beats that have been read but not taken (its
 output register and skid buffer), and reads no further cell while both are
@@ -938,8 +954,9 @@ which started its pass, and a skipped frame shows as a gap in the tags.
   raises ``PASS_SKIPPED``. A frame end is the end of the last road-eligible
   row or a short frame start, as above.
 - A frame end that starts a pass gives the pass the count that includes
-  this frame end as its tag, if ``FRAME_TAG`` is set in the core at that
-  frame end, else 0. The first frame end after a core reset gives tag 1
+  this frame end as its tag, if ``FRAME_TAG`` is set in the core when the
+  frame end reaches the pass with the last pixel's result, 18 cycles after
+  the frame end, else 0. The first frame end after a core reset gives tag 1
   and the sixteenth gives tag 0.
 - A pass keeps its tag for every beat of its packet. ``FRAME_TAG`` reaches
   the core by the configuration transfer (``doc/interface.rst``,
@@ -1008,8 +1025,9 @@ together. ``mbist_collar`` compares each read two cycles after its address.
 ``mbist_done`` rises when every port has finished, and ``mbist_fail`` is
 set if any comparison failed. Both stay static until the next BIST entry or
 core reset. If ``mbist_en`` falls before the test ends, the test stops and
-``mbist_done`` stays low. On exit the core runs the initialisation and then
-behaves as after a core reset.
+``mbist_done`` stays low. A core reset with ``mbist_en`` high stops the
+test, and a new run starts after the release. On exit the core runs the
+initialisation and then behaves as after a core reset.
 
 Register ring
 -------------
