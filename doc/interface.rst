@@ -252,8 +252,9 @@ pass, in cell order, with ``map_tlast`` on cell 1023 and ``map_tuser`` low.
      - 
      - 0
 
-A packet that is cut by the next frame pass ends with one closing beat with
-``map_tlast`` = 1 and ``map_tuser`` = 1, after the beats already read. Its
+A packet whose beat 1023 has not been read when the next frame pass starts
+is cut. It ends with one closing beat with ``map_tlast`` = 1 and
+``map_tuser`` = 1, after the beats already read. Its
 ``map_tdata`` is 0 except for the tag in bits 61..58. Every pass gives one
 packet, also when the host stalls through up to 15 cuts: a packet that was
 cut before it could read a cell is its closing beat alone.
@@ -594,8 +595,9 @@ Resets
      - effect
    * - ``core_rst_n`` low
      - Every ``core_clk`` flop returns to its reset value at once, and a
-       commit in flight is lost; while the core is in reset ``EGO_COMMIT``
-       reads 1 and a new commit is dropped with ``COMMIT_DROPPED``:
+       commit in flight is lost. While the core is in reset, and until it
+       has ended its wait after the release, ``EGO_COMMIT`` reads 1 and a
+       new commit is dropped with ``COMMIT_DROPPED``:
        ``result_valid``, ``map_tvalid``, ``mbist_done`` and ``mbist_fail``
        fall, pixels are ignored, a map packet is abandoned, and the frame
        state returns to before the first line start, with the count of
@@ -605,17 +607,20 @@ Resets
    * - ``core_rst_n`` released
      - Pixels sampled on the first two ``core_clk`` edges after the release
        are ignored; a pixel on the third edge is taken (its column counts
-       as beyond the line until a line start). The core takes the next
-       configuration transfer (after a wait of 32 cycles) and then runs
-       the initialisation (256 cycles). Until that transfer it works with
-       the default configuration.
+       as beyond the line until a line start). After a wait of 32 cycles
+       the core takes the next configuration transfer, which carries the
+       registers as they are after the release, and then runs the
+       initialisation (256 cycles). Until that transfer it works with the
+       default configuration. The ring sees the core ready about three
+       ring cycles after the wait.
        Frames that reach their first road row before it ends are not fused.
    * - ``ring_rst_n`` low
      - Every register returns to its default, ``ring_out_valid`` falls and
-       ring words are ignored. A packet in flight is lost. The core takes
-       the default configuration at the next transfer, so a frame in
-       progress may see a change of configuration. A commit in flight is
-       lost.
+       ring words are ignored. A packet in flight is lost. The
+       configuration transfer runs on while the ring is in reset, so the
+       core takes the default configuration at the next transfer and a
+       frame in progress may see a change of configuration. A commit in
+       flight is delivered.
    * - ``ring_rst_n`` released
      - Words sampled on the first two ``ring_clk`` edges after the release
        are ignored and not forwarded, and a word on the third edge is taken
@@ -645,8 +650,9 @@ Colliding requests
        pass's drain until the warp ends are matched without prior and are
        not fused. A frame is fused only if the clear
        ended before its first road row (else ``MAP_OVERRUN``). A stream
-       still running at the next pass is cut (``STREAM_CUT``) and its
-       uncleared cells count as holding no measurement.
+       still running at the next pass stops, and its uncleared cells count
+       as holding no measurement. Its packet is cut (``STREAM_CUT``) only
+       if beat 1023 has not yet been read.
    * - a frame that ends during convert or warp
      - It starts no pass (``PASS_SKIPPED``); its commit waits for the next
        pass.
@@ -666,7 +672,8 @@ Colliding requests
    * - memory BIST and functional traffic
      - From the synchronised rise of ``mbist_en`` the core is held as in a
        core reset (pixels ignored, no results, the map packet abandoned,
-       every ``MEN`` low) until the BIST has been left. The hold ends
+       every ``MEN`` low, ``EGO_COMMIT`` reading 1 and a new commit
+       dropped with ``COMMIT_DROPPED``) until the BIST has been left. The hold ends
        within 12 ``core_clk`` cycles of the fall of ``mbist_en``. The core
        then starts as after a core reset: pixels are taken from the third
        edge after the hold is released, and frames that reach their first

@@ -122,7 +122,9 @@ scan clock pins need no skew limit between them.
 Test mode may be entered at any time, and everything in flight is lost. In
 shift and capture every flop of the core and of the ring is clocked by a
 scan clock and takes what the chains or its own logic give it, so no
-functional state survives test mode, and it is left through both resets:
+functional state survives test mode. The RTL's assertions on the pipeline,
+which rest on the functional clocking and the pixel spacing, are disabled
+while ``test_mode`` is 1. Test mode is left through both resets:
 
 1. Stop the scan clocks low.
 2. Assert ``core_rst_n`` and ``ring_rst_n`` while ``test_mode`` is still 1.
@@ -841,6 +843,10 @@ Convert and warp never wait for the host. Each of the three steps takes 40
 cycles per cell, in cell order 0 to 1023 (``cell = 16 r + l``), so convert
 and warp take 81,920 cycles and the pass 122,880 cycles with the host at
 full rate. One radix-2 divider serves all three steps (3072 divisions).
+The warp takes its per-frame terms at its start. It reads ``RANGE_OFFSET``,
+``INITIAL_VARIANCE`` and ``PROCESS_NOISE``, and the stream reads
+``CAMERA_HEIGHT``, as they work through the cells, so a write of one of
+these during a pass applies from some cell on.
 
 The pass latches the committed ego-motion set if one reached the core since
 the last pass start, else zero motion (pitch included), and sets
@@ -854,11 +860,13 @@ and its commit waits.
 The stream holds at most two beats that have been read but not taken (its
 output register and skid buffer), and reads no further cell while both are
 full. If the stream of the last pass is still running when a new pass
-starts, its packet is closed (``STREAM_CUT``): no further cell is read, the
-beats already held are sent without clearing their cells, and one closing
-beat with ``map_tlast`` = 1 and ``map_tuser`` = 1 follows, whose
-``map_tdata`` is 0 except for the frame tag. Cells whose beat had not been
-taken at the cut keep their old posterior and are **stale**.
+starts, it stops: no further cell is read, and the beats already held are
+sent without clearing their cells. Cells whose beat had not been taken then
+keep their old posterior and are **stale**. If cell 1023 had not yet been
+read, the packet is cut (``STREAM_CUT``), and one closing beat with
+``map_tlast`` = 1 and ``map_tuser`` = 1 follows the held beats, whose
+``map_tdata`` is 0 except for the frame tag. A packet whose beat 1023 is
+held is whole, so it gets no closing beat and sets no ``STREAM_CUT``.
 
 A host that stalls through two pass starts sees every packet. The next
 stream starts behind the waiting beats of the cut packet and reads only
@@ -1026,8 +1034,10 @@ together. ``mbist_collar`` compares each read two cycles after its address.
 set if any comparison failed. Both stay static until the next BIST entry or
 core reset. If ``mbist_en`` falls before the test ends, the test stops and
 ``mbist_done`` stays low. A core reset with ``mbist_en`` high stops the
-test, and a new run starts after the release. On exit the core runs the
-initialisation and then behaves as after a core reset.
+test, and a new run starts after the release. On exit the core behaves as
+after a core reset: it holds the default configuration until its first
+transfer after the hold, which carries the registers as they are then, and
+runs the initialisation.
 
 Register ring
 -------------
