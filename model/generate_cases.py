@@ -1115,6 +1115,37 @@ def case_second_cut_stalled():
                            "cut packet, then the whole packet of the next pass", 0, 4 + model.MAP_CELLS)
 
 
+LAST_BEAT_STALL = 300                # from map_tready low to the frame end, past the reads of both held beats
+
+
+def case_last_beat_held():
+    case = Case("last_beat_held", tiny_camera(), 1616,
+                "pass start with cells 1021 and 1022 held, packet cut, then with cells 1022 and 1023 held, "
+                "packet complete without a closing beat, their cells stale at the next convert")
+    case.start()
+    stimulus = case.stimulus
+
+    # Cell 1023 is not read while cells 1021 and 1022 fill both registers, so the
+    # packet is cut. Held one cell later, it already holds its last beat.
+    def stall_to_pass(taken, status):
+        case.lead_in(taken)
+        stimulus.wait_beats(taken)
+        stimulus.ready(model.READY_LOW)
+        stimulus.wait(LAST_BEAT_STALL)
+        case.frame(FLAT)
+        stimulus.wait(CUT_SETTLE)
+        stimulus.read("STATUS", require=(1 << model.STREAM_CUT, status))
+        stimulus.write("STATUS", 0x3FF)
+        stimulus.ready(model.READY_HIGH)
+
+    case.frame(FLAT)
+    stall_to_pass(model.MAP_CELLS - 3, 1 << model.STREAM_CUT)
+    stall_to_pass(2 * model.MAP_CELLS - 2, 0)
+    case.lead_in()
+    stimulus.end()
+    return case
+
+
 # RARE BRANCHES
 FAR_ROW = 254                       # row count reached by single-pixel lines before the far rows
 WALK_STEP_BITS = 12
@@ -1614,6 +1645,7 @@ SCENARIOS = {
     "second_cut": case_second_cut,
     "second_cut_held": case_second_cut_held,
     "second_cut_stalled": case_second_cut_stalled,
+    "last_beat_held": case_last_beat_held,
     "mbist_abort": case_mbist_abort,
     "window_far_edge": case_window_far_edge,
     "map_saturation": case_map_saturation,

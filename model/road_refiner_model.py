@@ -702,6 +702,7 @@ class Stream:
     cut: bool = False
     pending: list = field(default_factory=list)
     closing: When = None
+    complete: bool = False            # its last beat was read before the cut, so no closing beat follows
     done: bool = False
     tag: int = 0
     closing_tag: int = 0
@@ -1252,7 +1253,12 @@ class RefinerModel:
             stream.pending.pop(0)
             self.clock.before(take, self.last_pass.start + PASS_CYCLES_PER_CELL * cell,
                               "beat sent after the cut once the convert reached its cell", 0)
-            if not stream.pending:
+            if stream.pending:
+                return
+            if stream.complete:
+                stream.done = True
+                self._next_stream(take)
+            else:
                 stream.closing = take + 1
             return
 
@@ -1295,15 +1301,28 @@ class RefinerModel:
             if cell < MAP_CELLS:
                 pending.append((stream.present, stream.words[cell], cell))
         stream.cut = True
-        self._note(start, f"stream cut at cell {stream.index}")
         stream.pending = pending
+
+        # A packet whose last beat has been read is complete. Its held beats are sent
+        # without clearing their cells, and no closing beat follows. Cell 1023 in the
+        # skid register was read one cell step after the head.
+        if stream.index == MAP_CELLS - CUT_PENDING_BEATS and \
+                not self.clock.before(stream.present + PASS_CYCLES_PER_CELL, start,
+                                      "last beat read against the pass start", READ_SLACK):
+            raise Ambiguous("pass start before the last beat of a stalled packet is read")
+        if pending[-1][2] == MAP_CELLS - 1:
+            stream.complete = True
+            self._note(start, f"packet complete at the pass start, cells {stream.index} to 1023 held")
+            return
+
+        self._note(start, f"stream cut at cell {stream.index}")
         stream.closing = start + 1
         stream.closing_tag = stream.tag
         self._event(STREAM_CUT, start)
 
     def _cut_queued_stream(self, first, start):
-        # The packet of the last pass has started behind the closing beat of a cut
-        # one. The beats of the cut packet and its closing beat fill the output and
+        # The packet of the last pass has started behind the held beats of the one
+        # before. Those beats and its closing beat, if it was cut, fill the output and
         # skid registers, so the new packet holds only the cells it read into the
         # room they left.
         if not self.stream_queue or self.stream_queue[-1].cut:
@@ -1313,7 +1332,7 @@ class RefinerModel:
             self.cut_time = start
         else:
             self.clock.before(start, self._head_take(), "beat taken around the cut", 2)
-        room = CUT_PENDING_BEATS - len(first.pending) - 1
+        room = CUT_PENDING_BEATS - len(first.pending) - (0 if first.complete else 1)
         pending = []
         if room > 0:
             opened = stream.start
@@ -1330,7 +1349,7 @@ class RefinerModel:
         # One closing-beat tag serves every closing beat not yet pushed. The first
         # closing beat waits while the held beats fill both registers, so the second
         # one takes its tag.
-        waiting = len(first.pending) >= CUT_PENDING_BEATS
+        waiting = not first.complete and len(first.pending) >= CUT_PENDING_BEATS
         stream.closing_tag = first.closing_tag if waiting else stream.tag
         self._event(STREAM_CUT, start)
 

@@ -305,6 +305,39 @@ def test_cuts_through_a_stall_give_each_packet_its_closing_beat():
     assert beats[4] >> 48 == 0 and beats[4] >> 16 & 0xFFFFFFFF != 0
 
 
+def held_at_pass_start(taken):
+    # One-row frames of sky rows, the second ending some 400 cycles into the stall
+    stall = [Command(model.WAIT_BEATS, value=taken), Command(model.TREADY, value=model.READY_LOW),
+             Command(model.WAIT, value=300)]
+    status = Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None)
+    tail = [Command(model.WAIT, value=300), status, Command(model.TREADY, value=model.READY_HIGH),
+            Command(model.WAIT_BEATS, value=None), Command(model.END)]
+    outcome = model.RefinerModel().run(small_frame(1) + stall + frame_pixels(1) + tail)
+    return outcome.beats, outcome.commands[-4]
+
+
+def test_packet_holding_its_last_beat_at_a_pass_start_is_complete():
+    beats, status = held_at_pass_start(model.MAP_CELLS - 2)
+    assert len(beats) == 2 * model.MAP_CELLS
+    assert [beat >> 48 & 0x3FF for beat in beats[1022:1025]] == [1022, 1023, 0]
+    assert beats[1023] >> 64 == 1
+    assert status.mask >> model.STREAM_CUT & 1 and not status.value >> model.STREAM_CUT & 1
+
+
+def test_packet_without_its_last_beat_at_a_pass_start_is_cut():
+    beats, status = held_at_pass_start(model.MAP_CELLS - 3)
+    assert [beat >> 48 & 0x3FF for beat in beats[1021:1023]] == [1021, 1022]
+    assert beats[1023] == model.CLOSING_BEAT
+    assert status.value >> model.STREAM_CUT & 1
+
+
+def test_pass_start_around_the_read_of_the_last_beat_is_ambiguous():
+    commands = small_frame(1) + [Command(model.WAIT_BEATS, value=model.MAP_CELLS - 2),
+                                 Command(model.TREADY, value=model.READY_LOW), Command(model.WAIT, value=20)]
+    with pytest.raises(model.Ambiguous, match="last beat read"):
+        model.RefinerModel().run(commands + frame_pixels(1) + [Command(model.WAIT, value=300)])
+
+
 # FRAME TAG
 
 CONTROL = model.REGISTER_BY_NAME["CONTROL"].address
