@@ -1436,6 +1436,39 @@ def case_scan_exit():
     return case
 
 
+TEST_ENTRY_COLUMN = 50              # pixels of the last row before each test mode entry
+TEST_ENTRY_WAITS = (0, 1)           # cycles from the end of a pixel to the entry
+
+
+def test_mode_after_pixel_case(name, waits):
+    case = Case(name, camera_128(), 2828,
+                "test mode entered right after a pixel and a cycle later, pixels in flight lost, rows after "
+                "each exit")
+    case.start()
+    stimulus = case.stimulus
+
+    # Each entry falls in mid-row with pixels two cycles apart, so the last pixel is
+    # in the pipeline when the core clocks stop.
+    def scan(wait):
+        stimulus.wait(wait)
+        stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+        stimulus.ring_reset(4)
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.configure()
+
+    for wait in waits:
+        case.frame(BUMPY, rows=3, length={2: TEST_ENTRY_COLUMN}, after={2: lambda wait=wait: scan(wait)},
+                   line_blanking=QUICK_LINE_BLANKING)
+    case.frame(BUMPY, rows=3, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.end()
+    return case
+
+
+def case_test_mode_after_pixel():
+    return test_mode_after_pixel_case("test_mode_after_pixel", TEST_ENTRY_WAITS)
+
+
 # REVISION REGISTER
 
 def case_revision():
@@ -1654,6 +1687,7 @@ SCENARIOS = {
     "short_frame_setup": case_short_frame_setup,
     "short_frame_row0": case_short_frame_row0,
     "scan_exit": case_scan_exit,
+    "test_mode_after_pixel": case_test_mode_after_pixel,
     "revision": case_revision,
     "frame_tag_on": case_frame_tag_on,
     "frame_tag_skipped": case_frame_tag_skipped,

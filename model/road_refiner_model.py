@@ -733,6 +733,7 @@ class RefinerModel:
         self.clock = Clock()
         self.now = When(0)
         self.results = []
+        self.result_moments = []
         self.beats = []
         self.last_beat_time = None
         self.pass_count = 0
@@ -1523,6 +1524,7 @@ class RefinerModel:
         if first_roi_pixel:
             self._decide_fusion(moment, config)
         self.results.append((result.mask, result.value & result.mask))
+        self.result_moments.append(moment)
         self.origins.append((self.frame_count, row if in_frame else None, column, row_mode))
 
         if result.measurement is not None and self.frame is not None and self.frame.fused:
@@ -1752,15 +1754,26 @@ class RefinerModel:
 
     def _test_mode(self, periods):
         entry = self.now
-        if self.last_taken is not None and \
-                not self.clock.before(self.last_taken + RESULT_LATENCY, entry, "result around the test mode entry", 1):
-            raise Ambiguous("test mode entered with a result in flight")
+        self._lose_results(entry)
         if self.bist:
             raise Ambiguous("test mode during memory BIST")
         self._reset_core(entry, entry, schedule_init=False)
         self.core_hold = (entry, None)
         scan = -(-((periods + 1) * SCAN_PERIOD_PS + SCAN_LEAD_PS) // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
         self._spend_uncertain(scan, scan + SCAN_SLACK)
+
+    def _lose_results(self, entry):
+        # The testbench stops checking results at the entry, so a pixel presented 18
+        # cycles or less before it has no result, and one 19 cycles before has one.
+        while self.result_moments:
+            low, high = self.clock.gap(self.result_moments[-1], entry)
+            if low > RESULT_LATENCY:
+                return
+            if high > RESULT_LATENCY:
+                raise Ambiguous(f"result around the test mode entry: gap {low} to {high} cycles")
+            self.result_moments.pop()
+            self.results.pop()
+            self.origins.pop()
 
     # The testbench holds a bit of a macro's storage array stuck. Only memory BIST
     # reads the macros while a fault stands.

@@ -446,9 +446,19 @@ def test_mode_loses_the_pass_and_the_block_starts_again():
     assert len(outcome.beats) == model.MAP_CELLS
 
 
-def test_mode_refuses_a_result_in_flight():
-    commands = small_frame(1)[:-1] + [Command(model.TEST_MODE, value=200)]
-    with pytest.raises(model.Ambiguous):
+@pytest.mark.parametrize("wait, kept", [(0, 7), (1, 7), (2, 8), (17, 15), (18, 16)])
+def test_mode_loses_the_results_in_flight(wait, kept):
+    # Pixels 0 to 15 come two cycles apart, the last one wait + 1 cycles before the entry.
+    commands = small_frame(1)[:-1] + [Command(model.WAIT, value=wait), Command(model.TEST_MODE, value=200),
+                                      Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                                      Command(model.WAIT, value=800), Command(model.END)]
+    assert len(model.RefinerModel().run(commands).results) == kept
+
+
+def test_mode_entry_near_a_result_is_ambiguous():
+    commands = small_frame(1)[:-1] + [Command(model.RING_READ, address=0, value=None),
+                                      Command(model.TEST_MODE, value=200)]
+    with pytest.raises(model.Ambiguous, match="result around the test mode entry"):
         model.RefinerModel().run(commands)
 
 
