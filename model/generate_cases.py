@@ -1146,6 +1146,39 @@ def case_last_beat_held():
     return case
 
 
+# From a frame end to the cycle of its warp end, a frame start there is the middle one
+WARP_END_STARTS = tuple(model.FRAME_END_TO_WARP_END + offset for offset in (-1, 0, 1))
+WARP_END_GAP = 8                    # pixel spacing of a frame at the warp end, past the row 0 setup there
+
+
+def case_warp_end_frame():
+    case = Case("warp_end_frame", tiny_camera(), 1717,
+                "frame start a cycle before, in and a cycle after the cycle of the warp end, host stalled, "
+                "LINE_BLANKING and MAP_OVERRUN both or neither")
+    case.start()
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_LOW)
+
+    # A core reset before each reference frame keeps the ring traffic of the STATUS
+    # checks out of the gap between its frame end and the frame start.
+    both = 1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN
+    for start in WARP_END_STARTS:
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.frame(FLAT)
+        stimulus.wait(start - 1)
+        case.frame(FLAT, gap=WARP_END_GAP)
+        stimulus.wait(2000)
+        after = start >= model.FRAME_END_TO_WARP_END
+        stimulus.read("STATUS", require=(both, both if after else 0))
+        stimulus.write("STATUS", 0x3FF)
+
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+    return case
+
+
 # RARE BRANCHES
 FAR_ROW = 254                       # row count reached by single-pixel lines before the far rows
 WALK_STEP_BITS = 12
@@ -1679,6 +1712,7 @@ SCENARIOS = {
     "second_cut_held": case_second_cut_held,
     "second_cut_stalled": case_second_cut_stalled,
     "last_beat_held": case_last_beat_held,
+    "warp_end_frame": case_warp_end_frame,
     "mbist_abort": case_mbist_abort,
     "window_far_edge": case_window_far_edge,
     "map_saturation": case_map_saturation,

@@ -21,6 +21,9 @@ INIT_CYCLES = 256
 # same answer. Anything closer raises Ambiguous so that a scenario is moved.
 
 PASS_START_SLACK = DRAIN_CYCLES
+# A frame start pixel this long after the last pixel of a frame meets the cycle of its
+# warp end. The pass runs on core_clk alone, so the gap holds after every normal frame end.
+FRAME_END_TO_WARP_END = 60 + 2 * STEP_CYCLES
 STEP_SLACK = 16
 SETUP_SURELY_RUNNING = 8
 SKY_SETUP_SURELY_RUNNING = 2          # a setup outlasts the pixel slot it starts in
@@ -713,6 +716,7 @@ class Pass:
     start: When
     warp_end: When
     stream: Stream
+    warp_done: When = None            # exact after a normal frame end, else as warp_end
 
 
 @dataclass
@@ -805,10 +809,13 @@ class RefinerModel:
         self.latched = ZERO_MOTION
         self.previous_latched = ZERO_MOTION
         self.pending_pass = None
+        self.pending_warp_end = None
         self.frame_ends = 0
         self.last_pass = None
         self.warp_running = False
         self.last_warp_end = None
+        self.last_warp_done = None
+        self.warp_setup = None
         self.clear_finished = asserted
         self.initialised = None
         self.core_hold = None
@@ -987,6 +994,8 @@ class RefinerModel:
             options.append((self.pending_pass.nominal, 1, "pass"))
         if self.warp_running:
             options.append((self.last_pass.warp_end.nominal, 2, "warp"))
+        if self.warp_setup is not None:
+            options.append((self.warp_setup.nominal, 2, "warp setup"))
         take = self._head_take()
         if take is not None:
             options.append((take.nominal, 3, "beat"))
@@ -1004,6 +1013,8 @@ class RefinerModel:
                 self._pass_start()
             elif kind == "warp":
                 self._warp_done()
+            elif kind == "warp setup":
+                self._warp_setup()
             else:
                 self._take_beat()
 
@@ -1131,6 +1142,7 @@ class RefinerModel:
         if self.pending_pass is not None:
             raise Ambiguous("two frame ends before one pass start")
         self.pending_pass = moment.widen(PASS_START_SLACK)
+        self.pending_warp_end = None if short else moment + FRAME_END_TO_WARP_END
         self._refuse_reads(moment + RESULT_LATENCY)
 
     def _refuse_reads(self, busy):
@@ -1151,7 +1163,9 @@ class RefinerModel:
 
     def _pass_start(self):
         start = self.pending_pass
+        exact_warp_end = self.pending_warp_end
         self.pending_pass = None
+        self.pending_warp_end = None
         self.frame_ends = (self.frame_ends + 1) % TAG_COUNT
 
         if self.warp_running:
@@ -1159,7 +1173,7 @@ class RefinerModel:
                                  "frame end against the end of the warp", 0):
                 self._event(PASS_SKIPPED, start)
                 return
-            self._warp_done()
+            self._warp_done(defer=False)
         elif self.last_warp_end is not None:
             self.clock.before(self.last_warp_end, start, "frame end against the end of the warp", 0)
 
@@ -1196,22 +1210,35 @@ class RefinerModel:
         tag = self.frame_ends if enabled else 0
         words = [tagged(stream_beat(config, cell, *self.posterior[cell]), tag) for cell in range(MAP_CELLS)]
         stream = Stream(words=words, start=warp_end, tag=tag)
-        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream)
+        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream, warp_done=exact_warp_end or warp_end)
         self.warp_running = True
         self.clear_finished = None
         self.pass_count += 1
         self._note(start, f"pass {self.pass_count} starts with motion {self.latched} and tag {tag}")
 
-    def _warp_done(self):
+    def _warp_done(self, defer=True):
         self.warp_running = False
         moment = self.last_pass.warp_end
         self.last_warp_end = moment
+        self.last_warp_done = self.last_pass.warp_done
         stream = self.last_pass.stream
         if self.stream is None:
             stream.present = stream.start + PASS_CYCLES_PER_CELL
             self.stream = stream
         else:
             self.stream_queue.append(stream)
+
+        # The stream keeps the bounds of the warp end. The row 0 setup waits for the
+        # exact cycle where it is known, since a frame may start in between.
+        if defer and self.last_warp_done != moment:
+            self.warp_setup = self.last_warp_done
+            return
+        if not self.in_frame:
+            self._setup(self.last_warp_done, 0, kinds={True})
+
+    def _warp_setup(self):
+        moment = self.warp_setup
+        self.warp_setup = None
         if not self.in_frame:
             self._setup(moment, 0, kinds={True})
 
@@ -1553,13 +1580,11 @@ class RefinerModel:
         if self.pending_pass is not None:
             after_warp = False
         elif self.warp_running:
-            after_warp = not self.clock.before(frame.start, self.last_pass.warp_end,
-                                               "frame start against the end of the warp", 0)
-        elif self.last_warp_end is None:
+            after_warp = self._began_after_warp(frame.start, self.last_pass.warp_done)
+        elif self.last_warp_done is None:
             after_warp = True
         else:
-            after_warp = self.clock.before(self.last_warp_end, frame.start,
-                                           "frame start against the end of the warp", 0)
+            after_warp = self._began_after_warp(frame.start, self.last_warp_done)
         cleared = self._clear_state(moment)
         if cleared is None:
             raise Ambiguous("clear finishing around the first road row")
@@ -1567,6 +1592,16 @@ class RefinerModel:
         self._note(moment, f"first road row: fused {frame.fused}")
         if enabled and initialised and after_warp and not cleared:
             self._event(MAP_OVERRUN, moment)
+
+    def _began_after_warp(self, start, warp_end):
+        # A frame whose first pixel comes in the cycle of the warp end finds the row 0
+        # setup of the warp end started, so it counts as begun after the warp.
+        low, high = self.clock.gap(warp_end, start)
+        if low >= 0:
+            return True
+        if high < 0:
+            return False
+        raise Ambiguous(f"frame start against the end of the warp: gap {low} to {high} cycles")
 
     # COMMANDS
 

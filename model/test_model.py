@@ -338,6 +338,29 @@ def test_pass_start_around_the_read_of_the_last_beat_is_ambiguous():
         model.RefinerModel().run(commands + frame_pixels(1) + [Command(model.WAIT, value=300)])
 
 
+def warp_end_status(offset):
+    # A one-row frame starts offset cycles after the last pixel of the frame before,
+    # with its pixels eight cycles apart to clear the row 0 setup of the warp end.
+    commands = [Command(model.TREADY, value=model.READY_LOW)] + small_frame(1)[:-1]
+    commands.append(Command(model.WAIT, value=offset - 1))
+    for column in range(16):
+        commands += [Command(model.PIXEL, left=column, right=column, frame_start=column == 0, line_start=column == 0),
+                     Command(model.WAIT, value=7)]
+    commands += [Command(model.WAIT, value=2000),
+                 Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None),
+                 Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800), Command(model.END)]
+    read = model.RefinerModel().run(commands).commands[-4]
+    both = 1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN
+    assert read.mask & both == both
+    return read.value & both
+
+
+@pytest.mark.parametrize("offset, both", [(-1, False), (0, True), (1, True)])
+def test_frame_start_in_the_cycle_of_the_warp_end_begins_after_it(offset, both):
+    value = warp_end_status(model.FRAME_END_TO_WARP_END + offset)
+    assert value == (1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN if both else 0)
+
+
 # FRAME TAG
 
 CONTROL = model.REGISTER_BY_NAME["CONTROL"].address
