@@ -1179,6 +1179,33 @@ def case_warp_end_frame():
     return case
 
 
+FUSED_ROW_WAIT = 45000              # from the last row above the region to its first, past the clear at full rate
+
+
+def warp_end_fused_case(name, offset):
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_FIRST_ROW": 4, "ROI_LAST_ROW": 7,
+                      "CENTRE_COLUMN": 8, "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800})
+    case = Case(name, registers, 1818,
+                "frame start in the cycle of the warp end with the host ready, its first road row after the "
+                "clear, fused into the next packet")
+    case.start()
+    stimulus = case.stimulus
+
+    # Rows 0 to 3 lie above the map, so the clear of the packet before has time to
+    # finish ahead of row 4, where the frame is found fused or not.
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(model.FRAME_END_TO_WARP_END + offset - 1)
+    case.frame(BUMPY, gap=WARP_END_GAP, blanking={3: FUSED_ROW_WAIT}, line_blanking=QUICK_LINE_BLANKING)
+    case.lead_in()
+    stimulus.end()
+    return case
+
+
+def case_warp_end_fused():
+    return warp_end_fused_case("warp_end_fused", 0)
+
+
 # RARE BRANCHES
 FAR_ROW = 254                       # row count reached by single-pixel lines before the far rows
 WALK_STEP_BITS = 12
@@ -1713,6 +1740,7 @@ SCENARIOS = {
     "second_cut_stalled": case_second_cut_stalled,
     "last_beat_held": case_last_beat_held,
     "warp_end_frame": case_warp_end_frame,
+    "warp_end_fused": case_warp_end_fused,
     "mbist_abort": case_mbist_abort,
     "window_far_edge": case_window_far_edge,
     "map_saturation": case_map_saturation,
