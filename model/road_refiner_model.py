@@ -1210,7 +1210,8 @@ class RefinerModel:
         tag = self.frame_ends if enabled else 0
         words = [tagged(stream_beat(config, cell, *self.posterior[cell]), tag) for cell in range(MAP_CELLS)]
         stream = Stream(words=words, start=warp_end, tag=tag)
-        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream, warp_done=exact_warp_end or warp_end)
+        warp_done = warp_end if exact_warp_end is None else exact_warp_end
+        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream, warp_done=warp_done)
         self.warp_running = True
         self.clear_finished = None
         self.pass_count += 1
@@ -1334,11 +1335,10 @@ class RefinerModel:
         # A packet whose last beat has been read is complete. Its held beats are sent
         # without clearing their cells, and no closing beat follows. Cell 1023 in the
         # skid register was read one cell step after the head.
-        if stream.index == MAP_CELLS - CUT_PENDING_BEATS and \
-                not self.clock.before(stream.present + PASS_CYCLES_PER_CELL, start,
-                                      "last beat read against the pass start", READ_SLACK):
-            raise Ambiguous("pass start before the last beat of a stalled packet is read")
         if pending[-1][2] == MAP_CELLS - 1:
+            last_read = stream.present + PASS_CYCLES_PER_CELL * (len(pending) - 1)
+            if not self.clock.before(last_read, start, "last beat read against the pass start", READ_SLACK):
+                raise Ambiguous("pass start before the last beat of a stalled packet is read")
             stream.complete = True
             self._note(start, f"packet complete at the pass start, cells {stream.index} to 1023 held")
             return

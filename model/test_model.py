@@ -316,8 +316,9 @@ def held_at_pass_start(taken):
     return outcome.beats, outcome.commands[-4]
 
 
-def test_packet_holding_its_last_beat_at_a_pass_start_is_complete():
-    beats, status = held_at_pass_start(model.MAP_CELLS - 2)
+@pytest.mark.parametrize("taken", [model.MAP_CELLS - 2, model.MAP_CELLS - 1])
+def test_packet_holding_its_last_beat_at_a_pass_start_is_complete(taken):
+    beats, status = held_at_pass_start(taken)
     assert len(beats) == 2 * model.MAP_CELLS
     assert [beat >> 48 & 0x3FF for beat in beats[1022:1025]] == [1022, 1023, 0]
     assert beats[1023] >> 64 == 1
