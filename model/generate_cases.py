@@ -1115,6 +1115,97 @@ def case_second_cut_stalled():
                            "cut packet, then the whole packet of the next pass", 0, 4 + model.MAP_CELLS)
 
 
+LAST_BEAT_STALL = 300                # from map_tready low to the frame end, past the reads of both held beats
+
+
+def case_last_beat_held():
+    case = Case("last_beat_held", tiny_camera(), 1616,
+                "pass start with cells 1021 and 1022 held, packet cut, then with cells 1022 and 1023 held, "
+                "packet complete without a closing beat, their cells stale at the next convert")
+    case.start()
+    stimulus = case.stimulus
+
+    # Cell 1023 is not read while cells 1021 and 1022 fill both registers, so the
+    # packet is cut. Held one cell later, it already holds its last beat.
+    def stall_to_pass(taken, status):
+        case.lead_in(taken)
+        stimulus.wait_beats(taken)
+        stimulus.ready(model.READY_LOW)
+        stimulus.wait(LAST_BEAT_STALL)
+        case.frame(FLAT)
+        stimulus.wait(CUT_SETTLE)
+        stimulus.read("STATUS", require=(1 << model.STREAM_CUT, status))
+        stimulus.write("STATUS", 0x3FF)
+        stimulus.ready(model.READY_HIGH)
+
+    case.frame(FLAT)
+    stall_to_pass(model.MAP_CELLS - 3, 1 << model.STREAM_CUT)
+    stall_to_pass(2 * model.MAP_CELLS - 2, 0)
+    case.lead_in()
+    stimulus.end()
+    return case
+
+
+# From a frame end to the cycle of its warp end, a frame start there is the middle one
+WARP_END_STARTS = tuple(model.FRAME_END_TO_WARP_END + offset for offset in (-1, 0, 1))
+WARP_END_GAP = 8                    # pixel spacing of a frame at the warp end, past the row 0 setup there
+
+
+def case_warp_end_frame():
+    case = Case("warp_end_frame", tiny_camera(), 1717,
+                "frame start a cycle before, in and a cycle after the cycle of the warp end, host stalled, "
+                "LINE_BLANKING and MAP_OVERRUN both or neither")
+    case.start()
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_LOW)
+
+    # A core reset before each reference frame keeps the ring traffic of the STATUS
+    # checks out of the gap between its frame end and the frame start.
+    both = 1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN
+    for start in WARP_END_STARTS:
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.frame(FLAT)
+        stimulus.wait(start - 1)
+        case.frame(FLAT, gap=WARP_END_GAP)
+        stimulus.wait(2000)
+        after = start >= model.FRAME_END_TO_WARP_END
+        stimulus.read("STATUS", require=(both, both if after else 0))
+        stimulus.write("STATUS", 0x3FF)
+
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+    return case
+
+
+FUSED_ROW_WAIT = 45000              # from the last row above the region to its first, past the clear at full rate
+
+
+def warp_end_fused_case(name, offset):
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_FIRST_ROW": 4, "ROI_LAST_ROW": 7,
+                      "CENTRE_COLUMN": 8, "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800})
+    case = Case(name, registers, 1818,
+                "frame start in the cycle of the warp end with the host ready, its first road row after the "
+                "clear, fused into the next packet")
+    case.start()
+    stimulus = case.stimulus
+
+    # Rows 0 to 3 lie above the map, so the clear of the packet before has time to
+    # finish ahead of row 4, where the frame is found fused or not.
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(model.FRAME_END_TO_WARP_END + offset - 1)
+    case.frame(BUMPY, gap=WARP_END_GAP, blanking={3: FUSED_ROW_WAIT}, line_blanking=QUICK_LINE_BLANKING)
+    case.lead_in()
+    stimulus.end()
+    return case
+
+
+def case_warp_end_fused():
+    return warp_end_fused_case("warp_end_fused", 0)
+
+
 # RARE BRANCHES
 FAR_ROW = 254                       # row count reached by single-pixel lines before the far rows
 WALK_STEP_BITS = 12
@@ -1405,6 +1496,39 @@ def case_scan_exit():
     return case
 
 
+TEST_ENTRY_COLUMN = 50              # pixels of the last row before each test mode entry
+TEST_ENTRY_WAITS = (0, 1)           # cycles from the end of a pixel to the entry
+
+
+def test_mode_after_pixel_case(name, waits):
+    case = Case(name, camera_128(), 2828,
+                "test mode entered right after a pixel and a cycle later, pixels in flight lost, rows after "
+                "each exit")
+    case.start()
+    stimulus = case.stimulus
+
+    # Each entry falls in mid-row with pixels two cycles apart, so the last pixel is
+    # in the pipeline when the core clocks stop.
+    def scan(wait):
+        stimulus.wait(wait)
+        stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+        stimulus.ring_reset(4)
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.configure()
+
+    for wait in waits:
+        case.frame(BUMPY, rows=3, length={2: TEST_ENTRY_COLUMN}, after={2: lambda wait=wait: scan(wait)},
+                   line_blanking=QUICK_LINE_BLANKING)
+    case.frame(BUMPY, rows=3, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.end()
+    return case
+
+
+def case_test_mode_after_pixel():
+    return test_mode_after_pixel_case("test_mode_after_pixel", TEST_ENTRY_WAITS)
+
+
 # REVISION REGISTER
 
 def case_revision():
@@ -1614,6 +1738,9 @@ SCENARIOS = {
     "second_cut": case_second_cut,
     "second_cut_held": case_second_cut_held,
     "second_cut_stalled": case_second_cut_stalled,
+    "last_beat_held": case_last_beat_held,
+    "warp_end_frame": case_warp_end_frame,
+    "warp_end_fused": case_warp_end_fused,
     "mbist_abort": case_mbist_abort,
     "window_far_edge": case_window_far_edge,
     "map_saturation": case_map_saturation,
@@ -1622,6 +1749,7 @@ SCENARIOS = {
     "short_frame_setup": case_short_frame_setup,
     "short_frame_row0": case_short_frame_row0,
     "scan_exit": case_scan_exit,
+    "test_mode_after_pixel": case_test_mode_after_pixel,
     "revision": case_revision,
     "frame_tag_on": case_frame_tag_on,
     "frame_tag_skipped": case_frame_tag_skipped,

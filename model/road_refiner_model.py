@@ -21,6 +21,9 @@ INIT_CYCLES = 256
 # same answer. Anything closer raises Ambiguous so that a scenario is moved.
 
 PASS_START_SLACK = DRAIN_CYCLES
+# A frame start pixel this long after the last pixel of a frame meets the cycle of its
+# warp end. The pass runs on core_clk alone, so the gap holds after every normal frame end.
+FRAME_END_TO_WARP_END = 60 + 2 * STEP_CYCLES
 STEP_SLACK = 16
 SETUP_SURELY_RUNNING = 8
 SKY_SETUP_SURELY_RUNNING = 2          # a setup outlasts the pixel slot it starts in
@@ -702,6 +705,7 @@ class Stream:
     cut: bool = False
     pending: list = field(default_factory=list)
     closing: When = None
+    complete: bool = False            # its last beat was read before the cut, so no closing beat follows
     done: bool = False
     tag: int = 0
     closing_tag: int = 0
@@ -712,6 +716,7 @@ class Pass:
     start: When
     warp_end: When
     stream: Stream
+    warp_done: When = None            # exact after a normal frame end, else as warp_end
 
 
 @dataclass
@@ -732,6 +737,7 @@ class RefinerModel:
         self.clock = Clock()
         self.now = When(0)
         self.results = []
+        self.result_moments = []
         self.beats = []
         self.last_beat_time = None
         self.pass_count = 0
@@ -803,10 +809,13 @@ class RefinerModel:
         self.latched = ZERO_MOTION
         self.previous_latched = ZERO_MOTION
         self.pending_pass = None
+        self.pending_warp_end = None
         self.frame_ends = 0
         self.last_pass = None
         self.warp_running = False
         self.last_warp_end = None
+        self.last_warp_done = None
+        self.warp_setup = None
         self.clear_finished = asserted
         self.initialised = None
         self.core_hold = None
@@ -985,6 +994,8 @@ class RefinerModel:
             options.append((self.pending_pass.nominal, 1, "pass"))
         if self.warp_running:
             options.append((self.last_pass.warp_end.nominal, 2, "warp"))
+        if self.warp_setup is not None:
+            options.append((self.warp_setup.nominal, 2, "warp setup"))
         take = self._head_take()
         if take is not None:
             options.append((take.nominal, 3, "beat"))
@@ -1002,6 +1013,8 @@ class RefinerModel:
                 self._pass_start()
             elif kind == "warp":
                 self._warp_done()
+            elif kind == "warp setup":
+                self._warp_setup()
             else:
                 self._take_beat()
 
@@ -1129,6 +1142,7 @@ class RefinerModel:
         if self.pending_pass is not None:
             raise Ambiguous("two frame ends before one pass start")
         self.pending_pass = moment.widen(PASS_START_SLACK)
+        self.pending_warp_end = None if short else moment + FRAME_END_TO_WARP_END
         self._refuse_reads(moment + RESULT_LATENCY)
 
     def _refuse_reads(self, busy):
@@ -1149,7 +1163,9 @@ class RefinerModel:
 
     def _pass_start(self):
         start = self.pending_pass
+        exact_warp_end = self.pending_warp_end
         self.pending_pass = None
+        self.pending_warp_end = None
         self.frame_ends = (self.frame_ends + 1) % TAG_COUNT
 
         if self.warp_running:
@@ -1157,7 +1173,7 @@ class RefinerModel:
                                  "frame end against the end of the warp", 0):
                 self._event(PASS_SKIPPED, start)
                 return
-            self._warp_done()
+            self._warp_done(defer=False)
         elif self.last_warp_end is not None:
             self.clock.before(self.last_warp_end, start, "frame end against the end of the warp", 0)
 
@@ -1194,22 +1210,36 @@ class RefinerModel:
         tag = self.frame_ends if enabled else 0
         words = [tagged(stream_beat(config, cell, *self.posterior[cell]), tag) for cell in range(MAP_CELLS)]
         stream = Stream(words=words, start=warp_end, tag=tag)
-        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream)
+        warp_done = warp_end if exact_warp_end is None else exact_warp_end
+        self.last_pass = Pass(start=start, warp_end=warp_end, stream=stream, warp_done=warp_done)
         self.warp_running = True
         self.clear_finished = None
         self.pass_count += 1
         self._note(start, f"pass {self.pass_count} starts with motion {self.latched} and tag {tag}")
 
-    def _warp_done(self):
+    def _warp_done(self, defer=True):
         self.warp_running = False
         moment = self.last_pass.warp_end
         self.last_warp_end = moment
+        self.last_warp_done = self.last_pass.warp_done
         stream = self.last_pass.stream
         if self.stream is None:
             stream.present = stream.start + PASS_CYCLES_PER_CELL
             self.stream = stream
         else:
             self.stream_queue.append(stream)
+
+        # The stream keeps the bounds of the warp end. The row 0 setup waits for the
+        # exact cycle where it is known, since a frame may start in between.
+        if defer and self.last_warp_done != moment:
+            self.warp_setup = self.last_warp_done
+            return
+        if not self.in_frame:
+            self._setup(self.last_warp_done, 0, kinds={True})
+
+    def _warp_setup(self):
+        moment = self.warp_setup
+        self.warp_setup = None
         if not self.in_frame:
             self._setup(moment, 0, kinds={True})
 
@@ -1252,7 +1282,12 @@ class RefinerModel:
             stream.pending.pop(0)
             self.clock.before(take, self.last_pass.start + PASS_CYCLES_PER_CELL * cell,
                               "beat sent after the cut once the convert reached its cell", 0)
-            if not stream.pending:
+            if stream.pending:
+                return
+            if stream.complete:
+                stream.done = True
+                self._next_stream(take)
+            else:
                 stream.closing = take + 1
             return
 
@@ -1295,15 +1330,27 @@ class RefinerModel:
             if cell < MAP_CELLS:
                 pending.append((stream.present, stream.words[cell], cell))
         stream.cut = True
-        self._note(start, f"stream cut at cell {stream.index}")
         stream.pending = pending
+
+        # A packet whose last beat has been read is complete. Its held beats are sent
+        # without clearing their cells, and no closing beat follows. Cell 1023 in the
+        # skid register was read one cell step after the head.
+        if pending[-1][2] == MAP_CELLS - 1:
+            last_read = stream.present + PASS_CYCLES_PER_CELL * (len(pending) - 1)
+            if not self.clock.before(last_read, start, "last beat read against the pass start", READ_SLACK):
+                raise Ambiguous("pass start before the last beat of a stalled packet is read")
+            stream.complete = True
+            self._note(start, f"packet complete at the pass start, cells {stream.index} to 1023 held")
+            return
+
+        self._note(start, f"stream cut at cell {stream.index}")
         stream.closing = start + 1
         stream.closing_tag = stream.tag
         self._event(STREAM_CUT, start)
 
     def _cut_queued_stream(self, first, start):
-        # The packet of the last pass has started behind the closing beat of a cut
-        # one. The beats of the cut packet and its closing beat fill the output and
+        # The packet of the last pass has started behind the held beats of the one
+        # before. Those beats and its closing beat, if it was cut, fill the output and
         # skid registers, so the new packet holds only the cells it read into the
         # room they left.
         if not self.stream_queue or self.stream_queue[-1].cut:
@@ -1313,7 +1360,7 @@ class RefinerModel:
             self.cut_time = start
         else:
             self.clock.before(start, self._head_take(), "beat taken around the cut", 2)
-        room = CUT_PENDING_BEATS - len(first.pending) - 1
+        room = CUT_PENDING_BEATS - len(first.pending) - (0 if first.complete else 1)
         pending = []
         if room > 0:
             opened = stream.start
@@ -1330,7 +1377,7 @@ class RefinerModel:
         # One closing-beat tag serves every closing beat not yet pushed. The first
         # closing beat waits while the held beats fill both registers, so the second
         # one takes its tag.
-        waiting = len(first.pending) >= CUT_PENDING_BEATS
+        waiting = not first.complete and len(first.pending) >= CUT_PENDING_BEATS
         stream.closing_tag = first.closing_tag if waiting else stream.tag
         self._event(STREAM_CUT, start)
 
@@ -1504,6 +1551,7 @@ class RefinerModel:
         if first_roi_pixel:
             self._decide_fusion(moment, config)
         self.results.append((result.mask, result.value & result.mask))
+        self.result_moments.append(moment)
         self.origins.append((self.frame_count, row if in_frame else None, column, row_mode))
 
         if result.measurement is not None and self.frame is not None and self.frame.fused:
@@ -1532,13 +1580,11 @@ class RefinerModel:
         if self.pending_pass is not None:
             after_warp = False
         elif self.warp_running:
-            after_warp = not self.clock.before(frame.start, self.last_pass.warp_end,
-                                               "frame start against the end of the warp", 0)
-        elif self.last_warp_end is None:
+            after_warp = self._began_after_warp(frame.start, self.last_pass.warp_done)
+        elif self.last_warp_done is None:
             after_warp = True
         else:
-            after_warp = self.clock.before(self.last_warp_end, frame.start,
-                                           "frame start against the end of the warp", 0)
+            after_warp = self._began_after_warp(frame.start, self.last_warp_done)
         cleared = self._clear_state(moment)
         if cleared is None:
             raise Ambiguous("clear finishing around the first road row")
@@ -1546,6 +1592,16 @@ class RefinerModel:
         self._note(moment, f"first road row: fused {frame.fused}")
         if enabled and initialised and after_warp and not cleared:
             self._event(MAP_OVERRUN, moment)
+
+    def _began_after_warp(self, start, warp_end):
+        # A frame whose first pixel comes in the cycle of the warp end finds the row 0
+        # setup of the warp end started, so it counts as begun after the warp.
+        low, high = self.clock.gap(warp_end, start)
+        if low >= 0:
+            return True
+        if high < 0:
+            return False
+        raise Ambiguous(f"frame start against the end of the warp: gap {low} to {high} cycles")
 
     # COMMANDS
 
@@ -1733,15 +1789,26 @@ class RefinerModel:
 
     def _test_mode(self, periods):
         entry = self.now
-        if self.last_taken is not None and \
-                not self.clock.before(self.last_taken + RESULT_LATENCY, entry, "result around the test mode entry", 1):
-            raise Ambiguous("test mode entered with a result in flight")
+        self._lose_results(entry)
         if self.bist:
             raise Ambiguous("test mode during memory BIST")
         self._reset_core(entry, entry, schedule_init=False)
         self.core_hold = (entry, None)
         scan = -(-((periods + 1) * SCAN_PERIOD_PS + SCAN_LEAD_PS) // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
         self._spend_uncertain(scan, scan + SCAN_SLACK)
+
+    def _lose_results(self, entry):
+        # The testbench stops checking results at the entry, so a pixel presented 18
+        # cycles or less before it has no result, and one 19 cycles before has one.
+        while self.result_moments:
+            low, high = self.clock.gap(self.result_moments[-1], entry)
+            if low > RESULT_LATENCY:
+                return
+            if high > RESULT_LATENCY:
+                raise Ambiguous(f"result around the test mode entry: gap {low} to {high} cycles")
+            self.result_moments.pop()
+            self.results.pop()
+            self.origins.pop()
 
     # The testbench holds a bit of a macro's storage array stuck. Only memory BIST
     # reads the macros while a fault stands.

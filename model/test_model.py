@@ -305,6 +305,63 @@ def test_cuts_through_a_stall_give_each_packet_its_closing_beat():
     assert beats[4] >> 48 == 0 and beats[4] >> 16 & 0xFFFFFFFF != 0
 
 
+def held_at_pass_start(taken):
+    # One-row frames of sky rows, the second ending some 400 cycles into the stall
+    stall = [Command(model.WAIT_BEATS, value=taken), Command(model.TREADY, value=model.READY_LOW),
+             Command(model.WAIT, value=300)]
+    status = Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None)
+    tail = [Command(model.WAIT, value=300), status, Command(model.TREADY, value=model.READY_HIGH),
+            Command(model.WAIT_BEATS, value=None), Command(model.END)]
+    outcome = model.RefinerModel().run(small_frame(1) + stall + frame_pixels(1) + tail)
+    return outcome.beats, outcome.commands[-4]
+
+
+@pytest.mark.parametrize("taken", [model.MAP_CELLS - 2, model.MAP_CELLS - 1])
+def test_packet_holding_its_last_beat_at_a_pass_start_is_complete(taken):
+    beats, status = held_at_pass_start(taken)
+    assert len(beats) == 2 * model.MAP_CELLS
+    assert [beat >> 48 & 0x3FF for beat in beats[1022:1025]] == [1022, 1023, 0]
+    assert beats[1023] >> 64 == 1
+    assert status.mask >> model.STREAM_CUT & 1 and not status.value >> model.STREAM_CUT & 1
+
+
+def test_packet_without_its_last_beat_at_a_pass_start_is_cut():
+    beats, status = held_at_pass_start(model.MAP_CELLS - 3)
+    assert [beat >> 48 & 0x3FF for beat in beats[1021:1023]] == [1021, 1022]
+    assert beats[1023] == model.CLOSING_BEAT
+    assert status.value >> model.STREAM_CUT & 1
+
+
+def test_pass_start_around_the_read_of_the_last_beat_is_ambiguous():
+    commands = small_frame(1) + [Command(model.WAIT_BEATS, value=model.MAP_CELLS - 2),
+                                 Command(model.TREADY, value=model.READY_LOW), Command(model.WAIT, value=20)]
+    with pytest.raises(model.Ambiguous, match="last beat read"):
+        model.RefinerModel().run(commands + frame_pixels(1) + [Command(model.WAIT, value=300)])
+
+
+def warp_end_status(offset):
+    # A one-row frame starts offset cycles after the last pixel of the frame before,
+    # with its pixels eight cycles apart to clear the row 0 setup of the warp end.
+    commands = [Command(model.TREADY, value=model.READY_LOW)] + small_frame(1)[:-1]
+    commands.append(Command(model.WAIT, value=offset - 1))
+    for column in range(16):
+        commands += [Command(model.PIXEL, left=column, right=column, frame_start=column == 0, line_start=column == 0),
+                     Command(model.WAIT, value=7)]
+    commands += [Command(model.WAIT, value=2000),
+                 Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None),
+                 Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800), Command(model.END)]
+    read = model.RefinerModel().run(commands).commands[-4]
+    both = 1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN
+    assert read.mask & both == both
+    return read.value & both
+
+
+@pytest.mark.parametrize("offset, both", [(-1, False), (0, True), (1, True)])
+def test_frame_start_in_the_cycle_of_the_warp_end_begins_after_it(offset, both):
+    value = warp_end_status(model.FRAME_END_TO_WARP_END + offset)
+    assert value == (1 << model.LINE_BLANKING | 1 << model.MAP_OVERRUN if both else 0)
+
+
 # FRAME TAG
 
 CONTROL = model.REGISTER_BY_NAME["CONTROL"].address
@@ -413,9 +470,19 @@ def test_mode_loses_the_pass_and_the_block_starts_again():
     assert len(outcome.beats) == model.MAP_CELLS
 
 
-def test_mode_refuses_a_result_in_flight():
-    commands = small_frame(1)[:-1] + [Command(model.TEST_MODE, value=200)]
-    with pytest.raises(model.Ambiguous):
+@pytest.mark.parametrize("wait, kept", [(0, 7), (1, 7), (2, 8), (17, 15), (18, 16)])
+def test_mode_loses_the_results_in_flight(wait, kept):
+    # Pixels 0 to 15 come two cycles apart, the last one wait + 1 cycles before the entry.
+    commands = small_frame(1)[:-1] + [Command(model.WAIT, value=wait), Command(model.TEST_MODE, value=200),
+                                      Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                                      Command(model.WAIT, value=800), Command(model.END)]
+    assert len(model.RefinerModel().run(commands).results) == kept
+
+
+def test_mode_entry_near_a_result_is_ambiguous():
+    commands = small_frame(1)[:-1] + [Command(model.RING_READ, address=0, value=None),
+                                      Command(model.TEST_MODE, value=200)]
+    with pytest.raises(model.Ambiguous, match="result around the test mode entry"):
         model.RefinerModel().run(commands)
 
 
