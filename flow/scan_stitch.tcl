@@ -122,6 +122,8 @@ if {[llength $unclocked]} {
 }
 
 # PORT REGISTERS
+# A port under case analysis in the flow's constraints, such as mbist_en, has no timed
+# fanout, so its registers are taken from the netlist, through buffers and inverters.
 set forced [dict create]
 set conflicts 0
 foreach {pattern group} $port_groups {
@@ -131,8 +133,12 @@ foreach {pattern group} $port_groups {
         } else {
             set pins [get_fanin -to $port -startpoints_only -flat]
         }
-        foreach pin $pins {
-            set flop [[sta::sta_to_db_inst [$pin instance]] getName]
+        set flops [lmap pin $pins { [sta::sta_to_db_inst [$pin instance]] getName }]
+        if {![llength $flops] && [get_property $port direction] eq "input"} {
+            set net [$block findNet [get_property $port name]]
+            set flops [lmap load [data_loads $net] { expr {[is_scan_flop [$load getInst]] ? [[$load getInst] getName] : [continue]} }]
+        }
+        foreach flop $flops {
             if {![dict exists $flop_sink $flop]} continue
             set sink [dict get $flop_sink $flop]
             if {[dict exists $forced $sink] && [dict get $forced $sink] != $group} {
