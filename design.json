@@ -91,7 +91,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset,reset_in_pass",
-      "+test=ring_reset,test_mode,scan_exit",
+      "+test=ring_reset,test_mode,scan_exit,test_mode_after_pixel",
       "+test=protocol,setup_pending,pixel_burst",
       "+test=frame_length,short_frame_setup,short_frame_row0",
       "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
@@ -100,6 +100,7 @@
       "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
       "+test=penalty,window_far_edge",
       "+test=roi_row0,revision,frame_tag_wrap",
+      "+test=last_beat_held,warp_end_frame,warp_end_fused",
       "+test=random"
     ]
   },

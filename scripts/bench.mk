@@ -32,7 +32,9 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/frame_tag_on/count_after_frame_end.patch tests/cases/frame_tag_on/count_kept_in_reset.patch \
                  tests/cases/frame_tag_skipped/skipped_not_counted.patch tests/cases/frame_tag_cut/closing_tag_running.patch \
                  tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch \
-                 tests/cases/frame_tag_wrap/count_skips_zero.patch
+                 tests/cases/frame_tag_wrap/count_skips_zero.patch \
+                 tests/cases/last_beat_held/last_read_cut.patch tests/cases/warp_end_frame/warp_end_unfresh.patch \
+                 tests/cases/warp_end_fused/warp_end_unfused.patch tests/cases/test_mode_after_pixel/window_rule_in_test.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -88,6 +90,12 @@ SCAN_MUX_SWAPPED_SHOWS := group 1 clock low at a fall of scan_clk1 in shift
 # registers behind them. The ports show nothing of the first.
 ARITHMETIC_GATE_SHOWS := $(call assertion_failed,frame_pass.sv)
 HEIGHT_GATE_SHOWS := $(call assertion_failed,map_convert.sv)
+# A pass start that cuts a packet whose beat 1023 is already held, a frame start in the cycle of the warp end
+# taken as before the warp, and the line buffer's pixel-spacing rule left on in test mode
+LAST_READ_CUT_SHOWS := ring word expected 00a0 \(mask ffff\) got 00e0
+WARP_END_UNFRESH_SHOWS := ring word expected 00e4 \(mask fffd\) got 00c4
+WARP_END_UNFUSED_SHOWS := beat 1335 expected 0013700008898ffa8 got 001370000e5cfffb4
+WINDOW_RULE_SHOWS := $(call assertion_failed,census_line_buffer.sv)
 
 .PHONY: check-bench check-bench-bad check-tag-bench-derived
 
@@ -167,3 +175,7 @@ check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $
 	$(call bench_fault,frame_tag_cut,tests/cases/frame_tag_cut/closing_tag_every_cut.patch,$(CLOSING_TAG_SHOWS))
 	$(call bench_fault,frame_tag_midpacket,tests/cases/frame_tag_midpacket/tag_per_beat.patch,$(TAG_PER_BEAT_SHOWS))
 	$(call bench_fault,frame_tag_wrap,tests/cases/frame_tag_wrap/count_skips_zero.patch,$(TAG_WRAP_SHOWS))
+	$(call bench_fault,last_beat_held,tests/cases/last_beat_held/last_read_cut.patch,$(LAST_READ_CUT_SHOWS))
+	$(call bench_fault,warp_end_frame,tests/cases/warp_end_frame/warp_end_unfresh.patch,$(WARP_END_UNFRESH_SHOWS))
+	$(call bench_fault,warp_end_fused,tests/cases/warp_end_fused/warp_end_unfused.patch,$(WARP_END_UNFUSED_SHOWS))
+	$(call bench_fault,test_mode_after_pixel,tests/cases/test_mode_after_pixel/window_rule_in_test.patch,$(WINDOW_RULE_SHOWS))
