@@ -1593,6 +1593,46 @@ def case_frame_tag_wrap():
     return case
 
 
+
+# CROSSING AROUND RESETS
+HELD_AFTER_WRITES = 816             # 6 us from the last register write to the release of the core
+STALE_VARIANCE = 364                # P = 180 from the map, against 1598 from the default 41
+
+
+def hold_in_reset(case):
+    # Test mode is left with both resets low, so the core stays in reset until the next
+    # CORE_RESET while the ring is released and written.
+    stimulus = case.stimulus
+    stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+    stimulus.ring_reset(4)
+    stimulus.wait(20)
+
+
+def case_core_reset_config():
+    registers = {"INITIAL_VARIANCE": STALE_VARIANCE, "PRIOR_GAIN": 65535}
+    registers.update(camera_128())
+    case = Case("core_reset_config", registers, 3535,
+                "registers written with the core held in reset after test mode, the core released 6 us later, "
+                "the map initialised from the written variance")
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_HIGH)
+    stimulus.ring_reset(4)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+
+    # INITIAL_VARIANCE is the first write after the ring release
+    hold_in_reset(case)
+    case.configure()
+    stimulus.wait(HELD_AFTER_WRITES - SETTLE)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+
+    # At the largest PRIOR_GAIN the penalty of every road pixel weighs the precision of its cell.
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.end()
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1628,6 +1668,7 @@ SCENARIOS = {
     "frame_tag_cut": case_frame_tag_cut,
     "frame_tag_midpacket": case_frame_tag_midpacket,
     "frame_tag_wrap": case_frame_tag_wrap,
+    "core_reset_config": case_core_reset_config,
 }
 
 
