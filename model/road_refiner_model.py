@@ -47,6 +47,10 @@ SCAN_SLACK = 30                        # ring settling, slot alignment and a sca
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
 RING_WORD = (4, 12)
+# The ring side sees a core reset or BIST hold within three ring cycles, and the core ready again
+# after its wait of 32 cycles and two or three ring cycles of synchroniser.
+CORE_SEEN_HELD = 3 * RING_CYCLE[1]
+CORE_SEEN_READY = (36, 64)
 WAIT_BEATS_SLACK = 4
 
 # STREAM CUT
@@ -754,6 +758,8 @@ class RefinerModel:
         self.commit_written = None
         self.commit_raw_cycle = None
         self.commits_in_flight = []
+        self.raw_edge = None
+        self.core_unready = []
 
         # core and crossing
         self.config_versions = [(When(0), When(0), CONFIG_DEFAULT)]
@@ -772,6 +778,7 @@ class RefinerModel:
         self.posterior = [(0, 0)] * MAP_CELLS
         self.stale = [False] * MAP_CELLS
         self._reset_core(When(0), When(0), schedule_init=True)
+        self._release_core(When(0))
 
     # CORE RESET
 
@@ -830,6 +837,37 @@ class RefinerModel:
 
     def _ring_config(self):
         return Config.from_registers(self.registers)
+
+    # CORE AS THE RING SIDE SEES IT
+    # A hold opened by test mode stays open through the ring reset and closes at the next
+    # core release.
+
+    def _hold_core(self, moment):
+        self.core_unready = [window for window in self.core_unready
+                             if window[1] is None or not self.clock.order(window[1], moment, 0)]
+        if self.core_unready and self.core_unready[-1][1] is None:
+            return
+        self.core_unready.append([moment.widen(CORE_SEEN_HELD), None])
+
+    def _release_core(self, moment):
+        low, high = CORE_SEEN_READY
+        seen = (moment + low).widen(high - low)
+        if self.core_unready and self.core_unready[-1][1] is None:
+            self.core_unready[-1][1] = seen
+        else:
+            self.core_unready.append([moment.earlier(1), seen])
+
+    def _core_ready(self, moment):
+        ready = True
+        for start, end in self.core_unready:
+            began = self.clock.order(start, moment, 0)
+            ended = False if end is None else self.clock.order(end, moment, 0)
+            if began is False or ended is True:
+                continue
+            if began and ended is False:
+                return False
+            ready = None
+        return ready
 
     # CONFIGURATION IN THE CORE
 
@@ -918,8 +956,11 @@ class RefinerModel:
         if register.name == "STATUS":
             return self._status_read(moment)
         if register.name == "EGO_COMMIT":
-            if self.commit_written is None or \
-                    self.clock.order(self.commit_written + COMMIT_SLACK, moment, 0):
+            ready = self._core_ready(moment)
+            if ready is False:
+                return 1, 0xFFFF
+            if ready and (self.commit_written is None or
+                          self.clock.order(self.commit_written + COMMIT_SLACK, moment, 0)):
                 return 0, 0xFFFF
             return 0, 0xFFFE
         return self.registers[register.name], 0xFFFF
@@ -943,6 +984,12 @@ class RefinerModel:
             self.config_versions.append((moment, moment.widen(CONFIG_SLACK), self._ring_config()))
 
     def _commit(self, moment, raw_cycle):
+        ready = self._core_ready(moment)
+        if ready is None:
+            raise Ambiguous("commit while the ring side may or may not see the core in reset")
+        if not ready:
+            self._event(COMMIT_DROPPED, moment)
+            return
         if self.commit_written is not None:
             close = (raw_cycle is not None and self.commit_raw_cycle is not None
                      and raw_cycle - self.commit_raw_cycle <= 2)
@@ -1600,6 +1647,8 @@ class RefinerModel:
         elif op == CORE_RESET:
             self._check_results_out(self.now, "result around a core reset")
             self._reset_core(self.now, self.now + command.value, schedule_init=True)
+            self._hold_core(self.now)
+            self._release_core(self.now + command.value)
             self._spend(command.value)
         elif op == RING_RESET:
             self._ring_reset(command.value)
@@ -1719,12 +1768,14 @@ class RefinerModel:
             self.bist_command = self.now
             self._reset_core(sync, sync, schedule_init=False)
             self.core_hold = (sync, None)
+            self._hold_core(sync)
         elif not level and self.bist:
             self.bist = False
             self._reset_core(sync, sync, schedule_init=True)
             # The hold falls a few cycles after the synchronised exit and its reset releases on
             # the second edge after, so pixels are taken as after a core reset.
             self.core_hold = (sync, sync.widen(MBIST_RELEASE[1] - MBIST_RELEASE[0]) + MBIST_RELEASE[0])
+            self._release_core(self.core_hold[1])
 
     # TEST MODE
     # The core and the ring run on the scan clocks with whatever they hold, so all
@@ -1740,6 +1791,7 @@ class RefinerModel:
             raise Ambiguous("test mode during memory BIST")
         self._reset_core(entry, entry, schedule_init=False)
         self.core_hold = (entry, None)
+        self._hold_core(entry)
         scan = -(-((periods + 1) * SCAN_PERIOD_PS + SCAN_LEAD_PS) // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
         self._spend_uncertain(scan, scan + SCAN_SLACK)
 
@@ -1796,16 +1848,26 @@ class RefinerModel:
     def _ring_raw(self, command):
         if self.raw_linked:
             self.raw_cycle += 1
+            if self.raw_edge is not None:
+                self.raw_edge += 1
         else:
             self.raw_cycle += 1000
+            self.raw_edge = None
             if self.ring_ignore:
                 gap = self.clock.gap(self.ring_release, self.now)
                 if gap != (0, 0):
                     if gap[0] < 3 * RING_CYCLE[1]:
                         raise Ambiguous("raw ring word near the ring reset release")
                     self.ring_ignore = 0
+                else:
+                    self.raw_edge = 1
         self.raw_linked = True
         moment = self.now.widen(RING_WORD[1])
+        if self.raw_edge is not None:
+            # Words on consecutive edges from a ring release are sampled on known ring_clk edges.
+            edge = self.raw_edge
+            moment = (self.ring_release + (edge - 1) * RING_CYCLE[0]).widen(
+                edge * RING_CYCLE[1] - (edge - 1) * RING_CYCLE[0])
         if self.ring_ignore:
             self.ring_ignore -= 1
         elif command.valid:

@@ -561,3 +561,62 @@ def test_revision_reads_one_and_ignores_writes():
     outcome = model.RefinerModel().run(commands + [Command(model.END)])
     reads = [(command.value, command.mask) for command in outcome.commands if command.op == model.RING_READ]
     assert reads == [(1, 0xFFFF), (1, 0xFFFF), (0x5248, 0xFFFF), (0x0003, 0xFFFF)]
+
+
+# COMMITS AROUND RESETS
+
+def register_address(name):
+    return model.REGISTER_BY_NAME[name].address
+
+
+def commit_reads(before, wait=100):
+    commands = before + [Command(model.RING_WRITE, address=register_address("EGO_COMMIT"), value=1),
+                         Command(model.WAIT, value=wait)]
+    commands += [Command(model.RING_READ, address=register_address(name), value=None)
+                 for name in ("EGO_COMMIT", "STATUS")]
+    outcome = model.RefinerModel().run(commands + [Command(model.END)])
+    commit, status = outcome.commands[-3:-1]
+    return (commit.value, commit.mask), (status.value & status.mask, status.mask >> model.COMMIT_DROPPED & 1)
+
+
+def test_commit_with_the_core_held_in_reset_is_dropped():
+    held = [Command(model.TEST_MODE, value=24 << 24 | 16 << 16 | 200), Command(model.RING_RESET, value=4),
+            Command(model.WAIT, value=20)]
+    assert commit_reads(held) == ((1, 0xFFFF), (1 << model.COMMIT_DROPPED, 1))
+
+
+def test_commit_in_bist_is_dropped_and_the_hold_ends_after_the_exit():
+    running = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800)]
+    bist = running + [Command(model.MBIST, value=1), Command(model.WAIT, value=40)]
+    assert commit_reads(bist) == ((1, 0xFFFF), (1 << model.COMMIT_DROPPED, 1))
+    after = bist + [Command(model.WAIT_MBIST, value=0), Command(model.MBIST, value=0), Command(model.WAIT, value=200)]
+    assert commit_reads(after, wait=400) == ((0, 0xFFFF), (0, 1))
+
+
+def test_commit_at_the_core_release_is_ambiguous():
+    release = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16)]
+    with pytest.raises(model.Ambiguous):
+        commit_reads(release)
+    assert commit_reads(release + [Command(model.WAIT, value=100)], wait=400) == ((0, 0xFFFF), (0, 1))
+
+
+def first_packet_commit(before):
+    commands = before + [Command(model.RING_RAW, value=0, valid=False) for _ in range(2)]
+    commands += [Command(model.RING_RAW, value=model.ring_header(model.COMMAND_WRITE, register_address("EGO_COMMIT"))),
+                 Command(model.RING_RAW, value=1), Command(model.RING_EXPECT, value=None),
+                 Command(model.RING_EXPECT, value=None), Command(model.WAIT, value=100),
+                 Command(model.RING_READ, address=register_address("STATUS"), value=None), Command(model.END)]
+    status = model.RefinerModel().run(commands).commands[-2]
+    return status.value >> model.COMMIT_DROPPED & 1, status.mask >> model.COMMIT_DROPPED & 1
+
+
+def test_first_packet_after_a_joint_release_is_dropped():
+    scan = Command(model.TEST_MODE, value=24 << 24 | 16 << 16 | 200)
+    joint = [scan, Command(model.CORE_RESET, value=24), Command(model.RING_RESET, value=0)]
+    assert first_packet_commit(joint) == (1, 1)
+
+
+def test_first_packet_after_a_ring_reset_alone_commits():
+    running = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800),
+               Command(model.RING_RESET, value=3)]
+    assert first_packet_commit(running) == (0, 1)
