@@ -1633,6 +1633,92 @@ def case_core_reset_config():
     return case
 
 
+# Waits from the BIST entry to the three commits, the first past the synchronised hold
+BIST_COMMIT_WAITS = (40, 4800, 4400)
+COMMIT_READ_WAIT = 100              # past the 400 ns in which a taken commit reads 1
+
+
+def case_commit_in_reset():
+    case = Case("commit_in_reset", tiny_camera(), 3636,
+                "commits in memory BIST, in the first packet after a ring release with the core in reset, and "
+                "after a joint release, all dropped; the first commit after a ring reset alone taken")
+    case.start()
+    stimulus = case.stimulus
+    commit_address = REGISTER_BY_NAME["EGO_COMMIT"].address
+
+    # Words on the first two ring edges after a release are ignored, so the header of the
+    # first packet comes on the third edge and its data word on the fourth.
+    def first_packet(command, data):
+        for _ in range(2):
+            stimulus.raw(0, valid=False)
+        stimulus.raw(ring_header(command, commit_address))
+        stimulus.raw(data)
+        for _ in range(2):
+            stimulus.expect()
+        stimulus.wait(20)
+
+    def dropped():
+        stimulus.wait(COMMIT_READ_WAIT)
+        stimulus.read("EGO_COMMIT", require=(0x1, 0x1))
+        stimulus.read("STATUS", require=(0x100, 0x100))
+        stimulus.write("STATUS", 0x100)
+
+    def pass_start(status):
+        case.frame(FLAT)
+        stimulus.wait(2000)
+        stimulus.read("STATUS", require=(0x180, status))
+        stimulus.write("STATUS", 0x3FF)
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.configure()
+
+    # Commits in memory BIST
+    stimulus.mbist(1)
+    for wait in BIST_COMMIT_WAITS:
+        stimulus.wait(wait)
+        stimulus.write("EGO_COMMIT", 1)
+        dropped()
+    stimulus.wait_mbist()
+    stimulus.mbist(0)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
+    case.commit(case.motion(yaw=0.002, forward=0.5))
+    stimulus.wait(SETTLE)
+    pass_start(0)
+
+    # The core held in reset through ring resets, a commit and a read of EGO_COMMIT in the first packet
+    hold_in_reset(case)
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_WRITE, 1)
+    dropped()
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_READ, 0)
+    stimulus.write("EGO_COMMIT", 1)
+    dropped()
+
+    # Both resets released together, the ring within a ring cycle of the core
+    stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+    stimulus.core_reset(24)
+    stimulus.ring_reset(0)
+    first_packet(COMMAND_WRITE, 1)
+    stimulus.wait(COMMIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x100, 0x100))
+    stimulus.write("STATUS", 0x100)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
+    case.configure()
+
+    # A ring reset alone leaves the core ready, so the commit in its first packet is taken.
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_WRITE, 1)
+    stimulus.wait(COMMIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x100, 0))
+    case.configure()
+    pass_start(0)
+    stimulus.end()
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1669,6 +1755,7 @@ SCENARIOS = {
     "frame_tag_midpacket": case_frame_tag_midpacket,
     "frame_tag_wrap": case_frame_tag_wrap,
     "core_reset_config": case_core_reset_config,
+    "commit_in_reset": case_commit_in_reset,
 }
 
 
