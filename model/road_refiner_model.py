@@ -1820,11 +1820,11 @@ class RefinerModel:
             raise Ambiguous("SRAM fault while the frame pass uses the map")
         self.faults[macro] = (address, bit, level)
 
+    # The configuration transfer and the commit handshake run on through a ring reset, so the
+    # core takes the defaults within 1 us of the assertion and a commit in flight is delivered.
+
     def _ring_reset(self, cycles):
         asserted = self.now
-        if self.commit_written is not None and \
-                not self.clock.order(self.commit_written + COMMIT_SLACK, asserted, 0):
-            raise Ambiguous("ring reset while a commit may be in flight")
         if self.ring_echo:
             raise Ambiguous("ring reset before every raw word has been checked")
         if self.last_raw_time is not None:
@@ -1839,11 +1839,9 @@ class RefinerModel:
         echoes = [(bit, released, False) for bit, when, _ in self.status_events
                   if not self.clock.order(when, asserted.earlier(RING_RESET_ECHO), 0)]
         self.status_events.extend(echoes)
-        self.config_versions.append((asserted, released.widen(CONFIG_SLACK), CONFIG_DEFAULT))
+        self.config_versions.append((asserted, asserted.widen(CONFIG_SLACK), CONFIG_DEFAULT))
         self.ring_ignore = 2
         self.ring_release = released
-        self.commit_written = None
-        self.commit_raw_cycle = None
 
     def _ring_raw(self, command):
         if self.raw_linked:

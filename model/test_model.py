@@ -600,6 +600,23 @@ def test_commit_at_the_core_release_is_ambiguous():
     assert commit_reads(release + [Command(model.WAIT, value=100)], wait=400) == ((0, 0xFFFF), (0, 1))
 
 
+def test_commit_in_flight_at_a_ring_reset_is_delivered():
+    commands = small_frame(1)[:3] + [
+        Command(model.RING_WRITE, address=register_address("EGO_FORWARD"), value=128),
+        Command(model.RING_WRITE, address=register_address("EGO_COMMIT"), value=1),
+        Command(model.RING_RESET, value=2), Command(model.WAIT, value=30),
+        Command(model.RING_READ, address=register_address("EGO_COMMIT"), value=None)]
+    commands += small_frame(1)[3:] + [Command(model.WAIT, value=2000),
+                                      Command(model.RING_READ, address=register_address("STATUS"), value=None)]
+    refiner = model.RefinerModel()
+    outcome = refiner.run(commands)
+    pending = outcome.commands[7]
+    status = outcome.commands[-1]
+    assert pending.mask == 0xFFFE
+    assert status.mask >> model.NO_MOTION & 1 and not status.value >> model.NO_MOTION & 1
+    assert refiner.latched == model.Motion(forward=128)
+
+
 def first_packet_commit(before):
     commands = before + [Command(model.RING_RAW, value=0, valid=False) for _ in range(2)]
     commands += [Command(model.RING_RAW, value=model.ring_header(model.COMMAND_WRITE, register_address("EGO_COMMIT"))),
