@@ -1719,6 +1719,70 @@ def case_commit_in_reset():
     return case
 
 
+RESET_STEPS = 18                    # ring resets in a burst, 3 ring cycles of steps
+RESET_GAP = 20                      # core cycles after the first ring reset of a burst, one more for each next
+COMMIT_RESET_DELAYS = (0, 3, 6, 9, 12, 15)
+COMMIT_SPACING = 320                # past the window in which the commit before may still be pending
+
+
+def case_ring_reset_takes():
+    case = Case("ring_reset_takes", camera_128(), 3737,
+                "bursts of ring resets at stepped phases in a row's blanking, in the convert and in the stream, "
+                "commits each followed by a ring reset, frames on the restored registers")
+    case.start()
+    stimulus = case.stimulus
+
+    def burst():
+        for step in range(RESET_STEPS):
+            stimulus.ring_reset(1 + step % 3)
+            stimulus.wait(RESET_GAP + step)
+        case.configure()
+
+    # Each commit is delivered through the ring reset behind it, and the pass takes the last one.
+    def commits(forward):
+        motions = [case.motion(yaw=0.001 * index, forward=forward + 0.05 * index, lateral=0.05)
+                   for index in range(len(COMMIT_RESET_DELAYS))]
+        for motion, delay in zip(motions, COMMIT_RESET_DELAYS):
+            case.commit(motion)
+            stimulus.wait(delay)
+            stimulus.ring_reset(1 + delay % 2)
+            stimulus.wait(COMMIT_SPACING)
+        case.configure()
+        return motions[-1]
+
+    taken = []
+
+    def in_blanking():
+        stimulus.wait(200)
+        burst()
+        taken.append(commits(0.4))
+
+    case.frame(BUMPY, after={5: in_blanking}, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x180, 0))
+
+    # Bursts in the convert and in the stream of the pass. The host stalls the stream
+    # through the second, so that the beats after it follow map_tready.
+    stimulus.wait(IN_CONVERT - 2000)
+    burst()
+    case.lead_in(200)
+    stimulus.wait_beats(200)
+    stimulus.ready(model.READY_LOW)
+    burst()
+    commits(0.6)
+    stimulus.ready(model.READY_HIGH)
+    case.lead_in()
+    stimulus.drain()
+    stimulus.wait(SETTLE)
+
+    case.frame(BUMPY.moved(case.registers, case.signed_motion(taken[0])), line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x1FF, 0))
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+    return case
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1756,6 +1820,7 @@ SCENARIOS = {
     "frame_tag_wrap": case_frame_tag_wrap,
     "core_reset_config": case_core_reset_config,
     "commit_in_reset": case_commit_in_reset,
+    "ring_reset_takes": case_ring_reset_takes,
 }
 
 
