@@ -759,6 +759,7 @@ class RefinerModel:
         self.commit_raw_cycle = None
         self.commits_in_flight = []
         self.raw_edge = None
+        self.raw_tail = None
         self.core_unready = []
 
         # core and crossing
@@ -784,7 +785,7 @@ class RefinerModel:
 
     def _reset_core(self, asserted, released, schedule_init):
         self._abandon_stream(asserted)
-        self.commits_in_flight = [(arrival, motion) for arrival, motion in self.commits_in_flight
+        self.commits_in_flight = [(arrival, motion, certain) for arrival, motion, certain in self.commits_in_flight
                                   if not self.clock.before(arrival, asserted, "commit around a core reset")]
 
         self.column = None
@@ -1000,7 +1001,7 @@ class RefinerModel:
                 raise Ambiguous("second commit may or may not find the first one pending")
         self.commit_written = moment
         self.commit_raw_cycle = raw_cycle
-        self.commits_in_flight.append((moment.widen(COMMIT_SLACK), Motion.from_registers(self.registers)))
+        self.commits_in_flight.append((moment.widen(COMMIT_SLACK), Motion.from_registers(self.registers), True))
 
     def _ring_word(self, word, moment, raw_cycle=None):
         if self.ring_header is None:
@@ -1101,7 +1102,7 @@ class RefinerModel:
         if self.pending_pass is not None and \
                 self.clock.order(moment + SETUP_CYCLES, self.pending_pass, 0) is not True:
             pitches.add(0)
-            pitches.update(motion.pitch for _, motion in self.commits_in_flight)
+            pitches.update(motion.pitch for _, motion, _ in self.commits_in_flight)
         return pitches
 
     def _setup(self, moment, row, kinds=None):
@@ -1208,13 +1209,16 @@ class RefinerModel:
         elif self.last_warp_end is not None:
             self.clock.before(self.last_warp_end, start, "frame end against the end of the warp", 0)
 
-        fresh, motion = False, ZERO_MOTION
+        outcomes = {(False, ZERO_MOTION)}
         remaining = []
-        for arrival, candidate in self.commits_in_flight:
+        for arrival, candidate, certain in self.commits_in_flight:
             if self.clock.before(arrival, start, "commit against the pass start", 0):
-                fresh, motion = True, candidate
+                outcomes = {(True, candidate)} | (set() if certain else outcomes)
             else:
-                remaining.append((arrival, candidate))
+                remaining.append((arrival, candidate, certain))
+        if len(outcomes) > 1:
+            raise Ambiguous("pass start after a commit that a ring reset may have cut")
+        (fresh, motion), = outcomes
         self.commits_in_flight = remaining
         self.previous_latched = self.latched
         self.latched = motion if fresh else ZERO_MOTION
@@ -1619,6 +1623,8 @@ class RefinerModel:
         op = command.op
         if op != RING_RAW:
             self.raw_linked = False
+        if op not in (RING_RAW, RING_EXPECT, RING_RESET):
+            self.raw_tail = None
         if op == TREADY and command.value == READY_LOW:
             # map_tready is already low at the edge of this command, so a beat due
             # at that edge stays.
@@ -1672,7 +1678,7 @@ class RefinerModel:
         elif op == RING_EXPECT:
             if not self.ring_echo:
                 raise Ambiguous("RING_EXPECT with no word coming back")
-            word = self.ring_echo.popleft()
+            word, _ = self.ring_echo.popleft()
             if command.value is None:
                 command.value = word
             elif command.value != word:
@@ -1825,9 +1831,20 @@ class RefinerModel:
 
     def _ring_reset(self, cycles):
         asserted = self.now
+        tail, self.raw_tail = self.raw_tail, None
+        if tail is not None:
+            # A reset in the ring cycle after the last raw word cuts that word's echo. A
+            # data word on that edge may or may not act, which only a commit may leave open.
+            last_cycle, data_last, committed = tail
+            if data_last and not committed:
+                raise Ambiguous("ring reset on the edge after a data word")
+            if committed:
+                arrival, motion, _ = self.commits_in_flight[-1]
+                self.commits_in_flight[-1] = (arrival, motion, False)
+            self.ring_echo = deque(entry for entry in self.ring_echo if entry[1] < last_cycle)
         if self.ring_echo:
             raise Ambiguous("ring reset before every raw word has been checked")
-        if self.last_raw_time is not None:
+        if self.last_raw_time is not None and tail is None:
             self.clock.before(self.last_raw_time + 3 * RING_CYCLE[1], asserted,
                               "ring reset right after a raw word", 0)
         self.registers = {register.name: register.reset for register in REGISTERS}
@@ -1866,9 +1883,15 @@ class RefinerModel:
             edge = self.raw_edge
             moment = (self.ring_release + (edge - 1) * RING_CYCLE[0]).widen(
                 edge * RING_CYCLE[1] - (edge - 1) * RING_CYCLE[0])
+        data = False
+        committed = False
         if self.ring_ignore:
             self.ring_ignore -= 1
         elif command.valid:
-            self.ring_echo.append(self._ring_word(command.value, moment, self.raw_cycle))
+            data = self.ring_header is not None
+            commits = len(self.commits_in_flight)
+            self.ring_echo.append((self._ring_word(command.value, moment, self.raw_cycle), self.raw_cycle))
+            committed = len(self.commits_in_flight) > commits
+        self.raw_tail = (self.raw_cycle, data, committed)
         self.last_raw_time = self.now
         self._spend_uncertain(*RING_WORD)

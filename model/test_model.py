@@ -637,3 +637,33 @@ def test_first_packet_after_a_ring_reset_alone_commits():
     running = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800),
                Command(model.RING_RESET, value=3)]
     assert first_packet_commit(running) == (0, 1)
+
+
+def raw_commit_cut(forward_before, forward_raw):
+    commands = small_frame(1)[:3] + [
+        Command(model.RING_WRITE, address=register_address("EGO_FORWARD"), value=forward_before),
+        Command(model.RING_WRITE, address=register_address("EGO_COMMIT"), value=1), Command(model.WAIT, value=400),
+        Command(model.RING_WRITE, address=register_address("EGO_FORWARD"), value=forward_raw),
+        Command(model.RING_RAW, value=model.ring_header(model.COMMAND_WRITE, register_address("EGO_COMMIT"))),
+        Command(model.RING_RAW, value=1), Command(model.RING_EXPECT, value=None),
+        Command(model.RING_RESET, value=1), Command(model.WAIT, value=400)]
+    refiner = model.RefinerModel()
+    refiner.run(commands + small_frame(1)[3:] + [Command(model.WAIT, value=2000)])
+    return refiner.latched
+
+
+def test_ring_reset_on_the_edge_after_a_commit_may_cut_it():
+    assert raw_commit_cut(128, 128) == model.Motion(forward=128)
+    with pytest.raises(model.Ambiguous):
+        raw_commit_cut(128, 256)
+
+
+def test_ring_reset_on_the_edge_after_a_register_write_is_ambiguous():
+    commands = small_frame(1)[:3] + [
+        Command(model.RING_RAW, value=model.ring_header(model.COMMAND_WRITE, register_address("FRAME_WIDTH"))),
+        Command(model.RING_RAW, value=64), Command(model.RING_EXPECT, value=None), Command(model.RING_RESET, value=1)]
+    with pytest.raises(model.Ambiguous):
+        model.RefinerModel().run(commands)
+    idle = commands[:-1] + [Command(model.RING_RAW, value=0, valid=False), Command(model.RING_EXPECT, value=None),
+                            Command(model.RING_RESET, value=1), Command(model.END)]
+    model.RefinerModel().run(idle)
