@@ -1721,7 +1721,8 @@ def case_commit_in_reset():
 
 RESET_STEPS = 18                    # ring resets in a burst, 3 ring cycles of steps
 RESET_GAP = 20                      # core cycles after the first ring reset of a burst, one more for each next
-COMMIT_RESET_DELAYS = (0, 3, 6, 9, 12, 15)
+COMMIT_RESET_DELAYS = (0, 5, 10, 15)
+RAW_COMMITS = 2                     # behind each commit
 COMMIT_SPACING = 320                # past the window in which the commit before may still be pending
 
 
@@ -1731,14 +1732,20 @@ def case_ring_reset_takes():
                 "commits each followed by a ring reset, frames on the restored registers")
     case.start()
     stimulus = case.stimulus
+    commit_header = ring_header(COMMAND_WRITE, REGISTER_BY_NAME["EGO_COMMIT"].address)
 
+    # FRAME_WIDTH is written again after each reset, so that every reset of a burst
+    # changes the configuration hold.
     def burst():
         for step in range(RESET_STEPS):
             stimulus.ring_reset(1 + step % 3)
             stimulus.wait(RESET_GAP + step)
+            stimulus.write("FRAME_WIDTH", case.width)
         case.configure()
 
-    # Each commit is delivered through the ring reset behind it, and the pass takes the last one.
+    # Each commit is delivered through the ring reset behind it, and the pass takes the
+    # last one. The two raw commits behind each repeat its motion, and the reset on the
+    # edge after their data word meets the core's take of them, or cuts the write.
     def commits(forward):
         motions = [case.motion(yaw=0.001 * index, forward=forward + 0.05 * index, lateral=0.05)
                    for index in range(len(COMMIT_RESET_DELAYS))]
@@ -1747,6 +1754,16 @@ def case_ring_reset_takes():
             stimulus.wait(delay)
             stimulus.ring_reset(1 + delay % 2)
             stimulus.wait(COMMIT_SPACING)
+            for step in range(RAW_COMMITS):
+                for name, value in zip(model.MOTION_REGISTERS,
+                                       (motion.yaw, motion.pitch, motion.forward, motion.lateral)):
+                    stimulus.write(name, value)
+                stimulus.wait(delay + step)
+                stimulus.raw(commit_header)
+                stimulus.raw(1)
+                stimulus.expect()
+                stimulus.ring_reset(1)
+                stimulus.wait(COMMIT_SPACING)
         case.configure()
         return motions[-1]
 
