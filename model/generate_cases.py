@@ -1663,10 +1663,13 @@ def case_commit_in_reset():
         stimulus.read("STATUS", require=(0x100, 0x100))
         stimulus.write("STATUS", 0x100)
 
-    def pass_start(status):
-        case.frame(FLAT)
-        stimulus.wait(2000)
-        stimulus.read("STATUS", require=(0x180, status))
+    # The second frame ends in the convert, and its PASS_SKIPPED shows that the first
+    # started a pass.
+    def pass_start():
+        for _ in range(2):
+            case.frame(FLAT)
+            stimulus.wait(2000)
+        stimulus.read("STATUS", require=(0x380, 0x200))
         stimulus.write("STATUS", 0x3FF)
         stimulus.core_reset(16)
         stimulus.wait(RESET_SETTLE)
@@ -1684,7 +1687,7 @@ def case_commit_in_reset():
     stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
     case.commit(case.motion(yaw=0.002, forward=0.5))
     stimulus.wait(SETTLE)
-    pass_start(0)
+    pass_start()
 
     # The core held in reset through ring resets, a commit and a read of EGO_COMMIT in the first packet
     hold_in_reset(case)
@@ -1714,7 +1717,7 @@ def case_commit_in_reset():
     stimulus.wait(COMMIT_READ_WAIT)
     stimulus.read("STATUS", require=(0x100, 0))
     case.configure()
-    pass_start(0)
+    pass_start()
     stimulus.end()
     return case
 
