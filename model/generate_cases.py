@@ -1593,7 +1593,6 @@ def case_frame_tag_wrap():
     return case
 
 
-
 # CROSSING AROUND RESETS
 HELD_AFTER_WRITES = 816             # 6 us from the last register write to the release of the core
 STALE_VARIANCE = 364                # P = 180 from the map, against 1598 from the default 41
@@ -1633,7 +1632,7 @@ def case_core_reset_config():
     return case
 
 
-# Waits from the BIST entry to the three commits, the first past the synchronised hold
+# Waits before the three commits in BIST, the first past the synchronised hold
 BIST_COMMIT_WAITS = (40, 4800, 4400)
 COMMIT_READ_WAIT = 100              # past the 400 ns in which a taken commit reads 1
 
@@ -1749,9 +1748,7 @@ def case_ring_reset_takes():
     # Each commit is delivered through the ring reset behind it, and the pass takes the
     # last one. The two raw commits behind each repeat its motion, and the reset on the
     # edge after their data word meets the core's take of them, or cuts the write.
-    def commits(forward):
-        motions = [case.motion(yaw=0.001 * index, forward=forward + 0.05 * index, lateral=0.05)
-                   for index in range(len(COMMIT_RESET_DELAYS))]
+    def commits(motions):
         for motion, delay in zip(motions, COMMIT_RESET_DELAYS):
             case.commit(motion)
             stimulus.wait(delay)
@@ -1768,15 +1765,14 @@ def case_ring_reset_takes():
                 stimulus.ring_reset(1)
                 stimulus.wait(COMMIT_SPACING)
         case.configure()
-        return motions[-1]
-
-    taken = []
 
     def in_blanking():
         stimulus.wait(200)
         burst()
-        taken.append(commits(0.4))
+        commits(first)
 
+    first, second = ([case.motion(yaw=0.001 * index, forward=forward + 0.05 * index, lateral=0.05)
+                      for index in range(len(COMMIT_RESET_DELAYS))] for forward in (0.4, 0.6))
     case.frame(BUMPY, after={5: in_blanking}, line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x180, 0))
@@ -1789,19 +1785,20 @@ def case_ring_reset_takes():
     stimulus.wait_beats(200)
     stimulus.ready(model.READY_LOW)
     burst()
-    commits(0.6)
+    commits(second)
     stimulus.ready(model.READY_HIGH)
     case.lead_in()
     stimulus.drain()
     stimulus.wait(SETTLE)
 
-    case.frame(BUMPY.moved(case.registers, case.signed_motion(taken[0])), line_blanking=QUICK_LINE_BLANKING)
+    case.frame(BUMPY.moved(case.registers, case.signed_motion(first[-1])), line_blanking=QUICK_LINE_BLANKING)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x1FF, 0))
     stimulus.core_reset(16)
     stimulus.wait(RESET_SETTLE)
     stimulus.end()
     return case
+
 
 SCENARIOS = {
     "workload": case_workload,
