@@ -1717,6 +1717,213 @@ def case_frame_tag_wrap():
     return case
 
 
+# CROSSING AROUND RESETS
+HELD_AFTER_WRITES = 816             # 6 us from the last register write to the release of the core
+STALE_VARIANCE = 364                # P = 180 from the map, against 1598 from the default 41
+
+
+def hold_in_reset(case):
+    # Test mode is left with both resets low, so the core stays in reset until the next
+    # CORE_RESET while the ring is released and written.
+    stimulus = case.stimulus
+    stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+    stimulus.ring_reset(4)
+    stimulus.wait(20)
+
+
+def case_core_reset_config():
+    registers = {"INITIAL_VARIANCE": STALE_VARIANCE, "PRIOR_GAIN": 65535}
+    registers.update(camera_128())
+    case = Case("core_reset_config", registers, 3535,
+                "registers written with the core held in reset after test mode, the core released 6 us later, "
+                "the map initialised from the written variance")
+    stimulus = case.stimulus
+    stimulus.ready(model.READY_HIGH)
+    stimulus.ring_reset(4)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+
+    # INITIAL_VARIANCE is the first write after the ring release
+    hold_in_reset(case)
+    case.configure()
+    stimulus.wait(HELD_AFTER_WRITES - SETTLE)
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+
+    # At the largest PRIOR_GAIN the penalty of every road pixel weighs the precision of its cell.
+    case.frame(BUMPY, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.end()
+    return case
+
+
+# Waits before the three commits in BIST, the first past the synchronised hold
+BIST_COMMIT_WAITS = (40, 4800, 4400)
+COMMIT_READ_WAIT = 100              # past the 400 ns in which a taken commit reads 1
+
+
+def case_commit_in_reset():
+    case = Case("commit_in_reset", tiny_camera(), 3636,
+                "commits in memory BIST, in the first packet after a ring release with the core in reset, and "
+                "after a joint release, all dropped; the first commit after a ring reset alone taken")
+    case.start()
+    stimulus = case.stimulus
+    commit_address = REGISTER_BY_NAME["EGO_COMMIT"].address
+
+    # Words on the first two ring edges after a release are ignored, so the header of the
+    # first packet comes on the third edge and its data word on the fourth.
+    def first_packet(command, data):
+        for _ in range(2):
+            stimulus.raw(0, valid=False)
+        stimulus.raw(ring_header(command, commit_address))
+        stimulus.raw(data)
+        for _ in range(2):
+            stimulus.expect()
+        stimulus.wait(20)
+
+    def dropped():
+        stimulus.wait(COMMIT_READ_WAIT)
+        stimulus.read("EGO_COMMIT", require=(0x1, 0x1))
+        stimulus.read("STATUS", require=(0x100, 0x100))
+        stimulus.write("STATUS", 0x100)
+
+    # The second frame ends in the convert, and its PASS_SKIPPED shows that the first
+    # started a pass.
+    def pass_start():
+        for _ in range(2):
+            case.frame(FLAT)
+            stimulus.wait(2000)
+        stimulus.read("STATUS", require=(0x380, 0x200))
+        stimulus.write("STATUS", 0x3FF)
+        stimulus.core_reset(16)
+        stimulus.wait(RESET_SETTLE)
+        case.configure()
+
+    # Commits in memory BIST
+    stimulus.mbist(1)
+    for wait in BIST_COMMIT_WAITS:
+        stimulus.wait(wait)
+        stimulus.write("EGO_COMMIT", 1)
+        dropped()
+    stimulus.wait_mbist()
+    stimulus.mbist(0)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
+    case.commit(case.motion(yaw=0.002, forward=0.5))
+    stimulus.wait(SETTLE)
+    pass_start()
+
+    # The core held in reset through ring resets, a commit and a read of EGO_COMMIT in the first packet
+    hold_in_reset(case)
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_WRITE, 1)
+    dropped()
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_READ, 0)
+    stimulus.write("EGO_COMMIT", 1)
+    dropped()
+
+    # Both resets released together, the ring within a ring cycle of the core
+    stimulus.test_mode(SCAN_PERIODS, SCAN_SHIFT, SCAN_BURST)
+    stimulus.core_reset(24)
+    stimulus.ring_reset(0)
+    first_packet(COMMAND_WRITE, 1)
+    stimulus.wait(COMMIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x100, 0x100))
+    stimulus.write("STATUS", 0x100)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
+    case.configure()
+
+    # A ring reset alone leaves the core ready, so the commit in its first packet is taken.
+    stimulus.ring_reset(3)
+    first_packet(COMMAND_WRITE, 1)
+    stimulus.wait(COMMIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x100, 0))
+    case.configure()
+    pass_start()
+    stimulus.end()
+    return case
+
+
+RESET_STEPS = 18                    # ring resets in a burst, 3 ring cycles of steps
+RESET_GAP = 20                      # core cycles after the first ring reset of a burst, one more for each next
+COMMIT_RESET_DELAYS = (0, 5, 10, 15)
+RAW_COMMITS = 2                     # behind each commit
+COMMIT_SPACING = 320                # past the window in which the commit before may still be pending
+
+
+def case_ring_reset_takes():
+    case = Case("ring_reset_takes", camera_128(), 3737,
+                "bursts of ring resets at stepped phases in a row's blanking, in the convert and in the stream, "
+                "commits each followed by a ring reset, frames on the restored registers")
+    case.start()
+    stimulus = case.stimulus
+    commit_header = ring_header(COMMAND_WRITE, REGISTER_BY_NAME["EGO_COMMIT"].address)
+
+    # FRAME_WIDTH is written again after each reset, so that every reset of a burst
+    # changes the configuration hold.
+    def burst():
+        for step in range(RESET_STEPS):
+            stimulus.ring_reset(1 + step % 3)
+            stimulus.wait(RESET_GAP + step)
+            stimulus.write("FRAME_WIDTH", case.width)
+        case.configure()
+
+    # Each commit is delivered through the ring reset behind it, and the pass takes the
+    # last one. The two raw commits behind each repeat its motion, and the reset on the
+    # edge after their data word meets the core's take of them, or cuts the write.
+    def commits(motions):
+        for motion, delay in zip(motions, COMMIT_RESET_DELAYS):
+            case.commit(motion)
+            stimulus.wait(delay)
+            stimulus.ring_reset(1 + delay % 2)
+            stimulus.wait(COMMIT_SPACING)
+            for step in range(RAW_COMMITS):
+                for name, value in zip(model.MOTION_REGISTERS,
+                                       (motion.yaw, motion.pitch, motion.forward, motion.lateral)):
+                    stimulus.write(name, value)
+                stimulus.wait(delay + step)
+                stimulus.raw(commit_header)
+                stimulus.raw(1)
+                stimulus.expect()
+                stimulus.ring_reset(1)
+                stimulus.wait(COMMIT_SPACING)
+        case.configure()
+
+    def in_blanking():
+        stimulus.wait(200)
+        burst()
+        commits(first)
+
+    first, second = ([case.motion(yaw=0.001 * index, forward=forward + 0.05 * index, lateral=0.05)
+                      for index in range(len(COMMIT_RESET_DELAYS))] for forward in (0.4, 0.6))
+    case.frame(BUMPY, after={5: in_blanking}, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x180, 0))
+
+    # Bursts in the convert and in the stream of the pass. The host stalls the stream
+    # through the second, so that the beats after it follow map_tready.
+    stimulus.wait(IN_CONVERT - 2000)
+    burst()
+    case.lead_in(200)
+    stimulus.wait_beats(200)
+    stimulus.ready(model.READY_LOW)
+    burst()
+    commits(second)
+    stimulus.ready(model.READY_HIGH)
+    case.lead_in()
+    stimulus.drain()
+    stimulus.wait(SETTLE)
+
+    case.frame(BUMPY.moved(case.registers, case.signed_motion(first[-1])), line_blanking=QUICK_LINE_BLANKING)
+    stimulus.wait(2000)
+    stimulus.read("STATUS", require=(0x1FF, 0))
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
+    stimulus.end()
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1756,6 +1963,9 @@ SCENARIOS = {
     "frame_tag_cut": case_frame_tag_cut,
     "frame_tag_midpacket": case_frame_tag_midpacket,
     "frame_tag_wrap": case_frame_tag_wrap,
+    "core_reset_config": case_core_reset_config,
+    "commit_in_reset": case_commit_in_reset,
+    "ring_reset_takes": case_ring_reset_takes,
 }
 
 

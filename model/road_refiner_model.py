@@ -50,6 +50,10 @@ SCAN_SLACK = 30                        # ring settling, slot alignment and a sca
 RING_CYCLE = (5, 6)
 RING_PACKET = (10, 60)
 RING_WORD = (4, 12)
+# The ring side sees a core reset or BIST hold within three ring cycles, and the core ready again
+# after its wait of 32 cycles and two or three ring cycles of synchroniser.
+CORE_SEEN_HELD = 3 * RING_CYCLE[1]
+CORE_SEEN_READY = (36, 64)
 WAIT_BEATS_SLACK = 4
 
 # STREAM CUT
@@ -760,6 +764,9 @@ class RefinerModel:
         self.commit_written = None
         self.commit_raw_cycle = None
         self.commits_in_flight = []
+        self.raw_edge = None
+        self.raw_tail = None
+        self.core_unready = []
 
         # core and crossing
         self.config_versions = [(When(0), When(0), CONFIG_DEFAULT)]
@@ -778,12 +785,13 @@ class RefinerModel:
         self.posterior = [(0, 0)] * MAP_CELLS
         self.stale = [False] * MAP_CELLS
         self._reset_core(When(0), When(0), schedule_init=True)
+        self._release_core(When(0))
 
     # CORE RESET
 
     def _reset_core(self, asserted, released, schedule_init):
         self._abandon_stream(asserted)
-        self.commits_in_flight = [(arrival, motion) for arrival, motion in self.commits_in_flight
+        self.commits_in_flight = [(arrival, motion, certain) for arrival, motion, certain in self.commits_in_flight
                                   if not self.clock.before(arrival, asserted, "commit around a core reset")]
 
         self.column = None
@@ -839,6 +847,37 @@ class RefinerModel:
 
     def _ring_config(self):
         return Config.from_registers(self.registers)
+
+    # CORE AS THE RING SIDE SEES IT
+    # A hold opened by test mode stays open through the ring reset and closes at the next
+    # core release.
+
+    def _hold_core(self, moment):
+        self.core_unready = [window for window in self.core_unready
+                             if window[1] is None or not self.clock.order(window[1], moment, 0)]
+        if self.core_unready and self.core_unready[-1][1] is None:
+            return
+        self.core_unready.append([moment.widen(CORE_SEEN_HELD), None])
+
+    def _release_core(self, moment):
+        low, high = CORE_SEEN_READY
+        seen = (moment + low).widen(high - low)
+        if self.core_unready and self.core_unready[-1][1] is None:
+            self.core_unready[-1][1] = seen
+        else:
+            self.core_unready.append([moment.earlier(1), seen])
+
+    def _core_ready(self, moment):
+        ready = True
+        for start, end in self.core_unready:
+            began = self.clock.order(start, moment, 0)
+            ended = False if end is None else self.clock.order(end, moment, 0)
+            if began is False or ended is True:
+                continue
+            if began and ended is False:
+                return False
+            ready = None
+        return ready
 
     # CONFIGURATION IN THE CORE
 
@@ -927,8 +966,11 @@ class RefinerModel:
         if register.name == "STATUS":
             return self._status_read(moment)
         if register.name == "EGO_COMMIT":
-            if self.commit_written is None or \
-                    self.clock.order(self.commit_written + COMMIT_SLACK, moment, 0):
+            ready = self._core_ready(moment)
+            if ready is False:
+                return 1, 0xFFFF
+            if ready and (self.commit_written is None or
+                          self.clock.order(self.commit_written + COMMIT_SLACK, moment, 0)):
                 return 0, 0xFFFF
             return 0, 0xFFFE
         return self.registers[register.name], 0xFFFF
@@ -952,6 +994,12 @@ class RefinerModel:
             self.config_versions.append((moment, moment.widen(CONFIG_SLACK), self._ring_config()))
 
     def _commit(self, moment, raw_cycle):
+        ready = self._core_ready(moment)
+        if ready is None:
+            raise Ambiguous("commit while the ring side may or may not see the core in reset")
+        if not ready:
+            self._event(COMMIT_DROPPED, moment)
+            return
         if self.commit_written is not None:
             close = (raw_cycle is not None and self.commit_raw_cycle is not None
                      and raw_cycle - self.commit_raw_cycle <= 2)
@@ -962,7 +1010,7 @@ class RefinerModel:
                 raise Ambiguous("second commit may or may not find the first one pending")
         self.commit_written = moment
         self.commit_raw_cycle = raw_cycle
-        self.commits_in_flight.append((moment.widen(COMMIT_SLACK), Motion.from_registers(self.registers)))
+        self.commits_in_flight.append((moment.widen(COMMIT_SLACK), Motion.from_registers(self.registers), True))
 
     def _ring_word(self, word, moment, raw_cycle=None):
         if self.ring_header is None:
@@ -1067,7 +1115,7 @@ class RefinerModel:
         if self.pending_pass is not None and \
                 self.clock.order(moment + SETUP_CYCLES, self.pending_pass, 0) is not True:
             pitches.add(0)
-            pitches.update(motion.pitch for _, motion in self.commits_in_flight)
+            pitches.update(motion.pitch for _, motion, _ in self.commits_in_flight)
         return pitches
 
     def _setup(self, moment, row, kinds=None):
@@ -1177,13 +1225,16 @@ class RefinerModel:
         elif self.last_warp_end is not None:
             self.clock.before(self.last_warp_end, start, "frame end against the end of the warp", 0)
 
-        fresh, motion = False, ZERO_MOTION
+        outcomes = {(False, ZERO_MOTION)}
         remaining = []
-        for arrival, candidate in self.commits_in_flight:
+        for arrival, candidate, certain in self.commits_in_flight:
             if self.clock.before(arrival, start, "commit against the pass start", 0):
-                fresh, motion = True, candidate
+                outcomes = {(True, candidate)} | (set() if certain else outcomes)
             else:
-                remaining.append((arrival, candidate))
+                remaining.append((arrival, candidate, certain))
+        if len(outcomes) > 1:
+            raise Ambiguous("pass start after a commit that a ring reset may have cut")
+        (fresh, motion), = outcomes
         self.commits_in_flight = remaining
         self.previous_latched = self.latched
         self.latched = motion if fresh else ZERO_MOTION
@@ -1628,6 +1679,8 @@ class RefinerModel:
         op = command.op
         if op != RING_RAW:
             self.raw_linked = False
+        if op not in (RING_RAW, RING_EXPECT, RING_RESET):
+            self.raw_tail = None
         if op == TREADY and command.value == READY_LOW:
             # map_tready is already low at the edge of this command, so a beat due
             # at that edge stays.
@@ -1656,6 +1709,8 @@ class RefinerModel:
         elif op == CORE_RESET:
             self._check_results_out(self.now, "result around a core reset")
             self._reset_core(self.now, self.now + command.value, schedule_init=True)
+            self._hold_core(self.now)
+            self._release_core(self.now + command.value)
             self._spend(command.value)
         elif op == RING_RESET:
             self._ring_reset(command.value)
@@ -1679,7 +1734,7 @@ class RefinerModel:
         elif op == RING_EXPECT:
             if not self.ring_echo:
                 raise Ambiguous("RING_EXPECT with no word coming back")
-            word = self.ring_echo.popleft()
+            word, _ = self.ring_echo.popleft()
             if command.value is None:
                 command.value = word
             elif command.value != word:
@@ -1775,12 +1830,14 @@ class RefinerModel:
             self.bist_command = self.now
             self._reset_core(sync, sync, schedule_init=False)
             self.core_hold = (sync, None)
+            self._hold_core(sync)
         elif not level and self.bist:
             self.bist = False
             self._reset_core(sync, sync, schedule_init=True)
             # The hold falls a few cycles after the synchronised exit and its reset releases on
             # the second edge after, so pixels are taken as after a core reset.
             self.core_hold = (sync, sync.widen(MBIST_RELEASE[1] - MBIST_RELEASE[0]) + MBIST_RELEASE[0])
+            self._release_core(self.core_hold[1])
 
     # TEST MODE
     # The core and the ring run on the scan clocks with whatever they hold, so all
@@ -1794,6 +1851,7 @@ class RefinerModel:
             raise Ambiguous("test mode during memory BIST")
         self._reset_core(entry, entry, schedule_init=False)
         self.core_hold = (entry, None)
+        self._hold_core(entry)
         scan = -(-((periods + 1) * SCAN_PERIOD_PS + SCAN_LEAD_PS) // CORE_PERIOD_PS) + SCAN_EXIT_CYCLES
         self._spend_uncertain(scan, scan + SCAN_SLACK)
 
@@ -1835,14 +1893,25 @@ class RefinerModel:
             raise Ambiguous("SRAM fault while the frame pass uses the map")
         self.faults[macro] = (address, bit, level)
 
+    # The configuration transfer and the commit handshake run on through a ring reset, so the
+    # core takes the defaults within 1 us of the assertion and a commit in flight is delivered.
+
     def _ring_reset(self, cycles):
         asserted = self.now
-        if self.commit_written is not None and \
-                not self.clock.order(self.commit_written + COMMIT_SLACK, asserted, 0):
-            raise Ambiguous("ring reset while a commit may be in flight")
+        tail, self.raw_tail = self.raw_tail, None
+        if tail is not None:
+            # A reset in the ring cycle after the last raw word cuts that word's echo. A
+            # data word on that edge may or may not act, which only a commit may leave open.
+            last_cycle, data_last, committed = tail
+            if data_last and not committed:
+                raise Ambiguous("ring reset on the edge after a data word")
+            if committed:
+                arrival, motion, _ = self.commits_in_flight[-1]
+                self.commits_in_flight[-1] = (arrival, motion, False)
+            self.ring_echo = deque(entry for entry in self.ring_echo if entry[1] < last_cycle)
         if self.ring_echo:
             raise Ambiguous("ring reset before every raw word has been checked")
-        if self.last_raw_time is not None:
+        if self.last_raw_time is not None and tail is None:
             self.clock.before(self.last_raw_time + 3 * RING_CYCLE[1], asserted,
                               "ring reset right after a raw word", 0)
         self.registers = {register.name: register.reset for register in REGISTERS}
@@ -1854,28 +1923,42 @@ class RefinerModel:
         echoes = [(bit, released, False) for bit, when, _ in self.status_events
                   if not self.clock.order(when, asserted.earlier(RING_RESET_ECHO), 0)]
         self.status_events.extend(echoes)
-        self.config_versions.append((asserted, released.widen(CONFIG_SLACK), CONFIG_DEFAULT))
+        self.config_versions.append((asserted, asserted.widen(CONFIG_SLACK), CONFIG_DEFAULT))
         self.ring_ignore = 2
         self.ring_release = released
-        self.commit_written = None
-        self.commit_raw_cycle = None
 
     def _ring_raw(self, command):
         if self.raw_linked:
             self.raw_cycle += 1
+            if self.raw_edge is not None:
+                self.raw_edge += 1
         else:
             self.raw_cycle += 1000
+            self.raw_edge = None
             if self.ring_ignore:
                 gap = self.clock.gap(self.ring_release, self.now)
                 if gap != (0, 0):
                     if gap[0] < 3 * RING_CYCLE[1]:
                         raise Ambiguous("raw ring word near the ring reset release")
                     self.ring_ignore = 0
+                else:
+                    self.raw_edge = 1
         self.raw_linked = True
         moment = self.now.widen(RING_WORD[1])
+        if self.raw_edge is not None:
+            # Words on consecutive edges from a ring release are sampled on known ring_clk edges.
+            edge = self.raw_edge
+            moment = (self.ring_release + (edge - 1) * RING_CYCLE[0]).widen(
+                edge * RING_CYCLE[1] - (edge - 1) * RING_CYCLE[0])
+        data = False
+        committed = False
         if self.ring_ignore:
             self.ring_ignore -= 1
         elif command.valid:
-            self.ring_echo.append(self._ring_word(command.value, moment, self.raw_cycle))
+            data = self.ring_header is not None
+            commits = len(self.commits_in_flight)
+            self.ring_echo.append((self._ring_word(command.value, moment, self.raw_cycle), self.raw_cycle))
+            committed = len(self.commits_in_flight) > commits
+        self.raw_tail = (self.raw_cycle, data, committed)
         self.last_raw_time = self.now
         self._spend_uncertain(*RING_WORD)
