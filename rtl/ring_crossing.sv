@@ -167,9 +167,8 @@ module ring_crossing
 
     // READY AFTER RESET
     // The core side waits 32 cycles (about six ring cycles) after its reset before it
-    // takes any request. A request outstanding in that wait carries a hold that may have
-    // been loaded before the release, so it is acknowledged without being taken and the
-    // ring side reloads its hold.
+    // acts on any handshake. The ring side leaves the same reset on ring_clk, and its
+    // first request then carries a hold loaded after the release.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             settle_count <= '0;
@@ -188,10 +187,7 @@ module ring_crossing
         .sync_out (config_request_core)
     );
 
-    logic config_new;
-
-    assign config_new  = config_request_core != config_acknowledge;
-    assign config_take = core_ready && config_new;
+    assign config_take = core_ready && config_request_core != config_acknowledge;
 
     clock_gate u_config_gate (
         .clk       (core_clk),
@@ -212,13 +208,9 @@ module ring_crossing
         if (!core_rst_n) begin
             config_acknowledge <= 1'b0;
             cfg_valid <= 1'b0;
-        end else begin
-            if (config_new) begin
-                config_acknowledge <= config_request_core;
-            end
-            if (config_take) begin
-                cfg_valid <= 1'b1;
-            end
+        end else if (config_take) begin
+            config_acknowledge <= config_request_core;
+            cfg_valid <= 1'b1;
         end
     end
 
