@@ -101,6 +101,7 @@
       "+test=penalty,window_far_edge",
       "+test=roi_row0,revision,frame_tag_wrap",
       "+test=last_beat_held,warp_end_frame,warp_end_fused",
+      "+test=core_reset_config,commit_in_reset,ring_reset_takes",
       "+test=random"
     ]
   },

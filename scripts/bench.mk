@@ -34,7 +34,10 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/frame_tag_cut/closing_tag_every_cut.patch tests/cases/frame_tag_midpacket/tag_per_beat.patch \
                  tests/cases/frame_tag_wrap/count_skips_zero.patch \
                  tests/cases/last_beat_held/last_read_cut.patch tests/cases/warp_end_frame/warp_end_unfresh.patch \
-                 tests/cases/warp_end_fused/warp_end_unfused.patch tests/cases/test_mode_after_pixel/window_rule_in_test.patch
+                 tests/cases/warp_end_fused/warp_end_unfused.patch tests/cases/test_mode_after_pixel/window_rule_in_test.patch \
+                 tests/cases/core_reset_config/config_request_ring_reset.patch \
+                 tests/cases/commit_in_reset/ready_sync_ring_reset.patch tests/cases/commit_in_reset/crossing_core_reset.patch \
+                 tests/cases/ring_reset_takes/hold_ring_reset.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -96,6 +99,14 @@ LAST_READ_CUT_SHOWS := ring word expected 00a0 \(mask ffff\) got 00e0
 WARP_END_UNFRESH_SHOWS := ring word expected 00e4 \(mask fffd\) got 00c4
 WARP_END_UNFUSED_SHOWS := beat 1335 expected 0013700008898ffa8 got 001370000e5cfffb4
 WINDOW_RULE_SHOWS := $(call assertion_failed,census_line_buffer.sv)
+# The crossing's configuration handshake reset by the ring alone, which leaves the hold that the core takes after
+# its reset loaded before it; the ring's view of the core reset to ready by a ring reset, and the crossing's core
+# side outside the BIST hold, either of which lets a commit into a core that cannot take it; and the hold reset by
+# the ring while the core may take it
+CONFIG_REQUEST_SHOWS := result 568 expected 18872c09 \(mask ffffffff\) got 18874808
+READY_SYNC_SHOWS := command 127: ring word expected 0100 \(mask ffff\) got 0000
+CROSSING_RESET_SHOWS := command 15: ring word expected 0001 \(mask ffff\) got 0000
+HOLD_RESET_SHOWS := config_hold changed while the core took it
 
 .PHONY: check-bench check-bench-bad check-tag-bench-derived
 
@@ -179,3 +190,7 @@ check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $
 	$(call bench_fault,warp_end_frame,tests/cases/warp_end_frame/warp_end_unfresh.patch,$(WARP_END_UNFRESH_SHOWS))
 	$(call bench_fault,warp_end_fused,tests/cases/warp_end_fused/warp_end_unfused.patch,$(WARP_END_UNFUSED_SHOWS))
 	$(call bench_fault,test_mode_after_pixel,tests/cases/test_mode_after_pixel/window_rule_in_test.patch,$(WINDOW_RULE_SHOWS))
+	$(call bench_fault,core_reset_config,tests/cases/core_reset_config/config_request_ring_reset.patch,$(CONFIG_REQUEST_SHOWS))
+	$(call bench_fault,commit_in_reset,tests/cases/commit_in_reset/ready_sync_ring_reset.patch,$(READY_SYNC_SHOWS))
+	$(call bench_fault,commit_in_reset,tests/cases/commit_in_reset/crossing_core_reset.patch,$(CROSSING_RESET_SHOWS))
+	$(call bench_fault,ring_reset_takes,tests/cases/ring_reset_takes/hold_ring_reset.patch,$(HOLD_RESET_SHOWS))
