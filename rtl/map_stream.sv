@@ -72,13 +72,17 @@ module map_stream
     logic        last_waiting;
     logic [10:0] taken_count;
     logic [9:0]  taken_next;
+    (* keep *) logic [10:0] taken_plus;        // ends the increment before map_tready selects
 
     assign take          = map_tvalid & map_tready;
     assign eligible_take = take & ~map_tuser & ~map_held;
     assign last_waiting  = map_tvalid & map_tlast & ~map_tuser & ~map_held;
 
-    // The count is incremented ahead of the take, so map_tready only selects.
-    assign taken_next = taken_count[9:0] + 1'b1;
+    // The count is incremented ahead of the take, so map_tready only selects. Without the
+    // kept net, synthesis folds the take into the increment as its carry-in, which put
+    // map_tready at the head of an 11-bit carry chain (-0.24 ns at 6.127 ns).
+    assign taken_plus = taken_count + 1'b1;
+    assign taken_next = taken_plus[9:0];
 
     // A pass start stops the stream unless its last beat is already taken. Its held
     // beats then clear no cell. The packet is cut, with a closing beat, only if cell 1023
@@ -157,7 +161,7 @@ module map_stream
                 end
             end
             if (eligible_take) begin
-                taken_count <= taken_count + 1'b1;
+                taken_count <= taken_plus;
             end
         end
     end
@@ -424,12 +428,19 @@ module map_stream
 
     // CLOSING BEATS
     // Each cut packet gets its own closing beat, so a host that stalls through
-    // several cuts still sees one packet a pass. The count stops at 15.
+    // several cuts still sees one packet a pass. The count stops at 15. Both
+    // counts are kept as nets so that a cut, which map_tready decides, only selects.
+    (* keep *) logic [3:0] close_left;
+    (* keep *) logic [3:0] close_added;
+
+    assign close_left  = close_count - 4'(close_push);
+    assign close_added = close_left + 4'(!(&close_count));
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             close_count <= '0;
         end else begin
-            close_count <= close_count + 4'(cut && !(&close_count)) - 4'(close_push);
+            close_count <= cut ? close_added : close_left;
         end
     end
 
