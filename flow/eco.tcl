@@ -94,6 +94,38 @@ foreach obstruction [$block getObstructions] {
 }
 puts "strap ends shortened and vias removed beside the keep-out: $shortened"
 
+# SLOW NETS ON MISSED PATHS
+# Long nets in the channels between the line banks extract at about twice the
+# capacitance of their estimate (0.09 pF against 0.04 pF on 390 um in g3), so a path
+# that placement and routing met can miss here with slews near 1.7 ns, behind drivers
+# that have no larger size. Each net on the worst path into an endpoint under the
+# margin whose driver's slew exceeds the limit gets a buffer after its driver, ahead of
+# the repairs, which sized three cells and buffered none of these nets in three rounds.
+set path_slew_limit 0.8
+set path_buffer sg13g2_buf_8
+proc buffer_slow_nets {margin} {
+    global path_slew_limit path_buffer
+    set buffered [dict create]
+    set kept [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $path_slew_limit} continue
+            if {[string match *u_macro/* [get_full_name $pin]]} continue
+            set net [get_nets -of_objects $pin]
+            set name [get_full_name $net]
+            if {[dict exists $buffered $name] || [dict exists $kept $name]} continue
+            # Port buffers and other cells under dont_touch keep their nets.
+            if {[catch {insert_buffer -buffer_cell $path_buffer -net $name -buffer_name eco_slow}]} {
+                dict set kept $name 1
+                continue
+            }
+            dict set buffered $name 1
+        }
+    }
+    puts "slow nets buffered on missed paths: [dict size $buffered], [dict size $kept] under dont_touch"
+}
+
 # REPAIR ROUNDS
 # Only new and resized cells may move, so that the routes of the rest stay. Each round
 # is written out before its extraction, which drops the router's patches.
@@ -113,6 +145,7 @@ while {$round < $eco_rounds && (!$round || $setup_slack < 0.0 || $hold_slack < 0
     # It stops within the target: on r36 the two leg buffers that it added under the
     # limits cost 125 hold buffers on the paths into groups 1 and 2.
     if {$round == 1} { balance_capture eco 0 {slow fast} $capture_balance_target }
+    buffer_slow_nets $eco_setup_margin
     repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves {*}$hold_repair_options
