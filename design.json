@@ -90,18 +90,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset,reset_in_pass",
-      "+test=ring_reset,test_mode,scan_exit,test_mode_after_pixel",
+      "+test=core_reset,reset_in_pass,core_reset_config,commit_in_reset",
+      "+test=ring_reset,test_mode,scan_exit,test_mode_after_pixel,ring_reset_takes",
       "+test=protocol,setup_pending,pixel_burst",
       "+test=frame_length,short_frame_setup,short_frame_row0",
       "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
-      "+test=ego_motion,map_fields",
+      "+test=ego_motion,map_fields,last_beat_held",
       "+test=map_edges,map_saturation",
       "+test=mbist,mbist_fault,bist_in_pass,mbist_abort",
-      "+test=penalty,window_far_edge",
+      "+test=penalty,window_far_edge,warp_end_frame,warp_end_fused",
       "+test=roi_row0,revision,frame_tag_wrap",
-      "+test=last_beat_held,warp_end_frame,warp_end_fused",
-      "+test=core_reset_config,commit_in_reset,ring_reset_takes",
       "+test=random"
     ]
   },

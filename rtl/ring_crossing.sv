@@ -67,10 +67,21 @@ module ring_crossing
     logic                   status_acknowledge_core;
     logic                   status_send;
 
+    // RING-SIDE RESET
+    // Both handshakes into the core reset with the core side and run on through a ring
+    // reset, so that a ring reset never changes data that the core may be taking. Their
+    // ring-side halves leave that reset on ring_clk.
+    logic handshake_rst_n;
+
+    reset_sync u_handshake_reset_sync (
+        .clk        (ring_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .sync_rst_n (handshake_rst_n)
+    );
+
     // CONFIGURATION HOLD
-    // Reloaded and sent again whenever the core has acknowledged the last copy. Both
-    // handshakes into the core reset with the core side and run on through a ring reset,
-    // so that a ring reset never changes data that the core may be taking.
+    // Reloaded and sent again whenever the core has acknowledged the last copy.
     assign config_idle = config_request == config_acknowledge_ring;
 
     clock_gate u_config_hold_gate (
@@ -84,8 +95,8 @@ module ring_crossing
         config_hold <= configuration;
     end
 
-    always_ff @(posedge ring_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             config_request <= 1'b0;
         end else if (config_idle) begin
             config_request <= ~config_request;
@@ -94,7 +105,7 @@ module ring_crossing
 
     bit_sync u_config_acknowledge_sync (
         .clk      (ring_clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (handshake_rst_n),
         .async_in (config_acknowledge),
         .sync_out (config_acknowledge_ring)
     );
@@ -112,8 +123,8 @@ module ring_crossing
         end
     end
 
-    always_ff @(posedge ring_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             ego_request <= 1'b0;
             commit_marker <= 1'b0;
         end else if (commit_request) begin
@@ -126,14 +137,14 @@ module ring_crossing
 
     bit_sync u_core_ready_sync (
         .clk      (ring_clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (handshake_rst_n),
         .async_in (core_ready),
         .sync_out (core_ready_ring)
     );
 
     bit_sync u_ego_acknowledge_sync (
         .clk      (ring_clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (handshake_rst_n),
         .async_in (ego_acknowledge),
         .sync_out (ego_acknowledge_ring)
     );

@@ -162,6 +162,12 @@ modes = ["mbist"]
 reason = "Memory BIST runs with test_mode low, so both resets pass their synchronizers as in functional mode."
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage", "u_functional_reset_sync.second_stage"]
+to = ["u_ring_crossing.u_handshake_reset_sync.first_stage", "u_ring_crossing.u_handshake_reset_sync.second_stage"]
+reason = "The ring-side halves of the configuration and commit handshakes reset with the crossing's core side, on the functional reset. It is asserted asynchronously and released into ring_clk through the two stages of u_ring_crossing.u_handshake_reset_sync."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_crossing.config_request", "u_ring_crossing.config_acknowledge", "u_ring_crossing.ego_request", "u_ring_crossing.ego_acknowledge", "u_ring_crossing.status_request", "u_ring_crossing.status_acknowledge", "u_ring_crossing.core_ready"]
 reason = "Each handshake toggle and the core's ready flag crosses through a two-stage bit_sync: u_config_request_sync, u_ego_request_sync and u_status_acknowledge_sync into core_clk, u_config_acknowledge_sync, u_ego_acknowledge_sync, u_status_request_sync and u_core_ready_sync into ring_clk."
