@@ -9,7 +9,8 @@ import sys
 # CLASSES
 # Synthesis names its cells _NUMBER_ or by their RTL instance, the flow's repair and
 # clock tree steps by a prefix. A cell of any other name or master stops the count.
-REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "input", "output", "port_buffer", "split", "wire")
+REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "input", "output", "port_buffer", "split", "wire",
+                   "eco_slow")
 CLOCK_TREE_PREFIXES = ("clkbuf_", "clkload")
 HOLD_PREFIXES = ("hold",)
 REMAP_PREFIXES = ("remap",)
