@@ -482,6 +482,58 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 708,814 with spares (51.5%)
+   * - g3a, the RTL repairs (f21c5ef, ``rtl_repairs.rst``)
+     - global route, stopped
+     - -8.229 own (``mbist_en`` synchronizer in group 2 against its
+       scan_clk1 budget)
+     - -8.2
+     - 
+     - 0
+     - 
+     - 
+   * - g3b, port registers of ``mbist_en`` held to group 1
+     - final
+     - -0.240 own (``map_tready`` into the carry of ``taken_count``)
+     - -5.078
+     - +0.020 own
+     - 0
+     - 0
+     - 708,717 with spares
+   * - g3c, kept increments in ``map_stream`` (d59f2dd), built twice
+     - final
+     - -0.335 own (BIST compare of line bank 6 along the bank 6/7
+       channel; routed -0.503)
+     - -0.482
+     - +0.020 own
+     - 0
+     - 0
+     - 713,516 with spares
+   * - g3d, slow nets of missed paths buffered in the ECO stage (4d7552c)
+     - final; sign-off slack only
+     - +0.055 own, +0.147 sign-off
+     - 0
+     - +0.014 own, +0.011 sign-off
+     - 0
+     - 0
+     - 713,979 with spares
+   * - g3, handshake reset synchronizer (c5f255b), built twice, the same
+       DEF
+     - final (routed -0.617, ECO +0.111)
+     - +0.111 own
+     - 0
+     - +0.021 own
+     - 0
+     - 0
+     - 711,617 with spares
+   * - so163g, g3 with the 163.2 MHz configuration, clean checkout,
+       ``--record``
+     - whole sign-off (SIGNOFF OPEN: mutants pending, 27 passed)
+     - +0.163 sign-off
+     - 0
+     - +0.059 at 1.32 V, +0.015 at 1.65 V
+     - 
+     - 0
+     - 711,617 with spares (51.5%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -495,6 +547,7 @@ r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
 ``spare_base.rst`` (the base with spares, r40 to r42), ``metal_eco.rst``
 (the frame tag in metal, e1), ``speed_grade_paths.rst`` and
 ``speed_grade.rst`` (the 163.2 MHz grade, g0 to g2b and their sign-off runs),
+``rtl_repairs.rst`` (the six RTL repairs and the layouts g3a to g3),
 ``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
 wires).
 

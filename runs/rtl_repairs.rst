@@ -104,3 +104,90 @@ fault. ``core_reset_config`` covers the power-up order (the ring written
 while the core is held, reached through the exit from test mode), because
 the testbench cannot hold ``core_rst_n`` alone while the ring is written;
 the fault is the same.
+
+Layout g3
+---------
+
+The repaired RTL was laid out from synthesis at 6.127 ns, with the flow of
+g2b. Four attempts missed before g3, each for a cause found in its paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst setup (own)
+     - cause
+     - change for the next
+   * - g3a
+     - -8.229 ns at global route
+     - ``mbist_en``, held at 0 in the flow's constraints, had no timed
+       fanout, so its synchronizer was not held to group 1 and fell into
+       group 2's strip, against its 16 ns budget on ``scan_clk1``
+     - scan stitch finds such a port's registers from the netlist (12
+       sinks held instead of 11)
+   * - g3b
+     - -0.240 ns after the ECO
+     - synthesis folded the take into ``taken_count``'s increment, which
+       put ``map_tready`` at the head of an 11-bit carry chain
+     - the increments of ``map_stream`` kept as nets: +0.47 ns from
+       ``map_tready`` in synthesis (g2b's RTL +0.33 ns)
+   * - g3c
+     - -0.335 ns after the ECO (-0.503 routed)
+     - the BIST compare of line bank 6 runs along the 60 um channel
+       between banks 6 and 7; three nets of 280 to 450 um extract at 0.09
+       to 0.10 pF against 0.04 to 0.05 pF estimated, with slews up to 1.74
+       ns behind an sg13g2_nand4_1, which has no larger size, and the
+       repairs buffered none of them
+     - the ECO stage first buffers every net with a slew over 0.8 ns on
+       the worst path into an endpoint under its margin (13 nets)
+   * - g3d
+     - +0.055 ns; sign-off slack +0.147 ns
+     - the sign-off crossing check found the functional reset reaching nine
+       ``ring_clk`` flops of the crossing straight from ``core_clk``
+     - ``u_handshake_reset_sync`` releases them on ``ring_clk``
+   * - g3
+     - +0.111 ns (routed -0.617, 10 nets buffered)
+     - 
+     - 
+
+g3 was built twice, in the working folder and from a clean checkout, with the
+same final DEF (sha256 5f4b1ae0...). g3c's detailed routing was also built
+twice with the same DEF, and g2b was rebuilt bit for bit from 06bc633 on the
+same machine before the repairs.
+
+Sign-off of g3 (``make signoff`` with ``--record`` on a clean checkout of
+c5f255b, with an empty build folder):
+
+::
+
+  so163g  signoff run signoff/road_refiner_163.toml --record
+  SIGNOFF OPEN road_refiner_163 (not signed off): 27 passed; open: mutants
+  setup/func/slow_1p08V_125C 0.16281 ns, quotient[26] to product[37]
+  hold/capture/fast_1p65V_m40C 0.015167 ns, port_right[18] to pixel_right[18]
+  hold/func/fast_1p32V_m40C 0.058766 ns
+  power total 11.89 mW on the run test=workload,period_ns=6.127
+  placed_cells 38736 (at most 39074), die_area_um2 4.5215e+06
+  mutants 25 of 30 (83.3%), control 20 of 20
+
+  so136g  signoff run signoff/road_refiner.toml --record (the same build)
+  SIGNOFF OPEN road_refiner (not signed off): 27 passed; open: mutants
+  setup/func/slow_1p08V_125C 1.3878 ns; hold 0.015167 ns; power 9.99 mW
+
+The own checks of that ``make signoff`` all passed (hand-off 4 of 4 at 163.2 MHz
+and 12 of 12 at 136 MHz, ports within 0.002 ps; IR 0.91% and 0.75%; row power
+38.48 mW, and 46.05 mW reported at 163.2 MHz; hold buffers 1.23%; shift skew
+0.262 ns; capture spread 0.101/0.054 ns; SRAM leads 0.191 to 0.997 ns slow, 0.134
+to 0.439 ns fast) except the cell count, so ``make signoff`` exited 2. The count
+first stopped on the 10 ``eco_slow`` buffers of the ECO stage, which it did not
+know; with 7e9a1e0 it ran again on the same build and failed on tie cells alone:
+
+::
+
+  tie cells with those buffers                 701  limit 700
+  FAIL cell count: 701 tie cells and buffers on constant nets, over 700
+
+g2b had 655. The 370 flops of ``config_hold``, which lost their reset, are scan
+flops with a reset pin, and that pin is tied high (435 tie loads in
+``u_ring_crossing`` against 64). Resetting the hold with the ring-side handshake
+reset, which is asserted only with the core's own reset, when the core takes
+nothing, would give the pins a net again; it needs a new layout and is not done.
