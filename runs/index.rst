@@ -534,6 +534,16 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 711,617 with spares (51.5%)
+   * - so136g, g3 with the 136 MHz configuration, the same build,
+       ``--record``; own checks of ``make signoff``
+     - whole sign-off (SIGNOFF OPEN: mutants pending, 27 passed); own checks
+       pass but the tie-cell count (701 of 700)
+     - +1.386 sign-off
+     - 0
+     - +0.059 at 1.32 V, +0.015 at 1.65 V
+     - 
+     - 0
+     - 711,617 with spares (51.6%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
