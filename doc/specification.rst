@@ -579,11 +579,12 @@ else row 0. The setup that the last pixel of row ``FRAME_HEIGHT`` - 1 starts
 prepares row 0. The row count stops at 2047. In a frame whose last
 road-eligible row was short and that no frame start follows, the setup at
 the end of row 2047 or of any later row prepares row 0, and every row after
-row 2047 is unprepared. A row end that comes while a setup is still running,
-which only a too short line blanking allows, queues its setup, and that
-setup starts when the running one finishes. A write that reaches the core
-while a setup runs may apply to some of that row's factors and not to
-others.
+row 2047 is unprepared. Row ends that come while a setup is still running,
+which only a too short line blanking allows, leave one setup waiting. It
+starts when the running one finishes and prepares the next row as it is
+then: with several such row ends, the rows between are never prepared. A
+write that reaches the core while a setup runs may apply to some of that
+row's factors and not to others.
 
 A setup runs in one of two kinds:
 
