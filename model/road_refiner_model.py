@@ -329,6 +329,7 @@ class RowFactors:
     s: int = 0
     w: int = 0
     kk: int = 0
+    centre_column: int = 0
 
 
 def horizon(config, pitch):
@@ -349,7 +350,7 @@ def row_factors(config, row, pitch):
     w = sat_u(32, (config.disp_precision * g * g) >> 14)
     kk = sat_u(32, (config.prior_gain * k * k) >> 20)
     return RowFactors(row=row, d0=d0, sky=False, map_row=0 <= r <= RANGE_CELLS - 1,
-                      r=r, inv=inv, k=k, g=g, s=s, w=w, kk=kk)
+                      r=r, inv=inv, k=k, g=g, s=s, w=w, kk=kk, centre_column=config.centre_column)
 
 
 @dataclass(frozen=True)
@@ -382,7 +383,9 @@ class Match:
 
 
 def lateral_cell(config, factors, column):
-    x = (column - config.centre_column) * factors.s
+    # The setup takes CENTRE_COLUMN with the row's other factors, so a write during
+    # the row moves none of its cells. The config argument stays for the case generator.
+    x = (column - factors.centre_column) * factors.s
     return (x >> 16) + LATERAL_CELLS // 2
 
 
@@ -832,6 +835,16 @@ class RefinerModel:
         self.config_versions.append((asserted, asserted, CONFIG_DEFAULT))
         self.config_versions.append((released, released.widen(CONFIG_SLACK), self._ring_config()))
 
+        # Status events in the crossing
+        # The core half of the status handshake resets with the core, so an event that
+        # may not have reached STATUS yet may be lost.
+        kept = []
+        for bit, when, certain in self.status_events:
+            arrived = bit == COMMIT_DROPPED or self.clock.order(when + STATUS_SLACK, asserted, 0) is True
+            kept.append((bit, when, certain and arrived))
+        self.status_events = kept
+        self.core_events_reset = asserted
+
     def _abandon_stream(self, moment):
         if self.stream is not None and not self.stream.done:
             take = self._head_take()
@@ -1189,9 +1202,19 @@ class RefinerModel:
             self.clock.before(self.last_fusion + DRAIN_CYCLES, moment, "fusion draining at a short frame", 0)
         if self.pending_pass is not None:
             raise Ambiguous("two frame ends before one pass start")
+
+        # Frame end during the initialisation
+        reached = moment + RESULT_LATENCY
+        init_end = self.initialised if self.init_event is None else self.init_event
+        if init_end is not None and \
+                self.clock.before(reached, init_end, "frame end against the end of the initialisation", 1):
+            self.frame_ends = (self.frame_ends + 1) % TAG_COUNT
+            self._event(PASS_SKIPPED, reached)
+            return
+
         self.pending_pass = moment.widen(PASS_START_SLACK)
         self.pending_warp_end = None if short else moment + FRAME_END_TO_WARP_END
-        self._refuse_reads(moment + RESULT_LATENCY)
+        self._refuse_reads(reached)
 
     def _refuse_reads(self, busy):
         # The prior banks turn busy with the result of the frame's last pixel. A setup
@@ -1920,8 +1943,11 @@ class RefinerModel:
         released = self.now
         for bit in range(STATUS_WIDTH):
             self.status_clears[bit] = released
+        # A set sent again after the release comes from the core's hold, which holds
+        # nothing from before the last core reset.
         echoes = [(bit, released, False) for bit, when, _ in self.status_events
-                  if not self.clock.order(when, asserted.earlier(RING_RESET_ECHO), 0)]
+                  if not self.clock.order(when, asserted.earlier(RING_RESET_ECHO), 0)
+                  and not self.clock.order(when, self.core_events_reset, 0)]
         self.status_events.extend(echoes)
         self.config_versions.append((asserted, asserted.widen(CONFIG_SLACK), CONFIG_DEFAULT))
         self.ring_ignore = 2

@@ -427,6 +427,24 @@ def test_core_reset_restarts_the_count():
     assert tags_of_packets(outcome.beats) == [1, 2, 1]
 
 
+def test_frame_end_before_the_initialisation_starts_no_pass():
+    # The second frame start ends a short frame four cycles after the core release,
+    # long before the map is initialised. That frame end still counts for the tag, so
+    # the pass of the next one has tag 2.
+    commands = [Command(model.RING_RESET, value=4), Command(model.WAIT, value=800),
+                Command(model.CORE_RESET, value=16), Command(model.WAIT, value=2)]
+    commands += [Command(model.PIXEL, left=1, right=1, frame_start=True), Command(model.WAIT, value=1)] * 2
+    commands += [Command(model.WAIT, value=400), Command(model.RING_WRITE, address=CONTROL, value=0x7),
+                 Command(model.WAIT, value=3000), Command(model.PIXEL, left=1, right=1, frame_start=True),
+                 Command(model.WAIT, value=2000),
+                 Command(model.RING_READ, address=model.REGISTER_BY_NAME["STATUS"].address, value=None)]
+    outcome = drained(commands)
+    assert outcome.passes == 1
+    assert tags_of_packets(outcome.beats) == [2]
+    read = outcome.commands[-3]
+    assert read.mask & PASS_SKIPPED and read.value & PASS_SKIPPED
+
+
 def test_frame_tag_written_in_a_packet_changes_nothing_in_it():
     commands = tag_frames(0x3, ())
     commands += [Command(model.WAIT, value=100000), Command(model.RING_WRITE, address=CONTROL, value=0x7),
@@ -630,6 +648,27 @@ def test_revision_reads_one_and_ignores_writes():
     assert reads == [(1, 0xFFFF), (1, 0xFFFF), (0x5248, 0xFFFF), (0x0003, 0xFFFF)]
 
 
+def status_after_core_reset(wait, ring_reset):
+    # The second pixel comes one cycle after the first and raises PIXEL_TOO_SOON.
+    status = model.REGISTER_BY_NAME["STATUS"].address
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800),
+                Command(model.PIXEL, left=1, right=1), Command(model.PIXEL, left=1, right=1),
+                Command(model.WAIT, value=wait), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=100)]
+    if ring_reset:
+        commands.append(Command(model.RING_RESET, value=4))
+    commands += [Command(model.WAIT, value=2000), Command(model.RING_READ, address=status, value=None),
+                 Command(model.END)]
+    read = model.RefinerModel().run(commands).commands[-2]
+    return read.value & 1, read.mask & 1
+
+
+@pytest.mark.parametrize("wait, ring_reset, status", [(20, False, (0, 0)), (300, False, (1, 1)), (200, True, (0, 1))])
+def test_core_reset_empties_the_status_events_of_the_crossing(wait, ring_reset, status):
+    # An event in flight at the core reset may be lost, one already in STATUS stays,
+    # and a ring reset after the core reset sends none of them again.
+    assert status_after_core_reset(wait, ring_reset) == status
+
+
 # COMMITS AROUND RESETS
 
 def register_address(name):
@@ -734,3 +773,35 @@ def test_ring_reset_on_the_edge_after_a_register_write_is_ambiguous():
     idle = commands[:-1] + [Command(model.RING_RAW, value=0, valid=False), Command(model.RING_EXPECT, value=None),
                             Command(model.RING_RESET, value=1), Command(model.END)]
     model.RefinerModel().run(idle)
+
+
+# ROW FACTORS IN A FRAME
+
+def centre_column_rows(centre_column=None):
+    # CENTRE_COLUMN is written after the setup of row 5 has started, and the row
+    # starts long after the write has reached the core.
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16),
+                Command(model.WAIT, value=800)]
+    for name, value in SHORT_FRAME_CAMERA.items():
+        commands.append(Command(model.RING_WRITE, address=model.REGISTER_BY_NAME[name].address, value=value))
+    commands.append(Command(model.WAIT, value=400))
+
+    for row in range(8):
+        for column in range(16):
+            commands.append(Command(model.PIXEL, left=column, right=column,
+                                    frame_start=row == 0 and column == 0, line_start=column == 0))
+            commands.append(Command(model.WAIT, value=1 if column < 15 else 599))
+        if row == 4 and centre_column is not None:
+            commands += [Command(model.WAIT, value=100),
+                         Command(model.RING_WRITE, address=register_address("CENTRE_COLUMN"), value=centre_column),
+                         Command(model.WAIT, value=1000)]
+    results = drained(commands).results
+    return results[80:96], results[96:112]
+
+
+def test_centre_column_is_taken_by_the_row_setup():
+    row_5, row_6 = centre_column_rows()
+    moved_5, moved_6 = centre_column_rows(0)
+    assert all(mask == model.FULL_MASK and value >> 18 & 1 for mask, value in row_5 + row_6)
+    assert moved_5 == row_5
+    assert moved_6 != row_6
