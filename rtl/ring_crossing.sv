@@ -91,8 +91,14 @@ module ring_crossing
         .gated_clk (config_hold_clk)
     );
 
-    always_ff @(posedge config_hold_clk) begin
-        config_hold <= configuration;
+    // The hold resets with the handshake, while the core takes nothing, so that its
+    // scan flops need no constant reset; it reloads on the first ring edge after.
+    always_ff @(posedge config_hold_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            config_hold <= '0;
+        end else begin
+            config_hold <= configuration;
+        end
     end
 
     always_ff @(posedge ring_clk or negedge handshake_rst_n) begin

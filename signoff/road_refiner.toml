@@ -183,7 +183,7 @@ reason = "mbist_en comes from the SoC without a clock and enters core_clk throug
 scheme = "qualified"
 from = ["u_ring_crossing.config_hold"]
 to = ["u_ring_crossing.cfg"]
-reason = "config_hold has no reset. The ring side reloads it only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady. The handshake resets with the core side alone, so a ring reset changes neither the hold nor its request, and an assertion in ring_crossing.sv checks that the hold is stable at every take."
+reason = "config_hold resets with the ring-side half of the handshake (u_handshake_reset_sync, from the core reset), while the core takes nothing. The ring side reloads it only after the core has acknowledged the last copy, and the core takes it through the clock gate u_config_gate, enabled by config_take from u_config_request_sync, while the hold is steady. The handshake resets with the core side alone, so a ring reset changes neither the hold nor its request, and an assertion in ring_crossing.sv checks that the hold is stable at every take."
 
 [[crossing]]
 scheme = "qualified"
