@@ -544,6 +544,34 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 711,617 with spares (51.6%)
+   * - g4, ``config_hold`` reset with the handshake (b9fefac), built
+       twice, the same DEF
+     - final (routed -0.639, ECO +0.037)
+     - +0.037 own
+     - 0
+     - +0.021 own
+     - 0
+     - 0
+     - 718,270 with spares
+   * - so163h, g4 with the 163.2 MHz configuration, clean checkout beside
+       the locked files, ``--record``
+     - whole sign-off (SIGNOFF OPEN: mutants pending, 28 passed)
+     - +0.112 sign-off
+     - 0
+     - +0.071 at 1.32 V, +0.030 at 1.65 V
+     - 
+     - 0
+     - 718,270 with spares (51.7%)
+   * - so136h, g4 with the 136 MHz configuration, the same build,
+       ``--record``; own checks of ``make signoff``
+     - whole sign-off (SIGNOFF OPEN: mutants pending, 28 passed); every own
+       check passed, ``make signoff`` exit 0
+     - +1.337 sign-off
+     - 0
+     - +0.071 at 1.32 V, +0.030 at 1.65 V
+     - 
+     - 0
+     - 718,270 with spares (51.7%)
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and
@@ -557,7 +585,7 @@ r36), ``stress_screen.rst`` (the stress corners, r37 and r38),
 ``spare_base.rst`` (the base with spares, r40 to r42), ``metal_eco.rst``
 (the frame tag in metal, e1), ``speed_grade_paths.rst`` and
 ``speed_grade.rst`` (the 163.2 MHz grade, g0 to g2b and their sign-off runs),
-``rtl_repairs.rst`` (the six RTL repairs and the layouts g3a to g3),
+``rtl_repairs.rst`` (the six RTL repairs and the layouts g3a to g4),
 ``row_baselines.rst`` (releases 1.0 and 1.2 rebuilt, their rows with
 wires).
 

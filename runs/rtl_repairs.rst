@@ -190,4 +190,50 @@ g2b had 655. The 370 flops of ``config_hold``, which lost their reset, are scan
 flops with a reset pin, and that pin is tied high (435 tie loads in
 ``u_ring_crossing`` against 64). Resetting the hold with the ring-side handshake
 reset, which is asserted only with the core's own reset, when the core takes
-nothing, would give the pins a net again; it needs a new layout and is not done.
+nothing, would give the pins a net again.
+
+Layout g4
+---------
+
+b9fefac resets ``config_hold`` with ``u_handshake_reset_sync``. The hold is
+held at 0 only while the core's reset holds the handshake, and it reloads at the
+first ring edge after the release, the edge that sends the first request, so the
+core takes the same copy as before. A ring reset still leaves the hold alone,
+and the fault patch of ``ring_reset_takes`` now puts the hold back on
+``ring_rst_n``. Both grades' bench (20 of 20) and ``make check-bench-bad`` (39
+of 39 rejected) passed on the change before the layout.
+
+g4 is g3's flow on that RTL. It was built in the working folder and from a
+clean checkout with the same final DEF (sha256 0429d7ac...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - g3
+     - g4
+   * - tie cells with the buffers on constant nets (at most 700)
+     - 701
+     - 655
+   * - standard cells without spares (at most 38,000)
+     - 37,652
+     - 37,825
+   * - routed setup, own (before the ECO stage)
+     - -0.617 ns
+     - -0.639 ns
+   * - after the ECO stage, own
+     - +0.111 ns
+     - +0.037 ns
+   * - sign-off setup, 163.2 MHz
+     - +0.163 ns (``quotient[26]`` to ``product[37]``)
+     - +0.112 ns (``input_second`` to ``product[45]``)
+   * - sign-off hold, 1.65 V and 1.32 V
+     - +0.015 ns, +0.059 ns
+     - +0.030 ns, +0.071 ns
+
+The 163 cells more are the reset tree of the hold. The worst setup path moved
+within the frame pass's multiplier, from the divider's quotient to the fusion
+operand select (``u_map_fusion.input_second`` through 35 cells to
+``u_frame_pass.product[45]``, 5.28 ns from its clock pin at slow), and keeps 0.012 ns
+over the project's goal of +0.10 ns. The sign-off of g4 is in
+``runs/g4_signoff_excerpt.txt`` and ``runs/index.rst`` (so163h, so136h).
