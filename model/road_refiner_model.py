@@ -1582,8 +1582,7 @@ class RefinerModel:
             codes = ([] if line_start else self.codes) + [command.right]
         else:
             codes = [] if line_start else self.codes
-            if column is not None:
-                events.append((LINE_LENGTH, True))
+            events.append((LINE_LENGTH, True))
         eligible = in_frame and row <= config.frame_height - 1
 
         options = self.prepared

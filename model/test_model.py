@@ -6,7 +6,7 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import road_refiner_model as model
-from road_refiner_model import CONFIG_DEFAULT, Command
+from road_refiner_model import CONFIG_DEFAULT, LINE_LENGTH, Command
 
 
 # ROW FACTORS
@@ -667,6 +667,16 @@ def test_core_reset_empties_the_status_events_of_the_crossing(wait, ring_reset, 
     # An event in flight at the core reset may be lost, one already in STATUS stays,
     # and a ring reset after the core reset sends none of them again.
     assert status_after_core_reset(wait, ring_reset) == status
+
+
+def test_pixel_before_the_first_line_start_raises_line_length():
+    # After a core reset the column counts as beyond the line until a line start.
+    status = model.REGISTER_BY_NAME["STATUS"].address
+    commands = [Command(model.RING_RESET, value=4), Command(model.CORE_RESET, value=16), Command(model.WAIT, value=800),
+                Command(model.PIXEL, left=1, right=1), Command(model.WAIT, value=300),
+                Command(model.RING_READ, address=status, value=None), Command(model.END)]
+    read = model.RefinerModel().run(commands).commands[-2]
+    assert (read.value >> LINE_LENGTH & 1, read.mask >> LINE_LENGTH & 1) == (1, 1)
 
 
 # COMMITS AROUND RESETS
