@@ -90,10 +90,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset,reset_in_pass,core_reset_config,commit_in_reset",
+      "+test=core_reset,reset_in_pass,core_reset_config,commit_in_reset,status_core_reset",
       "+test=ring_reset,test_mode,scan_exit,test_mode_after_pixel,ring_reset_takes",
-      "+test=protocol,setup_pending,pixel_burst",
-      "+test=frame_length,short_frame_setup,short_frame_row0",
+      "+test=protocol,setup_pending,pixel_burst,centre_column_row",
+      "+test=frame_length,short_frame_setup,short_frame_row0,frame_in_init",
       "+test=backpressure,second_cut,second_cut_held,second_cut_stalled",
       "+test=ego_motion,map_fields,last_beat_held",
       "+test=map_edges,map_saturation",

@@ -1253,6 +1253,33 @@ def case_setup_pending():
     return case
 
 
+# Written 100 cycles after the end of row 4, while the setup of row 5 runs, and long
+# enough before row 5 for the write to reach the core.
+CENTRE_WRITE_WAIT = 100
+CENTRE_WRITE_SETTLE = 1000
+MOVED_CENTRE_COLUMN = 4
+
+
+def case_centre_column_row():
+    registers = camera_128()
+    registers.update({"FRAME_WIDTH": 16, "FRAME_HEIGHT": 8, "ROI_LAST_ROW": 7, "CENTRE_COLUMN": 8,
+                      "ROI_LAST_COLUMN": 15, "LATERAL_GAIN": 2800})
+    case = Case("centre_column_row", registers, 2323,
+                "CENTRE_COLUMN written during the setup of row 5, which keeps its cells, row 6 moved")
+    case.start()
+    stimulus = case.stimulus
+
+    def move_centre():
+        stimulus.wait(CENTRE_WRITE_WAIT)
+        stimulus.write("CENTRE_COLUMN", MOVED_CENTRE_COLUMN)
+        stimulus.wait(CENTRE_WRITE_SETTLE)
+
+    # The frame stops after row 6, so its end starts no pass.
+    case.frame(BUMPY, rows=7, after={4: move_centre}, line_blanking=QUICK_LINE_BLANKING)
+    stimulus.end()
+    return case
+
+
 def case_window_far_edge():
     registers = camera_128()
     registers.update({"FRAME_WIDTH": 256, "FRAME_HEIGHT": 300, "ROI_LAST_ROW": 299, "ROI_LAST_COLUMN": 255,
@@ -1448,6 +1475,65 @@ def case_short_frame_row0():
     case.frame(BUMPY, rows=1)
     stimulus.wait(2000)
     stimulus.read("STATUS", require=(0x3FF, 0x8A))
+    stimulus.end()
+    return case
+
+
+# INITIALISATION AFTER A CORE RESET
+# The commit is written once the ring sees the core ready, and the frame end follows
+# it, both well ahead of the earliest end of the initialisation.
+INIT_COMMIT_WAIT = 100
+INIT_READ_WAIT = 2000               # past the latest end of the initialisation
+INIT_PASS_GAP = 300                 # from the frame end that starts the pass to the next frame
+
+
+def case_frame_in_init():
+    case = Case("frame_in_init", tiny_camera(), 2929,
+                "frames ending in the initialisation after core resets, PASS_SKIPPED and no pass, "
+                "the commit before one of them taken by the next pass")
+    case.start()
+    stimulus = case.stimulus
+
+    def release():
+        stimulus.core_reset(16)
+        stimulus.wait(2)
+
+    def short_frame():
+        for gap in (1, 0):
+            stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), frame_start=True)
+            stimulus.wait(gap)
+
+    # The second frame start ends a one-pixel frame a few cycles after the release
+    release()
+    short_frame()
+    stimulus.wait(INIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x288, 0x208))
+    stimulus.write("STATUS", 0x3FF)
+
+    # The commit waits through the skipped frame end. The frame that the second start
+    # opened ends normally after the initialisation and its pass takes the commit. The
+    # frame after it ends in the convert and shows that the pass runs.
+    motion = case.motion(yaw=0.002, forward=0.5)
+    for name, value in zip(model.MOTION_REGISTERS, (motion.yaw, motion.pitch, motion.forward, motion.lateral)):
+        stimulus.write(name, value)
+    stimulus.wait(SETTLE)
+    release()
+    stimulus.wait(INIT_COMMIT_WAIT)
+    stimulus.write("EGO_COMMIT", 1)
+    short_frame()
+    stimulus.wait(INIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x288, 0x208))
+    stimulus.read("EGO_COMMIT", require=(0x1, 0x0))
+    stimulus.write("STATUS", 0x3FF)
+    for _ in range(case.width - 1):
+        stimulus.wait(1)
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32))
+    case.blank(INIT_PASS_GAP)
+    case.frame(FLAT)
+    stimulus.wait(INIT_READ_WAIT)
+    stimulus.read("STATUS", require=(0x288, 0x200))
+    stimulus.core_reset(16)
+    stimulus.wait(RESET_SETTLE)
     stimulus.end()
     return case
 
@@ -1924,6 +2010,49 @@ def case_ring_reset_takes():
     return case
 
 
+# Past the 160 cycles in which an event reaches STATUS, so the event is in STATUS
+# before the core reset or the BIST hold. The ring reset follows within 400 cycles of
+# the event, where it may send the event again, so only the reset of the core side
+# before it keeps STATUS clear.
+STATUS_REPORTED = 180
+BIST_HOLD_WAIT = 40
+RING_RESET_WAIT = 20
+
+
+def case_status_core_reset():
+    case = Case("status_core_reset", {}, 3838,
+                "PIXEL_TOO_SOON in STATUS, then a core reset or a BIST hold and a ring reset, "
+                "the event not sent again")
+    case.start()
+    stimulus = case.stimulus
+
+    # The first pixel starts a line, so that PIXEL_TOO_SOON alone is raised and sent.
+    def too_soon():
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32), line_start=True)
+        stimulus.pixel(case.random.getrandbits(32), case.random.getrandbits(32))
+        stimulus.wait(STATUS_REPORTED)
+        stimulus.read("STATUS", require=(0x1, 0x1))
+
+    def ring_reset():
+        stimulus.wait(RING_RESET_WAIT)
+        stimulus.ring_reset(4)
+        stimulus.wait(SETTLE)
+        stimulus.read("STATUS", require=(0x1, 0x0))
+
+    too_soon()
+    stimulus.core_reset(16)
+    ring_reset()
+    stimulus.wait(RESET_SETTLE)
+
+    too_soon()
+    stimulus.mbist(1)
+    stimulus.wait(BIST_HOLD_WAIT)
+    stimulus.mbist(0)
+    ring_reset()
+    stimulus.end()
+    return case
+
+
 SCENARIOS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1966,6 +2095,9 @@ SCENARIOS = {
     "core_reset_config": case_core_reset_config,
     "commit_in_reset": case_commit_in_reset,
     "ring_reset_takes": case_ring_reset_takes,
+    "centre_column_row": case_centre_column_row,
+    "frame_in_init": case_frame_in_init,
+    "status_core_reset": case_status_core_reset,
 }
 
 

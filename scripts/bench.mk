@@ -37,7 +37,10 @@ BENCH_PATCHES := tests/cases/test_mode/current_bank2_select.patch tests/cases/mb
                  tests/cases/warp_end_fused/warp_end_unfused.patch tests/cases/test_mode_after_pixel/window_rule_in_test.patch \
                  tests/cases/core_reset_config/config_request_ring_reset.patch \
                  tests/cases/commit_in_reset/ready_sync_ring_reset.patch tests/cases/commit_in_reset/crossing_core_reset.patch \
-                 tests/cases/ring_reset_takes/hold_ring_reset.patch
+                 tests/cases/ring_reset_takes/hold_ring_reset.patch \
+                 tests/cases/centre_column_row/centre_column_at_line_start.patch \
+                 tests/cases/frame_in_init/frame_end_in_init_served.patch \
+                 tests/cases/status_core_reset/status_outside_bist_hold.patch
 
 # Map bank current 2 selected in test mode, map collar 6 writing on its reads, and the compares in LEAVE dropped.
 # Since the ring fields are gated they load the ring word in every shift cycle, and the test-mode bursts of the case
@@ -107,6 +110,12 @@ CONFIG_REQUEST_SHOWS := result 568 expected 18872c09 \(mask ffffffff\) got 18874
 READY_SYNC_SHOWS := command 127: ring word expected 0100 \(mask ffff\) got 0000
 CROSSING_RESET_SHOWS := command 15: ring word expected 0001 \(mask ffff\) got 0000
 HOLD_RESET_SHOWS := config_hold changed while the core took it
+# CENTRE_COLUMN read at the line start rather than by the row setup, a frame end in the initialisation kept for a
+# pass once it has finished and raising no PASS_SKIPPED, and the core side of the status handshake outside the BIST
+# hold, which keeps the last set through it and sends it again after the next ring reset
+CENTRE_COLUMN_SHOWS := result 80 expected 10b4fc00 \(mask ffffffff\) got 10bcfc00
+FRAME_IN_INIT_SHOWS := command 17: ring word expected 020a \(mask ffff\) got 008a
+STATUS_CORE_RESET_SHOWS := command 26: ring word expected 0000 \(mask ffff\) got 0001
 
 .PHONY: check-bench check-bench-bad check-tag-bench-derived
 
@@ -194,3 +203,6 @@ check-bench-bad: check-tag-bench-derived $(CHECK_RTL) $(BENCH_TB) $(TAG_BENCH) $
 	$(call bench_fault,commit_in_reset,tests/cases/commit_in_reset/ready_sync_ring_reset.patch,$(READY_SYNC_SHOWS))
 	$(call bench_fault,commit_in_reset,tests/cases/commit_in_reset/crossing_core_reset.patch,$(CROSSING_RESET_SHOWS))
 	$(call bench_fault,ring_reset_takes,tests/cases/ring_reset_takes/hold_ring_reset.patch,$(HOLD_RESET_SHOWS))
+	$(call bench_fault,centre_column_row,tests/cases/centre_column_row/centre_column_at_line_start.patch,$(CENTRE_COLUMN_SHOWS))
+	$(call bench_fault,frame_in_init,tests/cases/frame_in_init/frame_end_in_init_served.patch,$(FRAME_IN_INIT_SHOWS))
+	$(call bench_fault,status_core_reset,tests/cases/status_core_reset/status_outside_bist_hold.patch,$(STATUS_CORE_RESET_SHOWS))
