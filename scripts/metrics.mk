@@ -197,4 +197,4 @@ check-row-power-bad:
 	    $(METRICS_DIR)/ir_func.rpt > $(FAULT_DIR)/row_power/ir_func.rpt
 	@$(call row_power,$(FAULT_DIR)/row_power/ir_func.rpt) > $(FAULT_DIR)/row_power/row_power.log 2>&1; status=$$?; \
 	    cat $(FAULT_DIR)/row_power/row_power.log; \
-	    $(call expect_rejection,$$status,row_power,$(FAULT_DIR)/row_power/row_power.log,'^FAIL row power: 45.89 mW')
+	    $(call expect_rejection,$$status,row_power,$(FAULT_DIR)/row_power/row_power.log,'^FAIL row power: $(ROW_POWER_BEFORE_MW) mW')
