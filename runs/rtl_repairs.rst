@@ -200,8 +200,9 @@ held at 0 only while the core's reset holds the handshake, and it reloads at the
 first ring edge after the release, the edge that sends the first request, so the
 core takes the same copy as before. A ring reset still leaves the hold alone,
 and the fault patch of ``ring_reset_takes`` now puts the hold back on
-``ring_rst_n``. Both grades' bench (20 of 20) and ``make check-bench-bad`` (39
-of 39 rejected) passed on the change before the layout.
+``ring_rst_n``. Both grades' bench (20 of 20) and ``make check-bench-bad`` (38
+of 38 patches rejected, not 39 as the commit message of b9fefac says) passed on
+the change before the layout.
 
 g4 is g3's flow on that RTL. It was built in the working folder and from a
 clean checkout with the same final DEF (sha256 0429d7ac...).
@@ -237,3 +238,90 @@ operand select (``u_map_fusion.input_second`` through 35 cells to
 ``u_frame_pass.product[45]``, 5.28 ns from its clock pin at slow), and keeps 0.012 ns
 over the project's goal of +0.10 ns. The sign-off of g4 is in
 ``runs/g4_signoff_excerpt.txt`` and ``runs/index.rst`` (so163h, so136h).
+
+Own checks on the release build
+-------------------------------
+
+On the clean checkout of b9fefac, after its ``make signoff``, we ran the ``-bad``
+twins of the own checks and the equivalence target on that build
+(``make -k checks-bad metrics-bad check-ir-stress-bad cell-count-bad
+cell-causes-bad check-spares-bad check-stress-set-bad check-quiescent-bad
+check-handoff-constraints-bad check-floorplan-bad check-row-power-bad equivalence``
+with the final netlist). Every planted fault was rejected but one twin failed:
+
+::
+
+  FAIL row power: 51.51 mW over the full-rate row, 0.0% under 51.51 mW, limit 43.78 mW
+  FAIL row_power: no message like '^FAIL row power: 45.89 mW' in build/metrics/faults/row_power/row_power.log
+
+The check rejected the planted figure, but the twin still expected the
+baseline of before d1bf23c (45.89 mW), which release 1.6 already carried.
+2648966 takes the expected figure from the baseline, and the twin then passed on
+the same build. Equivalence of the synthesized and the final netlist with the
+RTL:
+
+::
+
+  synthesis: EQUIVALENT (exit 0) ... mode replace, with registers free
+  layout: EQUIVALENT (exit 0) ... mode strict, register by register
+
+Not run on the release build: ``check-bench-bad`` (run in the working checkout
+on the same RTL, 38 of 38), the hand-off twins with the 163.2 MHz constraints,
+and the metal ECO twins, whose stage does not run on this base.
+
+Model corrections and three cases
+---------------------------------
+
+Reading the documents for the repairs showed three places where the model
+differed from the specification and the RTL, and writing cases for them showed
+a fourth. Each correction has a unit test that fails on the model before it
+(475109a, 5c05fc8):
+
+- The row setup takes ``CENTRE_COLUMN``; the model took it at the pixel.
+- A frame that ends before the initialisation after a core reset or BIST
+  starts no pass and raises ``PASS_SKIPPED``; the model ran a pass.
+- A core reset or the BIST hold resets the core side of the status handshake,
+  so an event in flight may be lost and a later ring reset sends nothing from
+  before it; the model kept the events.
+- A pixel before the first line start after a core reset raises
+  ``LINE_LENGTH``; the model raised nothing. ``core_reset`` now expects the bit,
+  unmasked, in its read after the pixel on the third edge.
+
+Three cases check the first three at the ports (372d27c), each with a fault
+patch that ``make check-bench-bad`` rejects (41 of 41 patches in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - stimulus and check
+     - fault patch, and how the case fails on it
+   * - ``centre_column_row`` (``protocol``)
+     - ``CENTRE_COLUMN`` written while row 5's setup runs; row 5 keeps its
+       lateral cells, rows 6 and 7 move
+     - the column read at the line start: result 80 expected 10b4fc00 got
+       10bcfc00
+   * - ``frame_in_init`` (``frame_length``)
+     - one-pixel frames ending a few cycles after a core release; STATUS
+       reads ``SHORT_FRAME`` and ``PASS_SKIPPED`` without ``NO_MOTION``, and a
+       commit made before such a frame end is taken by the next pass
+     - the frame end served after the initialisation: ring word expected
+       020a got 008a
+   * - ``status_core_reset`` (``core_reset``)
+     - ``PIXEL_TOO_SOON`` in STATUS, then a core reset or a BIST hold and a
+       ring reset within 400 cycles; the bit reads 0
+     - the core side of the status handshake outside the BIST hold: ring
+       word expected 0000 got 0001
+
+The core-reset half of ``status_core_reset`` has no fault of its own. A status
+hold reset by the ring reset alone, the first fault tried, passes the case,
+because it only loses events in flight, which the model masks.
+
+One more difference was found and is not mended. After a ring reset the RTL
+sends the core's last status set again whenever the count of sends since the
+core reset is odd, however old that set is. The model allows the repeat only for
+events raised within 400 cycles before the ring reset and gives older bits as
+surely 0. Allowing it at any age masks a read of ``ring_reset`` that the case
+needs exact, and modelling the count of sends was not done. No case reaches the
+difference, so no case fails on it, but a future case that reads STATUS after a
+ring reset long after an event can fail on a correct RTL.
