@@ -1582,7 +1582,7 @@ class RefinerModel:
             codes = ([] if line_start else self.codes) + [command.right]
         else:
             codes = [] if line_start else self.codes
-            events.append((LINE_LENGTH, True))
+            events.append((LINE_LENGTH, column is not None))
         eligible = in_frame and row <= config.frame_height - 1
 
         options = self.prepared
