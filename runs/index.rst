@@ -572,6 +572,25 @@ group on the same database. Area is standard-cell area without fill.
      - 
      - 0
      - 718,270 with spares (51.7%)
+   * - so163i, ``make signoff`` on a clean checkout of 2648966
+     - stopped after 40 min: lock failed on ``tests/cases/core_reset/stimulus.hex``,
+       regenerated in 5c05fc8 (restored in f9ddcb6); the same final DEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - fn163i, fn136i, g4's build with the three new cases and the model
+       corrections (f9ddcb6), clean checkout
+     - lock, design, bench, coverage, gatesim, mutants (SIGNOFF PARTIAL: 5
+       passed, mutants open at 25 of 30 in each)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``window.rst`` (r1, r2), ``clock_and_route.rst`` (r3 to r8),
 ``signoff.rst`` (the whole sign-off on r9), ``outline.rst`` (r10 to r12 and

@@ -275,7 +275,7 @@ Model corrections and three cases
 Reading the documents for the repairs showed three places where the model
 differed from the specification and the RTL, and writing cases for them showed
 a fourth. Each correction has a unit test that fails on the model before it
-(475109a, 5c05fc8):
+(475109a, 5c05fc8, f9ddcb6):
 
 - The row setup takes ``CENTRE_COLUMN``; the model took it at the pixel.
 - A frame that ends before the initialisation after a core reset or BIST
@@ -284,8 +284,11 @@ a fourth. Each correction has a unit test that fails on the model before it
   so an event in flight may be lost and a later ring reset sends nothing from
   before it; the model kept the events.
 - A pixel before the first line start after a core reset raises
-  ``LINE_LENGTH``; the model raised nothing. ``core_reset`` now expects the bit,
-  unmasked, in its read after the pixel on the third edge.
+  ``LINE_LENGTH``; the model gave the bit as surely 0. The model now leaves the
+  bit open there. Giving it as surely set (5c05fc8) changed an expected read of
+  ``core_reset``, whose files are locked, and the sign-off's lock check failed
+  on it in the first whole run of 2648966, which we stopped. f9ddcb6 restores
+  the locked file, so the bit stays masked in that read.
 
 Three cases check the first three at the ports (372d27c), each with a fault
 patch that ``make check-bench-bad`` rejects (41 of 41 patches in all):
@@ -317,7 +320,8 @@ The core-reset half of ``status_core_reset`` has no fault of its own. A status
 hold reset by the ring reset alone, the first fault tried, passes the case,
 because it only loses events in flight, which the model masks.
 
-One more difference was found and is not mended. After a ring reset the RTL
+One more difference was found and is not mended, besides the ``LINE_LENGTH``
+bit that the model leaves open. After a ring reset the RTL
 sends the core's last status set again whenever the count of sends since the
 core reset is odd, however old that set is. The model allows the repeat only for
 events raised within 400 cycles before the ring reset and gives older bits as
