@@ -290,7 +290,7 @@ a fourth. Each correction has a unit test that fails on the model before it
   on it in the first whole run of 2648966, which we stopped. f9ddcb6 restores
   the locked file, so the bit stays masked in that read.
 
-Three cases check the first three at the ports (372d27c), each with a fault
+Three cases check the first three at the ports (0e1b68d), each with a fault
 patch that ``make check-bench-bad`` rejects (41 of 41 patches in all):
 
 .. list-table::
